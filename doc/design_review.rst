@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was worked through by hand before the RTL was written, case by case: area and pins against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second
+reading of the plan against the requirements added four cases (rows R1 to R4). Each row gives the failing case,
+its severity, the fix that the specification now carries, and the bench run, assertion or flow check that covers
+it. Run names are the bench's (Verification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The wavefront skew was counted in cycles. When the raster pauses between columns ``x`` and ``x + 1``, lane
+       ``r`` reaches column ``x`` before lane ``r - 1`` has produced the error of ``x + 1``, and the error line
+       carries the wrong value into later groups.
+     - serious
+     - Skew registers and lanes advance only on column strobes, which travel with the data. Empty columns are
+       issued only between row groups and at the frame end, never inside a row.
+     - ``axi_stress`` and ``workload`` (random issue stops, bit-exact in all four rows); lane assertion that the
+       row above is ahead of the lane.
+   * - 2
+     - A skew of 4 covers Y but not C: C takes 3/16 of the error at ``x + 2`` of the row above, one column after
+       lane ``r - 1`` has made it.
+     - serious
+     - S = 5, counted in columns. Credits and row-group spacing are derived from it.
+     - ``coef`` and ``crop`` compare C of rows 1 to 3 bit-exact; the lane assertion covers C.
+   * - 3
+     - The bank write queues overflow under a read burst: a 16-beat luma burst at one beat a cycle leaves 4 beats
+       unwritten, an 8-beat chroma burst 5.
+     - serious
+     - ``rd_rready`` comes from a register and falls while the queues still have room for every beat in flight.
+     - ``workload`` and ``axi_stress`` with back-to-back bursts; every output byte checked.
+   * - 4
+     - The reset synchronizer delays the reset by up to three cycles, so valid and ready outputs stay high in
+       reset and a frame start can be accepted and lost.
+     - serious
+     - Every valid and ready output is ANDed with its domain's raw reset input; those paths are bounded by
+       ``set_max_delay``.
+     - Protocol assertion in every run: no handshake completes while its domain's reset input is low;
+       ``core_reset``, ``apb_reset``, ``reset_mix``.
+   * - 5
+     - A core reset alone loses the committed configuration and the decoder waits forever for
+       ``frm_start_ready``.
+     - serious
+     - The core returns a loaded flag; the APB side sends its committed set again while it holds one and the flag
+       is low.
+     - ``core_reset``: reset mid-frame and in each cycle of a commit, then a frame with no reprogramming.
+   * - 6
+     - Back-to-back frames make full-load power about 10% high, so the idle and partial-load ratios are easier
+       than at the real pace.
+     - serious
+     - The workload starts frames at the 8K120 pace (busy 90.5%), the pace run at 4K60 (11.3%); throughput is
+       taken over each frame's busy time.
+     - ``workload`` prints ``pixels_per_kcycle``; ``pace4k`` and ``idle`` give the power windows.
+   * - 7
+     - Clock insertion to the far corner estimates at 352 ps before derate, over the 350 ps cap.
+     - serious
+     - Trunk on M7 and M6 with a non-default rule, SLVT clock cells, every gated net listed to the tree builder,
+       the packer on the middle of the east edge, a trial tree on the placed design.
+     - Trial clock tree record in the run records; insertion and skew script on the routed design.
+   * - 8
+     - One source stride for both planes reads the wrong chroma tile row.
+     - minor
+     - Separate luma and chroma strides.
+     - ``crop`` and ``workload`` use different strides.
+   * - 9
+     - Unaligned bases or strides make bursts cross 4 KB.
+     - minor
+     - Base and stride registers hold only aligned bits; low bits read 0.
+     - ``regs`` reads the zeros back; AXI assertion on 4 KB crossings in every run.
+   * - 10
+     - The cell ceiling is loose and the SRAM hold buffers are not counted.
+     - minor
+     - Size held near 50,000 by ``TAPS``; hold buffers counted after routing and in the channel budget.
+     - Run table: cells at synthesis, placement and routing, by unit.
+   * - 11
+     - The kit's SRAM model ORs each write into the stored word.
+     - minor
+     - Own simulation models that follow the macros' pins.
+     - Every run rewrites each buffer address many times and compares bit-exact.
+   * - R1
+     - After a core reset, the replay could carry a configuration that software had only half written (new base,
+       old stride), and the next frame writes the wrong memory.
+     - serious
+     - A commit copies the staging registers into a separate committed set on the APB side, and every transfer,
+       first or replayed, carries that set.
+     - ``core_reset``: a half-written configuration when the reset comes, then a frame that must use the
+       committed one.
+   * - R2
+     - With a 32-pixel crop, a raster that stops to wait for the error line also stops lane 3, which must write
+       the word, so the frame never finishes.
+     - serious
+     - The raster never waits on the error line. It spaces the first columns of consecutive row groups at least
+       48 columns apart by padding narrow rows with empty columns, which advance the lanes.
+     - ``crop`` with width 32; error-line assertion that a word is written before it is read.
+   * - R3
+     - An APB reset near the end of a core reset clears the request and the committed set on one edge, so the
+       core can capture a mixture of old and reset bits.
+     - serious
+     - The APB side clears the request one ``pclk`` cycle before the committed set; the minimum APB reset is four
+       ``pclk`` cycles.
+     - ``reset_mix``: both resets in each cycle of a commit; the next frame's output is checked.
+   * - R4
+     - With a crop that uses part of the last tile, the frame could finish and stop the clock while unused read
+       beats are still due, leaving ``rd_rready`` frozen.
+     - serious
+     - Done waits for the last write response and for every read burst's last beat.
+     - ``crop`` with width 96 at x = 0, and ``axi_stress`` with late read beats; the bench counts every read beat.
