@@ -140,8 +140,9 @@ Ports
 AXI read master
 ---------------
 
-Every read is one whole tile. A luma tile is 64 x 4 pixels in 16-bit containers (value in bits 15:6, bits 5:0
-ignored), 512 bytes, row-major: beat ``b`` holds row ``b / 4``, columns ``16 (b mod 4)`` to ``16 (b mod 4) + 15``.
+Every read is one whole tile. A luma tile is 64 x 4 pixels in 16-bit little-endian containers (value in bits
+15:6, bits 5:0 ignored), 512 bytes, row-major: beat ``b`` holds row ``b / 4``, columns ``16 (b mod 4)`` to
+``16 (b mod 4) + 15``, column ``16 (b mod 4) + j`` in ``rd_rdata[16j+15:16j]``.
 A chroma tile covers the same 64 columns and two chroma rows of interleaved Cb/Cr samples, 256 bytes: beat ``b``
 holds chroma row ``b / 4``, samples ``16 (b mod 4)`` to ``16 (b mod 4) + 15``. Sample ``s`` of a chroma row is Cb
 when ``s`` is even and Cr when odd, and belongs to luma column ``s``.

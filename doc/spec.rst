@@ -46,10 +46,11 @@ Each output row is dithered by Floyd-Steinberg, left to right, separately for Y 
     q   = min(max((s + 32) >> 6, 0), 255)               output sample, 8 bits
     e   = min(max((s - 64 q + 8) >> 4, -32), 31)         error of (x, y), 6 bits signed
 
-``e`` is zero outside the crop window (``x < 0``, ``x >= cw``, ``y < 0``). Each frame starts with zero error above
-its first row. With DITHER.EN low every ``e`` is zero, so ``q = min((v + 2) >> 2, 255)``.
+``e`` is zero outside the crop window (``x < 0``, ``x >= cw``, ``y < 0``), so crop row 0 takes no error from the
+source rows above the crop. With DITHER.EN low every ``e`` is zero, so ``q = min((v + 2) >> 2, 255)``.
 
-The clamp of ``e`` bounds the error that builds up where ``q`` saturates at 0 or 255.
+The upper clamp of ``e`` bounds the error that builds up where ``q`` saturates at 255. The lower one never acts,
+because ``s`` is at least -512.
 
 Output
 ~~~~~~
@@ -107,6 +108,10 @@ cycle, so about 10% is left for tile refill, bank conflicts and the row-group tu
      - Wrappers around kit cells and macros
      - (13)
 
+The macros are ``u_tile_buf/u_luma0`` to ``u_luma3``, ``u_tile_buf/u_chroma0`` and ``u_chroma1``,
+``u_line_buf/u_line0`` to ``u_line3`` and ``u_dither/u_err_line/u_err0`` to ``u_err2``, each holding its macro as
+``u_macro``.
+
 Steps and tile fetch
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -114,7 +119,7 @@ A frame is processed as a sequence of steps, one per source tile row ``t``. Step
 (when ``t >= t0 = cy / 4``) and chroma tile row ``t + 1`` (when ``t + 1 <= T - 1``), tile columns ``k0 = cx / 64``
 to ``k1 = (cx + cw - 1) / 64``, interleaved luma then chroma for each ``k``. Steps run from ``max(t0 - 2, -1)`` to
 ``t1 = t0 + ch / 4 - 1``. Steps before ``t0`` are the prologue: they read chroma only, fill the line buffers and
-give no output. Step ``-1`` exists only for ``t0 = 0`` and reads chroma tile row 0.
+give no output. Step ``-1`` exists only for ``t0 <= 1`` and reads chroma tile row 0.
 
 Each tile read fills one of 16 tile slots in the tile buffers, in order. The luma and chroma tiles of one ``k`` in
 one step share a slot. A slot is released once the raster has read every group that it needs from it, and fetch
@@ -145,6 +150,9 @@ The raster walks the steps. For each step it reads the groups that cover source 
 and presents one column per cycle, crop column ``x`` from 0 to ``cw - 1``. The crop origin is even but need not be a
 multiple of four, so the raster keeps two groups and selects the column. A column carries the four luma samples of
 the step's tile row and the two chroma samples of chroma tile row ``t + 1`` (rows ``2t + 2`` and ``2t + 3``).
+
+Prologue columns are issued like main columns, one a cycle, so the prologue costs about ``2 cw`` cycles a frame
+(0.2% of an 8K frame).
 
 Issue stops (no column that cycle) while the needed tiles are not complete or the packer has no credit. These
 stops hold the whole downstream pipeline, so they change no result.
