@@ -217,8 +217,8 @@ synthesis infers local gates from register enables, so no clock path passes more
 open while its domain's reset is asserted, so that gated flops see the synchronous reset. In idle no SRAM
 ``ce_in`` is asserted.
 
-The frame is done when the write master has no burst waiting for a response, fetch has no read outstanding, and
-the raster has issued its flush.
+The frame is done when the write master has received the response of the frame's last burst (it counts
+``cw / 32 * ch`` of them) and fetch has every beat of every read it issued.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~

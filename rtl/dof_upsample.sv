@@ -1,0 +1,143 @@
+// Vertical chroma filter
+module dof_upsample
+  import dof_pkg::*;
+#(
+  parameter int TAPS = 4
+) (
+  input  logic             clk,
+  input  logic             rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  cfg_t             cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic             in_adv,
+  input  logic             in_real,
+  input  logic [12:0]      in_x,
+  input  logic [10:0]      in_group,
+  input  logic             in_first,
+  input  logic             in_last,
+  input  logic [3:0][9:0]  in_luma,
+  input  logic [4:0][9:0]  in_rows,
+
+  output logic             out_adv,
+  output logic             out_real,
+  output logic [12:0]      out_x,
+  output logic [10:0]      out_group,
+  output logic             out_first,
+  output logic             out_last,
+  output logic [3:0][9:0]  out_luma,
+  output logic [3:0][9:0]  out_chroma
+);
+
+  localparam int STAGES = 3;
+
+  // With fewer taps the ones nearest the output position stay.
+  localparam int TAP_LO = (TAPS == 2) ? 1 : 0;
+  localparam int TAP_HI = (TAPS == 4) ? 3 : 2;
+
+  // Delay strobes and side data
+
+  logic [STAGES-1:0] adv;
+  logic [STAGES-1:0] real_col;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      adv      <= '0;
+      real_col <= '0;
+    end else begin
+      adv      <= {adv[STAGES-2:0], in_adv};
+      real_col <= {real_col[STAGES-2:0], in_adv && in_real};
+    end
+  end
+
+  logic [STAGES-1:0][12:0]     side_x;
+  logic [STAGES-1:0][10:0]     side_group;
+  logic [STAGES-1:0]           side_first;
+  logic [STAGES-1:0]           side_last;
+  logic [STAGES-1:0][3:0][9:0] side_luma;
+
+  always_ff @(posedge clk) begin
+    if (in_adv) begin
+      side_x[0]     <= in_x;
+      side_group[0] <= in_group;
+      side_first[0] <= in_first;
+      side_last[0]  <= in_last;
+      side_luma[0]  <= in_luma;
+    end
+    for (int s = 1; s < STAGES; s++) begin
+      if (adv[s-1]) begin
+        side_x[s]     <= side_x[s-1];
+        side_group[s] <= side_group[s-1];
+        side_first[s] <= side_first[s-1];
+        side_last[s]  <= side_last[s-1];
+        side_luma[s]  <= side_luma[s-1];
+      end
+    end
+  end
+
+  // Lanes
+
+  logic [3:0][9:0] chroma;
+
+  for (genvar r = 0; r < 4; r++) begin : g_lane
+    localparam int PHASE = r % 2;
+    localparam int ROW0  = r / 2;
+
+    logic signed [17:0] product [TAP_LO:TAP_HI];
+    logic signed [19:6] acc;
+    logic signed [19:0] acc_next;
+    logic [9:0]         chroma_next;
+
+    // Multiply each kept tap
+    for (genvar k = TAP_LO; k <= TAP_HI; k++) begin : g_tap
+      logic signed [7:0]  coef;
+      logic signed [10:0] sample;
+      logic signed [17:0] product_next;
+
+      assign coef         = cfg.coef[PHASE][k];
+      assign sample       = {1'b0, in_rows[ROW0 + k]};
+      assign product_next = coef * sample;
+
+      always_ff @(posedge clk) begin
+        if (in_adv && in_real) product[k] <= product_next;
+      end
+    end
+
+    // Add the products and the rounding constant
+    always_comb begin
+      acc_next = 20'sd32;
+      for (int k = TAP_LO; k <= TAP_HI; k++) begin
+        acc_next = acc_next + 20'(product[k]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (real_col[0]) acc <= acc_next[19:6];
+    end
+
+    // Shift and clamp to 10 bits
+    always_comb begin
+      if (acc[19]) begin
+        chroma_next = 10'd0;
+      end else if (acc[18:16] != 3'd0) begin
+        chroma_next = 10'd1023;
+      end else begin
+        chroma_next = acc[15:6];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (real_col[1]) chroma[r] <= chroma_next;
+    end
+  end
+
+  assign out_adv    = adv[STAGES-1];
+  assign out_real   = real_col[STAGES-1];
+  assign out_x      = side_x[STAGES-1];
+  assign out_group  = side_group[STAGES-1];
+  assign out_first  = side_first[STAGES-1];
+  assign out_last   = side_last[STAGES-1];
+  assign out_luma   = side_luma[STAGES-1];
+  assign out_chroma = chroma;
+
+endmodule
