@@ -37,7 +37,6 @@ module dof_axi_wr
   logic         awvalid_q;
   logic         wvalid_q;
   logic         wlast_q;
-  logic         bready_q;
   logic [39:0]  awaddr_q;
   logic [255:0] wdata_q;
   logic [255:0] second_beat;
@@ -54,7 +53,7 @@ module dof_axi_wr
   assign take        = burst_valid & burst_ready;
   assign aw_fire     = awvalid_q & awready;
   assign w_fire      = wvalid_q & wready;
-  assign b_fire      = bvalid & bready_q;
+  assign b_fire      = bvalid & ~rst;
 
   // load the burst
   always_ff @(posedge clk) begin
@@ -74,10 +73,7 @@ module dof_axi_wr
       awvalid_q <= 1'b0;
       wvalid_q  <= 1'b0;
       wlast_q   <= 1'b0;
-      bready_q  <= 1'b0;
     end else begin
-      bready_q <= 1'b1;
-
       if (take)
         awvalid_q <= 1'b1;
       else if (aw_fire)
@@ -159,7 +155,8 @@ module dof_axi_wr
   assign wdata      = wdata_q;
   assign wstrb      = '1;
   assign wlast      = wlast_q;
-  assign bready     = bready_q;
+  // Take responses from the reset synchronizer's output, since the gated clock is stopped between frames.
+  assign bready     = ~rst;
   assign write_done = done_q;
   assign wr_error   = error_q;
 

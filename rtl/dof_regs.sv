@@ -70,21 +70,22 @@ module dof_regs
   logic [31:0] coef_p0;
   logic [31:0] coef_p1;
 
-  // synchronize the core status
+  // Synchronize the core status. The loaded and busy flags describe the core, which an APB reset leaves
+  // running, so their synchronizers keep sampling through that reset and STATUS is right on the first access.
   logic loaded_sync;
   logic busy_sync;
   logic toggle_sync;
 
   dof_sync_bit u_sync_loaded (
     .clk (pclk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (core_loaded),
     .q   (loaded_sync)
   );
 
   dof_sync_bit u_sync_busy (
     .clk (pclk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (core_busy),
     .q   (busy_sync)
   );
@@ -131,33 +132,28 @@ module dof_regs
     endcase
   end
 
-  // Register the response at the end of the setup phase so that prdata and pslverr leave from flops.
-  // The commit is checked there too and takes effect at the end of the access phase.
-  logic setup;
+  // Register the response in every cycle of a transfer so that prdata and pslverr leave from flops. These
+  // flops have no reset, because an access may start while the synchronized reset still holds pready low and
+  // must then complete with the values that the registers have just taken.
   logic commit_write;
   logic commit_ok;
   logic [31:0] prdata_q;
   logic        pslverr_q;
 
-  assign setup        = psel & ~penable;
   assign commit_write = pwrite & (word == A_CTRL) & pwdata[0];
 
   always_ff @(posedge pclk) begin
-    if (rst) begin
-      prdata_q  <= '0;
-      pslverr_q <= 1'b0;
-      commit_ok <= 1'b0;
-    end else begin
-      prdata_q  <= (setup & ~pwrite) ? read_value : '0;
-      pslverr_q <= setup & (~mapped | (commit_write & commit_busy));
-      commit_ok <= setup & commit_write & ~commit_busy;
-    end
+    prdata_q  <= (psel & ~pwrite) ? read_value : '0;
+    pslverr_q <= psel & (~mapped | (commit_write & commit_busy));
+    commit_ok <= psel & commit_write & ~commit_busy;
   end
 
   assign prdata     = prdata_q;
   assign pslverr    = pslverr_q;
   assign pready     = ~rst;
-  assign commit_req = commit_ok;
+
+  // Take the commit in the cycle that completes the transfer.
+  assign commit_req = psel & penable & ~rst & commit_ok;
 
   // write the staging registers
   logic write_access;
