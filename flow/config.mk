@@ -1,0 +1,75 @@
+# Concarneau-DOF layout settings
+
+DOF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME     = dof
+export DESIGN_NICKNAME = dof
+export PLATFORM        = asap7
+
+export DOF_FLOW  = $(DOF_ROOT)/flow
+export DOF_BUILD ?= $(DOF_ROOT)/build/pnr
+
+# Design
+export VERILOG_FILES ?= $(wildcard $(DOF_ROOT)/rtl/*.sv)
+export SDC_FILE      ?= $(DOF_ROOT)/constraints/dof_func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+# Libraries, corner and runs
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export NUM_CORES    = 4
+export OR_SEED      = 1
+
+# Parasitics, with resistance on the power-only layers M8 and M9
+export LAYER_PARASITICS_FILE = $(DOF_FLOW)/set_rc.tcl
+
+# Floorplan
+export DOF_UTILIZATION    = 52
+export DOF_ASPECT         = 1.6
+export DOF_CORE_MARGIN    = 2.16
+export PRE_FLOORPLAN_TCL  = $(DOF_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DOF_FLOW)/stage_floorplan.tcl
+
+# Macro placement
+export DOF_MACRO_HALO       = 2
+export DOF_LB_CHANNEL       = 25
+export DOF_TB_CHANNEL       = 10
+export MACRO_PLACE_HALO     = $(DOF_MACRO_HALO) $(DOF_MACRO_HALO)
+export MACRO_ROWS_HALO_X    = $(DOF_MACRO_HALO)
+export MACRO_ROWS_HALO_Y    = $(DOF_MACRO_HALO)
+export MACRO_PLACEMENT_TCL  = $(DOF_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(DOF_FLOW)/stage_macro_place.tcl
+
+# Power grid, then the scan flop swap
+export PDN_TCL      = $(DOF_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(DOF_FLOW)/stage_pdn.tcl
+
+# Pins
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+export PRE_IO_PLACEMENT_TCL  = $(DOF_FLOW)/io_pins.tcl
+export POST_IO_PLACEMENT_TCL = $(DOF_FLOW)/stage_io_pins.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Placement, scan enable tree and chains
+export PLACE_DENSITY         = 0.62
+export DOF_SCAN_CHAINS       = 16
+export PRE_GLOBAL_PLACE_TCL  = $(DOF_FLOW)/scan_enable.tcl
+export POST_GLOBAL_PLACE_TCL = $(DOF_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DOF_FLOW)/stage_detail_place.tcl
+
+# Clock tree (trial)
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(DOF_FLOW)/cts.tcl
+export POST_CTS_TCL           = $(DOF_FLOW)/stage_cts.tcl

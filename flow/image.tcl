@@ -1,0 +1,23 @@
+# Placement picture
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+read_lef $platform/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x256} {
+  read_lef $platform/$macro.lef
+}
+
+# Leave the power grid out, since it hides the cells at this scale
+set source [open $::env(DOF_DEF)]
+set text [read $source]
+close $source
+regsub {\nSPECIALNETS .*?\nEND SPECIALNETS} $text "" text
+set picture_def [file rootname $::env(DOF_IMAGE)]_cells.def
+set copy [open $picture_def w]
+puts -nonewline $copy $text
+close $copy
+read_def $picture_def
+file delete $picture_def
+
+save_image -resolution 0.25 $::env(DOF_IMAGE)
+puts "dof: wrote $::env(DOF_IMAGE)"

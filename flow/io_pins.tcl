@@ -1,0 +1,50 @@
+# Pin placement
+source $::env(DOF_FLOW)/util.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [dof_um [$core xMin]]
+set core_y0 [dof_um [$core yMin]]
+set core_x1 [dof_um [$core xMax]]
+set core_y1 [dof_um [$core yMax]]
+
+proc ports {args} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $args {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+proc macro_box {master wrapper} {
+  set box [[dof_find_macro $master $wrapper] getBBox]
+  return [list [dof_um [$box xMin]] [dof_um [$box yMin]] [dof_um [$box xMax]] [dof_um [$box yMax]]]
+}
+
+# Take the edges of the logic areas from the placed macros
+set logic_x0 [lindex [macro_box fakeram7_256x256 u_line1] 2]
+set fetch_x1 [lindex [macro_box fakeram_256x64 u_chroma1] 2]
+set line_y0 [lindex [macro_box fakeram7_256x256 u_line0] 1]
+set err_x0 [lindex [macro_box fakeram_256x128 u_err0] 0]
+
+# Put the clock at the southwest corner
+place_pin -pin_name clk -layer M5 -location [list [expr {$core_x0 + 1.0}] 0] -pin_size {0.048 0.6}
+
+# AXI read over the fetch on the north edge
+set_io_pin_constraint -pin_names [ports rd_*] -region top:$logic_x0-$fetch_x1
+
+# AXI write along the east edge
+set_io_pin_constraint -pin_names [ports wr_*] -region right:[expr {$core_y0 + 10.0}]-[expr {$core_y1 - 10.0}]
+
+# Frame handshake, APB, second clock and resets on the south edge near the clock
+set_io_pin_constraint -pin_names [ports frm_* apb_* pclk rst_n presetn] \
+  -region bottom:[expr {$core_x0 + 3.0}]-$logic_x0
+
+# Scan inputs on the west edge under the line buffers, enable and outputs on the south
+set_io_pin_constraint -pin_names [ports scan_in*] -region left:$core_y0-[expr {$line_y0 - 1.0}]
+set_io_pin_constraint -pin_names [ports scan_en scan_out*] -region bottom:$logic_x0-$err_x0

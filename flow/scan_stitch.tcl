@@ -1,0 +1,213 @@
+# Scan chain stitching
+source $::env(DOF_FLOW)/util.tcl
+
+dof_write_stage 6_global_place
+
+set block [ord::get_db_block]
+set chains $::env(DOF_SCAN_CHAINS)
+
+# Trace a clock net back through buffers and clock gates to its port
+proc clock_root {net} {
+  for {set step 0} {$step < 64 && $net != "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc driver_of {net} {
+  if {$net == "NULL"} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] == "INPUT"} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc output_net {flop} {
+  set qn [$flop findITerm QN]
+  set net [$qn getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$flop getName]__qn]
+    $qn connect $net
+  }
+  return $net
+}
+
+# Collect the scan flops with their clock port and location
+set core [$block getCoreArea]
+set strip [expr {([$core yMax] - [$core yMin]) / (2.0 * $chains)}]
+set flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DHL|SDFL)} $master]} {
+    error "dof: [$inst getName] ($master) is not a scan flop"
+  }
+  if {![dof_is_scan_flop $master]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {$root == ""} {
+    error "dof: clock of [$inst getName] reaches no port"
+  }
+  set clock($inst) $root
+  lassign [$inst getLocation] x y
+  set band [expr {int(($y - [$core yMin]) / $strip)}]
+  set key [expr {$band % 2 ? -$x : $x}]
+  lappend flops [list $inst [expr {$root eq "clk" ? 1 : 0}] $band $key]
+}
+set total [llength $flops]
+if {$total < $chains} {
+  error "dof: $total scan flops for $chains chains"
+}
+
+# Order the APB flops first, then the core flops, each along a serpentine.
+# The sorts are stable, so they run from the least to the most significant key.
+set order {}
+foreach entry [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $flops]]] {
+  lappend order [lindex $entry 0]
+}
+
+# Mark the first stage of every synchronizer: its data comes from a port or another clock
+proc first_stage {flop} {
+  if {[regexp {(^|[./\\])stage1(_reg)?(\[[0-9]+\])?$} [$flop getName]]} {
+    return 1
+  }
+  set source [driver_of [[$flop findITerm D] getNet]]
+  if {$source == ""} {
+    return 0
+  }
+  if {[string match *BTerm* $source]} {
+    return 1
+  }
+  set other [$source getInst]
+  if {[info exists ::dof_clock($other)] && $::dof_clock($other) ne $::dof_clock($flop)} {
+    return 1
+  }
+  return 0
+}
+array set ::dof_clock [array get clock]
+
+# Cut the order into chains whose lengths differ by at most one
+set base [expr {$total / $chains}]
+set extra [expr {$total % $chains}]
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set members [lrange $order $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  # Move a synchronizer's first stage away from the end of the chain
+  set last [expr {$length - 1}]
+  if {[first_stage [lindex $members $last]]} {
+    for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+      if {![first_stage [lindex $members $i]]} {
+        set moved [lindex $members $i]
+        set members [lreplace $members $i $i [lindex $members $last]]
+        set members [lreplace $members $last $last $moved]
+        break
+      }
+    }
+  }
+  set chain_members($chain) $members
+}
+
+# Stitch each chain from scan_in to scan_out, with a lockup latch between clocks
+set latch_master [dof_find_master DLLx1_ASAP7_75t_L]
+set latches 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  if {$in_port == "NULL" || $out_port == "NULL"} {
+    error "dof: no scan port for chain $chain"
+  }
+  set net [$in_port getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_port connect $net
+  }
+  set previous ""
+  foreach flop $chain_members($chain) {
+    if {$previous ne "" && $clock($previous) ne $clock($flop)} {
+      set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$latches]
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm D] connect $net
+      set net [odb::dbNet_create $block scan_lockup_${chain}_${latches}_q]
+      [$latch findITerm Q] connect $net
+      lassign [$flop getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      incr latches
+    }
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [output_net $flop]
+    set previous $flop
+  }
+  set old [$out_port getNet]
+  $out_port disconnect
+  $out_port connect $net
+  if {$old != "NULL" && $old != $net} {
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {![$iterm isOutputSignal]} { incr loads }
+    }
+    if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+      foreach iterm [$old getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+        }
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  set first [lindex $chain_members($chain) 0]
+  set last [lindex $chain_members($chain) end]
+  puts [format "dof: chain %2d: %5d flops, %s to %s" $chain [llength $chain_members($chain)] \
+    [$first getName] [$last getName]]
+}
+global_connect
+puts "dof: $total scan flops in $chains chains, $latches lockup latches"
+
+# Record the chains for the floorplan check
+set out [open $::env(DOF_BUILD)/scan_chains.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  foreach flop $chain_members($chain) {
+    puts $out "$chain [$flop getName]"
+  }
+}
+close $out
+
+dof_check_supplies 0
+dof_write_stage 7_scan_stitch

@@ -1,0 +1,3 @@
+# Clock tree stage output
+source $::env(DOF_FLOW)/util.tcl
+dof_write_stage 9_cts

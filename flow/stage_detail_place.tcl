@@ -1,0 +1,7 @@
+# Detailed placement stage output
+source $::env(DOF_FLOW)/util.tcl
+
+dof_check_macros
+dof_check_supplies
+dof_write_stage 8_detail_place
+file copy -force $::env(DOF_BUILD)/def/8_detail_place.def $::env(DOF_BUILD)/placed.def

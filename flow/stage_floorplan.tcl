@@ -1,0 +1,3 @@
+# Floorplan stage output
+source $::env(DOF_FLOW)/util.tcl
+dof_write_stage 1_floorplan

@@ -1,0 +1,3 @@
+# Pin placement stage output
+source $::env(DOF_FLOW)/util.tcl
+dof_write_stage 5_pins

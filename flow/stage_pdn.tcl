@@ -1,0 +1,58 @@
+# Power grid and scan swap stage output
+source $::env(DOF_FLOW)/util.tcl
+
+dof_check_supplies
+dof_write_stage 3_pdn
+
+# Write each bump as a feed point on the M9 strap of its net under the pad
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [dof_um [$core xMin]]
+set core_y0 [dof_um [$core yMin]]
+set core_x1 [dof_um [$core xMax]]
+set core_y1 [dof_um [$core yMax]]
+set m9 [[ord::get_db_tech] findLayer M9]
+foreach net {VDD VSS} {
+  set straps($net) {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] == $m9} {
+        lappend straps($net) [list [dof_um [$box xMin]] [dof_um [$box xMax]]]
+      }
+    }
+  }
+}
+set sources(VDD) {}
+set sources(VSS) {}
+set column 0
+for {set x [expr {$core_x0 + $::dof_bump_x0}]} {$x < $core_x1} {set x [expr {$x + $::dof_bump_pitch}]} {
+  set row 0
+  for {set y [expr {$core_y0 + $::dof_bump_y0}]} {$y < $core_y1} {set y [expr {$y + $::dof_bump_pitch}]} {
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set best {}
+    foreach strap $straps($net) {
+      lassign $strap sx0 sx1
+      set centre [expr {($sx0 + $sx1) / 2.0}]
+      if {abs($centre - $x) <= 10.0 && ($best == {} || abs($centre - $x) < abs($best - $x))} {
+        set best $centre
+      }
+    }
+    if {$best == {}} {
+      error "dof: no $net strap on M9 under the bump at [format {%.1f %.1f} $x $y]"
+    }
+    lappend sources($net) [format {["M9", %.3f, %.3f]} $best $y]
+    incr row
+  }
+  incr column
+}
+set out [open $::env(DOF_BUILD)/power_sources.toml w]
+puts $out "\[power\]"
+foreach net {VDD VSS} {
+  puts $out "sources.$net = \[[join $sources($net) {, }]\]"
+}
+close $out
+puts "dof: [llength $sources(VDD)] VDD and [llength $sources(VSS)] VSS bumps written"
+
+source $::env(DOF_FLOW)/scan_swap.tcl
+dof_check_supplies
+dof_write_stage 4_scan_swap

@@ -1,0 +1,163 @@
+# Layout helper procedures
+
+proc dof_um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dof_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Write the design as DEF for sign-off and the floorplan check
+proc dof_write_stage {stage} {
+  set folder $::env(DOF_BUILD)/def
+  file mkdir $folder
+  write_def $folder/$stage.def
+  puts "dof: wrote $folder/$stage.def"
+}
+
+# Return the scan twin of a flop master, or an empty string for other cells.
+# DFFHQx4 has Q where its twin has QN, so its swap adds an inverter.
+proc dof_scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+    return SDFHx${drive}_ASAP7_75t_$vt
+  }
+  if {[regexp {^DFFHQx4_ASAP7_75t_(\w+)$} $master_name -> vt]} {
+    return SDFHx4_ASAP7_75t_$vt
+  }
+  return ""
+}
+
+proc dof_is_scan_flop {master_name} {
+  return [regexp {^SDF[HL]x[1-4]_ASAP7_75t_} $master_name]
+}
+
+proc dof_find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master == "NULL"} {
+    error "dof: no cell $name in the libraries"
+  }
+  return $master
+}
+
+# Find the one macro whose instance name contains the given wrapper name
+proc dof_find_macro {master_name wrapper} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] != $master_name} {
+      continue
+    }
+    if {[regexp "(^|\[./\])${wrapper}\[./\]u_macro$" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "dof: expected one $master_name in $wrapper, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# Stop the flow on a macro that is unplaced, off grid, outside the core,
+# overlapping, turned, or with its pins against an edge or another macro
+proc dof_check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set halo [dof_dbu $::env(DOF_MACRO_HALO)]
+  set reach [dof_dbu 5.0]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if {[lsearch {FIRM LOCKED COVER} [$inst getPlacementStatus]] < 0} {
+      lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[lsearch {R0 MY} [$inst getOrient]] < 0} {
+      lappend faults "$name has orientation [$inst getOrient]"
+    }
+    if {$x0 % $grid || $y0 % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+
+    # Find the pin edge from the signal pins
+    set pin_x 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] == "SIGNAL"} {
+        set pbox [$iterm getBBox]
+        incr pin_x [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+        incr pins
+      }
+    }
+    set pin_x [expr {$pin_x / max($pins, 1)}]
+    if {$pin_x < ($x0 + $x1) / 2} {
+      set front [list [expr {$x0 - $reach}] $y0 $x0 $y1]
+    } else {
+      set front [list $x1 $y0 [expr {$x1 + $reach}] $y1]
+    }
+    lassign $front fx0 fy0 fx1 fy1
+    if {$fx0 < [$core xMin] || $fx1 > [$core xMax]} {
+      lappend faults "$name has its pins against the core edge"
+    }
+    foreach other $macros {
+      if {$other == $inst} {
+        continue
+      }
+      set obox [$other getBBox]
+      if {[$obox xMin] < $fx1 && [$obox xMax] > $fx0 && [$obox yMin] < $fy1 && [$obox yMax] > $fy0} {
+        lappend faults "$name has its pins facing [$other getName]"
+      }
+      if {[$obox xMin] < $x1 + $halo && [$obox xMax] > $x0 - $halo \
+          && [$obox yMin] < $y1 + $halo && [$obox yMax] > $y0 - $halo} {
+        lappend faults "$name and [$other getName] overlap within the halo"
+      }
+    }
+  }
+  foreach fault $faults {
+    puts "dof: macro fault: $fault"
+  }
+  if {[llength $faults]} {
+    error "dof: [llength $faults] macro faults"
+  }
+  puts "dof: [llength $macros] macros legal"
+}
+
+# Stop the flow on a supply pin that is on no net, or a grid that fails its check.
+# Cells off their rows fail the grid check, so pass 0 between global and detailed placement.
+proc dof_check_supplies {{grid 1}} {
+  set block [ord::get_db_block]
+  set loose 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type == "POWER" || $type == "GROUND") && [$iterm getNet] == "NULL"} {
+        if {$loose < 10} {
+          puts "dof: supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+        }
+        incr loose
+      }
+    }
+  }
+  if {$loose} {
+    error "dof: $loose supply pins unconnected"
+  }
+  if {!$grid} {
+    puts "dof: every supply pin connected"
+    return
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+  puts "dof: every supply pin connected, grid checked"
+}
