@@ -1,0 +1,120 @@
+# Project checks of the Concarneau-DOF build
+
+CHECKS_DIR := $(BUILD)/checks
+LAYOUT_DIR ?= $(BUILD)/pnr
+PLACED_DEF ?= $(LAYOUT_DIR)/placed.def
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SRAM_MODELS := $(foreach macro,$(MACROS),sim/$(macro).v)
+SIM_THREADS := 2
+
+.PHONY: checks check-vt check-gating xcheck xcheck-netlist scan-shift clock-tree power-ratio
+
+checks: check-vt check-gating xcheck xcheck-netlist scan-shift clock-tree power-ratio
+
+# Vt mix, from the netlist now and from the routed DEF later
+VT_DESIGN ?= $(NETLIST)
+check-vt: $(VT_DESIGN)
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_vt.py $(VT_DESIGN) | tee $(CHECKS_DIR)/check_vt.log
+
+# Clock gating
+GATING_NETLIST ?= $(NETLIST)
+check-gating: $(GATING_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_gating.py $(GATING_NETLIST) --list $(CHECKS_DIR)/ungated.txt | tee $(CHECKS_DIR)/check_gating.log
+
+# Kit cell models for netlist runs, one copy per flavour. Every flop and latch output gets 50 ps, so that a
+# zero-delay clock tree cannot race the data behind it. The primitives are shared, behind the models' own guards.
+KIT_MODELS := $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
+CELL_MODEL_LIST := $(CHECKS_DIR)/cells/models.f
+$(CELL_MODEL_LIST): $(KIT_MODELS)
+	rm -rf $(CHECKS_DIR)/cells && mkdir -p $(CHECKS_DIR)/cells
+	for flavour in L SL; do \
+	  for model in $(KIT_MODELS); do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
+	      -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.05 (\2, /' \
+	      $$model > $(CHECKS_DIR)/cells/$${flavour}_$$(basename $$model); \
+	    echo $(CHECKS_DIR)/cells/$${flavour}_$$(basename $$model) >> $@.new; \
+	  done; \
+	done
+	mv $@.new $@
+
+# Four-state run after reset, on the RTL and on the netlist
+XCHECK_BENCH := tests/xcheck/dof_xcheck_tb.sv
+XCHECK_SOURCES ?= $(RTL)
+XCHECK_LOG ?= $(CHECKS_DIR)/xcheck/rtl.log
+XCHECK_FILES = tb/dof_tb_pkg.sv $(XCHECK_SOURCES) $(SRAM_MODELS) sim/kit_cells.sv $(XCHECK_BENCH)
+POPPY_SIM := poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+xcheck: $(XCHECK_FILES)
+	@mkdir -p $(dir $(XCHECK_LOG))
+	$(POPPY_SIM) --top dof_xcheck_tb $(XCHECK_FILES) 2>&1 | tee $(XCHECK_LOG)
+	grep -q '^XCHECK PASS' $(XCHECK_LOG)
+
+XCHECK_NETLIST ?= $(NETLIST)
+xcheck-netlist: $(XCHECK_NETLIST) $(CELL_MODEL_LIST) $(XCHECK_BENCH)
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	$(POPPY_SIM) -nospecify --top dof_xcheck_tb -f $(CELL_MODEL_LIST) tb/dof_tb_pkg.sv $(SRAM_MODELS) \
+	  $(XCHECK_NETLIST) $(XCHECK_BENCH) 2>&1 | tee $(CHECKS_DIR)/xcheck/netlist.log
+	grep -q '^XCHECK PASS' $(CHECKS_DIR)/xcheck/netlist.log
+
+# Scan shift through the stitched netlist
+SCAN_NETLIST ?= $(LAYOUT_DIR)/dof_stitched.v
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODEL_LIST)
+	@mkdir -p $(CHECKS_DIR)/scan
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS_DIR)/scan \
+	  --simulate "$(POPPY_SIM) -nospecify --top scan_shift_tb -f $(CELL_MODEL_LIST) tb/dof_tb_pkg.sv \
+	  $(SRAM_MODELS) $(SCAN_NETLIST) {bench}" | tee $(CHECKS_DIR)/scan/scan_shift.log
+
+# Clock tree at the slow and the fast corner, in each mode. Without a SPEF for the corner the wires are
+# estimated from placement.
+CLOCK_DEF ?= $(PLACED_DEF)
+SPEF_SS ?=
+SPEF_FF ?=
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+corner_libs = $(foreach group,AO_$(1)_nldm_211120.lib.gz INVBUF_$(1)_nldm_220122.lib.gz OA_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(1)_nldm_211120.lib.gz SEQ_$(1)_nldm_220123.lib, \
+  $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst _$(1),_$(vt)_$(1),$(group)))) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# clock_tree_run MODE, SDC, CORNER: a shell command whose status is the check's
+clock_tree_run = ( CLOCK_TREE_MODE=$1 CLOCK_TREE_SDC=$2 CLOCK_TREE_CORNER=$3 CLOCK_TREE_DEF=$(CLOCK_DEF) \
+  CLOCK_TREE_SPEF="$(SPEF_$3)" CLOCK_TREE_RC=$(PLATFORM_DIR)/setRC.tcl \
+  CLOCK_TREE_LEFS="$(KIT_LEFS)" CLOCK_TREE_LIBS="$(call corner_libs,$3)" \
+  openroad -no_init -no_splash -threads $(SIM_THREADS) -exit scripts/clock_tree.tcl \
+  > $(CHECKS_DIR)/clock_tree_$1_$3.log 2>&1; status=$$?; \
+  sed -n '/^clock_tree: mode/,$$p' $(CHECKS_DIR)/clock_tree_$1_$3.log | grep -v '^\[\|^Warning\|_ASAP7_75t_[A-Z]*$$'; \
+  exit $$status )
+
+# Run every mode and corner, then fail if any failed
+clock-tree: $(CLOCK_DEF) $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(CHECKS_DIR)
+	status=0; \
+	$(call clock_tree_run,func,$(FUNC_SDC),SS) || status=1; \
+	$(call clock_tree_run,func,$(FUNC_SDC),FF) || status=1; \
+	$(call clock_tree_run,shift,$(SHIFT_SDC),SS) || status=1; \
+	$(call clock_tree_run,shift,$(SHIFT_SDC),FF) || status=1; \
+	exit $$status
+
+# Idle and 4K60 power against full load, at the slow corner with extracted parasitics. The windows come from
+# the bench's FIGURE lines, in ns, as FILE@START:END.
+POWER_NETLIST ?= $(LAYOUT_DIR)/dof_final.v
+POWER_SPEF ?= $(LAYOUT_DIR)/dof_SS.spef
+POWER_SCOPE ?= dof_tb/u_dut
+ACTIVITY_FULL ?= $(CHECKS_DIR)/power/workload.vcd
+ACTIVITY_IDLE ?= $(CHECKS_DIR)/power/idle.vcd
+ACTIVITY_PARTIAL ?= $(CHECKS_DIR)/power/pace4k.vcd
+WINDOW_FULL ?=
+WINDOW_IDLE ?=
+WINDOW_PARTIAL ?=
+with_window = $(1)$(if $(2),@$(2))
+
+power-ratio: $(POWER_NETLIST) $(POWER_SPEF) $(ACTIVITY_FULL) $(ACTIVITY_IDLE) $(ACTIVITY_PARTIAL)
+	@mkdir -p $(CHECKS_DIR)/power
+	python3 scripts/power_ratio.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --sdc $(FUNC_SDC) \
+	  --libs "$(call corner_libs,SS)" --scope $(POWER_SCOPE) --work $(CHECKS_DIR)/power \
+	  --full $(call with_window,$(ACTIVITY_FULL),$(WINDOW_FULL)) \
+	  --idle $(call with_window,$(ACTIVITY_IDLE),$(WINDOW_IDLE)) \
+	  --partial $(call with_window,$(ACTIVITY_PARTIAL),$(WINDOW_PARTIAL)) | tee $(CHECKS_DIR)/power/power_ratio.log
