@@ -1,4 +1,4 @@
-# Layout helper procedures
+# Layout procedures
 
 proc dof_um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]

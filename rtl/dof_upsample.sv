@@ -75,6 +75,14 @@ module dof_upsample
     end
   end
 
+  // Keep a local copy of the coefficients, because the active configuration lives at the far side of the
+  // block and the multiplies need the whole cycle. It settles long before the first column arrives.
+  logic [1:0][3:0][7:0] coef_q;
+
+  always_ff @(posedge clk) begin
+    coef_q <= cfg.coef;
+  end
+
   // Lanes
 
   logic [3:0][9:0] chroma;
@@ -94,7 +102,7 @@ module dof_upsample
       logic signed [10:0] sample;
       logic signed [17:0] product_next;
 
-      assign coef         = cfg.coef[PHASE][k];
+      assign coef         = coef_q[PHASE][k];
       assign sample       = {1'b0, in_rows[ROW0 + k]};
       assign product_next = coef * sample;
 

@@ -1,0 +1,88 @@
+# Concarneau-DOF build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci
+
+BUILD := build
+THREADS := 4
+MACROS := fakeram_256x64 fakeram_256x128 fakeram7_256x256
+FUNC_SDC := constraints/dof_func.sdc
+SHIFT_SDC := constraints/dof_shift.sdc
+CONFIG := signoff/dof.toml
+
+# Sources in the order of design.json. Units that are not written yet can be stood in for by modules of the
+# same name in the folder STANDINS, whose other files are read first.
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+STANDINS ?=
+SYNTH_SOURCES := $(if $(STANDINS),$(filter-out $(addprefix $(STANDINS)/,$(notdir $(RTL))),$(wildcard $(STANDINS)/*.sv))) \
+  $(foreach file,$(RTL),$(if $(wildcard $(file)),$(file),$(if $(STANDINS),$(wildcard $(STANDINS)/$(notdir $(file))))))
+
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/dof.v
+EQUIV_DIR := $(BUILD)/equiv
+LAYOUT_DIR := $(BUILD)/pnr
+FLOORPLAN_DEF := $(LAYOUT_DIR)/def/4_scan_swap.def
+PLACED_DEF := $(LAYOUT_DIR)/placed.def
+STAMPS := $(BUILD)/stamps
+
+include tools/tools.mk
+
+# Content stamps: $(call stamp,NAME,FILES) names a file that is rewritten only when the names or the content of
+# FILES change, so that a stage is redone on a real edit and not on a touched date
+stamp = $(shell mkdir -p $(STAMPS) && sum=$$( (echo $2; cat $2 2>/dev/null) | sha256sum) && \
+  { [ -f $(STAMPS)/$1 ] && [ "$$(cat $(STAMPS)/$1)" = "$$sum" ] || echo "$$sum" > $(STAMPS)/$1; } && echo $(STAMPS)/$1)
+
+FLOW_INPUTS := $(wildcard flow/*.mk flow/*.tcl flow/*.py)
+
+.PHONY: synth equiv floorplan place early early-synth bench check-floorplan ci signoff versions clean
+
+# Synthesis
+synth: $(NETLIST)
+$(NETLIST): $(call stamp,synth,$(SYNTH_SOURCES) $(FUNC_SDC) $(TOOL_FILES))
+	@echo "synthesis of $(words $(SYNTH_SOURCES)) sources"
+	$(run_synthesis)
+
+# Equivalence of netlist and RTL
+equiv: $(EQUIV_DIR)/pass
+$(EQUIV_DIR)/pass: $(NETLIST) $(call stamp,equiv,$(NETLIST) $(SYNTH_SOURCES) $(TOOL_FILES))
+	@echo "equivalence of $(NETLIST) and the RTL"
+	$(run_equivalence)
+	touch $@
+
+# Floorplan and placement by the layout flow, whose hooks write the DEF of each stage into $(LAYOUT_DIR)
+floorplan: $(FLOORPLAN_DEF)
+$(FLOORPLAN_DEF): $(NETLIST) $(call stamp,floorplan,$(NETLIST) $(FUNC_SDC) $(FLOW_INPUTS) $(TOOL_FILES))
+	@echo "floorplan"
+	$(run_floorplan)
+
+place: $(PLACED_DEF)
+$(PLACED_DEF): $(FLOORPLAN_DEF)
+	@echo "placement"
+	$(run_placement)
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --start $(LAYOUT_DIR)/def/5_pins.def
+
+# Sign-off checks
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF)
+
+early-synth: $(NETLIST)
+	signoff run $(CONFIG) -j $(THREADS) --early $(NETLIST)
+
+bench:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+signoff: $(NETLIST) $(PLACED_DEF)
+	signoff run $(CONFIG) -j $(THREADS)
+
+ci: equiv check-floorplan early bench
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(SYNTH_DIR)/*.v $(SYNTH_DIR)/*.txt $(SYNTH_DIR)/*.tsv $(SYNTH_DIR)/*.log $(SYNTH_DIR)/stages \
+	  $(SYNTH_DIR)/hints $(EQUIV_DIR) $(BUILD)/flow $(STAMPS)

@@ -1,0 +1,65 @@
+# Concarneau-DOF scan shift mode
+
+# Clocks
+# One tester clock drives both clock ports, so the chains may pass between the two clock trees
+create_clock -name scan_clk -period 10000 [get_ports {clk pclk}]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan enable is high in shift mode and low in functional mode, so the scan muxes select scan data, every clock
+# gate is open and every SRAM enable is held low here
+set_case_analysis 1 [get_ports scan_en]
+
+# Outside drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The SRAM macros have a typical view only, so they take twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_256x256}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_256x256}]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival scan_clk]
+
+# Scan chains
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$tester -max 3000 $scan_inputs
+set_input_delay {*}$tester -min 0 $scan_inputs
+set_output_delay {*}$tester -max 3000 $scan_outputs
+set_output_delay {*}$tester -min 0 $scan_outputs
+
+# Functional ports, held still by the tester but timed so that no path is left open
+set data_inputs [get_ports {rd_arready rd_rvalid rd_rdata* rd_rid* rd_rresp* rd_rlast
+  wr_awready wr_wready wr_bvalid wr_bid* wr_bresp*
+  frm_start_valid frm_start_tag* frm_done_ready
+  apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set data_outputs [get_ports {rd_arvalid rd_araddr* rd_arid* rd_arlen* rd_arsize* rd_arburst* rd_rready
+  wr_awvalid wr_awaddr* wr_awid* wr_awlen* wr_awsize* wr_awburst* wr_wvalid wr_wdata* wr_wstrb* wr_wlast wr_bready
+  frm_start_ready frm_done_valid frm_done_tag* frm_done_error
+  apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$tester -max 3000 $data_inputs
+set_input_delay {*}$tester -min 0 $data_inputs
+set_output_delay {*}$tester -max 3000 $data_outputs
+set_output_delay {*}$tester -min 0 $data_outputs
+
+# Resets
+# On the way to a handshake output, through an AND, the resets count from the tester clock
+set_input_delay {*}$tester -max 3000 [get_ports {rst_n presetn}]
+set_input_delay {*}$tester -min 0 [get_ports {rst_n presetn}]
+# Into the synchronizers the resets stay asynchronous, bounded to one core period as in functional mode
+set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n presetn}] -to [get_cells {u_rst_core.stage1* u_rst_apb.stage1*}]
+# The synchronizers absorb any hold violation of an asynchronous edge
+set_false_path -hold -from [get_ports {rst_n presetn}] -to [get_cells {u_rst_core.stage1* u_rst_apb.stage1*}]
+
+# Clock trees
+# In shift mode the scan muxes select SI, so the configuration that crosses from the APB tree into the deeper
+# core tree is never captured, and a hold check on it would only ask for buffers that serve no purpose
+set_false_path -hold -from [get_cells {u_cfg_sync.committed* u_cfg_sync.request*}] \
+  -to [get_cells {u_cfg_sync.cfg_pending* u_cfg_sync.u_sync_request.stage1*}]
