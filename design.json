@@ -31,7 +31,28 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "dof_tb",
+    "files": ["tb/dof_tb_pkg.sv", "tb/dof_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=pace4k",
+      "+test=crop",
+      "+test=coef",
+      "+test=axi_stress",
+      "+test=axi_stress +seed=7",
+      "+test=axi_error",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_mix +verilator+rand+reset+2",
+      "+test=idle",
+      "+test=regs"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/dof_model.py",
   "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_256x256"],

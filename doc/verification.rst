@@ -1,0 +1,198 @@
+Concarneau-DOF verification
+===========================
+
+The sign-off testbench ``dof_tb`` drives ``dof`` through its ports only. It holds a source frame in a memory model
+behind the AXI read port, collects the output behind the AXI write port, programs the registers over APB and starts
+frames through the frame handshake. Every output byte is compared with a reference computed by the bench from the
+Function section of the specification, and every port is checked against the rules of the interface document.
+
+The bench consists of these files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/dof_tb_pkg.sv``
+     - Configuration type, register images, the source memory and the reference computation. Also the idle flag
+       that the SRAM models read.
+   * - ``tb/dof_tb.sv``
+     - Clocks, resets, AXI read and write slaves, APB master, frame handshake monitor and every protocol check.
+   * - ``tb/dof_tb_runs.svh``
+     - The runs, one task each.
+   * - ``sim/fakeram_256x64.v``, ``sim/fakeram_256x128.v``, ``sim/fakeram7_256x256.v``
+     - Models of the three SRAM macros with the kit's pins. A write stores ``wd_in``, a read returns the old word
+       one cycle later, and ``rd_out`` goes unknown after a cycle with ``ce_in`` low.
+   * - ``sim/kit_cells.sv``
+     - A latch-based model of the kit clock gate, for runs outside sign-off. Sign-off builds kit cells from
+       Liberty instead.
+
+Running the bench
+-----------------
+
+Sign-off builds the bench with ``verilator --binary --timing`` and runs it once for each entry of the bench's
+plusargs in ``design.json``, with ``+period_ns`` added last. To build it yourself on the RTL, use the file list of
+``design.json``, then the SRAM models and the clock gate model:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -Itb --top-module dof_tb -j 2 \
+     --Mdir build/tb/obj tb/dof_tb_pkg.sv <RTL files> sim/*.v sim/kit_cells.sv tb/dof_tb.sv
+   build/tb/obj/Vdof_tb +test=crop +period_ns=0.909
+
+Run the bench from the project root, because the coefficient run reads ``tests/cases``. A run prints its
+progress, ``FIGURE`` lines where it has figures, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A failure line
+gives the simulation time and what was expected and seen. The run stops 200 cycles after its first failure.
+``+seed=N`` changes the random choices (default 1).
+
+The same file list also builds in the four-state simulator (see ``tools/``), where the bench runs unchanged.
+
+The SRAM models must be named as the macros' models in the sign-off configuration. They import
+``dof_tb_pkg``, and the idle and pace runs fail when the SRAM enable check has not run.
+
+Runs
+----
+
+All runs together take about 6 seconds in Verilator on the RTL, well inside the 40 second budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it does
+   * - workload
+     - Two 7680 x 128 frames, full crop, started at the 8K120 pace: after each done the bench waits
+       ``busy (1 / 0.905 - 1)`` cycles. Prints ``pixels_per_kcycle`` over the busy cycles and fails below 3620.
+       This run gives the full-load activity for power.
+   * - pace4k
+     - Two 3840 x 8 frames at the 4K60 pace (11.3% busy), with the SRAM enable check between frames.
+   * - crop
+     - Eleven crops: width 32 and 96, origin x equal to 2 mod 4, origin y at 0 and at the bottom edge, full frames,
+       a 7 x 13 tile source, a single tile row, a 4320-row source, and a crop ending at the right edge.
+   * - coef
+     - Random coefficients for both phases, saturating coefficients, dither off, then every case listed in
+       ``tests/cases/cases.txt``.
+   * - axi_stress
+     - Runs twice, with seeds 1 and 7. Heavy random stalls on every channel, interleaved and non-interleaved read data, back-to-back bursts, read
+       latency up to 800 cycles and write responses held up to 600 cycles.
+   * - axi_error
+     - SLVERR and DECERR on reads and writes, then three rejected configurations, then a clean frame. Checks the
+       done error bit, the ERROR bits and their write-1-to-clear.
+   * - core_reset
+     - ``rst_n`` alone for 8 cycles in mid-frame, with ``frm_start_valid`` raised in the first cycle after it and no
+       reprogramming. The same with half a new configuration written to the staging registers. Then a core reset
+       at every clock cycle of a commit crossing. Each following frame must use the committed configuration.
+   * - apb_reset
+     - ``presetn`` alone for 4 ``pclk`` cycles in mid-frame, with an APB read in the first cycle after it. Checks
+       the reset values, that the running frame completes and that the next frame runs from the kept pending
+       configuration. Then an APB reset at 14 points of a commit crossing: the frame must use the old or the new
+       configuration as a whole.
+   * - reset_mix
+     - Starts from a random state (``+verilator+rand+reset+2``) with both resets held from time 0 for their minimum
+       lengths. Then both resets together, in either order, at every clock cycle of a commit crossing. The
+       design must then hold either no configuration (the frame start is refused) or the committed one whole.
+   * - idle
+     - Three 1024 x 8 frames with a 60,000-cycle idle gap. Prints ``idle_start_ns`` and ``idle_end_ns`` for the
+       power scripts.
+   * - regs
+     - Reset values, write and read of every register with its field mask, address bits 1:0 ignored, read-only
+       registers, unmapped addresses, a commit refused while one is in flight, a staging write during a commit,
+       STATUS during a frame and a commit during a frame.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``pixels_per_kcycle``
+     - workload
+     - Output pixels per 1,000 cycles from the start handshake to the done handshake, over both frames.
+       Must reach 3,620.
+   * - ``cycles``
+     - workload
+     - Busy cycles of one 7680 x 128 frame.
+   * - ``workload_busy_pct``, ``workload_start_ns``, ``workload_end_ns``
+     - workload
+     - Busy share and the time window of the two frame periods, for full-load power.
+   * - ``pace4k_pixels_per_kcycle``, ``pace4k_busy_pct``, ``pace4k_start_ns``, ``pace4k_end_ns``
+     - pace4k
+     - The same at the 4K60 pace.
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - idle
+     - A window of 60,000 cycles with no frame in flight and both clocks running.
+
+Checks on every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Area
+     - Checks
+   * - Output data
+     - Every 32-byte word written is compared with the reference. A word outside the crop, a word written twice
+       or a word missing at done fails.
+   * - Read traffic
+     - The tile reads follow the order of the specification's tile fetch exactly (luma then chroma for each tile
+       column, step by step). ``arlen`` 15 for ID 0 and 7 for ID 1, ``arsize`` 5, INCR, no 4 KB crossing, at most
+       16 bursts outstanding per ID.
+   * - Write traffic
+     - Bursts in row-group order, ``awlen`` 1, ``awsize`` 5, INCR, ID 0, 64-byte aligned, all strobes, ``wlast``
+       on the second beat, W never offered before its AW, at most 16 bursts waiting for a response.
+   * - Handshakes
+     - Valid and payload stable until ready on AR, AW, W and frame done. ``frm_start_ready`` low while a frame is
+       in flight.
+   * - Frame done
+     - Tag equal to the start tag, error bit equal to the bench's record of error responses and rejection, no read
+       or write outstanding. FRAMES counts the frame and ERROR shows its error bits.
+   * - Resets
+     - No handshake completes on any port at a clock edge with its reset input low. Every valid and ready output
+       is low at those edges and at the two synchronizer edges after release. ``wr_bready`` and ``apb_pready`` are
+       high from the fourth edge after release.
+   * - APB
+     - Setup phase before access, address and data stable through the access phase, no ``penable`` without
+       ``psel``. Read data and ``pslverr`` are known when ``pready`` is high.
+   * - Other outputs
+     - Control outputs known after reset, ``scan_out`` zero.
+   * - SRAM enable
+     - In the idle and pace runs, no macro has ``ce_in`` high while no frame is in flight.
+
+The SRAM enable check is done inside the SRAM models: ``dof_tb_pkg::idle_window`` is set by the bench from two
+cycles after a frame's done until the next start, and each model checks ``ce_in`` at its own clock edges and in
+the middle of every cycle of the free clock. The second check is needed because a gated macro clock gives no edge
+in idle.
+
+Reference
+---------
+
+The reference reads the source through the same tile addressing as the design, from a 4 MB window that holds
+16-bit containers. It computes, for each crop row, the luma samples and the vertical chroma filter with edge
+replication and the COEF registers (all four taps, since the design is built with ``TAPS = 4``), then runs
+Floyd-Steinberg along the row with distance 1 for Y and 2 for C, the clamps of ``q`` and ``e``, and zero error
+outside the crop and above the first row. With dither off every error is zero. The bytes are packed as YUYV into
+32-byte words keyed by address, together with the expected read and write burst sequences.
+
+For a model-generated case the bench loads the registers, the source image and the expected output from
+``tests/cases``, compares its own reference with the expected output and reports any difference, then checks the
+design against the case file.
+
+Where a reset can leave either of two configurations pending, the bench builds both and picks the one whose
+first tile read matches. The two always differ in their base addresses.
+
+Known gaps
+----------
+
+- The race between a commit and a frame start in the same cycle is not driven. Commits are checked before and
+  during frames only.
+- FRAMES wrapping at 65,536 frames is not reached.
+- The latency from a frame start to STATUS.BUSY is not bounded by the specification, so the bench polls for it.
+- ``rd_rlast`` is driven correctly but never wrong, although the design counts beats.
+- Scan mode is held off.
