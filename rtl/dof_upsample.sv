@@ -29,7 +29,7 @@ module dof_upsample
   output logic [3:0][9:0]  out_chroma
 );
 
-  localparam int STAGES = 3;
+  localparam int STAGES = 4;
 
   // With fewer taps the ones nearest the output position stay.
   localparam int TAP_LO = (TAPS == 2) ? 1 : 0;
@@ -91,36 +91,68 @@ module dof_upsample
     localparam int PHASE = r % 2;
     localparam int ROW0  = r / 2;
 
-    logic signed [17:0] product [TAP_LO:TAP_HI];
+    logic signed [12:0] part_hi [TAP_LO:TAP_HI];
+    logic signed [12:0] part_lo [TAP_LO:TAP_HI];
     logic signed [19:6] acc;
     logic signed [19:0] acc_next;
     logic [9:0]         chroma_next;
 
-    // Multiply each kept tap
+    // Multiply each kept tap in two halves of the sample, five bits each, so that a multiply fits the cycle
+    // beside the wire from the line buffers; the halves are joined in the pair sums.
     for (genvar k = TAP_LO; k <= TAP_HI; k++) begin : g_tap
       logic signed [7:0]  coef;
-      logic signed [10:0] sample;
-      logic signed [17:0] product_next;
+      logic signed [5:0]  sample_hi;
+      logic signed [5:0]  sample_lo;
+      logic signed [12:0] part_hi_next;
+      logic signed [12:0] part_lo_next;
 
       assign coef         = coef_q[PHASE][k];
-      assign sample       = {1'b0, in_rows[ROW0 + k]};
-      assign product_next = coef * sample;
+      assign sample_hi    = {1'b0, in_rows[ROW0 + k][9:5]};
+      assign sample_lo    = {1'b0, in_rows[ROW0 + k][4:0]};
+      assign part_hi_next = coef * sample_hi;
+      assign part_lo_next = coef * sample_lo;
 
       always_ff @(posedge clk) begin
-        if (in_adv && in_real) product[k] <= product_next;
+        if (in_adv && in_real) begin
+          part_hi[k] <= part_hi_next;
+          part_lo[k] <= part_lo_next;
+        end
       end
     end
 
-    // Add the products and the rounding constant
+    // Add the products in pairs, with the rounding constant in the first pair
+    logic signed [19:0] pair_lo;
+    logic signed [19:0] pair_hi;
+    logic signed [19:0] pair_lo_next;
+    logic signed [19:0] pair_hi_next;
+
     always_comb begin
-      acc_next = 20'sd32;
+      logic signed [19:0] high;
+      logic signed [19:0] low;
+      pair_lo_next = 20'sd32;
+      pair_hi_next = 20'sd0;
       for (int k = TAP_LO; k <= TAP_HI; k++) begin
-        acc_next = acc_next + 20'(product[k]);
+        high = 20'(part_hi[k]);
+        low  = 20'(part_lo[k]);
+        if (k < TAP_LO + 2)
+          pair_lo_next = pair_lo_next + (high <<< 5) + low;
+        else
+          pair_hi_next = pair_hi_next + (high <<< 5) + low;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (real_col[0]) acc <= acc_next[19:6];
+      if (real_col[0]) begin
+        pair_lo <= pair_lo_next;
+        pair_hi <= pair_hi_next;
+      end
+    end
+
+    // Add the pairs
+    assign acc_next = pair_lo + pair_hi;
+
+    always_ff @(posedge clk) begin
+      if (real_col[1]) acc <= acc_next[19:6];
     end
 
     // Shift and clamp to 10 bits
@@ -135,7 +167,7 @@ module dof_upsample
     end
 
     always_ff @(posedge clk) begin
-      if (real_col[1]) chroma[r] <= chroma_next;
+      if (real_col[2]) chroma[r] <= chroma_next;
     end
   end
 
