@@ -31,7 +31,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Gate clocks from register enables
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16
 
 # Keep the units as groups of cells, for counts by unit. The wrappers and synchronizers are flattened, so
 # the constraints name their cells alike before and after synthesis.
