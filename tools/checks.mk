@@ -3,7 +3,7 @@
 CHECKS_DIR := $(BUILD)/checks
 LAYOUT_DIR ?= $(BUILD)/pnr
 PLACED_DEF ?= $(LAYOUT_DIR)/placed.def
-PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
 SRAM_MODELS := $(foreach macro,$(MACROS),sim/$(macro).v)
 SIM_THREADS := 2
 
@@ -25,7 +25,7 @@ check-gating: $(GATING_NETLIST)
 
 # Kit cell models for netlist runs, one copy per flavour. Every flop and latch output gets 50 ps, so that a
 # zero-delay clock tree cannot race the data behind it. The primitives are shared, behind the models' own guards.
-KIT_MODELS := $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
+KIT_MODELS := $(filter-out %/dff.v,$(wildcard $(KIT_DIR)/verilog/stdcell/*.v))
 CELL_MODEL_LIST := $(CHECKS_DIR)/cells/models.f
 $(CELL_MODEL_LIST): $(KIT_MODELS)
 	rm -rf $(CHECKS_DIR)/cells && mkdir -p $(CHECKS_DIR)/cells
@@ -72,16 +72,16 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODEL_LIST)
 CLOCK_DEF ?= $(PLACED_DEF)
 SPEF_SS ?=
 SPEF_FF ?=
-KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
 corner_libs = $(foreach group,AO_$(1)_nldm_211120.lib.gz INVBUF_$(1)_nldm_220122.lib.gz OA_$(1)_nldm_211120.lib.gz \
   SIMPLE_$(1)_nldm_211120.lib.gz SEQ_$(1)_nldm_220123.lib, \
-  $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst _$(1),_$(vt)_$(1),$(group)))) \
-  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+  $(foreach vt,LVT SLVT,$(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(subst _$(1),_$(vt)_$(1),$(group)))) \
+  $(foreach macro,$(MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib)
 
 # clock_tree_run MODE, SDC, CORNER: a shell command whose status is the check's
 clock_tree_run = ( CLOCK_TREE_MODE=$1 CLOCK_TREE_SDC=$2 CLOCK_TREE_CORNER=$3 CLOCK_TREE_DEF=$(CLOCK_DEF) \
-  CLOCK_TREE_SPEF="$(SPEF_$3)" CLOCK_TREE_RC=$(PLATFORM_DIR)/setRC.tcl \
+  CLOCK_TREE_SPEF="$(SPEF_$3)" CLOCK_TREE_RC=$(KIT_DIR)/setRC.tcl \
   CLOCK_TREE_LEFS="$(KIT_LEFS)" CLOCK_TREE_LIBS="$(call corner_libs,$3)" \
   openroad -no_init -no_splash -threads $(SIM_THREADS) -exit scripts/clock_tree.tcl \
   > $(CHECKS_DIR)/clock_tree_$1_$3.log 2>&1; status=$$?; \
@@ -98,18 +98,20 @@ clock-tree: $(CLOCK_DEF) $(FUNC_SDC) $(SHIFT_SDC)
 	$(call clock_tree_run,shift,$(SHIFT_SDC),FF) || status=1; \
 	exit $$status
 
-# Idle and 4K60 power against full load, at the slow corner with extracted parasitics. The windows come from
-# the bench's FIGURE lines, in ns, as FILE@START:END.
+# Idle and 4K60 power against full load, at the slow corner with extracted parasitics. Each window is read from
+# the FIGURE lines in the log of the bench run that wrote the activity, unless WINDOW_* gives it as START:END in ns.
 POWER_NETLIST ?= $(LAYOUT_DIR)/dof_final.v
 POWER_SPEF ?= $(LAYOUT_DIR)/dof_SS.spef
-POWER_SCOPE ?= dof_tb/u_dut
+POWER_SCOPE ?= dof_tb/dut
 ACTIVITY_FULL ?= $(CHECKS_DIR)/power/workload.vcd
 ACTIVITY_IDLE ?= $(CHECKS_DIR)/power/idle.vcd
 ACTIVITY_PARTIAL ?= $(CHECKS_DIR)/power/pace4k.vcd
-WINDOW_FULL ?=
-WINDOW_IDLE ?=
-WINDOW_PARTIAL ?=
-with_window = $(1)$(if $(2),@$(2))
+figure = $(shell sed -n 's/^FIGURE $(2) //p' $(1) 2>/dev/null | head -1)
+bench_window = $(call figure,$(basename $(1)).log,$(2)_start_ns):$(call figure,$(basename $(1)).log,$(2)_end_ns)
+WINDOW_FULL ?= $(call bench_window,$(ACTIVITY_FULL),workload)
+WINDOW_IDLE ?= $(call bench_window,$(ACTIVITY_IDLE),idle)
+WINDOW_PARTIAL ?= $(call bench_window,$(ACTIVITY_PARTIAL),pace4k)
+with_window = $(1)$(if $(filter-out :,$(2)),@$(2))
 
 power-ratio: $(POWER_NETLIST) $(POWER_SPEF) $(ACTIVITY_FULL) $(ACTIVITY_IDLE) $(ACTIVITY_PARTIAL)
 	@mkdir -p $(CHECKS_DIR)/power
