@@ -28,6 +28,7 @@ PLACED_DEF := $(LAYOUT_DIR)/placed.def
 STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
+include tools/checks.mk
 
 # Content stamps: $(call stamp,NAME,FILES) names a file that is rewritten only when the names or the content of
 # FILES change, so that a stage is redone on a real edit and not on a touched date
@@ -73,12 +74,12 @@ early-synth: $(NETLIST)
 	signoff run $(CONFIG) -j $(THREADS) --early $(NETLIST)
 
 bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 signoff: $(NETLIST) $(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS)
 
-ci: equiv check-floorplan early bench
+ci: equiv check-floorplan early check-vt check-gating xcheck bench
 
 versions:
 	@$(TOOL_VERSIONS)
