@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at SS (0.63 V, 100 C) with the SDC's 5% derate and
+27 ps uncertainty, ideal clocks before the clock tree. Hold is at FF once a tree exists. Overflow is global-route
+overflow, DRC the router's violation count. Area is standard-cell area (scan flops included) without macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 20 9 9 8 9 7 10 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - P1
+     - 6903ee4 (before)
+     - detailed placement
+     - -20.7
+     - -28.9
+     - not run
+     - not run
+     - not run
+     - 38,133
+     - 8,100
+   * - P2
+     - 6903ee4 (before)
+     - detailed placement
+     - -28.8
+     - -44.9
+     - not run
+     - not run
+     - not run
+     - 37,767
+     - 8,090
+   * - P3
+     - fe0869b
+     - detailed placement
+     - +50.3
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 37,885
+     - 8,096
+
+Records
+-------
+
+- P1 to P3: placement of the trial netlist (``placement.rst``).
