@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Slack is setup at SS (0.63 V, 100 C) with the SDC's 5% derate and
 27 ps uncertainty, ideal clocks before the clock tree. Hold is at FF once a tree exists. Overflow is global-route
-overflow, DRC the router's violation count. Area is standard-cell area (scan flops included) without macros.
+overflow, DRC the router's violation count. Cells are synthesized cells. Area is the synthesized standard-cell
+area counted as scan flops, without taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ overflow, DRC the router's violation count. Area is standard-cell area (scan flo
      - not run
      - not run
      - 38,133
-     - 8,100
+     - not recorded
    * - P2
      - 6903ee4 (before)
      - detailed placement
@@ -38,7 +39,7 @@ overflow, DRC the router's violation count. Area is standard-cell area (scan flo
      - not run
      - not run
      - 37,767
-     - 8,090
+     - not recorded
    * - P3
      - fe0869b
      - detailed placement
