@@ -63,6 +63,10 @@ $(PLACED_DEF): $(FLOORPLAN_DEF)
 	@echo "placement"
 	$(run_placement)
 
+# Netlist of the placed, stitched design, for the scan shift simulation
+$(LAYOUT_DIR)/dof_stitched.v: $(PLACED_DEF) scripts/def_netlist.tcl
+	DOF_DEF=$(PLACED_DEF) DOF_NETLIST=$@ openroad -no_init -exit scripts/def_netlist.tcl
+
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --start $(LAYOUT_DIR)/def/5_pins.def
 
