@@ -112,4 +112,5 @@ it. Run names are the bench's (Verification).
        beats are still due, leaving ``rd_rready`` frozen.
      - serious
      - Done waits for the last write response and for every read burst's last beat.
-     - ``crop`` with width 96 at x = 0, and ``axi_stress`` with late read beats; the bench counts every read beat.
+     - ``crop`` with width 96 at x = 66 and 130, whose last tile is partly used, and ``axi_stress`` with random
+       read latency; the bench fails a done that arrives with a read burst outstanding.
