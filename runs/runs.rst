@@ -54,4 +54,6 @@ area counted as scan flops, without taps and macros.
 Records
 -------
 
+- Size of the first full synthesis and the choice of ``TAPS`` (``synthesis.rst``).
 - P1 to P3: placement of the trial netlist (``placement.rst``).
+- Trial clock tree on an earlier placed netlist (``trial_clock_tree.rst``).
