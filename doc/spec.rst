@@ -234,6 +234,23 @@ it runs the transfer again with the committed set. On an APB reset the request i
 before the committed set, so the core sees the request fall while the data is still stable and never captures a
 mixture.
 
+Floorplan and clocking
+----------------------
+
+The core is a 1.6:1 rectangle whose area is the synthesized cell area (flops counted as their scan twins), the
+taps and the macros over 52%. With 8,096 um2 of cells, 277 um2 of taps and 19,599 um2 of macros this gives a core
+of 293.4 x 183.3 um. The line buffers stand in two columns at the west facing a 25 um channel, the tile buffers
+in three pairs under the fetch at the north, the error line at the south under the dither lanes, and the packer
+along the middle of the east edge. Every macro has its pins on its left edge and is placed R0 or MY with the pins
+facing a channel. The floorplan document gives every position and its rule.
+
+The clock enters at the southwest corner, and the root gate stands beside the pin. From there the farthest
+registers are about 480 um of wire away, at the northeast. Counted on the kit's figures, a path there takes
+20 ps from the port, 64 ps through the root gate, 116 ps through three trunk stages on M7, 52 ps through a local
+gate and 100 ps through three leaf levels, 352 ps before derate, against a cap of 350 ps. The tree therefore runs
+its trunk on M7 and M6 under a non-default rule, uses SLVT clock buffers and gates, and balances every gated
+branch, and no clock path passes more than two gates.
+
 Sizes and budgets
 -----------------
 
