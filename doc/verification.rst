@@ -54,7 +54,7 @@ The SRAM models must be named as the macros' models in the sign-off configuratio
 Runs
 ----
 
-All runs together take about 6 seconds in Verilator on the RTL, well inside the 40 second budget.
+All runs together take about 7 seconds in Verilator on the RTL, well inside the 40 second budget.
 
 .. list-table::
    :header-rows: 1
@@ -70,25 +70,31 @@ All runs together take about 6 seconds in Verilator on the RTL, well inside the 
      - Two 3840 x 8 frames at the 4K60 pace (11.3% busy), with the SRAM enable check between frames.
    * - crop
      - Eleven crops: width 32 and 96, origin x equal to 2 mod 4, origin y at 0 and at the bottom edge, full frames,
-       a 7 x 13 tile source, a single tile row, a 4320-row source, and a crop ending at the right edge.
+       a 7 x 13 tile source, a single tile row, a 4320-row source, and a crop ending at the right edge. Then two
+       frames with tile addresses across a 32 MB boundary, one with a luma tile and one with a chroma tile placed
+       exactly on it, and tile rows on both sides.
    * - coef
      - Random coefficients for both phases, saturating coefficients, dither off, then every case listed in
        ``tests/cases/cases.txt``.
    * - axi_stress
-     - Runs twice, with seeds 1 and 7. Heavy random stalls on every channel, interleaved and non-interleaved read data, back-to-back bursts, read
-       latency up to 800 cycles and write responses held up to 600 cycles.
+     - Runs twice, with seeds 1 and 7. Heavy random stalls on every channel, interleaved and non-interleaved read
+       data, back-to-back bursts, read latency up to 800 cycles and write responses held up to 600 cycles.
+       ``rd_rlast`` takes random values on every beat, since the design counts beats.
    * - axi_error
-     - SLVERR and DECERR on reads and writes, then three rejected configurations, then a clean frame. Checks the
-       done error bit, the ERROR bits and their write-1-to-clear.
+     - SLVERR and DECERR on reads and writes, then three rejected configurations, then seven crops whose
+       ``y + height`` is exactly the source height or one row group more (crop y of 8, 12, 4300 and 4312), then a
+       clean frame. Checks the done error bit, the ERROR bits and their write-1-to-clear.
    * - core_reset
      - ``rst_n`` alone for 8 cycles in mid-frame, with ``frm_start_valid`` raised in the first cycle after it and no
        reprogramming. The same with half a new configuration written to the staging registers. Then a core reset
        at every clock cycle of a commit crossing. Each following frame must use the committed configuration.
    * - apb_reset
-     - ``presetn`` alone for 4 ``pclk`` cycles in mid-frame, with an APB read in the first cycle after it. Checks
-       the reset values, that the running frame completes and that the next frame runs from the kept pending
-       configuration. Then an APB reset at 14 points of a commit crossing: the frame must use the old or the new
-       configuration as a whole.
+     - ``presetn`` alone for 4 ``pclk`` cycles in mid-frame, with a STATUS read in the first cycle after it that
+       must show BUSY and LOADED. Checks the reset values, that the running frame completes and that the next
+       frame runs from the kept pending configuration. Then an APB reset at 14 points of a commit crossing: the
+       first STATUS read must show LOADED alone, and the frame must use the old or the new configuration as a
+       whole. Then an APB reset at 6 points of a commit, while the core acknowledges it, followed by a commit in
+       the first access: the core must load the reset values of the staging registers and reject the frame.
    * - reset_mix
      - Starts from a random state (``+verilator+rand+reset+2``) with both resets held from time 0 for their minimum
        lengths. Then both resets together, in either order, at every clock cycle of a commit crossing. The
@@ -99,7 +105,8 @@ All runs together take about 6 seconds in Verilator on the RTL, well inside the 
    * - regs
      - Reset values, write and read of every register with its field mask, address bits 1:0 ignored, read-only
        registers, unmapped addresses, a commit refused while one is in flight, a staging write during a commit,
-       STATUS during a frame and a commit during a frame.
+       STATUS during a frame and a commit during a frame. Then 18 commits raced against a frame start, which is
+       raised from 11 ``clk`` cycles before the commit completes on APB to 6 cycles after it.
 
 Figures
 -------
@@ -173,26 +180,64 @@ in idle.
 Reference
 ---------
 
-The reference reads the source through the same tile addressing as the design, from a 4 MB window that holds
-16-bit containers. It computes, for each crop row, the luma samples and the vertical chroma filter with edge
-replication and the COEF registers (all four taps, since the design is built with ``TAPS = 4``), then runs
-Floyd-Steinberg along the row with distance 1 for Y and 2 for C, the clamps of ``q`` and ``e``, and zero error
-outside the crop and above the first row. With dither off every error is zero. The bytes are packed as YUYV into
-32-byte words keyed by address, together with the expected read and write burst sequences.
+The reference reads the source through the same tile addressing as the design, from an 8 MB window that holds
+16-bit containers. The window starts 4 MB below a 32 MB boundary, and a read outside it fails. For each crop row
+the reference computes the luma samples and the vertical chroma filter with edge replication and the COEF
+registers (all four taps, since the design is built with ``TAPS = 4``), then runs Floyd-Steinberg along the row
+with distance 1 for Y and 2 for C, the clamps of ``q`` and ``e``, and zero error outside the crop and above the
+first row. With dither off every error is zero. The bytes are packed as YUYV into 32-byte words keyed by
+address, together with the expected read and write burst sequences.
 
 For a model-generated case the bench loads the registers, the source image and the expected output from
 ``tests/cases``, compares its own reference with the expected output and reports any difference, then checks the
 design against the case file.
 
-Where a reset can leave either of two configurations pending, the bench builds both and picks the one whose
-first tile read matches. The two always differ in their base addresses.
+Where a reset or a commit racing a frame start can leave either of two configurations pending, the bench builds
+both and picks the one whose first tile read matches. The two always differ in their base addresses. When a
+commit races a start, the configuration that was committed must be used by the following frame, so the choices
+chain from one frame to the next.
 
 Known gaps
 ----------
 
-- The race between a commit and a frame start in the same cycle is not driven. Commits are checked before and
-  during frames only.
 - FRAMES wrapping at 65,536 frames is not reached.
 - The latency from a frame start to STATUS.BUSY is not bounded by the specification, so the bench polls for it.
-- ``rd_rlast`` is driven correctly but never wrong, although the design counts beats.
 - Scan mode is held off.
+- The core clock always runs at its period, so a configuration handshake that meets a stopped or slow core clock
+  is not driven.
+
+Surviving mutants
+-----------------
+
+The mutation check of sign-off catches 28 of the 30 mutants drawn over all modules and 18 of the 20 drawn in
+control logic. It leaves the mutants below alive. Each of them changes no port under the clocks and resets of the
+interface document, so they stay listed with their reasons instead of getting a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port shows it
+   * - ``dof_raster.sv``, ``col_x`` of an empty column is 1 instead of 0
+     - The line buffer uses ``x`` only on data columns, and the skew rebuilds the positions of lanes 1 to 3 from
+       the row starts of real columns. In lane 0 of the dither the value only clears the first-column flag of the
+       empty column, which changes the error of that column alone. The next real column in lane 0 is always
+       column 0 of a row, which takes no error from the left, and lane 1 never adds the error of a column that is
+       not real (the design's ``a_window`` assertion, which holds on every run).
+   * - ``dof_cfg_sync.sv``, the ``pclk`` synchronizer of the acknowledge ignores the APB reset
+     - The synchronizer differs from a reset one only at the first ``pclk`` edge after the reset, where it
+       holds the acknowledge sampled at the last reset edge. The reset clears the request at its first edge, at
+       least three ``pclk`` cycles earlier, and the core drops the acknowledge within four ``clk`` cycles of the
+       request falling. A probe on the internal signals, outside the bench, saw 137 APB reset releases over
+       the runs, none of them with the acknowledge high.
+   * - ``dof_dither_lane.sv``, lane 3 loses its last-column flag while the lanes stand still
+     - Lane 3 runs 15 issued columns behind lane 0, so the flag of its last column is held in the precompute
+       stage only between columns 14 and 15 of the next row group, or between the last two of the 16 pad
+       columns of a 32-pixel crop. The raster stops only before the first column of a group of four, a row or a
+       32-column segment, and it issues pad and flush columns back to back, so the lanes never stand still
+       there. A probe found no such cycle on any run after the first reset.
+   * - ``dof_fetch.sv``, the luma tile carry is registered in every state except ``S_NEXT``
+     - ``S_NEXT`` is entered only from ``S_ISSUE_C``, which leaves ``tile_y`` alone, so the carry held through
+       ``S_NEXT`` is the one that ``S_NEXT`` would register. The mutant is equivalent. The crop run places
+       tiles on a 32 MB boundary, where a lost carry gives a wrong read address.

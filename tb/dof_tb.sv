@@ -264,6 +264,7 @@ module dof_tb;
   int rd_lat_min    = 16;
   int rd_lat_max    = 60;
   bit rd_interleave = 1;
+  bit rd_last_random = 0;
   int rd_error_at   = -1;
   bit [1:0] rd_error_resp = SLVERR;
 
@@ -286,7 +287,7 @@ module dof_tb;
   function automatic bit [255:0] src_beat(bit [39:0] addr);
     bit [255:0] beat;
     for (int i = 0; i < 16; i++)
-      beat[16 * i +: 16] = src16[addr[21:1] + 21'(i)];
+      beat[16 * i +: 16] = src16[src_index(addr) + 22'(i)];
     return beat;
   endfunction
 
@@ -349,7 +350,7 @@ module dof_tb;
           fail($sformatf("AR len %0d for ID %0d", rd_arlen, id));
         if ({1'b0, rd_araddr[11:0]} + 13'(32 * (rd_arlen + 1)) > 13'd4096)
           fail($sformatf("read burst at %h crosses 4 KB", rd_araddr));
-        if (rd_araddr[39:22] != src_window)
+        if (!src_inside(rd_araddr))
           fail($sformatf("read at %h outside the source memory", rd_araddr));
         if (!frame_active)
           fail($sformatf("read at %h with no frame in flight", rd_araddr));
@@ -419,7 +420,7 @@ module dof_tb;
           rd_rvalid <= 1;
           rd_rid <= 4'(pick);
           rd_rdata <= src_beat(burst.addr + 40'(32 * burst.sent));
-          rd_rlast <= burst.sent == burst.beats - 1;
+          rd_rlast <= rd_last_random ? 1'($urandom_range(1)) : 1'(burst.sent == burst.beats - 1);
           rd_rresp <= (burst.error_beat == burst.sent) ? burst.resp : OKAY;
         end else begin
           rd_rvalid <= 0;
@@ -951,9 +952,9 @@ module dof_tb;
         bit [39:0] y = c.y_base + 40'(t) * 40'(c.y_stride) + 40'(512 * k);
         bit [39:0] ch = c.c_base + 40'(t) * 40'(c.c_stride) + 40'(256 * k);
         for (int i = 0; i < 256; i++)
-          src16[y[21:1] + 21'(i)] = random_sample();
+          src16[src_index(y) + 22'(i)] = random_sample();
         for (int i = 0; i < 128; i++)
-          src16[ch[21:1] + 21'(i)] = random_sample();
+          src16[src_index(ch) + 22'(i)] = random_sample();
       end
   endfunction
 
@@ -999,7 +1000,7 @@ module dof_tb;
       $readmemh({"tests/cases/", name, "_src.memh"}, case_image);
       foreach (case_image[i])
         for (int j = 0; j < 16; j++)
-          src16[21'(16 * i + j)] = case_image[i][16 * j +: 16];
+          src16[22'(16 * i + j)] = case_image[i][16 * j +: 16];
       src_window = 0;
       c = regs_to_cfg(regs);
 
@@ -1086,7 +1087,7 @@ module dof_tb;
     apb_pwdata = 0;
     scan_en = 0;
     scan_in = 0;
-    src_window = 18'h2_A5B3;
+    src_window = 18'h2_A5B7;
 
     $display("test %s seed %0d clk %0.3f ns", test, seed, period_ns);
     case (test)

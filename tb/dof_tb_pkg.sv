@@ -25,10 +25,21 @@ package dof_tb_pkg;
     bit [31:0] coef1;
   } cfg_t;
 
-  // Source memory: a 4 MB window of 16-bit containers, byte address bits 21:1
+  // Source memory: an 8 MB window of 16-bit containers from a 4 MB aligned base. Case files fill the
+  // first 4 MB.
   localparam int SRC_WORDS = 131072;
-  bit [15:0] src16 [SRC_WORDS * 16];
+  bit [15:0] src16 [SRC_WORDS * 32];
   bit [17:0] src_window;
+
+  function automatic bit src_inside(bit [39:0] addr);
+    bit [39:0] offset = addr - {src_window, 22'h0};
+    return offset < 40'h80_0000;
+  endfunction
+
+  function automatic bit [21:0] src_index(bit [39:0] addr);
+    bit [39:0] offset = addr - {src_window, 22'h0};
+    return offset[22:1];
+  endfunction
 
   // Expected traffic of the frame being prepared
   typedef struct {
@@ -128,12 +139,12 @@ package dof_tb_pkg;
   // Source samples
   function automatic int luma(cfg_t c, int row, int col);
     bit [39:0] a = c.y_base + 40'(row / 4) * 40'(c.y_stride) + 40'((col / 64) * 512 + (row % 4) * 128 + (col % 64) * 2);
-    return int'(src16[a[21:1]][15:6]);
+    return int'(src16[src_index(a)][15:6]);
   endfunction
 
   function automatic int chroma(cfg_t c, int crow, int s);
     bit [39:0] a = c.c_base + 40'(crow / 2) * 40'(c.c_stride) + 40'((s / 64) * 256 + (crow % 2) * 128 + (s % 64) * 2);
-    return int'(src16[a[21:1]][15:6]);
+    return int'(src16[src_index(a)][15:6]);
   endfunction
 
   function automatic int clamp(int v, int lo, int hi);

@@ -24,6 +24,7 @@
     rd_lat_min = 16;
     rd_lat_max = 60;
     rd_interleave = 1;
+    rd_last_random = 0;
     aw_ready_pct = 100;
     w_ready_pct = 100;
     b_lat_min = 2;
@@ -121,6 +122,7 @@
 
   task automatic run_crop();
     cfg_t c;
+    bit [39:0] boundary;
     int tag = 8'h20;
     int crops [11][6] = '{
       '{448, 52, 2, 0, 32, 4},
@@ -142,6 +144,22 @@
       c = make_cfg(crops[i][0], crops[i][1], crops[i][2], crops[i][3], crops[i][4], crops[i][5]);
       c.dither = (i % 4) != 3;
       done_ready_pct = (i % 2) ? 40 : 100;
+      fill_source(c);
+      config_commit(c);
+      run_frame(c, 8'(tag++));
+    end
+
+    // The address adders are split at 16 bits of tile units, so put a luma tile and then a chroma tile
+    // exactly on a 32 MB boundary, with rows on both sides of it.
+    $display("tile addresses across a 32 MB boundary");
+    boundary = {src_window, 22'h0} + 40'h40_0000;
+    for (int i = 0; i < 2; i++) begin
+      c = make_cfg(512, 16, 66, 4, 384, 12);
+      if (i == 0)
+        c.y_base = boundary - 40'(2 * c.y_stride) - 40'(3 * 512);
+      else
+        c.c_base = boundary - 40'(c.c_stride) - 40'(5 * 256);
+      done_ready_pct = 100;
       fill_source(c);
       config_commit(c);
       run_frame(c, 8'(tag++));
@@ -191,7 +209,9 @@
     fill_source(c);
     config_commit(c);
 
-    $display("stalls on every channel, interleaved reads");
+    // The design counts beats, so rd_rlast carries random values in this run.
+    $display("stalls on every channel, interleaved reads, random rd_rlast");
+    rd_last_random = 1;
     ar_ready_pct = 40;
     rd_gap_pct = 40;
     rd_lat_min = 1;
@@ -239,6 +259,15 @@
     cfg_t c;
     cfg_t bad;
     bit [31:0] data;
+    int limits [7][4] = '{
+      '{64, 16, 8, 8},
+      '{64, 16, 8, 12},
+      '{64, 16, 12, 4},
+      '{64, 16, 12, 8},
+      '{64, 4316, 4312, 4},
+      '{64, 4316, 4312, 8},
+      '{64, 4316, 4300, 20}
+    };
     watchdog_cycles = 500_000;
     set_quiet_memory();
     power_up();
@@ -296,6 +325,15 @@
     bad.src_w = 8192 + 64;
     config_commit(bad);
     run_frame(bad, 8'h65);
+
+    $display("crop y + height at the source height and one row group over");
+    foreach (limits[i]) begin
+      bad = make_cfg(limits[i][0], limits[i][1], 0, limits[i][2], 32, limits[i][3]);
+      if (cfg_valid(bad))
+        fill_source(bad);
+      config_commit(bad);
+      run_frame(bad, 8'(8'h68 + i));
+    end
 
     $display("clean frame after errors");
     config_commit(c);
@@ -420,18 +458,15 @@
     start_frame(8'h91);
     wait_cycles(400);
     apb_reset(4);
-    apb_access(0, ID, 0, data, err, 1);
-    if (data != ID_VALUE || err)
-      fail($sformatf("first access after the APB reset reads ID %08h, pslverr %b", data, err));
+    apb_access(0, STATUS, 0, data, err, 1);
+    if (data != 32'h5 || err)
+      fail($sformatf("first access after the APB reset reads STATUS %08h, pslverr %b, expected BUSY and LOADED",
+                     data, err));
+    apb_expect(ID, ID_VALUE, "second access after the APB reset");
     frames_expected = 0;
     check_reset_values("APB reset in mid-frame");
     if (!frame_active)
       fail("frame ended before the register checks");
-    data = 0;
-    for (int i = 0; i < 10 && data[2:0] != 3'b101; i++)
-      apb_read(STATUS, data);
-    if (data[2:0] != 3'b101)
-      fail($sformatf("STATUS %08h during the frame after the APB reset, expected BUSY and LOADED", data));
     wait_done(frame_limit(a));
     check_counters(0);
 
@@ -451,18 +486,39 @@
       apb_reset_after(1.3 + 4.1 * k);
       frames_expected = 0;
 
-      // LOADED reaches STATUS through a synchronizer that the APB reset clears
-      data = 0;
-      for (int i = 0; i < 10 && !data[2]; i++)
-        apb_read(STATUS, data);
-      if (!data[2])
-        fail($sformatf("STATUS %08h after an APB reset, the core lost its pending configuration", data));
+      apb_read(STATUS, data);
+      if (data != 32'h4)
+        fail($sformatf("STATUS %08h on the first read after an APB reset, expected LOADED alone", data));
       expect_frame(a);
       candidates = '{a, x};
       start_frame(8'(8'hA0 + k));
       wait_done(frame_limit(a));
       check_counters(0);
       a = frame_cfg;
+    end
+
+    // The reset clears the staging registers, so the commit carries their reset values and the frame
+    // after it must be rejected.
+    $display("APB reset while the core acknowledges a commit, then a commit at the first access");
+    for (int k = 0; k < 6; k++) begin
+      cfg_t cleared;
+      bit [31:0] words [REG_COUNT];
+      write_config(a);
+      apb_write(CTRL, 1);
+      apb_reset_after(0.5 + 3.0 * k);
+      apb_access(1, CTRL, 1, data, err, 1);
+      if (err)
+        fail("commit refused at the first access after an APB reset");
+      frames_expected = 0;
+      wait_status(32'h6, 32'h4, 200, "commit after an APB reset");
+      for (int i = 0; i < REG_COUNT; i++)
+        words[i] = (reg_offset(i) == DITHER) ? 32'h1 :
+                   (reg_offset(i) == COEF_P0) ? 32'h0000_4000 :
+                   (reg_offset(i) == COEF_P1) ? 32'hFC24_24FC : 32'h0;
+      cleared = regs_to_cfg(words);
+      run_frame(cleared, 8'(8'hB8 + k));
+      config_commit(a);
+      run_frame(a, 8'(8'hC8 + k));
     end
   endtask
 
@@ -578,6 +634,7 @@
   // ------------------------------------------------------------------
 
   task automatic run_regs();
+    cfg_t loaded;
     bit [31:0] data;
     bit [31:0] value;
     bit [31:0] snapshot [REG_COUNT];
@@ -679,4 +736,37 @@
     apb_read(STATUS, data);
     if (data[2:0] != 3'b100)
       fail($sformatf("STATUS %08h after the frames, expected LOADED", data));
+
+    // Each frame must run with the configuration that was loaded or the one being committed, as a whole.
+    // Since the next start has to find the new one, the choices chain from frame to frame. The start is
+    // raised from 11 cycles before the commit completes on APB to 6 cycles after, around the capture.
+    $display("commit against a frame start, one clock cycle apart");
+    loaded = make_cfg(64, 4, 0, 0, 32, 4);
+    fill_source(loaded);
+    config_commit(loaded);
+    for (int k = 0; k < 18; k++) begin
+      cfg_t incoming = loaded;
+      incoming.y_base = loaded.y_base ^ 40'h800;
+      incoming.c_base = loaded.c_base ^ 40'h400;
+      incoming.coef0 = random_coef();
+      incoming.dither = k % 2;
+      fill_source(incoming);
+      write_config(incoming);
+      expect_frame(loaded);
+      candidates = '{loaded, incoming};
+      fork
+        apb_write(CTRL, 1);
+        begin
+          @(posedge pclk);
+          @(posedge pclk);
+          wait_cycles(k);
+          start_frame(8'(k));
+        end
+      join
+      wait_done(frame_limit(loaded));
+      check_counters(0);
+      wait_status(32'h6, 32'h4, 200, "commit against a frame start");
+      loaded = incoming;
+    end
+    run_frame(loaded, 8'hFF);
   endtask
