@@ -50,16 +50,7 @@ set_output_delay {*}$tester -max 3000 $data_outputs
 set_output_delay {*}$tester -min 0 $data_outputs
 
 # Resets
-# On the way to a handshake output, through an AND, the resets count from the tester clock
+# The tester holds both resets released while it shifts, so no reset path is timed in this mode
+set_case_analysis 1 [get_ports {rst_n presetn}]
 set_input_delay {*}$tester -max 3000 [get_ports {rst_n presetn}]
 set_input_delay {*}$tester -min 0 [get_ports {rst_n presetn}]
-# Into the synchronizers the resets stay asynchronous, bounded to one core period as in functional mode
-set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n presetn}] -to [get_cells {u_rst_core.stage1* u_rst_apb.stage1*}]
-# The synchronizers absorb any hold violation of an asynchronous edge
-set_false_path -hold -from [get_ports {rst_n presetn}] -to [get_cells {u_rst_core.stage1* u_rst_apb.stage1*}]
-
-# Clock trees
-# In shift mode the scan muxes select SI, so the configuration that crosses from the APB tree into the deeper
-# core tree is never captured, and a hold check on it would only ask for buffers that serve no purpose
-set_false_path -hold -from [get_cells {u_cfg_sync.committed* u_cfg_sync.request*}] \
-  -to [get_cells {u_cfg_sync.cfg_pending* u_cfg_sync.u_sync_request.stage1*}]
