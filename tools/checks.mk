@@ -98,25 +98,5 @@ clock-tree: $(CLOCK_DEF) $(FUNC_SDC) $(SHIFT_SDC)
 	$(call clock_tree_run,shift,$(SHIFT_SDC),FF) || status=1; \
 	exit $$status
 
-# Idle and 4K60 power against full load, at the slow corner with extracted parasitics. Each window is read from
-# the FIGURE lines in the log of the bench run that wrote the activity, unless WINDOW_* gives it as START:END in ns.
-POWER_NETLIST ?= $(LAYOUT_DIR)/dof_final.v
-POWER_SPEF ?= $(LAYOUT_DIR)/dof_SS.spef
-POWER_SCOPE ?= dof_tb/dut
-ACTIVITY_FULL ?= $(CHECKS_DIR)/power/workload.vcd
-ACTIVITY_IDLE ?= $(CHECKS_DIR)/power/idle.vcd
-ACTIVITY_PARTIAL ?= $(CHECKS_DIR)/power/pace4k.vcd
-figure = $(shell sed -n 's/^FIGURE $(2) //p' $(1) 2>/dev/null | head -1)
-bench_window = $(call figure,$(basename $(1)).log,$(2)_start_ns):$(call figure,$(basename $(1)).log,$(2)_end_ns)
-WINDOW_FULL ?= $(call bench_window,$(ACTIVITY_FULL),workload)
-WINDOW_IDLE ?= $(call bench_window,$(ACTIVITY_IDLE),idle)
-WINDOW_PARTIAL ?= $(call bench_window,$(ACTIVITY_PARTIAL),pace4k)
-with_window = $(1)$(if $(filter-out :,$(2)),@$(2))
-
-power-ratio: $(POWER_NETLIST) $(POWER_SPEF) $(ACTIVITY_FULL) $(ACTIVITY_IDLE) $(ACTIVITY_PARTIAL)
-	@mkdir -p $(CHECKS_DIR)/power
-	python3 scripts/power_ratio.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --sdc $(FUNC_SDC) \
-	  --libs "$(call corner_libs,SS)" --scope $(POWER_SCOPE) --work $(CHECKS_DIR)/power \
-	  --full $(call with_window,$(ACTIVITY_FULL),$(WINDOW_FULL)) \
-	  --idle $(call with_window,$(ACTIVITY_IDLE),$(WINDOW_IDLE)) \
-	  --partial $(call with_window,$(ACTIVITY_PARTIAL),$(WINDOW_PARTIAL)) | tee $(CHECKS_DIR)/power/power_ratio.log
+# Idle and 4K60 power against full load: the rule and its activity runs are in power.mk, which the Makefile
+# includes after this file
