@@ -29,6 +29,7 @@ STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/power.mk
 
 # Content stamps: $(call stamp,NAME,FILES) names a file that is rewritten only when the names or the content of
 # FILES change, so that a stage is redone on a real edit and not on a touched date

@@ -102,6 +102,21 @@ def cut_vcd(source, target, window):
         writer.write(f"#{last - first}\n")
 
 
+def read_annotation(report):
+    """Pins annotated from the activity file, and pins left unannotated."""
+    annotated = unannotated = None
+    for line in report.splitlines():
+        words = line.split()
+        if len(words) == 2 and words[1].isdigit():
+            if words[0] in ("vcd", "saif"):
+                annotated = int(words[1])
+            elif words[0] == "unannotated":
+                unannotated = int(words[1])
+    if annotated is None or unannotated is None:
+        raise ReadError("the annotation report cannot be read")
+    return annotated, unannotated
+
+
 def read_power(report):
     groups = {}
     for line in report.splitlines():
@@ -130,6 +145,10 @@ def main():
     parser.add_argument("--partial", required=True, help="activity of the 4K60 window")
     parser.add_argument("--idle-limit", type=float, default=15.0, help="percent of full load")
     parser.add_argument("--partial-limit", type=float, default=30.0, help="percent of full load")
+    parser.add_argument("--min-annotated", type=float, default=95.0,
+                        help="percent of pins that the activity file must annotate")
+    parser.add_argument("--estimate", action="store_true",
+                        help="mark the figures as estimates, for parasitics that were not extracted")
     parser.add_argument("--top", default="dof")
     parser.add_argument("--timer", default="sta")
     args = parser.parse_args()
@@ -156,44 +175,74 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
-    # Read the power of each window in a session of its own
-    power = {}
+    # Cut each VCD to its window
+    activities = {}
     for name, (path, window) in windows.items():
         activity = path
         if window:
             activity = work / f"{name}_window.vcd"
-            print(f"power_ratio: cutting {path} to {activity}")
+            print(f"power_ratio: cutting {path} to {activity}", flush=True)
             try:
                 cut_vcd(path, activity, window)
             except (OSError, ValueError, ReadError) as error:
                 fail(f"{name}: {error}")
+        activities[name] = activity
+
+    # Read the power of each window in a timer session of its own, the three at once
+    sessions = {}
+    for name, activity in activities.items():
         reader = "read_saif" if activity.suffix == ".saif" else "read_vcd"
         script = work / f"{name}.tcl"
         script.write_text("".join(f"read_liberty {lib}\n" for lib in libs) + f"""read_verilog {args.netlist}
 link_design {args.top}
 read_sdc {args.sdc}
 read_spef {args.spef}
+report_parasitic_annotation
 {reader} -scope {args.scope} {activity}
 report_activity_annotation
 report_power -digits 6
 """)
         log = work / f"{name}.log"
-        print(f"power_ratio: {args.timer} {script}")
+        print(f"power_ratio: {args.timer} {script}", flush=True)
         try:
-            result = subprocess.run([args.timer, "-no_init", "-no_splash", "-exit", str(script)],
-                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=3600)
-        except (OSError, subprocess.TimeoutExpired) as error:
-            fail(f"{name}: the timer did not run to its end: {error}")
-        log.write_text(result.stdout)
-        if result.returncode != 0 or re.search(r"^Error", result.stdout, flags=re.M):
-            fail(f"{name}: the timer failed (exit {result.returncode}), see {log}")
+            sessions[name] = (subprocess.Popen([args.timer, "-no_init", "-no_splash", "-exit", str(script)],
+                                               stdout=open(log, "w"), stderr=subprocess.STDOUT), log)
+        except OSError as error:
+            fail(f"{name}: the timer did not start: {error}")
+
+    # Stop the other sessions before failing on one
+    def stop(message):
+        for process, _ in sessions.values():
+            if process.poll() is None:
+                process.kill()
+        fail(message)
+
+    power = {}
+    for name, (process, log) in sessions.items():
         try:
-            power[name] = read_power(result.stdout)
+            status = process.wait(timeout=3600)
+        except subprocess.TimeoutExpired:
+            stop(f"{name}: the timer did not finish within an hour, see {log}")
+        text = log.read_text()
+        if status != 0 or re.search(r"^Error", text, flags=re.M):
+            stop(f"{name}: the timer failed (exit {status}), see {log}")
+        try:
+            power[name] = read_power(text)
+            annotated, unannotated = read_annotation(text)
         except ReadError as error:
-            fail(f"{name}: {error}, see {log}")
-        for line in result.stdout.splitlines():
-            if "annotated" in line.lower():
-                print(f"    {line.strip()}")
+            stop(f"{name}: {error}, see {log}")
+        share = 100.0 * annotated / max(1, annotated + unannotated)
+        print(f"power_ratio: {name}: {annotated} pins annotated, {unannotated} not ({share:.1f}%)")
+        if share < args.min_annotated:
+            stop(f"{name}: {share:.1f}% of the pins annotated, {args.min_annotated}% needed, see {log}")
+
+    # Show what the parasitics left out, which the timer only warns of
+    for line in text.splitlines():
+        if re.match(r"Found \d+ (partially )?unannotated drivers", line):
+            print(f"power_ratio: parasitics: {line.strip()}")
+    missing = len(re.findall(r"^Warning 1652: .* not found", text, flags=re.M))
+    if missing:
+        print(f"power_ratio: parasitics: {missing} SPEF nodes not found in the netlist, see {log}")
 
     # Compare standard-cell power, macros and pads left out
     print(f"  {'window':8s} {'total (mW)':>11s} {'macros (mW)':>12s} {'cells (mW)':>11s} {'share':>7s} {'limit':>6s}")
@@ -209,7 +258,9 @@ report_power -digits 6
             failures += verdict == "FAIL"
         print(f"  {name:8s} {1e3 * power[name]['Total'][3]:11.3f} {1e3 * power[name]['Macro'][3]:12.3f} "
               f"{1e3 * cells[name]:11.3f} {share:6.1f}% {'' if limit is None else f'{limit:5.0f}%'} {verdict}")
-    print(f"power_ratio: {'FAIL' if failures else 'PASS'}")
+    if args.estimate:
+        print("power_ratio: ESTIMATE, the parasitics were estimated, not extracted")
+    print(f"power_ratio: {'FAIL' if failures else 'PASS'}{' (estimate)' if args.estimate else ''}")
     return 1 if failures else 0
 
 
