@@ -5,9 +5,11 @@ The block is a 1.6:1 rectangle that starts placement at 52% utilization, cells a
 line buffers stand in two columns at the west, the tile buffers in three pairs under the fetch at the north and
 the error line on the south edge under the dither lanes. The clock enters at the southwest corner, AXI read on
 the north edge, AXI write on the east edge, and APB with the frame handshake on the south edge near the clock.
-Every flop is a scan flop on one of 16 chains. The layout scripts are in ``flow/`` and take their positions from
-the outline, so the floorplan follows the netlist until RTL freeze. The figures below are from the netlist in
-which some units are still stand-ins (15,108 flops).
+Every flop is a scan flop on one of 16 chains. The clock tree starts at the root clock gate beside the clock
+pin, and signals route on M2 to M7. The layout scripts are in ``flow/`` and take their positions from the outline,
+so the floorplan follows the netlist until RTL freeze. The outline and macro figures below are from the netlist in
+which some units are still stand-ins (15,108 flops), and the placement, clock tree and routing figures from the
+current netlist (15,515 flops).
 
 Outline
 -------
@@ -101,7 +103,7 @@ their ranges after a first placement without pins.
      - Range
    * - ``clk``
      - south
-     - 1 um from the southwest corner of the core
+     - first M5 track 1 um or more from the southwest corner of the core, 0.6 um long inside the die
    * - ``rd_*`` (324)
      - north
      - from the east side of the line buffers to the east side of the tile buffers
@@ -204,8 +206,9 @@ otherwise rebuild it as a chain of 18 levels.
 Flow and files
 --------------
 
-The flow runs from the project root with ``make floorplan`` and ``make place``. The hooks in
-``flow/config.mk`` write a DEF after each stage to ``build/pnr/def/``, because sign-off reads DEF.
+The flow runs from the project root with ``make floorplan``, ``make place``, ``make cts``, ``make route`` and
+``make gds``. The hooks in ``flow/config.mk`` write a DEF after each stage to ``build/pnr/def/``, because sign-off
+reads DEF.
 
 .. list-table::
    :header-rows: 1
@@ -223,15 +226,26 @@ The flow runs from the project root with ``make floorplan`` and ``make place``. 
    * - ``5_pins``
      - pin placement, the design as placement starts
    * - ``6_global_place``
-     - global placement
+     - global placement, with the root clock gate fixed at the corner
    * - ``7_scan_stitch``
      - chain stitching
    * - ``8_detail_place``
      - placement repair and detailed placement, also copied to ``build/pnr/placed.def``
    * - ``9_cts``
-     - trial clock tree
+     - clock tree, SRAM clocks, APB tree delay, timing repair
+   * - ``10_global_route``
+     - global route and its timing repair
+   * - ``11_route``
+     - detailed route
+   * - ``12_fill``
+     - filler and decap cells
+   * - ``13_final``
+     - final database, also copied to ``build/pnr/final.def``
+   * - ``14_eco``
+     - timing ECO on the routed design (``make eco`` only)
 
-The flow also writes ``build/pnr/outline.txt`` (the derivation above) and ``build/pnr/scan_chains.txt``.
+The flow also writes ``build/pnr/outline.txt`` (the derivation above) and ``build/pnr/scan_chains.txt``, and
+``make gds`` copies the merged GDS to ``build/pnr/final.gds``. Sign-off reads ``final.def`` and ``final.gds``.
 
 To check the placed design against this floorplan, run::
 
@@ -242,17 +256,21 @@ aspect (1.6 +- 0.01), the orientation, pin side and keep-out of each macro, the 
 layers of the supply straps, and the chains traced through the netlist of the DEF. It exits 1 on any fault,
 or when a file is missing.
 
-To draw the placed design and to time it at one corner, run::
+To draw a layout and to time it at one corner, run::
 
-    QT_QPA_PLATFORM=offscreen DOF_DEF=build/pnr/placed.def DOF_IMAGE=build/pnr/placed.png \
+    QT_QPA_PLATFORM=offscreen DOF_DEF=build/pnr/final.def DOF_IMAGE=build/pnr/final.png \
         openroad -no_init -exit flow/image.tcl
     DOF_DEF=build/pnr/placed.def DOF_SDC=constraints/dof_func.sdc DOF_FLOW=flow DOF_CORNER=SS \
         openroad -no_init -threads 4 -exit flow/timing.tcl
 
-Set ``DOF_TREE=1`` to time a DEF with a clock tree with propagated clocks.
+Set ``DOF_TREE=1`` to time a DEF with a clock tree with propagated clocks, and ``DOF_SPEF`` to read extracted
+parasitics in place of the placement estimate. In shift mode the timer passes no rising edge through a clock
+gate whose test enable is held at 1, so it leaves the gated registers untimed, and only sign-off times them.
 
 Placed timing
 -------------
+
+Placement is timed with ideal clocks at both corners (``CORNERS = slow fast``).
 
 .. list-table::
    :header-rows: 1
@@ -260,48 +278,223 @@ Placed timing
    * - Figure (SS, ideal clocks, func mode)
      - Placed
    * - Worst setup slack
-     - -12.8 ps
+     - 16.6 ps
    * - Total negative slack
-     - -23.3 ps
-   * - Failing endpoints
-     - 2
+     - 0 ps
    * - Worst path
-     - ``u_frame_ctrl.cfg_active[25]`` to ``u_upsample.g_lane[2].product[3][16]``
+     - ``wr_awvalid`` output, from its register to the port budget
+   * - Worst register path
+     - 31.5 ps, into ``u_upsample.g_lane[0].pair_hi[18]``
 
-The worst paths are the upsample coefficient multiplies. A coefficient leaves the active configuration in the
-frame control, passes about 165 ps of tap selection in the filter, and then a partial product select, nine full
-adders and two majority gates before the product register. Registering the selected coefficients inside the
-filter, where they stay constant through a frame, takes the selection and the wire from the frame control off
-these paths. Placement alone moves this slack by about 20 ps from one netlist to the next.
+The worst register paths are the upsample coefficient multiplies. A coefficient leaves the active configuration
+in the frame control, passes about 165 ps of tap selection in the filter, and then a partial product select,
+nine full adders and two majority gates before the product register. Placement alone moves this slack by about
+20 ps from one netlist to the next.
 
-Trial clock tree
-----------------
+Clock tree
+----------
 
-The trial tree is the tree builder's own, with SLVT buffers, every clock gate moved to SLVT, clock wires
-estimated on M5, and no timing repair. It is not yet the planned trunk from ``u_cg_root`` on M7 and M6.
+The core clock enters at the southwest corner and meets the root gate ``u_cg_root.u_icg`` (ICGx2, SLVT) first.
+The gate is fixed in the first row beside the ``clk`` pin before global placement, so the tree starts at the corner
+and the gate's enable logic is placed near it. Behind the root gate each unit has its local gates, and no register
+is behind more than two gates. Only the reset synchronizers, the frame handshake, the configuration receiver and
+the gate enables hang on ``clk`` directly.
+
+The tree builder is given the clock ports, so it builds the tree behind every gate and balances the gated branches
+against the free ones. Before it runs, every clock gate is moved to SLVT and sized for its own registers, so that
+a gate drives them without a buffer level of its own.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (``core_clk``, 5% derate)
-     - SS
-     - FF
-   * - Insertion at the registers
-     - 296 to 376 ps
-     - 204 to 269 ps
-   * - Skew
-     - 80 ps
-     - 65 ps
-   * - Worst setup slack
-     - -64.4 ps
-     - 149.8 ps
-   * - Worst hold slack (before hold repair)
-     - -60.0 ps
-     - -50.8 ps
+   * - Registers behind a gate
+     - Gate
+   * - up to 8
+     - ICGx2
+   * - 9 to 20
+     - ICGx3
+   * - 21 to 32
+     - ICGx4
+   * - more
+     - ICGx5
 
-Insertion misses the 350 ps cap by 26 ps at the slow corner, at the fetch registers under the north edge, the
-farthest point from the clock pin. The placer puts ``u_cg_root`` in the middle of the core, 110 ps down the tree
-from the pin, and five buffer levels follow it. The enable of ``u_cg_root`` comes from registers at the leaves of
-its own tree, so its gating check sees 268 ps of skew, though it still meets with 365 ps to spare. The worst setup
-paths after the tree are the upsample multiplies above, which also lose 66 ps to skew because the frame control
-registers sit on a late branch. The trunk from the root gate is the next step.
+The tree uses the SLVT buffers BUFx4, BUFx8 and BUFx12f. Clock nets that reach no register, gate or macro clock
+pin form the trunk and route on M6 and M7 (``MIN_CLK_ROUTING_LAYER``), and the upper levels carry the tree
+builder's non-default rule of double spacing. Leaf wires are estimated with the resistance of M5. The routed trunk
+has 2,860 um of wire, 98% of it on M6 and M7.
+
+The SRAM clock pins are taken off the tree before it is built and hung on the register tree afterwards, because
+the tree builder would give them a tree of their own. Each SRAM clock pin loads 25 fF, so each SRAM gets a BUFx8
+of its own beside its pin, fed from the nearest leaf net that drives clock gates. The buffer stands in for the
+gate delay, and the SRAM clock comes a few picoseconds before its registers, which eases hold at the SRAM inputs.
+The nearest such leaf of ``u_line2`` and ``u_line3`` is about 48 um away.
+
+In shift mode one tester clock drives both ``clk`` and ``pclk``, and the port budgets count from the mean arrival
+of all registers. The APB tree is about 150 ps shorter than the core tree, so its read data missed output hold by
+up to 42 ps in shift mode. After the tree is built, BUFx2 SLVT delay buffers go in at the ``pclk`` port one at a
+time until the mean insertion of the APB registers reaches that of the core registers at the slow corner. The
+current netlist takes 10 of them.
+
+Insertion and skew are measured with ``scripts/clock_tree.tcl`` at every register and SRAM clock pin, func mode,
+with the 5% derate. Routed figures use the extraction of the final report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - After the tree
+     - After global route
+     - Routed
+   * - ``core_clk``, SS
+     - 286.7 to 331.8 ps, skew 45.2 ps
+     - 279.8 to 329.2 ps, skew 49.4 ps
+     - 266.7 to 314.5 ps, skew 47.8 ps
+   * - ``core_clk``, FF
+     - 187.2 to 219.6 ps, skew 32.4 ps
+     - 181.6 to 219.7 ps, skew 38.1 ps
+     - 173.7 to 208.4 ps, skew 34.7 ps
+   * - ``apb_clk``, SS
+     - 257.8 to 268.0 ps, skew 10.2 ps
+     - 256.8 to 270.7 ps, skew 13.8 ps
+     - 256.2 to 270.1 ps, skew 13.9 ps
+
+The limits are 350 ps of insertion and 80 ps of skew. At SS the registers stand at 267 to 300 ps and the SRAMs at
+271 to 289 ps, but for ``u_line2`` at 315 ps, whose buffer hangs on the far leaf above.
+
+Each step below was judged with the same script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Seen before
+     - After (``core_clk``, SS)
+   * - Root gate fixed at the corner
+     - trial tree: gate mid-core, 296 to 376 ps, skew 80 ps (M5 estimate)
+     - 343 to 378 ps, skew 35 ps (M5 estimate)
+   * - Gates sized, SRAMs on the nearest leaf
+     - a BUFx4 leaf with an SRAM on it took 64 ps, SRAMs up to 502 ps
+     - SRAMs on a BUFx8 of their own, 316 to 381 ps, skew 65 ps (M5 estimate)
+   * - Trunk on M6 and M7, routed and extracted
+     - the M5 estimate prices the trunk at M5's resistance
+     - 233 to 304 ps, skew 71 ps
+   * - SRAM buffer fed from a gate leaf, not the net above it
+     - SRAMs at 233 to 304 ps, 25 to 34 ps before the registers
+     - 266 to 315 ps, skew 48 ps
+   * - APB tree delayed to the core tree
+     - APB tree at 123 to 137 ps, shift output hold -42 ps
+     - 257 to 270 ps, shift hold met
+
+Timing repair
+-------------
+
+After the tree the clock stage reads the constraints again with ``::clock_tree_built`` set, so that the port
+budgets count from the mean arrival of the registers, and then repairs setup and hold at the slow and the fast
+corner. ``SKIP_CTS_REPAIR_TIMING`` keeps the flow's own repair, which would run on the budgets of ideal clocks,
+from running first. The stage then reads the shift constraints, repairs hold alone, and reads the functional
+constraints again, because in shift mode the chains and the configuration crossing pass between the two trees
+under one clock. The shift constraints are read without their case analysis on ``scan_en`` there, because the
+timer passes no rising edge through a clock gate whose test enable is held at 1. The shift repair must come after
+the functional one, which resizes every cell and took out the buffers that only shift mode needs (294 shift
+hold misses of up to 34 ps in the other order). Global route repairs setup and hold again in the functional mode
+on its wire estimates. Hold is repaired to a margin of 5 ps
+(``HOLD_SLACK_MARGIN``). The fakeram inputs need 50 ps of hold by their timing views at every corner.
+
+Most hold buffers sit on the scan paths, where a flop feeds the next flop of its chain directly. Neighbours in a
+chain are often on different branches of the tree, and the 5% derate on 250 ps of unshared clock path alone
+takes about 25 ps of hold. A margin of 10 ps took 10,935 hold buffers and left 4.3 ps of routed hold slack at FF.
+A margin of 5 ps took 7,084 and left 5.4 ps. The shift repair after the tree adds 854 more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, SS
+     - Hold WNS, FF
+     - TNS
+     - Cells
+     - Utilization
+   * - Placement (ideal clocks)
+     - 16.6 ps
+     - not timed
+     - 0
+     - 41,613
+     - 52%
+   * - Clock tree and repair
+     - 17.6 ps
+     - 5.4 ps
+     - 0
+     - 48,221
+     - 54%
+   * - Global route and repair
+     - 19.1 ps
+     - 6.7 ps
+     - 0
+     - 49,678
+     - 54%
+   * - Detailed route, extracted
+     - 21.7 ps
+     - 0.1 ps
+     - 0
+     - 49,678
+     - 54%
+   * - Timing ECO, extracted
+     - 21.7 ps
+     - 5.2 ps
+     - 0
+     - 49,682
+     - 54%
+
+Cells exclude taps, fillers and macros, and utilization counts cells and macros over the core. The routed design
+has 1,181 clock buffers (13 for the SRAMs and 10 on ``pclk``), 7,121 hold buffers and 6.3% SLVT cells.
+
+The APB tree is balanced at the slow corner. Its delay buffers lose more delay at the fast corner than the
+wire-laden core tree, so there it stands about 22 ps early. Sign-off then finds 16 ends of the configuration
+crossing (``u_cfg_sync.committed`` to ``cfg_pending``) up to 1.8 ps short of hold in shift mode at FF, where the
+flow's own timing reads them as met. Balancing at the fast corner instead left 17 of them short by up to 5 ps
+after routing, and a 20 ps margin on the shift repair took 10,867 more hold buffers and still left one.
+
+Routing
+-------
+
+Signals route on M2 to M7, with M1 for pin access only, and M8 and M9 carry power only. Global route ends with no
+overflow. Its tightest place is the 4 um gap between ``u_line0`` and ``u_line2`` at the mouth of the line buffer
+channel (102% of what detailed routing can fill, with no edge over its tracks). The routed picture shows the
+same: the 25 um channel between the two line buffer columns, which carries the wires of all four line buffers,
+is the densest area of the die.
+
+Detailed route ends with no violations. ASAP7 has no antenna rules, and ``check_antennas`` finds nothing. Filler
+and decap cells of both flavours then fill every row, and the flow merges the GDS with KLayout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed
+   * - Global route overflow
+     - 0
+   * - Router violations
+     - 0
+   * - Antenna violations
+     - 0
+   * - Signal wire
+     - 436,000 um, 515,000 vias
+
+The clock pin is an M5 pin 0.024 um wide on an M5 track. A 0.048 um pin off the track broke the M5 width table
+and the on-track rule.
+
+Timing ECO
+----------
+
+``make eco`` runs ``flow/eco.tcl`` on the routed database as a flow variant of its own. It reads the base run's
+extraction, or sign-off's parasitics of that layout when ``DOF_ECO_SPEF_SLOW`` and ``DOF_ECO_SPEF_FAST`` name
+them. It repairs only the ends that miss setup or come within 4 ps of missing hold (``DOF_ECO_HOLD_MARGIN``), in
+the functional mode and then for hold in shift mode, and keeps nothing in hand at the others. It then legalizes the new cells, drops the
+wires of every net whose pins changed or moved, routes them in an incremental global and detailed route, and fills
+the rows again. The result is written as the fill stage of the variant, whose final report and GDS replace
+``build/pnr/final.def`` and ``build/pnr/final.gds``. Extraction runs only after the database is written, because
+it drops the router's patches.
+
+On the current layout the ECO found two functional ends within the margin and four shift-mode hold misses (the
+worst 18 ps). It put in 4 buffers and routed 12 nets again without violations in about 30 seconds. A trial with a
+10 ps hold margin put in 3,124 buffers and routed them without violations as well.

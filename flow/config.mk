@@ -23,6 +23,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 # Libraries, corner and runs
 export ASAP7_USE_VT = LVT SLVT
 export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export NUM_CORES    = 4
 export OR_SEED      = 1
 
@@ -58,18 +61,39 @@ export POST_IO_PLACEMENT_TCL = $(DOF_FLOW)/stage_io_pins.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER     = M7
 
 # Placement, scan enable tree and chains
 export PLACE_DENSITY         = 0.62
 export DOF_SCAN_CHAINS       = 16
-export PRE_GLOBAL_PLACE_TCL  = $(DOF_FLOW)/scan_enable.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(DOF_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(DOF_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DOF_FLOW)/stage_detail_place.tcl
 
-# Clock tree (trial)
+# Clock tree
+export DOF_SDC                = $(DOF_ROOT)/constraints/dof_func.sdc
+export DOF_SHIFT_SDC          = $(DOF_ROOT)/constraints/dof_shift.sdc
+export DOF_SRAM_CLOCK_BUFFER  = BUFx8_ASAP7_75t_SL
+export DOF_APB_DELAY_BUFFER   = BUFx2_ASAP7_75t_SL
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DOF_FLOW)/cts.tcl
 export POST_CTS_TCL           = $(DOF_FLOW)/stage_cts.tcl
+
+# Timing repair after the tree and at global route
+export HOLD_SLACK_MARGIN  = 5
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(DOF_FLOW)/stage_global_route.tcl
+
+# Detailed route and fill
+export POST_DETAIL_ROUTE_TCL = $(DOF_FLOW)/stage_route.tcl
+export POST_FILLCELL_TCL     = $(DOF_FLOW)/stage_fill.tcl
+
+# Final database
+export POST_FINAL_REPORT_TCL = $(DOF_FLOW)/stage_final.tcl
+
+# Timing ECO on the routed design. Sign-off's extraction reads the crossing paths of shift mode a few
+# picoseconds worse than the flow's, so the ECO keeps a small hold margin.
+export DOF_ECO_HOLD_MARGIN = 4

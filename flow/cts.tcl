@@ -1,15 +1,39 @@
 # Clock tree settings
+source $::env(DOF_FLOW)/util.tcl
 
-# Estimate clock wires on M5, whose resistance is well under the platform's clock figure
+set block [ord::get_db_block]
+
+# Estimate leaf clock wires on M5, whose resistance is well under the platform's clock figure
 set_wire_rc -clock -layer M5
 
-# Move every clock gate to SLVT, as the clock buffers are
-set swapped 0
-foreach inst [[ord::get_db_block] getInsts] {
+# Move every clock gate to SLVT and size it for its own registers, so that a gate with a few dozen
+# registers drives them without a buffer level of its own
+set sized 0
+foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_(L|R)$} $name -> cell]} {
-    $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
-    incr swapped
+  if {![regexp {^ICGx[0-9]+_ASAP7_75t_(L|R|SL)$} $name]} {
+    continue
   }
+  if {[$inst getName] == "u_cg_root.u_icg"} {
+    $inst swapMaster [dof_find_master ICGx2_ASAP7_75t_SL]
+    continue
+  }
+  set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  set drive [expr {$loads <= 8 ? 2 : $loads <= 20 ? 3 : $loads <= 32 ? 4 : 5}]
+  $inst swapMaster [dof_find_master ICGx${drive}_ASAP7_75t_SL]
+  incr sized
 }
-puts "dof: $swapped clock gates moved to SLVT"
+puts "dof: $sized clock gates moved to SLVT and sized"
+
+# Take the SRAM clock pins off the tree. The tree builder would give them a tree of their own,
+# clocked apart from the registers, so they are hung on the register tree once it is built.
+set ::dof_macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend ::dof_macro_clocks [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "dof: [llength $::dof_macro_clocks] SRAM clock pins taken off the tree"

@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
 read_lef $platform/asap7sc7p5t_28_L_1x_220121a.lef

@@ -32,8 +32,17 @@ set fetch_x1 [lindex [macro_box fakeram_256x64 u_chroma1] 2]
 set line_y0 [lindex [macro_box fakeram7_256x256 u_line0] 1]
 set err_x0 [lindex [macro_box fakeram_256x128 u_err0] 0]
 
-# Put the clock at the southwest corner
-place_pin -pin_name clk -layer M5 -location [list [expr {$core_x0 + 1.0}] 0] -pin_size {0.048 0.6}
+# Put the clock at the southwest corner, on an M5 track and wholly inside the die, because M5 takes
+# wires only on its tracks and in the widths of its table
+set target [dof_dbu [expr {$core_x0 + 1.0}]]
+set clock_x ""
+foreach x [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX] {
+  if {$x >= $target} {
+    set clock_x $x
+    break
+  }
+}
+place_pin -pin_name clk -layer M5 -location [list [dof_um $clock_x] 0.3] -pin_size {0.024 0.6}
 
 # AXI read over the fetch on the north edge
 set_io_pin_constraint -pin_names [ports rd_*] -region top:$logic_x0-$fetch_x1

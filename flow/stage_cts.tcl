@@ -1,3 +1,157 @@
-# Clock tree stage output
+# Clock tree stage
 source $::env(DOF_FLOW)/util.tcl
+
+set block [ord::get_db_block]
+
+# Return the net at the root of a clock net, through the tree's buffers
+proc tree_root {net} {
+  for {set step 0} {$step < 32} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# Give each SRAM clock pin a buffer of its own beside the macro, fed from the nearest net of the tree of its old
+# net that drives clock gates. The pin loads 25 fF, which would slow a shared leaf. The gate delay that the
+# buffer stands for brings the SRAMs a little before the registers, which eases hold at their inputs.
+proc gate_clock {iterm} {
+  return [expr {[[$iterm getMTerm] getName] == "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]}]
+}
+
+# Collect the buffered nets that drive clock gates, with their root
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[gate_clock $iterm]} {
+      lappend points [[$iterm getInst] getLocation]
+    }
+  }
+  if {$driver == "" || [llength $points] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lappend points [$driver getLocation]
+  lappend leaves [list $net $driver [tree_root $net] $points]
+}
+
+# Buffer each SRAM clock from the nearest of them
+set macro_buffer [dof_find_master $::env(DOF_SRAM_CLOCK_BUFFER)]
+set count 0
+foreach entry $::dof_macro_clocks {
+  lassign $entry iterm root_name
+  set macro [$iterm getInst]
+  set root [$block findNet $root_name]
+  set pin_x [[$iterm getBBox] xCenter]
+  set pin_y [[$iterm getBBox] yCenter]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net driver leaf_root points
+    if {$leaf_root != $root} {
+      continue
+    }
+    foreach point $points {
+      lassign $point x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best == "" || $distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best == ""} {
+    error "dof: no leaf of $root_name for [$macro getName]"
+  }
+  set feed [[$best findITerm Y] getNet]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_sram_$count]
+  set net [odb::dbNet_create $block clknet_sram_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set box [$macro getBBox]
+  set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  $buffer setLocation [expr {$pin_x + $side * [dof_dbu 2.0] - ($side < 0 ? [$macro_buffer getWidth] : 0)}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "dof: %s clock from %s by %s, %.1f um away" [$macro getName] [$feed getName] \
+    [$buffer getName] [dof_um $best_distance]]
+  incr count
+}
+global_connect
+detailed_placement
+
+# Time the tree with propagated clocks
+set ::clock_tree_built 1
+read_sdc $::env(DOF_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay the APB tree to the mean insertion of the core tree at the slow corner. One tester clock drives both
+# clock ports in shift mode, and the APB registers would otherwise launch well before the core registers and the
+# port budgets. The delay buffers go in at the pclk port, one at a time.
+proc tree_gap {} {
+  set slow [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival apb_clk slow]}]
+  set fast [expr {[mean_clock_arrival core_clk fast] - [mean_clock_arrival apb_clk fast]}]
+  return [list $slow $slow $fast]
+}
+set delay_master [dof_find_master $::env(DOF_APB_DELAY_BUFFER)]
+set port_net [[$block findBTerm pclk] getNet]
+set port_box [[$block findBTerm pclk] getBBox]
+set pin_x [$port_box xCenter]
+set pin_y [expr {[$port_box yMax] + [dof_dbu 1.0]}]
+lassign [tree_gap] gap slow fast
+puts [format "dof: core tree %.1f ps after the APB tree at the slow corner, %.1f ps at the fast one" $slow $fast]
+set step 0.0
+for {set count 0} {$count < 32 && $gap > $step / 2} {incr count} {
+  set buffer [odb::dbInst_create $block $delay_master pclk_delay_$count]
+  set net [odb::dbNet_create $block pclk_delay_$count]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set before $gap
+  lassign [tree_gap] gap slow fast
+  set step [expr {$before - $gap}]
+}
+puts [format "dof: %d delay buffers on pclk, core tree now %.1f ps after the APB tree at the slow corner, %.1f ps at the fast one" \
+  $count $slow $fast]
+global_connect
+detailed_placement
+
+# Take the port budgets from the mean arrival of the finished trees
+read_sdc $::env(DOF_SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup and hold at both corners, then hold in shift mode. The shift repair comes last, because the
+# functional repair resizes every cell and takes out the buffers that only shift mode needs.
+repair_timing_helper
+dof_repair_shift_hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
 dof_write_stage 9_cts

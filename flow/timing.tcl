@@ -1,4 +1,4 @@
-# Timing of a placed design at one corner
+# Timing of a layout at one corner
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set corner [expr {[info exists ::env(DOF_CORNER)] ? $::env(DOF_CORNER) : "SS"}]
@@ -32,7 +32,11 @@ if {$tree} {
   set_wire_rc -clock -layer M5
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[info exists ::env(DOF_SPEF)] && $::env(DOF_SPEF) ne ""} {
+  read_spef $::env(DOF_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 puts "dof: corner $corner"
 if {$tree} {

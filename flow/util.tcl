@@ -161,3 +161,27 @@ proc dof_check_supplies {{grid 1}} {
   }
   puts "dof: every supply pin connected, grid checked"
 }
+
+# Repair hold in shift mode, where one tester clock drives both trees and the chains and crossings pass between
+# them, then return to the functional constraints. Only hold is repaired there, since the functional paths are
+# idle. The shift constraints are read without their case analysis on scan_en, because the timer passes no
+# rising edge through a clock gate whose test enable is held at 1 and would leave every gated register untimed.
+proc dof_repair_shift_hold {args} {
+  set source [open $::env(DOF_SHIFT_SDC)]
+  set text [read $source]
+  close $source
+  regsub -all -line {^\s*set_case_analysis\s+1\s+\[get_ports scan_en\].*$} $text "" text
+  set free_sdc $::env(OBJECTS_DIR)/dof_shift_free.sdc
+  set copy [open $free_sdc w]
+  puts -nonewline $copy $text
+  close $copy
+
+  read_sdc $free_sdc
+  set_propagated_clock [all_clocks]
+  puts "dof: shift mode, scan_en free"
+  report_worst_slack -min -digits 1
+  repair_timing -hold {*}$args
+  report_worst_slack -min -digits 1
+  read_sdc $::env(DOF_SDC)
+  set_propagated_clock [all_clocks]
+}

@@ -5,7 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/dof.v"
-def = "build/pnr/placed.def"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,109 @@
+# Timing ECO on the routed design
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(DOF_FLOW)/util.tcl
+
+# Read the routed design that the make recipe copied from the base run
+load_design 6_0_eco.odb 6_0_eco.sdc
+set block [ord::get_db_block]
+
+# Take the port budgets from the mean arrival of the routed trees
+set ::clock_tree_built 1
+read_sdc $::env(DOF_SDC)
+set_propagated_clock [all_clocks]
+
+# Time the routed wires from the base run's extraction, or from sign-off's parasitics when given. Extraction
+# here would drop the router's patches from the database before it is written.
+proc report_routed_timing {} {
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+if {[info exists ::env(DOF_ECO_SPEF_SLOW)] && $::env(DOF_ECO_SPEF_SLOW) ne ""} {
+  read_spef -corner slow $::env(DOF_ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(DOF_ECO_SPEF_FAST)
+} else {
+  read_spef $::env(RESULTS_DIR)/6_0_eco.spef
+}
+puts "dof: routed timing before the ECO"
+report_routed_timing
+
+# Record where each cell stands and which pins each net has
+proc cell_states {block} {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Repair the ends that miss setup or come within the ECO's hold margin in the functional mode, then those that
+# come within it in shift mode, and keep nothing in hand at the others, so that the patch stays small
+remove_fillers
+set cells_before [cell_states $block]
+set pins_before [net_pins $block]
+global_route -start_incremental
+repair_timing -setup_margin 0 -hold_margin $::env(DOF_ECO_HOLD_MARGIN) -hold_missed_only -verbose
+dof_repair_shift_hold -hold_margin $::env(DOF_ECO_HOLD_MARGIN) -hold_missed_only
+detailed_placement
+
+# Drop the wires of every net whose pins changed or moved, so the router draws them again
+set touched [dict create]
+set pins_after [net_pins $block]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set dropped 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net != "NULL" && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+puts "dof: [dict size $touched] nets touched by the ECO, wires of $dropped dropped"
+global_route -end_incremental
+
+# Route the touched nets and fill the rows again
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Write the result as the fill stage of this variant, for the final report and GDS
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+dof_write_stage 14_eco
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "dof: routed timing after the ECO"
+report_routed_timing

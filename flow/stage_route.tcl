@@ -1,0 +1,3 @@
+# Detailed route stage output
+source $::env(DOF_FLOW)/util.tcl
+dof_write_stage 11_route
