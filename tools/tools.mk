@@ -66,3 +66,26 @@ define run_placement
 endef
 
 TOOL_VERSIONS = gatesyn --version && $(ROUTER_EXE) --version && poppy --version && eqcheck --version
+
+# Clock tree, routing, final database and GDS, and the timing ECO on the routed database
+FLOW_ECO := $(FLOW_WORK)/results/asap7/dof/eco
+define run_cts
+	$(FLOW_MAKE) DOF_BUILD=$(abspath $(LAYOUT_DIR)) cts
+endef
+define run_route
+	$(FLOW_MAKE) DOF_BUILD=$(abspath $(LAYOUT_DIR)) route
+endef
+define run_gds
+	$(FLOW_MAKE) DOF_BUILD=$(abspath $(LAYOUT_DIR)) finish
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+endef
+define run_eco
+	rm -rf $(FLOW_ECO) && mkdir -p $(FLOW_ECO)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO)/6_0_eco.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/6_0_eco.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_ECO)/6_0_eco.spef
+	$(FLOW_MAKE) DOF_BUILD=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco
+	$(FLOW_MAKE) DOF_BUILD=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(FLOW_ECO)/6_final.gds $(FINAL_GDS)
+endef
+
