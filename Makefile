@@ -38,7 +38,7 @@ stamp = $(shell mkdir -p $(STAMPS) && sum=$$( (echo $2; cat $2 2>/dev/null) | sh
 
 FLOW_INPUTS := $(wildcard flow/*.mk flow/*.tcl flow/*.py)
 
-.PHONY: synth equiv floorplan place early early-synth bench check-floorplan ci signoff versions clean
+.PHONY: synth equiv floorplan place cts route gds early early-synth bench check-floorplan ci signoff versions clean
 
 # Synthesis
 synth: $(NETLIST)
@@ -71,6 +71,32 @@ $(LAYOUT_DIR)/dof_stitched.v: $(PLACED_DEF) scripts/def_netlist.tcl
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --start $(LAYOUT_DIR)/def/5_pins.def
 
+# Clock tree, routing, GDS and the timing ECO
+CTS_DEF := $(LAYOUT_DIR)/def/9_cts.def
+ROUTED_DEF := $(LAYOUT_DIR)/def/11_route.def
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
+ECO_DONE := $(LAYOUT_DIR)/eco.done
+
+cts: $(CTS_DEF)
+$(CTS_DEF): $(PLACED_DEF)
+	@echo "clock tree"
+	$(run_cts)
+
+route: $(ROUTED_DEF)
+$(ROUTED_DEF): $(CTS_DEF)
+	@echo "routing"
+	$(run_route)
+
+gds: $(ECO_DONE)
+$(FINAL_GDS): $(ROUTED_DEF)
+	@echo "final database and GDS"
+	$(run_gds)
+
+$(ECO_DONE): $(FINAL_GDS) flow/eco.tcl
+	@echo "timing ECO on the routed database"
+	$(run_eco)
+	touch $@
+
 # Sign-off checks
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF)
@@ -81,7 +107,7 @@ early-synth: $(NETLIST)
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
-signoff: $(NETLIST) $(PLACED_DEF)
+signoff: $(NETLIST) $(ECO_DONE)
 	signoff run $(CONFIG) -j $(THREADS)
 
 ci: equiv check-floorplan early check-vt check-gating xcheck bench

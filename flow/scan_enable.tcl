@@ -38,7 +38,7 @@ while {[llength $nodes] > 1} {
     set group [lrange $ordered $i [expr {$i + $fanout - 1}]]
     set name scan_en_tree_${level}_[expr {$i / $fanout}]
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_y]
     [$buffer findITerm Y] connect $net
     lappend tree $buffer $net
     set sum_x 0

@@ -143,6 +143,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # Stitch each chain from scan_in to scan_out, with a lockup latch between clocks
 set latch_master [dof_find_master DLLx1_ASAP7_75t_L]
+set gate_master [dof_find_master AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set latches 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
@@ -174,6 +176,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [output_net $flop]
     set previous $flop
   }
+  # Gate the chain's end with scan_en, because scan_out must read 0 in functional mode
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  set net [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm Y] connect $net
+  lassign [$previous getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   set old [$out_port getNet]
   $out_port disconnect
   $out_port connect $net

@@ -116,7 +116,7 @@ puts [format "dof: core tree %.1f ps after the APB tree at the slow corner, %.1f
 set step 0.0
 for {set count 0} {$count < 32 && $gap > $step / 2} {incr count} {
   set buffer [odb::dbInst_create $block $delay_master pclk_delay_$count]
-  set net [odb::dbNet_create $block pclk_delay_$count]
+  set net [odb::dbNet_create $block pclk_delay_${count}_y]
   $net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
     $iterm disconnect

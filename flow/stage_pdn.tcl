@@ -40,7 +40,13 @@ for {set x [expr {$core_x0 + $::dof_bump_x0}]} {$x < $core_x1} {set x [expr {$x 
     if {$best == {}} {
       error "dof: no $net strap on M9 under the bump at [format {%.1f %.1f} $x $y]"
     }
-    lappend sources($net) [format {["M9", %.3f, %.3f]} $best $y]
+    # Feed the strap along the length of the pad above it, every 2.5 um
+    for {set dy -10.0} {$dy <= 10.0} {set dy [expr {$dy + 2.5}]} {
+      set feed_y [expr {$y + $dy}]
+      if {$feed_y > $core_y0 && $feed_y < $core_y1} {
+        lappend sources($net) [format {["M9", %.3f, %.3f]} $best $feed_y]
+      }
+    }
     incr row
   }
   incr column
@@ -51,7 +57,7 @@ foreach net {VDD VSS} {
   puts $out "sources.$net = \[[join $sources($net) {, }]\]"
 }
 close $out
-puts "dof: [llength $sources(VDD)] VDD and [llength $sources(VSS)] VSS bumps written"
+puts "dof: [llength $sources(VDD)] VDD and [llength $sources(VSS)] VSS feed points written"
 
 source $::env(DOF_FLOW)/scan_swap.tcl
 dof_check_supplies

@@ -390,6 +390,8 @@ def check_scan(design, masters):
                     found.append(("latch", owner))
                 elif re.match(r"^(BUF|HB)", master) and pin == "A":
                     queue.append(pin_owner.get((owner, "Y")))
+                elif owner.startswith("scan_out_gate") and master.startswith("AND2") and pin == "A":
+                    queue.append(pin_owner.get((owner, "Y")))
         return found
 
     seen = set()

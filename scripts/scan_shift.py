@@ -123,6 +123,8 @@ def trace_chain(chain, members, instances, drivers, aliases):
                 break
             if BUFFER.match(master):
                 net = net_name(pins["A"])
+            elif name.startswith("scan_out_gate") and master.startswith("AND2"):
+                net = net_name(pins["A"])
             elif INVERTER.match(master):
                 inversions += 1
                 net = net_name(pins["A"])

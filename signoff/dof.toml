@@ -28,6 +28,14 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.v"]
 
+# Power at the workload, and the bump feed points for the drop analysis. Each bump feeds the M9 strap of its net
+# along the 20 um of its pad; the points are the ones that flow/stage_pdn.tcl writes for the frozen outline.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+sources.VDD = [["M9", 22.051, 8.825], ["M9", 22.051, 11.325], ["M9", 22.051, 13.825], ["M9", 22.051, 16.325], ["M9", 22.051, 18.825], ["M9", 22.051, 21.325], ["M9", 22.051, 23.825], ["M9", 22.051, 26.325], ["M9", 22.051, 28.825], ["M9", 22.051, 108.825], ["M9", 22.051, 111.325], ["M9", 22.051, 113.825], ["M9", 22.051, 116.325], ["M9", 22.051, 118.825], ["M9", 22.051, 121.325], ["M9", 22.051, 123.825], ["M9", 22.051, 126.325], ["M9", 22.051, 128.825], ["M9", 72.051, 58.825], ["M9", 72.051, 61.325], ["M9", 72.051, 63.825], ["M9", 72.051, 66.325], ["M9", 72.051, 68.825], ["M9", 72.051, 71.325], ["M9", 72.051, 73.825], ["M9", 72.051, 76.325], ["M9", 72.051, 78.825], ["M9", 72.051, 158.825], ["M9", 72.051, 161.325], ["M9", 72.051, 163.825], ["M9", 72.051, 166.325], ["M9", 72.051, 168.825], ["M9", 72.051, 171.325], ["M9", 72.051, 173.825], ["M9", 72.051, 176.325], ["M9", 72.051, 178.825], ["M9", 122.051, 8.825], ["M9", 122.051, 11.325], ["M9", 122.051, 13.825], ["M9", 122.051, 16.325], ["M9", 122.051, 18.825], ["M9", 122.051, 21.325], ["M9", 122.051, 23.825], ["M9", 122.051, 26.325], ["M9", 122.051, 28.825], ["M9", 122.051, 108.825], ["M9", 122.051, 111.325], ["M9", 122.051, 113.825], ["M9", 122.051, 116.325], ["M9", 122.051, 118.825], ["M9", 122.051, 121.325], ["M9", 122.051, 123.825], ["M9", 122.051, 126.325], ["M9", 122.051, 128.825], ["M9", 172.051, 58.825], ["M9", 172.051, 61.325], ["M9", 172.051, 63.825], ["M9", 172.051, 66.325], ["M9", 172.051, 68.825], ["M9", 172.051, 71.325], ["M9", 172.051, 73.825], ["M9", 172.051, 76.325], ["M9", 172.051, 78.825], ["M9", 172.051, 158.825], ["M9", 172.051, 161.325], ["M9", 172.051, 163.825], ["M9", 172.051, 166.325], ["M9", 172.051, 168.825], ["M9", 172.051, 171.325], ["M9", 172.051, 173.825], ["M9", 172.051, 176.325], ["M9", 172.051, 178.825], ["M9", 222.051, 8.825], ["M9", 222.051, 11.325], ["M9", 222.051, 13.825], ["M9", 222.051, 16.325], ["M9", 222.051, 18.825], ["M9", 222.051, 21.325], ["M9", 222.051, 23.825], ["M9", 222.051, 26.325], ["M9", 222.051, 28.825], ["M9", 222.051, 108.825], ["M9", 222.051, 111.325], ["M9", 222.051, 113.825], ["M9", 222.051, 116.325], ["M9", 222.051, 118.825], ["M9", 222.051, 121.325], ["M9", 222.051, 123.825], ["M9", 222.051, 126.325], ["M9", 222.051, 128.825], ["M9", 272.051, 58.825], ["M9", 272.051, 61.325], ["M9", 272.051, 63.825], ["M9", 272.051, 66.325], ["M9", 272.051, 68.825], ["M9", 272.051, 71.325], ["M9", 272.051, 73.825], ["M9", 272.051, 76.325], ["M9", 272.051, 78.825], ["M9", 272.051, 158.825], ["M9", 272.051, 161.325], ["M9", 272.051, 163.825], ["M9", 272.051, 166.325], ["M9", 272.051, 168.825], ["M9", 272.051, 171.325], ["M9", 272.051, 173.825], ["M9", 272.051, 176.325], ["M9", 272.051, 178.825]]
+sources.VSS = [["M9", 25.651, 58.825], ["M9", 25.651, 61.325], ["M9", 25.651, 63.825], ["M9", 25.651, 66.325], ["M9", 25.651, 68.825], ["M9", 25.651, 71.325], ["M9", 25.651, 73.825], ["M9", 25.651, 76.325], ["M9", 25.651, 78.825], ["M9", 25.651, 158.825], ["M9", 25.651, 161.325], ["M9", 25.651, 163.825], ["M9", 25.651, 166.325], ["M9", 25.651, 168.825], ["M9", 25.651, 171.325], ["M9", 25.651, 173.825], ["M9", 25.651, 176.325], ["M9", 25.651, 178.825], ["M9", 75.651, 8.825], ["M9", 75.651, 11.325], ["M9", 75.651, 13.825], ["M9", 75.651, 16.325], ["M9", 75.651, 18.825], ["M9", 75.651, 21.325], ["M9", 75.651, 23.825], ["M9", 75.651, 26.325], ["M9", 75.651, 28.825], ["M9", 75.651, 108.825], ["M9", 75.651, 111.325], ["M9", 75.651, 113.825], ["M9", 75.651, 116.325], ["M9", 75.651, 118.825], ["M9", 75.651, 121.325], ["M9", 75.651, 123.825], ["M9", 75.651, 126.325], ["M9", 75.651, 128.825], ["M9", 125.651, 58.825], ["M9", 125.651, 61.325], ["M9", 125.651, 63.825], ["M9", 125.651, 66.325], ["M9", 125.651, 68.825], ["M9", 125.651, 71.325], ["M9", 125.651, 73.825], ["M9", 125.651, 76.325], ["M9", 125.651, 78.825], ["M9", 125.651, 158.825], ["M9", 125.651, 161.325], ["M9", 125.651, 163.825], ["M9", 125.651, 166.325], ["M9", 125.651, 168.825], ["M9", 125.651, 171.325], ["M9", 125.651, 173.825], ["M9", 125.651, 176.325], ["M9", 125.651, 178.825], ["M9", 175.651, 8.825], ["M9", 175.651, 11.325], ["M9", 175.651, 13.825], ["M9", 175.651, 16.325], ["M9", 175.651, 18.825], ["M9", 175.651, 21.325], ["M9", 175.651, 23.825], ["M9", 175.651, 26.325], ["M9", 175.651, 28.825], ["M9", 175.651, 108.825], ["M9", 175.651, 111.325], ["M9", 175.651, 113.825], ["M9", 175.651, 116.325], ["M9", 175.651, 118.825], ["M9", 175.651, 121.325], ["M9", 175.651, 123.825], ["M9", 175.651, 126.325], ["M9", 175.651, 128.825], ["M9", 225.651, 58.825], ["M9", 225.651, 61.325], ["M9", 225.651, 63.825], ["M9", 225.651, 66.325], ["M9", 225.651, 68.825], ["M9", 225.651, 71.325], ["M9", 225.651, 73.825], ["M9", 225.651, 76.325], ["M9", 225.651, 78.825], ["M9", 225.651, 158.825], ["M9", 225.651, 161.325], ["M9", 225.651, 163.825], ["M9", 225.651, 166.325], ["M9", 225.651, 168.825], ["M9", 225.651, 171.325], ["M9", 225.651, 173.825], ["M9", 225.651, 176.325], ["M9", 225.651, 178.825], ["M9", 275.651, 8.825], ["M9", 275.651, 11.325], ["M9", 275.651, 13.825], ["M9", 275.651, 16.325], ["M9", 275.651, 18.825], ["M9", 275.651, 21.325], ["M9", 275.651, 23.825], ["M9", 275.651, 26.325], ["M9", 275.651, 28.825], ["M9", 275.651, 108.825], ["M9", 275.651, 111.325], ["M9", 275.651, 113.825], ["M9", 275.651, 116.325], ["M9", 275.651, 118.825], ["M9", 275.651, 121.325], ["M9", 275.651, 123.825], ["M9", 275.651, 126.325], ["M9", 275.651, 128.825]]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
