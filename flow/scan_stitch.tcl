@@ -144,6 +144,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # Stitch each chain from scan_in to scan_out, with a lockup latch between clocks
 set latch_master [dof_find_master DLLx1_ASAP7_75t_L]
 set gate_master [dof_find_master AND2x2_ASAP7_75t_L]
+set port_buffer_master [dof_find_master BUFx4_ASAP7_75t_L]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set latches 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -185,6 +186,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lassign [$previous getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+
+  # Drive the port from a buffer of its own, as every other output has
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block scan_out_buffered_$chain]
+  [$buffer findITerm Y] connect $net
+  set port_box [$out_port getBBox]
+  $buffer setLocation [$port_box xMin] [$port_box yMin]
+  $buffer setPlacementStatus PLACED
   set old [$out_port getNet]
   $out_port disconnect
   $out_port connect $net
