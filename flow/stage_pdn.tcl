@@ -29,23 +29,24 @@ for {set x [expr {$core_x0 + $::dof_bump_x0}]} {$x < $core_x1} {set x [expr {$x 
   set row 0
   for {set y [expr {$core_y0 + $::dof_bump_y0}]} {$y < $core_y1} {set y [expr {$y + $::dof_bump_pitch}]} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    set best {}
+    # Feed every strap of the bump's net that lies under its 20 um pad, along the pad's length every 2.5 um
+    set fed 0
     foreach strap $straps($net) {
       lassign $strap sx0 sx1
+      if {$sx0 < $x - 10.0 || $sx1 > $x + 10.0} {
+        continue
+      }
       set centre [expr {($sx0 + $sx1) / 2.0}]
-      if {abs($centre - $x) <= 10.0 && ($best == {} || abs($centre - $x) < abs($best - $x))} {
-        set best $centre
+      for {set dy -10.0} {$dy <= 10.0} {set dy [expr {$dy + 2.5}]} {
+        set feed_y [expr {$y + $dy}]
+        if {$feed_y > $core_y0 && $feed_y < $core_y1} {
+          lappend sources($net) [format {["M9", %.3f, %.3f]} $centre $feed_y]
+        }
       }
+      incr fed
     }
-    if {$best == {}} {
-      error "dof: no $net strap on M9 under the bump at [format {%.1f %.1f} $x $y]"
-    }
-    # Feed the strap along the length of the pad above it, every 2.5 um
-    for {set dy -10.0} {$dy <= 10.0} {set dy [expr {$dy + 2.5}]} {
-      set feed_y [expr {$y + $dy}]
-      if {$feed_y > $core_y0 && $feed_y < $core_y1} {
-        lappend sources($net) [format {["M9", %.3f, %.3f]} $best $feed_y]
-      }
+    if {$fed == 0} {
+      error "dof: no $net strap on M9 under the pad at [format {%.1f %.1f} $x $y]"
     }
     incr row
   }
