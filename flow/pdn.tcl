@@ -26,12 +26,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 # M8 and M9 carry power only, so their straps take about two thirds of each layer. The first grid, with 1.6 um
 # straps a pair every 10 um on M8 and every 25 um on M9, dropped 3.3% at full load against 2.4%.
-add_pdn_stripe -grid core -layer M8 -width 3.2 -spacing 1.6 -pitch 10.0 -offset 2.0
+# The straps are as wide as the layers allow (2 um).
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
-# Put a VDD and a VSS strap on M9 under each bump column and half-way between columns, a pair every 12.5 um, so
-# that every 20 um pad lies over two straps of its net
-set m9_offset [expr {$::dof_bump_x0 - 2.5}]
-add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 1.0 -pitch 12.5 -offset $m9_offset -starts_with POWER
+# Put a VDD and a VSS strap on M9 every 6.25 um, starting under each bump column, so that every 20 um pad lies
+# over three straps of its net
+set m9_offset [expr {$::dof_bump_x0 - 1.0}]
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.25 -offset $m9_offset -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
