@@ -150,20 +150,24 @@ tracks and share the layer with signals, which route on M1 to M7.
      - 10.8
      - vertical straps
    * - M8
-     - 1.6
-     - 10.0
-     - horizontal straps
+     - 2.0
+     - 6.0
+     - horizontal straps, power only
    * - M9
-     - 1.6
-     - 25.0
-     - a VDD and a VSS strap 1.8 um either side of each bump column
+     - 2.0
+     - 6.25
+     - vertical straps, power only, the first pair starting under each bump column
 
 The via arrays between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one of 0.114 um,
 because the default arrays break the rule deck's via spacing. M8 and M9 get a resistance of 8.4 and 8.9
 mohm a square in ``flow/set_rc.tcl``, since the platform gives them none and the drop analysis then stops.
 
+The straps on M8 and M9 are as wide as those layers allow, because a first grid with 1.6 um straps a pair every
+10 um on M8 and every 25 um on M9 dropped 3.3% at full load against 2.4% (run S1 of the run records).
+
 Flip-chip bumps stand on a 50 um checkerboard centred on the core, VDD and VSS alternating (12 of each). Each
-bump feeds the M9 strap of its net under its 20 um pad. The flow writes those points to
+bump feeds the three M9 straps of its net under its 20 um pad, at nine points along each. The flow writes those
+points to
 ``build/pnr/power_sources.toml`` as ``power.sources`` for the IR analysis. The M9 straps are block pins.
 
 The flow stops when a supply pin of any instance is on no net, after the grid, the scan swap, stitching and
@@ -181,7 +185,8 @@ After global placement the flops are stitched by location. The flops of the ``pc
 those of the ``clk`` tree, each ordered along a serpentine of 32 horizontal bands. The order is cut into 16
 chains whose lengths differ by at most one, and ``scan_in[i]`` and ``scan_out[i]`` join chain ``i``. Where a
 chain passes from one clock tree to the other, a DLLx1 lockup latch clocked by the earlier flop's clock is put
-in. A chain that would end on a synchronizer's first stage (named ``stage1``, or with its data from a port or
+in. Each chain's end reaches its ``scan_out`` port through an AND with ``scan_en`` and a buffer, so that the port
+reads 0 in functional mode. A chain that would end on a synchronizer's first stage (named ``stage1``, or with its data from a port or
 another clock) swaps its last flop with the nearest one that is not.
 
 ``scan_en`` gets its own buffer tree just before global placement, from the positions of the placement without
@@ -195,9 +200,9 @@ otherwise rebuild it as a chain of 18 levels.
    * - Item
      - Figure
    * - Scan flops
-     - 15,108, all flops
+     - 15,515, all flops
    * - Chains
-     - 4 of 945 and 12 of 944
+     - 11 of 970 and 5 of 969
    * - Lockup latches
      - 1 (chain 0, ``apb_clk`` to ``core_clk``)
    * - ``scan_en`` tree

@@ -1,0 +1,63 @@
+Whole sign-off runs
+===================
+
+S1: first whole run
+-------------------
+
+The first whole ``signoff run signoff/dof.toml`` ran on the routed design of commit 74d659d (12 threads, 47
+minutes). 26 checks passed, five had nothing to judge, and three failed::
+
+    FAIL  electrical   12 of 13 items passed
+          fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], ...
+    FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 3.3184 % (at most 2.4), 20.9 mV at clkbuf_5_7__f__08242_ (209.574, 171.45)
+          fail drop/VSS: 2.5092 % (at most 2.4), 15.8 mV at clkbuf_4_1__f__08242_ (192.24, 131.22)
+    ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for dof: run once with --record, and commit it
+
+Main figures of S1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S1
+   * - Setup slack, func, SS
+     - +27.6 ps
+   * - Hold slack, worst (shift, SS)
+     - +0.5 ps
+   * - Hold slack, func, FF
+     - +3.8 ps
+   * - Clock latency, skew (sign-off's figures)
+     - 288 ps, 55 ps
+   * - Clock-pin slew at TT
+     - 27.7 ps (limit 60)
+   * - Port skew
+     - 26 ps
+   * - Power at the workload, SS
+     - 120.9 mW, of which macros 101.7 mW
+   * - Static drop at that power
+     - 3.32% VDD, 2.51% VSS (limit 2.4%)
+   * - Placed cells, utilization
+     - 50,549, 54.1%
+   * - Wire length
+     - 436 mm on M2 to M7
+   * - Mutants
+     - 28 of 30 and 18 of 20 caught
+   * - Lines, branches
+     - 100%, 100%
+
+Causes and fixes:
+
+- The scan stitching had wired each ``scan_out`` port to the output of the gate that holds it at 0 in
+  functional mode. Each port now has a buffer of its own.
+- The drop is highest at the clock buffers of the north-east, 37 um from the nearest VDD bump. The power-only
+  layers carried 1.6 um straps, a pair every 10 um on M8 and every 25 um on M9, so each bump fed one strap. They
+  now carry 2 um straps (the layers' maximum), a pair every 6 um on M8 and every 6.25 um on M9, and each bump
+  feeds the three straps of its net under its pad.
+- The record is written by the next whole run with ``--record``.
+
+DRC ran on 114 of the die's 570 windows, drawn by the command. 91,734 markers lie in 14 rules that stock ASAP7
+blocks also break, and are not judged. LVS traced the GDS's metal and vias to the cells' pins, since the kit has
+no LVS deck. The macros' power and timing views are typical only, so power, drop and the paths that touch a
+macro are estimates.
