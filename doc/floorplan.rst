@@ -206,7 +206,7 @@ otherwise rebuild it as a chain of 18 levels.
    * - Lockup latches
      - 1 (chain 0, ``apb_clk`` to ``core_clk``)
    * - ``scan_en`` tree
-     - 4 levels of 730, 46, 3 and 1 buffers, at most 24 loads a net
+     - 4 levels, at most 24 loads a net
 
 Flow and files
 --------------
