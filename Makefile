@@ -38,7 +38,7 @@ stamp = $(shell mkdir -p $(STAMPS) && sum=$$( (echo $2; cat $2 2>/dev/null) | sh
 
 FLOW_INPUTS := $(wildcard flow/*.mk flow/*.tcl flow/*.py)
 
-.PHONY: synth equiv floorplan place cts route gds early early-synth bench check-floorplan ci signoff versions clean
+.PHONY: synth equiv floorplan place cts route gds handoff early early-synth bench check-floorplan ci signoff versions clean
 
 # Synthesis
 synth: $(NETLIST)
@@ -96,6 +96,11 @@ $(ECO_DONE): $(FINAL_GDS) flow/eco.tcl
 	@echo "timing ECO on the routed database"
 	$(run_eco)
 	touch $@
+
+# Hand-off views: GDS, DEF, netlist, SPEF, LEF, Liberty at the slow and fast corners, and the SDC of each mode
+handoff: $(ECO_DONE)
+	@echo "hand-off views"
+	$(run_handoff)
 
 # Sign-off checks
 early: $(PLACED_DEF)
