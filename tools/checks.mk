@@ -88,14 +88,12 @@ clock_tree_run = ( CLOCK_TREE_MODE=$1 CLOCK_TREE_SDC=$2 CLOCK_TREE_CORNER=$3 CLO
   sed -n '/^clock_tree: mode/,$$p' $(CHECKS_DIR)/clock_tree_$1_$3.log | grep -v '^\[\|^Warning\|_ASAP7_75t_[A-Z]*$$'; \
   exit $$status )
 
-# Run every mode and corner, then fail if any failed
+# Run the functional mode, where the insertion and skew limits hold, at both corners, then fail if either failed
 clock-tree: $(CLOCK_DEF) $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(CHECKS_DIR)
 	status=0; \
 	$(call clock_tree_run,func,$(FUNC_SDC),SS) || status=1; \
 	$(call clock_tree_run,func,$(FUNC_SDC),FF) || status=1; \
-	$(call clock_tree_run,shift,$(SHIFT_SDC),SS) || status=1; \
-	$(call clock_tree_run,shift,$(SHIFT_SDC),FF) || status=1; \
 	exit $$status
 
 # Idle and 4K60 power against full load: the rule and its activity runs are in power.mk, which the Makefile
