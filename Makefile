@@ -38,7 +38,7 @@ stamp = $(shell mkdir -p $(STAMPS) && sum=$$( (echo $2; cat $2 2>/dev/null) | sh
 
 FLOW_INPUTS := $(wildcard flow/*.mk flow/*.tcl flow/*.py)
 
-.PHONY: synth equiv floorplan place cts route gds handoff early early-synth bench check-floorplan ci signoff versions clean
+.PHONY: synth equiv floorplan place cts route gds handoff ir-map early early-synth bench check-floorplan ci signoff versions clean
 
 # Synthesis
 synth: $(NETLIST)
@@ -114,6 +114,11 @@ bench:
 
 signoff: $(NETLIST) $(ECO_DONE)
 	signoff run $(CONFIG) -j $(THREADS)
+
+# Full-load IR map from the whole run's drop analysis
+ir-map: $(BUILD)/signoff/dof/ir/VDD.voltage.csv
+	python3 scripts/ir_map.py --bin 1.0 --vdd $(BUILD)/signoff/dof/ir/VDD.voltage.csv \
+	  --vss $(BUILD)/signoff/dof/ir/VSS.voltage.csv --out $(BUILD)/ir_map.png
 
 ci: equiv check-floorplan early check-vt check-gating xcheck bench
 

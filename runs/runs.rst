@@ -51,9 +51,45 @@ area counted as scan flops, without taps and macros.
      - 37,885
      - 8,096
 
+   * - R8
+     - 74d659d
+     - routed, ECO
+     - +22.9
+     - 0.0
+     - +4.2
+     - 0
+     - 0
+     - 50,549 placed
+     - not recorded
+   * - S1
+     - 74d659d
+     - whole sign-off
+     - +27.6
+     - 0.0
+     - +0.5
+     - 0
+     - 0
+     - 50,549 placed
+     - 9,286
+   * - S2
+     - 95cdae5
+     - whole sign-off, PASS
+     - +68.2
+     - 0.0
+     - +4.7
+     - 0
+     - 0
+     - 51,104 placed
+     - 9,367
+
+From R8 on, the figures are routed and extracted, and S1 and S2 are sign-off's own, with the placed cell area
+that sign-off reports.
+
 Records
 -------
 
 - Size of the first full synthesis and the choice of ``TAPS`` (``synthesis.rst``).
 - P1 to P3: placement of the trial netlist (``placement.rst``).
 - Trial clock tree on an earlier placed netlist (``trial_clock_tree.rst``).
+- R1 to R8: clock tree, routing and the timing ECO (``route.rst``).
+- S1 and S2: whole sign-off runs (``signoff.rst``).

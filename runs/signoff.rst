@@ -61,3 +61,56 @@ DRC ran on 114 of the die's 570 windows, drawn by the command. 91,734 markers li
 blocks also break, and are not judged. LVS traced the GDS's metal and vias to the cells' pins, since the kit has
 no LVS deck. The macros' power and timing views are typical only, so power, drop and the paths that touch a
 macro are estimates.
+
+S2: whole run after the fixes
+-----------------------------
+
+The second whole run, with ``--record``, ran on the routed design of commit 95cdae5 (12 threads, 50 minutes) and
+ended in ``SIGNOFF PASS dof: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. Its
+figures are in ``runs/signoff.csv``, which later runs are held to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S1
+     - S2
+   * - Setup slack, func, SS
+     - +27.6 ps
+     - +68.2 ps
+   * - Hold slack, worst
+     - +0.5 ps (shift, SS)
+     - +4.7 ps (func and shift, FF)
+   * - Clock latency, skew
+     - 288 ps, 55 ps
+     - 261 ps, 32 ps
+   * - Clock-pin slew at TT
+     - 27.7 ps
+     - 23.4 ps
+   * - Port skew
+     - 26 ps
+     - 15 ps
+   * - Power at the workload, SS
+     - 120.9 mW
+     - 121.1 mW (macros 101.7 mW)
+   * - Static drop, VDD and VSS
+     - 3.32%, 2.51%
+     - 1.46%, 0.96% (limit 2.4%)
+   * - Electrical items
+     - 12 of 13
+     - 13 of 13
+   * - Placed cells, utilization
+     - 50,549, 54.1%
+     - 51,104, 54.2%
+   * - Mutants
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+The drop fell by more than half with the wider straps and the feeds under each pad. The setup slack moved with
+the new placement of the same netlist. ``ir_map.png`` shows the worst drop per 1 um bin at full load, VDD on the
+left and VSS on the right, on one colour scale up to 9.2 mV (``make ir-map``).
+
+The project's own checks on the same design: SLVT share 5.97% of cells, 99.16% of flops behind a clock gate,
+core_clk insertion 266 to 297 ps and skew 31 ps at SS (175 to 203 ps, 28 ps at FF) from the sign-off parasitics,
+the scan shift through all 16 chains of the final netlist clean, the floorplan check clean, and no control output
+unknown after reset in the four-state run.
