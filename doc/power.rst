@@ -144,14 +144,23 @@ power is only that of the flop clock pins and the clock gates, which makes both 
      - 3.959 (18.6%)
      - pass
    * - R2
-     - current routed layout, extracted SPEF
+     - second routed layout, extracted SPEF
      - 21.27
      - 2.335 (11.0%)
      - 3.951 (18.6%)
      - pass
+   * - R3
+     - routed layout of sign-off run S2 (commit 95cdae5), extracted SPEF
+     - 21.51
+     - 2.316 (10.8%)
+     - 3.953 (18.4%)
+     - pass
 
-Every run used the bench and RTL of commit c815b0e and a layout made from the work tree's uncommitted flow
-settings, so the layouts are not yet tied to a commit. Each row was made by ``make power-ratio`` with the
+P1, R1 and R2 used the bench and RTL of commit c815b0e and layouts made from flow settings that were committed
+later, so those layouts are not tied to a commit. R3 is the layout of commit 95cdae5, on which the whole sign-off
+run S2 passed. Its SPEF is the flow's extraction from before the timing ECO, so the 310 drivers that the ECO added
+(296 capture buffers and the scan-output gates and buffers) carry no wire load; they hardly switch in the
+functional windows. Each row was made by ``make power-ratio`` with the
 ``POWER_STAGE`` of its design (``placed`` for P1, ``final`` for R1 and R2). The VCDs annotated every pin (187,799
 in the placed netlist, 203,931 in R2).
 
@@ -159,8 +168,8 @@ In R2 the idle power is mostly leakage: 1.51 of its 2.34 mW, of which 0.63 mW is
 splits into 8.85 mW of flops, 6.00 mW of combinational cells and 6.42 mW of clock tree and clock gates. The macros
 draw a further 40.2 mW at full load, which the ratios leave out.
 
-Note that the routed netlist has 744 nets that share their names with instances (the scan enable tree and
-``pclk_delay_0``). The timer cannot tell them apart in the SPEF and drops their RC nodes, with the coupling
+Note that the netlists of R1 and R2 had 744 nets that share their names with instances (the scan enable tree and
+``pclk_delay_0``); the flow now names those nets apart. The timer cannot tell them apart in the SPEF and drops their RC nodes, with the coupling
 capacitance to them (1.89 pF of the 18.7 pF of coupling capacitance in R2). The scan enable tree does not switch
 in functional mode, so only its neighbours lose some load. At 0.63 V and 1.1 GHz with an activity of 0.15, that
 load is worth about 0.13 mW, under 1% of full load. ``power_ratio.py`` prints the count of such nodes.
