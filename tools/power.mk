@@ -1,11 +1,11 @@
 # Power runs of the Concarneau-DOF build
 
-# Design under measurement: POWER_STAGE=final takes the routed netlist and its extracted SPEF, and
+# Design under measurement: POWER_STAGE=final takes the routed netlist after the timing ECO and its extracted SPEF, and
 # POWER_STAGE=placed the placed DEF with wires estimated from placement, for an early estimate. Each is copied
 # first, so that a new layout in the meantime cannot mix with the activity of the old one.
 POWER_STAGE ?= final
 POWER_DIR := $(BUILD)/power/$(POWER_STAGE)
-ROUTED_DIR ?= $(BUILD)/flow/results/asap7/dof/base
+ROUTED_DIR ?= $(BUILD)/flow/results/asap7/dof/eco
 POWER_SCOPE ?= dof_tb/dut
 POWER_THREADS ?= $(THREADS)
 
