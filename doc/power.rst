@@ -150,19 +150,18 @@ power is only that of the flop clock pins and the clock gates, which makes both 
      - 3.951 (18.6%)
      - pass
    * - R3
-     - routed layout of sign-off run S2 (commit 95cdae5), extracted SPEF
+     - routed layout of sign-off run S2 (commit 95cdae5) after the timing ECO, extracted SPEF
      - 21.51
-     - 2.316 (10.8%)
-     - 3.953 (18.4%)
+     - 2.320 (10.8%)
+     - 3.957 (18.4%)
      - pass
 
 P1, R1 and R2 used the bench and RTL of commit c815b0e and layouts made from flow settings that were committed
-later, so those layouts are not tied to a commit. R3 is the layout of commit 95cdae5, on which the whole sign-off
-run S2 passed. Its SPEF is the flow's extraction from before the timing ECO, so the 310 drivers that the ECO added
-(296 capture buffers and the scan-output gates and buffers) carry no wire load; they hardly switch in the
-functional windows. Each row was made by ``make power-ratio`` with the
-``POWER_STAGE`` of its design (``placed`` for P1, ``final`` for R1 and R2). The VCDs annotated every pin (187,799
-in the placed netlist, 203,931 in R2).
+later, so those layouts are not tied to a commit. R3 is the layout of commit 95cdae5 after the timing ECO, on which
+the whole sign-off run S2 passed, with the ECO's own extraction. The timer reports 310 drivers with no parasitics
+in that SPEF, as it did for the layout before the ECO; which nets they are was not examined. Each row was made by
+``make power-ratio`` with the ``POWER_STAGE`` of its design (``placed`` for P1, ``final`` for R1 and R2). The VCDs
+annotated every pin (187,799 in the placed netlist, 203,931 in R2).
 
 In R2 the idle power is mostly leakage: 1.51 of its 2.34 mW, of which 0.63 mW is in the clock tree. Full load
 splits into 8.85 mW of flops, 6.00 mW of combinational cells and 6.42 mW of clock tree and clock gates. The macros

@@ -28,13 +28,13 @@ commit and run that gave it.
 | SRAM enables in idle | none | none in the idle and 4K60 runs | 95cdae5, bench `test=idle`, `test=pace4k` |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8 and M9 power only | 95cdae5, S2 routing |
 | IR drop at full load | 2.4% (3% at 1.25 x) | 1.46% on VDD (9.2 mV), 0.96% on VSS | 95cdae5, S2 |
-| Idle standard-cell power | 15% of full load | 10.8% (2.316 of 21.51 mW) | 95cdae5, `make power-ratio`, `doc/power.rst` R3 |
-| 4K60 standard-cell power | 30% of full load | 18.4% (3.953 of 21.51 mW) | 95cdae5, `make power-ratio` R3 |
+| Idle standard-cell power | 15% of full load | 10.8% (2.320 of 21.51 mW) | 95cdae5, `make power-ratio`, `doc/power.rst` R3 |
+| 4K60 standard-cell power | 30% of full load | 18.4% (3.957 of 21.51 mW) | 95cdae5, `make power-ratio` R3 |
 | Cells | about 50,000, at most 100,000 | 37,885 synthesized (`TAPS` = 4); 51,104 placed after routing | 95cdae5, S2 |
 
 Power and IR figures rest on the SRAM macros' typical-only views and on the fixed macro powers of the
-specification, so they are estimates. The power ratios use the flow's extraction from before the timing ECO
-(`doc/power.rst`).
+specification, so they are estimates. The power ratios are taken on the netlist after the timing ECO
+with its own extraction (`doc/power.rst`).
 
 ## RTL freeze
 
