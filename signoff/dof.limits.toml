@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-# Planned size is about 50,000 cells; the bound is twice that
+# The specification estimates about 50,000 cells; the bound is twice that
 cells = 100000
 
 # 3% per rail at 1.25 times full-load power is 2.4% at full load
@@ -79,3 +79,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 3620
+
+# Outline at RTL freeze: 52% starting utilization at 1.6:1 gives a die of 297.702 x 187.650 um
+[[goal]]
+figure = "die_area_um2"
+max = 55870
