@@ -76,10 +76,14 @@ export DOF_SDC                = $(DOF_ROOT)/constraints/dof_func.sdc
 export DOF_SHIFT_SDC          = $(DOF_ROOT)/constraints/dof_shift.sdc
 export DOF_SRAM_CLOCK_BUFFER  = BUFx8_ASAP7_75t_SL
 export DOF_APB_DELAY_BUFFER   = BUFx2_ASAP7_75t_SL
+export DOF_SRAM_CLOCK_LIFT   ?= 1
+export DOF_APB_BALANCE_CORNER ?= slow
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DOF_FLOW)/cts.tcl
 export POST_CTS_TCL           = $(DOF_FLOW)/stage_cts.tcl
+# Scan chains stitched again in the order of the tree (tree), or left in the placement order (placement)
+export DOF_SCAN_ORDER        ?= tree
 
 # Timing repair after the tree and at global route
 export HOLD_SLACK_MARGIN  = 5

@@ -23,7 +23,10 @@ if {[info exists ::env(DOF_ECO_SPEF_SLOW)] && $::env(DOF_ECO_SPEF_SLOW) ne ""} {
   read_spef -corner slow $::env(DOF_ECO_SPEF_SLOW)
   read_spef -corner fast $::env(DOF_ECO_SPEF_FAST)
 } else {
-  read_spef $::env(RESULTS_DIR)/6_0_eco.spef
+  # One extraction serves both corners, but each corner must be told: read once, the fast corner's hold reads
+  # a few picoseconds better than sign-off's
+  read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco.spef
 }
 puts "dof: routed timing before the ECO"
 report_routed_timing
@@ -60,29 +63,6 @@ global_route -start_incremental
 repair_timing -setup_margin 0 -hold_margin $::env(DOF_ECO_HOLD_MARGIN) -hold_missed_only -verbose
 dof_repair_shift_hold -hold_margin $::env(DOF_ECO_HOLD_MARGIN) -hold_missed_only
 
-# Delay each input of the configuration capture register by one buffer. In shift mode the APB tree arrives about
-# 20 ps before the core tree at the fast corner, and the timing here, with both corners loaded, reads as met a few
-# hold misses of up to 2 ps that sign-off finds on these paths.
-set delay_master [dof_find_master BUFx2_ASAP7_75t_L]
-set delayed 0
-foreach inst [$block getInsts] {
-  if {![string match {u_cfg_sync.cfg_pending*} [$inst getName]]} {
-    continue
-  }
-  set data [$inst findITerm D]
-  set net [$data getNet]
-  set buffer [odb::dbInst_create $block $delay_master cfg_capture_delay_$delayed]
-  set delayed_net [odb::dbNet_create $block cfg_capture_delay_${delayed}_y]
-  $data disconnect
-  $data connect $delayed_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $delayed_net
-  lassign [$inst getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr delayed
-}
-puts "dof: $delayed configuration capture inputs delayed"
 detailed_placement
 
 # Drop the wires of every net whose pins changed or moved, so the router draws them again

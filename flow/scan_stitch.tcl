@@ -6,63 +6,6 @@ dof_write_stage 6_global_place
 set block [ord::get_db_block]
 set chains $::env(DOF_SCAN_CHAINS)
 
-# Trace a clock net back through buffers and clock gates to its port
-proc clock_root {net} {
-  for {set step 0} {$step < 64 && $net != "NULL"} {incr step} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] == "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver == ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
-proc driver_of {net} {
-  if {$net == "NULL"} {
-    return ""
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] == "INPUT"} {
-      return $bterm
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc output_net {flop} {
-  set qn [$flop findITerm QN]
-  set net [$qn getNet]
-  if {$net == "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$flop getName]__qn]
-    $qn connect $net
-  }
-  return $net
-}
-
 # Collect the scan flops with their clock port and location
 set core [$block getCoreArea]
 set strip [expr {([$core yMax] - [$core yMin]) / (2.0 * $chains)}]
@@ -75,7 +18,7 @@ foreach inst [$block getInsts] {
   if {![dof_is_scan_flop $master]} {
     continue
   }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set root [dof_clock_root [[$inst findITerm CLK] getNet]]
   if {$root == ""} {
     error "dof: clock of [$inst getName] reaches no port"
   }
@@ -97,24 +40,7 @@ foreach entry [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer 
   lappend order [lindex $entry 0]
 }
 
-# Mark the first stage of every synchronizer: its data comes from a port or another clock
-proc first_stage {flop} {
-  if {[regexp {(^|[./\\])stage1(_reg)?(\[[0-9]+\])?$} [$flop getName]]} {
-    return 1
-  }
-  set source [driver_of [[$flop findITerm D] getNet]]
-  if {$source == ""} {
-    return 0
-  }
-  if {[string match *BTerm* $source]} {
-    return 1
-  }
-  set other [$source getInst]
-  if {[info exists ::dof_clock($other)] && $::dof_clock($other) ne $::dof_clock($flop)} {
-    return 1
-  }
-  return 0
-}
+# Clock port of every scan flop, for the synchronizer rule
 array set ::dof_clock [array get clock]
 
 # Cut the order into chains whose lengths differ by at most one
@@ -127,17 +53,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr start $length
 
   # Move a synchronizer's first stage away from the end of the chain
-  set last [expr {$length - 1}]
-  if {[first_stage [lindex $members $last]]} {
-    for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-      if {![first_stage [lindex $members $i]]} {
-        set moved [lindex $members $i]
-        set members [lreplace $members $i $i [lindex $members $last]]
-        set members [lreplace $members $last $last $moved]
-        break
-      }
-    }
-  }
+  set members [dof_keep_sync_from_end $members]
   set chain_members($chain) $members
 }
 
@@ -174,7 +90,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set si [$flop findITerm SI]
     $si disconnect
     $si connect $net
-    set net [output_net $flop]
+    set net [dof_output_net $flop]
     set previous $flop
   }
   # Gate the chain's end with scan_en, because scan_out must read 0 in functional mode
@@ -188,16 +104,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $gate setPlacementStatus PLACED
 
   # Drive the port from a buffer of its own, as every other output has
-  set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
-  [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block scan_out_buffered_$chain]
-  [$buffer findITerm Y] connect $net
-  set port_box [$out_port getBBox]
-  $buffer setLocation [$port_box xMin] [$port_box yMin]
-  $buffer setPlacementStatus PLACED
   set old [$out_port getNet]
-  $out_port disconnect
-  $out_port connect $net
+  set port_box [$out_port getBBox]
+  set buffer [dof_insert_buffer $port_buffer_master scan_out_buffer_$chain scan_out_buffered_$chain $net \
+    [list $out_port] [$port_box xMin] [$port_box yMin]]
+  set net [[$buffer findITerm Y] getNet]
   if {$old != "NULL" && $old != $net} {
     set loads 0
     foreach iterm [$old getITerms] {
@@ -229,6 +140,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 close $out
+set placed_chains [dict create]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  dict set placed_chains $chain $chain_members($chain)
+}
+puts [format "dof: scan chains %.0f um long, in placement order" [dof_scan_length $placed_chains]]
 
 dof_check_supplies 0
 dof_write_stage 7_scan_stitch

@@ -75,16 +75,19 @@ foreach entry $::dof_macro_clocks {
     error "dof: no leaf of $root_name for [$macro getName]"
   }
   set feed [[$best findITerm Y] getNet]
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_sram_$count]
-  set net [odb::dbNet_create $block clknet_sram_$count]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
+  for {set lift 0} {$lift < $::env(DOF_SRAM_CLOCK_LIFT)} {incr lift} {
+    set up [[$best findITerm A] getNet]
+    set driver [dof_driver_of $up]
+    if {$driver == "" || [string match *BTerm* $driver] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set feed $up
+    set best [$driver getInst]
+  }
   set box [$macro getBBox]
   set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
-  $buffer setLocation [expr {$pin_x + $side * [dof_dbu 2.0] - ($side < 0 ? [$macro_buffer getWidth] : 0)}] $pin_y
-  $buffer setPlacementStatus PLACED
+  set x [expr {$pin_x + $side * [dof_dbu 2.0] - ($side < 0 ? [$macro_buffer getWidth] : 0)}]
+  set buffer [dof_insert_buffer $macro_buffer clkbuf_sram_$count clknet_sram_$count $feed [list $iterm] $x $pin_y 1]
   puts [format "dof: %s clock from %s by %s, %.1f um away" [$macro getName] [$feed getName] \
     [$buffer getName] [dof_um $best_distance]]
   incr count
@@ -104,7 +107,7 @@ estimate_parasitics -placement
 proc tree_gap {} {
   set slow [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival apb_clk slow]}]
   set fast [expr {[mean_clock_arrival core_clk fast] - [mean_clock_arrival apb_clk fast]}]
-  return [list $slow $slow $fast]
+  return [list [set $::env(DOF_APB_BALANCE_CORNER)] $slow $fast]
 }
 set delay_master [dof_find_master $::env(DOF_APB_DELAY_BUFFER)]
 set port_net [[$block findBTerm pclk] getNet]
@@ -115,17 +118,8 @@ lassign [tree_gap] gap slow fast
 puts [format "dof: core tree %.1f ps after the APB tree at the slow corner, %.1f ps at the fast one" $slow $fast]
 set step 0.0
 for {set count 0} {$count < 32 && $gap > $step / 2} {incr count} {
-  set buffer [odb::dbInst_create $block $delay_master pclk_delay_$count]
-  set net [odb::dbNet_create $block pclk_delay_${count}_y]
-  $net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
+  dof_insert_buffer $delay_master pclk_delay_$count pclk_delay_${count}_y $port_net [$port_net getITerms] \
+    $pin_x $pin_y 1
   estimate_parasitics -placement
   set before $gap
   lassign [tree_gap] gap slow fast
@@ -142,6 +136,16 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Put the scan chains in the order of the finished tree, before hold repair sees them
+if {$::env(DOF_SCAN_ORDER) eq "tree"} {
+  source $::env(DOF_FLOW)/scan_order.tcl
+  dof_scan_order_by_tree
+  estimate_parasitics -placement
+  report_worst_slack -min -digits 1
+} elseif {$::env(DOF_SCAN_ORDER) ne "placement"} {
+  error "dof: DOF_SCAN_ORDER is $::env(DOF_SCAN_ORDER), not tree or placement"
+}
 
 # Repair setup and hold at both corners, then hold in shift mode. The shift repair comes last, because the
 # functional repair resizes every cell and takes out the buffers that only shift mode needs.

@@ -185,3 +185,146 @@ proc dof_repair_shift_hold {args} {
   read_sdc $::env(DOF_SDC)
   set_propagated_clock [all_clocks]
 }
+
+# Put a buffer of the given master in front of some loads: the buffer takes its input from a net, drives a new net
+# that carries the loads (instance or port terminals), and stands at the given point until it is legalized.
+# Returns the buffer.
+proc dof_insert_buffer {master inst_name net_name source loads x y {clock 0}} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $inst_name]
+  set net [odb::dbNet_create $block $net_name]
+  if {$clock} {
+    $net setSigType CLOCK
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The driving terminal of a net: an input port, or an instance output. Empty when there is none.
+proc dof_driver_of {net} {
+  if {$net == "NULL"} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] == "INPUT"} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock nets from a clock pin's net up to its port, through buffers, inverters and clock gates, leaf first.
+# The last element is the port's name; the list is empty when the net reaches no port.
+proc dof_clock_path {net} {
+  set path {}
+  for {set step 0} {$step < 64 && $net != "NULL"} {incr step} {
+    lappend path $net
+    set driver [dof_driver_of $net]
+    if {$driver == ""} {
+      return {}
+    }
+    if {[string match *BTerm* $driver]} {
+      lappend path [$driver getName]
+      return $path
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+# The clock port that drives a clock net, or an empty string
+proc dof_clock_root {net} {
+  set path [dof_clock_path $net]
+  if {[llength $path] == 0} {
+    return ""
+  }
+  return [lindex $path end]
+}
+
+# The net on a scan flop's QN, made when the flop has none
+proc dof_output_net {flop} {
+  set qn [$flop findITerm QN]
+  set net [$qn getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$flop getName]__qn]
+    $qn connect $net
+  }
+  return $net
+}
+
+# True for the first stage of a synchronizer: its data comes from a port or from a flop of another clock. The
+# array ::dof_clock gives each scan flop's clock port.
+proc dof_first_stage {flop} {
+  if {[regexp {(^|[./\\])stage1(_reg)?(\[[0-9]+\])?$} [$flop getName]]} {
+    return 1
+  }
+  set source [dof_driver_of [[$flop findITerm D] getNet]]
+  if {$source == ""} {
+    return 0
+  }
+  if {[string match *BTerm* $source]} {
+    return 1
+  }
+  set other [$source getInst]
+  if {[info exists ::dof_clock($other)] && $::dof_clock($other) ne $::dof_clock($flop)} {
+    return 1
+  }
+  return 0
+}
+
+# Swap the last flop of a chain with the nearest earlier one when it is a synchronizer's first stage
+proc dof_keep_sync_from_end {members} {
+  set last [expr {[llength $members] - 1}]
+  if {![dof_first_stage [lindex $members $last]]} {
+    return $members
+  }
+  for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+    if {![dof_first_stage [lindex $members $i]]} {
+      set moved [lindex $members $i]
+      set members [lreplace $members $i $i [lindex $members $last]]
+      return [lreplace $members $last $last $moved]
+    }
+  }
+  return $members
+}
+
+# Length of the scan chains as the sum of the Manhattan distances between the origins of consecutive cells,
+# from each scan_in port to the scan_out port, in um. chains is a dict from chain number to its flops in order.
+proc dof_scan_length {chains} {
+  set block [ord::get_db_block]
+  set total 0
+  dict for {chain members} $chains {
+    set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    set px [$box xMin]
+    set py [$box yMin]
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      set total [expr {$total + abs($x - $px) + abs($y - $py)}]
+      set px $x
+      set py $y
+    }
+    set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set total [expr {$total + abs([$box xMin] - $px) + abs([$box yMin] - $py)}]
+  }
+  return [dof_um $total]
+}
