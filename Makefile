@@ -30,13 +30,24 @@ STAMPS := $(BUILD)/stamps
 include tools/tools.mk
 include tools/checks.mk
 include tools/power.mk
+include tools/handoff.mk
 
 # Content stamps: $(call stamp,NAME,FILES) names a file that is rewritten only when the names or the content of
 # FILES change, so that a stage is redone on a real edit and not on a touched date
 stamp = $(shell mkdir -p $(STAMPS) && sum=$$( (echo $2; cat $2 2>/dev/null) | sha256sum) && \
   { [ -f $(STAMPS)/$1 ] && [ "$$(cat $(STAMPS)/$1)" = "$$sum" ] || echo "$$sum" > $(STAMPS)/$1; } && echo $(STAMPS)/$1)
 
-FLOW_INPUTS := $(wildcard flow/*.mk flow/*.tcl flow/*.py)
+# Inputs of each layout stage. Every stage reads the settings, the common procedures and both modes' constraints;
+# a change to a stage's own hooks redoes that stage and the ones after it.
+FLOW_COMMON := flow/config.mk flow/util.tcl flow/set_rc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(TOOL_FILES)
+FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/stage_floorplan.tcl flow/macro_place.tcl \
+  flow/stage_macro_place.tcl flow/pdn.tcl flow/stage_pdn.tcl flow/scan_swap.tcl
+PLACE_INPUTS := $(FLOW_COMMON) flow/io_pins.tcl flow/stage_io_pins.tcl flow/pre_global_place.tcl flow/root_gate.tcl \
+  flow/scan_enable.tcl flow/scan_stitch.tcl flow/stage_detail_place.tcl
+CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl flow/stage_cts.tcl flow/scan_order.tcl
+ROUTE_INPUTS := $(FLOW_COMMON) flow/stage_global_route.tcl flow/stage_route.tcl
+GDS_INPUTS := $(FLOW_COMMON) flow/stage_fill.tcl flow/stage_final.tcl
+ECO_INPUTS := $(FLOW_COMMON) flow/eco.tcl
 
 .PHONY: synth equiv floorplan place cts route gds handoff ir-map early early-synth bench check-floorplan ci signoff versions clean
 
@@ -55,12 +66,12 @@ $(EQUIV_DIR)/pass: $(NETLIST) $(call stamp,equiv,$(NETLIST) $(SYNTH_SOURCES) $(T
 
 # Floorplan and placement by the layout flow, whose hooks write the DEF of each stage into $(LAYOUT_DIR)
 floorplan: $(FLOORPLAN_DEF)
-$(FLOORPLAN_DEF): $(NETLIST) $(call stamp,floorplan,$(NETLIST) $(FUNC_SDC) $(FLOW_INPUTS) $(TOOL_FILES))
+$(FLOORPLAN_DEF): $(NETLIST) $(call stamp,floorplan,$(NETLIST) $(FLOORPLAN_INPUTS))
 	@echo "floorplan"
 	$(run_floorplan)
 
 place: $(PLACED_DEF)
-$(PLACED_DEF): $(FLOORPLAN_DEF)
+$(PLACED_DEF): $(FLOORPLAN_DEF) $(call stamp,place,$(PLACE_INPUTS))
 	@echo "placement"
 	$(run_placement)
 
@@ -78,29 +89,24 @@ FINAL_GDS := $(LAYOUT_DIR)/final.gds
 ECO_DONE := $(LAYOUT_DIR)/eco.done
 
 cts: $(CTS_DEF)
-$(CTS_DEF): $(PLACED_DEF)
+$(CTS_DEF): $(PLACED_DEF) $(call stamp,cts,$(CTS_INPUTS))
 	@echo "clock tree"
 	$(run_cts)
 
 route: $(ROUTED_DEF)
-$(ROUTED_DEF): $(CTS_DEF)
+$(ROUTED_DEF): $(CTS_DEF) $(call stamp,route,$(ROUTE_INPUTS))
 	@echo "routing"
 	$(run_route)
 
 gds: $(ECO_DONE)
-$(FINAL_GDS): $(ROUTED_DEF)
+$(FINAL_GDS): $(ROUTED_DEF) $(call stamp,gds,$(GDS_INPUTS))
 	@echo "final database and GDS"
 	$(run_gds)
 
-$(ECO_DONE): $(FINAL_GDS) flow/eco.tcl
+$(ECO_DONE): $(FINAL_GDS) $(call stamp,eco,$(ECO_INPUTS))
 	@echo "timing ECO on the routed database"
 	$(run_eco)
 	touch $@
-
-# Hand-off views: GDS, DEF, netlist, SPEF, LEF, Liberty at the slow and fast corners, and the SDC of each mode
-handoff: $(ECO_DONE)
-	@echo "hand-off views"
-	$(run_handoff)
 
 # Sign-off checks
 early: $(PLACED_DEF)
