@@ -62,6 +62,7 @@ define run_floorplan
 endef
 
 define run_placement
+	$(FLOW_MAKE) clean_place clean_cts clean_route clean_finish
 	$(FLOW_MAKE) DOF_BUILD=$(abspath $(LAYOUT_DIR)) place
 endef
 
@@ -70,12 +71,15 @@ TOOL_VERSIONS = gatesyn --version && $(ROUTER_EXE) --version && poppy --version 
 # Clock tree, routing, final database and GDS, and the timing ECO on the routed database
 FLOW_ECO := $(FLOW_WORK)/results/asap7/dof/eco
 define run_cts
+	$(FLOW_MAKE) clean_cts clean_route clean_finish
 	$(FLOW_MAKE) DOF_BUILD=$(abspath $(LAYOUT_DIR)) cts
 endef
 define run_route
+	$(FLOW_MAKE) clean_route clean_finish
 	$(FLOW_MAKE) DOF_BUILD=$(abspath $(LAYOUT_DIR)) route
 endef
 define run_gds
+	$(FLOW_MAKE) clean_finish
 	$(FLOW_MAKE) DOF_BUILD=$(abspath $(LAYOUT_DIR)) finish
 	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
 endef
@@ -88,22 +92,3 @@ define run_eco
 	$(FLOW_MAKE) DOF_BUILD=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(FLOW_ECO)/6_final.gds $(FINAL_GDS)
 endef
-
-# Hand-off views of the routed block. Each timing view is written in a session of its own corner, because with
-# both corners loaded the fast view takes the slow clock-to-output. The views' SDC leaves out the driving cells,
-# which name the slow library and stop the fast session; the integrating level gives its own drivers.
-HANDOFF_DIR := $(BUILD)/handoff
-define run_handoff
-	grep -v '^set_driving_cell' $(FLOW_ECO)/6_1_fill.sdc > $(FLOW_ECO)/6_final.sdc
-	$(FLOW_MAKE) DOF_BUILD=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=eco CORNERS=slow do-generate_abstract
-	$(FLOW_MAKE) DOF_BUILD=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=eco CORNERS=fast do-generate_abstract
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_ECO)/6_final.gds $(HANDOFF_DIR)/dof.gds
-	cp $(FLOW_ECO)/6_final.def $(HANDOFF_DIR)/dof.def
-	cp $(FLOW_ECO)/6_final.v $(HANDOFF_DIR)/dof.v
-	cp $(FLOW_ECO)/6_final.spef $(HANDOFF_DIR)/dof.spef
-	cp $(FLOW_ECO)/dof.lef $(HANDOFF_DIR)/dof.lef
-	cp $(FLOW_ECO)/dof_slow.lib $(FLOW_ECO)/dof_fast.lib $(HANDOFF_DIR)/
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
-endef
-
