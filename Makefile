@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 BUILD := build
 THREADS := 4
+SIGNOFF_THREADS := 12
 MACROS := fakeram_256x64 fakeram_256x128 fakeram7_256x256
 FUNC_SDC := constraints/dof_func.sdc
 SHIFT_SDC := constraints/dof_shift.sdc
@@ -118,13 +119,55 @@ early-synth: $(NETLIST)
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
+# Sign-off of the final layout: the whole sign-off run, then the project's own checks on the same layout, then
+# one table. Extra options for the run (--record, --release) go in SIGNOFF_FLAGS.
+SIGNOFF_FLAGS ?=
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_NETLIST := $(FLOW_ECO)/6_final.v
+FINAL_SPEF := $(FLOW_ECO)/6_final.spef
+OWN_RESULTS := $(CHECKS_DIR)/results
+OWN_CHECK = python3 scripts/own_checks.py --results $(OWN_RESULTS)
+
+# The recursive make below is named through this variable, so that make -n prints the sign-off recipe instead of
+# running it
+SUBMAKE = $(MAKE) --no-print-directory
+
 signoff: $(NETLIST) $(ECO_DONE)
-	signoff run $(CONFIG) -j $(THREADS)
+	rm -rf $(OWN_RESULTS)
+	status=0; \
+	TIMEFORMAT="sign-off run %0R s"; time signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  > $(BUILD)/signoff.log 2>&1 || status=1; \
+	tail -45 $(BUILD)/signoff.log; \
+	TIMEFORMAT="own checks %0R s"; time $(SUBMAKE) own-checks || status=1; \
+	$(OWN_CHECK) table || status=1; \
+	exit $$status
+
+# Own checks on the final layout, each recorded even when another fails
+.PHONY: own-checks
+own-checks: $(ECO_DONE)
+	@mkdir -p $(CHECKS_DIR)
+	-$(MAKE) --no-print-directory check-vt VT_DESIGN=$(FINAL_DEF)
+	-$(OWN_CHECK) record slvt_share $(CHECKS_DIR)/check_vt.log
+	-$(MAKE) --no-print-directory check-gating GATING_NETLIST=$(FINAL_NETLIST)
+	-$(OWN_CHECK) record clock_gating $(CHECKS_DIR)/check_gating.log
+	-$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST)
+	-$(OWN_CHECK) record four_state $(CHECKS_DIR)/xcheck/netlist.log
+	-$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains_tree.txt
+	-$(OWN_CHECK) record scan_shift $(CHECKS_DIR)/scan/scan_shift.log
+	-$(MAKE) --no-print-directory clock-tree CLOCK_DEF=$(FINAL_DEF) SPEF_SS=$(FINAL_SPEF) SPEF_FF=$(FINAL_SPEF)
+	-$(OWN_CHECK) record clock_tree_ss $(CHECKS_DIR)/clock_tree_func_SS.log
+	-$(OWN_CHECK) record clock_tree_ff $(CHECKS_DIR)/clock_tree_func_FF.log
+	-$(MAKE) --no-print-directory power-ratio POWER_STAGE=final
+	-$(MAKE) --no-print-directory ir-map
+	-$(OWN_CHECK) record ir_map $(CHECKS_DIR)/ir_map.log
+	-python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(LAYOUT_DIR)/def/5_pins.def 2>&1 | tee $(CHECKS_DIR)/floorplan.log
+	-$(OWN_CHECK) record floorplan $(CHECKS_DIR)/floorplan.log
 
 # Full-load IR map from the whole run's drop analysis
 ir-map: $(BUILD)/signoff/dof/ir/VDD.voltage.csv
+	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/ir_map.py --bin 1.0 --vdd $(BUILD)/signoff/dof/ir/VDD.voltage.csv \
-	  --vss $(BUILD)/signoff/dof/ir/VSS.voltage.csv --out $(BUILD)/ir_map.png
+	  --vss $(BUILD)/signoff/dof/ir/VSS.voltage.csv --out $(BUILD)/ir_map.png | tee $(CHECKS_DIR)/ir_map.log
 
 ci: equiv check-floorplan early check-vt check-gating xcheck bench
 

@@ -383,12 +383,14 @@ def check_scan(design, masters):
                     if pin.startswith("scan_out"):
                         found.append(("port", pin))
                     continue
+                if owner not in components:
+                    continue
                 master = components[owner]["master"]
                 if owner in flops and pin == "SI":
                     found.append(("flop", owner))
                 elif master.startswith("DLL") and pin == "D":
                     found.append(("latch", owner))
-                elif re.match(r"^(BUF|HB)", master) and pin == "A":
+                elif re.match(r"^(BUF|HB|INV)", master) and pin == "A":
                     queue.append(pin_owner.get((owner, "Y")))
                 elif owner.startswith("scan_out_gate") and master.startswith("AND2") and pin == "A":
                     queue.append(pin_owner.get((owner, "Y")))

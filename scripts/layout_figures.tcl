@@ -1,0 +1,52 @@
+# Size and leakage of a layout
+
+# Read the slow corner's views and the database
+foreach lib $::env(FIGURES_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(FIGURES_DB)
+set block [ord::get_db_block]
+
+# Count standard cells by kind, leaving out fill, taps and macros
+set cells 0
+set area 0.0
+set hold 0
+set flops 0
+set units [expr {double([$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} $name]} {
+    continue
+  }
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / $units / $units}]
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold
+  }
+  if {[regexp {^(SDF|DFF)} $name]} {
+    incr flops
+  }
+}
+puts [format "figures: standard cells %d, of them flops %d and hold buffers %d" $cells $flops $hold]
+puts [format "figures: standard-cell area %.1f um2" $area]
+
+# Report power at the slow corner with default activity, for its leakage column
+report_power -digits 6
+
+# Measure the scan chains by the distance between consecutive cells
+if {[info exists ::env(FIGURES_CHAINS)] && $::env(FIGURES_CHAINS) ne ""} {
+  source [file dirname [info script]]/../flow/util.tcl
+  set chains [dict create]
+  set source [open $::env(FIGURES_CHAINS)]
+  while {[gets $source line] >= 0} {
+    lassign $line chain name
+    set flop [$block findInst $name]
+    if {$flop == "NULL"} {
+      error "figures: no scan flop $name"
+    }
+    dict lappend chains $chain $flop
+  }
+  close $source
+  puts [format "figures: scan chains %.0f um by cell distance" [dof_scan_length $chains]]
+}

@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+"""Project checks on the final layout: record one result from a check's log, or print the table of all."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+# Checks in the order of the table, with the line of each log that carries the verdict
+CHECKS = {
+    "slvt_share": re.compile(r"^check_vt: SLVT share (?P<figure>[\d.]+%) \(limit (?P<limit>[\d.]+%)\) (?P<verdict>PASS|FAIL)$"),
+    "clock_gating": re.compile(r"^check_gating: \d+ of \d+ flops behind a clock gate, (?P<figure>[\d.]+%) "
+                               r"\(limit (?P<limit>[\d.]+%)\) (?P<verdict>PASS|FAIL)$"),
+    "four_state": re.compile(r"^XCHECK (?P<verdict>PASS|FAIL)(?P<figure>.*)$"),
+    "scan_shift": re.compile(r"^scan_shift: (?P<verdict>PASS|FAIL)(?P<figure>.*)$"),
+    "clock_tree_ss": re.compile(r"^core_clk\s+\d+\s+(?P<early>[\d.]+)\s+(?P<late>[\d.]+)\s+(?P<skew>[\d.]+)\s+(?P<verdict>PASS|FAIL)$"),
+    "clock_tree_ff": re.compile(r"^core_clk\s+\d+\s+(?P<early>[\d.]+)\s+(?P<late>[\d.]+)\s+(?P<skew>[\d.]+)\s+(?P<verdict>PASS|FAIL)$"),
+    "power_idle": None,
+    "power_4k60": None,
+    "ir_map": re.compile(r"^ir_map: (?P<rail>VDD|VSS) worst drop (?P<drop>[\d.]+) mV"),
+    "floorplan": re.compile(r"^check_floorplan: (?P<verdict>PASS|FAIL)(?P<figure>.*)$"),
+}
+
+# Lines that give the figure of a check whose verdict line has none
+FIGURE_LINES = {
+    "scan_shift": re.compile(r"^scan_shift: (?P<figure>\d+ flops in \d+ chains)"),
+}
+
+# Static drop limit at full load, against the slow corner's supply
+SUPPLY_MV = 630.0
+DROP_LIMIT_PCT = 2.4
+
+# Limits of the checks whose logs do not print one
+FIXED_LIMITS = {
+    "four_state": "no control output unknown after reset",
+    "scan_shift": "16 chains shift clean",
+    "clock_tree_ss": "insertion <= 350 ps, skew <= 80 ps",
+    "clock_tree_ff": "insertion <= 350 ps, skew <= 80 ps",
+    "floorplan": "no fault",
+    "ir_map": f"{DROP_LIMIT_PCT}% of {SUPPLY_MV:.0f} mV per rail",
+}
+
+
+def record(name, log_path, results):
+    """Write results/NAME.tsv from the verdict line of a log; a missing log or line is a failure."""
+    rule = CHECKS[name]
+    figure, limit, verdict = "no result", FIXED_LIMITS.get(name, "-"), "FAIL"
+    try:
+        lines = Path(log_path).read_text(errors="replace").splitlines()
+    except OSError as error:
+        lines = []
+        figure = f"cannot read {log_path}: {error.strerror}"
+    if name == "ir_map":
+        return record_drop(lines, log_path, limit, results)
+    found = None
+    figure_line = None
+    for line in lines:
+        match = rule.match(line.strip())
+        if match:
+            found = match
+        if name in FIGURE_LINES:
+            figure_line = FIGURE_LINES[name].match(line.strip()) or figure_line
+    if found:
+        fields = found.groupdict()
+        verdict = fields["verdict"]
+        if "skew" in fields:
+            figure = f"{fields['early']} to {fields['late']} ps, skew {fields['skew']} ps"
+        else:
+            figure = fields.get("figure", "").strip(" ,:") or verdict.lower()
+        if figure_line:
+            figure = figure_line.group("figure")
+        limit = fields.get("limit") or limit
+    elif lines:
+        figure = f"no verdict line in {log_path}"
+    results.mkdir(parents=True, exist_ok=True)
+    (results / f"{name}.tsv").write_text(f"{name}\t{figure}\t{limit}\t{verdict}\n")
+    print(f"own_checks: {name}: {verdict}, {figure}")
+    return verdict == "PASS"
+
+
+def record_drop(lines, log_path, limit, results):
+    """The map's log gives the worst drop of each rail in mV; both rails must be there and within the limit."""
+    drops = {}
+    for line in lines:
+        match = CHECKS["ir_map"].match(line.strip())
+        if match:
+            drops[match.group("rail")] = float(match.group("drop"))
+    if sorted(drops) != ["VDD", "VSS"]:
+        figure, verdict = f"no drop of {' and '.join(sorted({'VDD', 'VSS'} - set(drops)))} in {log_path}", "FAIL"
+    else:
+        shares = {rail: 100.0 * drop / SUPPLY_MV for rail, drop in drops.items()}
+        figure = ", ".join(f"{rail} {shares[rail]:.2f}%" for rail in ("VDD", "VSS"))
+        verdict = "PASS" if max(shares.values()) <= DROP_LIMIT_PCT else "FAIL"
+    results.mkdir(parents=True, exist_ok=True)
+    (results / "ir_map.tsv").write_text(f"ir_map\t{figure}\t{limit}\t{verdict}\n")
+    print(f"own_checks: ir_map: {verdict}, {figure}")
+    return verdict == "PASS"
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if words and not line.startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
+def table(results, pending):
+    """Print every check's result; fail on any missing, malformed or failing one."""
+    listed = pending_keys(pending)
+    rows = []
+    failed = 0
+    for name in CHECKS:
+        path = results / f"{name}.tsv"
+        try:
+            fields = path.read_text().rstrip("\n").split("\t")
+        except OSError:
+            fields = []
+        if len(fields) != 4 or fields[0] != name or fields[3] not in ("PASS", "FAIL"):
+            fields = [name, "no result" if not fields else f"unreadable result in {path}", "-", "FAIL"]
+        if fields[3] != "PASS":
+            failed += 1
+            if name in listed:
+                fields[3] = "FAIL (pending)"
+        rows.append(fields)
+    widths = [max(len(row[column]) for row in rows + [["check", "figure", "limit", "verdict"]]) for column in range(4)]
+    header = ["check", "figure", "limit", "verdict"]
+    print("  ".join(text.ljust(width) for text, width in zip(header, widths)))
+    for row in rows:
+        print("  ".join(text.ljust(width) for text, width in zip(row, widths)))
+    print(f"own checks: {len(rows) - failed} of {len(rows)} passed")
+    return failed == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--results", default="build/checks/results", help="folder of the result files")
+    commands = parser.add_subparsers(dest="command", required=True)
+    one = commands.add_parser("record", help="record one check from its log")
+    one.add_argument("name", choices=[name for name, rule in CHECKS.items() if rule is not None])
+    one.add_argument("log")
+    every = commands.add_parser("table", help="print the table and fail unless every check passed")
+    every.add_argument("--pending", default="signoff/pending", help="list of open items")
+    args = parser.parse_args()
+    results = Path(args.results)
+    if args.command == "record":
+        return 0 if record(args.name, args.log, results) else 1
+    return 0 if table(results, Path(args.pending)) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
