@@ -98,3 +98,15 @@ clock-tree: $(CLOCK_DEF) $(FUNC_SDC) $(SHIFT_SDC)
 
 # Idle and 4K60 power against full load: the rule and its activity runs are in power.mk, which the Makefile
 # includes after this file
+
+# Hold buffers by the pin they delay, and the size, leakage and scan length of a layout
+FIGURES_DB ?= $(BUILD)/flow/results/asap7/dof/eco/6_final.odb
+FIGURES_CHAINS ?= $(LAYOUT_DIR)/scan_chains_tree.txt
+.PHONY: layout-figures
+layout-figures: $(FIGURES_DB)
+	@mkdir -p $(CHECKS_DIR)
+	HOLD_DB=$(FIGURES_DB) $(ROUTER_EXE) -no_init -exit scripts/hold_buffers.tcl 2>&1 | grep '^hold_buffers:' \
+	  | tee $(CHECKS_DIR)/layout_figures.log
+	FIGURES_DB=$(FIGURES_DB) FIGURES_CHAINS=$(FIGURES_CHAINS) FIGURES_LIBS="$(call corner_libs,SS)" \
+	  $(ROUTER_EXE) -no_init -exit scripts/layout_figures.tcl 2>&1 | grep -E '^(figures|Sequential|Combinational|Macro|Total)' \
+	  | tee -a $(CHECKS_DIR)/layout_figures.log
