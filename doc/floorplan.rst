@@ -124,7 +124,7 @@ Power grid
 ----------
 
 The grid is one VDD and VSS pair per strap position. M8 and M9 carry power only. M7 straps take 10% of its
-tracks and share the layer with signals, which route on M1 to M7.
+tracks and share the layer with signals, which route on M2 to M7 (M1 for pin access only).
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +166,8 @@ The straps on M8 and M9 are as wide as those layers allow, because a first grid 
 10 um on M8 and every 25 um on M9 dropped 3.3% at full load against 2.4% (run S1 of the run records).
 
 Flip-chip bumps stand on a 50 um checkerboard centred on the core, VDD and VSS alternating (12 of each). Each
-bump feeds the three M9 straps of its net under its 20 um pad, at nine points along each. The flow writes those
+bump feeds the M9 straps of its net under its 20 um pad (three, or two in the first column), at nine points
+along each. The flow writes those
 points to
 ``build/pnr/power_sources.toml`` as ``power.sources`` for the IR analysis. The M9 straps are block pins.
 
@@ -186,8 +187,16 @@ those of the ``clk`` tree, each ordered along a serpentine of 32 horizontal band
 chains whose lengths differ by at most one, and ``scan_in[i]`` and ``scan_out[i]`` join chain ``i``. Where a
 chain passes from one clock tree to the other, a DLLx1 lockup latch clocked by the earlier flop's clock is put
 in. Each chain's end reaches its ``scan_out`` port through an AND with ``scan_en`` and a buffer, so that the port
-reads 0 in functional mode. A chain that would end on a synchronizer's first stage (named ``stage1``, or with its data from a port or
-another clock) swaps its last flop with the nearest one that is not.
+reads 0 in functional mode. A chain that would end on a synchronizer's first stage (named ``stage1``, or with
+its data from a port or another clock) swaps its last flop with the nearest one that is not.
+
+Once the clock tree is built, each chain is stitched again in depth-first order of the tree, before hold repair
+(``flow/scan_order.tcl``, ``DOF_SCAN_ORDER = tree``). A chain keeps its flops, and the children of every tree
+net follow the mean placement position of their flops, so the chain still crosses its region from ``scan_in`` to
+``scan_out``. Neighbours then share their clock path, and scan paths need almost no hold buffers. The APB flops
+stay ahead of the core flops with the one lockup latch between them, and the synchronizer rule above holds for
+the new order too. The order after placement is in ``build/pnr/scan_chains.txt`` and the final order in
+``build/pnr/scan_chains_tree.txt``.
 
 ``scan_en`` gets its own buffer tree just before global placement, from the positions of the placement without
 pins: groups of at most 24 loads along a serpentine drive a BUFx4 each, and groups of at most 16 buffers a BUFx8
@@ -249,7 +258,7 @@ reads DEF.
    * - ``14_eco``
      - timing ECO on the routed design (``make eco`` only)
 
-The flow also writes ``build/pnr/outline.txt`` (the derivation above) and ``build/pnr/scan_chains.txt``, and
+The flow also writes ``build/pnr/outline.txt`` (the derivation above) and the two chain orders, and
 ``make gds`` copies the merged GDS to ``build/pnr/final.gds``. Sign-off reads ``final.def`` and ``final.gds``.
 
 To check the placed design against this floorplan, run::
@@ -330,15 +339,16 @@ has 2,860 um of wire, 98% of it on M6 and M7.
 
 The SRAM clock pins are taken off the tree before it is built and hung on the register tree afterwards, because
 the tree builder would give them a tree of their own. Each SRAM clock pin loads 25 fF, so each SRAM gets a BUFx8
-of its own beside its pin, fed from the nearest leaf net that drives clock gates. The buffer stands in for the
-gate delay, and the SRAM clock comes a few picoseconds before its registers, which eases hold at the SRAM inputs.
-The nearest such leaf of ``u_line2`` and ``u_line3`` is about 48 um away.
+of its own beside its pin, fed from the net one buffer level above the nearest leaf net that drives clock gates
+(``DOF_SRAM_CLOCK_LIFT = 1``). The SRAM clock then comes about one buffer delay before its registers, which
+covers most of the 50 ps of hold that a fakeram input needs and lets the read data leave earlier. The cost is
+skew, measured over registers and macros together (60.5 ps at SS on the current layout, against 80 ps).
 
 In shift mode one tester clock drives both ``clk`` and ``pclk``, and the port budgets count from the mean arrival
 of all registers. The APB tree is about 150 ps shorter than the core tree, so its read data missed output hold by
 up to 42 ps in shift mode. After the tree is built, BUFx2 SLVT delay buffers go in at the ``pclk`` port one at a
 time until the mean insertion of the APB registers reaches that of the core registers at the slow corner. The
-current netlist takes 10 of them.
+current layout takes 9 of them.
 
 Insertion and skew are measured with ``scripts/clock_tree.tcl`` at every register and SRAM clock pin, func mode,
 with the 5% derate. Routed figures use the extraction of the final report.
@@ -405,10 +415,11 @@ hold misses of up to 34 ps in the other order). Global route repairs setup and h
 on its wire estimates. Hold is repaired to a margin of 5 ps
 (``HOLD_SLACK_MARGIN``). The fakeram inputs need 50 ps of hold by their timing views at every corner.
 
-Most hold buffers sit on the scan paths, where a flop feeds the next flop of its chain directly. Neighbours in a
-chain are often on different branches of the tree, and the 5% derate on 250 ps of unshared clock path alone
-takes about 25 ps of hold. A margin of 10 ps took 10,935 hold buffers and left 4.3 ps of routed hold slack at FF.
-A margin of 5 ps took 7,084 and left 5.4 ps. The shift repair after the tree adds 854 more.
+With the chains in placement order, most hold buffers sat on the scan paths, where neighbours of a chain hang on
+different branches of the tree and the 5% derate on about 250 ps of unshared clock path takes about 25 ps of
+hold. In tree order, and with the SRAM clocks one level earlier, the layout needs 2,903 hold buffers where the
+S2 layout had 8,009 (the record of runs L1 to L4). The largest groups left are the configuration capture
+register in shift mode and the fetch registers behind the AXI read data inputs.
 
 .. list-table::
    :header-rows: 1
@@ -417,47 +428,37 @@ A margin of 5 ps took 7,084 and left 5.4 ps. The shift repair after the tree add
      - Setup WNS, SS
      - Hold WNS, FF
      - TNS
-     - Cells
      - Utilization
-   * - Placement (ideal clocks)
-     - 16.6 ps
-     - not timed
-     - 0
-     - 41,613
-     - 52%
    * - Clock tree and repair
-     - 17.6 ps
-     - 5.4 ps
+     - 32.9 ps
+     - 5.5 ps
      - 0
-     - 48,221
-     - 54%
+     - 53%
    * - Global route and repair
-     - 19.1 ps
-     - 6.7 ps
+     - 45.0 ps
+     - 8.3 ps
      - 0
-     - 49,678
-     - 54%
+     - 53%
    * - Detailed route, extracted
-     - 21.7 ps
-     - 0.1 ps
+     - 49.5 ps
+     - 1.5 ps
      - 0
-     - 49,678
-     - 54%
+     - 53%
    * - Timing ECO, extracted
-     - 21.7 ps
-     - 5.2 ps
+     - 49.5 ps
+     - 7.1 ps
      - 0
-     - 49,682
-     - 54%
+     - 53%
 
-Cells exclude taps, fillers and macros, and utilization counts cells and macros over the core. The routed design
-has 1,181 clock buffers (13 for the SRAMs and 10 on ``pclk``), 7,121 hold buffers and 6.3% SLVT cells.
+The figures are the flow's own, from run L3 (the current flow, rebuilt from synthesis), with both corners loaded.
+Utilization counts cells and macros over the core. The routed design has 45,412 standard cells without taps
+and fill, 2,903 hold buffers and 7.3% SLVT cells.
 
 The APB tree is balanced at the slow corner. Its delay buffers lose more delay at the fast corner than the
-wire-laden core tree, so there it stands about 22 ps early. Sign-off then finds 16 ends of the configuration
-crossing (``u_cfg_sync.committed`` to ``cfg_pending``) up to 1.8 ps short of hold in shift mode at FF, where the
-flow's own timing reads them as met. Balancing at the fast corner instead left 17 of them short by up to 5 ps
-after routing, and a 20 ps margin on the shift repair took 10,867 more hold buffers and still left one.
+wire-laden core tree, so there the core tree ends about 15 ps after it, and the configuration crossing
+(``u_cfg_sync.committed`` to ``cfg_pending``) needs hold buffers in shift mode. Balancing at the fast corner
+instead put the APB tree 25 ps late at SS, and the paths from the core into the APB registers then needed the
+buffers (run L4).
 
 Routing
 -------
@@ -483,7 +484,7 @@ and decap cells of both flavours then fill every row, and the flow merges the GD
    * - Antenna violations
      - 0
    * - Signal wire
-     - 436,000 um, 515,000 vias
+     - 449,000 um, 492,000 vias (run L3)
 
 The clock pin is an M5 pin 0.024 um wide on an M5 track. A 0.048 um pin off the track broke the M5 width table
 and the on-track rule.
@@ -500,6 +501,6 @@ the rows again. The result is written as the fill stage of the variant, whose fi
 ``build/pnr/final.def`` and ``build/pnr/final.gds``. Extraction runs only after the database is written, because
 it drops the router's patches.
 
-On the current layout the ECO found two functional ends within the margin and four shift-mode hold misses (the
-worst 18 ps). It put in 4 buffers and routed 12 nets again without violations in about 30 seconds. A trial with a
-10 ps hold margin put in 3,124 buffers and routed them without violations as well.
+The ECO reads the base run's extraction for each corner. Read once without a corner, the fast corner's hold read
+a few picoseconds better than sign-off's. On the current layout the ECO found hold within the margin at a few
+ends, put in 2 buffers, and routed 6 nets again without violations.

@@ -81,6 +81,46 @@ area counted as scan flops, without taps and macros.
      - 0
      - 51,104 placed
      - 9,367
+   * - L1
+     - a7cb684
+     - S2 flow rebuilt, ECO
+     - +71.0
+     - 0.0
+     - +5.5
+     - 0
+     - 0
+     - 51,104 placed
+     - 9,367
+   * - L2
+     - b16f723 (before)
+     - clock tree, chains in tree order
+     - +20.9
+     - 0.0
+     - +5.5
+     - not run
+     - not run
+     - 3,195 hold buffers
+     - not recorded
+   * - L3
+     - b16f723
+     - routed, ECO
+     - +49.5
+     - 0.0
+     - +7.1
+     - 0
+     - 0
+     - 45,412 placed
+     - 8,898
+   * - L4
+     - b16f723 (variant)
+     - clock tree, APB tree balanced at FF
+     - -11.4
+     - not recorded
+     - +5.5
+     - not run
+     - not run
+     - 2,801 hold buffers
+     - not recorded
 
 From R8 on, the figures are routed and extracted, and S1 and S2 are sign-off's own, with the placed cell area
 that sign-off reports.
@@ -93,3 +133,4 @@ Records
 - Trial clock tree on an earlier placed netlist (``trial_clock_tree.rst``).
 - R1 to R8: clock tree, routing and the timing ECO (``route.rst``).
 - S1 and S2: whole sign-off runs (``signoff.rst``).
+- L1 to L4: hold buffers at their cause (``hold.rst``).
