@@ -1,85 +1,323 @@
-Integration notes
-=================
+Concarneau-DOF integration
+==========================
 
-This page is for the chip team that places ``dof`` in the SoC. Ports, registers and the rules at the ports are in
-the interface document. The figures that the block meets are in the README's targets table.
+``dof`` is delivered as one flat hard block in ASAP7. The die is 297.702 x 187.650 um with the core 2.16 um inside
+it on every side, and the outline has not changed since RTL freeze (commit fe0869b). The block has two
+asynchronous clocks, ``clk`` (core_clk, 909 ps) and ``pclk`` (apb_clk, 10 ns), one supply pair VDD and VSS, and 13
+SRAM macros inside. Ports, registers and reset rules are given in the Concarneau-DOF interface. This page covers
+what you need to place the block in the SoC, time it, power it and test it.
 
-Clocks and resets
------------------
+Pins
+----
+
+Signal pins sit on the die edge, on M5 along the north and south edges and on M4 along the east and west edges.
+The pin placer orders the pins of each group within its range, so the order can change from one layout to the
+next. Take the exact positions from the hand-off LEF or DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 10 44
+
+   * - Ports
+     - Edge
+     - Layer
+     - Range
+   * - ``clk``
+     - south
+     - M5
+     - first M5 track at least 1 um east of the core's west edge, 0.6 um long from the die edge
+   * - ``pclk``, ``rst_n``, ``presetn``, ``frm_*`` (21), ``apb_*`` (81)
+     - south
+     - M5
+     - from 3 um east of the core corner to the east side of the line buffers
+   * - ``rd_*`` (324)
+     - north
+     - M5
+     - from the east side of the line buffers to the east side of the tile buffers
+   * - ``wr_*`` (358)
+     - east
+     - M4
+     - the core height less 10 um at each end
+   * - ``scan_en``, ``scan_out[15:0]``
+     - south
+     - M5
+     - from the east side of the line buffers to the west side of the error line macros
+   * - ``scan_in[15:0]``
+     - west
+     - M4
+     - under the line buffers, near the southwest corner
+   * - VDD, VSS
+     - top
+     - M9
+     - 44 straps of each net, 2 um wide, across the core height
+
+Clocks
+------
+
+The core clock enters at the southwest corner, and the root clock gate of the block is placed in the first row
+beside the ``clk`` pin. You must bring the chip's clock to that corner. ``pclk`` is asynchronous to ``clk``, and no
+phase relation between them is assumed in functional mode.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Clock or reset
-     - What the SoC must provide
-   * - clk
-     - core_clk, 909 ps
-     - From the shared clock generator at the southwest corner. The block's own tree is built to the NoC
-       neighbour's insertion delay (350 ps at most), and port budgets count from the mean arrival at the
-       registers.
-   * - pclk
-     - apb_clk, 10 ns
-     - Asynchronous to ``clk``. No phase relation is assumed.
-   * - rst_n
-     - core reset
-     - Asserted asynchronously, at least 8 ``clk`` cycles. The NoC port beside the block must share this reset,
-       because the AXI masters drop their outstanding transactions with it.
-   * - presetn
-     - APB reset
-     - Asserted asynchronously, at least 4 ``pclk`` cycles. It may be asserted alone at any time.
+   * - Budget (func mode, SS, 5% derate)
+     - Limit
+   * - ``core_clk`` insertion delay, port to every register and SRAM clock pin
+     - 350 ps at most
+   * - ``core_clk`` skew over the same pins
+     - 80 ps at most
+   * - Setup and hold uncertainty, both clocks
+     - 27 ps and 8 ps
 
-In shift mode one tester clock (scan_clk, 10 ns) drives both ``clk`` and ``pclk``, and ``scan_en`` is high.
+Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The chip side of
+each interface must therefore be timed against a clock that reaches its own registers at that mean arrival. The
+hand-off SDCs carry the budgets with the mean arrival of the final layout already resolved.
 
 Port budgets
 ------------
 
+Every budget is counted from the mean clock arrival at the registers of the named clock. The input figure is the
+latest time after it at which a signal may reach the pin, and the output figure is the time that the chip needs
+between the pin and its capturing register. Minimum delays are 0 ps on every port.
+
 .. list-table::
    :header-rows: 1
+   :widths: 30 12 12 16 16 14
 
    * - Interface
      - Edge
+     - Clock
      - Input delay
      - Output delay
+     - Mode
    * - AXI read (``rd_*``)
      - north
+     - core_clk
      - 410 ps
      - 360 ps
+     - func
    * - AXI write (``wr_*``)
      - east
+     - core_clk
      - 360 ps
      - 410 ps
+     - func
    * - Frame handshake (``frm_*``)
-     - south, near the clock
+     - south
+     - core_clk
      - 455 ps
      - 455 ps
+     - func
    * - APB (``apb_*``)
-     - south, near the clock
+     - south
+     - apb_clk
      - 5 ns
      - 5 ns
+     - func
+   * - Scan ports (``scan_*``), idle
+     - south, west
+     - core_clk
+     - 455 ps
+     - 455 ps
+     - func
+   * - ``rst_n``, ``presetn``
+     - south
+     - own domain
+     - 100 ps
+     - none
+     - func
+   * - Every port
+     - all
+     - scan_clk
+     - 3 ns
+     - 3 ns
+     - shift
 
-Each input is taken as driven by a BUFx4 (LVT) and each output as loaded by 4 fF. The handshake outputs (every
-valid and ready) are also ANDed with the raw reset input of their domain inside the block, so they fall with the
-reset before its synchronizer acts.
+The block was timed with every input driven by a BUFx4_ASAP7_75t_L and every output loaded by 4 fF. The
+hand-off Liberty leaves the drivers out, so your own drivers and loads apply at the chip level.
 
-Power and layers
-----------------
+Every valid and ready output is ANDed inside the block with the raw reset input of its domain. A reset therefore
+reaches those outputs combinationally, which is why each reset has an input budget. Into its own synchronizer a
+reset is asynchronous and is only bounded to 909 ps.
 
-Signals use M1 to M7. M8 and M9 carry power only, and the block expects flip-chip bumps at a 50 um pitch over it,
-VDD and VSS in a checkerboard, each bump feeding the M9 straps of its net under its pad. The IR-drop budget of
-the block is 3% per rail at 1.25 times full-load power, which is 2.4% at full load. The macros are counted at
-3 mW (256x64), 5 mW (256x128) and 8 mW (256x256).
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 56
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Notes
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - The NoC port beside the block must share this reset, because the AXI masters drop their outstanding
+       transactions with it.
+   * - ``presetn``
+     - ``pclk``
+     - 4 ``pclk`` cycles
+     - Can be asserted alone at any time. The core keeps its configuration and finishes a frame in flight.
+
+Both resets are active low and can be asserted asynchronously, together or apart, in any order. Each is released
+through a two-flop synchronizer of its own domain, so you can release it at any time. Keep the clock of a domain
+running while its reset is asserted, because the gated flops are reset synchronously through clock gates that the
+reset holds open. What each reset clears is given in the Concarneau-DOF interface (Resets).
+
+Power grid and bumps
+--------------------
+
+The block has one supply domain. Its grid runs from rails on M1 and M2 through straps on M5, M6 and M7 up to M8
+and M9, which carry power only. Signals route on M2 to M7, with M1 used for pin access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Layer
+     - Block use
+     - Chip use over the block
+   * - M1 to M7
+     - signals, rails, and straps on M5 to M7
+     - none
+   * - M8
+     - horizontal straps, 2 um wide, a VDD and VSS pair every 6 um
+     - none
+   * - M9
+     - vertical straps, 2 um wide, a pair every 6.25 um, exported as the VDD and VSS pins
+     - bump landings only
+
+Route no chip wire across the block. The chip supplies the block through flip-chip bumps on a 50 um
+checkerboard over the core, 12 for VDD and 12 for VSS, each with a 20 um pad that lies over two or three M9 straps
+of its net. In die coordinates the bump centres are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Axis
+     - Centres (um)
+   * - x (6 columns)
+     - 23.851, 73.851, 123.851, 173.851, 223.851, 273.851
+   * - y (4 rows)
+     - 18.825, 68.825, 118.825, 168.825
+
+The bump at (23.851, 18.825) is VDD, and VDD and VSS alternate along each row and column. The block's drop
+analysis feeds every M9 strap under a pad of its net at nine points, every 2.5 um along the pad.
+
+The drop budget of the block is 3% per rail at 1.25 times full-load power, which is 2.4% at full load. The
+analysis is static, at the average power of the full-load window. Its feed points stand for the bumps, so the
+drop in the bumps, the package and the chip's own grid is outside it and must be budgeted at the chip level. The
+SRAM macros are counted at 3 mW (256x64), 5 mW (256x128) and 8 mW (256x256) each.
 
 Scan
 ----
 
-Every flop is a scan flop, in 16 chains between ``scan_in[i]`` and ``scan_out[i]``, balanced within one flop. A
-lockup latch sits where a chain passes from the ``pclk`` tree to the ``clk`` tree. Chains of odd length invert
-their data, because the kit's scan flop has only an inverted output. The chain order is written by the flow to
-``build/pnr/scan_chains.txt``.
+Every flop of the block is a scan flop (15,515 in the frozen netlist), on 16 chains from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 10 hold 970 flops and chains 11 to 15 hold 969. While ``scan_en`` is high, every flop
+takes its scan input, every clock gate is open and every SRAM enable is held low. In functional mode ``scan_en``
+must be low, and each ``scan_out`` port then reads 0.
+
+To shift the chains, hold the ports as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port
+     - In shift
+   * - ``clk`` and ``pclk``
+     - the tester clock (scan_clk, 10 ns), both ports from one source
+   * - ``scan_en``
+     - 1
+   * - ``rst_n``, ``presetn``
+     - 1, both resets released
+   * - ``scan_in[15:0]``
+     - chain data, 3 ns input budget
+   * - ``scan_out[15:0]``
+     - chain data, 3 ns output budget
+   * - Other inputs
+     - held steady
+
+The shift analysis drives both clock ports from one ideal tester clock, and the ``pclk`` tree is delayed at its
+port by SLVT buffers until its mean insertion matches that of the core tree at SS. Skew between the two pins is
+not budgeted beyond the 8 ps hold uncertainty, so you must balance the tester clock to ``clk`` and ``pclk``.
+
+The flops are ordered with those of the ``pclk`` tree first, then those of the ``clk`` tree, and the list is cut
+into the 16 chains. All APB flops therefore sit at the start of chain 0, which alone passes from one tree to the
+other. A DLLx1 lockup latch, clocked by the last APB flop's clock, holds the data at that point. Within each
+chain the flops follow the depth-first order of the built clock tree, so that neighbours share most of their
+clock path. The layout flow writes the order to ``build/pnr/scan_chains_tree.txt``, one line per flop with its
+chain number and instance name, from ``scan_in`` to ``scan_out``. The lockup latch is not listed.
+
+The kit's scan flop has only an inverted output, so the data inverts at every flop, and a chain of 969 flops
+inverts as a whole unless it holds another inverting cell. Take the polarity of each chain from the hand-off
+netlist. The project's scan shift check traces every chain in that netlist and prints its polarity.
 
 Hand-off views
 --------------
 
-The hand-off views are the GDS, the final netlist, the SDC of each mode, the SPEF of each corner, and the block's
-LEF and Liberty. They are built under ``build/`` and never committed. The state of each is given in the README.
+``make handoff`` writes the views into ``build/handoff/`` from the layout after the timing ECO. They are not kept
+in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 42 32
+
+   * - View
+     - Contents
+     - Use
+   * - ``dof.gds``
+     - final layout after the timing ECO
+     - chip GDS merge, chip DRC
+   * - ``dof.def``
+     - final placement, routing and power grid
+     - pin positions, strap positions for the bump landing
+   * - ``dof.lef``
+     - abstract with the outline, the signal pins, the obstructions and the VDD and VSS pins on M9
+     - chip floorplan and routing
+   * - ``dof_slow.lib``, ``dof_fast.lib``
+     - timing model of the routed block at SS and at FF, each written with its own corner alone, without input
+       drivers
+     - chip timing with the block as a cell
+   * - ``dof.v``
+     - flat netlist without physical-only cells
+     - flat chip timing and gate-level simulation
+   * - ``dof_physical.v``
+     - flat netlist with fill, tap, decap and other physical-only cells
+     - chip LVS and supply connectivity
+   * - ``dof_slow.spef``, ``dof_fast.spef``
+     - parasitics of the final layout at SS and FF
+     - flat chip timing with ``dof.v``
+   * - ``dof_func.sdc``, ``dof_shift.sdc``
+     - constraints of each mode, standing alone, with the port budgets resolved to the final layout's clock arrival
+     - block timing, and the chip side of each budget
+   * - ``power/``
+     - activity files and power reports of the full-load, idle and 4K60 windows
+     - supply and thermal planning
+   * - ``ir/``
+     - voltage of every grid node in the full-load drop analysis, and a short summary
+     - checking the bump plan against the chip's own drop budget
+
+The committed constraints compute the budgets from the clock tree of the layout at hand, with a procedure of the
+sign-off installation. Outside this project, use the hand-off SDCs, which need neither the layout nor that
+installation.
+
+Estimates and limits
+--------------------
+
+The following figures and checks are estimates or cover less than a full sign-off would.
+
+- The SRAM macros have timing and power views at the typical corner only. The constraints give them a 10% derate
+  at every corner, twice that of the cells. Every path that starts or ends at a macro, the power reports and the
+  drop analysis are therefore estimates.
+- The activity in ``power/`` comes from zero-delay simulation of the final netlist, so glitch power is not
+  counted. Power is read at SS.
+- The drop analysis is static and stops at the bump feed points (see Power grid and bumps).
+- Sign-off judges DRC on a sample of windows of the die, not on the whole die. Markers of rules that stock ASAP7
+  blocks also break are not judged.
+- The kit has no LVS deck. Sign-off traces the metal and vias of the GDS to the cells' pins instead, so devices
+  are not extracted and compared.
+- Only the shift mode is constrained for test. No test patterns or fault coverage come with the block.
