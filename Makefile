@@ -119,8 +119,8 @@ early-synth: $(NETLIST)
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
-# Sign-off of the final layout: the whole sign-off run, then the project's own checks on the same layout, then
-# one table. Extra options for the run (--record, --release) go in SIGNOFF_FLAGS.
+# Sign-off of the final layout: the project's own checks, the whole sign-off run, the IR map from its drop
+# analysis, then one table. Extra options for the run (--record, --release) go in SIGNOFF_FLAGS.
 SIGNOFF_FLAGS ?=
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_NETLIST := $(FLOW_ECO)/6_final.v
@@ -135,10 +135,12 @@ SUBMAKE = $(MAKE) --no-print-directory
 signoff: $(NETLIST) $(ECO_DONE)
 	rm -rf $(OWN_RESULTS)
 	status=0; \
+	TIMEFORMAT="own checks %0R s"; time $(SUBMAKE) own-checks || status=1; \
 	TIMEFORMAT="sign-off run %0R s"; time signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -45 $(BUILD)/signoff.log; \
-	TIMEFORMAT="own checks %0R s"; time $(SUBMAKE) own-checks || status=1; \
+	$(SUBMAKE) ir-map || status=1; \
+	$(OWN_CHECK) record ir_map $(CHECKS_DIR)/ir_map.log || status=1; \
 	$(OWN_CHECK) table || status=1; \
 	exit $$status
 
@@ -158,8 +160,6 @@ own-checks: $(ECO_DONE)
 	-$(OWN_CHECK) record clock_tree_ss $(CHECKS_DIR)/clock_tree_func_SS.log
 	-$(OWN_CHECK) record clock_tree_ff $(CHECKS_DIR)/clock_tree_func_FF.log
 	-$(MAKE) --no-print-directory power-ratio POWER_STAGE=final
-	-$(MAKE) --no-print-directory ir-map
-	-$(OWN_CHECK) record ir_map $(CHECKS_DIR)/ir_map.log
 	-python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(LAYOUT_DIR)/def/5_pins.def 2>&1 | tee $(CHECKS_DIR)/floorplan.log
 	-$(OWN_CHECK) record floorplan $(CHECKS_DIR)/floorplan.log
 
