@@ -34,7 +34,8 @@ include tools/power.mk
 include tools/handoff.mk
 
 # Content stamps: $(call stamp,NAME,FILES) names a file that is rewritten only when the names or the content of
-# FILES change, so that a stage is redone on a real edit and not on a touched date
+# FILES change, so that a stage is redone on a real edit and not on a touched date. FILES must be committed files:
+# a built file is read when make starts, before it is built, and would change the stamp in the next make.
 stamp = $(shell mkdir -p $(STAMPS) && sum=$$( (echo $2; cat $2 2>/dev/null) | sha256sum) && \
   { [ -f $(STAMPS)/$1 ] && [ "$$(cat $(STAMPS)/$1)" = "$$sum" ] || echo "$$sum" > $(STAMPS)/$1; } && echo $(STAMPS)/$1)
 
@@ -60,14 +61,14 @@ $(NETLIST): $(call stamp,synth,$(SYNTH_SOURCES) $(FUNC_SDC) $(TOOL_FILES))
 
 # Equivalence of netlist and RTL
 equiv: $(EQUIV_DIR)/pass
-$(EQUIV_DIR)/pass: $(NETLIST) $(call stamp,equiv,$(NETLIST) $(SYNTH_SOURCES) $(TOOL_FILES))
+$(EQUIV_DIR)/pass: $(NETLIST) $(call stamp,equiv,$(SYNTH_SOURCES) $(TOOL_FILES))
 	@echo "equivalence of $(NETLIST) and the RTL"
 	$(run_equivalence)
 	touch $@
 
 # Floorplan and placement by the layout flow, whose hooks write the DEF of each stage into $(LAYOUT_DIR)
 floorplan: $(FLOORPLAN_DEF)
-$(FLOORPLAN_DEF): $(NETLIST) $(call stamp,floorplan,$(NETLIST) $(FLOORPLAN_INPUTS))
+$(FLOORPLAN_DEF): $(NETLIST) $(call stamp,floorplan,$(FLOORPLAN_INPUTS))
 	@echo "floorplan"
 	$(run_floorplan)
 
