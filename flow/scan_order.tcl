@@ -118,10 +118,15 @@ proc dof_scan_order_by_tree {} {
           foreach pin {CLK D} {
             [$latch findITerm $pin] disconnect
           }
+
+          # Move the latch to the flop whose clock it takes, so that the leaf net does not run to its old place
+          lassign [$previous getLocation] x y
+          $latch setLocation $x $y
+          $latch setPlacementStatus PLACED
         } else {
           set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_tree_$new_latches]
           [$latch findITerm Q] connect [odb::dbNet_create $block scan_lockup_${chain}_tree_${new_latches}_q]
-          lassign [$flop getLocation] x y
+          lassign [$previous getLocation] x y
           $latch setLocation $x $y
           $latch setPlacementStatus PLACED
           incr new_latches
