@@ -250,7 +250,8 @@ into the 16 chains. All APB flops therefore sit at the start of chain 0, which a
 other. A DLLx1 lockup latch, clocked by the last APB flop's clock, holds the data at that point. Within each
 chain the flops follow the depth-first order of the built clock tree, so that neighbours share most of their
 clock path. The layout flow writes the order to ``build/pnr/scan_chains_tree.txt``, one line per flop with its
-chain number and instance name, from ``scan_in`` to ``scan_out``. The lockup latch is not listed.
+chain number and instance name, from ``scan_in`` to ``scan_out``, and ``make handoff`` copies it to
+``dof_scan_chains.txt``. The lockup latch is not listed.
 
 The kit's scan flop has only an inverted output, so the data inverts at every flop, and a chain of 969 flops
 inverts as a whole unless it holds another inverting cell. Take the polarity of each chain from the hand-off
@@ -276,7 +277,8 @@ in the repository.
      - final placement, routing and power grid
      - pin positions, strap positions for the bump landing
    * - ``dof.lef``
-     - abstract with the outline, the signal pins, the obstructions and the VDD and VSS pins on M9
+     - abstract with the outline, the signal pins on M4 and M5, M1 to M7 obstructed, and the VDD and VSS pins on
+       the M8 and M9 straps
      - chip floorplan and routing
    * - ``dof_slow.lib``, ``dof_fast.lib``
      - timing model of the routed block at SS and at FF, each written with its own corner alone, without input
@@ -292,8 +294,13 @@ in the repository.
      - parasitics of the final layout at SS and FF
      - flat chip timing with ``dof.v``
    * - ``dof_func.sdc``, ``dof_shift.sdc``
-     - constraints of each mode, standing alone, with the port budgets resolved to the final layout's clock arrival
+     - constraints of each mode, standing alone, with the port budgets resolved to the final layout's clock
+       arrival at SS and at FF; set the Tcl variable ``dof_corner`` to ``SS`` (the default) or ``FF`` before
+       reading a file
      - block timing, and the chip side of each budget
+   * - ``dof_scan_chains.txt``
+     - order of the 16 scan chains
+     - test pattern generation and scan shift
    * - ``power/``
      - activity files and power reports of the full-load, idle and 4K60 windows
      - supply and thermal planning
