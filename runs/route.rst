@@ -45,7 +45,8 @@ In shift mode one tester clock drives both clock ports, and the APB tree arrived
 ``apb_prdata`` missed output hold by 33 to 42 ps at sign-off. Ten SLVT buffers at the ``pclk`` port balance the
 two trees at SS. The configuration crossing inside scan_clk then still missed hold at FF by up to 1.8 ps at 16
 endpoints, which the flow's timing, with both corners loaded, read as met. The ECO now puts one buffer before each
-of the 296 configuration capture flops.
+of the 296 configuration capture flops. (Run L3 of ``hold.rst`` later traced the misreading to the ECO's reading
+of its extraction for one corner only, and dropped these buffers.)
 
 Hold margin
 -----------
