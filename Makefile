@@ -51,7 +51,7 @@ ROUTE_INPUTS := $(FLOW_COMMON) flow/stage_global_route.tcl flow/stage_route.tcl
 GDS_INPUTS := $(FLOW_COMMON) flow/stage_fill.tcl flow/stage_final.tcl
 ECO_INPUTS := $(FLOW_COMMON) flow/eco.tcl
 
-.PHONY: synth equiv floorplan place cts route gds handoff ir-map early early-synth bench check-floorplan ci signoff versions clean
+.PHONY: synth equiv floorplan place cts route gds handoff ir-map pictures early early-synth bench check-floorplan ci signoff versions clean
 
 # Synthesis
 synth: $(NETLIST)
@@ -169,6 +169,14 @@ ir-map: $(BUILD)/signoff/dof/ir/VDD.voltage.csv
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/ir_map.py --bin 1.0 --vdd $(BUILD)/signoff/dof/ir/VDD.voltage.csv \
 	  --vss $(BUILD)/signoff/dof/ir/VSS.voltage.csv --out $(BUILD)/ir_map.png | tee $(CHECKS_DIR)/ir_map.log
+
+# Pictures of the placed and the final layout
+.PHONY: pictures
+pictures: $(BUILD)/placed.png $(BUILD)/routed.png
+$(BUILD)/placed.png: $(PLACED_DEF) flow/image.tcl flow/read_views.tcl
+	QT_QPA_PLATFORM=offscreen DOF_DEF=$< DOF_IMAGE=$@ openroad -no_init -exit flow/image.tcl
+$(BUILD)/routed.png: $(ECO_DONE) flow/image.tcl flow/read_views.tcl
+	QT_QPA_PLATFORM=offscreen DOF_DEF=$(FINAL_DEF) DOF_IMAGE=$@ openroad -no_init -exit flow/image.tcl
 
 ci: equiv check-floorplan early check-vt check-gating xcheck bench
 
