@@ -161,14 +161,15 @@ own-checks: $(ECO_DONE)
 	-$(OWN_CHECK) record clock_tree_ss $(CHECKS_DIR)/clock_tree_func_SS.log
 	-$(OWN_CHECK) record clock_tree_ff $(CHECKS_DIR)/clock_tree_func_FF.log
 	-$(MAKE) --no-print-directory power-ratio POWER_STAGE=final
+	-cp $(BUILD)/power/final/results/power_idle.tsv $(BUILD)/power/final/results/power_4k60.tsv $(OWN_RESULTS)/
 	-python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(LAYOUT_DIR)/def/5_pins.def 2>&1 | tee $(CHECKS_DIR)/floorplan.log
 	-$(OWN_CHECK) record floorplan $(CHECKS_DIR)/floorplan.log
 
 # Full-load IR map from the whole run's drop analysis
-ir-map: $(BUILD)/signoff/dof/ir/VDD.voltage.csv
+ir-map: $(BUILD)/ir/summary.json
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/ir_map.py --bin 1.0 --vdd $(BUILD)/signoff/dof/ir/VDD.voltage.csv \
-	  --vss $(BUILD)/signoff/dof/ir/VSS.voltage.csv --out $(BUILD)/ir_map.png | tee $(CHECKS_DIR)/ir_map.log
+	cp $(BUILD)/ir/ir_map.png $(BUILD)/ir_map.png
+	cp $(BUILD)/ir/ir_map.log $(CHECKS_DIR)/ir_map.log
 
 # Pictures of the placed and the final layout
 .PHONY: pictures

@@ -3,8 +3,9 @@ Concarneau-DOF power
 
 The block must save power when frames are sparse. With the clocks running and no frame in flight, its
 standard-cell power must be at most 15% of full load, and at the 4K60 pace at most 30%. Full load is the sustained
-8K120 run. The figures come from the layout with its parasitics and from activity that the testbench's own runs
-produce on the netlist of that layout.
+8K120 run. In idle no SRAM enable may be asserted in any cycle. The figures come from the routed layout after the
+timing ECO with its own extraction, at the SS corner, and from activity that the testbench's own runs produce on
+the netlist of that layout. The static IR drop at full load comes from the sign-off run's drop analysis.
 
 Targets
 -------
@@ -15,29 +16,35 @@ Targets
 
    * - Load
      - Activity from
-     - Limit on standard-cell power
+     - Limit
    * - Full load
      - ``workload`` run, frames at the 8K120 pace (busy 90.5%)
-     - reference, 100%
+     - reference for the standard-cell power
    * - Idle
      - ``idle`` run, long idle with both clocks running
-     - 15% of full load
+     - 15% of full load, and no SRAM ``ce_in`` high
    * - 4K60
      - ``pace4k`` run, frames at the 4K60 pace (busy 11.3%)
      - 30% of full load
+   * - Static drop
+     - the sign-off run's ``workload``
+     - 3% of the supply per rail at 1.25 times full-load power, which is 2.4% at full load
 
 Method
 ------
 
-Each run is simulated on the netlist of the layout, with ``scan_en`` held low by the bench. The simulator is
-Verilator, and the cells are zero-delay models written from the Liberty functions of the kit
+Each run is simulated on the netlist of the layout, with ``scan_en`` held low by the bench. The simulator's
+Verilator front end builds the bench and the netlist (the Tools document, section Power runs, says which tool and
+how it compares with Verilator), and the cells are zero-delay models written from the Liberty functions of the kit
 (``tests/power/cell_models.py``). Flops update with non-blocking assignments, so the clock tree cannot race the
 data. Being zero-delay, the models count no glitches. The bench itself writes no file. A second top module,
 ``dof_power_dump`` in ``tests/power/dof_power_dump.sv``, is compiled beside it. It waits for the event that opens
-its window, dumps ``dof_tb.dut`` down to the cell pins for whole clock cycles, and closes the file when the window
-ends. The timer annotates activity on cell pins, so the VCD must hold every instance of the netlist under its own
-name. Verilator refuses a net and an instance of the same name (the scan enable buffers have them), so the
-simulated copy of the netlist renames such nets (``tests/power/sim_netlist.py``) and keeps every instance name.
+its window, dumps ``dof_tb.dut`` down to the cell pins, counts the busy cycles of the window and prints the
+window's start and end. The simulator does not stop a dump, so the VCD runs on to the end of the run and is cut
+to the window afterwards. The timer annotates activity on cell pins, so the VCD must hold every instance of the
+netlist under its own name. The simulator refuses a net and an instance of the same name, so the simulated copy
+of the netlist renames such nets (``tests/power/sim_netlist.py``) and keeps every instance name. The flow now names
+them apart, and the routed netlist has none.
 
 .. list-table::
    :header-rows: 1
@@ -55,22 +62,29 @@ simulated copy of the netlist renames such nets (``tests/power/sim_netlist.py``)
      - the dump module: no frame in flight and no start request; the window must lie inside the bench's
        ``idle_start_ns`` to ``idle_end_ns``
    * - ``pace4k``
-     - One whole frame period, busy and idle, from the first frame start to the second (103,160 cycles or
+     - One whole frame period, busy and idle, from the first frame start to the second (about 103,200 cycles or
        93.8 us)
      - the window must lie inside the bench's ``pace4k_start_ns`` to ``pace4k_end_ns``
 
-The workload run is ended when its window closes (``+power_finish``), because the rest of its two frames takes
-about ten more minutes of simulation and adds no activity that is used. The other two runs go to the bench's
-verdict, and a run without ``BENCH PASS`` gives no activity.
+The workload run is ended when its window closes (``+power_finish``), because the rest of its two frames adds
+minutes of simulation and no activity that is used. The other two runs go to the bench's verdict, and a run
+without ``BENCH PASS`` gives no activity. The bench checks the SRAM enables in every idle cycle of those runs.
 
-Note that the stitched scan chains end on flops with no gate for functional mode, so ``scan_out`` toggles in
-functional mode and the bench's ``scan_out`` check would end every run. The dump module forces the bench's copy of
-``scan_out`` to zero. The nets of the design are left as they are.
+The dump module also holds the bench's copy of ``scan_out`` at zero. This guard dates from layouts whose chains
+ended on a flop without a gate. Every chain now reaches its port through an AND with ``scan_en``, so ``scan_out``
+reads zero in functional mode anyway. The nets of the design are left as they are.
 
 The power is read by OpenSTA (``scripts/power_ratio.py``) at the SS corner with the SS Liberty files of both Vt
-flavours and the macros, the functional SDC, the parasitics and the VCD cut to its window. The script fails when a
-file is missing, when a window is not inside its VCD, when the timer reports an error, or when the VCD annotates
-fewer than 95% of the pins.
+flavours and the macros, the functional SDC, the SPEF and the VCD cut to its window, one timer session a window.
+Besides the power of each group, the script reads the activity that the timer annotated: the mean transition
+density of the flop outputs and of the clock nets (the outputs of the tree buffers and clock gates), and the duty
+and density of every SRAM ``ce_in``. It fails when:
+
+- a file is missing, a window is not inside its VCD, the timer reports an error, or a report cannot be read;
+- the VCD annotates fewer than 95% of the pins;
+- a driver whose net has loads has no parasitics in an extracted SPEF (see below);
+- an SRAM ``ce_in`` is high or moves in the idle window, or was not annotated from the VCD;
+- a ratio is over its limit.
 
 Standard-cell power is the timer's total less the macro and pad groups:
 
@@ -82,13 +96,53 @@ Standard-cell power is the timer's total less the macro and pad groups:
    \qquad
    r_\mathrm{4K60} = \frac{P_\mathrm{cells,pace4k}}{P_\mathrm{cells,workload}}
 
-The 13 SRAM macros are left out, as are the pads (none in this block). Leakage is included in every window, so it
-sets a floor under both ratios.
+Leakage is included in every window, so it sets a floor under both ratios. The 13 SRAM macros are left out of the
+ratios. Their power in the tables is the fixed power of the specification, 3.0, 5.0 and 8.0 mW for the 256x64,
+256x128 and 256x256 macros, which does not follow their activity. The timer's own figure from the macros'
+typical-only Liberty views is given beside it. Both are estimates, as is every total that holds them.
 
 Running it
 ----------
 
-``tools/power.mk`` holds the rules. ``POWER_STAGE`` selects the design:
+``tools/power.mk`` holds the rules. Run them after ``make gds``:
+
+.. code-block:: sh
+
+   make -j 3 power-ratio
+   make power-report POWER_RUN=R5 POWER_COMMIT=<commit of the layout>
+   make handoff-power handoff-ir
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - What it does
+   * - ``power-activity``
+     - Copies the netlist and SPEF into ``build/power/<stage>/``, builds the simulation and runs the three windows
+   * - ``power-ratio``
+     - Reads the power of each window and writes ``build/checks/results/power_idle.tsv`` and ``power_4k60.tsv``
+       (routed design only), and ``power_ratio.json`` with every figure
+   * - ``power-report``
+     - Writes the tables of this document from ``power_ratio.json``, the drop summary and the sign-off run's
+       ``report.json``, and replaces the generated blocks below. ``POWER_RUN`` names the run and
+       ``POWER_COMMIT`` the commit that the layout was built from
+   * - ``handoff-power``
+     - Writes ``build/handoff/power/``: the VCD of each window as the timer read it, gzipped, each window's power
+       report, the script's log and its figures
+   * - ``handoff-ir``
+     - Writes ``build/handoff/ir/``: the voltage of every supply pin of both rails from the sign-off run
+       (``VDD.voltage.csv``, ``VSS.voltage.csv``), the drop summary and the map
+
+Each result line is ``NAME``, the figure, the limit and ``PASS`` or ``FAIL``, separated by tabs. The idle check
+also fails on any SRAM enable in its window, and both fail when a loaded net has no parasitics. The report and the
+hand-off stop when the power check fails.
+
+``power-report`` and ``handoff-ir`` need the voltage files of a sign-off run in ``build/signoff/dof/``, from
+``make signoff`` or from ``signoff run signoff/dof.toml --only power,ir -j 4 --out build/signoff/dof`` (36
+minutes). Without them both stop with a message.
+
+``POWER_STAGE`` selects the design:
 
 .. list-table::
    :header-rows: 1
@@ -98,28 +152,252 @@ Running it
      - Netlist
      - Parasitics
    * - ``final`` (default)
-     - ``6_final.v`` of the routed layout in ``build/flow/results/asap7/dof/base/``
-     - ``6_final.spef`` extracted from the routed layout
+     - ``6_final.v`` of the routed layout after the timing ECO, in ``build/flow/results/asap7/dof/eco/``
+     - ``6_final.spef`` extracted from that layout
    * - ``placed``
      - written from ``build/pnr/placed.def``
-     - estimated from placement with the kit's layer values (an estimate)
+     - estimated from placement with the kit's layer values (an estimate, which writes no check result)
 
-.. code-block:: sh
-
-   make -j 3 power-ratio
-   make -j 3 power-ratio POWER_STAGE=placed
+The placed design has no clock tree yet, and the estimate leaves out its clock nets: the outputs of the 968 clock
+gates and the ``clk`` and ``pclk`` nets. The script lists them but does not fail on them for an estimate.
 
 ``POWER_NETLIST`` and ``POWER_SPEF`` (or ``POWER_DEF`` for the placed stage) point the rules at other files.
 
 Inputs are copied into ``build/power/<stage>/`` first, so that the simulated netlist and the one the timer reads
-are the same file. With ``-j 3`` the three runs go in parallel, one thread each.
+are the same file. Every step is redone when the content of its inputs changes, and not when a file is only
+touched. The routed netlist and SPEF, and the scripts, bench files and Liberty files that a step reads, enter
+through content stamps (``build/stamps/power-*``). The files that an earlier step writes enter by date, since
+that step rewrites them only when its own inputs change. A new SPEF redoes the copy and the timer, a new netlist
+also the simulation, and a change to ``tools/power.mk``, the bench or the files of ``tests/power`` redoes the
+build and the runs. The placed DEF enters by date, because the Makefile may place the design again in the same
+make. With ``-j 3`` the three runs go in parallel, one thread each.
 
 Results
 -------
 
-Standard-cell power at SS, with the ratio to full load in parentheses. Figures marked as estimates come from
-estimated parasitics and must not be used for sign-off. The placed design has no clock tree yet, so its clock
-power is only that of the flop clock pins and the clock gates, which makes both of its ratios optimistic.
+Run R4 is the routed layout that ``make gds`` builds from commit a35b92d, after the timing ECO. The tables below
+come from ``make power-ratio`` and ``make power-report POWER_RUN=R4 POWER_COMMIT=a35b92d`` on that layout.
+
+.. The power tables below are written by scripts/power_report.py; do not edit them by hand.
+
+Run R4: routed layout of commit a35b92d after the timing ECO, with its extraction, at SS (``make power-ratio``).
+Power in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Group
+     - Full load
+     - Idle
+     - 4K60
+   * - Flops
+     - 8.890
+     - 0.525
+     - 1.228
+   * - Combinational cells
+     - 5.757
+     - 0.864
+     - 1.215
+   * - Clock tree and gates
+     - 6.528
+     - 0.916
+     - 1.474
+   * - Standard cells
+     - 21.176
+     - 2.305 (10.9%)
+     - 3.917 (18.5%)
+   * - of which leakage
+     - 1.251
+     - 1.465
+     - 1.421
+   * - SRAMs at the fixed powers (estimate)
+     - 65.0
+     - 65.0
+     - 65.0
+   * - Total (estimate)
+     - 86.18
+     - 67.30
+     - 68.92
+   * - SRAMs by their typical-only views (estimate)
+     - 40.235
+     - 1.676
+     - 6.031
+   * - Check
+     - reference
+     - PASS (at most 15%)
+     - PASS (at most 30%)
+
+
+Activity of run R4. Toggles are counted per ``core_clk`` cycle over the 17,307 flop outputs and the 2,138 clock
+nets (tree buffers and clock gates). A clock net that runs in every cycle has 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Full load
+     - Idle
+     - 4K60
+   * - Bench run
+     - ``workload``
+     - ``idle``
+     - ``pace4k``
+   * - Window (ns)
+     - 18,896 to 40,712
+     - 9,409 to 45,769
+     - 716 to 94,529
+   * - Window (cycles)
+     - 24,000
+     - 40,000
+     - 103,205
+   * - Busy share
+     - 100.0%
+     - 0.0%
+     - 11.3%
+   * - Flop output toggles per cycle
+     - 0.0781
+     - 2.9e-09
+     - 0.0057
+   * - Clock net toggles per cycle
+     - 0.6192
+     - 0.0264
+     - 0.0791
+   * - Pins annotated from the VCD
+     - 195,415 of 195,415
+     - 195,415 of 195,415
+     - 195,415 of 195,415
+
+
+Enable duty of each SRAM in run R4, the share of the window with ``ce_in`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - SRAM
+     - Size
+     - Fixed power (mW)
+     - Full load
+     - Idle
+     - 4K60
+   * - ``u_dither.u_err_line.u_err0.u_macro``
+     - 256x128
+     - 5.0
+     - 6.7%
+     - 0.0%
+     - 0.2%
+   * - ``u_dither.u_err_line.u_err1.u_macro``
+     - 256x128
+     - 5.0
+     - 6.7%
+     - 0.0%
+     - 0.2%
+   * - ``u_dither.u_err_line.u_err2.u_macro``
+     - 256x128
+     - 5.0
+     - 6.7%
+     - 0.0%
+     - 0.2%
+   * - ``u_line_buf.u_line0.u_macro``
+     - 256x256
+     - 8.0
+     - 5.2%
+     - 0.0%
+     - 0.4%
+   * - ``u_line_buf.u_line1.u_macro``
+     - 256x256
+     - 8.0
+     - 5.2%
+     - 0.0%
+     - 0.4%
+   * - ``u_line_buf.u_line2.u_macro``
+     - 256x256
+     - 8.0
+     - 5.2%
+     - 0.0%
+     - 0.4%
+   * - ``u_line_buf.u_line3.u_macro``
+     - 256x256
+     - 8.0
+     - 5.2%
+     - 0.0%
+     - 0.4%
+   * - ``u_tile_buf.u_chroma0.u_macro``
+     - 256x64
+     - 3.0
+     - 50.0%
+     - 0.0%
+     - 4.7%
+   * - ``u_tile_buf.u_chroma1.u_macro``
+     - 256x64
+     - 3.0
+     - 50.0%
+     - 0.0%
+     - 4.7%
+   * - ``u_tile_buf.u_luma0.u_macro``
+     - 256x64
+     - 3.0
+     - 50.0%
+     - 0.0%
+     - 4.7%
+   * - ``u_tile_buf.u_luma1.u_macro``
+     - 256x64
+     - 3.0
+     - 50.0%
+     - 0.0%
+     - 4.7%
+   * - ``u_tile_buf.u_luma2.u_macro``
+     - 256x64
+     - 3.0
+     - 50.0%
+     - 0.0%
+     - 4.7%
+   * - ``u_tile_buf.u_luma3.u_macro``
+     - 256x64
+     - 3.0
+     - 50.0%
+     - 0.0%
+     - 4.7%
+
+
+Drivers with no parasitics in the SPEF of run R4, by the kind of their net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Net
+     - Drivers
+   * - unconnected SRAM output
+     - 232
+   * - unconnected cell output
+     - 78
+   * - clock buffer with no load
+     - 1
+   * - partly annotated
+     - 0
+
+.. End of the power tables written by scripts/power_report.py
+
+All three windows annotate every pin. In idle the flops hold still and the clock nets run at about 1% of their
+full rate, so the idle power is mostly leakage (1.47 of 2.31 mW). Of its dynamic part, 0.43 mW is in the 990 input
+and hold buffers of ``rd_rdata``, which follow the random data that the bench drives on that bus while
+``rd_rvalid`` is low. An interconnect that holds the bus still in idle would take the idle ratio from 10.9% to
+about 9%.
+
+The fixed SRAM powers do not follow activity, so the idle and 4K60 totals overstate the SRAMs. Their typical-only
+views put them at 1.7 mW of leakage in idle.
+
+The SRAM enables follow the pixel rate. At full load each tile buffer macro is enabled in every other cycle, and
+the line buffer and error line macros in one cycle of 15 to 20. No enable is high or moves in the idle window.
+
+Earlier runs
+~~~~~~~~~~~~
+
+Standard-cell power at SS, with the ratio to full load in parentheses. The placed design has no clock tree, so its
+clock power is only that of the flop clock pins and the clock gates, which makes both of its ratios optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +414,12 @@ power is only that of the flop clock pins and the clock gates, which makes both 
      - 14.34
      - 0.955 (6.7%)
      - 2.128 (14.8%)
+     - pass, estimate
+   * - P2 (estimate)
+     - placed layout of commit a35b92d, parasitics estimated from placement
+     - 14.34
+     - 0.953 (6.6%)
+     - 2.123 (14.8%)
      - pass, estimate
    * - R1
      - first routed layout, extracted SPEF
@@ -155,49 +439,159 @@ power is only that of the flop clock pins and the clock gates, which makes both 
      - 2.320 (10.8%)
      - 3.957 (18.4%)
      - pass
+   * - R4
+     - routed layout of commit a35b92d after the timing ECO, extracted SPEF
+     - 21.18
+     - 2.305 (10.9%)
+     - 3.917 (18.5%)
+     - pass
+   * - R4, Verilator
+     - the same layout and SPEF, activity from Verilator 5.046 instead
+     - 21.17
+     - 2.306 (10.9%)
+     - 3.922 (18.5%)
+     - pass
 
-P1, R1 and R2 used the bench and RTL of commit c815b0e and layouts made from flow settings that were committed
-later, so those layouts are not tied to a commit. R3 is the layout of commit 95cdae5 after the timing ECO, on which
-the whole sign-off run S2 passed, with the ECO's own extraction. The timer reports 310 drivers with no parasitics
-in that SPEF, as it did for the layout before the ECO; which nets they are was not examined. Each row was made by
-``make power-ratio`` with the ``POWER_STAGE`` of its design (``placed`` for P1, ``final`` for R1 and R2). The VCDs
-annotated every pin (187,799 in the placed netlist, 203,931 in R2).
+P2 and R4 were made by ``make power-ratio`` with ``POWER_STAGE`` set to ``placed`` and ``final`` on the layout that
+``make gds`` built from commit a35b92d. P1, R1 and R2 used the bench and RTL of commit c815b0e and layouts made
+from flow settings that were committed later, so those layouts are not tied to a commit. R1 to R3 took their
+activity from Verilator and R4 from the simulator's Verilator front end. On the same layout the two simulators
+agree within 0.3% in every window.
 
-In R2 the idle power is mostly leakage: 1.51 of its 2.34 mW, of which 0.63 mW is in the clock tree. Full load
-splits into 8.85 mW of flops, 6.00 mW of combinational cells and 6.42 mW of clock tree and clock gates. The macros
-draw a further 40.2 mW at full load, which the ratios leave out.
+Drivers without parasitics
+--------------------------
 
-Note that the netlists of R1 and R2 had 744 nets that share their names with instances (the scan enable tree and
-``pclk_delay_0``); the flow now names those nets apart. The timer cannot tell them apart in the SPEF and drops their RC nodes, with the coupling
-capacitance to them (1.89 pF of the 18.7 pF of coupling capacitance in R2). The scan enable tree does not switch
-in functional mode, so only its neighbours lose some load. At 0.63 V and 1.1 GHz with an activity of 0.15, that
-load is worth about 0.13 mW, under 1% of full load. ``power_ratio.py`` prints the count of such nodes.
+The timer reports drivers whose nets have no parasitics in the SPEF: 310 in R3 and 311 in R4. ``power_ratio.py``
+sorts them by their net, from the netlist and the timer's clock network, and R4 gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Net
+     - Drivers
+     - Which
+   * - SRAM output that nothing reads
+     - 232
+     - ``rd_out[63:40]`` of the six tile buffer macros, ``rd_out[255:240]`` of the four line buffer macros and
+       ``rd_out[127:120]`` of the three error line macros
+   * - Cell output that nothing reads
+     - 78
+     - the inverted carry ``CON`` of full adders (FAx1) whose sum alone is used: 34 in the dither lanes, 22 in
+       the upsampler, 16 in fetch, 4 in the packer and 2 in the raster unit
+   * - Clock buffer with no load
+     - 1
+     - ``clkbuf_leaf_0_u_cfg_sync__0342_``, a leaf of the gated clock of ``u_cfg_sync``
+   * - Signal, clock, port or tie net with loads
+     - 0
+     -
+
+None of them drives a wire, so the extraction is right to leave them out, and none changes the three figures.
+The clock buffer is in the DEF from the clock tree stage on with nothing on its output, while the other leaf of
+its gate drives all 17 clock pins. It does not toggle in the full-load window, so it draws only its leakage there,
+0.56 uW.
+No SPEF node is left unmatched by the netlist, and no net is renamed for the simulator.
+
+The names of the netlist and the SPEF meet in the timer, which reads the routed netlist itself. The renamed copy
+is read only by the simulator, and the VCD is annotated on instance pins, which keep their names.
+
+A driver with loads but no parasitics fails both checks, since its wire load would be missing from the power.
+This was seen once on purpose: with the net of ``u_fetch.arlen[0]`` taken out of the SPEF, the script printed
+``parasitics missing on u_fetch.arlen\[0\]$_DFFE_PP_/QN (signal net)`` and wrote ``FAIL`` for both checks. With a
+pulse of half a cycle added to the ``ce_in`` net of the luma macros in the idle VCD, it named the four enables and
+failed the idle check alone.
+
+Static IR drop
+--------------
+
+The drop is taken from the power and ir checks of the sign-off command at SS, on the workload of its own bench
+run, with the macros at their Liberty power plus the fixed power of the specification. The bumps feed the M9 straps
+at the points of ``signoff/dof.toml``. ``scripts/ir_map.py`` reads the voltage of every supply pin from the run's
+``VDD.voltage.csv`` and ``VSS.voltage.csv``, finds the worst pin of each rail, and scales its drop to 1.25 times
+the power, since a static drop is linear in the current. It fails when a rail is over 3% at that power, or when a
+voltage file is missing, has no voltage column, or holds a line it cannot read (seen on a copy of the VDD file with
+one pin set to 0.600 V, which gave 5.95% at 1.25 times and ``FAIL``). ``make handoff-ir`` writes its summary with
+the voltage files.
+
+.. The drop tables below are written by scripts/power_report.py; do not edit them by hand.
+
+Static drop at 120.8 mW (101.7 mW of it in the SRAMs), the power of the sign-off run's workload at SS, with a 0.63
+V supply (``build/signoff/dof/ir``). The drop is taken as linear in the current, so the 1.25 x column scales it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 18 24 12 10
+
+   * - Rail
+     - Worst drop (mV)
+     - Share of supply
+     - At (um)
+     - Cell
+     - At 1.25 x power
+     - Limit 3% at 1.25 x
+   * - VDD
+     - 10.26
+     - 1.63%
+     - (229.01, 171.45)
+     - ``clkbuf_5_1__f__08242_``
+     - 2.03%
+     - PASS
+   * - VSS
+     - 6.08
+     - 0.96%
+     - (191.97, 19.44)
+     - ``clkbuf_0_u_dither_u_err_line__0763_``
+     - 1.21%
+     - PASS
+
+.. End of the drop tables written by scripts/power_report.py
+
+The figures come from ``signoff run signoff/dof.toml --only power,ir -j 4`` on the routed layout of commit
+a35b92d. The run took 36 minutes, 32 of them in the power check, which simulates the whole workload run twice (the
+first time to find its window). The worst pins are the ones that the sign-off check names. Both are clock buffers:
+the VDD one near the north edge, east of the centre, as in S1, and the VSS one near the south edge.
+
+.. image:: ../runs/ir_map.png
+   :alt: Worst static drop per 1 um bin, VDD left and VSS right
+
+The committed map is that of sign-off run S2 on commit 95cdae5, drawn by ``make ir-map`` up to 9.2 mV. The map
+of the run above (``build/ir/ir_map.png``) has the same shape, up to 10.3 mV.
 
 Run times
 ---------
 
-The simulation is built once per design, in 6.5 minutes with 4 threads (8.5 minutes with 2, two designs at a
-time). The runs then take, one thread each:
+On the layout of R4, with 4 threads for the build and one for each run:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 40 30 30
 
    * - Step
-     - Placed design
-     - Routed design
+     - R4
+     - R4, Verilator
+   * - Simulation build
+     - 4 s
+     - 337 s
    * - ``workload`` run
-     - 81 s
-     - 78 s
+     - 70 s
+     - 67 s
    * - ``idle`` run
-     - 99 s
-     - 98 s
+     - 46 s
+     - 93 s
    * - ``pace4k`` run
-     - 282 s
-     - 279 s
-   * - ``power_ratio.py``
-     - 3.9 minutes
-     - 3.9 minutes
+     - 149 s
+     - 263 s
+   * - ``power_ratio.py`` (three timer sessions at once)
+     - 4.2 minutes
+     - 2.9 minutes, before the activity summary was added
+   * - ``make -j 3 power-ratio`` in all
+     - 6.8 minutes
+     - 13.0 minutes
+   * - ``make handoff-power handoff-ir``
+     - 2.1 minutes, most of it in gzip
+     -
 
-The gate-level simulation runs at about 800 clock cycles a second, so the whole workload run (about 600,000
-cycles) would take 13 minutes. That is why it is ended at its window.
+The gate-level runs cover about 700 clock cycles a second while a frame is busy, so the whole workload run (about
+560,000 cycles) would take some 13 minutes. That is why it is ended at its window. The VCDs that the simulator
+writes run to the end of each run: 0.98 GB for the workload, 0.33 GB for idle and 1.0 GB for 4K60. Gzipped in
+``build/handoff/power/``, the windows take 362, 25 and 176 MB.

@@ -2,13 +2,19 @@
 # Idle and 4K60 power against full load
 
 import argparse
+import json
 import re
 import subprocess
 import sys
+from collections import Counter, defaultdict
 from pathlib import Path
 
 UNITS = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+WINDOWS = ("full", "idle", "partial")
+
+# Classes of drivers with no parasitics; only the first four leave out wire load that exists
+LOADED = ("signal net", "clock net", "port net", "tie net")
 
 
 class ReadError(Exception):
@@ -132,6 +138,229 @@ def read_power(report):
     return groups
 
 
+def read_unannotated(report):
+    """Drivers that the parasitics leave out, whole and partly, in the timer's naming."""
+    lists = {"whole": [], "partly": []}
+    counts = {}
+    current = None
+    for line in report.splitlines():
+        match = re.match(r"Found (\d+) (partially )?unannotated drivers", line)
+        if match:
+            current = "partly" if match.group(2) else "whole"
+            counts[current] = int(match.group(1))
+        elif current and line.startswith(" ") and line.strip():
+            lists[current].append(line.strip())
+        else:
+            current = None
+    if set(counts) != {"whole", "partly"}:
+        raise ReadError("the parasitic annotation report cannot be read")
+    for kind, count in counts.items():
+        if count != len(lists[kind]):
+            raise ReadError(f"the parasitic annotation report lists {len(lists[kind])} of {count} drivers")
+    return lists
+
+
+def read_activity(report):
+    """Mean density of the flop outputs and the clock nets, and each SRAM enable's activity."""
+    activity = {"enables": {}}
+    for line in report.splitlines():
+        words = line.split()
+        if not words or words[0] != "activity:":
+            continue
+        try:
+            if words[1] == "period":
+                activity["period_s"] = float(words[2])
+            elif words[1] in ("flops", "clock"):
+                activity[words[1]] = {"count": int(words[2]), "density": float(words[3])}
+            elif words[1] == "enable":
+                activity["enables"][words[2]] = {"density": float(words[3]), "duty": float(words[4]),
+                                                 "origin": words[5]}
+            else:
+                raise ValueError
+        except (IndexError, ValueError):
+            raise ReadError(f"activity line not understood: {line}")
+    missing = [key for key in ("period_s", "flops", "clock") if key not in activity]
+    if missing or not activity["enables"]:
+        raise ReadError(f"the activity summary has no {', '.join(missing) or 'SRAM enables'}")
+    return activity
+
+
+TOKEN = re.compile(r"\s*(?:(\\\S+)|([A-Za-z_][\w$]*)|(\d+'[bBdDhHoO][0-9a-fA-FxXzZ_]+|\d+)|(//[^\n]*|/\*.*?\*/)|(.))",
+                   re.S)
+
+
+def read_netlist(path):
+    """Cells, pin connections, ports and assignments of a flat structural netlist."""
+    text = Path(path).read_text()
+    tokens = []
+    for match in TOKEN.finditer(text):
+        escaped, name, number, comment, other = match.groups()
+        if comment:
+            continue
+        if escaped:
+            tokens.append(("name", escaped[1:]))
+        elif name:
+            tokens.append(("name", name))
+        elif number:
+            tokens.append(("number", number))
+        elif other and not other.isspace():
+            tokens.append(("punct", other))
+
+    # Net names take a bit select where one follows
+    def net(index):
+        kind, value = tokens[index]
+        if kind == "number":
+            return "", index + 1
+        if kind != "name":
+            return None, index + 1
+        if tokens[index + 1] == ("punct", "[") and tokens[index + 3] == ("punct", "]"):
+            return f"{value}[{tokens[index + 2][1]}]", index + 4
+        return value, index + 1
+
+    cells, pins, loads, ports, buses, joins = {}, {}, defaultdict(list), set(), set(), []
+    index = 0
+    while index < len(tokens):
+        kind, value = tokens[index]
+        if kind == "name" and value in ("input", "output", "inout", "wire"):
+            bus = tokens[index + 1] == ("punct", "[")
+            index += 1
+            while tokens[index] != ("punct", ";"):
+                if tokens[index][0] == "name":
+                    if value != "wire":
+                        ports.add(tokens[index][1])
+                    if bus:
+                        buses.add(tokens[index][1])
+                index += 1
+        elif kind == "name" and value == "assign":
+            left, index = net(index + 1)
+            right, index = net(index + 1)
+            joins.append((left, right))
+        elif kind == "name" and value not in ("module", "endmodule") and tokens[index + 1][0] == "name" \
+                and tokens[index + 2] == ("punct", "("):
+            instance = tokens[index + 1][1]
+            cells[instance] = value
+            index += 3
+            while tokens[index] != ("punct", ";"):
+                if tokens[index] != ("punct", ".") or tokens[index + 2] != ("punct", "("):
+                    index += 1
+                    continue
+
+                # One net, or a concatenation whose first element is the pin's top bit
+                pin = tokens[index + 1][1]
+                index += 3
+                if tokens[index] == ("punct", "{"):
+                    elements = []
+                    while tokens[index] != ("punct", "}"):
+                        name, index = net(index + 1)
+                        elements.append(name)
+                    index += 1
+                    named = [(f"{pin}[{len(elements) - 1 - bit}]", name) for bit, name in enumerate(elements)]
+                elif tokens[index] == ("punct", ")"):
+                    named = []
+                else:
+                    name, index = net(index)
+                    named = [(pin, name)]
+                if tokens[index] != ("punct", ")") or any(name is None or name in buses for _, name in named):
+                    raise ReadError(f"{path}: the connection of {instance}/{pin} is not understood")
+                for bit, name in named:
+                    if name:
+                        pins[(instance, bit)] = name
+                        loads[name].append((instance, bit))
+        while index < len(tokens) and tokens[index] != ("punct", ";"):
+            index += 1
+        index += 1
+    return cells, pins, loads, ports, joins
+
+
+def classify(drivers, netlist, clock_pins):
+    """Class of each driver that the parasitics leave out."""
+    cells, pins, loads, ports, joins = netlist
+    partners = defaultdict(set)
+    for left, right in joins:
+        partners[left].add(right)
+        partners[right].add(left)
+
+    def is_port(name):
+        return name in ports or name.split("[")[0] in ports
+
+    classes = Counter()
+    loaded = []
+    for driver in drivers:
+        name = driver.replace("\\", "")
+        instance, _, pin = name.rpartition("/")
+        if not instance:
+            net = name
+            fanout = len(loads.get(net, [])) + sum(len(loads.get(other, [])) for other in partners[net])
+            kind = "port net" if fanout else "unread input port"
+        else:
+            net = pins.get((instance, pin))
+            if instance not in cells:
+                raise ReadError(f"driver {driver} is not in the netlist")
+            nets = {net} | partners[net] if net else set()
+            fanout = sum(len([load for load in loads.get(other, []) if load != (instance, pin)]) for other in nets)
+            reaches_port = any(is_port(other) for other in nets)
+            clock = driver in clock_pins
+            macro = "_ASAP7_75t_" not in cells[instance]
+            if reaches_port:
+                kind = "port net"
+            elif fanout and clock:
+                kind = "clock net"
+            elif fanout and cells[instance].startswith("TIE"):
+                kind = "tie net"
+            elif fanout:
+                kind = "signal net"
+            elif clock:
+                kind = "clock buffer with no load"
+            elif macro:
+                kind = "unconnected SRAM output"
+            else:
+                kind = "unconnected cell output"
+        classes[kind] += 1
+        if kind in LOADED:
+            loaded.append(f"{driver} ({kind})")
+    return classes, loaded
+
+
+def timer_script(args, libs, reader, activity, name, work):
+    return "".join(f"read_liberty {lib}\n" for lib in libs) + f"""read_verilog {args.netlist}
+link_design {args.top}
+read_sdc {args.sdc}
+read_spef {args.spef}
+report_parasitic_annotation -report_unannotated
+{reader} -scope {args.scope} {activity}
+report_activity_annotation
+report_power -digits 6
+report_power -digits 6 > {work / f"{name}_power.rpt"}
+
+# Summarize the activity of flops, clock nets and SRAM enables
+proc mean_density {{pins}} {{
+  set sum 0.0
+  foreach pin $pins {{
+    set sum [expr {{$sum + [lindex [get_property $pin activity] 0]}}]
+  }}
+  return [expr {{[llength $pins] ? $sum / [llength $pins] : 0.0}}]
+}}
+puts "activity: period [sta::time_ui_sta [get_property [get_clocks {args.clock}] period]]"
+set flops [all_registers -edge_triggered -output_pins]
+puts "activity: flops [llength $flops] [mean_density $flops]"
+set clock_pins {{}}
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {{
+  if {{[get_property $pin clocks] ne ""}} {{
+    lappend clock_pins $pin
+  }}
+}}
+puts "activity: clock [llength $clock_pins] [mean_density $clock_pins]"
+set out [open {work / f"{name}_clock_pins.txt"} w]
+foreach pin $clock_pins {{
+  puts $out [get_full_name $pin]
+}}
+close $out
+foreach pin [get_pins -hierarchical {args.enable_pins}] {{
+  puts "activity: enable [get_full_name $pin] [get_property $pin activity]"
+}}
+"""
+
+
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell power of the idle and 4K60 windows against full load")
     parser.add_argument("--netlist", required=True)
@@ -150,7 +379,11 @@ def main():
     parser.add_argument("--estimate", action="store_true",
                         help="mark the figures as estimates, for parasitics that were not extracted")
     parser.add_argument("--top", default="dof")
+    parser.add_argument("--clock", default="core_clk", help="clock whose period the toggle rates count in")
+    parser.add_argument("--enable-pins", default="*/ce_in", help="SRAM enable pins, which idle must hold low")
     parser.add_argument("--timer", default="sta")
+    parser.add_argument("--results", help="folder for the check results power_idle.tsv and power_4k60.tsv")
+    parser.add_argument("--summary", help="JSON file of every figure, for the power report")
     args = parser.parse_args()
 
     # Check every input before any run
@@ -159,7 +392,7 @@ def main():
         if not Path(path).is_file():
             fail(f"cannot read {path}")
     windows = {}
-    for name in ("full", "idle", "partial"):
+    for name in WINDOWS:
         try:
             path, window = parse_activity(getattr(args, name))
         except ReadError as error:
@@ -193,16 +426,10 @@ def main():
     for name, activity in activities.items():
         reader = "read_saif" if activity.suffix == ".saif" else "read_vcd"
         script = work / f"{name}.tcl"
-        script.write_text("".join(f"read_liberty {lib}\n" for lib in libs) + f"""read_verilog {args.netlist}
-link_design {args.top}
-read_sdc {args.sdc}
-read_spef {args.spef}
-report_parasitic_annotation
-{reader} -scope {args.scope} {activity}
-report_activity_annotation
-report_power -digits 6
-""")
+        script.write_text(timer_script(args, libs, reader, activity, name, work))
         log = work / f"{name}.log"
+        for stale in (work / f"{name}_power.rpt", work / f"{name}_clock_pins.txt"):
+            stale.unlink(missing_ok=True)
         print(f"power_ratio: {args.timer} {script}", flush=True)
         try:
             sessions[name] = (subprocess.Popen([args.timer, "-no_init", "-no_splash", "-exit", str(script)],
@@ -217,7 +444,7 @@ report_power -digits 6
                 process.kill()
         fail(message)
 
-    power = {}
+    power, annotation, activity, unannotated = {}, {}, {}, {}
     for name, (process, log) in sessions.items():
         try:
             status = process.wait(timeout=3600)
@@ -228,36 +455,110 @@ report_power -digits 6
             stop(f"{name}: the timer failed (exit {status}), see {log}")
         try:
             power[name] = read_power(text)
-            annotated, unannotated = read_annotation(text)
+            annotation[name] = read_annotation(text)
+            activity[name] = read_activity(text)
+            unannotated[name] = read_unannotated(text)
         except ReadError as error:
             stop(f"{name}: {error}, see {log}")
-        share = 100.0 * annotated / max(1, annotated + unannotated)
-        print(f"power_ratio: {name}: {annotated} pins annotated, {unannotated} not ({share:.1f}%)")
+        annotated, missing = annotation[name]
+        share = 100.0 * annotated / max(1, annotated + missing)
+        print(f"power_ratio: {name}: {annotated} pins annotated, {missing} not ({share:.1f}%)")
         if share < args.min_annotated:
             stop(f"{name}: {share:.1f}% of the pins annotated, {args.min_annotated}% needed, see {log}")
+        if not (work / f"{name}_power.rpt").is_file():
+            stop(f"{name}: the timer wrote no power report, see {log}")
 
-    # Show what the parasitics left out, which the timer only warns of
-    for line in text.splitlines():
-        if re.match(r"Found \d+ (partially )?unannotated drivers", line):
-            print(f"power_ratio: parasitics: {line.strip()}")
-    missing = len(re.findall(r"^Warning 1652: .* not found", text, flags=re.M))
-    if missing:
-        print(f"power_ratio: parasitics: {missing} SPEF nodes not found in the netlist, see {log}")
+    # Sort the drivers that the parasitics leave out by the kind of their net. A net with loads but no
+    # parasitics loses its wire load, so the figures cannot be trusted.
+    drivers = unannotated["full"]
+    clock_pins = set((work / "full_clock_pins.txt").read_text().split())
+    try:
+        classes, loaded = classify(drivers["whole"], read_netlist(args.netlist), clock_pins)
+    except (ReadError, IndexError, OSError) as error:
+        fail(f"parasitics: {error}")
+    listed = ", ".join(f"{count} {kind}" for kind, count in classes.most_common())
+    print(f"power_ratio: parasitics: {len(drivers['whole'])} drivers with none ({listed or 'none'}), "
+          f"{len(drivers['partly'])} with some")
+    loaded += [f"{driver} (partly)" for driver in drivers["partly"]]
+    for driver in loaded[:20]:
+        print(f"power_ratio: parasitics missing on {driver}")
+
+    # Estimated parasitics leave out the clock nets of a design without a tree, so an estimate only reports them
+    failing = [] if args.estimate else loaded
+    if args.estimate and loaded:
+        print(f"power_ratio: ESTIMATE, {len(loaded)} loaded nets have no estimated parasitics")
+    log = sessions["full"][1]
+    strays = len(re.findall(r"^Warning 1652: .* not found", log.read_text(), flags=re.M))
+    if strays:
+        print(f"power_ratio: parasitics: {strays} SPEF nodes not found in the netlist, see {log}")
+
+    # Activity behind each figure, as toggles per clock cycle
+    print(f"  {'window':8s} {'flop toggles':>13s} {'clock toggles':>14s} {'SRAM enable duty':>17s}")
+    for name in WINDOWS:
+        figures = activity[name]
+        duties = [enable["duty"] for enable in figures["enables"].values()]
+        print(f"  {name:8s} {figures['flops']['density'] * figures['period_s']:13.4f} "
+              f"{figures['clock']['density'] * figures['period_s']:14.4f} "
+              f"{min(duties):8.3f} to {max(duties):.3f}")
+
+    # No SRAM enable may be high or move in idle, and each must come from the activity file
+    idle_enables = []
+    for pin, enable in activity["idle"]["enables"].items():
+        if enable["origin"] not in ("vcd", "saif"):
+            idle_enables.append(f"{pin} not annotated ({enable['origin']})")
+        elif enable["duty"] > 0 or enable["density"] > 0:
+            idle_enables.append(f"{pin} duty {enable['duty']:.3g}, {enable['density']:.4g} toggles/s")
+    for problem in idle_enables:
+        print(f"power_ratio: idle: SRAM enable {problem}")
 
     # Compare standard-cell power, macros and pads left out
     print(f"  {'window':8s} {'total (mW)':>11s} {'macros (mW)':>12s} {'cells (mW)':>11s} {'share':>7s} {'limit':>6s}")
     cells = {name: groups["Total"][3] - groups["Macro"][3] - groups["Pad"][3] for name, groups in power.items()}
     if cells["full"] <= 0:
         fail(f"full-load standard-cell power is {cells['full']} W")
-    failures = 0
+    verdicts = {}
+    shares = {}
     for name, limit in (("full", None), ("idle", args.idle_limit), ("partial", args.partial_limit)):
-        share = 100.0 * cells[name] / cells["full"]
+        shares[name] = 100.0 * cells[name] / cells["full"]
         verdict = ""
         if limit is not None:
-            verdict = "PASS" if share <= limit else "FAIL"
-            failures += verdict == "FAIL"
+            verdict = "PASS" if shares[name] <= limit and not failing else "FAIL"
+            if name == "idle" and idle_enables:
+                verdict = "FAIL"
+            verdicts[name] = verdict
         print(f"  {name:8s} {1e3 * power[name]['Total'][3]:11.3f} {1e3 * power[name]['Macro'][3]:12.3f} "
-              f"{1e3 * cells[name]:11.3f} {share:6.1f}% {'' if limit is None else f'{limit:5.0f}%'} {verdict}")
+              f"{1e3 * cells[name]:11.3f} {shares[name]:6.1f}% {'' if limit is None else f'{limit:5.0f}%'} {verdict}")
+    failures = sum(verdict == "FAIL" for verdict in verdicts.values())
+
+    # Check results, one line a check
+    if args.results:
+        results = Path(args.results)
+        results.mkdir(parents=True, exist_ok=True)
+        notes = f", loaded nets without parasitics: {len(failing)}" if failing else ""
+        enables = "no SRAM enable" if not idle_enables else f"{len(idle_enables)} SRAM enables high or unread"
+        for check, name, limit, extra in (("power_idle", "idle", args.idle_limit, f", {enables}"),
+                                          ("power_4k60", "partial", args.partial_limit, "")):
+            figure = (f"{shares[name]:.1f}% ({1e3 * cells[name]:.3f} of {1e3 * cells['full']:.3f} mW)"
+                      f"{extra}{notes}")
+            bound = f"{limit:g}% of full load" + (", no SRAM enable" if name == "idle" else "")
+            (results / f"{check}.tsv").write_text(f"{check}\t{figure}\t{bound}\t{verdicts[name]}\n")
+            print(f"power_ratio: wrote {results / f'{check}.tsv'}")
+
+    if args.summary:
+        summary = {
+            "windows": {name: {"activity_file": str(activities[name]), "window_ns": windows[name][1],
+                               "groups_w": power[name], "annotated_pins": annotation[name][0],
+                               "unannotated_pins": annotation[name][1], "activity": activity[name]}
+                        for name in WINDOWS},
+            "cells_w": cells, "shares_pct": shares, "verdicts": verdicts,
+            "limits_pct": {"idle": args.idle_limit, "partial": args.partial_limit},
+            "parasitics": {"unannotated": len(drivers["whole"]), "partly": len(drivers["partly"]),
+                           "classes": dict(classes), "loaded": loaded},
+            "idle_enables": idle_enables, "estimate": args.estimate,
+        }
+        Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
+        print(f"power_ratio: wrote {args.summary}")
+
     if args.estimate:
         print("power_ratio: ESTIMATE, the parasitics were estimated, not extracted")
     print(f"power_ratio: {'FAIL' if failures else 'PASS'}{' (estimate)' if args.estimate else ''}")

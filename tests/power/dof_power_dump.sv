@@ -10,6 +10,7 @@ module dof_power_dump;
   int     frame_starts;
   int     frame_dones;
   int     strays;
+  longint busy_cycles;
   bit     dumping;
   real    start_ns;
   real    end_ns;
@@ -22,18 +23,19 @@ module dof_power_dump;
       frame_dones <= frame_dones + 1;
   end
 
-  // Count the cycles of the window that do not match its kind
+  // Count the busy cycles of the window, and those that do not match its kind
   always @(negedge dof_tb.clk)
-    if (dumping)
+    if (dumping) begin
+      busy_cycles += dof_tb.frame_active;
       case (window)
         "workload": strays += !dof_tb.frame_active;
         "idle":     strays += dof_tb.frame_active || dof_tb.frm_start_valid;
         default:    ;
       endcase
+    end
 
-  // Hold the bench's copy of scan_out low. The stitched chains end on flops with no gate for functional mode,
-  // which the bench's scan_out check does not allow, and that check would end the run. The design's nets are
-  // left alone.
+  // Hold the bench's copy of scan_out low, a guard from layouts whose chains ended without a gate. The chains
+  // now end on an AND with scan_en, and the design's nets are left alone.
   initial
     force dof_tb.scan_out = '0;
 
@@ -82,17 +84,15 @@ module dof_power_dump;
     dumping = 0;
     end_ns = $realtime;
 
-    // Close the file 1 ps after the window, so that it holds the time stamp of the window's end, and before the
-    // rest of the run is written. The simulator does not act on $dumpoff.
+    // Stop the dump 1 ps after the window, so that the file holds the time stamp of the window's end. The
+    // simulator ignores $dumpoff and writes on to the end of the run, so the power script cuts the file to the
+    // window.
     #0.001;
-`ifdef VERILATOR
-    $c("vlSymsp->_traceDumpClose();");
-`else
     $dumpoff;
-`endif
     $display("POWER %s_start_ns %0.3f", window, start_ns);
     $display("POWER %s_end_ns %0.3f", window, end_ns);
     $display("POWER %s_cycles %0d", window, cycle - start_cycle);
+    $display("POWER %s_busy_cycles %0d", window, busy_cycles);
     if (strays != 0)
       $display("POWER FAIL: %0d cycles of the %s window are not of its kind", strays, window);
 
