@@ -114,3 +114,79 @@ The project's own checks on the same design: SLVT share 5.97% of cells, 99.16% o
 core_clk insertion 266 to 297 ps and skew 31 ps at SS (175 to 203 ps, 28 ps at FF) from the sign-off parasitics,
 the scan shift through all 16 chains of the final netlist clean, the floorplan check clean, and no control output
 unknown after reset in the four-state run.
+
+S3: the clean make signoff
+--------------------------
+
+S3 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 91f721a with ``build/`` linked to an
+empty folder, twelve threads for the sign-off run and four for the flow. It rebuilt synthesis, the layout with
+the chains in clock tree order and the earlier SRAM clocks (the L3 layout of ``hold.rst``), and the timing ECO,
+then ran the own checks, the whole sign-off run and the IR map, in 68 minutes: 21 for the flow and the own
+checks, 43 for the sign-off run. The sign-off run ended in::
+
+    SIGNOFF PASS dof: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` was not applicable because the fresh clone had no locked limits beside it, and ``record`` because the
+run wrote ``runs/signoff.csv`` afresh. The target itself failed, because the own checks of the power ratios left
+no result file::
+
+    check          figure                                                   limit                                  verdict
+    slvt_share     7.34%                                                    32%                                    PASS
+    clock_gating   99.16%                                                   95%                                    PASS
+    four_state     3000 clk and 300 pclk cycles, no unknown control output  no control output unknown after reset  PASS
+    scan_shift     15515 flops in 16 chains                                 16 chains shift clean                  PASS
+    clock_tree_ss  234.1 to 294.7 ps, skew 60.5 ps                          insertion <= 350 ps, skew <= 80 ps     PASS
+    clock_tree_ff  159.0 to 202.9 ps, skew 43.9 ps                          insertion <= 350 ps, skew <= 80 ps     PASS
+    power_idle     no result                                                -                                      FAIL
+    power_4k60     no result                                                -                                      FAIL
+    ir_map         VDD 1.63%, VSS 0.97%                                     2.4% of 630 mV per rail                PASS
+    floorplan      pass                                                     no fault                               PASS
+    own checks: 8 of 10 passed
+
+The power runs themselves passed (idle 10.9%, 4K60 18.5% of full load, in ``build/power/final/power_ratio.log``),
+but that commit's power rules wrote no result file for the table. The power rules now write them beside their log,
+and the sign-off target copies them. The make of the own checks also laid the design out a second time, because
+the floorplan stamp read the netlist before synthesis wrote it (fixed in 765787e).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S2
+     - S3
+   * - Setup slack, func, SS
+     - +68.2 ps
+     - +55.1 ps
+   * - Hold slack, func and shift, FF
+     - +4.7 ps, +4.7 ps
+     - +5.9 ps, +8.2 ps
+   * - Clock latency, skew
+     - 261 ps, 32 ps
+     - 261 ps, 45 ps
+   * - Clock-pin slew at TT
+     - 23.4 ps
+     - 52.6 ps (lockup latch)
+   * - Power at the workload, SS
+     - 121.1 mW
+     - 120.8 mW (macros 101.7 mW)
+   * - Static drop, VDD and VSS
+     - 1.46%, 0.96%
+     - 1.63%, 0.96%
+   * - Placed cells, utilization
+     - 51,104, 54.2%
+     - 45,412, 53.4%
+   * - Standard-cell area
+     - 9,367 um2
+     - 8,898 um2
+   * - Wire length
+     - 436 mm
+     - 449 mm
+   * - Mutants
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+The clock-pin slew of 52.6 ps (limit 60) was at the lockup latch, which the second stitching had left at its
+old place, about 90 um from the leaf net of its new clock. Commit e918c0c moves it beside that flop, where the
+flow's extraction gives it 18 to 20 ps. The worst VDD drop rose from 9.2 to 10.3 mV, at a clock tree buffer
+near the north edge (229.0, 171.5); the cause of the rise was not examined. DRC ran on the die's windows drawn by the command, with 123,902 markers in the rules
+that stock ASAP7 blocks also break, which are not judged.
