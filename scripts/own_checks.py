@@ -24,6 +24,7 @@ CHECKS = {
 # Lines that give the figure of a check whose verdict line has none
 FIGURE_LINES = {
     "scan_shift": re.compile(r"^scan_shift: (?P<figure>\d+ flops in \d+ chains)"),
+    "floorplan": re.compile(r"^(?P<figure>\d+ scan flops), chain lengths"),
 }
 
 # Static drop limit at full load, against the slow corner's supply
