@@ -342,7 +342,7 @@ the tree builder would give them a tree of their own. Each SRAM clock pin loads 
 of its own beside its pin, fed from the net one buffer level above the nearest leaf net that drives clock gates
 (``DOF_SRAM_CLOCK_LIFT = 1``). The SRAM clock then comes about one buffer delay before its registers, which
 covers most of the 50 ps of hold that a fakeram input needs and lets the read data leave earlier. The cost is
-skew, measured over registers and macros together (60.5 ps at SS on the current layout, against 80 ps).
+skew, measured over registers and macros together (60.8 ps at SS in run S4, against 80 ps).
 
 In shift mode one tester clock drives both ``clk`` and ``pclk``, and the port budgets count from the mean arrival
 of all registers. The APB tree is about 150 ps shorter than the core tree, so its read data missed output hold by
@@ -417,9 +417,9 @@ on its wire estimates. Hold is repaired to a margin of 5 ps
 
 With the chains in placement order, most hold buffers sat on the scan paths, where neighbours of a chain hang on
 different branches of the tree and the 5% derate on about 250 ps of unshared clock path takes about 25 ps of
-hold. In tree order, and with the SRAM clocks one level earlier, the layout needs 2,903 hold buffers where the
-S2 layout had 8,009 (the record of runs L1 to L4). The largest groups left are the configuration capture
-register in shift mode and the fetch registers behind the AXI read data inputs.
+hold. In tree order, and with the SRAM clocks one level earlier, the release layout (run S4) needs 2,943 hold
+buffers where the S2 layout had 8,009 (the record of runs L1 to L4). The largest groups left are the configuration
+capture register in shift mode and the fetch registers behind the AXI read data inputs.
 
 .. list-table::
    :header-rows: 1
@@ -430,29 +430,30 @@ register in shift mode and the fetch registers behind the AXI read data inputs.
      - TNS
      - Utilization
    * - Clock tree and repair
-     - 32.9 ps
+     - 37.8 ps
      - 5.5 ps
      - 0
      - 53%
    * - Global route and repair
-     - 45.0 ps
-     - 8.3 ps
+     - 33.8 ps
+     - 8.4 ps
      - 0
      - 53%
    * - Detailed route, extracted
-     - 49.5 ps
-     - 1.5 ps
+     - 38.4 ps
+     - 1.4 ps
      - 0
      - 53%
    * - Timing ECO, extracted
-     - 49.5 ps
-     - 7.1 ps
+     - 38.4 ps
+     - 5.0 ps
      - 0
      - 53%
 
-The figures are the flow's own, from run L3 (the current flow, rebuilt from synthesis), with both corners loaded.
-Utilization counts cells and macros over the core. The routed design has 45,412 standard cells without taps
-and fill, 2,903 hold buffers and 7.3% SLVT cells.
+The figures are the flow's own, from run S4 (commit 9ddd92f, rebuilt from an empty folder), with both corners
+loaded. Sign-off's own figures for that layout are +47.9 ps of setup and +5.6 ps of hold. Utilization counts
+cells and macros over the core. The routed design has 45,442 standard cells without taps and fill, 2,943 hold
+buffers and 6.97% SLVT cells.
 
 The APB tree is balanced at the slow corner. Its delay buffers lose more delay at the fast corner than the
 wire-laden core tree, so there the core tree ends about 15 ps after it, and the configuration crossing
@@ -484,7 +485,7 @@ and decap cells of both flavours then fill every row, and the flow merges the GD
    * - Antenna violations
      - 0
    * - Signal wire
-     - 449,000 um, 492,000 vias (run L3)
+     - 449,000 um, 492,000 vias (run S4)
 
 The clock pin is an M5 pin 0.024 um wide on an M5 track. A 0.048 um pin off the track broke the M5 width table
 and the on-track rule.

@@ -175,12 +175,12 @@ make. With ``-j 3`` the three runs go in parallel, one thread each.
 Results
 -------
 
-Run R4 is the routed layout that ``make gds`` builds from commit a35b92d, after the timing ECO. The tables below
-come from ``make power-ratio`` and ``make power-report POWER_RUN=R4 POWER_COMMIT=a35b92d`` on that layout.
+Run S4 is the clean ``make signoff`` of commit 9ddd92f, the layout of release 1.0. The tables below come from
+its ``make power-ratio`` and from ``make power-report POWER_RUN=S4 POWER_COMMIT=9ddd92f`` on that layout.
 
 .. The power tables below are written by scripts/power_report.py; do not edit them by hand.
 
-Run R4: routed layout of commit a35b92d after the timing ECO, with its extraction, at SS (``make power-ratio``).
+Run S4: routed layout of commit 9ddd92f after the timing ECO, with its extraction, at SS (``make power-ratio``).
 Power in mW.
 
 .. list-table::
@@ -192,32 +192,32 @@ Power in mW.
      - Idle
      - 4K60
    * - Flops
-     - 8.890
+     - 8.888
      - 0.525
      - 1.228
    * - Combinational cells
-     - 5.757
-     - 0.864
+     - 5.732
+     - 0.863
      - 1.215
    * - Clock tree and gates
      - 6.528
-     - 0.916
-     - 1.474
+     - 0.917
+     - 1.475
    * - Standard cells
-     - 21.176
+     - 21.149
      - 2.305 (10.9%)
      - 3.917 (18.5%)
    * - of which leakage
-     - 1.251
-     - 1.465
-     - 1.421
+     - 1.241
+     - 1.447
+     - 1.405
    * - SRAMs at the fixed powers (estimate)
      - 65.0
      - 65.0
      - 65.0
    * - Total (estimate)
-     - 86.18
-     - 67.30
+     - 86.15
+     - 67.31
      - 68.92
    * - SRAMs by their typical-only views (estimate)
      - 40.235
@@ -229,7 +229,7 @@ Power in mW.
      - PASS (at most 30%)
 
 
-Activity of run R4. Toggles are counted per ``core_clk`` cycle over the 17,307 flop outputs and the 2,138 clock
+Activity of run S4. Toggles are counted per ``core_clk`` cycle over the 17,307 flop outputs and the 2,138 clock
 nets (tree buffers and clock gates). A clock net that runs in every cycle has 2.
 
 .. list-table::
@@ -265,12 +265,12 @@ nets (tree buffers and clock gates). A clock net that runs in every cycle has 2.
      - 0.0264
      - 0.0791
    * - Pins annotated from the VCD
-     - 195,415 of 195,415
-     - 195,415 of 195,415
-     - 195,415 of 195,415
+     - 195,475 of 195,475
+     - 195,475 of 195,475
+     - 195,475 of 195,475
 
 
-Enable duty of each SRAM in run R4, the share of the window with ``ce_in`` high.
+Enable duty of each SRAM in run S4, the share of the window with ``ce_in`` high.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +362,7 @@ Enable duty of each SRAM in run R4, the share of the window with ``ce_in`` high.
      - 4.7%
 
 
-Drivers with no parasitics in the SPEF of run R4, by the kind of their net.
+Drivers with no parasitics in the SPEF of run S4, by the kind of their net.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +373,7 @@ Drivers with no parasitics in the SPEF of run R4, by the kind of their net.
    * - unconnected SRAM output
      - 232
    * - unconnected cell output
-     - 78
+     - 79
    * - clock buffer with no load
      - 1
    * - partly annotated
@@ -451,18 +451,25 @@ clock power is only that of the flop clock pins and the clock gates, which makes
      - 2.306 (10.9%)
      - 3.922 (18.5%)
      - pass
+   * - S4
+     - release layout, commit 9ddd92f, after the timing ECO, extracted SPEF
+     - 21.15
+     - 2.305 (10.9%)
+     - 3.917 (18.5%)
+     - pass
 
 P2 and R4 were made by ``make power-ratio`` with ``POWER_STAGE`` set to ``placed`` and ``final`` on the layout that
 ``make gds`` built from commit a35b92d. P1, R1 and R2 used the bench and RTL of commit c815b0e and layouts made
 from flow settings that were committed later, so those layouts are not tied to a commit. R1 to R3 took their
-activity from Verilator and R4 from the simulator's Verilator front end. On the same layout the two simulators
+activity from Verilator, and R4 and S4 from the simulator's Verilator front end. On the same layout the two simulators
 agree within 0.3% in every window.
 
 Drivers without parasitics
 --------------------------
 
-The timer reports drivers whose nets have no parasitics in the SPEF: 310 in R3 and 311 in R4. ``power_ratio.py``
-sorts them by their net, from the netlist and the timer's clock network, and R4 gives:
+The timer reports drivers whose nets have no parasitics in the SPEF: 310 in R3, 311 in R4 and 312 in S4.
+``power_ratio.py`` sorts them by their net, from the netlist and the timer's clock network. S4 has 232 SRAM
+outputs, 79 cell outputs and one clock buffer, none with a load. R4 gave:
 
 .. list-table::
    :header-rows: 1
@@ -530,32 +537,31 @@ V supply (``build/signoff/dof/ir``). The drop is taken as linear in the current,
      - At 1.25 x power
      - Limit 3% at 1.25 x
    * - VDD
-     - 10.26
-     - 1.63%
+     - 10.34
+     - 1.64%
      - (229.01, 171.45)
      - ``clkbuf_5_1__f__08242_``
-     - 2.03%
+     - 2.05%
      - PASS
    * - VSS
-     - 6.08
-     - 0.96%
-     - (191.97, 19.44)
-     - ``clkbuf_0_u_dither_u_err_line__0763_``
-     - 1.21%
+     - 8.10
+     - 1.29%
+     - (192.43, 160.38)
+     - ``u_fetch.queue_y_data\[738\]$_DFFE_PP_``
+     - 1.61%
      - PASS
 
 .. End of the drop tables written by scripts/power_report.py
 
-The figures come from ``signoff run signoff/dof.toml --only power,ir -j 4`` on the routed layout of commit
-a35b92d. The run took 36 minutes, 32 of them in the power check, which simulates the whole workload run twice (the
-first time to find its window). The worst pins are the ones that the sign-off check names. Both are clock buffers:
-the VDD one near the north edge, east of the centre, as in S1, and the VSS one near the south edge.
+The figures come from the whole sign-off run of S4 on the release layout, which took 40 minutes. Its power
+check simulates the whole workload run twice, the first time to find its window. The worst pins
+are the ones that the sign-off check names: a clock buffer near the north edge, east of the centre, on VDD (as
+in S1), and a fetch register north of the centre on VSS.
 
 .. image:: ../runs/ir_map.png
    :alt: Worst static drop per 1 um bin, VDD left and VSS right
 
-The committed map is that of sign-off run S2 on commit 95cdae5, drawn by ``make ir-map`` up to 9.2 mV. The map
-of the run above (``build/ir/ir_map.png``) has the same shape, up to 10.3 mV.
+The committed map is that of run S4, drawn by ``make ir-map`` up to 10.3 mV (``build/ir/ir_map.png``).
 
 Run times
 ---------

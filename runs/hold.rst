@@ -68,9 +68,9 @@ at SS and the capture paths keep their hold buffers (606 in L3).
 Before and after
 ----------------
 
-L1 is the layout of S2. L3 is the layout of the current flow. Timing is sign-off's (run S2 for L1, and
-``signoff run --only timing`` on L3), and the idle power ratio is the project's own measurement on the netlist
-after the ECO (``make power-ratio``).
+L1 is the layout of S2. L3 is the layout of the current flow. Timing is sign-off's (run S2 for L1,
+``signoff run --only timing`` on L3, the whole run of S4), and the idle power ratio is the project's own
+measurement on the netlist after the ECO (``make power-ratio``).
 
 .. list-table::
    :header-rows: 1
@@ -78,32 +78,42 @@ after the ECO (``make power-ratio``).
    * - Figure
      - L1 (S2 flow)
      - L3 (current flow)
+     - S4 (release layout)
    * - Hold buffers
      - 8,009 and 296 capture buffers
      - 2,903
+     - 2,943
    * - Standard cells placed
      - 51,104
      - 45,412
+     - 45,442
    * - Standard-cell area
      - 9,367.0 um2
      - 8,898.3 um2
+     - 8,899.1 um2
    * - Standard-cell leakage at SS
      - 1.298 mW
      - 1.253 mW
+     - 1.245 mW
    * - Idle power ratio
      - 10.8%
+     - 10.9%
      - 10.9%
    * - Hold WNS at FF, func and shift
      - +4.7 ps, +4.7 ps
      - +5.9 ps, +8.2 ps
+     - +5.6 ps, +5.6 ps
    * - Scan chain length (cell to cell)
      - 42,891 um
      - 58,407 um
+     - 58,441 um
    * - Setup WNS at SS
      - +68.2 ps
      - +55.1 ps
+     - +47.9 ps
 
-The hold buffers fell by 64%, or by 65% counting the capture buffers. The chains are 36% longer, which costs
+S4 is L3 with the lockup latch moved beside its clock flop (commit e918c0c), rebuilt from an empty folder and
+signed off by the whole run. The hold buffers fell by 63% in S4, or by 65% counting the capture buffers. The chains are 36% longer, which costs
 only wire on paths that run at the 10 ns shift clock.
 
 Hold buffers of L3 by the pin they delay::

@@ -121,8 +121,28 @@ area counted as scan flops, without taps and macros.
      - not run
      - 2,801 hold buffers
      - not recorded
+   * - S3
+     - 91f721a
+     - clean make signoff, sign-off PASS, target failed (power results)
+     - +55.1
+     - 0.0
+     - +5.9
+     - 0
+     - 0
+     - 45,412 placed
+     - 8,898
+   * - S4
+     - 9ddd92f
+     - clean make signoff, PASS, own checks 10 of 10
+     - +47.9
+     - 0.0
+     - +5.6
+     - 0
+     - 0
+     - 45,442 placed
+     - 8,899
 
-From R8 on, the figures are routed and extracted, and S1 and S2 are sign-off's own, with the placed cell area
+From R8 on, the figures are routed and extracted, and S1 to S4 are sign-off's own, with the placed cell area
 that sign-off reports.
 
 Records
@@ -132,5 +152,5 @@ Records
 - P1 to P3: placement of the trial netlist (``placement.rst``).
 - Trial clock tree on an earlier placed netlist (``trial_clock_tree.rst``).
 - R1 to R8: clock tree, routing and the timing ECO (``route.rst``).
-- S1 and S2: whole sign-off runs (``signoff.rst``).
+- S1 to S4: whole sign-off runs, S3 and S4 as clean ``make signoff`` (``signoff.rst``).
 - L1 to L4: hold buffers at their cause (``hold.rst``).

@@ -190,3 +190,113 @@ old place, about 90 um from the leaf net of its new clock. Commit e918c0c moves 
 flow's extraction gives it 18 to 20 ps. The worst VDD drop rose from 9.2 to 10.3 mV, at a clock tree buffer
 near the north edge (229.0, 171.5); the cause of the rise was not examined. DRC ran on the die's windows drawn by the command, with 123,902 markers in the rules
 that stock ASAP7 blocks also break, which are not judged.
+
+S4: the clean make signoff of the release layout
+------------------------------------------------
+
+S4 is ``make signoff`` in a fresh clone of commit 9ddd92f beside the locked limits, with ``build/`` linked to an
+empty folder. The first invocation passed ``SIGNOFF_FLAGS="--release --record"`` and built the layout and ran the
+own checks in 18 minutes, but the command refuses the two flags together::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The second invocation, ``SIGNOFF_FLAGS=--record`` in the same clone, found every stage up to date, ran the own
+checks again (2 minutes) and the whole sign-off run (40 minutes, twelve threads), which ended in::
+
+    SIGNOFF PASS dof: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and the target ended with every own check passing::
+
+    check          figure                                                   limit                                  verdict
+    slvt_share     6.97%                                                    32%                                    PASS
+    clock_gating   99.16%                                                   95%                                    PASS
+    four_state     3000 clk and 300 pclk cycles, no unknown control output  no control output unknown after reset  PASS
+    scan_shift     15515 flops in 16 chains                                 16 chains shift clean                  PASS
+    clock_tree_ss  233.1 to 293.9 ps, skew 60.8 ps                          insertion <= 350 ps, skew <= 80 ps     PASS
+    clock_tree_ff  157.8 to 201.3 ps, skew 43.4 ps                          insertion <= 350 ps, skew <= 80 ps     PASS
+    power_idle     10.9% (2.305 of 21.149 mW), no SRAM enable               15% of full load, no SRAM enable       PASS
+    power_4k60     18.5% (3.917 of 21.149 mW)                               30% of full load                       PASS
+    ir_map         VDD 1.64%, VSS 1.29%                                     2.4% of 630 mV per rail                PASS
+    floorplan      15515 scan flops                                         no fault                               PASS
+    own checks: 10 of 10 passed
+
+``runs/signoff.csv`` holds the figures that S4 recorded (commit efe97e9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S2
+     - S3
+     - S4
+   * - Setup slack, func, SS
+     - +68.2 ps
+     - +55.1 ps
+     - +47.9 ps
+   * - Hold slack, func and shift, FF
+     - +4.7 ps, +4.7 ps
+     - +5.9 ps, +8.2 ps
+     - +5.6 ps, +5.6 ps
+   * - Clock latency, skew
+     - 261 ps, 32 ps
+     - 261 ps, 45 ps
+     - 261 ps, 31 ps
+   * - Clock-pin slew at TT
+     - 23.4 ps
+     - 52.6 ps
+     - 23.9 ps
+   * - Port skew
+     - 15 ps
+     - 17 ps
+     - 16 ps
+   * - Power at the workload, SS
+     - 121.1 mW
+     - 120.8 mW
+     - 120.8 mW (macros 101.7 mW)
+   * - Static drop, VDD and VSS
+     - 1.46%, 0.96%
+     - 1.63%, 0.96%
+     - 1.64%, 1.29%
+   * - Placed cells, utilization
+     - 51,104, 54.2%
+     - 45,412, 53.4%
+     - 45,442, 53.4%
+   * - Standard-cell area
+     - 9,367 um2
+     - 8,898 um2
+     - 8,899 um2
+   * - Wire length
+     - 436 mm
+     - 449 mm
+     - 449 mm
+   * - Mutants
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+With the lockup latch beside its clock flop, the clock-pin slew is back at 23.9 ps. The worst VSS drop moved to
+a fetch register north of the centre (192.4, 160.4) at 8.1 mV; its cause was not examined. Both rails stay
+under the 3% limit at 1.25 times full-load power (2.05% and 1.61%). DRC ran on the windows drawn by the
+command, with 123,831 markers in the rules that stock ASAP7 blocks also break, which are not judged.
+
+Hand-off and CI of the release layout
+-------------------------------------
+
+``make handoff`` in the S4 clone, after S4, wrote and checked every view in 5 minutes 19 seconds (178 seconds for
+the views and their checks, the rest in compressing the activity files). Each mode's stand-alone SDC, read at
+each corner into a fresh timer session with the hand-off netlist, SPEF and Liberty, matched every object, left no
+endpoint unconstrained, and gave sign-off's worst slacks::
+
+    mode   corner check   hand-off ps  sign-off ps  diff ps
+    func   SS     setup        47.883       47.883   +0.000  ok
+    func   SS     hold         24.384       24.384   +0.000  ok
+    func   FF     setup       207.669      207.669   +0.000  ok
+    func   FF     hold          5.619        5.619   +0.000  ok
+    shift  SS     setup      4788.048     4788.048   +0.000  ok
+    shift  SS     hold         12.758       12.759   -0.001  ok
+    shift  FF     setup      4879.915     4879.915   +0.000  ok
+    shift  FF     hold          5.619        5.619   +0.000  ok
+
+The fast Liberty model's clock-to-output lies below the slow one's at all 399 outputs (221.6 to 353.2 ps against
+353.2 to 590.3 ps at the smallest load). ``.ci/run`` in a fresh clone of 9ddd92f beside the locked limits, with an
+empty ``HOME``, passed in 9 minutes 22 seconds.
