@@ -20,9 +20,10 @@ proc tree_root {net} {
   return $net
 }
 
-# Give each SRAM clock pin a buffer of its own beside the macro, fed from the nearest net of the tree of its old
-# net that drives clock gates. The pin loads 25 fF, which would slow a shared leaf. The gate delay that the
-# buffer stands for brings the SRAMs a little before the registers, which eases hold at their inputs.
+# Give each SRAM clock pin a buffer of its own beside the macro, fed DOF_SRAM_CLOCK_LIFT buffer levels above the
+# nearest net of the tree of its old net that drives clock gates. The pin loads 25 fF, which would slow a shared
+# leaf. The SRAMs are then clocked ahead of their registers, which covers most of the 50 ps of hold that a
+# fakeram input needs.
 proc gate_clock {iterm} {
   return [expr {[[$iterm getMTerm] getName] == "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]}]
 }
