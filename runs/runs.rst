@@ -141,8 +141,18 @@ area counted as scan flops, without taps and macros.
      - 0
      - 45,442 placed
      - 8,899
+   * - S5
+     - efe97e9
+     - release run on the S4 layout, PASS
+     - +47.9
+     - 0.0
+     - +5.6
+     - 0
+     - 0
+     - 45,442 placed
+     - 8,899
 
-From R8 on, the figures are routed and extracted, and S1 to S4 are sign-off's own, with the placed cell area
+From R8 on, the figures are routed and extracted, and S1 to S5 are sign-off's own, with the placed cell area
 that sign-off reports.
 
 Records
@@ -152,5 +162,5 @@ Records
 - P1 to P3: placement of the trial netlist (``placement.rst``).
 - Trial clock tree on an earlier placed netlist (``trial_clock_tree.rst``).
 - R1 to R8: clock tree, routing and the timing ECO (``route.rst``).
-- S1 to S4: whole sign-off runs, S3 and S4 as clean ``make signoff`` (``signoff.rst``).
+- S1 to S5: whole sign-off runs, S3 and S4 as clean ``make signoff``, S5 the release run (``signoff.rst``).
 - L1 to L4: hold buffers at their cause (``hold.rst``).

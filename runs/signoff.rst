@@ -300,3 +300,15 @@ endpoint unconstrained, and gave sign-off's worst slacks::
 The fast Liberty model's clock-to-output lies below the slow one's at all 399 outputs (221.6 to 353.2 ps against
 353.2 to 590.3 ps at the smallest load). ``.ci/run`` in a fresh clone of 9ddd92f beside the locked limits, with an
 empty ``HOME``, passed in 9 minutes 22 seconds.
+
+S5: the release run
+-------------------
+
+S5 is ``signoff run signoff/dof.toml --release -j 12 --out build/signoff-release`` in the S4 clone, after it took
+commit efe97e9 with the figures that S4 recorded, on the layout that S4 built. The command takes no ``--only`` at
+a release and compares the figures with the record. It ran for 41 minutes and ended in::
+
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS dof: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Nothing is pending, so release 1.0 is commit efe97e9 with the layout of S4.
