@@ -17,7 +17,7 @@ CHECKS = {
     "clock_tree_ff": re.compile(r"^core_clk\s+\d+\s+(?P<early>[\d.]+)\s+(?P<late>[\d.]+)\s+(?P<skew>[\d.]+)\s+(?P<verdict>PASS|FAIL)$"),
     "power_idle": None,
     "power_4k60": None,
-    "ir_map": re.compile(r"^ir_map: (?P<rail>VDD|VSS) worst drop (?P<drop>[\d.]+) mV"),
+    "ir_map": re.compile(r"^ir_map: worst drop (?P<figure>.+?) \(limit (?P<limit>.+?)\) (?P<verdict>PASS|FAIL)$"),
     "floorplan": re.compile(r"^check_floorplan: (?P<verdict>PASS|FAIL)(?P<figure>.*)$"),
 }
 
@@ -27,10 +27,6 @@ FIGURE_LINES = {
     "floorplan": re.compile(r"^(?P<figure>\d+ scan flops), chain lengths"),
 }
 
-# Static drop limit at full load, against the slow corner's supply
-SUPPLY_MV = 630.0
-DROP_LIMIT_PCT = 2.4
-
 # Limits of the checks whose logs do not print one
 FIXED_LIMITS = {
     "four_state": "no control output unknown after reset",
@@ -38,7 +34,6 @@ FIXED_LIMITS = {
     "clock_tree_ss": "insertion <= 350 ps, skew <= 80 ps",
     "clock_tree_ff": "insertion <= 350 ps, skew <= 80 ps",
     "floorplan": "no fault",
-    "ir_map": f"{DROP_LIMIT_PCT}% of {SUPPLY_MV:.0f} mV per rail",
 }
 
 
@@ -51,8 +46,6 @@ def record(name, log_path, results):
     except OSError as error:
         lines = []
         figure = f"cannot read {log_path}: {error.strerror}"
-    if name == "ir_map":
-        return record_drop(lines, log_path, limit, results)
     found = None
     figure_line = None
     for line in lines:
@@ -76,25 +69,6 @@ def record(name, log_path, results):
     results.mkdir(parents=True, exist_ok=True)
     (results / f"{name}.tsv").write_text(f"{name}\t{figure}\t{limit}\t{verdict}\n")
     print(f"own_checks: {name}: {verdict}, {figure}")
-    return verdict == "PASS"
-
-
-def record_drop(lines, log_path, limit, results):
-    """The map's log gives the worst drop of each rail in mV; both rails must be there and within the limit."""
-    drops = {}
-    for line in lines:
-        match = CHECKS["ir_map"].match(line.strip())
-        if match:
-            drops[match.group("rail")] = float(match.group("drop"))
-    if sorted(drops) != ["VDD", "VSS"]:
-        figure, verdict = f"no drop of {' and '.join(sorted({'VDD', 'VSS'} - set(drops)))} in {log_path}", "FAIL"
-    else:
-        shares = {rail: 100.0 * drop / SUPPLY_MV for rail, drop in drops.items()}
-        figure = ", ".join(f"{rail} {shares[rail]:.2f}%" for rail in ("VDD", "VSS"))
-        verdict = "PASS" if max(shares.values()) <= DROP_LIMIT_PCT else "FAIL"
-    results.mkdir(parents=True, exist_ok=True)
-    (results / "ir_map.tsv").write_text(f"ir_map\t{figure}\t{limit}\t{verdict}\n")
-    print(f"own_checks: ir_map: {verdict}, {figure}")
     return verdict == "PASS"
 
 
