@@ -25,20 +25,9 @@ proc scan_order_key_compare {a b} {
 # otherwise derates over its whole unshared length.
 proc dof_scan_order_by_tree {} {
   set block [ord::get_db_block]
-  set chain_file $::env(DOF_BUILD)/scan_chains.txt
 
   # Chains of the placement stage
-  set placed [dict create]
-  set source [open $chain_file]
-  while {[gets $source line] >= 0} {
-    lassign $line chain name
-    set flop [$block findInst $name]
-    if {$flop == "NULL"} {
-      error "dof: scan flop $name of chain $chain is not in the design"
-    }
-    dict lappend placed $chain $flop
-  }
-  close $source
+  set placed [dof_read_chains $::env(DOF_BUILD)/scan_chains.txt]
 
   # Clock path and port of every flop
   array unset ::dof_clock

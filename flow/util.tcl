@@ -308,6 +308,24 @@ proc dof_keep_sync_from_end {members} {
   return $members
 }
 
+# Read a chain order file, one "CHAIN INSTANCE" line a flop, into a dict from chain number to its flops in order
+proc dof_read_chains {path} {
+  set block [ord::get_db_block]
+  set chains [dict create]
+  set source [open $path]
+  while {[gets $source line] >= 0} {
+    lassign $line chain name
+    set flop [$block findInst $name]
+    if {$flop == "NULL"} {
+      close $source
+      error "dof: scan flop $name of chain $chain in $path is not in the design"
+    }
+    dict lappend chains $chain $flop
+  }
+  close $source
+  return $chains
+}
+
 # Length of the scan chains as the sum of the Manhattan distances between the origins of consecutive cells,
 # from each scan_in port to the scan_out port, in um. chains is a dict from chain number to its flops in order.
 proc dof_scan_length {chains} {

@@ -37,16 +37,6 @@ report_power -digits 6
 # Measure the scan chains by the distance between consecutive cells
 if {[info exists ::env(FIGURES_CHAINS)] && $::env(FIGURES_CHAINS) ne ""} {
   source [file dirname [info script]]/../flow/util.tcl
-  set chains [dict create]
-  set source [open $::env(FIGURES_CHAINS)]
-  while {[gets $source line] >= 0} {
-    lassign $line chain name
-    set flop [$block findInst $name]
-    if {$flop == "NULL"} {
-      error "figures: no scan flop $name"
-    }
-    dict lappend chains $chain $flop
-  }
-  close $source
+  set chains [dof_read_chains $::env(FIGURES_CHAINS)]
   puts [format "figures: scan chains %.0f um by cell distance" [dof_scan_length $chains]]
 }
