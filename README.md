@@ -90,7 +90,10 @@ committed files. A stage is redone when the content of its own inputs changes.
 | Figures commits | 6953e38 (records of S4, its hand-off and CI, the power tables and pictures) and the commit that adds this section with the record of S5 |
 | Runs | S4: `make signoff` in a fresh clone of 9ddd92f, SIGNOFF PASS, own checks 10 of 10 (60 min). S5: `signoff run signoff/dof.toml --release` on the S4 layout at efe97e9, SIGNOFF PASS (41 min). `make handoff` in the S4 clone, all views checked (5 min). `.ci/run` in fresh clones of 9ddd92f (9 min) and of 22ce983 (9 min) |
 
-Commit 22ce983 changes only a comment of the clock tree stage; the final DEF that it builds is identical to S4's.
+Later commits change no result. 22ce983 corrects a comment of the clock tree stage, 7dd568f takes the IR own
+check from the map script's verdict, and 4ee3042 gives the scan chain files one reader. Each flow change was
+rebuilt from synthesis with a final DEF identical to S4's, and the own checks' table rebuilt from the S4 logs still
+passes 10 of 10.
 
 ## Documents
 
