@@ -28,6 +28,7 @@ FLOORPLAN_DEF := $(LAYOUT_DIR)/def/4_scan_swap.def
 PLACED_DEF := $(LAYOUT_DIR)/placed.def
 STAMPS := $(BUILD)/stamps
 
+include flow/vt.mk
 include tools/tools.mk
 include tools/checks.mk
 include tools/power.mk
@@ -41,21 +42,21 @@ stamp = $(shell mkdir -p $(STAMPS) && sum=$$( (echo $2; cat $2 2>/dev/null) | sh
 
 # Inputs of each layout stage. Every stage reads the settings, the common procedures and both modes' constraints;
 # a change to a stage's own hooks redoes that stage and the ones after it.
-FLOW_COMMON := flow/config.mk flow/util.tcl flow/set_rc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(TOOL_FILES)
+FLOW_COMMON := flow/config.mk flow/vt.mk flow/util.tcl flow/set_rc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(TOOL_FILES)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/stage_floorplan.tcl flow/macro_place.tcl \
   flow/stage_macro_place.tcl flow/pdn.tcl flow/stage_pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/io_pins.tcl flow/stage_io_pins.tcl flow/pre_global_place.tcl flow/root_gate.tcl \
-  flow/scan_enable.tcl flow/scan_stitch.tcl flow/stage_detail_place.tcl
-CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl flow/stage_cts.tcl flow/scan_order.tcl
+  flow/scan_enable.tcl flow/scan_stitch.tcl flow/stage_detail_place.tcl flow/scan_enable_regroup.tcl
+CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl flow/stage_cts.tcl flow/scan_order.tcl flow/vt.tcl
 ROUTE_INPUTS := $(FLOW_COMMON) flow/stage_global_route.tcl flow/stage_route.tcl
 GDS_INPUTS := $(FLOW_COMMON) flow/stage_fill.tcl flow/stage_final.tcl
-ECO_INPUTS := $(FLOW_COMMON) flow/eco.tcl
+ECO_INPUTS := $(FLOW_COMMON) flow/eco.tcl flow/vt.tcl
 
 .PHONY: synth equiv floorplan place cts route gds handoff ir-map pictures early early-synth bench check-floorplan ci signoff versions clean
 
 # Synthesis
 synth: $(NETLIST)
-$(NETLIST): $(call stamp,synth,$(SYNTH_SOURCES) $(FUNC_SDC) $(TOOL_FILES))
+$(NETLIST): $(call stamp,synth,$(SYNTH_SOURCES) $(FUNC_SDC) $(TOOL_FILES) flow/vt.mk)
 	@echo "synthesis of $(words $(SYNTH_SOURCES)) sources"
 	$(run_synthesis)
 

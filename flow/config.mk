@@ -1,6 +1,7 @@
 # Concarneau-DOF layout settings
 
 DOF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(DOF_ROOT)/flow/vt.mk
 
 export DESIGN_NAME     = dof
 export DESIGN_NICKNAME = dof
@@ -21,7 +22,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 
 # Libraries, corner and runs
-export ASAP7_USE_VT = LVT SLVT
+export ASAP7_USE_VT = $(DOF_VT)
 export CORNER       = WC
 export CORNERS      = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -67,6 +68,7 @@ export MAX_ROUTING_LAYER     = M7
 # Placement, scan enable tree and chains
 export PLACE_DENSITY         = 0.62
 export DOF_SCAN_CHAINS       = 16
+export DOF_SCAN_ENABLE_REACH = 20
 export PRE_GLOBAL_PLACE_TCL  = $(DOF_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(DOF_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DOF_FLOW)/stage_detail_place.tcl
@@ -79,11 +81,18 @@ export DOF_APB_DELAY_BUFFER   = BUFx2_ASAP7_75t_SL
 export DOF_SRAM_CLOCK_LIFT   ?= 1
 export DOF_APB_BALANCE_CORNER ?= slow
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export DOF_CLOCK_GATE_VT     ?= RVT
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DOF_FLOW)/cts.tcl
 export POST_CTS_TCL           = $(DOF_FLOW)/stage_cts.tcl
 # Scan chains stitched again in the order of the tree (tree), or left in the placement order (placement)
 export DOF_SCAN_ORDER        ?= tree
+
+# Threshold voltage by setup slack, at the clock tree stage (cts), or on the routed database alone (eco), and its
+# setup margins in ps there and at the ECO
+export DOF_VT_STAGE      ?= cts
+export DOF_VT_MARGIN_CTS ?= 30
+export DOF_VT_MARGIN     ?= 30
 
 # Timing repair after the tree and at global route
 export HOLD_SLACK_MARGIN  = 5

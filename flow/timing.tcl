@@ -4,7 +4,7 @@ set lib_dir $platform/lib/NLDM
 set corner [expr {[info exists ::env(DOF_CORNER)] ? $::env(DOF_CORNER) : "SS"}]
 set tree [expr {[info exists ::env(DOF_TREE)] && $::env(DOF_TREE)}]
 
-foreach vt {LVT SLVT} {
+foreach vt $::env(DOF_VT) {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                  SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
     read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
@@ -14,8 +14,9 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x256} {
   read_liberty $lib_dir/$macro.lib
 }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach tag $::env(DOF_VT_TAGS) {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
 foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x256} {
   read_lef $platform/lef/$macro.lef
 }

@@ -470,12 +470,17 @@ def main():
     parser.add_argument("--start", default=os.path.join(ROOT, "build/pnr/def/5_pins.def"),
                         help="design as placement starts, for the utilization")
     parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
+    parser.add_argument("--flavours", default=os.environ.get("DOF_VT_TAGS", ""),
+                        help="tags of the cell flavours in use, such as 'L SL R' (default: $DOF_VT_TAGS, which make sets)")
     args = parser.parse_args()
+    if not args.flavours.split():
+        print("check_floorplan: FAIL no cell flavours given (--flavours or DOF_VT_TAGS)")
+        return 1
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
-    lefs = [os.path.join(platform, f) for f in (
-        "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram_256x64.lef", "fakeram_256x128.lef", "fakeram7_256x256.lef")]
+    lefs = [os.path.join(platform, f) for f in
+            ["asap7sc7p5t_28_%s_1x_220121a.lef" % tag for tag in args.flavours.split()] +
+            ["fakeram_256x64.lef", "fakeram_256x128.lef", "fakeram7_256x256.lef"]]
     for path in lefs + [args.def_file, args.start, args.config]:
         if not os.path.isfile(path):
             print("check_floorplan: FAIL cannot read %s" % path)
