@@ -7,7 +7,7 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
 SRAM_MODELS := $(foreach macro,$(MACROS),sim/$(macro).v)
 SIM_THREADS := 2
 
-.PHONY: checks check-vt check-gating xcheck xcheck-netlist scan-shift clock-tree power-ratio
+.PHONY: checks check-vt check-gating xcheck xcheck-netlist scan-shift scan-shift-broken clock-tree power-ratio
 
 checks: check-vt check-gating xcheck xcheck-netlist scan-shift clock-tree power-ratio
 
@@ -29,7 +29,7 @@ KIT_MODELS := $(filter-out %/dff.v,$(wildcard $(KIT_DIR)/verilog/stdcell/*.v))
 CELL_MODEL_LIST := $(CHECKS_DIR)/cells/models.f
 $(CELL_MODEL_LIST): $(KIT_MODELS)
 	rm -rf $(CHECKS_DIR)/cells && mkdir -p $(CHECKS_DIR)/cells
-	for flavour in L SL; do \
+	for flavour in $(DOF_VT_TAGS); do \
 	  for model in $(KIT_MODELS); do \
 	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
 	      -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.05 (\2, /' \
@@ -67,16 +67,27 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODEL_LIST)
 	  --simulate "$(POPPY_SIM) -nospecify --top scan_shift_tb -f $(CELL_MODEL_LIST) tb/dof_tb_pkg.sv \
 	  $(SRAM_MODELS) $(SCAN_NETLIST) {bench}" | tee $(CHECKS_DIR)/scan/scan_shift.log
 
+# The same shift on a copy of the netlist whose configuration capture flops have scan enable tied low, which must
+# fail: the check that backs the shift-mode hold exception on those flops
+SCAN_BROKEN_DIR := $(CHECKS_DIR)/scan_broken
+scan-shift-broken: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODEL_LIST)
+	@mkdir -p $(SCAN_BROKEN_DIR)
+	python3 tests/scan/break_netlist.py $(SCAN_NETLIST) $(SCAN_BROKEN_DIR)/dof_broken.v | tee $(SCAN_BROKEN_DIR)/scan_shift.log
+	python3 scripts/scan_shift.py --expect-fail --netlist $(SCAN_BROKEN_DIR)/dof_broken.v --chains $(SCAN_CHAINS) \
+	  --work $(SCAN_BROKEN_DIR) --simulate "$(POPPY_SIM) -nospecify --top scan_shift_tb -f $(CELL_MODEL_LIST) \
+	  tb/dof_tb_pkg.sv $(SRAM_MODELS) $(SCAN_BROKEN_DIR)/dof_broken.v {bench}" | tee -a $(SCAN_BROKEN_DIR)/scan_shift.log
+
 # Clock tree at the slow and the fast corner, in each mode. Without a SPEF for the corner the wires are
 # estimated from placement.
 CLOCK_DEF ?= $(PLACED_DEF)
 SPEF_SS ?=
 SPEF_FF ?=
-KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(DOF_VT_TAGS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
 corner_libs = $(foreach group,AO_$(1)_nldm_211120.lib.gz INVBUF_$(1)_nldm_220122.lib.gz OA_$(1)_nldm_211120.lib.gz \
   SIMPLE_$(1)_nldm_211120.lib.gz SEQ_$(1)_nldm_220123.lib, \
-  $(foreach vt,LVT SLVT,$(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(subst _$(1),_$(vt)_$(1),$(group)))) \
+  $(foreach vt,$(DOF_VT),$(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(subst _$(1),_$(vt)_$(1),$(group)))) \
   $(foreach macro,$(MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib)
 
 # clock_tree_run MODE, SDC, CORNER: a shell command whose status is the check's
@@ -108,5 +119,5 @@ layout-figures: $(FIGURES_DB)
 	HOLD_DB=$(FIGURES_DB) $(ROUTER_EXE) -no_init -exit scripts/hold_buffers.tcl 2>&1 | grep '^hold_buffers:' \
 	  | tee $(CHECKS_DIR)/layout_figures.log
 	FIGURES_DB=$(FIGURES_DB) FIGURES_CHAINS=$(FIGURES_CHAINS) FIGURES_LIBS="$(call corner_libs,SS)" \
-	  $(ROUTER_EXE) -no_init -exit scripts/layout_figures.tcl 2>&1 | grep -E '^(figures|Sequential|Combinational|Macro|Total)' \
+	  $(ROUTER_EXE) -no_init -exit scripts/layout_figures.tcl 2>&1 | grep -E '^(figures|Sequential|Combinational|Clock|Macro|Total)' \
 	  | tee -a $(CHECKS_DIR)/layout_figures.log

@@ -5,7 +5,7 @@ set sdc_file [lindex $argv 1]
 set sources [lrange $argv 2 end]
 set_thread_count 4
 
-# Read the slow corner from the list of the make include: LVT, SLVT, macros
+# Read the slow corner of every flavour, then the macros
 foreach lib $::env(LIBERTY) {
   read_liberty $lib
 }
@@ -14,7 +14,9 @@ foreach lib $::env(LIBERTY) {
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 set macros {fakeram_256x64 fakeram_256x128 fakeram7_256x256}
 read_lef $lef_dir/asap7_tech_1x_201209.lef
-read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach tag $::env(DOF_VT_TAGS) {
+  read_lef $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
 foreach macro $macros {
   read_lef $lef_dir/$macro.lef
 }
@@ -24,6 +26,11 @@ foreach macro $macros {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* SDF* ICG* DFF*_ASAP7_75t_SL}
 unset_dont_use ICGx1_ASAP7_75t_L
+
+# Leave RVT to the layout, which gives it to the cells that have setup slack to spare
+if {![info exists ::env(DOF_SYNTH_RVT)] || !$::env(DOF_SYNTH_RVT)} {
+  set_dont_use *_ASAP7_75t_R
+}
 
 # Keep every register of the RTL, so that the netlist pairs with it register by register
 set_register_policy keep
@@ -70,15 +77,18 @@ puts "clock gate test pins on scan_en: $rewired"
 
 # Count cells by unit and by flavour
 set units [dict create]
-set flavours [dict create LVT 0 SLVT 0 macro 0]
+set flavours [dict create macro 0]
+foreach vt $::env(DOF_VT) {
+  dict set flavours $vt 0
+}
 set netlist [open $out_dir/dof.v]
 while {[gets $netlist line] >= 0} {
-  if {![regexp {^\s+(\S+_ASAP7_75t_(L|SL)|fakeram\S*)\s+(\S+)} $line -> cell flavour instance]} continue
+  if {![regexp {^\s+(\S+_ASAP7_75t_([A-Z]+)|fakeram\S*)\s+(\S+)} $line -> cell flavour instance]} continue
   set instance [string trimleft $instance \\]
   set unit [lindex [split $instance .] 0]
   if {$unit eq $instance} { set unit top }
   dict incr units $unit
-  dict incr flavours [dict get {L LVT SL SLVT {} macro} $flavour]
+  dict incr flavours [expr {$flavour eq "" ? "macro" : "${flavour}VT"}]
 }
 close $netlist
 set counts [open $out_dir/unit_cells.tsv w]

@@ -3,9 +3,9 @@
 export FLOW_HOME ?= /opt/orfs/flow
 ROUTER_EXE := /usr/local/bin/laypnr
 
-# Slow-corner Liberty: LVT first, since the first file sets the units, then SLVT, then the macros
+# Slow-corner Liberty of every flavour, the first setting the units, then the macros
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-LIBERTY := $(foreach vt,LVT SLVT, \
+LIBERTY := $(foreach vt,$(DOF_VT), \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
