@@ -6,8 +6,10 @@ set block [ord::get_db_block]
 # Estimate leaf clock wires on M5, whose resistance is well under the platform's clock figure
 set_wire_rc -clock -layer M5
 
-# Move every clock gate to SLVT and size it for its own registers, so that a gate with a few dozen
-# registers drives them without a buffer level of its own
+# Size every clock gate for its own registers, so that a gate with a few dozen registers drives them without a
+# buffer level of its own. The gates take the flavour DOF_CLOCK_GATE_VT: RVT costs the tree almost no delay and
+# leaks a sixth of LVT.
+set gate_tag [string map {VT ""} $::env(DOF_CLOCK_GATE_VT)]
 set sized 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
@@ -20,10 +22,10 @@ foreach inst [$block getInsts] {
   }
   set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
   set drive [expr {$loads <= 8 ? 2 : $loads <= 20 ? 3 : $loads <= 32 ? 4 : 5}]
-  $inst swapMaster [dof_find_master ICGx${drive}_ASAP7_75t_SL]
+  $inst swapMaster [dof_find_master ICGx${drive}_ASAP7_75t_$gate_tag]
   incr sized
 }
-puts "dof: $sized clock gates moved to SLVT and sized"
+puts "dof: $sized clock gates moved to $::env(DOF_CLOCK_GATE_VT) and sized"
 
 # Take the SRAM clock pins off the tree. The tree builder would give them a tree of their own,
 # clocked apart from the registers, so they are hung on the register tree once it is built.

@@ -19,23 +19,31 @@ proc report_routed_timing {} {
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
 }
-if {[info exists ::env(DOF_ECO_SPEF_SLOW)] && $::env(DOF_ECO_SPEF_SLOW) ne ""} {
-  read_spef -corner slow $::env(DOF_ECO_SPEF_SLOW)
-  read_spef -corner fast $::env(DOF_ECO_SPEF_FAST)
-} else {
-  # One extraction serves both corners, but each corner must be told: read once, the fast corner's hold reads
-  # a few picoseconds better than sign-off's
-  read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco.spef
+proc read_routed_parasitics {} {
+  if {[info exists ::env(DOF_ECO_SPEF_SLOW)] && $::env(DOF_ECO_SPEF_SLOW) ne ""} {
+    read_spef -corner slow $::env(DOF_ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(DOF_ECO_SPEF_FAST)
+  } else {
+    # One extraction serves both corners, but each corner must be told: read once, the fast corner's hold reads
+    # a few picoseconds better than sign-off's
+    read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco.spef
+    read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco.spef
+  }
 }
+read_routed_parasitics
 puts "dof: routed timing before the ECO"
 report_routed_timing
 
-# Record where each cell stands and which pins each net has
+# Record where each cell stands and which pins each net has. A cell's flavour is left out of its state, since a
+# swap between flavours keeps every pin and wire.
+proc cell_state {inst} {
+  regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {} master
+  return [list $master [$inst getLocation] [$inst getOrient]]
+}
 proc cell_states {block} {
   set states [dict create]
   foreach inst [$block getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set states [$inst getName] [cell_state $inst]
   }
   return $states
 }
@@ -60,6 +68,14 @@ remove_fillers
 set cells_before [cell_states $block]
 set pins_before [net_pins $block]
 global_route -start_incremental
+
+# Give the data cells the slowest flavour that meets the setup margin on the routed wires. A swap between
+# flavours keeps footprint and pins, so it touches no wire.
+if {$::env(DOF_VT_STAGE) in {cts eco}} {
+  source $::env(DOF_FLOW)/vt.tcl
+  dof_vt_assign $::env(DOF_VT_MARGIN) read_routed_parasitics
+  report_routed_timing
+}
 repair_timing -setup_margin 0 -hold_margin $::env(DOF_ECO_HOLD_MARGIN) -hold_missed_only -verbose
 dof_repair_shift_hold -hold_margin $::env(DOF_ECO_HOLD_MARGIN) -hold_missed_only
 
@@ -75,7 +91,7 @@ dict for {name pins} $pins_after {
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set state [cell_state $inst]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
     continue
   }

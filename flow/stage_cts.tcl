@@ -148,6 +148,17 @@ if {$::env(DOF_SCAN_ORDER) eq "tree"} {
   error "dof: DOF_SCAN_ORDER is $::env(DOF_SCAN_ORDER), not tree or placement"
 }
 
+# Give the data cells the slowest flavour that meets the setup margin, before hold repair sees their delays
+if {$::env(DOF_VT_STAGE) eq "cts"} {
+  source $::env(DOF_FLOW)/vt.tcl
+  estimate_parasitics -placement
+  dof_vt_assign $::env(DOF_VT_MARGIN_CTS) {estimate_parasitics -placement}
+  repair_design
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 # Repair setup and hold at both corners, then hold in shift mode. The shift repair comes last, because the
 # functional repair resizes every cell and takes out the buffers that only shift mode needs.
 repair_timing_helper
@@ -158,5 +169,8 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+
+# Stop on a clock tree buffer that drives nothing
+dof_check_clock_loads
 
 dof_write_stage 9_cts

@@ -34,6 +34,29 @@ puts [format "figures: standard-cell area %.1f um2" $area]
 # Report power at the slow corner with default activity, for its leakage column
 report_power -digits 6
 
+# Sum the leakage of the standard cells by flavour
+set flavours [dict create]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_([A-Z]+)$} $name -> tag] || [regexp {^(FILLER|TAPCELL|DECAP)} $name]} {
+    continue
+  }
+  dict lappend flavours $tag [$inst getName]
+}
+foreach tag [lsort [dict keys $flavours]] {
+  set names [dict get $flavours $tag]
+  sta::redirect_string_begin
+  report_power -instances [get_cells $names] -digits 9
+  set text [sta::redirect_string_end]
+  set leakage 0.0
+  foreach line [split $text \n] {
+    if {[llength $line] == 5 && [string is double -strict [lindex $line 2]]} {
+      set leakage [expr {$leakage + [lindex $line 2]}]
+    }
+  }
+  puts [format "figures: leakage of %s cells %d, %.3f mW" ${tag}VT [llength $names] [expr {$leakage * 1e3}]]
+}
+
 # Measure the scan chains by the distance between consecutive cells
 if {[info exists ::env(FIGURES_CHAINS)] && $::env(FIGURES_CHAINS) ne ""} {
   source [file dirname [info script]]/../flow/util.tcl

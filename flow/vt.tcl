@@ -1,0 +1,161 @@
+# Threshold voltage of the standard cells by setup slack
+#
+# The kit's flavours of a cell (R, L and SL in its name) share footprint, pins and metal, and differ only in their
+# implant layers, so a swap between them needs no new placement or routing. RVT leaks about a sixth of LVT and LVT
+# about a sixth of SLVT, and each faster flavour is some 20 to 30% quicker. The cells that carry data go to RVT,
+# and the cells on the paths that end under the setup margin are then raised, a flavour at a time, until every
+# path meets it. Clock tree cells keep the flavour that the clock tree stage gave them.
+
+# Flavour tags from slowest to fastest
+set ::dof_vt_order {R L SL}
+
+# The flavour tag of a kit cell, or an empty string for other cells
+proc dof_vt_tag {master_name} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> tag]} {
+    return $tag
+  }
+  return ""
+}
+
+# Give an instance the flavour tag; return 1 when its master changed
+proc dof_vt_set {inst tag} {
+  set name [[$inst getMaster] getName]
+  if {[dof_vt_tag $name] eq $tag} {
+    return 0
+  }
+  regsub {_ASAP7_75t_(SL|L|R)$} $name _ASAP7_75t_$tag twin
+  $inst swapMaster [dof_find_master $twin]
+  return 1
+}
+
+# True for the cells whose flavour follows slack: kit cells that are not clock gates, drive no clock net, and are
+# not held by dont-touch (the scan enable tree)
+proc dof_vt_candidate {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set name [$master getName]
+  if {[dof_vt_tag $name] eq "" || [regexp {^(FILLER|TAPCELL|DECAP|ICG)} $name]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] == "CLOCK"} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc dof_vt_candidates {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dof_vt_candidate $inst]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Count the candidates by flavour, for the log
+proc dof_vt_report {label} {
+  set counts [dict create R 0 L 0 SL 0]
+  foreach inst [dof_vt_candidates] {
+    dict incr counts [dof_vt_tag [[$inst getMaster] getName]]
+  }
+  puts [format "dof: flavours %s: RVT %d, LVT %d, SLVT %d" $label [dict get $counts R] [dict get $counts L] \
+    [dict get $counts SL]]
+}
+
+# Raise the flavour of cells on the paths whose setup slack is under the margin. Each round takes the worst path
+# to every such endpoint, and on it raises the slowest-flavoured cells with the largest delays until their
+# expected gain (a quarter of their delay) covers the path's shortfall; a cell is raised once a round. Returns the
+# number of endpoints still under the margin. A master swap drops the parasitics of the cell's nets, so the script
+# annotate reads or estimates them again after every round.
+proc dof_vt_raise {margin annotate {rounds 40}} {
+  set order $::dof_vt_order
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max $margin -sort_by_slack]
+    if {[llength $paths] == 0} {
+      puts "dof: every path meets the setup margin of $margin ps after [expr {$round - 1}] rounds"
+      return 0
+    }
+    set raised [dict create]
+    foreach path $paths {
+      set shortfall [expr {$margin - [get_property $path slack]}]
+      # Cells of the path with the delay from their input pin to their output pin
+      set cells [dict create]
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set term [sta::sta_to_db_pin $pin]
+        set inst [expr {[string match *dbITerm $term] ? [$term getInst] : "NULL"}]
+        if {$inst ne "NULL" && $previous ne "" && [lindex $previous 0] eq $inst} {
+          set delay [expr {$arrival - [lindex $previous 1]}]
+          if {[dof_vt_candidate $inst]} {
+            dict set cells $inst $delay
+          }
+        }
+        set previous [list $inst $arrival]
+      }
+      # The endpoint's flop: its setup time grows with a slower flavour too
+      if {$inst ne "NULL" && ![dict exists $cells $inst] && [dof_vt_candidate $inst]} {
+        dict set cells $inst 20.0
+      }
+      # Raise the slowest flavour present first, largest delay first
+      foreach tag [lrange $order 0 end-1] {
+        set next [lindex $order [expr {[lsearch $order $tag] + 1}]]
+        set list {}
+        dict for {inst delay} $cells {
+          if {[dof_vt_tag [[$inst getMaster] getName]] eq $tag} {
+            lappend list [list $inst $delay]
+          }
+        }
+        foreach entry [lsort -real -decreasing -index 1 $list] {
+          if {$shortfall <= 0} {
+            break
+          }
+          lassign $entry inst delay
+          if {![dict exists $raised $inst]} {
+            dict set raised $inst $next
+          }
+          set shortfall [expr {$shortfall - 0.25 * $delay}]
+        }
+        if {$shortfall <= 0} {
+          break
+        }
+      }
+    }
+    set changed 0
+    dict for {inst tag} $raised {
+      incr changed [dof_vt_set $inst $tag]
+    }
+    uplevel #0 $annotate
+    puts [format "dof: round %d, %d endpoints under %.0f ps (worst %.1f ps), %d cells raised" $round [llength $paths] \
+      $margin [get_property [lindex $paths 0] slack] $changed]
+    if {$changed == 0} {
+      return [llength $paths]
+    }
+  }
+  return [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $margin]]
+}
+
+# Put every candidate in RVT, then raise cells until every path meets the margin
+proc dof_vt_assign {margin annotate} {
+  dof_vt_report "before the assignment"
+  set lowered 0
+  foreach inst [dof_vt_candidates] {
+    incr lowered [dof_vt_set $inst R]
+  }
+  puts "dof: $lowered cells moved to RVT"
+  uplevel #0 $annotate
+  set left [dof_vt_raise $margin $annotate]
+  dof_vt_report "after the assignment"
+  return $left
+}
