@@ -49,6 +49,13 @@ set_input_delay {*}$tester -min 0 $data_inputs
 set_output_delay {*}$tester -max 3000 $data_outputs
 set_output_delay {*}$tester -min 0 $data_outputs
 
+# Configuration capture
+# The core's capture register takes the committed set from the APB side on its D pins. While scan_en is high its
+# scan flops shift from SI and ignore D, but the kit's scan flop Liberty keeps one D hold arc without a condition,
+# which case analysis leaves in place. The hold check of exactly these paths is dropped; the scan shift simulation
+# drives APB traffic and the functional inputs while it shifts, and fails if any chain is disturbed.
+set_false_path -hold -from [get_pins u_cfg_sync.committed*/CLK] -to [get_pins u_cfg_sync.cfg_pending*/D]
+
 # Resets
 # The tester holds both resets released while it shifts, so no reset path is timed in this mode
 set_case_analysis 1 [get_ports {rst_n presetn}]

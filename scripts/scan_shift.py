@@ -15,6 +15,11 @@ LATCH = re.compile(r"^(DLL|DHL)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 SHIFT_PERIOD_NS = 10
+CLOCK_PORTS = ("clk", "pclk")
+TESTER_HELD_PORTS = ("rst_n", "presetn", "scan_en")
+SCAN_PORTS = ("scan_in", "scan_out")
+APB_PORTS = ("apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata")
+APB_WORDS = 32
 
 
 class ReadError(Exception):
@@ -138,7 +143,67 @@ def trace_chain(chain, members, instances, drivers, aliases):
     return inversions
 
 
-def write_bench(path, ports, cycles, work):
+def functional_inputs(ports):
+    driven = []
+    offset = 0
+    for direction, port, width in ports:
+        if direction == "input" and port not in CLOCK_PORTS + TESTER_HELD_PORTS + SCAN_PORTS:
+            driven.append((port, offset, width))
+            offset += width
+    return driven, offset
+
+
+def apb_traffic(generator, cycles, widths):
+    rows = []
+    transfers = 0
+    writes = 0
+
+    # Mix whole transfers with bursts of random bits
+    while len(rows) < cycles:
+        if generator.random() < 0.7:
+            write = generator.randint(0, 1)
+            if generator.random() < 0.75:
+                address = 4 * generator.randrange(APB_WORDS)
+            else:
+                address = generator.getrandbits(widths["apb_paddr"])
+            data = generator.getrandbits(widths["apb_pwdata"])
+            for _ in range(generator.randint(0, 2)):
+                rows.append({"apb_psel": 0, "apb_penable": 0, "apb_pwrite": generator.randint(0, 1),
+                             "apb_paddr": generator.getrandbits(widths["apb_paddr"]),
+                             "apb_pwdata": generator.getrandbits(widths["apb_pwdata"])})
+            transfer = {"apb_psel": 1, "apb_penable": 0, "apb_pwrite": write, "apb_paddr": address,
+                        "apb_pwdata": data}
+            rows.append(transfer)
+
+            # Keep the access phase up for one to three cycles, since pready is whatever the chains hold
+            for _ in range(generator.randint(1, 3)):
+                rows.append(dict(transfer, apb_penable=1))
+            transfers += 1
+            writes += write
+        else:
+            for _ in range(generator.randint(1, 8)):
+                rows.append({port: generator.getrandbits(widths[port]) for port in APB_PORTS})
+    return rows[:cycles], transfers, writes
+
+
+def functional_pattern(generator, driven, cycles):
+    widths = {port: width for port, _, width in driven}
+    missing = [port for port in APB_PORTS if port not in widths]
+    if missing:
+        raise ReadError(f"the netlist has no APB inputs {', '.join(missing)}")
+    apb, transfers, writes = apb_traffic(generator, cycles, widths)
+    rows = []
+    for cycle in range(cycles):
+        word = 0
+        for port, offset, width in driven:
+            value = apb[cycle][port] if port in APB_PORTS else generator.getrandbits(width)
+            word |= (value & ((1 << width) - 1)) << offset
+        rows.append(word)
+    phases = {(row["apb_psel"] & 1, row["apb_penable"] & 1, row["apb_pwrite"] & 1) for row in apb}
+    return rows, transfers, writes, phases
+
+
+def write_bench(path, ports, driven, input_bits, cycles, work, drive_note):
     lines = [
         "// Scan shift bench, written by scan_shift.py",
         "`timescale 1ns / 1ps",
@@ -151,6 +216,10 @@ def write_bench(path, ports, cycles, work):
         "  logic [15:0] stimulus [CYCLES];",
         "  logic [15:0] expected [CYCLES];",
         "  logic [15:0] checked [CYCLES];",
+        f"  localparam int INPUT_BITS = {input_bits};",
+        "  logic [INPUT_BITS-1:0] functional [CYCLES];",
+        "  logic [INPUT_BITS-1:0] functional_in = '0;",
+        "  int input_changes;",
         "  int errors [16];",
         "  int bits [16];",
         "  int failures;",
@@ -159,14 +228,18 @@ def write_bench(path, ports, cycles, work):
         "",
         "  dof u_dut (",
     ]
+    slices = {port: (offset, width) for port, offset, width in driven}
     connections = []
     for direction, port, width in ports:
-        if port in ("clk", "pclk"):
+        if port in CLOCK_PORTS:
             value = "scan_clk"
-        elif port in ("rst_n", "presetn", "scan_en"):
+        elif port in TESTER_HELD_PORTS:
             value = "1'b1"
-        elif port in ("scan_in", "scan_out"):
+        elif port in SCAN_PORTS:
             value = port
+        elif port in slices:
+            offset, bits = slices[port]
+            value = f"functional_in[{offset}]" if bits == 1 else f"functional_in[{offset + bits - 1}:{offset}]"
         elif direction == "input":
             value = f"{width}'d0"
         else:
@@ -181,7 +254,9 @@ def write_bench(path, ports, cycles, work):
         f"    $readmemb(\"{work}/stimulus.mem\", stimulus);",
         f"    $readmemb(\"{work}/expected.mem\", expected);",
         f"    $readmemb(\"{work}/checked.mem\", checked);",
+        f"    $readmemb(\"{work}/functional.mem\", functional);",
         "    $display(\"scan_shift: %0d shift cycles with scan_en high\", CYCLES);",
+        f"    $display(\"scan_shift: %0d functional input bits {drive_note}\", INPUT_BITS);",
         "    for (int cycle = 0; cycle < CYCLES; cycle++) begin",
         "      @(negedge scan_clk);",
         "      for (int chain = 0; chain < 16; chain++) begin",
@@ -197,9 +272,13 @@ def write_bench(path, ports, cycles, work):
         "        end",
         "      end",
         "      scan_in = stimulus[cycle];",
+        "      if (functional[cycle] !== functional_in)",
+        "        input_changes++;",
+        "      functional_in = functional[cycle];",
         "      if ((cycle + 1) % 500 == 0)",
         "        $display(\"scan_shift: %0d cycles, %0d mismatches\", cycle + 1, failures);",
         "    end",
+        "    $display(\"scan_shift: functional inputs changed on %0d of %0d cycles\", input_changes, CYCLES);",
         "    for (int chain = 0; chain < 16; chain++)",
         "      $display(\"scan_shift: chain %2d: %0d bits checked, %0d wrong\", chain, bits[chain], errors[chain]);",
         "    if (failures == 0)",
@@ -226,7 +305,12 @@ def main():
     parser.add_argument("--simulate", help="simulator command line; {bench} is replaced by the bench file")
     parser.add_argument("--top", default="dof")
     parser.add_argument("--count", type=int, default=16, help="number of chains")
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seed", type=int, default=1, help="seed of the scan pattern and the functional inputs")
+    parser.add_argument("--hold-inputs", action="store_true",
+                        help="hold every functional input at 0 while shifting instead of driving traffic")
+    parser.add_argument("--expect-fail", action="store_true",
+                        help="pass only when the bench runs to its end and finds wrong bits, for a netlist broken "
+                             "on purpose")
     args = parser.parse_args()
 
     # Read the chain order and the netlist
@@ -250,7 +334,7 @@ def main():
     except (OSError, ReadError) as error:
         fail(f"cannot read the netlist: {error}")
     port_names = {port for _, port, _ in ports}
-    for needed in ("clk", "pclk", "scan_en", "scan_in", "scan_out"):
+    for needed in CLOCK_PORTS + TESTER_HELD_PORTS + SCAN_PORTS:
         if needed not in port_names:
             fail(f"the netlist has no port {needed}")
 
@@ -288,8 +372,35 @@ def main():
                 checked[cycle][chain] = 1
     for name, rows in (("stimulus", stimulus), ("expected", expected), ("checked", checked)):
         (work / f"{name}.mem").write_text("".join("".join(str(bit) for bit in reversed(row)) + "\n" for row in rows))
+
+    # Draw the functional inputs for every shift cycle
+    driven, input_bits = functional_inputs(ports)
+    if not driven:
+        fail("the netlist has no functional inputs to drive")
+    if args.hold_inputs:
+        functional = [0] * cycles
+        drive_note = "held at 0"
+        print(f"scan_shift: {input_bits} functional input bits in {len(driven)} ports held at 0")
+    else:
+        try:
+            functional, transfers, writes, phases = functional_pattern(generator, driven, cycles)
+        except ReadError as error:
+            fail(str(error))
+        toggled = 0
+        for before, after in zip(functional, functional[1:]):
+            toggled |= before ^ after
+        still = input_bits - bin(toggled).count("1")
+        drive_note = f"driven on every shift cycle, seed {args.seed}"
+        print(f"scan_shift: {input_bits} functional input bits in {len(driven)} ports driven on every shift cycle "
+              f"from seed {args.seed}: {', '.join(port for port, _, _ in driven)}")
+        print(f"scan_shift: APB traffic: {transfers} transfers, {writes} writes, "
+              f"{len(phases)} of 8 psel/penable/pwrite combinations")
+        if still or len(phases) < 8:
+            fail(f"the functional pattern leaves {still} input bits still and covers {len(phases)} of 8 APB "
+                 f"combinations; use another seed")
+    (work / "functional.mem").write_text("".join(format(word, f"0{input_bits}b") + "\n" for word in functional))
     bench = work / "scan_shift_tb.sv"
-    write_bench(bench, ports, cycles, work.resolve())
+    write_bench(bench, ports, driven, input_bits, cycles, work.resolve(), drive_note)
     print(f"scan_shift: bench {bench}, {cycles} cycles, pattern seed {args.seed}")
     if not args.simulate:
         print("scan_shift: FAIL, no simulator command given, the chains were traced but not simulated")
@@ -306,9 +417,31 @@ def main():
         fail(f"the simulator did not run to its end: {error}")
     log.write_text(result.stdout)
     for line in result.stdout.splitlines():
-        if line.startswith(("scan_shift:", "SCAN")):
+        if line.startswith(("scan_shift:", "SCAN")) or "SCAN FAIL:" in line:
             print(line)
-    passed = result.returncode == 0 and "SCAN PASS" in result.stdout
+    summary = re.findall(r"^scan_shift: chain +(\d+): (\d+) bits checked, (\d+) wrong", result.stdout, flags=re.M)
+    finished = len(summary) == args.count
+    verdict = re.search(r"SCAN FAIL: (\d+) bits wrong", result.stdout)
+
+    # Take a failing run of a broken netlist as the pass of the negative test
+    if args.expect_fail:
+        wrong_chains = [int(chain) for chain, _, wrong in summary if int(wrong)]
+        if finished and verdict and int(verdict.group(1)) and "SCAN PASS" not in result.stdout \
+                and result.returncode >= 0:
+            print(f"scan_shift: PASS, the bench failed as expected: {verdict.group(1)} bits wrong "
+                  f"in chains {' '.join(str(chain) for chain in wrong_chains)}")
+            return 0
+        print(f"scan_shift: simulator exit code {result.returncode}, log {log}")
+        for line in result.stdout.splitlines()[-10:]:
+            if not line.startswith(("scan_shift:", "SCAN")):
+                print(line)
+        if finished and not verdict:
+            print("scan_shift: FAIL, a failure was expected but every checked bit arrived")
+        else:
+            print("scan_shift: FAIL, a failure was expected but the bench did not run to its verdict")
+        return 1
+
+    passed = result.returncode == 0 and finished and "SCAN PASS" in result.stdout
     if not passed:
         print(f"scan_shift: simulator exit code {result.returncode}, log {log}")
         for line in result.stdout.splitlines()[-10:]:
