@@ -93,6 +93,7 @@ proc dof_scan_order_by_tree {} {
 
   # Stitch again: each scan input takes the QN of the flop before it, or the port, or a lockup latch
   set old_si_nets {}
+  set old_clock_nets {}
   set latches 0
   set new_latches 0
   dict for {chain members} $ordered {
@@ -104,6 +105,7 @@ proc dof_scan_order_by_tree {} {
         if {[llength $pool]} {
           set latch [lindex $pool 0]
           dict set spare_latches $chain [lrange $pool 1 end]
+          lappend old_clock_nets [[$latch findITerm CLK] getNet]
           foreach pin {CLK D} {
             [$latch findITerm $pin] disconnect
           }
@@ -144,6 +146,7 @@ proc dof_scan_order_by_tree {} {
   set removed_latches 0
   dict for {chain pool} $spare_latches {
     foreach latch $pool {
+      lappend old_clock_nets [[$latch findITerm CLK] getNet]
       set q [[$latch findITerm Q] getNet]
       odb::dbInst_destroy $latch
       if {$q != "NULL" && [llength [$q getITerms]] == 0 && [llength [$q getBTerms]] == 0} {
@@ -153,34 +156,9 @@ proc dof_scan_order_by_tree {} {
     }
   }
 
-  # Buffers that fed only scan inputs before, and now drive nothing, go
-  set removed_buffers 0
-  set pending $old_si_nets
-  while {[llength $pending]} {
-    set next {}
-    foreach net $pending {
-      if {$net == "NULL" || [llength [$net getBTerms]]} {
-        continue
-      }
-      set loads 0
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        } else {
-          incr loads
-        }
-      }
-      if {$loads || $driver == "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-        continue
-      }
-      lappend next [[$driver findITerm A] getNet]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-      incr removed_buffers
-    }
-    set pending $next
-  }
+  # Buffers that fed only scan inputs before, and now drive nothing, go. So do the tree buffers that the tree
+  # builder gave a lockup latch at its old place, when the latch was its leaf's only sink.
+  set removed_buffers [dof_remove_unloaded_buffers [concat $old_si_nets $old_clock_nets]]
 
   # Record the new order
   set out [open $::env(DOF_BUILD)/scan_chains_tree.txt w]

@@ -346,3 +346,54 @@ proc dof_scan_length {chains} {
   }
   return [dof_um $total]
 }
+
+# Remove the buffers that drive none of the given nets' loads any more, and then those that fed only them.
+# Returns the number removed.
+proc dof_remove_unloaded_buffers {nets} {
+  set removed 0
+  set pending $nets
+  while {[llength $pending]} {
+    set next {}
+    foreach net $pending {
+      if {$net == "NULL" || [llength [$net getBTerms]]} {
+        continue
+      }
+      set loads 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads || $driver == "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        continue
+      }
+      lappend next [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    set pending $next
+  }
+  return $removed
+}
+
+# Stop when a cell on a clock net drives nothing
+proc dof_check_clock_loads {} {
+  set unloaded {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm Y]
+    if {$output == "NULL" || [set net [$output getNet]] == "NULL" || [$net getSigType] != "CLOCK"} {
+      continue
+    }
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      lappend unloaded [$inst getName]
+    }
+  }
+  if {[llength $unloaded]} {
+    error "dof: [llength $unloaded] clock tree buffers drive nothing: [lrange $unloaded 0 9]"
+  }
+  puts "dof: every clock tree buffer drives a load"
+}
