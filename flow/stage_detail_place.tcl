@@ -1,6 +1,8 @@
 # Detailed placement stage output
 source $::env(DOF_FLOW)/util.tcl
 
+source $::env(DOF_FLOW)/scan_enable_regroup.tcl
+
 dof_check_macros
 dof_check_supplies
 dof_write_stage 8_detail_place
