@@ -76,8 +76,17 @@ if {$::env(DOF_VT_STAGE) in {cts eco}} {
   dof_vt_assign $::env(DOF_VT_MARGIN) read_routed_parasitics
   report_routed_timing
 }
-repair_timing -setup_margin 0 -hold_margin $::env(DOF_ECO_HOLD_MARGIN) -hold_missed_only -verbose
+set setup_margin [expr {$::env(DOF_VT_STAGE) in {cts eco} ? $::env(DOF_VT_MARGIN) : 0}]
+repair_timing -setup_margin $setup_margin -hold_margin $::env(DOF_ECO_HOLD_MARGIN) -hold_missed_only -verbose
 dof_repair_shift_hold -hold_margin $::env(DOF_ECO_HOLD_MARGIN) -hold_missed_only
+
+# Shift mode's hold repair cannot see the functional setup paths, so raise again where it took their slack, and
+# mend the functional hold that the raise may break
+if {$::env(DOF_VT_STAGE) in {cts eco}} {
+  dof_vt_raise $::env(DOF_VT_MARGIN) read_routed_parasitics
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $::env(DOF_ECO_HOLD_MARGIN) -hold_missed_only
+  report_routed_timing
+}
 
 detailed_placement
 
