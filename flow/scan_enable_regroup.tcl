@@ -62,4 +62,20 @@ foreach leaf $leaves {
     incr moved
   }
 }
-puts "dof: $moved scan enable pins moved to a nearer leaf"
+
+# Remove the leaves left without pins
+set removed 0
+foreach leaf $leaves {
+  if {[dict get $load $leaf] == 0} {
+    set net [[$leaf findITerm Y] getNet]
+    set parent [[$leaf findITerm A] getNet]
+    $leaf setDoNotTouch 0
+    $net setDoNotTouch 0
+    $parent setDoNotTouch 0
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+    $parent setDoNotTouch 1
+    incr removed
+  }
+}
+puts "dof: $moved scan enable pins moved to a nearer leaf, $removed leaves left empty removed"
