@@ -22,8 +22,9 @@ proc tree_root {net} {
 
 # Give each SRAM clock pin a buffer of its own beside the macro, fed DOF_SRAM_CLOCK_LIFT buffer levels above the
 # nearest net of the tree of its old net that drives clock gates. The pin loads 25 fF, which would slow a shared
-# leaf. The SRAMs are then clocked ahead of their registers, which covers most of the 50 ps of hold that a
-# fakeram input needs.
+# leaf. A lift of one clocks the SRAMs ahead of their registers, which covers most of the 50 ps of hold that a
+# fakeram input needs, but with the gated registers behind LVT clock gates it left the tree's skew at 78 ps
+# against a limit of 80, so the SRAMs are now fed at the level of the gates.
 proc gate_clock {iterm} {
   return [expr {[[$iterm getMTerm] getName] == "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]}]
 }
