@@ -239,7 +239,7 @@ To shift the chains, hold the ports as follows.
    * - ``scan_out[15:0]``
      - chain data, 3 ns output budget
    * - Other inputs
-     - held steady
+     - held steady (the scan shift simulation also passes with them toggling every cycle)
 
 The shift analysis drives both clock ports from one ideal tester clock, and the ``pclk`` tree is delayed at its
 port by SLVT buffers until its mean insertion matches that of the core tree at SS. Skew between the two pins is
@@ -252,6 +252,13 @@ chain the flops follow the depth-first order of the built clock tree, so that ne
 clock path. The layout flow writes the order to ``build/pnr/scan_chains_tree.txt``, one line per flop with its
 chain number and instance name, from ``scan_in`` to ``scan_out``, and ``make handoff`` copies it to
 ``dof_scan_chains.txt``. The lockup latch is not listed.
+
+The shift-mode SDC drops one group of hold checks. The path from the APB side's committed configuration
+(``u_cfg_sync.committed``) to the D pins of the core's capture register (``u_cfg_sync.cfg_pending``) is timed in
+shift mode, because one clock then drives both trees, but those scan flops ignore D while ``scan_en`` is high.
+The kit's Liberty keeps a D hold arc without a condition beside the two that depend on ``SE``, so the SDC names
+exactly these 296 clock pins and 296 D pins in a ``set_false_path -hold``. Keep the exception if you merge the
+block's SDC into the chip's shift mode.
 
 The kit's scan flop has only an inverted output, so the data inverts at every flop, and a chain of 969 flops
 inverts as a whole unless it holds another inverting cell. Take the polarity of each chain from the hand-off

@@ -197,12 +197,32 @@ both and picks the one whose first tile read matches. The two always differ in t
 commit races a start, the configuration that was committed must be used by the following frame, so the choices
 chain from one frame to the next.
 
+Scan shift
+----------
+
+The testbench holds scan mode off, so the chains are checked on the routed netlist by a bench of their own
+(``scripts/scan_shift.py``, ``make scan-shift``). It traces each of the 16 chains from ``scan_out`` back to
+``scan_in`` through buffers, inverters and the lockup latch, shifts a random pattern through all of them at the
+10 ns tester clock with ``scan_en``, ``rst_n`` and ``presetn`` held high, and checks every bit that leaves a chain.
+On every shift cycle it also drives every functional input (331 bits) with new random values and runs APB
+transfers (setup and access phases, reads and writes), so a chain that a functional path could disturb while it
+shifts fails the run. The run backs the shift-mode exception on the configuration capture register: the timing
+constraints drop the hold check from ``u_cfg_sync.committed`` to the D pins of ``u_cfg_sync.cfg_pending``, whose
+scan flops ignore D while ``scan_en`` is high.
+
+``make scan-shift-broken`` runs the same bench on a copy of the netlist in which eight ``cfg_pending`` flops have
+``SE`` tied low (``tests/scan/break_netlist.py``), and passes only when the shift fails there. On the release
+layout (commit 53bc69a) the copy fails with 2,087 wrong bits in the four chains that hold those flops. The copy fails in the same
+way with the functional inputs held at 0, because the committed set itself shifts through a chain, so the traffic
+adds no detection for this fault.
+
 Known gaps
 ----------
 
 - FRAMES wrapping at 65,536 frames is not reached.
 - The latency from a frame start to STATUS.BUSY is not bounded by the specification, so the bench polls for it.
-- Scan mode is held off.
+- Scan mode is held off in the testbench. The chains are shifted on the routed netlist (see Scan shift), without
+  timing.
 - The core clock always runs at its period, so a configuration handshake that meets a stopped or slow core clock
   is not driven.
 
