@@ -62,20 +62,23 @@ proc net_pins {block} {
   return $pins
 }
 
-# Repair the ends that miss setup or come within the ECO's hold margin in the functional mode, then those that
-# come within it in shift mode, and keep nothing in hand at the others, so that the patch stays small
-remove_fillers
-set cells_before [cell_states $block]
-set pins_before [net_pins $block]
-global_route -start_incremental
-
 # Give the data cells the slowest flavour that meets the setup margin on the routed wires. A swap between
-# flavours keeps footprint and pins, so it touches no wire.
+# flavours keeps footprint and pins, so it runs before the incremental routing session, which would take the
+# wires off every net of a swapped cell.
 if {$::env(DOF_VT_STAGE) in {cts eco}} {
   source $::env(DOF_FLOW)/vt.tcl
   dof_vt_assign $::env(DOF_VT_MARGIN) read_routed_parasitics
   report_routed_timing
 }
+
+remove_fillers
+set cells_before [cell_states $block]
+set pins_before [net_pins $block]
+global_route -start_incremental
+
+# Repair the ends that come within the setup margin or the ECO's hold margin in the functional mode, then those
+# that come within the hold margin in shift mode, and keep nothing in hand at the others, so that the patch stays
+# small. The setup margin is the Vt assignment's, so that hold repair does not spend the slack it left.
 set setup_margin [expr {$::env(DOF_VT_STAGE) in {cts eco} ? $::env(DOF_VT_MARGIN) : 0}]
 repair_timing -setup_margin $setup_margin -hold_margin $::env(DOF_ECO_HOLD_MARGIN) -hold_missed_only -verbose
 dof_repair_shift_hold -hold_margin $::env(DOF_ECO_HOLD_MARGIN) -hold_missed_only
