@@ -7,7 +7,8 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
 SRAM_MODELS := $(foreach macro,$(MACROS),sim/$(macro).v)
 SIM_THREADS := 2
 
-.PHONY: checks check-vt check-gating xcheck xcheck-netlist scan-shift scan-shift-broken clock-tree power-ratio
+.PHONY: checks check-vt check-gating xcheck xcheck-netlist scan-shift scan-shift-broken clock-loads-broken clock-tree \
+  power-ratio
 
 checks: check-vt check-gating xcheck xcheck-netlist scan-shift clock-tree power-ratio
 
@@ -76,6 +77,13 @@ scan-shift-broken: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODEL_LIST)
 	python3 scripts/scan_shift.py --expect-fail --netlist $(SCAN_BROKEN_DIR)/dof_broken.v --chains $(SCAN_CHAINS) \
 	  --work $(SCAN_BROKEN_DIR) --simulate "$(POPPY_SIM) -nospecify --top scan_shift_tb -f $(CELL_MODEL_LIST) \
 	  tb/dof_tb_pkg.sv $(SRAM_MODELS) $(SCAN_BROKEN_DIR)/dof_broken.v {bench}" | tee -a $(SCAN_BROKEN_DIR)/scan_shift.log
+
+# The clock tree stage's check for tree cells that drive nothing, on a copy of its database with one leaf's sinks
+# taken off, which must stop
+clock-loads-broken: $(CTS_DEF)
+	DOF_DB=$(FLOW_RESULTS)/4_cts.odb $(ROUTER_EXE) -no_init -exit tests/flow/unloaded_clock_buffer.tcl 2>&1 \
+	  | grep '^unloaded_clock_buffer:\|^dof:' | tee $(CHECKS_DIR)/clock_loads_broken.log
+	grep -q '^unloaded_clock_buffer: PASS' $(CHECKS_DIR)/clock_loads_broken.log
 
 # Clock tree at the slow and the fast corner, in each mode. Without a SPEF for the corner the wires are
 # estimated from placement.
