@@ -7,16 +7,16 @@ the error line on the south edge under the dither lanes. The clock enters at the
 the north edge, AXI write on the east edge, and APB with the frame handshake on the south edge near the clock.
 Every flop is a scan flop on one of 16 chains. The clock tree starts at the root clock gate beside the clock
 pin, and signals route on M2 to M7. The layout scripts are in ``flow/`` and take their positions from the outline,
-so the floorplan follows the netlist until RTL freeze. The outline and macro figures below are from the netlist in
-which some units are still stand-ins (15,108 flops), and the placement, clock tree and routing figures from the
-current netlist (15,515 flops).
+so the floorplan follows the netlist until RTL freeze. The figures below are from run S6 (commit 6603ced), the
+layout of release 1.1, whose netlist has 15,515 flops, unless a paragraph names another run.
 
 Outline
 -------
 
 The floorplan hook sums the synthesized cell area with every flop counted at the size of its scan twin, adds
 one tap every 25 um of each row and two at its ends, and divides by 0.52. The core is then cut at 1.6:1 and
-snapped to whole sites (0.054 um) and rows (0.27 um). The die adds 2.16 um on every side for the pins.
+snapped to whole sites (0.054 um) and rows (0.27 um). The die adds 2.16 um on every side for the pins. Run S6
+(commit 6603ced) gives the outline below.
 
 .. list-table::
    :header-rows: 1
@@ -24,21 +24,21 @@ snapped to whole sites (0.054 um) and rows (0.27 um). The die adds 2.16 um on ev
    * - Item
      - Figure
    * - Standard cells, flops as scan flops
-     - 8,220 um2
+     - 8,096 um2
    * - Taps (estimate)
-     - 278 um2
+     - 277 um2
    * - Macros (6 x 256x64, 3 x 256x128, 4 x 256x256)
      - 19,599 um2
    * - Core
-     - 294.030 x 183.870 um, 54,063 um2
+     - 293.382 x 183.330 um, 53,786 um2
    * - Die
-     - 298.350 x 188.190 um
+     - 297.702 x 187.650 um
    * - Utilization as placement starts
      - 51.9%
 
 Two stacked line buffers, the 4 um gap between them and a south strip of at least 8 um need a core 180 um
 high. At 1.6:1 that is a core of 51,840 um2, so the cells and taps must come to at least 7,358 um2. The macro
-script stops with an error below that. The netlist above has 1,140 um2 in hand.
+script stops with an error below that. The netlist of run S6 (commit 6603ced) has 1,016 um2 in hand.
 
 Macros
 ------
@@ -46,7 +46,7 @@ Macros
 Every macro signal pin is on the left edge of the macro (M4), so each macro is placed R0 or MY with its pins facing a
 logic channel. Macros are found by master and wrapper name, placed with ``place_macro`` and locked. Rows are cut
 2 um around each macro, and gaps under 10 um between macros, or between a macro and the core edge, get soft
-placement blockages.
+placement blockages. The positions below are those of run S6 (commit 6603ced).
 
 .. list-table::
    :header-rows: 1
@@ -57,34 +57,34 @@ placement blockages.
      - Rule
    * - ``u_line_buf.u_line2``
      - MY
-     - 2.160, 101.808
+     - 2.160, 101.280
      - west core edge, top at the north core edge
    * - ``u_line_buf.u_line0``
      - MY
-     - 2.160, 13.776
+     - 2.160, 13.248
      - under ``u_line2`` with a 4 um gap
    * - ``u_line_buf.u_line3``, ``u_line1``
      - R0
-     - 60.410, 101.808 and 13.776
+     - 60.410, 101.280 and 13.248
      - 25 um channel east of the first column
    * - ``u_tile_buf.u_luma0`` to ``u_chroma1``
      - MY, R0 in turn
-     - from 125.765, 128.016
+     - from 125.441, 127.440
      - pairs with a 10 um channel, 4 um between pairs, 16 um under the north core edge, centred between the
        line buffers and the east core edge
    * - ``u_dither.u_err_line.u_err0``, ``u_err1``
      - MY, R0
-     - 172.972 and 199.692, 2.160
+     - 172.615 and 199.335, 2.160
      - on the south core edge, facing a 10 um channel
    * - ``u_dither.u_err_line.u_err2``
      - MY
-     - 220.412, 2.160
+     - 220.055, 2.160
      - back to back with ``u_err1``, pins facing east
 
 The line buffer controller sits in the 25 um channel and the filter east of it. The fetch takes the 16 um strip
 above the tile buffers under its pins, and each tile pair is written and read through its channel. The error
-line sits under the dither lanes, and the packer is left free between them and the AXI write pins. Each
-fakeram input needs about five hold buffers at the fast corner, and the channels leave room for them.
+line sits under the dither lanes, and the packer is left free between them and the AXI write pins. The fakeram
+inputs need hold buffers at the fast corner (see Timing repair), and the channels leave room for them.
 
 The flow stops when a macro is unplaced, off the manufacturing grid, outside the core, turned to another
 orientation, within 2 um of another macro, or has another macro or the core edge within 5 um of its pins.
@@ -195,13 +195,25 @@ Once the clock tree is built, each chain is stitched again in depth-first order 
 net follow the mean placement position of their flops, so the chain still crosses its region from ``scan_in`` to
 ``scan_out``. Neighbours then share their clock path, and scan paths need almost no hold buffers. The APB flops
 stay ahead of the core flops with the one lockup latch between them, and the synchronizer rule above holds for
-the new order too. The order after placement is in ``build/pnr/scan_chains.txt`` and the final order in
+the new order too. Buffers that fed only the old scan inputs are removed, and so are the tree buffers that the
+tree builder gave the lockup latch at its old place when the latch was the only sink of its leaf. Run S6 (commit
+53bc69a) removes 30 buffers in all. The clock tree stage stops when any cell on a clock net drives nothing. The
+order after placement is in ``build/pnr/scan_chains.txt`` and the final order in
 ``build/pnr/scan_chains_tree.txt``.
 
 ``scan_en`` gets its own buffer tree just before global placement, from the positions of the placement without
 pins: groups of at most 24 loads along a serpentine drive a BUFx4 each, and groups of at most 16 buffers a BUFx8
 each, up to one buffer at the port. The tree is marked dont_touch, because the timing-driven placement would
 otherwise rebuild it as a chain of 18 levels.
+
+Placement can take a flop far from the leaf that was planned for it, and the wire alone then breaks the 0.32 ns
+slew limit at its ``SE`` pin (five flops of ``u_axi_wr``, 30 to 43 um from their leaf, in the leakage runs V1 to
+V5). After detailed placement, every scan enable pin more than 20 um (``DOF_SCAN_ENABLE_REACH``) from its leaf
+buffer therefore moves to the nearest leaf with room (at most 28 pins), and leaves left empty are removed
+(``flow/scan_enable_regroup.tcl``). In run S6 (commit 6603ced) 2,016 pins moved and 10 leaves were removed, and
+sign-off's electrical check passes.
+
+The scan figures of run S6 (commit 6603ced) are:
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +227,7 @@ otherwise rebuild it as a chain of 18 levels.
    * - Lockup latches
      - 1 (chain 0, ``apb_clk`` to ``core_clk``)
    * - ``scan_en`` tree
-     - 4 levels, at most 24 loads a net
+     - 4 levels, 678 leaves of at most 28 loads
 
 Flow and files
 --------------
@@ -244,9 +256,9 @@ reads DEF.
    * - ``7_scan_stitch``
      - chain stitching
    * - ``8_detail_place``
-     - placement repair and detailed placement, also copied to ``build/pnr/placed.def``
+     - placement repair, detailed placement and scan enable regrouping, also copied to ``build/pnr/placed.def``
    * - ``9_cts``
-     - clock tree, SRAM clocks, APB tree delay, timing repair
+     - clock tree, SRAM clocks, APB tree delay, chains in tree order, cell flavours, timing repair
    * - ``10_global_route``
      - global route and its timing repair
    * - ``11_route``
@@ -261,6 +273,10 @@ reads DEF.
 The flow also writes ``build/pnr/outline.txt`` (the derivation above) and the two chain orders, and
 ``make gds`` copies the merged GDS to ``build/pnr/final.gds``. Sign-off reads ``final.def`` and ``final.gds``.
 
+The scripts below read the cell flavours of ``flow/vt.mk``, which make exports. Outside make, set them first::
+
+    export DOF_VT="LVT SLVT RVT" DOF_VT_TAGS="L SL R"
+
 To check the placed design against this floorplan, run::
 
     python3 scripts/check_floorplan.py [build/pnr/placed.def] [--start build/pnr/def/5_pins.def]
@@ -268,7 +284,7 @@ To check the placed design against this floorplan, run::
 It checks the settings of ``flow/config.mk``, the utilization at the start of placement (52 +- 1%), the core
 aspect (1.6 +- 0.01), the orientation, pin side and keep-out of each macro, the edge of every port, the
 layers of the supply straps, and the chains traced through the netlist of the DEF. It exits 1 on any fault,
-or when a file is missing.
+when a file is missing, or when no flavours are given (``DOF_VT_TAGS`` or ``--flavours``).
 
 To draw a layout and to time it at one corner, run::
 
@@ -284,7 +300,8 @@ gate whose test enable is held at 1, so it leaves the gated registers untimed, a
 Placed timing
 -------------
 
-Placement is timed with ideal clocks at both corners (``CORNERS = slow fast``).
+Placement is timed with ideal clocks at both corners (``CORNERS = slow fast``). The figures below come from
+``flow/timing.tcl`` on the placed DEF of run S6 (commit 6603ced).
 
 .. list-table::
    :header-rows: 1
@@ -292,18 +309,19 @@ Placement is timed with ideal clocks at both corners (``CORNERS = slow fast``).
    * - Figure (SS, ideal clocks, func mode)
      - Placed
    * - Worst setup slack
-     - 16.6 ps
+     - -57.6 ps
    * - Total negative slack
-     - 0 ps
+     - -182.3 ps
    * - Worst path
-     - ``wr_awvalid`` output, from its register to the port budget
+     - ``wr_bready`` output, from the ``rst_n`` input through the reset buffers
    * - Worst register path
-     - 31.5 ps, into ``u_upsample.g_lane[0].pair_hi[18]``
+     - -15.3 ps, into ``u_upsample.g_lane[1].pair_hi[18]``
 
-The worst register paths are the upsample coefficient multiplies. A coefficient leaves the active configuration
-in the frame control, passes about 165 ps of tap selection in the filter, and then a partial product select,
-nine full adders and two majority gates before the product register. Placement alone moves this slack by about
-20 ps from one netlist to the next.
+The placed design misses setup. The setup repair of the floorplan stage times with wire load models and moves
+most cells to RVT (33,069 as placement starts), which the placement estimate then finds too slow on the long
+paths. The clock tree stage gives every data cell its flavour again by slack before it repairs timing (see Timing
+repair). The worst register paths are the pair sums of the upsample lanes, from a partial product register
+(``part_lo``) through an OR gate and 17 full adders to the pair register.
 
 Clock tree
 ----------
@@ -315,8 +333,10 @@ is behind more than two gates. Only the reset synchronizers, the frame handshake
 the gate enables hang on ``clk`` directly.
 
 The tree builder is given the clock ports, so it builds the tree behind every gate and balances the gated branches
-against the free ones. Before it runs, every clock gate is moved to SLVT and sized for its own registers, so that
-a gate drives them without a buffer level of its own.
+against the free ones. Before it runs, every clock gate but the root gate is sized for its own registers, so that
+a gate drives them without a buffer level of its own, and given the LVT flavour (``DOF_CLOCK_GATE_VT``), which
+leaks about a sixth of SLVT. In run S6 (commit 6603ced) each of the 967 unit gates has 9 to 20 registers and is
+an ICGx3.
 
 .. list-table::
    :header-rows: 1
@@ -335,48 +355,51 @@ a gate drives them without a buffer level of its own.
 The tree uses the SLVT buffers BUFx4, BUFx8 and BUFx12f. Clock nets that reach no register, gate or macro clock
 pin form the trunk and route on M6 and M7 (``MIN_CLK_ROUTING_LAYER``), and the upper levels carry the tree
 builder's non-default rule of double spacing. Leaf wires are estimated with the resistance of M5. The routed trunk
-has 2,860 um of wire, 98% of it on M6 and M7.
+of run S6 (commit 6603ced) has 3,602 um of wire, 83% of it on M6 and M7 and most of the rest pin access on M2 and
+M3.
 
 The SRAM clock pins are taken off the tree before it is built and hung on the register tree afterwards, because
 the tree builder would give them a tree of their own. Each SRAM clock pin loads 25 fF, so each SRAM gets a BUFx8
-of its own beside its pin, fed from the net one buffer level above the nearest leaf net that drives clock gates
-(``DOF_SRAM_CLOCK_LIFT = 1``). The SRAM clock then comes about one buffer delay before its registers, which
-covers most of the 50 ps of hold that a fakeram input needs and lets the read data leave earlier. The cost is
-skew, measured over registers and macros together (60.8 ps at SS in run S4, against 80 ps).
+(SLVT) of its own beside its pin, fed from the nearest leaf net that drives clock gates itself
+(``DOF_SRAM_CLOCK_LIFT = 0``). Release 1.0 fed it one buffer level higher, so that the SRAMs were clocked about
+one buffer delay before their registers, which covered most of the 50 ps of hold that a fakeram input needs.
+With LVT clock gates the gated registers then came so long after the early SRAMs that the skew, which is measured
+over registers and SRAMs together, nearly reached its limit (see the last step below).
 
 In shift mode one tester clock drives both ``clk`` and ``pclk``, and the port budgets count from the mean arrival
-of all registers. The APB tree is about 150 ps shorter than the core tree, so its read data missed output hold by
-up to 42 ps in shift mode. After the tree is built, BUFx2 SLVT delay buffers go in at the ``pclk`` port one at a
-time until the mean insertion of the APB registers reaches that of the core registers at the slow corner. The
-current layout takes 9 of them.
+of all registers. The APB tree comes out about 160 ps shorter than the core tree (162.9 ps at the slow corner in
+run S6, commit 6603ced), so its read data would miss output hold in shift mode. After the tree is built, BUFx2
+SLVT delay buffers go in at the ``pclk`` port one at a time until the mean insertion of the APB registers reaches
+that of the core registers at the slow corner. Run S6 takes 10 of them, which leave the core tree 5.2 ps after
+the APB tree at the slow corner.
 
 Insertion and skew are measured with ``scripts/clock_tree.tcl`` at every register and SRAM clock pin, func mode,
-with the 5% derate. Routed figures use the extraction of the final report.
+with the 5% derate. Routed figures use the extraction of the final report. After the tree, the wires are estimated
+from placement with a ``CLOCK_TREE_RC`` file that adds ``set_wire_rc -clock -layer M5`` to the platform's
+``setRC.tcl``, as the clock tree stage estimates its leaves. This estimate reads the insertion about 55 ps later
+than the routed tree at SS. The figures are from run S6 (commit 6603ced).
 
 .. list-table::
    :header-rows: 1
 
    * - Clock, corner
-     - After the tree
-     - After global route
+     - After the tree (M5 estimate)
      - Routed
    * - ``core_clk``, SS
-     - 286.7 to 331.8 ps, skew 45.2 ps
-     - 279.8 to 329.2 ps, skew 49.4 ps
-     - 266.7 to 314.5 ps, skew 47.8 ps
+     - 318.9 to 375.1 ps, skew 56.2 ps
+     - 262.8 to 321.5 ps, skew 58.7 ps
    * - ``core_clk``, FF
-     - 187.2 to 219.6 ps, skew 32.4 ps
-     - 181.6 to 219.7 ps, skew 38.1 ps
-     - 173.7 to 208.4 ps, skew 34.7 ps
+     - 219.1 to 263.3 ps, skew 44.2 ps
+     - 175.2 to 210.7 ps, skew 35.4 ps
    * - ``apb_clk``, SS
-     - 257.8 to 268.0 ps, skew 10.2 ps
-     - 256.8 to 270.7 ps, skew 13.8 ps
-     - 256.2 to 270.1 ps, skew 13.9 ps
+     - 313.6 to 330.1 ps, skew 16.6 ps
+     - 295.3 to 312.2 ps, skew 17.0 ps
 
-The limits are 350 ps of insertion and 80 ps of skew. At SS the registers stand at 267 to 300 ps and the SRAMs at
-271 to 289 ps, but for ``u_line2`` at 315 ps, whose buffer hangs on the far leaf above.
+The limits are 350 ps of insertion and 80 ps of skew, and they are checked on the routed tree. At SS the
+registers stand at 283 to 312 ps and the SRAMs at 263 to 293 ps, but for ``u_line2`` and ``u_line3`` at 322 and
+319 ps, whose buffers hang on leaves 47 and 51 um away.
 
-Each step below was judged with the same script.
+Each step below was judged with the same script, on the layout of its time.
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +422,9 @@ Each step below was judged with the same script.
    * - APB tree delayed to the core tree
      - APB tree at 123 to 137 ps, shift output hold -42 ps
      - 257 to 270 ps, shift hold met
+   * - Clock gates in LVT, SRAM buffer back at the gates' level (release 1.1)
+     - SRAM buffer one level above, skew 78 ps (leakage run V9)
+     - 263 to 322 ps, skew 59 ps (run S6)
 
 Timing repair
 -------------
@@ -407,19 +433,54 @@ After the tree the clock stage reads the constraints again with ``::clock_tree_b
 budgets count from the mean arrival of the registers, and then repairs setup and hold at the slow and the fast
 corner. ``SKIP_CTS_REPAIR_TIMING`` keeps the flow's own repair, which would run on the budgets of ideal clocks,
 from running first. The stage then reads the shift constraints, repairs hold alone, and reads the functional
-constraints again, because in shift mode the chains and the configuration crossing pass between the two trees
-under one clock. The shift constraints are read without their case analysis on ``scan_en`` there, because the
+constraints again, because in shift mode the chains and the other paths between the two trees run under one
+clock. The shift constraints are read without their case analysis on ``scan_en`` there, because the
 timer passes no rising edge through a clock gate whose test enable is held at 1. The shift repair must come after
 the functional one, which resizes every cell and took out the buffers that only shift mode needs (294 shift
 hold misses of up to 34 ps in the other order). Global route repairs setup and hold again in the functional mode
 on its wire estimates. Hold is repaired to a margin of 5 ps
 (``HOLD_SLACK_MARGIN``). The fakeram inputs need 50 ps of hold by their timing views at every corner.
 
+Before this repair, after the chains are stitched in tree order, the stage sets the threshold-voltage flavour of
+the data cells by setup slack (``flow/vt.tcl``). The kit's flavours in use are listed in ``flow/vt.mk`` (LVT, SLVT
+and RVT), and the first of them, LVT, gives the tap and tie cells. Every cell off the clock tree and outside the
+dont-touch scan enable tree goes to RVT. The cells on the paths whose setup slack at SS is under 30 ps
+(``DOF_VT_MARGIN_CTS``) are then raised one flavour at a time, RVT to LVT and LVT to SLVT, and the parasitics are
+estimated again after every round. Hold repair thus sees the delays that the cells keep. A swap between flavours
+keeps footprint, pins and metal, and moves no cell. Synthesis does not use RVT, and the clock gates and tree
+buffers keep the flavours that the clock tree stage gave them.
+
 With the chains in placement order, most hold buffers sat on the scan paths, where neighbours of a chain hang on
 different branches of the tree and the 5% derate on about 250 ps of unshared clock path takes about 25 ps of
-hold. In tree order, and with the SRAM clocks one level earlier, the release layout (run S4) needs 2,943 hold
-buffers where the S2 layout had 8,009 (the record of runs L1 to L4). The largest groups left are the configuration
-capture register in shift mode and the fetch registers behind the AXI read data inputs.
+hold. In tree order the scan paths need few. The slower RVT cells cover much of the rest, and the shift-mode
+exception below removes the capture group. Run S6 (commit 6603ced) has 1,493 hold buffers, against 2,943 in
+release 1.0 (run S4) and 8,009 in the S2 layout (the record of runs L1 to L4). They are sorted below by the pin
+they delay (``scripts/hold_buffers.tcl``). About 600 of the data group sit before the fetch registers behind the
+AXI read data inputs (``u_fetch.beat_words``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (pin delayed)
+     - Hold buffers
+   * - SRAM inputs (``sram``)
+     - 443
+   * - Scan inputs (``scan``)
+     - 79
+   * - Configuration capture in shift mode (``capture``)
+     - 0
+   * - Other register data inputs (``data``)
+     - 839
+   * - Clock gate enables (``gate``)
+     - 0
+   * - Output ports (``port``)
+     - 11
+   * - Other pins (``other``)
+     - 121
+   * - Total
+     - 1,493
+
+The flow's own slacks after each stage of run S6 (commit 6603ced) are given below, with both corners loaded.
 
 .. list-table::
    :header-rows: 1
@@ -430,48 +491,68 @@ capture register in shift mode and the fetch registers behind the AXI read data 
      - TNS
      - Utilization
    * - Clock tree and repair
-     - 37.8 ps
-     - 5.5 ps
+     - 7.6 ps
+     - 6.0 ps
      - 0
      - 53%
    * - Global route and repair
-     - 33.8 ps
-     - 8.4 ps
+     - 27.6 ps
+     - 9.4 ps
      - 0
      - 53%
    * - Detailed route, extracted
-     - 38.4 ps
-     - 1.4 ps
+     - 34.4 ps
+     - 5.9 ps
      - 0
      - 53%
    * - Timing ECO, extracted
-     - 38.4 ps
-     - 5.0 ps
+     - 30.0 ps
+     - 9.5 ps
      - 0
      - 53%
 
-The figures are the flow's own, from run S4 (commit 9ddd92f, rebuilt from an empty folder), with both corners
-loaded. Sign-off's own figures for that layout are +47.9 ps of setup and +5.6 ps of hold. Utilization counts
-cells and macros over the core. The routed design has 45,442 standard cells without taps and fill, 2,943 hold
-buffers and 6.97% SLVT cells.
+The hold repairs at the clock tree stage leave setup at 7.6 ps on the placement estimate. The ECO spends the
+routed slack above its 30 ps margin on RVT cells. Sign-off's own figures for this layout are +30.6 ps of setup
+and +9.1 ps of hold. Utilization counts cells and macros over the core. The routed design has 44,438 standard
+cells without taps and fill, and 3.38% of them are SLVT, most of them clock tree buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavour (run S6, routed)
+     - Cells
+     - Leakage at SS
+   * - RVT
+     - 38,446
+     - 0.086 mW
+   * - LVT
+     - 4,490
+     - 0.074 mW
+   * - SLVT
+     - 1,502
+     - 0.269 mW
 
 The APB tree is balanced at the slow corner. Its delay buffers lose more delay at the fast corner than the
-wire-laden core tree, so there the core tree ends about 15 ps after it, and the configuration crossing
-(``u_cfg_sync.committed`` to ``cfg_pending``) needs hold buffers in shift mode. Balancing at the fast corner
-instead put the APB tree 25 ps late at SS, and the paths from the core into the APB registers then needed the
-buffers (run L4).
+wire-laden core tree, so there the core tree ends about 19 ps after it (18.9 ps in run S6, commit 6603ced).
+Balancing at the fast corner instead put the APB tree 25 ps late at SS, and the paths from the core into the APB
+registers then needed hold buffers (run L4). The configuration crossing (``u_cfg_sync.committed`` to
+``cfg_pending``) needs no hold buffers in shift mode any more, because the shift constraints drop its hold check.
+While ``scan_en`` is high the capture flops shift from ``SI`` and ignore ``D``, but the kit's scan flop Liberty
+has a hold arc on ``D`` without a condition, which case analysis leaves in place. The scan shift simulation
+drives APB transfers while it shifts and fails if a chain is disturbed.
 
 Routing
 -------
 
 Signals route on M2 to M7, with M1 for pin access only, and M8 and M9 carry power only. Global route ends with no
-overflow. Its tightest place is the 4 um gap between ``u_line0`` and ``u_line2`` at the mouth of the line buffer
-channel (102% of what detailed routing can fill, with no edge over its tracks). The routed picture shows the
-same: the 25 um channel between the two line buffer columns, which carries the wires of all four line buffers,
-is the densest area of the die.
+overflow. In run S6 (commit 6603ced) its tightest place is in the line buffer channel, just beside the mouth of
+the 4 um gap between ``u_line0`` and ``u_line2`` (96% of what detailed routing can fill), and no part of the die
+is above 100%. The routed picture shows the same: the 25 um channel between the two line buffer columns, which
+carries the wires of all four line buffers, is the densest area of the die.
 
 Detailed route ends with no violations. ASAP7 has no antenna rules, and ``check_antennas`` finds nothing. Filler
-and decap cells of both flavours then fill every row, and the flow merges the GDS with KLayout.
+and decap cells of all three flavours then fill every row, and the flow merges the GDS with KLayout. The figures
+below are those of run S6 (commit 6603ced) after the timing ECO.
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +566,7 @@ and decap cells of both flavours then fill every row, and the flow merges the GD
    * - Antenna violations
      - 0
    * - Signal wire
-     - 449,000 um, 492,000 vias (run S4)
+     - 446,000 um, 486,000 vias
 
 The clock pin is an M5 pin 0.024 um wide on an M5 track. A 0.048 um pin off the track broke the M5 width table
 and the on-track rule.
@@ -495,13 +576,24 @@ Timing ECO
 
 ``make eco`` runs ``flow/eco.tcl`` on the routed database as a flow variant of its own. It reads the base run's
 extraction, or sign-off's parasitics of that layout when ``DOF_ECO_SPEF_SLOW`` and ``DOF_ECO_SPEF_FAST`` name
-them. It repairs only the ends that miss setup or come within 4 ps of missing hold (``DOF_ECO_HOLD_MARGIN``), in
-the functional mode and then for hold in shift mode, and keeps nothing in hand at the others. It then legalizes the new cells, drops the
-wires of every net whose pins changed or moved, routes them in an incremental global and detailed route, and fills
-the rows again. The result is written as the fill stage of the variant, whose final report and GDS replace
-``build/pnr/final.def`` and ``build/pnr/final.gds``. Extraction runs only after the database is written, because
+them. It first sets the flavours of the data cells again on the routed parasitics, as the clock tree stage does,
+with a margin of 30 ps (``DOF_VT_MARGIN``) and the extraction read again after every round. It then repairs only
+the ends that come under that setup margin or within 4 ps of missing hold (``DOF_ECO_HOLD_MARGIN``) in the
+functional mode, and then hold in shift mode, and it keeps the 30 ps as setup margin in its hold repairs. The
+shift repair cannot see the functional setup paths, so the flavours are raised again after it, and the functional
+hold is repaired again. It then legalizes the new cells, drops the wires of every net whose pins changed or
+moved, routes them in an incremental global and detailed route, and fills the rows again. A swap between
+flavours keeps footprint, pins and metal, so a cell's flavour is left out of the state that marks it changed, and
+the first flavour pass runs before the incremental routing session, which would take the wires off every net of
+a swapped cell. The result is written as the fill stage of the variant, whose final report and GDS replace ``build/pnr/final.def``
+and ``build/pnr/final.gds``. Extraction runs only after the database is written, because
 it drops the router's patches.
 
 The ECO reads the base run's extraction for each corner. Read once without a corner, the fast corner's hold read
-a few picoseconds better than sign-off's. On the current layout the ECO found hold within the margin at a few
-ends, put in 2 buffers, and routed 6 nets again without violations.
+a few picoseconds better than sign-off's.
+
+In run S6 (commit 6603ced) the ECO moved 4,898 cells to RVT and met the margin after 14 rounds (38,447 RVT, 2,798
+LVT and 334 SLVT cells among those it may change), and the pass after the shift repair raised 2 more cells. No
+end needed a repair, so it put in no buffer, and the incremental routing session took the wires off 11 nets, which the
+detailed route drew again without violations. With the first pass inside the session (commit 53bc69a), the
+session had taken the wires off all 8,864 nets of the swapped cells.
