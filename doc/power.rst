@@ -175,12 +175,12 @@ make. With ``-j 3`` the three runs go in parallel, one thread each.
 Results
 -------
 
-Run S4 is the clean ``make signoff`` of commit 9ddd92f, the layout of release 1.0. The tables below come from
-its ``make power-ratio`` and from ``make power-report POWER_RUN=S4 POWER_COMMIT=9ddd92f`` on that layout.
+Run S6 is the clean ``make signoff`` of commit 6603ced, the layout of release 1.1. The tables below come from
+its ``make power-ratio`` and from ``make power-report POWER_RUN=S6 POWER_COMMIT=6603ced`` on that layout.
 
 .. The power tables below are written by scripts/power_report.py; do not edit them by hand.
 
-Run S4: routed layout of commit 9ddd92f after the timing ECO, with its extraction, at SS (``make power-ratio``).
+Run S6: routed layout of commit 6603ced after the timing ECO, with its extraction, at SS (``make power-ratio``).
 Power in mW.
 
 .. list-table::
@@ -192,33 +192,33 @@ Power in mW.
      - Idle
      - 4K60
    * - Flops
-     - 8.888
-     - 0.525
-     - 1.228
+     - 7.937
+     - 0.164
+     - 0.818
    * - Combinational cells
-     - 5.732
-     - 0.863
-     - 1.215
+     - 4.949
+     - 0.475
+     - 0.806
    * - Clock tree and gates
-     - 6.528
-     - 0.917
-     - 1.475
+     - 5.443
+     - 0.640
+     - 1.117
    * - Standard cells
-     - 21.149
-     - 2.305 (10.9%)
-     - 3.917 (18.5%)
+     - 18.329
+     - 1.279 (7.0%)
+     - 2.740 (14.9%)
    * - of which leakage
-     - 1.241
-     - 1.447
-     - 1.405
+     - 0.434
+     - 0.543
+     - 0.521
    * - SRAMs at the fixed powers (estimate)
      - 65.0
      - 65.0
      - 65.0
    * - Total (estimate)
-     - 86.15
-     - 67.31
-     - 68.92
+     - 83.33
+     - 66.28
+     - 67.74
    * - SRAMs by their typical-only views (estimate)
      - 40.235
      - 1.676
@@ -229,7 +229,7 @@ Power in mW.
      - PASS (at most 30%)
 
 
-Activity of run S4. Toggles are counted per ``core_clk`` cycle over the 17,307 flop outputs and the 2,138 clock
+Activity of run S6. Toggles are counted per ``core_clk`` cycle over the 17,307 flop outputs and the 2,134 clock
 nets (tree buffers and clock gates). A clock net that runs in every cycle has 2.
 
 .. list-table::
@@ -261,16 +261,16 @@ nets (tree buffers and clock gates). A clock net that runs in every cycle has 2.
      - 2.9e-09
      - 0.0057
    * - Clock net toggles per cycle
-     - 0.6192
-     - 0.0264
-     - 0.0791
+     - 0.6240
+     - 0.0323
+     - 0.0848
    * - Pins annotated from the VCD
-     - 195,475 of 195,475
-     - 195,475 of 195,475
-     - 195,475 of 195,475
+     - 193,518 of 193,518
+     - 193,518 of 193,518
+     - 193,518 of 193,518
 
 
-Enable duty of each SRAM in run S4, the share of the window with ``ce_in`` high.
+Enable duty of each SRAM in run S6, the share of the window with ``ce_in`` high.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +362,7 @@ Enable duty of each SRAM in run S4, the share of the window with ``ce_in`` high.
      - 4.7%
 
 
-Drivers with no parasitics in the SPEF of run S4, by the kind of their net.
+Drivers with no parasitics in the SPEF of run S6, by the kind of their net.
 
 .. list-table::
    :header-rows: 1
@@ -373,19 +373,18 @@ Drivers with no parasitics in the SPEF of run S4, by the kind of their net.
    * - unconnected SRAM output
      - 232
    * - unconnected cell output
-     - 79
-   * - clock buffer with no load
-     - 1
+     - 88
    * - partly annotated
      - 0
 
 .. End of the power tables written by scripts/power_report.py
 
-All three windows annotate every pin. In idle the flops hold still and the clock nets run at about 1% of their
-full rate, so the idle power is mostly leakage (1.47 of 2.31 mW). Of its dynamic part, 0.43 mW is in the 990 input
-and hold buffers of ``rd_rdata``, which follow the random data that the bench drives on that bus while
-``rd_rvalid`` is low. An interconnect that holds the bus still in idle would take the idle ratio from 10.9% to
-about 9%.
+All three windows annotate every pin. In idle the flops hold still and the clock nets run at about 1.6% of their
+full rate. Release 1.1 gives the data cells the slowest flavour that meets setup, so the standard-cell leakage fell
+from 1.241 to 0.434 mW at full load (S4 to S6), and the idle power from 2.305 to 1.279 mW, of which 0.543 mW is
+leakage. In S4, 0.43 mW of the idle power was in the 990 input and hold buffers of ``rd_rdata``, which follow the
+random data that the bench drives on that bus while ``rd_rvalid`` is low; that share was not measured again for
+S6.
 
 The fixed SRAM powers do not follow activity, so the idle and 4K60 totals overstate the SRAMs. Their typical-only
 views put them at 1.7 mW of leakage in idle.
@@ -452,24 +451,32 @@ clock power is only that of the flop clock pins and the clock gates, which makes
      - 3.922 (18.5%)
      - pass
    * - S4
-     - release layout, commit 9ddd92f, after the timing ECO, extracted SPEF
+     - release 1.0 layout, commit 9ddd92f, after the timing ECO, extracted SPEF
      - 21.15
      - 2.305 (10.9%)
      - 3.917 (18.5%)
+     - pass
+   * - S6
+     - release 1.1 layout, commit 6603ced, after the timing ECO, extracted SPEF
+     - 18.33
+     - 1.279 (7.0%)
+     - 2.740 (14.9%)
      - pass
 
 P2 and R4 were made by ``make power-ratio`` with ``POWER_STAGE`` set to ``placed`` and ``final`` on the layout that
 ``make gds`` built from commit a35b92d. P1, R1 and R2 used the bench and RTL of commit c815b0e and layouts made
 from flow settings that were committed later, so those layouts are not tied to a commit. R1 to R3 took their
-activity from Verilator, and R4 and S4 from the simulator's Verilator front end. On the same layout the two simulators
+activity from Verilator, and R4, S4 and S6 from the simulator's Verilator front end. On the same layout the two simulators
 agree within 0.3% in every window.
 
 Drivers without parasitics
 --------------------------
 
-The timer reports drivers whose nets have no parasitics in the SPEF: 310 in R3, 311 in R4 and 312 in S4.
-``power_ratio.py`` sorts them by their net, from the netlist and the timer's clock network. S4 has 232 SRAM
-outputs, 79 cell outputs and one clock buffer, none with a load. R4 gave:
+The timer reports drivers whose nets have no parasitics in the SPEF: 310 in R3, 311 in R4, 312 in S4 and 320 in
+S6. ``power_ratio.py`` sorts them by their net, from the netlist and the timer's clock network. S4 has 232 SRAM
+outputs, 79 cell outputs and one clock buffer, none with a load. S6 has 232 SRAM outputs and 88 cell outputs,
+among them seven repair buffers that drive nothing, and no clock buffer without a load, since the clock tree stage
+now removes and stops on those. R4 gave:
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +529,7 @@ the voltage files.
 
 .. The drop tables below are written by scripts/power_report.py; do not edit them by hand.
 
-Static drop at 120.8 mW (101.7 mW of it in the SRAMs), the power of the sign-off run's workload at SS, with a 0.63
+Static drop at 118.0 mW (101.7 mW of it in the SRAMs), the power of the sign-off run's workload at SS, with a 0.63
 V supply (``build/signoff/dof/ir``). The drop is taken as linear in the current, so the 1.25 x column scales it.
 
 .. list-table::
@@ -537,31 +544,31 @@ V supply (``build/signoff/dof/ir``). The drop is taken as linear in the current,
      - At 1.25 x power
      - Limit 3% at 1.25 x
    * - VDD
-     - 10.34
-     - 1.64%
-     - (229.01, 171.45)
-     - ``clkbuf_5_1__f__08242_``
-     - 2.05%
+     - 9.35
+     - 1.48%
+     - (216.86, 171.45)
+     - ``clkbuf_leaf_30__08242_``
+     - 1.86%
      - PASS
    * - VSS
-     - 8.10
-     - 1.29%
-     - (192.43, 160.38)
-     - ``u_fetch.queue_y_data\[738\]$_DFFE_PP_``
-     - 1.61%
+     - 6.37
+     - 1.01%
+     - (191.81, 24.30)
+     - ``clkbuf_0_u_dither_u_err_line__0766_``
+     - 1.26%
      - PASS
 
 .. End of the drop tables written by scripts/power_report.py
 
-The figures come from the whole sign-off run of S4 on the release layout, which took 40 minutes. Its power
-check simulates the whole workload run twice, the first time to find its window. The worst pins
-are the ones that the sign-off check names: a clock buffer near the north edge, east of the centre, on VDD (as
-in S1), and a fetch register north of the centre on VSS.
+The figures come from the whole sign-off run of S6 on the release 1.1 layout, which took 53 minutes. Its power
+check simulates the whole workload run twice, the first time to find its window. The worst pins are the ones
+that the sign-off check names: a clock tree leaf buffer near the north edge, east of the centre, on VDD (as in S1
+and S4), and a clock buffer of the error line near the south edge on VSS.
 
 .. image:: ../runs/ir_map.png
    :alt: Worst static drop per 1 um bin, VDD left and VSS right
 
-The committed map is that of run S4, drawn by ``make ir-map`` up to 10.3 mV (``build/ir/ir_map.png``).
+The committed map is that of run S6, drawn by ``make ir-map`` up to 9.35 mV (``build/ir/ir_map.png``).
 
 Run times
 ---------

@@ -151,9 +151,101 @@ area counted as scan flops, without taps and macros.
      - 0
      - 45,442 placed
      - 8,899
+   * - V1
+     - before eaf84a6
+     - ECO; Vt after the tree and at the ECO
+     - +20.4 (sign-off)
+     - 0.0
+     - +9.3
+     - not recorded
+     - not recorded
+     - 44,523 placed
+     - 8,750
+   * - V2
+     - before eaf84a6
+     - ECO; Vt at the ECO only
+     - +18.7 (flow)
+     - 0.0
+     - not recorded
+     - not recorded
+     - not recorded
+     - 44,499 placed
+     - 8,755
+   * - V3
+     - before eaf84a6
+     - ECO; RVT chosen by synthesis
+     - -3.7 (flow)
+     - -3.7
+     - not recorded
+     - not recorded
+     - not recorded
+     - 44,878 placed
+     - 8,803
+   * - V6
+     - before eaf84a6
+     - ECO; scan enable pins regrouped
+     - +22.8 (sign-off)
+     - 0.0
+     - +9.0
+     - not recorded
+     - not recorded
+     - 44,356 placed
+     - 8,761
+   * - V7
+     - eaf84a6
+     - ECO; RVT clock gates, SRAMs a level early
+     - +31.4 (sign-off)
+     - 0.0
+     - +7.8
+     - not recorded
+     - not recorded
+     - 44,346 placed
+     - 8,738
+   * - V9
+     - before 53bc69a
+     - ECO; LVT clock gates, SRAMs a level early
+     - +12.1 (sign-off)
+     - 0.0
+     - +9.3
+     - not recorded
+     - not recorded
+     - 44,068 placed
+     - 8,726
+   * - V12
+     - before 53bc69a
+     - ECO; LVT clock gates, SRAMs at the gates' level
+     - +25.1 (flow)
+     - 0.0
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 8,760
+   * - V13
+     - 53bc69a
+     - ECO; setup margin kept through hold repair
+     - +31.4 (sign-off)
+     - 0.0
+     - +9.2
+     - not recorded
+     - not recorded
+     - 44,438 placed
+     - 8,754
+   * - S6
+     - 6603ced
+     - clean ``make signoff``, PASS, own checks 10 of 10
+     - +30.6
+     - 0.0
+     - +9.1
+     - 0
+     - 0
+     - 44,438 placed
+     - 8,754
 
-From R8 on, the figures are routed and extracted, and S1 to S5 are sign-off's own, with the placed cell area
-that sign-off reports.
+From R8 on, the figures are routed and extracted, and S1 to S6 are sign-off's own, with the placed cell area
+that sign-off reports. V1 to V13 give sign-off's slack where ``signoff run --only slack,electrical`` ran on them
+and the flow's last extracted slack otherwise, with the placed standard cells and their area from
+``make layout-figures``.
 
 Records
 -------
@@ -162,5 +254,8 @@ Records
 - P1 to P3: placement of the trial netlist (``placement.rst``).
 - Trial clock tree on an earlier placed netlist (``trial_clock_tree.rst``).
 - R1 to R8: clock tree, routing and the timing ECO (``route.rst``).
-- S1 to S5: whole sign-off runs, S3 and S4 as clean ``make signoff``, S5 the release run (``signoff.rst``).
+- S1 to S6: whole sign-off runs, S3, S4 and S6 as clean ``make signoff``, S5 the release run of 1.0
+  (``signoff.rst``).
 - L1 to L4: hold buffers at their cause (``hold.rst``).
+- V1 to V13: threshold voltage by slack, clock gate flavour, scan enable slew and hold buffers of release 1.1
+  (``leakage.rst``).

@@ -312,3 +312,99 @@ a release and compares the figures with the record. It ran for 41 minutes and en
     SIGNOFF PASS dof: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Nothing is pending, so release 1.0 is commit efe97e9 with the layout of S4.
+
+S6: the clean make signoff of release 1.1
+-----------------------------------------
+
+S6 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 6603ced beside the locked limits, with
+``build/`` linked to an empty folder. It rebuilt the layout, ran the own checks (12 minutes) and the whole sign-off
+run (53 minutes, twelve threads), 69 minutes in all, and ended in::
+
+    SIGNOFF PASS dof: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with every own check passing::
+
+    check          figure                                                   limit                                  verdict
+    slvt_share     3.38%                                                    32%                                    PASS
+    clock_gating   99.16%                                                   95%                                    PASS
+    four_state     3000 clk and 300 pclk cycles, no unknown control output  no control output unknown after reset  PASS
+    scan_shift     15515 flops in 16 chains                                 16 chains shift clean                  PASS
+    clock_tree_ss  262.8 to 321.5 ps, skew 58.7 ps                          insertion <= 350 ps, skew <= 80 ps     PASS
+    clock_tree_ff  175.2 to 210.7 ps, skew 35.4 ps                          insertion <= 350 ps, skew <= 80 ps     PASS
+    power_idle     7.0% (1.279 of 18.329 mW), no SRAM enable                15% of full load, no SRAM enable       PASS
+    power_4k60     14.9% (2.740 of 18.329 mW)                               30% of full load                       PASS
+    ir_map         1.48% on VDD at full load, 1.86% at 1.25 x               3% at 1.25 x full load                 PASS
+    floorplan      15515 scan flops                                         no fault                               PASS
+    own checks: 10 of 10 passed
+
+An earlier S6 on commit 53bc69a was stopped in its sign-off run, after its own checks had passed, when the ECO
+was found to reroute 8,864 nets (the leakage record). ``runs/signoff.csv`` now holds the figures that S6
+recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S4 (release 1.0)
+     - S6 (release 1.1)
+   * - Setup slack, func, SS
+     - +47.9 ps
+     - +30.6 ps
+   * - Hold slack, func and shift, FF
+     - +5.6 ps, +5.6 ps
+     - +9.1 ps, +9.1 ps
+   * - Hold slack, func and shift, SS
+     - +24.4 ps, +12.8 ps
+     - +31.3 ps, +21.0 ps
+   * - Clock latency, skew
+     - 261 ps, 31 ps
+     - 285 ps, 37 ps
+   * - Clock-pin slew at TT
+     - 23.9 ps
+     - 26.8 ps
+   * - Port skew
+     - 16 ps
+     - 17 ps
+   * - Power at the workload, SS
+     - 120.8 mW (macros 101.7 mW)
+     - 118.0 mW (macros 101.7 mW)
+   * - Static drop, VDD and VSS
+     - 1.64%, 1.29%
+     - 1.48%, 1.01%
+   * - Placed cells, utilization
+     - 45,442, 53.4%
+     - 44,438, 53.1%
+   * - Standard-cell area
+     - 8,899 um2
+     - 8,754 um2
+   * - Wire length
+     - 449 mm
+     - 446 mm
+   * - Timing exceptions, excepted endpoints
+     - 9, 618
+     - 10, 914
+   * - Mutants
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+The new exception is the shift-mode hold exception on the configuration capture register (296 endpoints). The
+worst VDD drop is at a clock tree leaf buffer near the north edge (216.9, 171.5) and the worst VSS drop at a clock
+buffer of the error line near the south edge (191.8, 24.3).
+
+``make handoff`` in the S6 clone, after S6, wrote and checked every view in 5 minutes 33 seconds. Each mode's
+stand-alone SDC, read at each corner into a fresh timer session, matched every object, left no endpoint
+unconstrained, and gave sign-off's worst slacks::
+
+    mode   corner check   hand-off ps  sign-off ps  diff ps
+    func   SS     setup        30.620       30.620   +0.000  ok
+    func   SS     hold         31.304       31.304   +0.000  ok
+    func   FF     setup       193.659      193.659   +0.000  ok
+    func   FF     hold          9.142        9.142   +0.000  ok
+    shift  SS     setup      4723.984     4723.984   +0.000  ok
+    shift  SS     hold         20.965       20.965   +0.000  ok
+    shift  FF     setup      4862.115     4862.115   +0.000  ok
+    shift  FF     hold          9.142        9.142   +0.000  ok
+
+The fast Liberty model's clock-to-output lies below the slow one's at all 399 outputs (234.9 to 327.6 ps against
+398.1 to 576.2 ps at the smallest load). ``.ci/run`` in a fresh clone of 2f83f07 (6603ced with the make target of
+the clock-load test added), with an empty ``HOME``, passed in 11 minutes 23 seconds while S6 ran beside it.
