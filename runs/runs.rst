@@ -241,8 +241,18 @@ area counted as scan flops, without taps and macros.
      - 0
      - 44,438 placed
      - 8,754
+   * - S7
+     - 7953288
+     - release run on the S6 layout, PASS
+     - +30.6
+     - 0.0
+     - +9.1
+     - 0
+     - 0
+     - 44,438 placed
+     - 8,754
 
-From R8 on, the figures are routed and extracted, and S1 to S6 are sign-off's own, with the placed cell area
+From R8 on, the figures are routed and extracted, and S1 to S7 are sign-off's own, with the placed cell area
 that sign-off reports. V1 to V13 give sign-off's slack where ``signoff run --only slack,electrical`` ran on them
 and the flow's last extracted slack otherwise, with the placed standard cells and their area from
 ``make layout-figures``.
@@ -254,8 +264,8 @@ Records
 - P1 to P3: placement of the trial netlist (``placement.rst``).
 - Trial clock tree on an earlier placed netlist (``trial_clock_tree.rst``).
 - R1 to R8: clock tree, routing and the timing ECO (``route.rst``).
-- S1 to S6: whole sign-off runs, S3, S4 and S6 as clean ``make signoff``, S5 the release run of 1.0
-  (``signoff.rst``).
+- S1 to S7: whole sign-off runs, S3, S4 and S6 as clean ``make signoff``, S5 and S7 the release runs of 1.0 and
+  1.1 (``signoff.rst``).
 - L1 to L4: hold buffers at their cause (``hold.rst``).
 - V1 to V13: threshold voltage by slack, clock gate flavour, scan enable slew and hold buffers of release 1.1
   (``leakage.rst``).

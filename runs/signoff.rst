@@ -337,8 +337,10 @@ with every own check passing::
     floorplan      15515 scan flops                                         no fault                               PASS
     own checks: 10 of 10 passed
 
-An earlier S6 on commit 53bc69a was stopped in its sign-off run, after its own checks had passed, when the ECO
-was found to reroute 8,864 nets (the leakage record). ``runs/signoff.csv`` now holds the figures that S6
+Two earlier clean runs were stopped. One on commit eaf84a6 was stopped in its flow when a development build of the
+same commit failed the own clock tree check (95.1 ps of skew with RVT clock gates, run V7), and one on commit
+53bc69a was stopped in its sign-off run, after its own checks had passed, when the ECO was found to reroute 8,864
+nets (the leakage record). ``runs/signoff.csv`` now holds the figures that S6
 recorded.
 
 .. list-table::
@@ -408,3 +410,15 @@ unconstrained, and gave sign-off's worst slacks::
 The fast Liberty model's clock-to-output lies below the slow one's at all 399 outputs (234.9 to 327.6 ps against
 398.1 to 576.2 ps at the smallest load). ``.ci/run`` in a fresh clone of 2f83f07 (6603ced with the make target of
 the clock-load test added), with an empty ``HOME``, passed in 11 minutes 23 seconds while S6 ran beside it.
+
+S7: the release run of 1.1
+--------------------------
+
+S7 is ``signoff run signoff/dof.toml --release -j 12 --out build/signoff-release`` in the S6 clone, after it took
+commit 7953288 with the figures that S6 recorded, on the layout that S6 built (``make -n gds`` found nothing to
+do). It ran for 50 minutes and ended in::
+
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS dof: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Nothing is pending, so release 1.1 is commit 7953288 with the layout of S6.

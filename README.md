@@ -11,10 +11,11 @@ placed standard cells, 86.5% of them RVT.
 
 ## Status
 
-Release 1.1 recovers leakage and hold buffers on the released block and keeps every target. Run S6, `make
-signoff` in a fresh clone of commit 6603ced with an empty build folder, rebuilt the layout, ended the whole
-sign-off run in SIGNOFF PASS with nothing pending, and passed every own check of the project
-([runs/signoff.rst](runs/signoff.rst)). Each row below gives a target, its limit, the figure measured on that
+Release 1.1 is **signed off**. It recovers leakage and hold buffers on the released block and keeps every
+target. Run S6, `make signoff` in a fresh clone of commit 6603ced with an empty build folder, rebuilt the layout,
+ended the whole sign-off run in SIGNOFF PASS with nothing pending, and passed every own check of the project. The
+release run S7, `signoff run signoff/dof.toml --release` on that layout at commit 7953288, ended in SIGNOFF PASS
+with 29 checks passed and its figures equal to the record ([runs/signoff.rst](runs/signoff.rst)). Each row below gives a target, its limit, the figure measured on that
 layout, and the run and commit behind it. The record of the recovery, with its trials, is
 [runs/leakage.rst](runs/leakage.rst).
 
@@ -101,10 +102,30 @@ committed files. A stage is redone when the content of its own inputs changes.
 | Release | Commit | Layout | Release run |
 |---|---|---|---|
 | 1.0 | efe97e9 | that of 9ddd92f, built by S4 (`make signoff` in a fresh clone, 60 min) | S5: `signoff run signoff/dof.toml --release` on the S4 layout, SIGNOFF PASS, 29 passed, record 26 of 26 |
+| 1.1 | 7953288 | that of 6603ced, built by S6 (`make signoff` in a fresh clone, 69 min) | S7: `signoff run signoff/dof.toml --release` on the S6 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (50 min) |
 
 Each release is rebuilt by `make signoff` in a fresh clone of its commit. Release 1.0 took its figures from S4;
 the commits after it up to 4b521a1 changed no result, and each flow change among them was rebuilt from synthesis
 with a final DEF identical to S4's.
+
+## Release 1.1
+
+Release 1.1 is commit 7953288, whose layout is that of 6603ced (the commits between them add a make target of
+the checks and the records only, and change no flow input). S6 built it and passed the whole sign-off run and
+every own check, `make handoff` in the S6 clone wrote and checked every view (6 min), and the release run S7
+passed with the figures equal to S6's record. `.ci/run` passed in fresh clones of 2f83f07 and 7953288 with an
+empty `HOME`.
+
+Against release 1.0 it changes the layout flow and one constraint, and no RTL:
+
+- The kit's RVT cells are in use. After the clock tree, and again on the routed database, every data cell goes to
+  RVT and the cells on paths under 30 ps of setup slack are raised to LVT or SLVT, so that leakage falls by 65%
+  and hold repair sees the slower delays. The clock gates are LVT, and the SRAM clock buffers hang at the gates'
+  level, which keeps the skew at 58.7 ps.
+- The shift-mode SDC drops the hold check from the committed configuration to the capture register's D pins,
+  which the scan flops ignore while they shift; that removed about 600 hold buffers.
+- Scan enable pins far from their leaf move to a nearer one after placement, the tree buffers that the lockup
+  latch left unloaded are removed, and the ECO keeps its setup margin through its hold repairs.
 
 ## Documents
 
