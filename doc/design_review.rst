@@ -3,7 +3,8 @@ Design review
 
 The plan was worked through by hand before the RTL was written, case by case: area and pins against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second
-reading of the plan against the requirements added four cases (rows R1 to R4). Each row gives the failing case,
+reading of the plan against the requirements added four cases (rows R1 to R4), and the base layers of release 1.2
+added row R5. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the bench run, assertion or flow check that covers
 it. Run names are the bench's (Verification).
 
@@ -114,3 +115,12 @@ it. Run names are the bench's (Verification).
      - Done waits for the last write response and for every read burst's last beat.
      - ``crop`` with width 96 at x = 66 and 130, whose last tile is partly used, and ``axi_stress`` with random
        read latency; the bench fails a done that arrives with a read burst outstanding.
+   * - R5
+     - The revision in ``ID`` was a constant that synthesis folded into the read logic, and the base layers held
+       no spare cells, so a functional fix found after the base masks would need a full respin.
+     - moderate
+     - Each of the eight revision bits comes from a tie cell of its own (``u_regs.g_revision[N].g_tie.u_tie``),
+       which synthesis and layout keep, with a tie cell of the other value in the nearest spare-cell island. Spare
+       islands cover the standard-cell rows, and a scripted metal-only ECO stage maps a change onto them.
+     - ``regs`` reads ``ID`` as 0x444F4601; equivalence of netlist and RTL; the metal-only ECO trial re-ties two
+       revision bits and reads 0x444F4602 in its own gate-level test.

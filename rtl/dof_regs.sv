@@ -24,7 +24,8 @@ module dof_regs
   input  logic [2:0]  done_err
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h444F_4601;
+  localparam logic [23:0] ID_PART  = 24'h444F_46;
+  localparam logic [7:0]  REVISION = 8'h01;
 
   // name the word addresses
   localparam logic [9:0] A_ID          = 10'h000;
@@ -100,6 +101,18 @@ module dof_regs
   logic [15:0] frames;
   logic [2:0]  error;
 
+  // Take each revision bit from a tie cell of its own. Synthesis keeps the cells, so that a metal change can
+  // re-tie a bit and the read logic stays in place for both values.
+  logic [7:0] revision;
+
+  for (genvar index = 0; index < 8; index++) begin : g_revision
+    if (REVISION[index]) begin : g_tie
+      TIEHIx1_ASAP7_75t_L u_tie (.H(revision[index]));
+    end else begin : g_tie
+      TIELOx1_ASAP7_75t_L u_tie (.L(revision[index]));
+    end
+  end
+
   // decode the read address
   logic mapped;
   logic [31:0] read_value;
@@ -108,7 +121,7 @@ module dof_regs
     mapped     = 1'b1;
     read_value = '0;
     unique case (word)
-      A_ID:          read_value = ID_VALUE;
+      A_ID:          read_value = {ID_PART, revision};
       A_CTRL:        read_value = '0;
       A_STATUS:      read_value = {29'd0, loaded_sync, commit_busy, busy_sync};
       A_FRAMES:      read_value = {16'd0, frames};

@@ -15,3 +15,16 @@ module ICGx2_ASAP7_75t_SL (
 
   assign GCLK = CLK & enable_latched;
 endmodule
+
+// Tie cells
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+  assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_L (
+  output logic L
+);
+  assign L = 1'b0;
+endmodule
