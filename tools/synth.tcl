@@ -47,6 +47,9 @@ set_keep_hierarchy -all -min_size 100 -across
 read_rtl -top dof {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Keep the tie cell of each revision bit, which a metal change re-ties
+set_dont_touch [get_cells -hier *g_revision*u_tie]
+
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints
 
