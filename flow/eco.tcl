@@ -37,8 +37,7 @@ report_routed_timing
 # Record where each cell stands and which pins each net has. A cell's flavour is left out of its state, since a
 # swap between flavours keeps every pin and wire.
 proc cell_state {inst} {
-  regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {} master
-  return [list $master [$inst getLocation] [$inst getOrient]]
+  return [list [dof_vt_base [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
 }
 proc cell_states {block} {
   set states [dict create]

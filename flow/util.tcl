@@ -28,6 +28,36 @@ proc dof_scan_twin {master_name} {
   return ""
 }
 
+# Flavour of a kit cell: its tag (R, L or SL, empty for other cells), its name without the tag, and its twin of
+# another flavour
+proc dof_vt_tag {master_name} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> tag]} {
+    return $tag
+  }
+  return ""
+}
+
+proc dof_vt_base {master_name} {
+  set tag [dof_vt_tag $master_name]
+  if {$tag eq ""} {
+    return $master_name
+  }
+  return [string range $master_name 0 end-[string length _ASAP7_75t_$tag]]
+}
+
+proc dof_vt_twin {master_name tag} {
+  return [dof_vt_base $master_name]_ASAP7_75t_$tag
+}
+
+# Bar the slowest flavour from the repairs that come before the clock tree stage, whose flavour assignment gives
+# it by slack. Those repairs time the design without wires and would take most cells to it.
+proc dof_bar_early_rvt {} {
+  if {$::env(DOF_VT_STAGE) eq "cts" && !$::env(DOF_VT_EARLY_RVT)} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_R]
+    puts "dof: RVT barred until the flavour assignment"
+  }
+}
+
 proc dof_is_scan_flop {master_name} {
   return [regexp {^SDF[HL]x[1-4]_ASAP7_75t_} $master_name]
 }

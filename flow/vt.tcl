@@ -9,22 +9,13 @@
 # Flavour tags from slowest to fastest
 set ::dof_vt_order {R L SL}
 
-# The flavour tag of a kit cell, or an empty string for other cells
-proc dof_vt_tag {master_name} {
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> tag]} {
-    return $tag
-  }
-  return ""
-}
-
 # Give an instance the flavour tag; return 1 when its master changed
 proc dof_vt_set {inst tag} {
   set name [[$inst getMaster] getName]
   if {[dof_vt_tag $name] eq $tag} {
     return 0
   }
-  regsub {_ASAP7_75t_(SL|L|R)$} $name _ASAP7_75t_$tag twin
-  $inst swapMaster [dof_find_master $twin]
+  $inst swapMaster [dof_find_master [dof_vt_twin $name $tag]]
   return 1
 }
 
