@@ -33,9 +33,10 @@ export OR_SEED      = 1
 # Parasitics, with resistance on the power-only layers M8 and M9
 export LAYER_PARASITICS_FILE = $(DOF_FLOW)/set_rc.tcl
 
-# Floorplan
-export DOF_UTILIZATION    = 52
-export DOF_ASPECT         = 1.6
+# Floorplan. The core was sized at RTL freeze for 52% utilization at the start of placement and an aspect of 1.6,
+# and stays at that size, so that later netlists keep the die within its goal.
+export DOF_CORE_WIDTH     = 293.382
+export DOF_CORE_HEIGHT    = 183.330
 export DOF_CORE_MARGIN    = 2.16
 export PRE_FLOORPLAN_TCL  = $(DOF_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DOF_FLOW)/stage_floorplan.tcl
@@ -67,6 +68,7 @@ export MAX_ROUTING_LAYER     = M7
 
 # Placement, scan enable tree and chains
 export PLACE_DENSITY         = 0.62
+export PRE_RESIZE_TCL        = $(DOF_FLOW)/pre_resize.tcl
 export DOF_SCAN_CHAINS       = 16
 export DOF_SCAN_ENABLE_REACH = 20
 export PRE_GLOBAL_PLACE_TCL  = $(DOF_FLOW)/pre_global_place.tcl
@@ -88,11 +90,16 @@ export POST_CTS_TCL           = $(DOF_FLOW)/stage_cts.tcl
 # Scan chains stitched again in the order of the tree (tree), or left in the placement order (placement)
 export DOF_SCAN_ORDER        ?= tree
 
-# Threshold voltage by setup slack, at the clock tree stage (cts), or on the routed database alone (eco), and its
-# setup margins in ps there and at the ECO
+# Threshold voltage by setup slack: at the clock tree stage and again in the ECO (cts), in the ECO alone (eco), or
+# nowhere (none, which leaves every cell in the flavour that synthesis gave it). The margins are in ps.
 export DOF_VT_STAGE      ?= cts
+ifeq ($(filter $(DOF_VT_STAGE),cts eco none),)
+  $(error DOF_VT_STAGE is '$(DOF_VT_STAGE)', not one of cts, eco and none)
+endif
 export DOF_VT_MARGIN_CTS ?= 30
 export DOF_VT_MARGIN     ?= 30
+# With the assignment at the clock tree stage, the floorplan's and placement's repairs may use RVT only if this is 1
+export DOF_VT_EARLY_RVT  ?= 0
 
 # Timing repair after the tree and at global route
 export HOLD_SLACK_MARGIN  = 5

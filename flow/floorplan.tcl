@@ -1,9 +1,11 @@
-# Core outline from the synthesized area
+# Core outline
 source $::env(DOF_FLOW)/util.tcl
 
 set block [ord::get_db_block]
-set utilization [expr {$::env(DOF_UTILIZATION) / 100.0}]
-set aspect $::env(DOF_ASPECT)
+
+# Keep RVT for the flavour assignment
+dof_bar_early_rvt
+
 set margin $::env(DOF_CORE_MARGIN)
 
 foreach lib [[ord::get_db] getLibs] {
@@ -34,25 +36,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Add the taps, one every 25 um of each row and one at each row end
-set tap [dof_find_master $::env(TAP_CELL_NAME)]
-set tap_area [expr {[dof_um [$tap getWidth]] * [dof_um [$tap getHeight]]}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set i 0} {$i < 4} {incr i} {
-  set width [expr {sqrt($core_area * $aspect)}]
-  set rows [expr {$width / $aspect / $row_height}]
-  set tap_total [expr {$rows * (ceil($width / 25.0) + 2) * $tap_area}]
-  set core_area [expr {($cell_area + $macro_area + $tap_total) / $utilization}]
-}
-
-# Snap the core to whole sites and rows
-set width [expr {sqrt($core_area * $aspect)}]
-set core_width [expr {round($width / $site_width) * $site_width}]
-set core_height [expr {round($width / $aspect / $row_height) * $row_height}]
+# Take the core frozen at RTL freeze, snapped to whole sites and rows
+set core_width [expr {round($::env(DOF_CORE_WIDTH) / $site_width) * $site_width}]
+set core_height [expr {round($::env(DOF_CORE_HEIGHT) / $row_height) * $row_height}]
 set core_x [expr {round($margin / $site_width) * $site_width}]
 set core_y [expr {round($margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_height + 2 * $core_y}]
+
+# Add the taps, one every 25 um of each row and one at each row end
+set tap [dof_find_master $::env(TAP_CELL_NAME)]
+set tap_area [expr {[dof_um [$tap getWidth]] * [dof_um [$tap getHeight]]}]
+set rows [expr {round($core_height / $row_height)}]
+set tap_total [expr {$rows * (ceil($core_width / 25.0) + 2) * $tap_area}]
 
 set ::env(CORE_AREA) [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]

@@ -180,8 +180,6 @@ def check_settings(config):
     step("flow settings in %s" % os.path.relpath(config, ROOT))
     settings = read_config(config)
     expected = {
-        "DOF_UTILIZATION": UTILIZATION_PCT,
-        "DOF_ASPECT": ASPECT,
         "DOF_SCAN_CHAINS": CHAINS,
         "DOF_MACRO_HALO": HALO_UM,
         "MAX_ROUTING_LAYER": "M7",
