@@ -8,7 +8,8 @@ set_wire_rc -clock -layer M5
 
 # Size every clock gate for its own registers, so that a gate with a few dozen registers drives them without a
 # buffer level of its own. The gates take the flavour DOF_CLOCK_GATE_VT. LVT leaks a sixth of SLVT; RVT would
-# leak less again, but made the gated registers up to 95 ps later than the early-clocked SRAMs.
+# leak less again, but its slower gates made the gated registers up to 95 ps later than the SRAMs, which are fed
+# from the gates' level of the tree.
 set gate_tag [string map {VT ""} $::env(DOF_CLOCK_GATE_VT)]
 set sized 0
 foreach inst [$block getInsts] {

@@ -73,6 +73,7 @@ puts "dof: $swapped flops swapped for scan flops, $inverted with an output inver
 
 # Tie every clock gate's test enable to scan_en
 set gates 0
+set old_nets [dict create]
 foreach inst [$block getInsts] {
   set se [$inst findITerm SE]
   if {$se == "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
@@ -82,11 +83,25 @@ foreach inst [$block getInsts] {
   if {$old != $se_net} {
     $se disconnect
     $se connect $se_net
-    drop_if_unused $old
+    if {$old != "NULL"} {
+      dict set old_nets [$old getName] 1
+    }
   }
   incr gates
 }
 puts "dof: scan_en on $gates clock gates"
+
+# Remove what drove the old test enables. The floorplan's timing repair buffers the synthesized scan_en net, and
+# those buffers would be left driving nothing.
+set removed 0
+foreach name [dict keys $old_nets] {
+  drop_if_unused [$block findNet $name]
+  set net [$block findNet $name]
+  if {$net != "NULL"} {
+    incr removed [dof_remove_unloaded_buffers [list $net]]
+  }
+}
+puts "dof: $removed buffers of the old test enables removed"
 
 # Stop on any flop left without a scan twin
 foreach inst [$block getInsts] {
