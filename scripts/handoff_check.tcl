@@ -4,12 +4,8 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 proc step {text} { puts "handoff: check $::mode $::corner: $text"; flush stdout }
 
-# The kit's Liberty warns of timing groups on output ports, which the timer skips
-suppress_msg 1212
-foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
-read_verilog $::env(HANDOFF_NETLIST)
-link_design $::env(HANDOFF_TOP)
-read_spef $::env(HANDOFF_SPEF)
+# Read the corner's Liberty, the netlist and its parasitics
+source [file join [file dirname [info script]] handoff_read.tcl]
 
 # Every warning while the SDC is read is kept: an object search that finds nothing warns and goes on
 set ::warnings {}

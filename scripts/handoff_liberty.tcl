@@ -5,12 +5,8 @@
 
 proc step {text} { puts "handoff: liberty $::env(HANDOFF_CORNER): $text"; flush stdout }
 
-# The kit's Liberty warns of timing groups on output ports, which the timer skips
-suppress_msg 1212
-foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
-read_verilog $::env(HANDOFF_NETLIST)
-link_design $::env(HANDOFF_TOP)
-read_spef $::env(HANDOFF_SPEF)
+# Read the corner's Liberty, the netlist and its parasitics
+source [file join [file dirname [info script]] handoff_read.tcl]
 
 # The hand-off SDC without its driving cells
 set in [open $::env(HANDOFF_SDC)]

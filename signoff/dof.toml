@@ -124,12 +124,6 @@ input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.455]
 output_ns = [0.0, 0.455]
