@@ -115,7 +115,7 @@ $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.sdc: $$(HANDOFF_SDC_$$*) $$(foreach corner,$(HAN
 define handoff_liberty_rule
 $(HANDOFF_DIR)/$(HANDOFF_TOP)_$(call handoff_name,$1).lib: $(HANDOFF_DIR)/$(HANDOFF_TOP).v \
   $(HANDOFF_DIR)/$(HANDOFF_TOP)_$(call handoff_name,$1).spef $(HANDOFF_DIR)/$(HANDOFF_TOP)_func.sdc \
-  $(call handoff_libs,$1) scripts/handoff_liberty.tcl
+  $(call handoff_libs,$1) scripts/handoff_liberty.tcl scripts/handoff_read.tcl
 	@echo "handoff: Liberty at $1"
 	@mkdir -p $(HANDOFF_WORK)/liberty_model $(HANDOFF_WORK)/logs
 	@TIMEFORMAT="handoff: Liberty $1 %0R s"; time HANDOFF_LIBS="$(call handoff_libs,$1)" \
@@ -137,7 +137,7 @@ $(HANDOFF_WORK)/liberty.txt: $(HANDOFF_LIBERTY_VIEWS) scripts/handoff_report.py
 # Each mode's SDC at each corner, in a fresh session on the hand-off netlist, SPEF and Liberty
 define handoff_check_rule
 $(HANDOFF_WORK)/check/$1_$2.txt: $(HANDOFF_DIR)/$(HANDOFF_TOP)_$1.sdc $(HANDOFF_DIR)/$(HANDOFF_TOP).v \
-  $(HANDOFF_DIR)/$(HANDOFF_TOP)_$(call handoff_name,$2).spef $(call handoff_libs,$2) scripts/handoff_check.tcl
+  $(HANDOFF_DIR)/$(HANDOFF_TOP)_$(call handoff_name,$2).spef $(call handoff_libs,$2) scripts/handoff_check.tcl scripts/handoff_read.tcl
 	@echo "handoff: check of $(HANDOFF_TOP)_$1.sdc at $2"
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
 	@TIMEFORMAT="handoff: check $1 $2 %0R s"; time HANDOFF_LIBS="$(call handoff_libs,$2)" \
