@@ -216,6 +216,84 @@ layout (commit 53bc69a) the copy fails with 2,087 wrong bits in the four chains 
 way with the functional inputs held at 0, because the committed set itself shifts through a chain, so the traffic
 adds no detection for this fault.
 
+ECO trial test
+--------------
+
+The trial metal-only ECO changes the register file in two places. ID reads 0x444F4602 (revision 0x02), and
+ERROR gains bit 3, APB_ERR, which is set when an APB transfer completes with ``apb_pslverr`` high (an unmapped
+address or a refused commit). Writing 1 to the bit clears it, writing 0 leaves it, and ``presetn`` resets it to 0.
+Every other register, the transfer timing and the error response stay as they are. The sign-off testbench tests
+the released function and is not changed, so the trial is tested by a directed bench of its own,
+``tests/eco/dof_trial_tb.sv``, which was written from this description and not from the trial RTL.
+
+The bench drives ``dof`` through its ports with both clocks running, ``scan_en`` low and the AXI and frame ports
+idle, so no frame is started. It resets both domains and then runs the steps below as APB3 transfers. Every
+transfer must complete without a wait state, with ``apb_prdata`` and ``apb_pslverr`` known. The bench prints
+each step and each ERROR value as it runs, reports every failure with ``$error`` and its group, and ends with
+``ECO_TRIAL PASS`` or ``ECO_TRIAL FAIL (N errors)``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 62 16
+
+   * - Step
+     - Checks
+     - Groups
+   * - Reset values
+     - ID reads 0x444F4602 and ERROR reads 0. STATUS, FRAMES and Y_STRIDE read 0, DITHER 1 and COEF_P1
+       0xFC2424FC.
+     - id, apb_err, regs
+   * - Unmapped read
+     - A read of 0x3FC completes with ``apb_pslverr`` and reads 0. ERROR then reads 0x8, with bits 2:0 and
+       31:4 at 0.
+     - bus, apb_err, error
+   * - Writes to ERROR
+     - Writing 0 and then 0x7 leaves bit 3 set. Writing 0x8 clears it, and a second 0x8 leaves it clear.
+     - apb_err
+   * - Other unmapped accesses
+     - A write to 0x054, a read of 0x018 and a write to 0xFFC each complete with ``apb_pslverr`` and set bit 3.
+       DITHER is unchanged by the write to 0x054.
+     - bus, apb_err, regs
+   * - Mapped accesses
+     - Y_STRIDE, C_STRIDE, CROP_XY, DITHER and CTRL are written and read back through their field masks. ERROR
+       stays 0.
+     - regs, apb_err
+   * - Refused commit
+     - Two commits back to back, the second refused with ``apb_pslverr``. Once the transfer is done STATUS reads
+       LOADED alone and ERROR bit 3 is set.
+     - bus, regs, apb_err
+   * - Accepted commit
+     - A commit with no transfer in flight leaves bit 3 clear.
+     - apb_err
+   * - APB reset
+     - With bit 3 set, ``presetn`` is held low for 4 ``pclk`` cycles. ``apb_pready`` must be low in reset and high
+       within 4 edges of the release. ERROR then reads 0, ID keeps the trial value, Y_STRIDE and DITHER read their
+       reset values and STATUS still shows LOADED.
+     - bus, apb_err, id, regs
+
+You run the bench with the targets below. A run that ends without a verdict line, or does not build, fails. The
+netlist runs use the kit's cell models without timing, as the four-state check on the netlist does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - What it runs
+   * - ``make eco-trial-test``
+     - The netlist given as ``ECO_NETLIST``, by default the ECO stage's output ``$(BUILD)/eco/trial/dof.v``.
+       Passes on ``ECO_TRIAL PASS``.
+   * - ``make eco-trial-test-rtl``
+     - The RTL with the trial's patch (``eco/trial/rtl.patch``) applied to a copy. Passes on ``ECO_TRIAL PASS``.
+   * - ``make eco-trial-test-base``
+     - The released netlist (``ECO_BASE_NETLIST``, by default ``$(NETLIST)``). Passes only when the bench reports
+       FAIL and every failure lies in the groups id and apb_err, which shows that the bench catches a missing change
+       and that the unchanged checks hold on the base.
+
+On the synthesized netlist of the release 1.2 RTL the base run fails with 10 errors, 2 in id and 8 in apb_err. The
+bench starts no frame, so bits 2:0 of ERROR are only seen at 0, and APB_ERR is not tested beside a frame error.
+Address bits 1:0 are always 0 in its transfers.
+
 Known gaps
 ----------
 
