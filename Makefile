@@ -47,7 +47,7 @@ FLOW_COMMON := flow/config.mk flow/vt.mk flow/util.tcl flow/set_rc.tcl $(FUNC_SD
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/stage_floorplan.tcl flow/macro_place.tcl \
   flow/stage_macro_place.tcl flow/pdn.tcl flow/stage_pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/io_pins.tcl flow/stage_io_pins.tcl flow/pre_global_place.tcl flow/pre_resize.tcl flow/root_gate.tcl \
-  flow/scan_enable.tcl flow/scan_stitch.tcl flow/stage_detail_place.tcl flow/scan_enable_regroup.tcl
+  flow/scan_enable.tcl flow/scan_stitch.tcl flow/spares.tcl flow/stage_detail_place.tcl flow/scan_enable_regroup.tcl
 CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl flow/stage_cts.tcl flow/scan_order.tcl flow/vt.tcl
 ROUTE_INPUTS := $(FLOW_COMMON) flow/stage_global_route.tcl flow/stage_route.tcl
 GDS_INPUTS := $(FLOW_COMMON) flow/stage_fill.tcl flow/stage_final.tcl
@@ -166,6 +166,8 @@ own-checks: $(ECO_DONE)
 	-cp $(BUILD)/power/final/results/power_idle.tsv $(BUILD)/power/final/results/power_4k60.tsv $(OWN_RESULTS)/
 	-python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(LAYOUT_DIR)/def/5_pins.def 2>&1 | tee $(CHECKS_DIR)/floorplan.log
 	-$(OWN_CHECK) record floorplan $(CHECKS_DIR)/floorplan.log
+	-$(MAKE) --no-print-directory check-spares SPARES_DEF=$(FINAL_DEF)
+	-$(OWN_CHECK) record spare_cells $(CHECKS_DIR)/check_spares.log
 
 # Full-load IR map from the whole run's drop analysis
 ir-map: $(BUILD)/ir/summary.json

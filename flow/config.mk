@@ -75,6 +75,11 @@ export PRE_GLOBAL_PLACE_TCL  = $(DOF_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(DOF_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DOF_FLOW)/stage_detail_place.tcl
 
+# Spare-cell islands on a triangular grid of this pitch, with more islands wherever a row lies farther than the
+# reach from every island, in um. The reach leaves 4 um of the 20 um limit to legalization.
+export DOF_SPARE_PITCH = 27
+export DOF_SPARE_REACH = 16
+
 # Clock tree
 export DOF_SDC                = $(DOF_ROOT)/constraints/dof_func.sdc
 export DOF_SHIFT_SDC          = $(DOF_ROOT)/constraints/dof_shift.sdc

@@ -9,12 +9,12 @@ set_wire_rc -clock -layer M5
 # Size every clock gate for its own registers, so that a gate with a few dozen registers drives them without a
 # buffer level of its own. The gates take the flavour DOF_CLOCK_GATE_VT. LVT leaks a sixth of SLVT; RVT would
 # leak less again, but its slower gates made the gated registers up to 95 ps later than the SRAMs, which are fed
-# from the gates' level of the tree.
+# from the gates' level of the tree. Spare gates, which clock nothing, keep their size and flavour.
 set gate_tag [string map {VT ""} $::env(DOF_CLOCK_GATE_VT)]
 set sized 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regexp {^ICGx[0-9]+_ASAP7_75t_(L|R|SL)$} $name]} {
+  if {![regexp {^ICGx[0-9]+_ASAP7_75t_(L|R|SL)$} $name] || [dof_is_held $inst]} {
     continue
   }
   if {[$inst getName] == "u_cg_root.u_icg"} {

@@ -5,6 +5,7 @@ source $::env(DOF_FLOW)/util.tcl
 # Read the routed design that the make recipe copied from the base run
 load_design 6_0_eco.odb 6_0_eco.sdc
 set block [ord::get_db_block]
+dof_check_held
 
 # Take the port budgets from the mean arrival of the routed trees
 set ::clock_tree_built 1
@@ -129,6 +130,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -or_seed $::env(OR_
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+dof_check_held
 
 # Write the result as the fill stage of this variant, for the final report and GDS
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

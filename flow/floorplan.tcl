@@ -65,3 +65,20 @@ file mkdir $::env(DOF_BUILD)
 set out [open $::env(DOF_BUILD)/outline.txt w]
 puts -nonewline $out $report
 close $out
+
+# Hold the revision ties before the tie fanout repair, which would replace them by ties of its own, and record
+# what each one drives
+set ties 0
+set out [open $::env(DOF_BUILD)/revision_ties.txt w]
+foreach inst [$block getInsts] {
+  if {[dof_is_revision_tie $inst]} {
+    $inst setDoNotTouch 1
+    puts $out [list [$inst getName] [[$inst getMaster] getName] [dof_output_loads $inst]]
+    incr ties
+  }
+}
+close $out
+if {$ties != 8} {
+  error "dof: $ties revision tie cells, expected 8"
+}
+puts "dof: $ties revision ties held"

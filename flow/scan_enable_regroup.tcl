@@ -2,7 +2,7 @@
 
 # Hang each scan enable pin that placement took far from its leaf buffer on the nearest leaf that has room. The
 # tree is built from the positions before global placement, and a few flops end up 40 um from their leaf, where
-# the wire alone breaks the slew limit.
+# the wire alone breaks the slew limit. Spare flops keep the leaf that the spare placement chose.
 set block [ord::get_db_block]
 set reach [dof_dbu $::env(DOF_SCAN_ENABLE_REACH)]
 set room 28
@@ -31,6 +31,9 @@ foreach leaf $leaves {
       continue
     }
     set inst [$iterm getInst]
+    if {[dof_is_held $inst]} {
+      continue
+    }
     set distance [leaf_distance $leaf $inst]
     if {$distance <= $reach} {
       continue

@@ -3,6 +3,10 @@ source $::env(DOF_FLOW)/util.tcl
 
 dof_write_stage 6_global_place
 
+# Check the revision ties, then add the spare-cell islands, whose flops join the chains below
+dof_check_held 0
+source $::env(DOF_FLOW)/spares.tcl
+
 set block [ord::get_db_block]
 set chains $::env(DOF_SCAN_CHAINS)
 
@@ -117,7 +121,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$loads == 0 && [llength [$old getBTerms]] == 0} {
       foreach iterm [$old getITerms] {
         set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} {
+        if {[string match TIE* [[$tie getMaster] getName]] && ![dof_is_held $tie]} {
           odb::dbInst_destroy $tie
         }
       }
@@ -147,4 +151,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 puts [format "dof: scan chains %.0f um long, in placement order" [dof_scan_length $placed_chains]]
 
 dof_check_supplies 0
+dof_check_held
 dof_write_stage 7_scan_stitch

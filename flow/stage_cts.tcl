@@ -26,7 +26,9 @@ proc tree_root {net} {
 # fakeram input needs, but with the gated registers behind LVT clock gates it left the tree's skew at 78 ps
 # against a limit of 80, so the SRAMs are now fed at the level of the gates.
 proc gate_clock {iterm} {
-  return [expr {[[$iterm getMTerm] getName] == "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]}]
+  set inst [$iterm getInst]
+  return [expr {[[$iterm getMTerm] getName] == "CLK" && [string match ICG* [[$inst getMaster] getName]]
+    && ![dof_is_held $inst]}]
 }
 
 # Collect the buffered nets that drive clock gates, with their root
@@ -171,7 +173,8 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# Stop on a clock tree buffer that drives nothing
+# Stop on a clock tree buffer that drives nothing, or a changed spare cell or revision tie
 dof_check_clock_loads
+dof_check_held
 
 dof_write_stage 9_cts

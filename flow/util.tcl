@@ -377,8 +377,8 @@ proc dof_scan_length {chains} {
   return [dof_um $total]
 }
 
-# Remove the buffers that drive none of the given nets' loads any more, and then those that fed only them.
-# Returns the number removed.
+# Remove the buffers that drive none of the given nets' loads any more, and then those that fed only them. Held
+# cells stay. Returns the number removed.
 proc dof_remove_unloaded_buffers {nets} {
   set removed 0
   set pending $nets
@@ -397,7 +397,7 @@ proc dof_remove_unloaded_buffers {nets} {
           incr loads
         }
       }
-      if {$loads || $driver == "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      if {$loads || $driver == "" || [dof_is_held $driver] || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
         continue
       }
       lappend next [[$driver findITerm A] getNet]
@@ -426,4 +426,115 @@ proc dof_check_clock_loads {} {
     error "dof: [llength $unloaded] clock tree buffers drive nothing: [lrange $unloaded 0 9]"
   }
   puts "dof: every clock tree buffer drives a load"
+}
+
+# Spare cells are the instances named spare_*, and the revision ties are the eight tie cells of the ID register
+# that a metal change re-ties. Both are held by name: no pass of the flow may resize, swap, move to another
+# flavour, rewire or remove them.
+proc dof_is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
+proc dof_is_revision_tie {inst} {
+  return [regexp {^u_regs\.g_revision\\?\[[0-7]\\?\]\.g_tie\.u_tie$} [$inst getName]]
+}
+
+proc dof_is_held {inst} {
+  return [expr {[dof_is_spare $inst] || [dof_is_revision_tie $inst]}]
+}
+
+# The instances that a cell's output drives, sorted by name
+proc dof_output_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] != $inst} {
+        lappend loads [[$load getInst] getName]
+      }
+    }
+  }
+  return [lsort -unique $loads]
+}
+
+# Stop when a revision tie, or with spares set a spare cell, is missing, has another master, or is wired otherwise
+# than the floorplan and the spare placement left it. Each line of revision_ties.txt gives a tie's name, master
+# and the instances it drives; each line of spares.txt gives a spare's island, name and master.
+proc dof_check_held {{spares 1}} {
+  set block [ord::get_db_block]
+  set faults {}
+
+  # Revision ties
+  set source [open $::env(DOF_BUILD)/revision_ties.txt]
+  set ties 0
+  while {[gets $source line] >= 0} {
+    lassign $line name master loads
+    incr ties
+    set inst [$block findInst $name]
+    if {$inst == "NULL"} {
+      lappend faults "revision tie $name is gone"
+    } elseif {[[$inst getMaster] getName] ne $master} {
+      lappend faults "revision tie $name is now [[$inst getMaster] getName]"
+    } elseif {[dof_output_loads $inst] ne $loads} {
+      lappend faults "revision tie $name drives [dof_output_loads $inst], not $loads"
+    }
+  }
+  close $source
+
+  # Spare cells: gates with every input on a tie of their island and no output net, ties, and flops in a chain
+  set listed 0
+  if {$spares} {
+    set source [open $::env(DOF_BUILD)/spares.txt]
+    while {[gets $source line] >= 0} {
+      lassign $line island name master
+      incr listed
+      set inst [$block findInst $name]
+      if {$inst == "NULL"} {
+        lappend faults "spare $name is gone"
+        continue
+      }
+      if {[[$inst getMaster] getName] ne $master} {
+        lappend faults "spare $name is now [[$inst getMaster] getName]"
+      }
+      set tie_nets [list spare_${island}_low spare_${island}_high]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set pin [$mterm getName]
+        set net [expr {[$iterm getNet] == "NULL" ? "" : [[$iterm getNet] getName]}]
+        if {[dof_is_scan_flop $master]} {
+          if {$net eq "" || ($pin eq "D" && $net ne [lindex $tie_nets 0])
+              || ($pin eq "CLK" && [dof_clock_root [$iterm getNet]] eq "")} {
+            lappend faults "spare flop $name has '$net' on $pin"
+          }
+        } elseif {[$iterm isOutputSignal]} {
+          if {![string match TIE* $master] && $net ne ""} {
+            lappend faults "spare $name drives $net"
+          }
+        } elseif {$net ni $tie_nets} {
+          lappend faults "spare $name has '$net' on $pin, not a tie of its island"
+        }
+      }
+    }
+    close $source
+    set found 0
+    foreach inst [$block getInsts] {
+      incr found [dof_is_spare $inst]
+    }
+    if {$found != $listed} {
+      lappend faults "$found spare cells in the design, $listed listed"
+    }
+  }
+
+  foreach fault [lrange $faults 0 19] {
+    puts "dof: held cell fault: $fault"
+  }
+  if {[llength $faults]} {
+    error "dof: [llength $faults] faults on the spare cells and revision ties"
+  }
+  puts "dof: $ties revision ties[expr {$spares ? " and $listed spare cells" : ""}] unchanged"
 }

@@ -20,10 +20,10 @@ proc dof_vt_set {inst tag} {
 }
 
 # True for the cells whose flavour follows slack: kit cells that are not clock gates, drive no clock net, and are
-# not held by dont-touch (the scan enable tree)
+# not held by dont-touch (the scan enable tree) or by name (spare cells and revision ties)
 proc dof_vt_candidate {inst} {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$inst isDoNotTouch]} {
+  if {[$master isBlock] || [$inst isDoNotTouch] || [dof_is_held $inst]} {
     return 0
   }
   set name [$master getName]

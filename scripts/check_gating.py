@@ -12,6 +12,7 @@ BUFFER = re.compile(r"^(BUF|HB|CKINV|INV)\w*_ASAP7_75t_\w+$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 CONSTANT = re.compile(r"^\d*'[bB][01]$")
 CONSTANT_ONE = re.compile(r"^\d*'[bB]1$")
+SPARE = re.compile(r"^spare_\d+_\w+$")
 
 
 class ReadError(Exception):
@@ -107,7 +108,9 @@ def main():
             always_on.add(name)
     print(f"check_gating: {len(gates)} clock gates, {len(always_on)} of them with the enable tied high")
 
-    # Trace each flop's clock back to a gate or a port
+    # Trace each flop's clock back to a gate or a port, noting every gate passed
+    clocking = set()
+
     def trace(net):
         depth = 0
         gate = None
@@ -122,6 +125,7 @@ def main():
             name, master = drivers[net]
             pins = instances[name][1]
             if name in gates:
+                clocking.add(name)
                 if name not in always_on:
                     depth += 1
                     gate = gate or name
@@ -153,6 +157,16 @@ def main():
         else:
             reasons[kind] += 1
             ungated[unit].append(f"{name}  clock from {kind} {where}")
+
+    # Spare flops count like any other; spare gates clock nothing until a fix uses them
+    idle = sorted(gates - clocking)
+    spare_flops = [name for name in flops if SPARE.match(name)]
+    spare_gated = sum(1 for name in spare_flops if trace(net_name(flops[name][1]["CLK"]))[0] == "gated")
+    print(f"check_gating: {len(spare_flops)} spare flops, {spare_gated} of them behind a clock gate")
+    others = [name for name in idle if not SPARE.match(name)]
+    print(f"check_gating: {len(idle)} clock gates clock no flop, {len(idle) - len(others)} of them spares")
+    if others:
+        print(f"check_gating: gates without flops that are not spares: {' '.join(others[:args.show])}")
 
     # Report by unit
     total = len(flops)

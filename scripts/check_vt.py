@@ -9,6 +9,7 @@ import sys
 KIT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
+SPARE = re.compile(r"^spare_\d+_\w+$")
 
 
 class ReadError(Exception):
@@ -93,6 +94,7 @@ def main():
     flavours = collections.Counter()
     physical = collections.Counter()
     macros = collections.Counter()
+    spares = collections.Counter()
     for name, master in instances:
         match = KIT_SUFFIX.search(master)
         if not match:
@@ -101,6 +103,8 @@ def main():
             physical[master] += 1
         else:
             flavours[FLAVOURS[match.group(1)]] += 1
+            if SPARE.match(name):
+                spares[FLAVOURS[match.group(1)]] += 1
 
     counted = sum(flavours.values())
     print(f"check_vt: {len(instances)} instances")
@@ -111,6 +115,8 @@ def main():
     print(f"check_vt: counted standard cells: {counted}")
     for flavour in ("LVT", "RVT", "SLVT"):
         print(f"            {flavour:5s} {flavours[flavour]:7d}")
+    print(f"check_vt: of them spare cells, which keep their flavour: {sum(spares.values())}, "
+          + ", ".join(f"{flavour} {spares[flavour]}" for flavour in ("LVT", "RVT", "SLVT")))
     if counted == 0:
         print("check_vt: FAIL, no standard cells counted")
         return 2

@@ -19,6 +19,8 @@ CHECKS = {
     "power_4k60": None,
     "ir_map": re.compile(r"^ir_map: worst drop (?P<figure>.+?) \(limit (?P<limit>.+?)\) (?P<verdict>PASS|FAIL)$"),
     "floorplan": re.compile(r"^check_floorplan: (?P<verdict>PASS|FAIL)(?P<figure>.*)$"),
+    "spare_cells": re.compile(r"^spare_inventory: (?P<figure>worst distance [\d.]+ um and spare area [\d.]+%) "
+                              r"\(limits (?P<limit>.+)\) (?P<verdict>PASS|FAIL)$"),
 }
 
 # Lines that give the figure of a check whose verdict line has none
