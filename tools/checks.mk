@@ -8,9 +8,9 @@ SRAM_MODELS := $(foreach macro,$(MACROS),sim/$(macro).v)
 SIM_THREADS := 2
 
 .PHONY: checks check-vt check-gating xcheck xcheck-netlist scan-shift scan-shift-broken clock-loads-broken clock-tree \
-  power-ratio
+  power-ratio check-spares spares-broken held-cells-broken
 
-checks: check-vt check-gating xcheck xcheck-netlist scan-shift clock-tree power-ratio
+checks: check-vt check-gating xcheck xcheck-netlist scan-shift clock-tree power-ratio check-spares
 
 # Vt mix, from the netlist now and from the routed DEF later
 VT_DESIGN ?= $(NETLIST)
@@ -84,6 +84,28 @@ clock-loads-broken: $(CTS_DEF)
 	DOF_DB=$(FLOW_RESULTS)/4_cts.odb $(ROUTER_EXE) -no_init -exit tests/flow/unloaded_clock_buffer.tcl 2>&1 \
 	  | grep '^unloaded_clock_buffer:\|^dof:' | tee $(CHECKS_DIR)/clock_loads_broken.log
 	grep -q '^unloaded_clock_buffer: PASS' $(CHECKS_DIR)/clock_loads_broken.log
+
+# The layout stages' check of the spare cells and revision ties, on the clock tree stage's database with a spare
+# moved to another flavour, a spare input untied and a revision tie removed in turn, each of which must stop it
+held-cells-broken: $(CTS_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	DOF_DB=$(FLOW_RESULTS)/4_cts.odb DOF_BUILD=$(LAYOUT_DIR) $(ROUTER_EXE) -no_init -exit tests/flow/held_cells.tcl 2>&1 \
+	  | grep '^held_cells:\|^dof:' | tee $(CHECKS_DIR)/held_cells_broken.log
+	grep -q '^held_cells: PASS' $(CHECKS_DIR)/held_cells_broken.log
+
+# Spare-cell islands and revision ties of the final layout, with the inventory of the spares
+SPARES_DEF ?= $(LAYOUT_DIR)/final.def
+SPARES_INVENTORY ?= $(CHECKS_DIR)/dof_spares.txt
+check-spares: $(SPARES_DEF)
+	@mkdir -p $(CHECKS_DIR) $(dir $(SPARES_INVENTORY))
+	python3 scripts/spare_inventory.py $(SPARES_DEF) --inventory $(SPARES_INVENTORY) | tee $(CHECKS_DIR)/check_spares.log
+
+# The same check on a copy of the final layout without one island, which must fail
+SPARES_BROKEN_DIR := $(CHECKS_DIR)/spares_broken
+spares-broken: $(SPARES_DEF)
+	@mkdir -p $(SPARES_BROKEN_DIR)
+	python3 tests/flow/remove_island.py $(SPARES_DEF) $(SPARES_BROKEN_DIR)/final.def | tee $(SPARES_BROKEN_DIR)/check_spares.log
+	python3 scripts/spare_inventory.py --expect-fail $(SPARES_BROKEN_DIR)/final.def | tee -a $(SPARES_BROKEN_DIR)/check_spares.log
 
 # Clock tree at the slow and the fast corner, in each mode. Without a SPEF for the corner the wires are
 # estimated from placement.

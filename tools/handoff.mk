@@ -35,7 +35,8 @@ HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_DIR)/$(HANDOFF_TOP),.v _physical.v
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(mode).sdc)
 HANDOFF_LIBERTY_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(call handoff_name,$(corner)).lib)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(HANDOFF_TOP).gds $(HANDOFF_DIR)/$(HANDOFF_TOP).def $(HANDOFF_LAYOUT_VIEWS) \
-  $(HANDOFF_LIBERTY_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(HANDOFF_TOP)_scan_chains.txt
+  $(HANDOFF_LIBERTY_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(HANDOFF_TOP)_scan_chains.txt \
+  $(HANDOFF_DIR)/$(HANDOFF_TOP)_spares.txt
 HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/check/$(mode)_$(corner).txt))
 
 .PHONY: handoff handoff-views
@@ -65,6 +66,14 @@ $(HANDOFF_DIR)/$(HANDOFF_TOP).def: $$(ECO_DONE)
 $(HANDOFF_DIR)/$(HANDOFF_TOP)_scan_chains.txt: $$(ECO_DONE)
 	@mkdir -p $(@D)
 	cp $(LAYOUT_DIR)/scan_chains_tree.txt $@
+
+# Spare cells by island and type, and the revision ties with the nearest spare tie of the other value
+$(HANDOFF_DIR)/$(HANDOFF_TOP)_spares.txt: $$(ECO_DONE) scripts/spare_inventory.py
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	python3 scripts/spare_inventory.py $(FLOW_ECO)/6_final.def --inventory $@.new > $(HANDOFF_WORK)/logs/spares.log \
+	  || { cat $(HANDOFF_WORK)/logs/spares.log; exit 1; }
+	@tail -1 $(HANDOFF_WORK)/logs/spares.log
+	mv $@.new $@
 
 # Netlists, abstract and parasitics, in one session on the DEF
 $(HANDOFF_LAYOUT_VIEWS) &: $$(ECO_DONE) scripts/handoff_layout.tcl
