@@ -103,8 +103,10 @@ ifeq ($(filter $(DOF_VT_STAGE),cts eco none),)
 endif
 export DOF_VT_MARGIN_CTS ?= 30
 export DOF_VT_MARGIN     ?= 30
-# With the assignment at the clock tree stage, the floorplan's and placement's repairs may use RVT only if this is 1
-export DOF_VT_EARLY_RVT  ?= 0
+# With the assignment at the clock tree stage, the floorplan's and placement's repairs may use RVT only if this is 1.
+# Barred, the floorplan's repair upsizes some 7,700 cells against wire load models instead, which the assignment
+# keeps: two trials ended with more hold buffers (2,008 and 2,034 against 1,901 and 1,421), more area and leakage.
+export DOF_VT_EARLY_RVT  ?= 1
 
 # Timing repair after the tree and at global route
 export HOLD_SLACK_MARGIN  = 5
