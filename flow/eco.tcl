@@ -131,6 +131,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 dof_check_held
+dof_check_data_loads
 
 # Write the result as the fill stage of this variant, for the final report and GDS
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

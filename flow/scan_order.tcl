@@ -106,6 +106,7 @@ proc dof_scan_order_by_tree {} {
           set latch [lindex $pool 0]
           dict set spare_latches $chain [lrange $pool 1 end]
           lappend old_clock_nets [[$latch findITerm CLK] getNet]
+          lappend old_si_nets [[$latch findITerm D] getNet]
           foreach pin {CLK D} {
             [$latch findITerm $pin] disconnect
           }
@@ -147,6 +148,7 @@ proc dof_scan_order_by_tree {} {
   dict for {chain pool} $spare_latches {
     foreach latch $pool {
       lappend old_clock_nets [[$latch findITerm CLK] getNet]
+      lappend old_si_nets [[$latch findITerm D] getNet]
       set q [[$latch findITerm Q] getNet]
       odb::dbInst_destroy $latch
       if {$q != "NULL" && [llength [$q getITerms]] == 0 && [llength [$q getBTerms]] == 0} {
@@ -156,8 +158,8 @@ proc dof_scan_order_by_tree {} {
     }
   }
 
-  # Buffers that fed only scan inputs before, and now drive nothing, go. So do the tree buffers that the tree
-  # builder gave a lockup latch at its old place, when the latch was its leaf's only sink.
+  # Buffers that fed only scan inputs and lockup latches before, and now drive nothing, go. So do the tree
+  # buffers that the tree builder gave a lockup latch at its old place, when the latch was its leaf's only sink.
   set removed_buffers [dof_remove_unloaded_buffers [concat $old_si_nets $old_clock_nets]]
 
   # Record the new order

@@ -380,11 +380,19 @@ proc dof_scan_length {chains} {
 # Remove the buffers that drive none of the given nets' loads any more, and then those that fed only them. Held
 # cells stay. Returns the number removed.
 proc dof_remove_unloaded_buffers {nets} {
+  set block [ord::get_db_block]
   set removed 0
-  set pending $nets
+  set names {}
+  foreach net $nets {
+    if {$net != "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  set pending [lsort -unique $names]
   while {[llength $pending]} {
     set next {}
-    foreach net $pending {
+    foreach name $pending {
+      set net [$block findNet $name]
       if {$net == "NULL" || [llength [$net getBTerms]]} {
         continue
       }
@@ -400,12 +408,12 @@ proc dof_remove_unloaded_buffers {nets} {
       if {$loads || $driver == "" || [dof_is_held $driver] || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
         continue
       }
-      lappend next [[$driver findITerm A] getNet]
+      lappend next [[[$driver findITerm A] getNet] getName]
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $net
       incr removed
     }
-    set pending $next
+    set pending [lsort -unique $next]
   }
   return $removed
 }
@@ -426,6 +434,25 @@ proc dof_check_clock_loads {} {
     error "dof: [llength $unloaded] clock tree buffers drive nothing: [lrange $unloaded 0 9]"
   }
   puts "dof: every clock tree buffer drives a load"
+}
+
+# Stop when a buffer, inverter or delay cell that is not held drives nothing
+proc dof_check_data_loads {} {
+  set unloaded {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dof_is_held $inst] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net == "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      lappend unloaded [$inst getName]
+    }
+  }
+  if {[llength $unloaded]} {
+    error "dof: [llength $unloaded] buffers and inverters drive nothing: [lrange $unloaded 0 9]"
+  }
+  puts "dof: every buffer and inverter drives a load"
 }
 
 # Spare cells are the instances named spare_*, and the revision ties are the eight tie cells of the ID register
