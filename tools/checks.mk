@@ -8,7 +8,7 @@ SRAM_MODELS := $(foreach macro,$(MACROS),sim/$(macro).v)
 SIM_THREADS := 2
 
 .PHONY: checks check-vt check-gating xcheck xcheck-netlist scan-shift scan-shift-broken clock-loads-broken clock-tree \
-  power-ratio check-spares spares-broken held-cells-broken
+  power-ratio check-spares spares-broken held-cells-broken data-loads-broken
 
 checks: check-vt check-gating xcheck xcheck-netlist scan-shift clock-tree power-ratio check-spares
 
@@ -84,6 +84,13 @@ clock-loads-broken: $(CTS_DEF)
 	DOF_DB=$(FLOW_RESULTS)/4_cts.odb $(ROUTER_EXE) -no_init -exit tests/flow/unloaded_clock_buffer.tcl 2>&1 \
 	  | grep '^unloaded_clock_buffer:\|^dof:' | tee $(CHECKS_DIR)/clock_loads_broken.log
 	grep -q '^unloaded_clock_buffer: PASS' $(CHECKS_DIR)/clock_loads_broken.log
+
+# The ECO's check for buffers that drive nothing, on the final database with one buffer's loads taken off
+data-loads-broken: $(LAYOUT_DIR)/eco.done
+	@mkdir -p $(CHECKS_DIR)
+	DOF_DB=$(FLOW_ECO)/6_final.odb $(ROUTER_EXE) -no_init -exit tests/flow/unloaded_data_buffer.tcl 2>&1 \
+	  | grep '^unloaded_data_buffer:\|^dof:' | tee $(CHECKS_DIR)/data_loads_broken.log
+	grep -q '^unloaded_data_buffer: PASS' $(CHECKS_DIR)/data_loads_broken.log
 
 # The layout stages' check of the spare cells and revision ties, on the clock tree stage's database with a spare
 # moved to another flavour, a spare input untied and a revision tie removed in turn, each of which must stop it
