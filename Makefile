@@ -177,11 +177,14 @@ ir-map: $(BUILD)/ir/summary.json
 
 # Pictures of the placed and the final layout
 .PHONY: pictures
-pictures: $(BUILD)/placed.png $(BUILD)/routed.png
+pictures: $(BUILD)/placed.png $(BUILD)/routed.png $(BUILD)/spares.png
 $(BUILD)/placed.png: $(PLACED_DEF) flow/image.tcl flow/read_views.tcl
 	QT_QPA_PLATFORM=offscreen DOF_DEF=$< DOF_IMAGE=$@ openroad -no_init -exit flow/image.tcl
 $(BUILD)/routed.png: $(ECO_DONE) flow/image.tcl flow/read_views.tcl
 	QT_QPA_PLATFORM=offscreen DOF_DEF=$(FINAL_DEF) DOF_IMAGE=$@ openroad -no_init -exit flow/image.tcl
+$(BUILD)/spares.png: $(ECO_DONE) flow/image.tcl flow/read_views.tcl scripts/spare_picture_def.py
+	python3 scripts/spare_picture_def.py $(FINAL_DEF) $(BUILD)/spares.def
+	QT_QPA_PLATFORM=offscreen DOF_DEF=$(BUILD)/spares.def DOF_IMAGE=$@ openroad -no_init -exit flow/image.tcl
 
 ci: equiv check-floorplan early check-vt check-gating xcheck bench
 
