@@ -44,7 +44,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid, dense on M5 to reach the M4 supply pins. The pitch keeps the last
-# pair of either macro width at least 0.8 um off the pin edge.
+# pair of either macro width at least 0.8 um off the pin edge. The halo is 1.9 um above and below the macros,
+# under the 2 um row halo: at 2 um, the first row above the tile buffers had its lower rail 0.01 um inside it
+# and got no vias to M5 over 49 um, which dropped 2.9% there at full load.
 set rams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -52,7 +54,7 @@ foreach inst [$block getInsts] {
   }
 }
 define_pdn_grid -name macro -macro -cells [lsort -unique $rams] -voltage_domains CORE \
-  -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 MY} -halo {2.0 1.9 2.0 1.9}
 add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 1.2
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
