@@ -32,6 +32,9 @@ PIN_SIDES = [
 ]
 CLOCK_CORNER_UM = 10.0
 
+# The M5 straps stand 5.4 um apart, so every M2 rail should meet a via up the grid within about that distance
+RAIL_REACH_UM = 6.0
+
 SYNC_FIRST_STAGE = re.compile(r"(^|[./\\])stage1(_reg)?(\\?\[[0-9]+\\?\])?$")
 
 faults = []
@@ -133,17 +136,25 @@ def read_def(path, masters):
         name = record.split()[1]
         nets[name] = re.findall(r"\( (\S+) (\S+) \)", record)
     special_layers = defaultdict(set)
+    rails = []
     for record in records(sections["SPECIALNETS"]):
         name = record.split()[1]
         for layer in re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d+)", record):
             special_layers[layer].add(name)
+
+        # Follow-pin rails on M2 and the vias that take them up the grid
+        vias = defaultdict(list)
+        for x, y in re.findall(r"\( (-?\d+) (-?\d+) \) VIA23", record):
+            vias[int(y)].append(float(x) / units)
+        for x0, y, x1 in re.findall(r"M2 \d+ \+ SHAPE FOLLOWPIN \( (-?\d+) (-?\d+) \) \( (-?\d+) -?\d+ \)", record):
+            rails.append((name, float(y) / units, float(x0) / units, float(x1) / units, sorted(vias[int(y)])))
     routed_layers = defaultdict(set)
     for record in records(sections["NETS"]):
         name = record.split()[1]
         for layer in re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d+)", record):
             routed_layers[layer].add(name)
     return {"components": components, "pins": pins, "nets": nets, "die": die, "rows": rows,
-            "special_layers": special_layers, "routed_layers": routed_layers}
+            "special_layers": special_layers, "routed_layers": routed_layers, "rails": rails}
 
 
 def core_box(design):
@@ -320,6 +331,26 @@ def check_layers(design):
             fault("%d signal nets routed on %s" % (len(nets), layer))
     print("  supply layers: %s" % ", ".join(
         "%s %s" % (layer, "/".join(sorted(nets))) for layer, nets in sorted(design["special_layers"].items())))
+
+
+def check_rails(design):
+    step("supply rails")
+    if not design["rails"]:
+        fault("no follow-pin rails on M2")
+        return
+    worst = (0.0, None)
+    for net, y, x0, x1, vias in design["rails"]:
+        points = [x for x in vias if x0 <= x <= x1]
+        if not points:
+            reach = x1 - x0
+        else:
+            reach = max([points[0] - x0, x1 - points[-1]] + [(b - a) / 2 for a, b in zip(points, points[1:])])
+        if reach > worst[0]:
+            worst = (reach, "%s at y = %.3f um, x = %.1f to %.1f um" % (net, y, x0, x1))
+        if reach > RAIL_REACH_UM:
+            fault("%s rail at y = %.3f um is %.1f um from its nearest via to M5 (at most %.1f)"
+                  % (net, y, reach, RAIL_REACH_UM))
+    print("  %d rails, worst %.1f um from a via to M5 (%s)" % (len(design["rails"]), worst[0], worst[1]))
 
 
 def check_scan(design, masters):
@@ -504,6 +535,7 @@ def main():
         check_macros(design, masters, core)
     check_pins(design)
     check_layers(design)
+    check_rails(design)
     check_scan(design, masters)
 
     if faults:
