@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+# Report of a metal ECO
+
+import argparse
+import glob
+import os
+import re
+import time
+
+
+def read_timing(path):
+    rows = {}
+    with open(path) as source:
+        for line in source:
+            fields = line.split()
+            if len(fields) == 5:
+                rows[(fields[1], fields[2])] = (float(fields[3]), float(fields[4]))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Summarize a metal ECO from its build folder")
+    parser.add_argument("--eco", required=True)
+    parser.add_argument("--folder", required=True)
+    args = parser.parse_args()
+    folder = args.folder
+
+    lines = [f"Metal ECO {args.eco}", ""]
+
+    # Spares by kind and instance
+    used = []
+    for path in sorted(glob.glob(os.path.join(folder, "edits", "round*.txt"))):
+        with open(path) as source:
+            for line in source:
+                used.extend(re.findall(r"\{(spare_[^}]*)\}", line.split("}", 1)[1] if "}" in line else ""))
+    spares = {}
+    with open(os.path.join(folder, "spares", "spares.tsv")) as source:
+        source.readline()
+        for line in source:
+            fields = line.split("\t")
+            spares[fields[0]] = fields[1]
+    by_kind = {}
+    for name in dict.fromkeys(used):
+        if name in spares:
+            by_kind.setdefault(spares[name], []).append(name)
+    lines.append("Spares used")
+    lines.append(f"  {'kind':24s} {'count':>5s}  instances")
+    for master in sorted(by_kind):
+        names = by_kind[master]
+        lines.append(f"  {master:24s} {len(names):5d}  {' '.join(sorted(names))}")
+    lines.append(f"  {'total':24s} {sum(len(names) for names in by_kind.values()):5d}")
+    retied = []
+    with open(os.path.join(folder, "edits", "spares_used.txt")) as source:
+        retied = [line.strip() for line in source if line.startswith("retie")]
+    lines += [f"  {line}" for line in retied]
+    lines.append("")
+
+    # Nets rerouted
+    nets = set()
+    rounds = sorted(glob.glob(os.path.join(folder, "layout", "round*.nets")))
+    for path in rounds:
+        with open(path) as source:
+            nets.update(line.strip() for line in source if line.strip())
+    made = dropped = 0
+    for path in glob.glob(os.path.join(folder, "layout", "round*.log")):
+        with open(path) as source:
+            text = source.read()
+        made += sum(int(count) for count in re.findall(r"dof: \d+ edits, (\d+) nets made", text))
+        dropped += sum(int(count) for count in re.findall(r"dof: wires of (\d+) nets dropped", text))
+    plural = "s" if len(rounds) != 1 else ""
+    lines.append(f"Nets rerouted: {len(nets)} in {len(rounds)} round{plural}, {dropped} of them with their old wires "
+                 f"dropped and {made} made by the ECO")
+    lines.append("  " + " ".join(sorted(nets)))
+    lines.append("")
+
+    # Timing before and after
+    before = read_timing(os.path.join(folder, "layout", "before.tsv"))
+    after = read_timing(os.path.join(folder, "layout", "after.tsv"))
+    lines.append("Worst slack (ps)")
+    lines.append(f"  {'mode':6s} {'corner':6s} {'setup before':>12s} {'setup after':>12s} "
+                 f"{'hold before':>12s} {'hold after':>12s}")
+    for key in sorted(before):
+        first, second = before[key], after.get(key, (float("nan"), float("nan")))
+        lines.append(f"  {key[0]:6s} {key[1]:6s} {first[0]:12.1f} {second[0]:12.1f} {first[1]:12.1f} {second[1]:12.1f}")
+    lines.append("")
+
+    # Own check and run time
+    with open(os.path.join(folder, "check", "check.log")) as source:
+        verdict = [line.strip() for line in source if "check" in line.lower()]
+    lines.append("Check of the changed layout against the new netlist")
+    lines += [f"  {line}" for line in verdict[-2:]]
+    started = os.path.join(folder, "started")
+    if os.path.exists(started):
+        with open(started) as source:
+            seconds = time.time() - float(source.read().strip())
+        lines.append("")
+        lines.append(f"Run time: {seconds / 60:.1f} min, from the start of make metal-eco to this report")
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()
