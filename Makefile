@@ -33,6 +33,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/power.mk
 include tools/handoff.mk
+include tools/metal_eco.mk
 include tools/eco_test.mk
 
 # Content stamps: $(call stamp,NAME,FILES) names a file that is rewritten only when the names or the content of

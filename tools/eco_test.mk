@@ -2,10 +2,8 @@
 
 ECO_TEST_DIR := $(BUILD)/eco_test
 ECO_BENCH := tests/eco/dof_trial_tb.sv
-ECO_NETLIST ?= $(BUILD)/eco/trial/dof.v
+ECO_NETLIST ?= $(METAL_DIR)/dof.v
 ECO_BASE_NETLIST ?= $(NETLIST)
-ECO_TRIAL_PATCH ?= eco/trial/rtl.patch
-ECO_TRIAL_RTL = $(addprefix $(ECO_TEST_DIR)/,$(RTL))
 ECO_SIM = $(POPPY_SIM) --top dof_trial_tb
 
 .PHONY: eco-trial-test eco-trial-test-rtl eco-trial-test-base
@@ -17,15 +15,10 @@ eco-trial-test: $(ECO_NETLIST) $(CELL_MODEL_LIST) $(ECO_BENCH)
 	  | tee $(ECO_TEST_DIR)/netlist.log
 	grep -q '^ECO_TRIAL PASS' $(ECO_TEST_DIR)/netlist.log
 
-# Trial RTL: the trial's patch applied to a copy of the design's sources
-$(ECO_TRIAL_RTL) &: $(RTL) $(ECO_TRIAL_PATCH)
-	rm -rf $(ECO_TEST_DIR)/rtl && mkdir -p $(ECO_TEST_DIR)
-	cp -r rtl $(ECO_TEST_DIR)/rtl
-	patch -d $(ECO_TEST_DIR) -p1 --no-backup-if-mismatch < $(ECO_TRIAL_PATCH)
-
-eco-trial-test-rtl: $(ECO_TRIAL_RTL) $(ECO_BENCH)
+# Trial RTL: the sources of the ECO, with its patch applied by tools/metal_eco.mk
+eco-trial-test-rtl: $(METAL_DIR)/design.json $(ECO_BENCH)
 	@mkdir -p $(ECO_TEST_DIR)
-	$(ECO_SIM) tb/dof_tb_pkg.sv $(ECO_TRIAL_RTL) $(SRAM_MODELS) sim/kit_cells.sv $(ECO_BENCH) 2>&1 \
+	$(ECO_SIM) tb/dof_tb_pkg.sv $(METAL_SOURCES) $(SRAM_MODELS) sim/kit_cells.sv $(ECO_BENCH) 2>&1 \
 	  | tee $(ECO_TEST_DIR)/rtl.log
 	grep -q '^ECO_TRIAL PASS' $(ECO_TEST_DIR)/rtl.log
 

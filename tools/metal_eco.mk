@@ -1,0 +1,164 @@
+# Metal-only ECO on the released layout
+
+ECO ?= trial
+METAL_DIR = $(BUILD)/eco/$(ECO)
+METAL_ROUNDS ?= 3
+METAL_FLOW_VARIANT := metal
+
+# Changed sources, from eco/NAME/rtl.patch applied to copies in the ECO's folder
+METAL_PATCH = eco/$(ECO)/rtl.patch
+METAL_PATCHED = $(shell sed -n 's|^+++ b/||p' $(METAL_PATCH) 2>/dev/null)
+METAL_SOURCES = $(foreach file,$(RTL),$(if $(filter $(file),$(METAL_PATCHED)),$(METAL_DIR)/$(file),$(file)))
+
+# The released database, DEF, netlist and parasitics of the base layout, which the stage only reads
+METAL_BASE_ODB = $(FLOW_ECO)/6_final.odb
+METAL_BASE_SDC = $(FLOW_ECO)/6_1_fill.sdc
+METAL_BASE_SPEF = $(FLOW_ECO)/6_final.spef
+METAL_BASE_NETLIST = $(FLOW_ECO)/6_final.v
+METAL_BASE_DEF = $(LAYOUT_DIR)/final.def
+METAL_BASE = $(METAL_BASE_ODB) $(METAL_BASE_SDC) $(METAL_BASE_SPEF) $(METAL_BASE_NETLIST) $(METAL_BASE_DEF)
+
+METAL_NETLIST = $(METAL_DIR)/synth/dof.v
+METAL_HOLDS = --hold scan_en=0 --ignore-port 'scan_out*'
+
+.PHONY: metal-eco metal-eco-synth metal-eco-diff metal-eco-check-broken metal-eco-base
+
+# The whole stage, timed from here
+metal-eco:
+	@mkdir -p $(METAL_DIR) && date +%s > $(METAL_DIR)/started
+	$(SUBMAKE) $(METAL_DIR)/report.txt
+	@cat $(METAL_DIR)/report.txt
+
+metal-eco-synth: $(METAL_NETLIST)
+
+metal-eco-diff: $(METAL_DIR)/diff/patch.json
+
+# Sources and design description of the change
+$(METAL_DIR)/design.json: $(METAL_PATCH) $(METAL_PATCHED) design.json scripts/eco_design.py
+	@[ -n "$(METAL_PATCHED)" ] || { echo "eco: eco/$(ECO)/rtl.patch is missing or changes no file"; exit 1; }
+	rm -rf $(METAL_DIR)/rtl && mkdir -p $(METAL_DIR)
+	cp --parents $(METAL_PATCHED) $(METAL_DIR)/
+	patch -s -d $(METAL_DIR) -p1 --no-backup-if-mismatch < $(METAL_PATCH)
+	python3 scripts/eco_design.py design.json $(METAL_SOURCES) --out $@
+
+# Synthesis of the changed RTL by the design's own script
+$(METAL_NETLIST): SYNTH_DIR = $(METAL_DIR)/synth
+$(METAL_NETLIST): SYNTH_SOURCES = $(METAL_SOURCES)
+$(METAL_NETLIST): $(METAL_DIR)/design.json $(FUNC_SDC) $(TOOL_FILES) flow/vt.mk
+	@echo "synthesis of the sources of ECO $(ECO)"
+	$(run_synthesis)
+
+# Check that the released layout is there. The stage never builds or changes it.
+metal-eco-base:
+	@for file in $(METAL_BASE); do \
+	  [ -f $$file ] || { echo "eco: $$file is missing: build the base layout with make gds first"; exit 1; }; done
+
+# Logic that differs from the base layout, as a patch module on base nets
+$(METAL_DIR)/diff/patch.json: $(METAL_NETLIST) $(wildcard $(METAL_BASE)) scripts/eco_diff.py scripts/eco_netlist.py \
+  | metal-eco-base
+	rm -rf $(METAL_DIR)/diff && mkdir -p $(METAL_DIR)/diff
+	python3 scripts/eco_diff.py --base $(METAL_BASE_NETLIST) --new $(METAL_NETLIST) --def $(METAL_BASE_DEF) \
+	  --liberty $(LIBERTY) $(METAL_HOLDS) --out $(METAL_DIR)/diff 2>&1 | tee $(METAL_DIR)/diff/diff.log
+
+# Free spares of the base layout, and a Liberty of their logic kinds
+$(METAL_DIR)/spares/spares.tsv: $(wildcard $(METAL_BASE)) scripts/eco_spares.py scripts/eco_netlist.py | metal-eco-base
+	rm -rf $(METAL_DIR)/spares && mkdir -p $(METAL_DIR)/spares
+	python3 scripts/eco_spares.py find --netlist $(METAL_BASE_NETLIST) --def $(METAL_BASE_DEF) --liberty $(LIBERTY) \
+	  --out $(METAL_DIR)/spares 2>&1 | tee $(METAL_DIR)/spares/find.log
+
+# The patch mapped onto the free spare kinds. The spare flop is the register itself, so only logic is mapped.
+$(METAL_DIR)/map/mapped.v: $(METAL_DIR)/diff/patch.json $(METAL_DIR)/spares/spares.tsv
+	rm -rf $(METAL_DIR)/map && mkdir -p $(METAL_DIR)/map
+	yosys -q -l $(METAL_DIR)/map/yosys.log -p "read_verilog $(METAL_DIR)/diff/patch.v; \
+	  synth -top eco_patch -flatten; \
+	  abc -liberty $(METAL_DIR)/spares/spares.lib; \
+	  opt_clean -purge; stat; write_verilog -noattr $@"
+	grep 'ABC RESULTS: .* cells' $(METAL_DIR)/map/yosys.log
+
+# Each mapped cell on the nearest free spare of its kind
+$(METAL_DIR)/edits/round1.txt: $(METAL_DIR)/map/mapped.v
+	rm -rf $(METAL_DIR)/edits && mkdir -p $(METAL_DIR)/edits
+	python3 scripts/eco_spares.py assign --netlist $(METAL_BASE_NETLIST) --def $(METAL_BASE_DEF) --liberty $(LIBERTY) \
+	  --spares $(METAL_DIR)/spares/spares.tsv --patch $(METAL_DIR)/diff/patch.json --mapped $< --prefix eco_$(ECO) \
+	  --renames $(METAL_DIR)/edits/renames.txt --report $(METAL_DIR)/edits/spares_used.txt --out $@
+
+# Layout sessions on the router, in a flow variant of the ECO's own
+METAL_FLOW_WORK = $(abspath $(METAL_DIR)/flow)
+METAL_RESULTS = $(METAL_FLOW_WORK)/results/asap7/dof/$(METAL_FLOW_VARIANT)
+METAL_LAYOUT = $(abspath $(METAL_DIR)/layout)
+METAL_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(METAL_FLOW_WORK) FLOW_VARIANT=$(METAL_FLOW_VARIANT) OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" DOF_BUILD=$(abspath $(METAL_DIR)/pnr)
+METAL_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_base.tcl flow/metal_eco_timing.tcl
+
+# Timing of the released layout, from its own extraction
+$(METAL_LAYOUT)/before.tsv: $(wildcard $(METAL_BASE)) $(METAL_SCRIPTS) | metal-eco-base
+	rm -rf $(METAL_FLOW_WORK) $(METAL_LAYOUT) && mkdir -p $(METAL_RESULTS) $(METAL_LAYOUT)
+	cp $(METAL_BASE_ODB) $(METAL_RESULTS)/6_0_base.odb
+	cp $(METAL_BASE_SDC) $(METAL_RESULTS)/6_0_base.sdc
+	$(METAL_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/metal_eco_base.tcl) RUN_LOG_NAME_STEM=metal_eco_base \
+	  DOF_ECO_SPEF=$(abspath $(METAL_BASE_SPEF)) DOF_ECO_TIMING=$(METAL_LAYOUT)/before.tsv.tmp \
+	  DOF_ECO_VIOLATIONS=$(METAL_LAYOUT)/before_violations.tsv > $(METAL_LAYOUT)/before.log 2>&1 || \
+	  { tail -20 $(METAL_LAYOUT)/before.log; exit 1; }
+	grep '^dof:' $(METAL_LAYOUT)/before.log
+	mv $@.tmp $@
+
+# Route the edits incrementally, in rounds. Each round after the first puts spare delay cells in front of the pins
+# that the previous one made miss hold, and spare buffers in front of the loads that took a net over a slew or load
+# limit.
+$(METAL_LAYOUT)/done: $(METAL_DIR)/edits/round1.txt $(METAL_LAYOUT)/before.tsv $(METAL_SCRIPTS)
+	rm -f $(METAL_LAYOUT)/round* $(METAL_LAYOUT)/after.tsv $@
+	start=6_0_base; round=1; \
+	while :; do \
+	  echo "layout round $$round"; \
+	  $(METAL_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=metal_eco_$$round \
+	    DOF_ECO_START=$$start DOF_ECO_EDITS=$(abspath $(METAL_DIR)/edits/round$$round.txt) DOF_ECO_LABEL=round$$round \
+	    DOF_ECO_TIMING=$(METAL_LAYOUT)/round$$round.tsv DOF_ECO_NETS=$(METAL_LAYOUT)/round$$round.nets \
+	    DOF_ECO_VIOLATIONS=$(METAL_LAYOUT)/round$${round}_violations.tsv > $(METAL_LAYOUT)/round$$round.log 2>&1 || \
+	    { tail -30 $(METAL_LAYOUT)/round$$round.log; exit 1; }; \
+	  grep '^dof:\|DRT-0199\|ANT-000' $(METAL_LAYOUT)/round$$round.log | tail -20; \
+	  next=$$((round + 1)); \
+	  python3 scripts/eco_spares.py repair --def $(METAL_BASE_DEF) --liberty $(LIBERTY) \
+	    --spares $(METAL_DIR)/spares/spares.tsv --before $(METAL_LAYOUT)/before_violations.tsv \
+	    --violations $(METAL_LAYOUT)/round$${round}_violations.tsv --used $(METAL_DIR)/edits/round*.txt \
+	    --round $$next --prefix eco_$(ECO) --out $(METAL_DIR)/edits/round$$next.txt || exit 1; \
+	  [ -s $(METAL_DIR)/edits/round$$next.txt ] || { rm $(METAL_DIR)/edits/round$$next.txt; break; }; \
+	  [ $$round -lt $(METAL_ROUNDS) ] || { echo "eco: timing or limits still missed after $$round rounds"; exit 1; }; \
+	  cp $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_0_round$$next.odb; \
+	  cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_0_round$$next.sdc; \
+	  start=6_0_round$$next; round=$$next; \
+	done; \
+	cp $(METAL_LAYOUT)/round$$round.tsv $(METAL_LAYOUT)/after.tsv
+	touch $@
+
+# Final report, GDS and the ECO's own copies of database, DEF, GDS and netlist
+$(METAL_DIR)/dof.v: $(METAL_LAYOUT)/done
+	$(METAL_FLOW_MAKE) do-6_report do-gds > $(METAL_LAYOUT)/final.log 2>&1 || \
+	  { tail -20 $(METAL_LAYOUT)/final.log; exit 1; }
+	cp $(METAL_RESULTS)/6_final.odb $(METAL_DIR)/dof.odb
+	cp $(METAL_RESULTS)/6_final.def $(METAL_DIR)/dof.def
+	cp $(METAL_RESULTS)/6_final.gds $(METAL_DIR)/dof.gds
+	cp $(METAL_RESULTS)/6_final.spef $(METAL_DIR)/dof.spef
+	cp $(METAL_RESULTS)/6_final.v $@
+
+# The changed layout must equal the new netlist at every register, output and macro pin
+$(METAL_DIR)/check/pass: $(METAL_DIR)/dof.v $(METAL_NETLIST)
+	rm -rf $(METAL_DIR)/check && mkdir -p $(METAL_DIR)/check
+	python3 scripts/eco_diff.py --check --base $< --new $(METAL_NETLIST) --liberty $(LIBERTY) $(METAL_HOLDS) \
+	  --renames $(METAL_DIR)/edits/renames.txt --out $(METAL_DIR)/check 2>&1 | tee $(METAL_DIR)/check/check.log
+	touch $@
+
+$(METAL_DIR)/report.txt: $(METAL_DIR)/check/pass scripts/eco_report.py
+	python3 scripts/eco_report.py --eco $(ECO) --folder $(METAL_DIR) > $@
+
+# The check must fail on the released netlist, which lacks the change, and name what the change adds
+metal-eco-check-broken: $(METAL_NETLIST) | metal-eco-base
+	rm -rf $(METAL_DIR)/check-broken && mkdir -p $(METAL_DIR)/check-broken
+	@if python3 scripts/eco_diff.py --check --base $(METAL_BASE_NETLIST) --new $(METAL_NETLIST) --liberty $(LIBERTY) \
+	  $(METAL_HOLDS) --out $(METAL_DIR)/check-broken > $(METAL_DIR)/check-broken/check.log 2>&1; then \
+	  echo "metal-eco-check-broken: FAIL, the check passed the released netlist"; exit 1; fi
+	@grep '^eco: check' $(METAL_DIR)/check-broken/check.log
+	@grep -q 'CHECK FAILED' $(METAL_DIR)/check-broken/check.log || \
+	  { echo "metal-eco-check-broken: FAIL, the check stopped without a verdict"; \
+	    tail -5 $(METAL_DIR)/check-broken/check.log; exit 1; }
+	@echo "metal-eco-check-broken: PASS, the check fails the released netlist"
