@@ -187,7 +187,7 @@ $(BUILD)/spares.png: $(ECO_DONE) flow/image.tcl flow/read_views.tcl scripts/spar
 	python3 scripts/spare_picture_def.py $(FINAL_DEF) $(BUILD)/spares.def
 	QT_QPA_PLATFORM=offscreen DOF_DEF=$(BUILD)/spares.def DOF_IMAGE=$@ openroad -no_init -exit flow/image.tcl
 
-ci: equiv check-floorplan early check-vt check-gating xcheck bench
+ci: equiv check-floorplan early check-vt check-gating xcheck bench eco-trial-test-rtl eco-trial-test-base
 
 versions:
 	@$(TOOL_VERSIONS)
