@@ -1,0 +1,160 @@
+Metal-only ECO
+==============
+
+From release 1.2 on, the base layers of the block carry islands of spare cells, and each revision bit of ``ID``
+comes from a tie cell of its own. A functional fix found after the base masks are made can therefore be built in
+metal only: you write the change as a patch to the RTL, and a scripted stage maps it onto free spares of the
+released layout, reconnects them, reroutes the touched nets and writes a new variant. Sign-off then proves that
+no base layer changed and that the new layout equals the new RTL. The figures below are from run S9, the layout of
+release 1.2, and from the trial change E1 on it.
+
+Spare cells
+-----------
+
+There are 90 islands of 15 cells, 1,350 spares in all (165.3 um2, 1.85% of the standard-cell area). Every placed
+standard cell lies within 15.1 um of a spare. Each island holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Flavour
+     - Typical use
+   * - SDFHx1 (``spare_NNN_flop``)
+     - LVT
+     - a new register bit
+   * - ICGx1 (``spare_NNN_gate``)
+     - LVT
+     - the clock gate of a new group of registers
+   * - AO22x1, AOI22x1, OAI22x1
+     - LVT
+     - a read-mux term, a compare term, an enable folded into D
+   * - NAND2x1, NOR2x1, XOR2x1
+     - LVT
+     - enable, gating, compare or count bits
+   * - INVx1, INVx3, BUFx2, BUFx4
+     - LVT
+     - polarity and drive
+   * - HB1xp67 (``spare_NNN_hold``)
+     - RVT
+     - hold delay on a short path
+   * - TIEHIx1, TIELOx1 (``spare_NNN_tiehi``, ``spare_NNN_tielo``)
+     - RVT
+     - the island's ties, and the other value for a revision bit
+
+A metal change cannot alter a cell's flavour or size, so the logic spares are LVT, fast enough for a path near the
+30 ps setup margin of the release. Spare inputs are tied to the island's nets ``spare_NNN_low`` and
+``spare_NNN_high`` and the outputs are unloaded. The spare gates, the ties and their nets carry dont-touch in the
+database: clear it on what you reconnect, as the stage does, and set it again afterwards.
+
+Each spare flop is clocked from the start. It hangs on the clock of its nearest functional flop above that flop's
+own enable gate (the root-gated core clock for 80 flops, a clock port's leaf for 10), is balanced by the tree
+builder, shifts in a scan chain and has D tied low. A fix that uses it changes only D and the loads of QN, so it
+stays within the insertion and skew targets and keeps its scan coverage. A register with an enable takes it from
+the island's clock gate or from an AO22 term that holds the old value. The stage moves a used flop to the leaf of
+the nearest register of the new register's clock and gate when its own clock differs.
+
+``make check-spares`` measures the islands on the final DEF and writes the inventory, and ``make handoff`` hands it
+off as ``dof_spares.txt``. The inventory lists each island (centre, cells, area, the clock net of its flop), each
+spare cell (island, name, master, place, area) and the revision ties.
+
+Revision cells
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 40 24 20
+
+   * - Bit
+     - Value
+     - Tie cell
+     - Other value
+     - Distance (um)
+   * - 0
+     - 1
+     - ``u_regs.g_revision[0].g_tie.u_tie``
+     - ``spare_034_tielo``
+     - 9.0
+   * - 1
+     - 0
+     - ``u_regs.g_revision[1].g_tie.u_tie``
+     - ``spare_034_tiehi``
+     - 11.6
+   * - 2
+     - 0
+     - ``u_regs.g_revision[2].g_tie.u_tie``
+     - ``spare_034_tiehi``
+     - 11.2
+   * - 3
+     - 0
+     - ``u_regs.g_revision[3].g_tie.u_tie``
+     - ``spare_034_tiehi``
+     - 10.9
+   * - 4
+     - 0
+     - ``u_regs.g_revision[4].g_tie.u_tie``
+     - ``spare_034_tiehi``
+     - 11.7
+   * - 5
+     - 0
+     - ``u_regs.g_revision[5].g_tie.u_tie``
+     - ``spare_034_tiehi``
+     - 8.1
+   * - 6
+     - 0
+     - ``u_regs.g_revision[6].g_tie.u_tie``
+     - ``spare_034_tiehi``
+     - 4.0
+   * - 7
+     - 0
+     - ``u_regs.g_revision[7].g_tie.u_tie``
+     - ``spare_034_tiehi``
+     - 4.2
+
+A new revision is an edit of ``REVISION`` in the register file. The stage sees a tie cell of the same name with
+the other value and moves that bit's load onto the island tie of that value. The old tie stays in place, unloaded.
+
+Procedure
+---------
+
+1. Write the fix as a unified diff against the RTL, ``eco/NAME/rtl.patch``, with paths ``a/rtl/FILE`` and
+   ``b/rtl/FILE``. The released RTL stays as it is, so that ``make`` still rebuilds the released layout.
+2. Build the released layout with ``make gds`` if ``build/`` does not hold it. The stage only reads it.
+3. Run ``make metal-eco ECO=NAME``. It applies the patch to copies in ``build/eco/NAME/``, synthesizes them with
+   the release's synthesis script, finds the registers, outputs and macro pins whose function changed, solves the
+   patch over nets of the base netlist, maps it onto the kinds of free spare in the layout and lays each cell on
+   the nearest free spare that can do its function. The edits are applied inside an incremental global route, the
+   touched nets alone lose their wires and are routed again. Further rounds put spare delay cells in front of pins
+   that newly miss hold, and spare buffers in front of loads that newly break a slew or load limit. The stage
+   stops on any base cell added, removed or moved, on any router or antenna violation, and after three rounds.
+4. Read ``build/eco/NAME/report.txt``: spares used, revision bits re-tied, nets rerouted, the worst setup and hold
+   before and after at SS and FF in both modes, and the final check, which proves the new layout equal to the new
+   netlist point by point. The new database, DEF, GDS, SPEF and netlist are ``build/eco/NAME/dof.*``.
+5. Copy ``signoff/dof_trial.toml`` to ``signoff/dof_NAME.toml`` with the folder ``eco/NAME``, and run
+   ``signoff run signoff/dof_NAME.toml --only ... --out build/signoff/NAME``. The configuration includes the
+   locked limits and the release's shared settings, names the new RTL and netlist, and starts ``[frozen]`` from the
+   release's final DEF with the base layers, ports, pins and outline kept. The bench of the release tests the
+   released function, so the function group is left out, and a directed gate-level test of the change stands in
+   for it (``tests/eco/dof_trial_tb.sv`` is the trial's).
+
+Trial change
+------------
+
+The trial (``eco/trial/rtl.patch``) adds bit 3 of ``ERROR``, a sticky flag of transfers that ended with an APB
+error, and moves the revision to 0x02. It is not released. On the layout of release 1.2 the stage used 18 spares
+(the flop of island 034, 3 AOI22, 2 OAI22, 3 NAND2, 3 NOR2, an XOR2 in place of an inverter, 4 inverters and, in
+its second round, a BUFx2 for slew), re-tied bits 0 and 1 to the ties of island 034, and rerouted 36 nets, in 5.0
+minutes. By the stage's own timing, setup stayed at +30.0 ps (func, SS) and the worst hold went from +2.0 to
++1.9 ps (shift, SS). The record, with the sign-off excerpt, is in
+the runs (Metal-only ECO trial).
+
+Limits
+------
+
+- The patch is solved by ABC's ``runeco``. A large change may defeat it, and the stage then stops.
+- Patches onto an output port or a macro pin, a new register behind an existing clock gate, and the hold round are
+  written but were not exercised by the trial.
+- The router's pin-access stop (DRT-1231) that an ECO can meet on untouched nets is not handled; it did not occur.
+- The function group of sign-off does not run on the variant. Power and drop of the variant were not run; the
+  change adds 18 active cells to the release's 45,965 and no supply wire.
