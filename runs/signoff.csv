@@ -10,16 +10,16 @@ dof,bench_pixels_per_kcycle,3876
 dof,bench_workload_busy_pct,90.5
 dof,bench_workload_end_ns,510117
 dof,bench_workload_start_ns,714.7
-dof,cell_area_um2,8753.67
+dof,cell_area_um2,8933.91
 dof,core_area_um2,53785.7
 dof,die_area_um2,55863.8
 dof,excepted_endpoints,914
 dof,exceptions,10
-dof,hold_slack_ns,0.009142
+dof,hold_slack_ns,0.002278
 dof,max_delays_ns,0.909
 dof,period_ns,0.909
-dof,power_mw,118.004
-dof,setup_slack_ns,0.03062
-dof,synth_cells,37872
-dof,timed_endpoints,68021
-dof,wire_length_um,445924
+dof,power_mw,118.24
+dof,setup_slack_ns,0.033291
+dof,synth_cells,38003
+dof,timed_endpoints,68201
+dof,wire_length_um,450192
