@@ -7,16 +7,19 @@ the error line on the south edge under the dither lanes. The clock enters at the
 the north edge, AXI write on the east edge, and APB with the frame handshake on the south edge near the clock.
 Every flop is a scan flop on one of 16 chains. The clock tree starts at the root clock gate beside the clock
 pin, and signals route on M2 to M7. The layout scripts are in ``flow/`` and take their positions from the outline,
-so the floorplan follows the netlist until RTL freeze. The figures below are from run S6 (commit 6603ced), the
-layout of release 1.1, whose netlist has 15,515 flops, unless a paragraph names another run.
+which is fixed at its RTL-freeze size. Islands of spare cells cover the rows (Spare cells). The figures below are
+from run S9 (commit 86ec2d8), the layout of release 1.2, whose netlist has 15,515 flops and 90 spare flops,
+unless a paragraph names another run.
 
 Outline
 -------
 
-The floorplan hook sums the synthesized cell area with every flop counted at the size of its scan twin, adds
-one tap every 25 um of each row and two at its ends, and divides by 0.52. The core is then cut at 1.6:1 and
-snapped to whole sites (0.054 um) and rows (0.27 um). The die adds 2.16 um on every side for the pins. Run S6
-(commit 6603ced) gives the outline below.
+At RTL freeze the core was sized from the synthesized cell area, with every flop counted at the size of its scan
+twin, one tap every 25 um of each row and two at its ends, divided by 0.52 and cut at 1.6:1. It is now fixed in
+the flow settings (``DOF_CORE_WIDTH`` and ``DOF_CORE_HEIGHT``), whole sites (0.054 um) and rows (0.27 um), so that
+a later netlist cannot move the die past its goal. The die adds 2.16 um on every side for the pins. The floorplan
+hook reports the utilization that the netlist gives, and the floorplan check holds it to 52% within one point. Run
+S9 (commit 86ec2d8) gives the figures below; the spares come after placement starts.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +27,7 @@ snapped to whole sites (0.054 um) and rows (0.27 um). The die adds 2.16 um on ev
    * - Item
      - Figure
    * - Standard cells, flops as scan flops
-     - 8,096 um2
+     - 8,108 um2
    * - Taps (estimate)
      - 277 um2
    * - Macros (6 x 256x64, 3 x 256x128, 4 x 256x256)
@@ -38,7 +41,7 @@ snapped to whole sites (0.054 um) and rows (0.27 um). The die adds 2.16 um on ev
 
 Two stacked line buffers, the 4 um gap between them and a south strip of at least 8 um need a core 180 um
 high. At 1.6:1 that is a core of 51,840 um2, so the cells and taps must come to at least 7,358 um2. The macro
-script stops with an error below that. The netlist of run S6 (commit 6603ced) has 1,016 um2 in hand.
+script stops with an error below that. The netlist of run S9 (commit 86ec2d8) has 1,027 um2 in hand.
 
 Macros
 ------
@@ -46,7 +49,7 @@ Macros
 Every macro signal pin is on the left edge of the macro (M4), so each macro is placed R0 or MY with its pins facing a
 logic channel. Macros are found by master and wrapper name, placed with ``place_macro`` and locked. Rows are cut
 2 um around each macro, and gaps under 10 um between macros, or between a macro and the core edge, get soft
-placement blockages. The positions below are those of run S6 (commit 6603ced).
+placement blockages. The positions below are those of run S9 (commit 86ec2d8), and equal those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -171,6 +174,11 @@ along each. The flow writes those
 points to
 ``build/pnr/power_sources.toml`` as ``power.sources`` for the IR analysis. The M9 straps are block pins.
 
+The macro grid keeps core vias 2 um clear of the macros' sides and 1.9 um clear above and below them. With 2 um
+all round, the lower rail of the first row above the tile buffers fell 0.01 um inside that halo, had no via to M5
+over 49 um, and dropped 2.87% at full load in run S8. Every follow-pin rail now reaches a via within 5.5 um, and
+the floorplan check fails a rail farther than 6 um from one.
+
 The flow stops when a supply pin of any instance is on no net, after the grid, the scan swap, stitching and
 detailed placement. It also stops when ``check_power_grid`` fails on VDD or VSS at those steps but stitching,
 where the cells are not yet on their rows.
@@ -180,9 +188,11 @@ Scan
 
 After the power grid every DFFHQN flop is replaced by its SDFH twin of the same drive and name, with ``SE`` on
 ``scan_en``. SDFH has only ``QN``, like DFFHQN, so the function is unchanged and each chain inverts at every
-stage. A DFFHQx4 would get an inverter to rebuild ``Q``. Every clock gate's ``SE`` is tied to ``scan_en``.
+stage. A DFFHQx4 would get an inverter to rebuild ``Q``. Every clock gate's ``SE`` is tied to ``scan_en``, and the
+buffers that the floorplan's repair had put on the synthesized net of those pins are removed (7 in run S9).
 
-After global placement the flops are stitched by location. The flops of the ``pclk`` tree come first, then
+After global placement the spare islands are placed (Spare cells), and the flops, spare flops among them, are
+stitched by location. The flops of the ``pclk`` tree come first, then
 those of the ``clk`` tree, each ordered along a serpentine of 32 horizontal bands. The order is cut into 16
 chains whose lengths differ by at most one, and ``scan_in[i]`` and ``scan_out[i]`` join chain ``i``. Where a
 chain passes from one clock tree to the other, a DLLx1 lockup latch clocked by the earlier flop's clock is put
@@ -195,9 +205,10 @@ Once the clock tree is built, each chain is stitched again in depth-first order 
 net follow the mean placement position of their flops, so the chain still crosses its region from ``scan_in`` to
 ``scan_out``. Neighbours then share their clock path, and scan paths need almost no hold buffers. The APB flops
 stay ahead of the core flops with the one lockup latch between them, and the synchronizer rule above holds for
-the new order too. Buffers that fed only the old scan inputs are removed, and so are the tree buffers that the
-tree builder gave the lockup latch at its old place when the latch was the only sink of its leaf. Run S6 (commit
-53bc69a) removes 30 buffers in all. The clock tree stage stops when any cell on a clock net drives nothing. The
+the new order too. Buffers that fed only the old scan inputs or the lockup latch's old data input are removed,
+and so are the tree buffers that the tree builder gave the lockup latch at its old place when the latch was the
+only sink of its leaf. Run S9 (commit 86ec2d8) removes 34 buffers in all. The clock tree stage stops when any cell
+on a clock net drives nothing, and the ECO when any buffer, inverter or delay cell but a spare does. The
 order after placement is in ``build/pnr/scan_chains.txt`` and the final order in
 ``build/pnr/scan_chains_tree.txt``.
 
@@ -210,10 +221,10 @@ Placement can take a flop far from the leaf that was planned for it, and the wir
 slew limit at its ``SE`` pin (five flops of ``u_axi_wr``, 30 to 43 um from their leaf, in the leakage runs V1 to
 V5). After detailed placement, every scan enable pin more than 20 um (``DOF_SCAN_ENABLE_REACH``) from its leaf
 buffer therefore moves to the nearest leaf with room (at most 28 pins), and leaves left empty are removed
-(``flow/scan_enable_regroup.tcl``). In run S6 (commit 6603ced) 2,016 pins moved and 10 leaves were removed, and
+(``flow/scan_enable_regroup.tcl``). In run S9 (commit 86ec2d8) 2,138 pins moved and 8 leaves were removed, and
 sign-off's electrical check passes.
 
-The scan figures of run S6 (commit 6603ced) are:
+The scan figures of run S9 (commit 86ec2d8) are:
 
 .. list-table::
    :header-rows: 1
@@ -221,13 +232,26 @@ The scan figures of run S6 (commit 6603ced) are:
    * - Item
      - Figure
    * - Scan flops
-     - 15,515, all flops
+     - 15,605: the 15,515 flops of the RTL and 90 spare flops
    * - Chains
-     - 11 of 970 and 5 of 969
+     - 5 of 976 and 11 of 975
    * - Lockup latches
      - 1 (chain 0, ``apb_clk`` to ``core_clk``)
    * - ``scan_en`` tree
-     - 4 levels, 678 leaves of at most 28 loads
+     - 4 levels, 687 leaves of at most 28 loads
+
+Spare cells
+-----------
+
+After global placement and before the chains are stitched, ``flow/spares.tcl`` places 90 islands of 15 spare
+cells on a 27 um triangular grid, with more islands where a row lies over 16 um from every island, such as the
+channel between the error-line SRAMs. Detailed placement legalizes them with the design, before the clock tree and
+routing. In run S9 every placed standard cell lies within 15.1 um of a spare, and the spares take 165.3 um2, 1.85%
+of the standard-cell area. Their inputs are tied to the island's tie cells and their outputs are unloaded, except
+the spare flops, which are tree sinks on the root-gated clock or a clock port and shift in the chains with D tied
+low. The flow holds every spare and the eight revision ties of ``ID`` by name through its repairs, flavour passes
+and removals, and stops when one of them is gone, changed or rewired. The mix, its reasons and the procedure of a
+metal-only fix are in the Metal-only ECO document.
 
 Flow and files
 --------------
@@ -301,7 +325,7 @@ Placed timing
 -------------
 
 Placement is timed with ideal clocks at both corners (``CORNERS = slow fast``). The figures below come from
-``flow/timing.tcl`` on the placed DEF of run S6 (commit 6603ced).
+``flow/timing.tcl`` on the placed DEF of run S9 (commit 86ec2d8).
 
 .. list-table::
    :header-rows: 1
@@ -309,19 +333,21 @@ Placement is timed with ideal clocks at both corners (``CORNERS = slow fast``). 
    * - Figure (SS, ideal clocks, func mode)
      - Placed
    * - Worst setup slack
-     - -57.6 ps
+     - -18.4 ps
    * - Total negative slack
-     - -182.3 ps
+     - -21.0 ps
    * - Worst path
-     - ``wr_bready`` output, from the ``rst_n`` input through the reset buffers
-   * - Worst register path
-     - -15.3 ps, into ``u_upsample.g_lane[1].pair_hi[18]``
+     - a scan path in placement order, into ``u_fetch.queue_c_data[898]`` (``SI``)
+   * - Worst data path
+     - -1.0 ps, into ``u_pack.update_source[1]``
 
-The placed design misses setup. The setup repair of the floorplan stage times with wire load models and moves
-most cells to RVT (33,069 as placement starts), which the placement estimate then finds too slow on the long
-paths. The clock tree stage gives every data cell its flavour again by slack before it repairs timing (see Timing
-repair). The worst register paths are the pair sums of the upsample lanes, from a partial product register
-(``part_lo``) through an OR gate and 17 full adders to the pair register.
+The placed design misses setup by a little. The setup repair of the floorplan stage times with wire load models
+and moves most cells to RVT (33,322 as placement starts), which the placement estimate then finds too slow on a
+few paths. The clock tree stage gives every data cell its flavour again by slack before it repairs timing (see
+Timing repair), and the chains are stitched again in tree order, which replaces the scan paths above. Barring RVT
+until then (``DOF_VT_EARLY_RVT = 0``) met setup at placement, but the floorplan's repair then upsized about 7,700
+cells, which cost hold buffers, area and leakage in the routed result (the record of the base of release 1.2), so
+RVT stays allowed. In release 1.1 (run S6) the placed design missed by 57.6 ps.
 
 Clock tree
 ----------
@@ -335,8 +361,8 @@ the gate enables hang on ``clk`` directly.
 The tree builder is given the clock ports, so it builds the tree behind every gate and balances the gated branches
 against the free ones. Before it runs, every clock gate but the root gate is sized for its own registers, so that
 a gate drives them without a buffer level of its own, and given the LVT flavour (``DOF_CLOCK_GATE_VT``), which
-leaks about a sixth of SLVT. In run S6 (commit 6603ced) each of the 967 unit gates has 9 to 20 registers and is
-an ICGx3.
+leaks about a sixth of SLVT. In run S9 (commit 86ec2d8) the 967 unit gates are sized and made LVT. The spare clock
+gates clock nothing and keep their size and flavour.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +381,7 @@ an ICGx3.
 The tree uses the SLVT buffers BUFx4, BUFx8 and BUFx12f. Clock nets that reach no register, gate or macro clock
 pin form the trunk and route on M6 and M7 (``MIN_CLK_ROUTING_LAYER``), and the upper levels carry the tree
 builder's non-default rule of double spacing. Leaf wires are estimated with the resistance of M5. The routed trunk
-of run S6 (commit 6603ced) has 3,602 um of wire, 83% of it on M6 and M7 and most of the rest pin access on M2 and
+of run S6 (release 1.1) has 3,602 um of wire, 83% of it on M6 and M7 and most of the rest pin access on M2 and
 M3.
 
 The SRAM clock pins are taken off the tree before it is built and hung on the register tree afterwards, because
@@ -368,36 +394,35 @@ over registers and SRAMs together, nearly reached its limit (see the last step b
 
 In shift mode one tester clock drives both ``clk`` and ``pclk``, and the port budgets count from the mean arrival
 of all registers. The APB tree comes out about 160 ps shorter than the core tree (162.9 ps at the slow corner in
-run S6, commit 6603ced), so its read data would miss output hold in shift mode. After the tree is built, BUFx2
+run S9, commit 86ec2d8), so its read data would miss output hold in shift mode. After the tree is built, BUFx2
 SLVT delay buffers go in at the ``pclk`` port one at a time until the mean insertion of the APB registers reaches
-that of the core registers at the slow corner. Run S6 takes 10 of them, which leave the core tree 5.2 ps after
+that of the core registers at the slow corner. Run S9 takes 10 of them, which leave the core tree 3.5 ps after
 the APB tree at the slow corner.
 
 Insertion and skew are measured with ``scripts/clock_tree.tcl`` at every register and SRAM clock pin, func mode,
 with the 5% derate. Routed figures use the extraction of the final report. After the tree, the wires are estimated
 from placement with a ``CLOCK_TREE_RC`` file that adds ``set_wire_rc -clock -layer M5`` to the platform's
-``setRC.tcl``, as the clock tree stage estimates its leaves. This estimate reads the insertion about 55 ps later
-than the routed tree at SS. The figures are from run S6 (commit 6603ced).
+``setRC.tcl``, as the clock tree stage estimates its leaves. In release 1.1 this estimate read the insertion about
+55 ps later than the routed tree at SS. The routed figures of the two releases are:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock, corner
-     - After the tree (M5 estimate)
-     - Routed
+     - Routed, release 1.2 (run S9)
+     - Routed, release 1.1 (run S6)
    * - ``core_clk``, SS
-     - 318.9 to 375.1 ps, skew 56.2 ps
+     - 279.0 to 318.5 ps, skew 39.4 ps
      - 262.8 to 321.5 ps, skew 58.7 ps
    * - ``core_clk``, FF
-     - 219.1 to 263.3 ps, skew 44.2 ps
+     - 184.7 to 210.4 ps, skew 25.7 ps
      - 175.2 to 210.7 ps, skew 35.4 ps
    * - ``apb_clk``, SS
-     - 313.6 to 330.1 ps, skew 16.6 ps
+     - 306.1 to 317.4 ps, skew 11.3 ps
      - 295.3 to 312.2 ps, skew 17.0 ps
 
-The limits are 350 ps of insertion and 80 ps of skew, and they are checked on the routed tree. At SS the
-registers stand at 283 to 312 ps and the SRAMs at 263 to 293 ps, but for ``u_line2`` and ``u_line3`` at 322 and
-319 ps, whose buffers hang on leaves 47 and 51 um away.
+The limits are 350 ps of insertion and 80 ps of skew, and they are checked on the routed tree. The spare flops are
+sinks of the tree like any register and are counted in these figures.
 
 Each step below was judged with the same script, on the layout of its time.
 
@@ -425,6 +450,9 @@ Each step below was judged with the same script, on the layout of its time.
    * - Clock gates in LVT, SRAM buffer back at the gates' level (release 1.1)
      - SRAM buffer one level above, skew 78 ps (leakage run V9)
      - 263 to 322 ps, skew 59 ps (run S6)
+   * - Spare flops on the tree, power grid halo mended (release 1.2)
+     - release 1.1
+     - 279 to 319 ps, skew 39 ps (run S9)
 
 Timing repair
 -------------
@@ -453,10 +481,10 @@ buffers keep the flavours that the clock tree stage gave them.
 With the chains in placement order, most hold buffers sat on the scan paths, where neighbours of a chain hang on
 different branches of the tree and the 5% derate on about 250 ps of unshared clock path takes about 25 ps of
 hold. In tree order the scan paths need few. The slower RVT cells cover much of the rest, and the shift-mode
-exception below removes the capture group. Run S6 (commit 6603ced) has 1,493 hold buffers, against 2,943 in
-release 1.0 (run S4) and 8,009 in the S2 layout (the record of runs L1 to L4). They are sorted below by the pin
-they delay (``scripts/hold_buffers.tcl``). About 600 of the data group sit before the fetch registers behind the
-AXI read data inputs (``u_fetch.beat_words``).
+exception below removes the capture group. Run S9 (commit 86ec2d8) has 1,668 hold buffers, against 1,493 in
+release 1.1 (run S6), 2,943 in release 1.0 (run S4) and 8,009 in the S2 layout (the record of runs L1 to L4). They
+are sorted below by the pin they delay (``scripts/hold_buffers.tcl``). In release 1.1 about 600 of the data group
+sat before the fetch registers behind the AXI read data inputs (``u_fetch.beat_words``).
 
 .. list-table::
    :header-rows: 1
@@ -464,23 +492,23 @@ AXI read data inputs (``u_fetch.beat_words``).
    * - Group (pin delayed)
      - Hold buffers
    * - SRAM inputs (``sram``)
-     - 443
+     - 533
    * - Scan inputs (``scan``)
-     - 79
+     - 57
    * - Configuration capture in shift mode (``capture``)
      - 0
    * - Other register data inputs (``data``)
-     - 839
+     - 793
    * - Clock gate enables (``gate``)
      - 0
    * - Output ports (``port``)
-     - 11
+     - 0
    * - Other pins (``other``)
-     - 121
+     - 285
    * - Total
-     - 1,493
+     - 1,668
 
-The flow's own slacks after each stage of run S6 (commit 6603ced) are given below, with both corners loaded.
+The flow's own slacks after each stage of run S9 (commit 86ec2d8) are given below, with both corners loaded.
 
 .. list-table::
    :header-rows: 1
@@ -491,49 +519,49 @@ The flow's own slacks after each stage of run S6 (commit 6603ced) are given belo
      - TNS
      - Utilization
    * - Clock tree and repair
-     - 7.6 ps
-     - 6.0 ps
+     - 7.3 ps
+     - 5.0 ps
      - 0
      - 53%
    * - Global route and repair
-     - 27.6 ps
-     - 9.4 ps
+     - 30.4 ps
+     - 7.5 ps
      - 0
      - 53%
    * - Detailed route, extracted
-     - 34.4 ps
-     - 5.9 ps
+     - 33.3 ps
+     - 7.6 ps
      - 0
      - 53%
    * - Timing ECO, extracted
      - 30.0 ps
-     - 9.5 ps
+     - 7.6 ps
      - 0
      - 53%
 
-The hold repairs at the clock tree stage leave setup at 7.6 ps on the placement estimate. The ECO spends the
-routed slack above its 30 ps margin on RVT cells. Sign-off's own figures for this layout are +30.6 ps of setup
-and +9.1 ps of hold. Utilization counts cells and macros over the core. The routed design has 44,438 standard
-cells without taps and fill, and 3.38% of them are SLVT, most of them clock tree buffers.
+The hold repairs at the clock tree stage leave setup at 7.3 ps on the placement estimate. The ECO spends the
+routed slack above its 30 ps margin on RVT cells. Sign-off's own figures for this layout are +33.3 ps of setup
+(func, SS) and +2.3 ps of hold (shift, SS; +7.7 ps at FF in both modes). Utilization counts cells and macros over the core. The routed design has 45,965 standard
+cells without taps and fill, 1,350 of them spares, and 3.03% of them are SLVT, most of them clock tree buffers.
 
 .. list-table::
    :header-rows: 1
 
-   * - Flavour (run S6, routed)
+   * - Flavour (run S9, routed, spares included)
      - Cells
      - Leakage at SS
    * - RVT
-     - 38,446
-     - 0.086 mW
+     - 39,086
+     - 0.087 mW
    * - LVT
-     - 4,490
-     - 0.074 mW
+     - 5,488
+     - 0.088 mW
    * - SLVT
-     - 1,502
-     - 0.269 mW
+     - 1,391
+     - 0.220 mW
 
 The APB tree is balanced at the slow corner. Its delay buffers lose more delay at the fast corner than the
-wire-laden core tree, so there the core tree ends about 19 ps after it (18.9 ps in run S6, commit 6603ced).
+wire-laden core tree, so there the core tree ends about 19 ps after it (19.2 ps in run S9, commit 86ec2d8).
 Balancing at the fast corner instead put the APB tree 25 ps late at SS, and the paths from the core into the APB
 registers then needed hold buffers (run L4). The configuration crossing (``u_cfg_sync.committed`` to
 ``cfg_pending``) needs no hold buffers in shift mode any more, because the shift constraints drop its hold check.
@@ -545,14 +573,15 @@ Routing
 -------
 
 Signals route on M2 to M7, with M1 for pin access only, and M8 and M9 carry power only. Global route ends with no
-overflow. In run S6 (commit 6603ced) its tightest place is in the line buffer channel, just beside the mouth of
+overflow. In run S6 (release 1.1) its tightest place was in the line buffer channel, just beside the mouth of
 the 4 um gap between ``u_line0`` and ``u_line2`` (96% of what detailed routing can fill), and no part of the die
-is above 100%. The routed picture shows the same: the 25 um channel between the two line buffer columns, which
-carries the wires of all four line buffers, is the densest area of the die.
+was above 100%. The congestion map of S9 was not examined again, but its routed picture shows the same: the 25 um
+channel between the two line buffer columns, which carries the wires of all four line buffers, is the densest
+area of the die.
 
 Detailed route ends with no violations. ASAP7 has no antenna rules, and ``check_antennas`` finds nothing. Filler
 and decap cells of all three flavours then fill every row, and the flow merges the GDS with KLayout. The figures
-below are those of run S6 (commit 6603ced) after the timing ECO.
+below are those of run S9 (commit 86ec2d8) after the timing ECO.
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +595,7 @@ below are those of run S6 (commit 6603ced) after the timing ECO.
    * - Antenna violations
      - 0
    * - Signal wire
-     - 446,000 um, 486,000 vias
+     - 450,000 um, 492,000 vias
 
 The clock pin is an M5 pin 0.024 um wide on an M5 track. A 0.048 um pin off the track broke the M5 width table
 and the on-track rule.
@@ -592,8 +621,9 @@ it drops the router's patches.
 The ECO reads the base run's extraction for each corner. Read once without a corner, the fast corner's hold read
 a few picoseconds better than sign-off's.
 
-In run S6 (commit 6603ced) the ECO moved 4,898 cells to RVT and met the margin after 14 rounds (38,447 RVT, 2,798
-LVT and 334 SLVT cells among those it may change), and the pass after the shift repair raised 2 more cells. No
-end needed a repair, so it put in no buffer, and the incremental routing session took the wires off 11 nets, which the
-detailed route drew again without violations. With the first pass inside the session (commit 53bc69a), the
+In run S9 (commit 86ec2d8) the ECO moved 4,542 cells to RVT and met the margin after 16 rounds (38,819 RVT, 2,703
+LVT and 355 SLVT cells among those it may change), and the pass after the shift repair raised 4 more cells. No
+end needed a repair, so it put in no buffer, and the incremental routing session took the wires off none of the 2
+nets it touched. The ECO leaves the spares and revision ties as they were, and stops if a buffer that is not a
+spare drives nothing. With the first pass inside the session (commit 53bc69a), the
 session had taken the wires off all 8,864 nets of the swapped cells.

@@ -175,12 +175,13 @@ make. With ``-j 3`` the three runs go in parallel, one thread each.
 Results
 -------
 
-Run S6 is the clean ``make signoff`` of commit 6603ced, the layout of release 1.1. The tables below come from
-its ``make power-ratio`` and from ``make power-report POWER_RUN=S6 POWER_COMMIT=6603ced`` on that layout.
+Run S9 is the clean ``make signoff`` of commit 86ec2d8, the layout of release 1.2. The tables below come from
+its ``make power-ratio`` and from ``make power-report POWER_RUN=S9 POWER_COMMIT=86ec2d8`` on that layout. The
+1,350 spare cells are in every figure.
 
 .. The power tables below are written by scripts/power_report.py; do not edit them by hand.
 
-Run S6: routed layout of commit 6603ced after the timing ECO, with its extraction, at SS (``make power-ratio``).
+Run S9: routed layout of commit 86ec2d8 after the timing ECO, with its extraction, at SS (``make power-ratio``).
 Power in mW.
 
 .. list-table::
@@ -192,32 +193,32 @@ Power in mW.
      - Idle
      - 4K60
    * - Flops
-     - 7.937
-     - 0.164
-     - 0.818
+     - 8.040
+     - 0.171
+     - 0.835
    * - Combinational cells
-     - 4.949
-     - 0.475
-     - 0.806
+     - 5.015
+     - 0.465
+     - 0.803
    * - Clock tree and gates
-     - 5.443
-     - 0.640
-     - 1.117
+     - 5.604
+     - 0.597
+     - 1.105
    * - Standard cells
-     - 18.329
-     - 1.279 (7.0%)
-     - 2.740 (14.9%)
+     - 18.660
+     - 1.233 (6.6%)
+     - 2.743 (14.7%)
    * - of which leakage
-     - 0.434
-     - 0.543
-     - 0.521
+     - 0.397
+     - 0.509
+     - 0.487
    * - SRAMs at the fixed powers (estimate)
      - 65.0
      - 65.0
      - 65.0
    * - Total (estimate)
-     - 83.33
-     - 66.28
+     - 83.66
+     - 66.23
      - 67.74
    * - SRAMs by their typical-only views (estimate)
      - 40.235
@@ -229,7 +230,7 @@ Power in mW.
      - PASS (at most 30%)
 
 
-Activity of run S6. Toggles are counted per ``core_clk`` cycle over the 17,307 flop outputs and the 2,134 clock
+Activity of run S9. Toggles are counted per ``core_clk`` cycle over the 17,397 flop outputs and the 2,003 clock
 nets (tree buffers and clock gates). A clock net that runs in every cycle has 2.
 
 .. list-table::
@@ -257,20 +258,20 @@ nets (tree buffers and clock gates). A clock net that runs in every cycle has 2.
      - 0.0%
      - 11.3%
    * - Flop output toggles per cycle
-     - 0.0781
+     - 0.0777
      - 2.9e-09
      - 0.0057
    * - Clock net toggles per cycle
-     - 0.6240
-     - 0.0323
-     - 0.0848
+     - 0.6404
+     - 0.0423
+     - 0.0974
    * - Pins annotated from the VCD
-     - 193,518 of 193,518
-     - 193,518 of 193,518
-     - 193,518 of 193,518
+     - 198,130 of 198,130
+     - 198,130 of 198,130
+     - 198,130 of 198,130
 
 
-Enable duty of each SRAM in run S6, the share of the window with ``ce_in`` high.
+Enable duty of each SRAM in run S9, the share of the window with ``ce_in`` high.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +363,7 @@ Enable duty of each SRAM in run S6, the share of the window with ``ce_in`` high.
      - 4.7%
 
 
-Drivers with no parasitics in the SPEF of run S6, by the kind of their net.
+Drivers with no parasitics in the SPEF of run S9, by the kind of their net.
 
 .. list-table::
    :header-rows: 1
@@ -370,21 +371,23 @@ Drivers with no parasitics in the SPEF of run S6, by the kind of their net.
 
    * - Net
      - Drivers
+   * - unconnected cell output
+     - 1155
    * - unconnected SRAM output
      - 232
-   * - unconnected cell output
-     - 88
    * - partly annotated
      - 0
 
 .. End of the power tables written by scripts/power_report.py
 
-All three windows annotate every pin. In idle the flops hold still and the clock nets run at about 1.6% of their
-full rate. Release 1.1 gives the data cells the slowest flavour that meets setup, so the standard-cell leakage fell
-from 1.241 to 0.434 mW at full load (S4 to S6), and the idle power from 2.305 to 1.279 mW, of which 0.543 mW is
-leakage. In S4, 0.43 mW of the idle power was in the 990 input and hold buffers of ``rd_rdata``, which follow the
-random data that the bench drives on that bus while ``rd_rvalid`` is low; that share was not measured again for
-S6.
+All three windows annotate every pin. In idle the flops hold still and the clock nets run at about 2% of their
+full rate. Release 1.1 gave the data cells the slowest flavour that meets setup, so the standard-cell leakage fell
+from 1.241 to 0.434 mW at full load (S4 to S6), and the idle power from 2.305 to 1.279 mW. Release 1.2 adds the
+spares, whose flops hang on the root-gated clock and stop with it, and a grid halo that changes the placement: full
+load rises from 18.329 to 18.660 mW, idle falls to 1.233 mW (6.6%), of which 0.509 mW is leakage, and leakage at
+full load is 0.397 mW (S9). In S4, 0.43 mW of the idle power was in the 990 input and hold buffers of
+``rd_rdata``, which follow the random data that the bench drives on that bus while ``rd_rvalid`` is low; that
+share was not measured again for S6 or S9.
 
 The fixed SRAM powers do not follow activity, so the idle and 4K60 totals overstate the SRAMs. Their typical-only
 views put them at 1.7 mW of leakage in idle.
@@ -462,21 +465,29 @@ clock power is only that of the flop clock pins and the clock gates, which makes
      - 1.279 (7.0%)
      - 2.740 (14.9%)
      - pass
+   * - S9
+     - release 1.2 layout, commit 86ec2d8, after the timing ECO, extracted SPEF, spares included
+     - 18.66
+     - 1.233 (6.6%)
+     - 2.743 (14.7%)
+     - pass
 
 P2 and R4 were made by ``make power-ratio`` with ``POWER_STAGE`` set to ``placed`` and ``final`` on the layout that
 ``make gds`` built from commit a35b92d. P1, R1 and R2 used the bench and RTL of commit c815b0e and layouts made
 from flow settings that were committed later, so those layouts are not tied to a commit. R1 to R3 took their
-activity from Verilator, and R4, S4 and S6 from the simulator's Verilator front end. On the same layout the two simulators
+activity from Verilator, and R4, S4, S6 and S9 from the simulator's Verilator front end. On the same layout the two simulators
 agree within 0.3% in every window.
 
 Drivers without parasitics
 --------------------------
 
-The timer reports drivers whose nets have no parasitics in the SPEF: 310 in R3, 311 in R4, 312 in S4 and 320 in
-S6. ``power_ratio.py`` sorts them by their net, from the netlist and the timer's clock network. S4 has 232 SRAM
-outputs, 79 cell outputs and one clock buffer, none with a load. S6 has 232 SRAM outputs and 88 cell outputs,
-among them seven repair buffers that drive nothing, and no clock buffer without a load, since the clock tree stage
-now removes and stops on those. R4 gave:
+The timer reports drivers whose nets have no parasitics in the SPEF: 310 in R3, 311 in R4, 312 in S4, 320 in S6
+and 1,387 in S9. ``power_ratio.py`` sorts them by their net, from the netlist and the timer's clock network. S4 has
+232 SRAM outputs, 79 cell outputs and one clock buffer, none with a load. S6 has 232 SRAM outputs and 88 cell
+outputs, among them seven repair buffers that drove nothing. S9 has 232 SRAM outputs and 1,155 cell outputs, 1,080
+of them the outputs of spare gates, buffers, delay cells and clock gates, which have no net until a fix uses
+them. No repair buffer drives nothing any more, since the scan swap and the stitching remove those and the ECO
+stops on any that is left. R4 gave:
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +540,7 @@ the voltage files.
 
 .. The drop tables below are written by scripts/power_report.py; do not edit them by hand.
 
-Static drop at 118.0 mW (101.7 mW of it in the SRAMs), the power of the sign-off run's workload at SS, with a 0.63
+Static drop at 118.2 mW (101.7 mW of it in the SRAMs), the power of the sign-off run's workload at SS, with a 0.63
 V supply (``build/signoff/dof/ir``). The drop is taken as linear in the current, so the 1.25 x column scales it.
 
 .. list-table::
@@ -544,31 +555,33 @@ V supply (``build/signoff/dof/ir``). The drop is taken as linear in the current,
      - At 1.25 x power
      - Limit 3% at 1.25 x
    * - VDD
-     - 9.35
-     - 1.48%
-     - (216.86, 171.45)
-     - ``clkbuf_leaf_30__08242_``
-     - 1.86%
+     - 7.05
+     - 1.12%
+     - (193.67, 161.73)
+     - ``FILLER_590_3546``
+     - 1.40%
      - PASS
    * - VSS
-     - 6.37
-     - 1.01%
-     - (191.81, 24.30)
-     - ``clkbuf_0_u_dither_u_err_line__0766_``
-     - 1.26%
+     - 6.42
+     - 1.02%
+     - (193.75, 162.00)
+     - ``clkbuf_leaf_34__08242_``
+     - 1.27%
      - PASS
 
 .. End of the drop tables written by scripts/power_report.py
 
-The figures come from the whole sign-off run of S6 on the release 1.1 layout, which took 53 minutes. Its power
-check simulates the whole workload run twice, the first time to find its window. The worst pins are the ones
-that the sign-off check names: a clock tree leaf buffer near the north edge, east of the centre, on VDD (as in S1
-and S4), and a clock buffer of the error line near the south edge on VSS.
+The figures come from the whole sign-off run of S9 on the release 1.2 layout, which took 40 minutes. Its power
+check simulates the whole workload run twice, the first time to find its window. The worst pins are near the
+north edge east of the centre, between the tile buffers, on both rails. Release 1.1 (S6) had its worst VDD pin on
+the first row above the tile buffers, whose lower rail had no via to M5 over the macros; in S8 a large clock
+buffer on that row dropped 2.87%, and the mended grid halo gives 1.12% in S9 (the record of the base of release
+1.2).
 
 .. image:: ../runs/ir_map.png
    :alt: Worst static drop per 1 um bin, VDD left and VSS right
 
-The committed map is that of run S6, drawn by ``make ir-map`` up to 9.35 mV (``build/ir/ir_map.png``).
+The committed map is that of run S9, drawn by ``make ir-map`` up to 7.05 mV (``build/ir/ir_map.png``).
 
 Run times
 ---------
