@@ -251,8 +251,98 @@ area counted as scan flops, without taps and macros.
      - 0
      - 44,438 placed
      - 8,754
+   * - B1
+     - 616c7fa
+     - ECO; revision ties, no spares
+     - +30.1 (flow)
+     - 0.0
+     - +9.1
+     - not recorded
+     - not recorded
+     - 45,161 placed
+     - 8,796
+   * - B2
+     - before a1d94fb
+     - ECO; no spares, RVT allowed early
+     - +30.0 (flow)
+     - 0.0
+     - +9.1
+     - not recorded
+     - not recorded
+     - 44,883 placed
+     - 8,781
+   * - B3
+     - before a1d94fb
+     - ECO; no spares, RVT barred early
+     - +30.0 (flow)
+     - 0.0
+     - +9.0
+     - not recorded
+     - not recorded
+     - 45,177 placed
+     - 8,826
+   * - B4
+     - db84e6a (variant)
+     - ECO; spares, RVT allowed early
+     - +30.0 (flow)
+     - 0.0
+     - +4.1
+     - not recorded
+     - not recorded
+     - 45,857 placed
+     - 8,948
+   * - B5
+     - db84e6a
+     - ECO; spares, RVT barred early
+     - +30.1 (flow)
+     - 0.0
+     - +10.6
+     - not recorded
+     - not recorded
+     - 46,725 placed
+     - 8,996
+   * - B6
+     - f10a375
+     - ECO; development build of the base
+     - +30.0 (flow), +34.3 (sign-off)
+     - 0.0
+     - +7.5 (sign-off)
+     - not recorded
+     - not recorded
+     - 45,988 placed
+     - 8,960
+   * - S8
+     - f10a375
+     - clean ``make signoff``, FAIL (ir)
+     - +34.3
+     - 0.0
+     - +7.5
+     - 0
+     - 0
+     - 45,988 placed
+     - 8,960
+   * - S9
+     - 86ec2d8
+     - clean ``make signoff``, PASS, own checks 11 of 11
+     - +33.3
+     - 0.0
+     - +2.3
+     - 0
+     - 0
+     - 45,965 placed
+     - 8,934
+   * - E1
+     - fcd49f6 on the S9 layout
+     - metal-only ECO trial, sign-off of its own configuration
+     - +30.0 (flow)
+     - 0.0
+     - +1.9 (flow)
+     - not recorded
+     - 0
+     - 45,965 placed, 18 spares used
+     - 8,934
 
-From R8 on, the figures are routed and extracted, and S1 to S7 are sign-off's own, with the placed cell area
+From R8 on, the figures are routed and extracted, and S1 to S9 are sign-off's own, with the placed cell area
 that sign-off reports. V1 to V13 give sign-off's slack where ``signoff run --only slack,electrical`` ran on them
 and the flow's last extracted slack otherwise, with the placed standard cells and their area from
 ``make layout-figures``.
@@ -269,3 +359,6 @@ Records
 - L1 to L4: hold buffers at their cause (``hold.rst``).
 - V1 to V13: threshold voltage by slack, clock gate flavour, scan enable slew and hold buffers of release 1.1
   (``leakage.rst``).
+- B1 to B6: the base of release 1.2, with its spare islands, revision ties and trials (``spares.rst``).
+- S8 to S10: the clean runs and the release run of 1.2 (``signoff.rst``).
+- E1: the metal-only ECO trial on the layout of release 1.2 (``eco_trial.rst``).

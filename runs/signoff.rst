@@ -422,3 +422,96 @@ do). It ran for 50 minutes and ended in::
     SIGNOFF PASS dof: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Nothing is pending, so release 1.1 is commit 7953288 with the layout of S6.
+
+S8: the first clean make signoff of release 1.2
+-----------------------------------------------
+
+S8 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit f10a375, the base with the spare islands
+and the revision ties. Every own check and every sign-off check passed but the drop::
+
+    FAIL  ir           1 of 2 items passed, 2362 s
+            fail drop/VDD: 2.8713 % (at most 2.4), 18.1 mV at clkbuf_5_5__f__08242_ (171.126, 171.45)
+    SIGNOFF FAIL dof (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The rail at y = 171.45 um had no via to M5 over the tile buffers, because it lay 0.01 um inside the macro grid's
+halo (the record of the base of release 1.2). Commit 86ec2d8 narrows that halo above and below the macros to
+1.9 um.
+
+S9: the clean make signoff of release 1.2
+-----------------------------------------
+
+S9 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 86ec2d8 beside the locked limits, with
+``build/`` linked to an empty folder. It rebuilt the layout, ran the own checks (10 minutes) and the whole sign-off
+run (40 minutes, twelve threads), 53 minutes in all, and ended in::
+
+    SIGNOFF PASS dof: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with every own check passing, the spare check among them::
+
+    check          figure                                                   limit                                  verdict
+    slvt_share     3.03%                                                    32%                                    PASS
+    clock_gating   99.11%                                                   95%                                    PASS
+    four_state     3000 clk and 300 pclk cycles, no unknown control output  no control output unknown after reset  PASS
+    scan_shift     15605 flops in 16 chains                                 16 chains shift clean                  PASS
+    clock_tree_ss  279.0 to 318.5 ps, skew 39.4 ps                          insertion <= 350 ps, skew <= 80 ps     PASS
+    clock_tree_ff  184.7 to 210.4 ps, skew 25.7 ps                          insertion <= 350 ps, skew <= 80 ps     PASS
+    power_idle     6.6% (1.233 of 18.660 mW), no SRAM enable                15% of full load, no SRAM enable       PASS
+    power_4k60     14.7% (2.743 of 18.660 mW)                               30% of full load                       PASS
+    ir_map         1.12% on VDD at full load, 1.40% at 1.25 x               3% at 1.25 x full load                 PASS
+    floorplan      15605 scan flops                                         no fault                               PASS
+    spare_cells    worst distance 15.1 um and spare area 1.85%              20 um and 1% to 3%                     PASS
+    own checks: 11 of 11 passed
+
+The floorplan check of S9 is that of commit 86ec2d8; the rail check that commit 0883037 added to it passes on the
+placed design of the same layout, built again from 86ec2d8 (every rail within 5.5 um of a via). The final DEF of
+that build equals S9's. ``runs/signoff.csv`` now holds the figures that S9 recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S6 (release 1.1)
+     - S9 (release 1.2)
+   * - Setup slack, func, SS
+     - +30.6 ps
+     - +33.3 ps
+   * - Hold slack, func and shift, FF
+     - +9.1 ps, +9.1 ps
+     - +7.7 ps, +7.7 ps
+   * - Hold slack, func and shift, SS
+     - +31.3 ps, +21.0 ps
+     - +22.8 ps, +2.3 ps
+   * - Clock latency, skew
+     - 285 ps, 37 ps
+     - 289 ps, 45 ps
+   * - Clock-pin slew at TT
+     - 26.8 ps
+     - 31.9 ps
+   * - Port skew
+     - 17 ps
+     - 19 ps
+   * - Power at the workload, SS
+     - 118.0 mW (macros 101.7 mW)
+     - 118.2 mW (macros 101.7 mW)
+   * - Static drop, VDD and VSS
+     - 1.48%, 1.01%
+     - 1.12%, 1.02%
+   * - Placed cells, utilization
+     - 44,438, 53.1%
+     - 45,965, 53.4%
+   * - Standard-cell area
+     - 8,754 um2
+     - 8,934 um2
+   * - Wire length
+     - 446 mm
+     - 450 mm
+   * - Timing exceptions, excepted endpoints
+     - 10, 914
+     - 10, 914
+   * - Mutants
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+The worst hold is now a shift-mode path at SS (+2.3 ps), where release 1.1 had +21.0 ps. The flow's own
+extraction read it at +2.0 ps, and the ECO repairs only the ends that miss, so it stands; it meets the limit of 0.
+The worst drop is now between the tile buffers near the north edge on both rails.
