@@ -1,0 +1,168 @@
+Metal-only ECO trial
+====================
+
+Run E1 is the trial of the metal-only ECO stage on the layout of release 1.2 (run S9, commit 86ec2d8), with the
+stage of commit fcd49f6 (``make metal-eco ECO=trial``). The trial change (``eco/trial/rtl.patch``) adds bit 3 of
+``ERROR``, a sticky flag of APB transfers that end with an error (write 1 to clear), and moves the revision from
+0x01 to 0x02. It needs a new register, its set and clear logic, a new term in the read data of bit 3, and two
+re-tied revision bits. It is not part of any release.
+
+Change found and mapped
+-----------------------
+
+The new netlist (37,943 cells) was simulated against the base's with 4,096 patterns and every pair of points then
+proved. 17,889 of 17,890 register, output and macro points were proved equal. ``u_regs.prdata_q[3]`` agreed in
+simulation, since the new term needs the new register set and an ERROR read in one pattern, and was not proved
+equal, so it was patched. ``u_regs.slverr_seen`` is new, and the revision ties of bits 0 and 1 changed level.
+ABC solved the patch over 9 base nets as 12 gates in 2 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Spare kind
+     - Used
+     - Instances
+   * - SDFHx1 (the new register)
+     - 1
+     - ``spare_034_flop``, which already sat on the ``pclk`` leaf ``clknet_leaf_9_pclk`` and so kept its clock
+   * - AOI22x1
+     - 3
+     - ``spare_034_aoi22``, ``spare_035_aoi22``, ``spare_045_aoi22`` (two of them as NOR2, inputs paired)
+   * - OAI22x1
+     - 2
+     - ``spare_034_oai22``, ``spare_035_oai22`` (as NAND2)
+   * - NAND2x1, NOR2x1
+     - 3, 3
+     - islands 023, 034, 035 and 045
+   * - XOR2x1
+     - 1
+     - ``spare_034_xor2``, as an inverter with one input tied high
+   * - INVx1, INVx3
+     - 3, 1
+     - islands 023, 034 and 035
+   * - BUFx2
+     - 1
+     - ``spare_034_buf2``, added by the second round in front of two loads of ``_08379_``
+   * - TIELOx1, TIEHIx1
+     - re-tie
+     - bit 0 of the revision to ``spare_034_tielo``, bit 1 to ``spare_034_tiehi``
+
+The first round applied 57 edits and made 16 nets. Its timing found no new setup or hold miss, but 5 pins over
+the slew limit, on the net ``_08379_``, which the patch had lengthened to islands 034 and 035. The second round put
+``spare_034_buf2`` in front of those two loads and left nothing to mend.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup before (ps)
+     - Setup after (ps)
+     - Hold before (ps)
+     - Hold after (ps)
+   * - func, SS
+     - 30.0
+     - 30.0
+     - 22.4
+     - 22.4
+   * - func, FF
+     - 190.4
+     - 190.4
+     - 7.6
+     - 7.6
+   * - shift, SS
+     - 4,732.8
+     - 4,732.1
+     - 2.0
+     - 1.9
+   * - shift, FF
+     - 4,866.9
+     - 4,866.5
+     - 7.6
+     - 7.6
+
+These are the stage's own figures on its extraction; shift mode is timed there with the case analysis on
+``scan_en`` removed, as the flow's shift hold repair does. 36 nets were routed again in the two rounds: 19 base
+nets and 17 new ones. All 155,781 cells of the base, fill included, kept their masters and places, and the router
+and antenna check left no violation. The stage took 5.0 minutes from ``make metal-eco`` to its report, whose final
+check found the routed netlist equal to the new netlist at all 17,891 points. The directed bench
+(``make eco-trial-test``) passes on the routed netlist of the trial, with ID reading 0x444F4602.
+
+Sign-off
+--------
+
+``signoff run signoff/dof_trial.toml --only ... -j 4 --out build/signoff/trial`` ran the logic, layout, decks and
+timing checks below on E1. The function group was left out, because the bench tests the released function (its
+``regs`` run reads ``ID`` as 0x444F4601), and so were power and drop, which need that bench's workload. The
+directed bench above stands in for the function group.
+
+It ran for 24 minutes beside the release run and ended::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 44 s
+    PASS  structure    7 of 7 items passed, 53 s
+    PASS  grid         7 of 7 items passed, 78 s
+    PASS  frozen       4 of 4 items passed, 123 s
+    PASS  crossings    6 of 6 items passed, 222 s
+    PASS  lvs          7 of 7 items passed, 239 s
+    PASS  parasitics   3 of 3 items passed, 353 s
+    PASS  electrical   13 of 13 items passed, 353 s
+    PASS  slack        36 of 36 items passed, 356 s
+    PASS  corners      11 of 11 items passed, 356 s
+    PASS  macros       15 of 15 items passed, 426 s
+    PASS  equiv        6 of 6 items passed, 470 s
+    PASS  exceptions   3 of 3 items passed, 756 s
+    PASS  constrained  19 of 19 items passed, 756 s
+    PASS  clocks       13 of 13 items passed, 757 s
+    PASS  sdc          23 of 23 items passed, 757 s
+    PASS  routing      5 of 5 items passed, 771 s
+    PASS  rtl          7 of 7 items passed, 941 s
+    PASS  drc          3 of 3 items passed, 1423 s
+    SIGNOFF PARTIAL dof-trial (not signed off): 19 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, size, power, ir, rebuilt, levels, goals, faults, record
+
+Frozen reports 0 cells added, removed, resized or moved and 36 nets rerouted. Sign-off's slacks on the trial equal
+those of the release layout (S9) but for hold in shift mode at SS, where the worst path reads +2.1 ps against
++2.3 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, S9 (ps)
+     - Setup, E1 (ps)
+     - Hold, S9 (ps)
+     - Hold, E1 (ps)
+   * - func, SS
+     - +33.3
+     - +33.3
+     - +22.8
+     - +22.8
+   * - func, FF
+     - +190.7
+     - +190.3
+     - +7.7
+     - +7.7
+   * - shift, SS
+     - +4,733.8
+     - +4,733.5
+     - +2.3
+     - +2.1
+   * - shift, FF
+     - +4,866.7
+     - +4,866.6
+     - +7.7
+     - +7.7
+
+DRC ran on the command's own 114 windows of 570, as for the release. The trial's power and drop were not run.
+
+What was not exercised
+----------------------
+
+The trial used no spare delay cell, since no path missed hold, and no spare clock gate. Patches onto an output
+port or a macro pin and a new register behind an existing clock gate are written in the stage but were not run.
+Before the final base, the stage was run on two earlier layouts of the release work (commit f10a375 and a
+development build before it). On the earlier one, a version of the stage without the slew round failed sign-off's
+electrical check on five pins of ``_08379_``, and the slew round was added for that.
