@@ -156,7 +156,9 @@ those of the release layout (S9) but for hold in shift mode at SS, where the wor
      - +7.7
      - +7.7
 
-DRC ran on the command's own 114 windows of 570, as for the release. The trial's power and drop were not run.
+The kit's deck ran on the command's own 114 windows of 570, as for the release, and the windows were not compared
+with the places of the change; the routing check, which applies the technology LEF's rules to the whole layout,
+found no violation. The trial's power and drop were not run.
 
 What was not exercised
 ----------------------
