@@ -331,6 +331,16 @@ area counted as scan flops, without taps and macros.
      - 0
      - 45,965 placed
      - 8,934
+   * - S10
+     - aa9f481
+     - release run on the S9 layout, PASS
+     - +33.3
+     - 0.0
+     - +2.3
+     - 0
+     - 0
+     - 45,965 placed
+     - 8,934
    * - E1
      - fcd49f6 on the S9 layout
      - metal-only ECO trial, sign-off of its own configuration
@@ -342,7 +352,7 @@ area counted as scan flops, without taps and macros.
      - 45,965 placed, 18 spares used
      - 8,934
 
-From R8 on, the figures are routed and extracted, and S1 to S9 are sign-off's own, with the placed cell area
+From R8 on, the figures are routed and extracted, and S1 to S10 are sign-off's own, with the placed cell area
 that sign-off reports. V1 to V13 give sign-off's slack where ``signoff run --only slack,electrical`` ran on them
 and the flow's last extracted slack otherwise, with the placed standard cells and their area from
 ``make layout-figures``.

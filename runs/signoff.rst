@@ -515,3 +515,23 @@ that build equals S9's. ``runs/signoff.csv`` now holds the figures that S9 recor
 The worst hold is now a shift-mode path at SS (+2.3 ps), where release 1.1 had +21.0 ps. The flow's own
 extraction read it at +2.0 ps, and the ECO repairs only the ends that miss, so it stands; it meets the limit of 0.
 The worst drop is now between the tile buffers near the north edge on both rails.
+
+Hand-off of release 1.2
+-----------------------
+
+``make handoff`` in the S9 clone wrote and checked every view of the S9 layout in 5 minutes 37 seconds, the spare
+inventory (``dof_spares.txt``) among them. The stand-alone SDC of each mode, timed on the hand-off netlist, SPEF and
+Liberty in a session of its own, gives the same worst slacks as sign-off at SS and FF in both modes (difference
+0.000 ps), and the fast Liberty model is faster than the slow one at every output.
+
+S10: the release run of 1.2
+---------------------------
+
+S10 is ``signoff run signoff/dof.toml --release -j 12 --out /var/cache/dof-s10/out`` in the S9 clone, after it took
+commit aa9f481 with the figures that S9 recorded, on the layout that S9 built. It ran for 46 minutes, beside the
+trial's sign-off run for part of that time, and ended in::
+
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS dof: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Nothing is pending, so release 1.2 is commit aa9f481 with the layout of S9.
