@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from check_floorplan import read_lef as read_lef_pins
+
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 REVISION_TIE = re.compile(r"^u_regs\.g_revision\\?\[([0-7])\\?\]\.g_tie\.u_tie$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -40,33 +42,15 @@ def fault(message):
 
 
 def read_lef(paths):
-    """Size and output pins of every master."""
+    """Size and signal pins of every master, by direction."""
     masters = {}
-    for path in paths:
-        name = pin = None
-        for line in open(path):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "outputs": set(), "inputs": set()}
-            elif name is None:
-                continue
-            elif words[0] == "SIZE":
-                masters[name]["size"] = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN":
-                pin = words[1]
-            elif words[0] == "DIRECTION" and pin is not None:
-                masters[name]["outputs" if words[1] == "OUTPUT" else "inputs"].add(pin)
-            elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
-                masters[name]["inputs"].discard(pin)
-                masters[name]["outputs"].discard(pin)
-            elif words[0] == "END" and len(words) > 1:
-                if words[1] == pin:
-                    pin = None
-                elif words[1] == name:
-                    name = pin = None
+    for name, master in read_lef_pins(paths).items():
+        signals = {pin: info for pin, info in master["pins"].items() if info["use"] not in ("POWER", "GROUND")}
+        masters[name] = {
+            "size": master["size"],
+            "outputs": {pin for pin, info in signals.items() if info["direction"] == "OUTPUT"},
+            "inputs": {pin for pin, info in signals.items() if info["direction"] != "OUTPUT"},
+        }
     return masters
 
 
