@@ -5,13 +5,36 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := ci
 
-BUILD := build
+# Speed grade: base (1.1 GHz) or 1g2 (1.2 GHz). Each grade has its sign-off configuration, whose grade file is the
+# one place of the core clock period, and its own build folder, so that both grades can be laid out side by side.
+GRADE ?= base
+GRADES := base 1g2
+ifeq ($(filter $(GRADE),$(GRADES)),)
+  $(error GRADE is '$(GRADE)', not one of $(GRADES))
+endif
+ifeq ($(GRADE),base)
+  BUILD := build
+  CONFIG := signoff/dof.toml
+  GRADE_DESIGN := design.json
+else
+  BUILD := build/$(GRADE)
+  CONFIG := signoff/dof_$(GRADE).toml
+  GRADE_DESIGN := designs/dof_$(GRADE).json
+endif
+CONFIG_NAME := $(basename $(notdir $(CONFIG)))
+GRADE_FILE := signoff/grade_$(GRADE).toml
+export DOF_CORE_PERIOD_PS := $(shell python3 scripts/grade.py period $(CONFIG))
+ifeq ($(DOF_CORE_PERIOD_PS),)
+  $(error no core period for grade $(GRADE) in $(CONFIG))
+endif
+# The folder of this grade's whole sign-off run
+SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG_NAME)
+
 THREADS := 4
 SIGNOFF_THREADS := 12
 MACROS := fakeram_256x64 fakeram_256x128 fakeram7_256x256
 FUNC_SDC := constraints/dof_func.sdc
 SHIFT_SDC := constraints/dof_shift.sdc
-CONFIG := signoff/dof.toml
 
 # Sources in the order of design.json. Units that are not written yet can be stood in for by modules of the
 # same name in the folder STANDINS, whose other files are read first.
@@ -44,7 +67,7 @@ stamp = $(shell mkdir -p $(STAMPS) && sum=$$( (echo $2; cat $2 2>/dev/null) | sh
 
 # Inputs of each layout stage. Every stage reads the settings, the common procedures and both modes' constraints;
 # a change to a stage's own hooks redoes that stage and the ones after it.
-FLOW_COMMON := flow/config.mk flow/vt.mk flow/util.tcl flow/set_rc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(TOOL_FILES)
+FLOW_COMMON := flow/config.mk flow/vt.mk flow/util.tcl flow/set_rc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_FILE) $(TOOL_FILES)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/stage_floorplan.tcl flow/macro_place.tcl \
   flow/stage_macro_place.tcl flow/pdn.tcl flow/stage_pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/io_pins.tcl flow/stage_io_pins.tcl flow/pre_global_place.tcl flow/pre_resize.tcl flow/root_gate.tcl \
@@ -58,7 +81,7 @@ ECO_INPUTS := $(FLOW_COMMON) flow/eco.tcl flow/vt.tcl
 
 # Synthesis
 synth: $(NETLIST)
-$(NETLIST): $(call stamp,synth,$(SYNTH_SOURCES) $(FUNC_SDC) $(TOOL_FILES) flow/vt.mk)
+$(NETLIST): $(call stamp,synth,$(SYNTH_SOURCES) $(FUNC_SDC) $(GRADE_FILE) $(TOOL_FILES) flow/vt.mk)
 	@echo "synthesis of $(words $(SYNTH_SOURCES)) sources"
 	$(run_synthesis)
 
@@ -140,7 +163,7 @@ signoff: $(NETLIST) $(ECO_DONE)
 	rm -rf $(OWN_RESULTS)
 	status=0; \
 	TIMEFORMAT="own checks %0R s"; time $(SUBMAKE) own-checks || status=1; \
-	TIMEFORMAT="sign-off run %0R s"; time signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	TIMEFORMAT="sign-off run %0R s"; time signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -45 $(BUILD)/signoff.log; \
 	$(SUBMAKE) ir-map || status=1; \
@@ -187,7 +210,12 @@ $(BUILD)/spares.png: $(ECO_DONE) flow/image.tcl flow/read_views.tcl scripts/spar
 	python3 scripts/spare_picture_def.py $(FINAL_DEF) $(BUILD)/spares.def
 	QT_QPA_PLATFORM=offscreen DOF_DEF=$(BUILD)/spares.def DOF_IMAGE=$@ openroad -no_init -exit flow/image.tcl
 
-ci: equiv check-floorplan early check-vt check-gating xcheck bench eco-trial-test-rtl eco-trial-test-base
+# The grades' periods and design descriptions agree with their grade files
+.PHONY: check-grades
+check-grades:
+	python3 scripts/grade.py check signoff/dof.toml $(foreach grade,$(filter-out base,$(GRADES)),signoff/dof_$(grade).toml)
+
+ci: check-grades equiv check-floorplan early check-vt check-gating xcheck bench eco-trial-test-rtl eco-trial-test-base
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -1,7 +1,10 @@
 # Concarneau-DOF functional mode
 
 # Clocks
-create_clock -name core_clk -period 909 [get_ports clk]
+# The core clock period in ps is the speed grade's, from the one place that the grade's sign-off configuration
+# gives it: the build exports it to every tool, and sign-off passes it as a variable of this mode
+set core_period $::env(DOF_CORE_PERIOD_PS)
+create_clock -name core_clk -period $core_period [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -61,7 +64,8 @@ set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports
-# The chains are stitched after placement. The ports are idle in this mode and timed at half a core period.
+# The chains are stitched after placement. The ports are idle in this mode and keep the frame handshake's budget
+# of 455 ps in both speed grades.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$core_outside -max 455 $scan_inputs
@@ -79,16 +83,16 @@ set_input_delay {*}$apb_outside -max 100 [get_ports presetn]
 set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
 # Into the synchronizers the resets are asynchronous, so they are bounded to one core period instead of timed to
 # a clock edge
-set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n presetn}] -to [get_cells {u_rst_core.stage1* u_rst_apb.stage1*}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n presetn}] -to [get_cells {u_rst_core.stage1* u_rst_apb.stage1*}]
 # The synchronizers absorb any hold violation of an asynchronous edge
 set_false_path -hold -from [get_ports {rst_n presetn}] -to [get_cells {u_rst_core.stage1* u_rst_apb.stage1*}]
 
 # Clock domain crossings
 # core_clk and apb_clk are asynchronous. The committed configuration, the commit request and acknowledge and the
 # status bits cross through synchronizers or under a synchronized qualifier, and must arrive within one core period.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Same bound for the acknowledge and status bits into the APB domain
-set_max_delay -ignore_clock_latency 909 -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # The synchronizers absorb any hold violation between the asynchronous clocks
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Same for the reverse direction

@@ -1,12 +1,4 @@
-# Concarneau-DOF sign-off settings shared by the release layout and its metal-only ECOs
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dof_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dof_shift.sdc"]
+# Concarneau-DOF sign-off settings shared by both speed grades and their metal-only ECOs
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,6 +1,6 @@
-# Concarneau-DOF sign-off of the metal ECO trial
+# Concarneau-DOF sign-off of the metal ECO trial on the base grade
 
-include = ["signoff/dof.limits.toml", "signoff/dof_shared.toml"]
+include = ["signoff/dof.limits.toml", "signoff/dof_shared.toml", "signoff/grade_base.toml"]
 name = "dof-trial"
 design = "$build/eco/trial/design.json"
 

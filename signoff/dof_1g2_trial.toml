@@ -1,0 +1,20 @@
+# Concarneau-DOF sign-off of the metal ECO trial on the 1.2 GHz grade
+
+include = ["signoff/dof_1g2.limits.toml", "signoff/dof_shared.toml", "signoff/grade_1g2.toml"]
+name = "dof_1g2-trial"
+design = "$build/eco/trial/design.json"
+
+# Build folder of the base layout and the ECO, changed with -D build=FOLDER
+[vars]
+build = "build/1g2"
+
+[files]
+synth = "$build/eco/trial/synth/dof.v"
+def = "$build/eco/trial/dof.def"
+gds = "$build/eco/trial/dof.gds"
+
+# Only metal may change, so every base cell, fill included, stays where the released layout has it
+[frozen]
+start = "$build/pnr/final.def"
+keep = ["base_layers", "ports", "pins", "outline"]
+reason = "a metal-only change re-wires spare cells and re-ties revision bits, and leaves the base layers alone"
