@@ -12,7 +12,7 @@ HANDOFF_CORNERS := SS FF
 HANDOFF_SDC_func := $(FUNC_SDC)
 HANDOFF_SDC_shift := $(SHIFT_SDC)
 handoff_name = $(if $(filter SS,$1),slow,fast)
-SIGNOFF_REPORT ?= $(BUILD)/signoff/dof/report.json
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 HANDOFF_TOLERANCE_PS ?= 2
 HANDOFF_JOBS ?= $(THREADS)
 # Named through a variable, so that make -n prints the recipe of handoff instead of running the second make

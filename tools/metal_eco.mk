@@ -34,12 +34,12 @@ metal-eco-synth: $(METAL_NETLIST)
 metal-eco-diff: $(METAL_DIR)/diff/patch.json
 
 # Sources and design description of the change
-$(METAL_DIR)/design.json: $(METAL_PATCH) $(METAL_PATCHED) design.json scripts/eco_design.py
+$(METAL_DIR)/design.json: $(METAL_PATCH) $(METAL_PATCHED) $(GRADE_DESIGN) scripts/eco_design.py
 	@[ -n "$(METAL_PATCHED)" ] || { echo "eco: eco/$(ECO)/rtl.patch is missing or changes no file"; exit 1; }
 	rm -rf $(METAL_DIR)/rtl && mkdir -p $(METAL_DIR)
 	cp --parents $(METAL_PATCHED) $(METAL_DIR)/
 	patch -s -d $(METAL_DIR) -p1 --no-backup-if-mismatch < $(METAL_PATCH)
-	python3 scripts/eco_design.py design.json $(METAL_SOURCES) --out $@
+	python3 scripts/eco_design.py $(GRADE_DESIGN) $(METAL_SOURCES) --out $@
 
 # Synthesis of the changed RTL by the design's own script
 $(METAL_NETLIST): SYNTH_DIR = $(METAL_DIR)/synth

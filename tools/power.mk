@@ -110,7 +110,7 @@ power-ratio: $(POWER_DIR)/power_ratio.log
 	@grep -q '^power_ratio: PASS' $<
 
 # Worst drop per rail at full load and at 1.25 times that power, from the voltage files of the sign-off run
-SIGNOFF_RUN_DIR := $(BUILD)/signoff/dof
+SIGNOFF_RUN_DIR := $(SIGNOFF_OUT)
 IR_FILES := $(SIGNOFF_RUN_DIR)/ir/VDD.voltage.csv $(SIGNOFF_RUN_DIR)/ir/VSS.voltage.csv
 IR_DIR := $(BUILD)/ir
 $(IR_FILES):
