@@ -110,6 +110,31 @@ $(LAYOUT_DIR)/dof_stitched.v: $(PLACED_DEF) scripts/def_netlist.tcl
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --start $(LAYOUT_DIR)/def/5_pins.def
 
+# Abstracts of the two grades, which the SoC takes in the same place. Each LEF comes from its own grade's
+# handoff and is not made here. It holds every M8 and M9 strap of VDD and VSS as pin shapes, so no DEF is read.
+.PHONY: check-abstracts abstracts-broken
+ABSTRACT_LEF ?= build/handoff/$(HANDOFF_TOP).lef
+ABSTRACT_LEF_1G2 ?= build/1g2/handoff/$(HANDOFF_TOP).lef
+check-abstracts:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/compare_abstracts.py $(ABSTRACT_LEF) $(ABSTRACT_LEF_1G2) | tee $(CHECKS_DIR)/compare_abstracts.log
+
+# The same check on a copy of the base abstract with one signal pin moved along its edge, which must fail
+ABSTRACT_BROKEN_DIR := $(CHECKS_DIR)/abstracts_broken
+ABSTRACT_BROKEN_PIN ?= apb_paddr[0]
+ABSTRACT_BROKEN_SHIFT_UM ?= 0.216
+abstracts-broken:
+	@mkdir -p $(ABSTRACT_BROKEN_DIR)
+	awk -v pin='$(ABSTRACT_BROKEN_PIN)' -v shift=$(ABSTRACT_BROKEN_SHIFT_UM) -v CONVFMT=%.3f \
+	  '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+	  inside && $$1 == "RECT" { $$2 += shift; $$4 += shift; inside = 0; moved = 1 } \
+	  { print } END { exit !moved }' $(ABSTRACT_LEF) > $(ABSTRACT_BROKEN_DIR)/$(HANDOFF_TOP).lef
+	python3 scripts/compare_abstracts.py $(ABSTRACT_LEF) $(ABSTRACT_BROKEN_DIR)/$(HANDOFF_TOP).lef \
+	  > $(ABSTRACT_BROKEN_DIR)/compare_abstracts.log; status=$$?; cat $(ABSTRACT_BROKEN_DIR)/compare_abstracts.log; \
+	  if [ $$status -eq 1 ] && grep -qF 'FAIL pin $(ABSTRACT_BROKEN_PIN) on ' $(ABSTRACT_BROKEN_DIR)/compare_abstracts.log; then \
+	    echo "abstracts-broken: PASS, the check failed on $(ABSTRACT_BROKEN_PIN) moved by $(ABSTRACT_BROKEN_SHIFT_UM) um"; \
+	  else echo "abstracts-broken: FAIL, the check did not fail on the moved pin"; exit 1; fi
+
 # Clock tree, routing, GDS and the timing ECO
 CTS_DEF := $(LAYOUT_DIR)/def/9_cts.def
 ROUTED_DEF := $(LAYOUT_DIR)/def/11_route.def
