@@ -67,7 +67,7 @@ stamp = $(shell mkdir -p $(STAMPS) && sum=$$( (echo $2; cat $2 2>/dev/null) | sh
 
 # Inputs of each layout stage. Every stage reads the settings, the common procedures and both modes' constraints;
 # a change to a stage's own hooks redoes that stage and the ones after it.
-FLOW_COMMON := flow/config.mk flow/vt.mk flow/util.tcl flow/set_rc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_FILE) $(TOOL_FILES)
+FLOW_COMMON := flow/config.mk flow/vt.mk flow/flavours.tsv flow/util.tcl flow/set_rc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_FILE) $(TOOL_FILES)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/stage_floorplan.tcl flow/macro_place.tcl \
   flow/stage_macro_place.tcl flow/pdn.tcl flow/stage_pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/io_pins.tcl flow/stage_io_pins.tcl flow/pre_global_place.tcl flow/pre_resize.tcl flow/root_gate.tcl \

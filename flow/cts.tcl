@@ -10,20 +10,20 @@ set_wire_rc -clock -layer M5
 # buffer level of its own. The gates take the flavour DOF_CLOCK_GATE_VT. LVT leaks a sixth of SLVT; RVT would
 # leak less again, but its slower gates made the gated registers up to 95 ps later than the SRAMs, which are fed
 # from the gates' level of the tree. Spare gates, which clock nothing, keep their size and flavour.
-set gate_tag [string map {VT ""} $::env(DOF_CLOCK_GATE_VT)]
+set gate_tag [dof_vt_tag_of $::env(DOF_CLOCK_GATE_VT)]
 set sized 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regexp {^ICGx[0-9]+_ASAP7_75t_(L|R|SL)$} $name] || [dof_is_held $inst]} {
+  if {[dof_vt_tag $name] eq "" || ![regexp {^ICGx[0-9]+$} [dof_vt_base $name]] || [dof_is_held $inst]} {
     continue
   }
   if {[$inst getName] == "u_cg_root.u_icg"} {
-    $inst swapMaster [dof_find_master ICGx2_ASAP7_75t_SL]
+    $inst swapMaster [dof_find_master [dof_vt_name ICGx2 [dof_vt_tag_of SLVT]]]
     continue
   }
   set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
   set drive [expr {$loads <= 8 ? 2 : $loads <= 20 ? 3 : $loads <= 32 ? 4 : 5}]
-  $inst swapMaster [dof_find_master ICGx${drive}_ASAP7_75t_$gate_tag]
+  $inst swapMaster [dof_find_master [dof_vt_name ICGx$drive $gate_tag]]
   incr sized
 }
 puts "dof: $sized clock gates moved to $::env(DOF_CLOCK_GATE_VT) and sized"

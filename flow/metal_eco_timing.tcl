@@ -12,23 +12,13 @@ proc dof_eco_worst {kind corner} {
   return $worst
 }
 
-# Read the constraints of a mode. Shift mode is read without its case analysis on scan_en, as the flow's own
-# shift hold repair does, because the timer passes no clock edge through a clock gate whose test enable is held
-# at 1 and would leave every gated register untimed.
+# Read the constraints of a mode
 proc dof_eco_mode {mode} {
   set ::clock_tree_built 1
   if {$mode eq "func"} {
     read_sdc $::env(DOF_SDC)
   } else {
-    set source [open $::env(DOF_SHIFT_SDC)]
-    set text [read $source]
-    close $source
-    regsub -all -line {^\s*set_case_analysis\s+1\s+\[get_ports scan_en\].*$} $text "" text
-    set free_sdc $::env(OBJECTS_DIR)/metal_eco_shift.sdc
-    set copy [open $free_sdc w]
-    puts -nonewline $copy $text
-    close $copy
-    read_sdc $free_sdc
+    dof_read_shift_sdc $::env(OBJECTS_DIR)/metal_eco_shift.sdc
   }
   set_propagated_clock [all_clocks]
 }

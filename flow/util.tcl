@@ -16,22 +16,41 @@ proc dof_write_stage {stage} {
   puts "dof: wrote $folder/$stage.def"
 }
 
-# Return the scan twin of a flop master, or an empty string for other cells.
-# DFFHQx4 has Q where its twin has QN, so its swap adds an inverter.
-proc dof_scan_twin {master_name} {
-  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
-    return SDFHx${drive}_ASAP7_75t_$vt
+# Read the kit's flavour naming: the suffix before a flavour tag, the tags slowest first, and each tag's flavour
+proc dof_read_flavours {path} {
+  set source [open $path]
+  set lines [split [read $source] \n]
+  close $source
+  set ::dof_vt_suffix ""
+  set ::dof_vt_order {}
+  set ::dof_vt_flavours [dict create]
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "suffix" && [llength $fields] == 2} {
+      set ::dof_vt_suffix [lindex $fields 1]
+    } elseif {[lindex $fields 0] eq "flavour" && [llength $fields] == 3} {
+      lappend ::dof_vt_order [lindex $fields 2]
+      dict set ::dof_vt_flavours [lindex $fields 2] [lindex $fields 1]
+    } else {
+      error "dof: line $number of $path not understood: $line"
+    }
   }
-  if {[regexp {^DFFHQx4_ASAP7_75t_(\w+)$} $master_name -> vt]} {
-    return SDFHx4_ASAP7_75t_$vt
+  if {$::dof_vt_suffix eq "" || [llength $::dof_vt_order] == 0} {
+    error "dof: $path gives no suffix or no flavour"
   }
-  return ""
+  set ::dof_vt_pattern "[regsub -all {\W} $::dof_vt_suffix {\\&}]([join $::dof_vt_order |])\$"
 }
 
-# Flavour of a kit cell: its tag (R, L or SL, empty for other cells), its name without the tag, and its twin of
-# another flavour
+dof_read_flavours [file join [file dirname [file normalize [info script]]] flavours.tsv]
+
+# Flavour of a kit cell: its tag (empty for other cells), its name without the tag, and its twin of another flavour
 proc dof_vt_tag {master_name} {
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> tag]} {
+  if {[regexp $::dof_vt_pattern $master_name -> tag]} {
     return $tag
   }
   return ""
@@ -42,24 +61,59 @@ proc dof_vt_base {master_name} {
   if {$tag eq ""} {
     return $master_name
   }
-  return [string range $master_name 0 end-[string length _ASAP7_75t_$tag]]
+  return [string range $master_name 0 end-[string length $::dof_vt_suffix$tag]]
+}
+
+proc dof_vt_name {base tag} {
+  return $base$::dof_vt_suffix$tag
 }
 
 proc dof_vt_twin {master_name tag} {
-  return [dof_vt_base $master_name]_ASAP7_75t_$tag
+  return [dof_vt_name [dof_vt_base $master_name] $tag]
+}
+
+# Tag of a flavour given by name (RVT, LVT, SLVT), and the flavour of a tag
+proc dof_vt_tag_of {flavour} {
+  dict for {tag name} $::dof_vt_flavours {
+    if {$name eq $flavour} {
+      return $tag
+    }
+  }
+  error "dof: no flavour $flavour in the kit's naming"
+}
+
+proc dof_vt_flavour {tag} {
+  return [dict get $::dof_vt_flavours $tag]
+}
+
+# Return the scan twin of a flop master, or an empty string for other cells.
+# DFFHQx4 has Q where its twin has QN, so its swap adds an inverter.
+proc dof_scan_twin {master_name} {
+  set tag [dof_vt_tag $master_name]
+  if {$tag eq ""} {
+    return ""
+  }
+  set base [dof_vt_base $master_name]
+  if {[regexp {^DFFHQNx([123])$} $base -> drive]} {
+    return [dof_vt_name SDFHx$drive $tag]
+  }
+  if {$base eq "DFFHQx4"} {
+    return [dof_vt_name SDFHx4 $tag]
+  }
+  return ""
 }
 
 # Bar the slowest flavour from the repairs that come before the clock tree stage, whose flavour assignment gives
 # it by slack. Those repairs time the design without wires and would take most cells to it.
 proc dof_bar_early_rvt {} {
   if {$::env(DOF_VT_STAGE) eq "cts" && !$::env(DOF_VT_EARLY_RVT)} {
-    set_dont_use [get_lib_cells *_ASAP7_75t_R]
+    set_dont_use [get_lib_cells [dof_vt_name * [dof_vt_tag_of RVT]]]
     puts "dof: RVT barred until the flavour assignment"
   }
 }
 
 proc dof_is_scan_flop {master_name} {
-  return [regexp {^SDF[HL]x[1-4]_ASAP7_75t_} $master_name]
+  return [expr {[dof_vt_tag $master_name] ne "" && [regexp {^SDF[HL]x[1-4]$} [dof_vt_base $master_name]]}]
 }
 
 proc dof_find_master {name} {
@@ -192,21 +246,25 @@ proc dof_check_supplies {{grid 1}} {
   puts "dof: every supply pin connected, grid checked"
 }
 
-# Repair hold in shift mode, where one tester clock drives both trees and the chains and crossings pass between
-# them, then return to the functional constraints. Only hold is repaired there, since the functional paths are
-# idle. The shift constraints are read without their case analysis on scan_en, because the timer passes no
-# rising edge through a clock gate whose test enable is held at 1 and would leave every gated register untimed.
-proc dof_repair_shift_hold {args} {
+# Read the shift mode constraints without their case analysis on scan_en, through a copy written to the given
+# path. The timer passes no rising edge through a clock gate whose test enable is held at 1, so with the case
+# analysis every gated register would be untimed.
+proc dof_read_shift_sdc {path} {
   set source [open $::env(DOF_SHIFT_SDC)]
   set text [read $source]
   close $source
   regsub -all -line {^\s*set_case_analysis\s+1\s+\[get_ports scan_en\].*$} $text "" text
-  set free_sdc $::env(OBJECTS_DIR)/dof_shift_free.sdc
-  set copy [open $free_sdc w]
+  set copy [open $path w]
   puts -nonewline $copy $text
   close $copy
+  read_sdc $path
+}
 
-  read_sdc $free_sdc
+# Repair hold in shift mode, where one tester clock drives both trees and the chains and crossings pass between
+# them, then return to the functional constraints. Only hold is repaired there, since the functional paths are
+# idle.
+proc dof_repair_shift_hold {args} {
+  dof_read_shift_sdc $::env(OBJECTS_DIR)/dof_shift_free.sdc
   set_propagated_clock [all_clocks]
   puts "dof: shift mode, scan_en free"
   report_worst_slack -min -digits 1

@@ -6,9 +6,6 @@
 # and the cells on the paths that end under the setup margin are then raised, a flavour at a time, until every
 # path meets it. Clock tree cells keep the flavour that the clock tree stage gave them.
 
-# Flavour tags from slowest to fastest
-set ::dof_vt_order {R L SL}
-
 # Give an instance the flavour tag; return 1 when its master changed
 proc dof_vt_set {inst tag} {
   set name [[$inst getMaster] getName]
@@ -53,12 +50,18 @@ proc dof_vt_candidates {} {
 
 # Count the candidates by flavour, for the log
 proc dof_vt_report {label} {
-  set counts [dict create R 0 L 0 SL 0]
+  set counts [dict create]
+  foreach tag $::dof_vt_order {
+    dict set counts $tag 0
+  }
   foreach inst [dof_vt_candidates] {
     dict incr counts [dof_vt_tag [[$inst getMaster] getName]]
   }
-  puts [format "dof: flavours %s: RVT %d, LVT %d, SLVT %d" $label [dict get $counts R] [dict get $counts L] \
-    [dict get $counts SL]]
+  set parts {}
+  dict for {tag count} $counts {
+    lappend parts "[dof_vt_flavour $tag] $count"
+  }
+  puts "dof: flavours $label: [join $parts {, }]"
 }
 
 # Raise the flavour of cells on the paths whose setup slack is under the margin. Each round takes the worst path
@@ -137,14 +140,15 @@ proc dof_vt_raise {margin annotate {rounds 40}} {
     -slack_max $margin]]
 }
 
-# Put every candidate in RVT, then raise cells until every path meets the margin
+# Put every candidate in the slowest flavour, then raise cells until every path meets the margin
 proc dof_vt_assign {margin annotate} {
   dof_vt_report "before the assignment"
+  set slowest [lindex $::dof_vt_order 0]
   set lowered 0
   foreach inst [dof_vt_candidates] {
-    incr lowered [dof_vt_set $inst R]
+    incr lowered [dof_vt_set $inst $slowest]
   }
-  puts "dof: $lowered cells moved to RVT"
+  puts "dof: $lowered cells moved to [dof_vt_flavour $slowest]"
   uplevel #0 $annotate
   set left [dof_vt_raise $margin $annotate]
   dof_vt_report "after the assignment"

@@ -3,17 +3,41 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
-KIT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+FLAVOUR_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "flow", "flavours.tsv")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 SPARE = re.compile(r"^spare_\d+_\w+$")
 
 
 class ReadError(Exception):
     pass
+
+
+def read_flavours(path=FLAVOUR_FILE):
+    """Return the kit's cell name suffix and a dict from flavour tag to flavour, slowest first."""
+    suffix = None
+    flavours = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "suffix" and len(fields) == 2:
+                suffix = fields[1]
+            elif fields[0] == "flavour" and len(fields) == 3:
+                flavours[fields[2]] = fields[1]
+            else:
+                raise ReadError(f"{path}: line {number} not understood: {line.strip()}")
+    if not suffix or not flavours:
+        raise ReadError(f"{path}: no suffix or no flavour")
+    return suffix, flavours
+
+
+def kit_pattern(suffix, flavours):
+    return re.compile(re.escape(suffix) + "(" + "|".join(map(re.escape, flavours)) + ")$")
 
 
 def netlist_instances(path, top):
@@ -79,6 +103,14 @@ def main():
 
     print(f"check_vt: reading {args.design}")
     try:
+        suffix, flavour_of = read_flavours()
+        if "SLVT" not in flavour_of.values():
+            raise ReadError(f"{FLAVOUR_FILE}: no SLVT flavour")
+    except (OSError, ReadError) as error:
+        print(f"check_vt: FAIL, cannot read the flavours: {error}")
+        return 2
+    kit_suffix = kit_pattern(suffix, flavour_of)
+    try:
         if args.design.endswith(".def"):
             instances = def_instances(args.design)
         else:
@@ -96,15 +128,15 @@ def main():
     macros = collections.Counter()
     spares = collections.Counter()
     for name, master in instances:
-        match = KIT_SUFFIX.search(master)
+        match = kit_suffix.search(master)
         if not match:
             macros[master] += 1
         elif PHYSICAL.match(master):
             physical[master] += 1
         else:
-            flavours[FLAVOURS[match.group(1)]] += 1
+            flavours[flavour_of[match.group(1)]] += 1
             if SPARE.match(name):
-                spares[FLAVOURS[match.group(1)]] += 1
+                spares[flavour_of[match.group(1)]] += 1
 
     counted = sum(flavours.values())
     print(f"check_vt: {len(instances)} instances")
@@ -113,10 +145,10 @@ def main():
     print(f"check_vt: left out, macros and other non-kit cells: {sum(macros.values())}"
           + "".join(f"\n            {count:7d} {master}" for master, count in sorted(macros.items())))
     print(f"check_vt: counted standard cells: {counted}")
-    for flavour in ("LVT", "RVT", "SLVT"):
+    for flavour in sorted(flavour_of.values()):
         print(f"            {flavour:5s} {flavours[flavour]:7d}")
     print(f"check_vt: of them spare cells, which keep their flavour: {sum(spares.values())}, "
-          + ", ".join(f"{flavour} {spares[flavour]}" for flavour in ("LVT", "RVT", "SLVT")))
+          + ", ".join(f"{flavour} {spares[flavour]}" for flavour in sorted(flavour_of.values())))
     if counted == 0:
         print("check_vt: FAIL, no standard cells counted")
         return 2

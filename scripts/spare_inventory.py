@@ -9,11 +9,12 @@ import re
 import sys
 
 from check_floorplan import read_lef as read_lef_pins
+from check_vt import kit_pattern, read_flavours
 
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 REVISION_TIE = re.compile(r"^u_regs\.g_revision\\?\[([0-7])\\?\]\.g_tie\.u_tie$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-KIT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+KIT_SUFFIX = kit_pattern(*read_flavours())
 MACROS = ["fakeram_256x64", "fakeram_256x128", "fakeram7_256x256"]
 
 # What every island must hold, by master name
