@@ -89,7 +89,7 @@ METAL_LAYOUT = $(abspath $(METAL_DIR)/layout)
 METAL_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(METAL_FLOW_WORK) FLOW_VARIANT=$(METAL_FLOW_VARIANT) OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" DOF_BUILD=$(abspath $(METAL_DIR)/pnr)
-METAL_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_base.tcl flow/metal_eco_timing.tcl
+METAL_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_base.tcl flow/metal_eco_timing.tcl flow/util.tcl flow/flavours.tsv
 
 # Timing of the released layout, from its own extraction
 $(METAL_LAYOUT)/before.tsv: $(wildcard $(METAL_BASE)) $(METAL_SCRIPTS) | metal-eco-base
