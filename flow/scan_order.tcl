@@ -77,6 +77,18 @@ proc dof_scan_order_by_tree {} {
     foreach entry [lsort -command scan_order_key_compare -index 0 $keyed] {
       lappend order [lindex $entry 1]
     }
+
+    # Start the chain on a core flop. The scan inputs are timed against core_clk in functional mode, so an APB
+    # flop behind one is bounded by the crossing's one-period limit after the port's own budget, and the shift hold
+    # buffers that its later clock needs then break that limit at 833 ps.
+    if {$::dof_clock([lindex $order 0]) ne "clk"} {
+      foreach flop $order {
+        if {$::dof_clock($flop) eq "clk"} {
+          set order [linsert [lsearch -all -inline -not -exact $order $flop] 0 $flop]
+          break
+        }
+      }
+    }
     dict set ordered $chain [dof_keep_sync_from_end $order]
   }
 
