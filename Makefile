@@ -242,6 +242,10 @@ check-grades:
 
 ci: check-grades equiv check-floorplan early check-vt check-gating xcheck bench eco-trial-test-rtl eco-trial-test-base
 
+# The other grade in CI, through placement, the early sign-off run and its bench at the grade's period
+.PHONY: ci-grade
+ci-grade: check-floorplan early check-vt bench
+
 versions:
 	@$(TOOL_VERSIONS)
 
