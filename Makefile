@@ -212,11 +212,22 @@ own-checks: $(ECO_DONE)
 	-$(OWN_CHECK) record clock_tree_ss $(CHECKS_DIR)/clock_tree_func_SS.log
 	-$(OWN_CHECK) record clock_tree_ff $(CHECKS_DIR)/clock_tree_func_FF.log
 	-$(MAKE) --no-print-directory power-ratio POWER_STAGE=final
-	-cp $(BUILD)/power/final/results/power_idle.tsv $(BUILD)/power/final/results/power_4k60.tsv $(OWN_RESULTS)/
+	-cp $(foreach check,idle 4k60 leakage,$(BUILD)/power/final/results/power_$(check).tsv) $(OWN_RESULTS)/
 	-python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(LAYOUT_DIR)/def/5_pins.def 2>&1 | tee $(CHECKS_DIR)/floorplan.log
 	-$(OWN_CHECK) record floorplan $(CHECKS_DIR)/floorplan.log
 	-$(MAKE) --no-print-directory check-spares SPARES_DEF=$(FINAL_DEF)
 	-$(OWN_CHECK) record spare_cells $(CHECKS_DIR)/check_spares.log
+
+# Base grade's mean core_clk arrival at SS and FF, from the logs of its own clock-tree check on the final layout.
+# The other grades' checks compare with this committed record, so that they need no build of the base grade.
+ARRIVAL_RECORD := runs/clock_arrival_base.tsv
+.PHONY: clock-arrival-record
+clock-arrival-record:
+	@test "$(GRADE)" = base || { echo "clock-arrival-record: the record is the base grade's, run it with GRADE=base"; exit 1; }
+	python3 scripts/clock_arrival_record.py --period $(DOF_CORE_PERIOD_PS) --out $(ARRIVAL_RECORD) \
+	  --run $(or $(RECORD_RUN),$(error RECORD_RUN=NAME names the run)) \
+	  --commit $(or $(RECORD_COMMIT),$(error RECORD_COMMIT=HASH names the commit of the layout)) \
+	  $(CHECKS_DIR)/clock_tree_func_SS.log $(CHECKS_DIR)/clock_tree_func_FF.log
 
 # Full-load IR map from the whole run's drop analysis
 ir-map: $(BUILD)/ir/summary.json

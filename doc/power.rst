@@ -26,6 +26,9 @@ Targets
    * - 4K60
      - ``pace4k`` run, frames at the 4K60 pace (busy 11.3%)
      - 30% of full load
+   * - Leakage
+     - ``workload`` run
+     - 0.75 mW of standard-cell leakage at SS, in every speed grade
    * - Static drop
      - the sign-off run's ``workload``
      - 3% of the supply per rail at 1.25 times full-load power, which is 2.4% at full load
@@ -84,7 +87,9 @@ and density of every SRAM ``ce_in``. It fails when:
 - the VCD annotates fewer than 95% of the pins;
 - a driver whose net has loads has no parasitics in an extracted SPEF (see below);
 - an SRAM ``ce_in`` is high or moves in the idle window, or was not annotated from the VCD;
-- a ratio is over its limit.
+- a ratio is over its limit;
+- the standard-cell leakage of the full-load window is over 0.75 mW, or its sum over the LVT, SLVT and RVT cells
+  (by the cell name suffixes ``_ASAP7_75t_L``, ``_SL`` and ``_R``) differs from the leakage of the groups.
 
 Standard-cell power is the timer's total less the macro and pad groups:
 
@@ -100,6 +105,54 @@ Leakage is included in every window, so it sets a floor under both ratios. The 1
 ratios. Their power in the tables is the fixed power of the specification, 3.0, 5.0 and 8.0 mW for the 256x64,
 256x128 and 256x256 macros, which does not follow their activity. The timer's own figure from the macros'
 typical-only Liberty views is given beside it. Both are estimates, as is every total that holds them.
+
+Speed grades
+~~~~~~~~~~~~
+
+The testbench runs ``core_clk`` at 909 ps in every grade, so its windows are paced for the base grade at 1.1 GHz.
+A frame takes the same number of busy cycles in every grade, so at a core period T the busy share of each load is
+the bench's share times T / 909 ps, and the block idles for the rest. At 833 ps (1.2 GHz), 8K120 is 82.9% busy
+instead of 90.5%, and 4K60 10.35% instead of 11.3%. The script takes T from the ``core_clk`` period of the
+functional SDC, which is the grade's, and scales the standard-cell power of the windows before it takes the ratios:
+
+.. math::
+
+   k = \frac{T}{909\ \mathrm{ps}}
+   \qquad
+   P_\mathrm{8K120} = k\,P_\mathrm{cells,workload} + (1 - k)\,P_\mathrm{cells,idle}
+   \qquad
+   P_\mathrm{4K60} = k\,P_\mathrm{cells,pace4k} + (1 - k)\,P_\mathrm{cells,idle}
+
+   r_\mathrm{idle} = \frac{P_\mathrm{cells,idle}}{P_\mathrm{8K120}}
+   \qquad
+   r_\mathrm{4K60} = \frac{P_\mathrm{4K60}}{P_\mathrm{8K120}}
+
+For the base grade k = 1, and the ratios are those of the windows themselves. The log gives the power of each
+window, k and the two scaled powers, so you can redo the figures by hand. Only the busy share is scaled. Note that
+the timer takes the activity of the 76 ungated clock tree buffers from the SDC's clocks and not from the VCD, so
+those of ``core_clk`` already run at the grade's rate in every window. On the layout of run S9 read at 833 ps this adds
+0.03 mW to each window, and the scaling gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - 909 ps (k = 1)
+     - 833 ps (k = 0.9164)
+     - Limit
+   * - Full load (mW)
+     - 18.660
+     - 17.233
+     - reference
+   * - Idle (mW)
+     - 1.233 (6.6%)
+     - 1.264 (7.3%)
+     - 15%
+   * - 4K60 (mW)
+     - 2.743 (14.7%)
+     - 2.647 (15.4%)
+     - 30%
 
 Running it
 ----------
@@ -121,8 +174,8 @@ Running it
    * - ``power-activity``
      - Copies the netlist and SPEF into ``build/power/<stage>/``, builds the simulation and runs the three windows
    * - ``power-ratio``
-     - Reads the power of each window and writes ``build/checks/results/power_idle.tsv`` and ``power_4k60.tsv``
-       (routed design only), and ``power_ratio.json`` with every figure
+     - Reads the power of each window and writes ``build/checks/results/power_idle.tsv``, ``power_4k60.tsv``
+       and ``power_leakage.tsv`` (routed design only), and ``power_ratio.json`` with every figure
    * - ``power-report``
      - Writes the tables of this document from ``power_ratio.json``, the drop summary and the sign-off run's
        ``report.json``, and replaces the generated blocks below. ``POWER_RUN`` names the run and

@@ -155,6 +155,69 @@ if {[llength $unclocked] > 0} {
   }
 }
 
+# Compare the functional mode's mean core_clk arrival with the base grade's at this corner
+if {$judged} {
+
+  # Measure the mean with sign-off's mean_clock_arrival, which the SDC sources, so that the figure is the one its
+  # port budgets count from. It takes the flop and latch clock pins at their active edge, midway between early and
+  # late arrival, and leaves out the SRAM macros and the clock gates.
+  if {[info commands mean_clock_arrival] eq "" || [info commands ::clock_arrival::measure] eq ""} {
+    fail "the SDC brings in no mean_clock_arrival, so the mean core_clk arrival cannot be measured"
+  }
+  if {[catch {
+    set mean_pins [dict size [lindex [::clock_arrival::measure core_clk] 1]]
+    set mean [mean_clock_arrival core_clk]
+  } message]} {
+    fail "mean core_clk arrival: $message"
+  }
+  if {$mean_pins == 0} {
+    fail "mean core_clk arrival: no register clock pin measured"
+  }
+  set core_period [get_property [get_clocks core_clk] period]
+  puts [format "clock_tree: core_clk period %.1f ps, mean arrival %.1f ps at %d flop and latch clock pins" \
+    $core_period $mean $mean_pins]
+
+  # Read the base grade's period and mean at this corner from its record
+  set reference_file [setting CLOCK_TREE_REFERENCE \
+    [file normalize [file join [file dirname [info script]] .. runs clock_arrival_base.tsv]]]
+  set max_shift [setting CLOCK_TREE_MAX_MEAN_SHIFT 20]
+  set reference ""
+  set stream [open [need_file $reference_file]]
+  foreach line [split [read $stream] "\n"] {
+    set words [split $line "\t"]
+    if {[string match "#*" $line] || [lindex $words 0] ne $corner} {
+      continue
+    }
+    if {[llength $words] < 3 || ![string is double -strict [lindex $words 1]] ||
+        ![string is double -strict [lindex $words 2]]} {
+      fail "$reference_file: line not understood: $line"
+    }
+    set reference [lrange $words 1 2]
+  }
+  close $stream
+  if {$reference eq ""} {
+    fail "$reference_file has no mean arrival at $corner"
+  }
+  lassign $reference reference_period reference_mean
+  set shift [expr {$mean - $reference_mean}]
+
+  # A layout at the record's own period is the base grade, the reference itself, so it is not compared
+  if {$spef eq "none"} {
+    puts [format "clock_tree: mean arrival not compared, the wires are estimated and the base grade's %.1f ps is extracted" \
+      $reference_mean]
+  } elseif {abs($core_period - $reference_period) < 0.5} {
+    puts [format "clock_tree: mean arrival not compared, this is the base grade (%.1f ps), whose record holds %.1f ps (%+.1f ps)" \
+      $core_period $reference_mean $shift]
+  } else {
+    set verdict [expr {abs($shift) <= $max_shift ? "PASS" : "FAIL"}]
+    puts [format "clock_tree: mean arrival %.1f ps against %.1f ps of the base grade at %s, %+.1f ps, limit %s ps, %s" \
+      $mean $reference_mean $corner $shift $max_shift $verdict]
+    if {$verdict eq "FAIL"} {
+      incr failures
+    }
+  }
+}
+
 # Walk each clock network from its source and check the slew where the SDC limits it
 set limit ""
 foreach line [split [read [open $sdc_file]] "\n"] {

@@ -13,28 +13,39 @@ CHECKS = {
                                r"\(limit (?P<limit>[\d.]+%)\) (?P<verdict>PASS|FAIL)$"),
     "four_state": re.compile(r"^XCHECK (?P<verdict>PASS|FAIL)(?P<figure>.*)$"),
     "scan_shift": re.compile(r"^scan_shift: (?P<verdict>PASS|FAIL)(?P<figure>.*)$"),
-    "clock_tree_ss": re.compile(r"^core_clk\s+\d+\s+(?P<early>[\d.]+)\s+(?P<late>[\d.]+)\s+(?P<skew>[\d.]+)\s+(?P<verdict>PASS|FAIL)$"),
-    "clock_tree_ff": re.compile(r"^core_clk\s+\d+\s+(?P<early>[\d.]+)\s+(?P<late>[\d.]+)\s+(?P<skew>[\d.]+)\s+(?P<verdict>PASS|FAIL)$"),
+    "clock_tree_ss": re.compile(r"^clock_tree: (?P<verdict>PASS|FAIL) at SS in func mode$"),
+    "clock_tree_ff": re.compile(r"^clock_tree: (?P<verdict>PASS|FAIL) at FF in func mode$"),
     "power_idle": None,
     "power_4k60": None,
+    "power_leakage": None,
     "ir_map": re.compile(r"^ir_map: worst drop (?P<figure>.+?) \(limit (?P<limit>.+?)\) (?P<verdict>PASS|FAIL)$"),
     "floorplan": re.compile(r"^check_floorplan: (?P<verdict>PASS|FAIL)(?P<figure>.*)$"),
     "spare_cells": re.compile(r"^spare_inventory: (?P<figure>worst distance [\d.]+ um and spare area [\d.]+%) "
                               r"\(limits (?P<limit>.+)\) (?P<verdict>PASS|FAIL)$"),
 }
 
-# Lines that give the figure of a check whose verdict line has none
+# Lines that give the figure of a check whose verdict line has none, each with the text it adds to the figure
+CLOCK_TREE_FIGURES = [
+    (re.compile(r"^core_clk\s+\d+\s+(?P<early>[\d.]+)\s+(?P<late>[\d.]+)\s+(?P<skew>[\d.]+)\s+(PASS|FAIL)$"),
+     "{early} to {late} ps, skew {skew} ps"),
+    (re.compile(r"^clock_tree: core_clk period [\d.]+ ps, mean arrival (?P<mean>-?[\d.]+) ps"), "mean {mean} ps"),
+    (re.compile(r"^clock_tree: mean arrival -?[\d.]+ ps against (?P<base>-?[\d.]+) ps of the base grade at \w+, "
+                r"(?P<shift>[-+][\d.]+) ps"), "{shift} ps from the base grade's {base} ps"),
+    (re.compile(r"^clock_tree: mean arrival not compared, this is the base grade"), "base grade"),
+]
 FIGURE_LINES = {
-    "scan_shift": re.compile(r"^scan_shift: (?P<figure>\d+ flops in \d+ chains)"),
-    "floorplan": re.compile(r"^(?P<figure>\d+ scan flops), chain lengths"),
+    "scan_shift": [(re.compile(r"^scan_shift: (?P<figure>\d+ flops in \d+ chains)"), "{figure}")],
+    "floorplan": [(re.compile(r"^(?P<figure>\d+ scan flops), chain lengths"), "{figure}")],
+    "clock_tree_ss": CLOCK_TREE_FIGURES,
+    "clock_tree_ff": CLOCK_TREE_FIGURES,
 }
 
 # Limits of the checks whose logs do not print one
 FIXED_LIMITS = {
     "four_state": "no control output unknown after reset",
     "scan_shift": "16 chains shift clean",
-    "clock_tree_ss": "insertion <= 350 ps, skew <= 80 ps",
-    "clock_tree_ff": "insertion <= 350 ps, skew <= 80 ps",
+    "clock_tree_ss": "insertion <= 350 ps, skew <= 80 ps, mean within 20 ps of the base grade",
+    "clock_tree_ff": "insertion <= 350 ps, skew <= 80 ps, mean within 20 ps of the base grade",
     "floorplan": "no fault",
 }
 
@@ -49,25 +60,27 @@ def record(name, log_path, results):
         lines = []
         figure = f"cannot read {log_path}: {error.strerror}"
     found = None
-    figure_line = None
+    parts = {}
     for line in lines:
         match = rule.match(line.strip())
         if match:
             found = match
-        if name in FIGURE_LINES:
-            figure_line = FIGURE_LINES[name].match(line.strip()) or figure_line
+        for index, (part, text) in enumerate(FIGURE_LINES.get(name, [])):
+            match = part.match(line.strip())
+            if match:
+                parts[index] = text.format(**match.groupdict())
     if found:
         fields = found.groupdict()
         verdict = fields["verdict"]
-        if "skew" in fields:
-            figure = f"{fields['early']} to {fields['late']} ps, skew {fields['skew']} ps"
-        else:
-            figure = fields.get("figure", "").strip(" ,:") or verdict.lower()
-        if figure_line:
-            figure = figure_line.group("figure")
+        figure = fields.get("figure", "").strip(" ,:") or verdict.lower()
+        if parts:
+            figure = ", ".join(parts[index] for index in sorted(parts))
         limit = fields.get("limit") or limit
     elif lines:
         figure = f"no verdict line in {log_path}"
+        stops = [line.strip() for line in lines if re.match(r"^\w+: FAIL, ", line.strip())]
+        if stops:
+            figure += f" ({stops[-1]})"
     results.mkdir(parents=True, exist_ok=True)
     (results / f"{name}.tsv").write_text(f"{name}\t{figure}\t{limit}\t{verdict}\n")
     print(f"own_checks: {name}: {verdict}, {figure}")

@@ -12,6 +12,10 @@ from pathlib import Path
 UNITS = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 WINDOWS = ("full", "idle", "partial")
+FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
+
+# The bench runs core_clk at this period in every grade, so its frames are paced for 1.1 GHz
+BENCH_PERIOD_PS = 909.0
 
 # Classes of drivers with no parasitics; only the first four leave out wire load that exists
 LOADED = ("signal net", "clock net", "port net", "tie net")
@@ -136,6 +140,43 @@ def read_power(report):
     if missing:
         raise ReadError(f"the power report has no rows for {', '.join(missing)}")
     return groups
+
+
+def read_leakage(report, work, name):
+    """Leakage of the standard cells of each flavour, from the instance reports that the timer wrote."""
+    counts = {}
+    for line in report.splitlines():
+        words = line.split()
+        if words[:1] == ["leakage:"]:
+            if len(words) != 3 or words[1] not in FLAVOURS or not words[2].isdigit():
+                raise ReadError(f"leakage line not understood: {line}")
+            counts[words[1]] = int(words[2])
+    missing = [flavour for flavour in FLAVOURS if flavour not in counts]
+    if missing:
+        raise ReadError(f"no cell count of flavour {', '.join(missing)}")
+    flavours = {}
+    for flavour, count in counts.items():
+        path = work / f"{name}_leakage_{flavour}.rpt"
+        watts, rows = 0.0, 0
+        if count:
+            try:
+                lines = path.read_text().splitlines()
+            except OSError as error:
+                raise ReadError(f"cannot read {path}: {error.strerror}")
+            for line in lines:
+                words = line.split()
+                try:
+                    values = [float(word) for word in words[:4]]
+                except ValueError:
+                    continue
+                if len(words) != 5:
+                    raise ReadError(f"{path}: line not understood: {line}")
+                watts += values[2]
+                rows += 1
+        if rows != count:
+            raise ReadError(f"{path} lists {rows} of the {count} {FLAVOURS[flavour]} cells")
+        flavours[FLAVOURS[flavour]] = {"cells": count, "leakage_w": watts}
+    return flavours
 
 
 def read_unannotated(report):
@@ -358,7 +399,16 @@ close $out
 foreach pin [get_pins -hierarchical {args.enable_pins}] {{
   puts "activity: enable [get_full_name $pin] [get_property $pin activity]"
 }}
-"""
+""" + ("" if name != "full" else f"""
+# Report the standard cells of each flavour, for their leakage
+foreach flavour {{{" ".join(FLAVOURS)}}} {{
+  set cells [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_$flavour" *]
+  puts "leakage: $flavour [llength $cells]"
+  if {{[llength $cells]}} {{
+    report_power -instances $cells -digits 9 > {work / name}_leakage_$flavour.rpt
+  }}
+}}
+""")
 
 
 def main():
@@ -374,15 +424,19 @@ def main():
     parser.add_argument("--partial", required=True, help="activity of the 4K60 window")
     parser.add_argument("--idle-limit", type=float, default=15.0, help="percent of full load")
     parser.add_argument("--partial-limit", type=float, default=30.0, help="percent of full load")
+    parser.add_argument("--leakage-limit", type=float, default=0.75,
+                        help="standard-cell leakage in the full-load window, mW")
     parser.add_argument("--min-annotated", type=float, default=95.0,
                         help="percent of pins that the activity file must annotate")
     parser.add_argument("--estimate", action="store_true",
                         help="mark the figures as estimates, for parasitics that were not extracted")
     parser.add_argument("--top", default="dof")
-    parser.add_argument("--clock", default="core_clk", help="clock whose period the toggle rates count in")
+    parser.add_argument("--clock", default="core_clk",
+                        help="core clock, whose period in the SDC is the grade's")
     parser.add_argument("--enable-pins", default="*/ce_in", help="SRAM enable pins, which idle must hold low")
     parser.add_argument("--timer", default="sta")
-    parser.add_argument("--results", help="folder for the check results power_idle.tsv and power_4k60.tsv")
+    parser.add_argument("--results",
+                        help="folder for the check results power_idle.tsv, power_4k60.tsv and power_leakage.tsv")
     parser.add_argument("--summary", help="JSON file of every figure, for the power report")
     args = parser.parse_args()
 
@@ -428,7 +482,8 @@ def main():
         script = work / f"{name}.tcl"
         script.write_text(timer_script(args, libs, reader, activity, name, work))
         log = work / f"{name}.log"
-        for stale in (work / f"{name}_power.rpt", work / f"{name}_clock_pins.txt"):
+        for stale in [work / f"{name}_power.rpt", work / f"{name}_clock_pins.txt"] + \
+                [work / f"{name}_leakage_{flavour}.rpt" for flavour in FLAVOURS]:
             stale.unlink(missing_ok=True)
         print(f"power_ratio: {args.timer} {script}", flush=True)
         try:
@@ -444,7 +499,7 @@ def main():
                 process.kill()
         fail(message)
 
-    power, annotation, activity, unannotated = {}, {}, {}, {}
+    power, annotation, activity, unannotated, leakage = {}, {}, {}, {}, {}
     for name, (process, log) in sessions.items():
         try:
             status = process.wait(timeout=3600)
@@ -458,6 +513,8 @@ def main():
             annotation[name] = read_annotation(text)
             activity[name] = read_activity(text)
             unannotated[name] = read_unannotated(text)
+            if name == "full":
+                leakage = read_leakage(text, work, name)
         except ReadError as error:
             stop(f"{name}: {error}, see {log}")
         annotated, missing = annotation[name]
@@ -492,13 +549,13 @@ def main():
     if strays:
         print(f"power_ratio: parasitics: {strays} SPEF nodes not found in the netlist, see {log}")
 
-    # Activity behind each figure, as toggles per clock cycle
+    # Activity behind each figure, as toggles per bench clock cycle
     print(f"  {'window':8s} {'flop toggles':>13s} {'clock toggles':>14s} {'SRAM enable duty':>17s}")
     for name in WINDOWS:
         figures = activity[name]
         duties = [enable["duty"] for enable in figures["enables"].values()]
-        print(f"  {name:8s} {figures['flops']['density'] * figures['period_s']:13.4f} "
-              f"{figures['clock']['density'] * figures['period_s']:14.4f} "
+        print(f"  {name:8s} {figures['flops']['density'] * BENCH_PERIOD_PS * 1e-12:13.4f} "
+              f"{figures['clock']['density'] * BENCH_PERIOD_PS * 1e-12:14.4f} "
               f"{min(duties):8.3f} to {max(duties):.3f}")
 
     # No SRAM enable may be high or move in idle, and each must come from the activity file
@@ -511,23 +568,56 @@ def main():
     for problem in idle_enables:
         print(f"power_ratio: idle: SRAM enable {problem}")
 
-    # Compare standard-cell power, macros and pads left out
-    print(f"  {'window':8s} {'total (mW)':>11s} {'macros (mW)':>12s} {'cells (mW)':>11s} {'share':>7s} {'limit':>6s}")
+    # Standard-cell power of each window, macros and pads left out
+    print(f"  {'window':8s} {'total (mW)':>11s} {'macros (mW)':>12s} {'cells (mW)':>11s}")
     cells = {name: groups["Total"][3] - groups["Macro"][3] - groups["Pad"][3] for name, groups in power.items()}
+    for name in WINDOWS:
+        print(f"  {name:8s} {1e3 * power[name]['Total'][3]:11.3f} {1e3 * power[name]['Macro'][3]:12.3f} "
+              f"{1e3 * cells[name]:11.3f}")
     if cells["full"] <= 0:
         fail(f"full-load standard-cell power is {cells['full']} W")
+
+    # Scale the windows to the grade's clock. A frame takes as many busy cycles in every grade, so at a shorter
+    # period the busy share of each load falls by k and idle takes the rest.
+    periods = {round(activity[name]["period_s"] * 1e12, 2) for name in WINDOWS}
+    if len(periods) != 1:
+        fail(f"{args.clock} periods differ between the windows: {sorted(periods)} ps")
+    period_ps = periods.pop()
+    k = period_ps / BENCH_PERIOD_PS
+    real = {"full": k * cells["full"] + (1 - k) * cells["idle"], "idle": cells["idle"],
+            "partial": k * cells["partial"] + (1 - k) * cells["idle"]}
+    print(f"power_ratio: {args.clock} {period_ps:g} ps, bench paced at {BENCH_PERIOD_PS:g} ps, "
+          f"k = {period_ps:g} / {BENCH_PERIOD_PS:g} = {k:.4f}")
+    print(f"power_ratio: 8K120 = k x full + (1 - k) x idle = {1e3 * real['full']:.3f} mW, "
+          f"4K60 = k x partial + (1 - k) x idle = {1e3 * real['partial']:.3f} mW")
+
+    # Judge idle and 4K60 against full load at the grade's clock
+    print(f"  {'load':8s} {'cells (mW)':>11s} {'share':>7s} {'limit':>6s}")
     verdicts = {}
     shares = {}
-    for name, limit in (("full", None), ("idle", args.idle_limit), ("partial", args.partial_limit)):
-        shares[name] = 100.0 * cells[name] / cells["full"]
+    for name, label, limit in (("full", "8K120", None), ("idle", "idle", args.idle_limit),
+                               ("partial", "4K60", args.partial_limit)):
+        shares[name] = 100.0 * real[name] / real["full"]
         verdict = ""
         if limit is not None:
             verdict = "PASS" if shares[name] <= limit and not failing else "FAIL"
             if name == "idle" and idle_enables:
                 verdict = "FAIL"
             verdicts[name] = verdict
-        print(f"  {name:8s} {1e3 * power[name]['Total'][3]:11.3f} {1e3 * power[name]['Macro'][3]:12.3f} "
-              f"{1e3 * cells[name]:11.3f} {shares[name]:6.1f}% {'' if limit is None else f'{limit:5.0f}%'} {verdict}")
+        print(f"  {label:8s} {1e3 * real[name]:11.3f} {shares[name]:6.1f}% "
+              f"{'' if limit is None else f'{limit:5.0f}%'} {verdict}")
+
+    # Standard-cell leakage by flavour at full load, which must add up to the leakage of the groups
+    leakage_w = sum(flavour["leakage_w"] for flavour in leakage.values())
+    groups_w = sum(power["full"][group][2] for group in ("Sequential", "Combinational", "Clock"))
+    if abs(leakage_w - groups_w) > 1e-3 * groups_w:
+        fail(f"leakage by flavour adds up to {1e3 * leakage_w:.3f} mW, "
+             f"the standard-cell groups to {1e3 * groups_w:.3f} mW")
+    for name, flavour in leakage.items():
+        print(f"power_ratio: leakage of {name} cells {flavour['cells']}, {1e3 * flavour['leakage_w']:.3f} mW")
+    verdicts["leakage"] = "PASS" if 1e3 * leakage_w <= args.leakage_limit else "FAIL"
+    print(f"power_ratio: standard-cell leakage at full load {1e3 * leakage_w:.3f} mW "
+          f"(limit {args.leakage_limit:g} mW) {verdicts['leakage']}")
     failures = sum(verdict == "FAIL" for verdict in verdicts.values())
 
     # Check results, one line a check
@@ -535,14 +625,20 @@ def main():
         results = Path(args.results)
         results.mkdir(parents=True, exist_ok=True)
         notes = f", loaded nets without parasitics: {len(failing)}" if failing else ""
+        scaled = f", scaled to {args.clock} {period_ps:g} ps" if k != 1 else ""
         enables = "no SRAM enable" if not idle_enables else f"{len(idle_enables)} SRAM enables high or unread"
         for check, name, limit, extra in (("power_idle", "idle", args.idle_limit, f", {enables}"),
                                           ("power_4k60", "partial", args.partial_limit, "")):
-            figure = (f"{shares[name]:.1f}% ({1e3 * cells[name]:.3f} of {1e3 * cells['full']:.3f} mW)"
-                      f"{extra}{notes}")
+            figure = (f"{shares[name]:.1f}% ({1e3 * real[name]:.3f} of {1e3 * real['full']:.3f} mW)"
+                      f"{extra}{scaled}{notes}")
             bound = f"{limit:g}% of full load" + (", no SRAM enable" if name == "idle" else "")
             (results / f"{check}.tsv").write_text(f"{check}\t{figure}\t{bound}\t{verdicts[name]}\n")
             print(f"power_ratio: wrote {results / f'{check}.tsv'}")
+        flavours = ", ".join(f"{name} {1e3 * flavour['leakage_w']:.3f}" for name, flavour in leakage.items())
+        (results / "power_leakage.tsv").write_text(
+            f"power_leakage\t{1e3 * leakage_w:.3f} mW ({flavours})\t{args.leakage_limit:g} mW at SS, full load"
+            f"\t{verdicts['leakage']}\n")
+        print(f"power_ratio: wrote {results / 'power_leakage.tsv'}")
 
     if args.summary:
         summary = {
@@ -552,6 +648,9 @@ def main():
                         for name in WINDOWS},
             "cells_w": cells, "shares_pct": shares, "verdicts": verdicts,
             "limits_pct": {"idle": args.idle_limit, "partial": args.partial_limit},
+            "scaling": {"core_period_ps": period_ps, "bench_period_ps": BENCH_PERIOD_PS, "k": k,
+                        "cells_w": real},
+            "leakage": {"flavours": leakage, "total_w": leakage_w, "limit_mw": args.leakage_limit},
             "parasitics": {"unannotated": len(drivers["whole"]), "partly": len(drivers["partly"]),
                            "classes": dict(classes), "loaded": loaded},
             "idle_enables": idle_enables, "estimate": args.estimate,

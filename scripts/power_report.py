@@ -81,9 +81,18 @@ def power_tables(power_dir, run, commit):
     for group, label in GROUPS:
         rows.append([label] + [f"{mw(name, group):.3f}" for name, _, _ in RUNS])
     cells = {name: 1e3 * summary["cells_w"][name] for name, _, _ in RUNS}
-    rows.append(["Standard cells" + estimate] + [
-        f"{cells[name]:.3f}" + ("" if name == "full" else f" ({summary['shares_pct'][name]:.1f}%)")
-        for name, _, _ in RUNS])
+    scaling = summary.get("scaling", {"k": 1.0})
+    scaled = scaling["k"] != 1
+
+    # A grade at another clock than the bench's is judged on its windows scaled by busy share
+    def share(name):
+        return "" if name == "full" or scaled else f" ({summary['shares_pct'][name]:.1f}%)"
+
+    rows.append(["Standard cells" + estimate] + [f"{cells[name]:.3f}{share(name)}" for name, _, _ in RUNS])
+    if scaled:
+        rows.append([f"Standard cells at {scaling['core_period_ps']:g} ps, k = {scaling['k']:.4f}" + estimate] + [
+            f"{1e3 * scaling['cells_w'][name]:.3f}" +
+            ("" if name == "full" else f" ({summary['shares_pct'][name]:.1f}%)") for name, _, _ in RUNS])
     rows.append(["of which leakage"] + [
         f"{sum(mw(name, group, 2) for group, _ in GROUPS):.3f}" for name, _, _ in RUNS])
     rows.append(["SRAMs at the fixed powers (estimate)"] + [f"{sram_mw:.1f}" for _ in RUNS])
@@ -107,8 +116,8 @@ def power_tables(power_dir, run, commit):
     rows.append(["Busy share"] + [f"{100 * runs[name]['busy_cycles'] / runs[name]['cycles']:.1f}%"
                                   for name, _, _ in RUNS])
     for key, label in (("flops", "Flop output toggles per cycle"), ("clock", "Clock net toggles per cycle")):
-        rates = [windows[name]["activity"][key]["density"] * windows[name]["activity"]["period_s"]
-                 for name, _, _ in RUNS]
+        period_s = 1e-12 * scaling["bench_period_ps"] if scaled else windows["full"]["activity"]["period_s"]
+        rates = [windows[name]["activity"][key]["density"] * period_s for name, _, _ in RUNS]
         rows.append([label] + [f"{rate:.4f}" if rate >= 1e-4 else f"{rate:.1e}" for rate in rates])
     pins = {name: (windows[name]["annotated_pins"], windows[name]["unannotated_pins"]) for name, _, _ in RUNS}
     rows.append(["Pins annotated from the VCD"] + [f"{pins[name][0]:,} of {sum(pins[name]):,}"

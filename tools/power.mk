@@ -75,16 +75,17 @@ $(POWER_SIM): $(POWER_DIR)/dof.v $(POWER_DIR)/cells.v $$(call stamp,power-$(POWE
 	  tests/power/dof_power.vlt $(POWER_DIR)/cells.v $(POWER_BENCH) > $(POWER_DIR)/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(POWER_DIR)/build.log; tail -5 $(POWER_DIR)/build.log; exit 1; }
 
-# One bench run per window, scan_en held low by the bench. The workload run is ended when its window closes,
+# One bench run per window at the grade's core period, scan_en held low by the bench. The workload run is ended when its window closes,
 # because the rest of its two frames would add minutes and no activity that is used.
 POWER_RUNS := workload idle pace4k
 POWER_VCDS := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).vcd)
 POWER_STOP_workload := +power_finish
 POWER_CHECK_workload := --no-verdict
-$(POWER_VCDS): $(POWER_DIR)/%.vcd: $(POWER_SIM) $$(call stamp,power-$(POWER_STAGE)-runs,tests/power/run_window.py)
+POWER_PERIOD_NS := $(shell python3 -c 'print($(DOF_CORE_PERIOD_PS) / 1000)')
+$(POWER_VCDS): $(POWER_DIR)/%.vcd: $(POWER_SIM) $$(call stamp,power-$(POWER_STAGE)-runs,tests/power/run_window.py $(GRADE_FILE))
 	@echo "$* run on $(POWER_DIR)/design.v"
 	TIMEFORMAT="$* run %0R s"; time $(POWER_SIM) +test=$* +power_window=$* +power_vcd=$@ \
-	  $(POWER_STOP_$*) > $(POWER_DIR)/$*.log 2>&1 || { tail -20 $(POWER_DIR)/$*.log; exit 1; }
+	  +period_ns=$(POWER_PERIOD_NS) $(POWER_STOP_$*) > $(POWER_DIR)/$*.log 2>&1 || { tail -20 $(POWER_DIR)/$*.log; exit 1; }
 	grep -E '^(POWER|FIGURE|BENCH)' $(POWER_DIR)/$*.log
 	python3 tests/power/run_window.py $(POWER_CHECK_$*) $(POWER_DIR)/$*.log $* > $(POWER_DIR)/$*.window
 
@@ -94,8 +95,8 @@ power-activity: $(POWER_VCDS)
 # beside the log they come from; the placed one gives estimates.
 POWER_RESULTS := $(POWER_DIR)/results
 $(POWER_DIR)/power_ratio.log: $(POWER_DIR)/design.v $(POWER_DIR)/design_SS.spef $(POWER_VCDS) \
-  $$(call stamp,power-$(POWER_STAGE)-ratio,scripts/power_ratio.py $(FUNC_SDC) $(POWER_LIBS))
-	rm -f $(POWER_RESULTS)/power_idle.tsv $(POWER_RESULTS)/power_4k60.tsv
+  $$(call stamp,power-$(POWER_STAGE)-ratio,scripts/power_ratio.py $(FUNC_SDC) $(GRADE_FILE) $(POWER_LIBS))
+	rm -f $(POWER_RESULTS)/power_idle.tsv $(POWER_RESULTS)/power_4k60.tsv $(POWER_RESULTS)/power_leakage.tsv
 	TIMEFORMAT="power_ratio.py %0R s"; time python3 scripts/power_ratio.py --netlist $(POWER_DIR)/design.v \
 	  --spef $(POWER_DIR)/design_SS.spef --sdc $(FUNC_SDC) --libs "$(POWER_LIBS)" --scope $(POWER_SCOPE) \
 	  --work $(POWER_DIR)/ratio --summary $(POWER_DIR)/power_ratio.json \
