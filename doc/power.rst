@@ -109,10 +109,10 @@ typical-only Liberty views is given beside it. Both are estimates, as is every t
 Speed grades
 ~~~~~~~~~~~~
 
-The testbench runs ``core_clk`` at 909 ps in every grade, so its windows are paced for the base grade at 1.1 GHz.
-A frame takes the same number of busy cycles in every grade, so at a core period T the busy share of each load is
-the bench's share times T / 909 ps, and the block idles for the rest. At 833 ps (1.2 GHz), 8K120 is 82.9% busy
-instead of 90.5%, and 4K60 10.35% instead of 11.3%. The script takes T from the ``core_clk`` period of the
+The testbench paces its frames in cycles for the base grade at 1.1 GHz, and the power runs clock it at the grade's
+own period. A frame takes the same number of busy cycles in every grade, so at a core period T the busy share of each
+load is the bench's share times T / 909 ps, and the block idles for the rest. At 833 ps (1.2 GHz), 8K120 is 82.9%
+busy instead of 90.5%, and 4K60 10.35% instead of 11.3%. The script takes T from the ``core_clk`` period of the
 functional SDC, which is the grade's, and scales the standard-cell power of the windows before it takes the ratios:
 
 .. math::
@@ -128,10 +128,8 @@ functional SDC, which is the grade's, and scales the standard-cell power of the 
    r_\mathrm{4K60} = \frac{P_\mathrm{4K60}}{P_\mathrm{8K120}}
 
 For the base grade k = 1, and the ratios are those of the windows themselves. The log gives the power of each
-window, k and the two scaled powers, so you can redo the figures by hand. Only the busy share is scaled. Note that
-the timer takes the activity of the 76 ungated clock tree buffers from the SDC's clocks and not from the VCD, so
-those of ``core_clk`` already run at the grade's rate in every window. On the layout of run S9 read at 833 ps this adds
-0.03 mW to each window, and the scaling gives:
+window, k and the two scaled powers, so you can redo the figures by hand. As an example of the scaling alone, the
+windows of run S9 read with an 833 ps clock (activity still from the 909 ps bench) give:
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,7 @@ GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 WINDOWS = ("full", "idle", "partial")
 FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 
-# The bench runs core_clk at this period in every grade, so its frames are paced for 1.1 GHz
+# The bench paces its frames in cycles for the base grade at this period, whatever period it runs at
 BENCH_PERIOD_PS = 909.0
 
 # Classes of drivers with no parasitics; only the first four leave out wire load that exists
@@ -549,13 +549,13 @@ def main():
     if strays:
         print(f"power_ratio: parasitics: {strays} SPEF nodes not found in the netlist, see {log}")
 
-    # Activity behind each figure, as toggles per bench clock cycle
+    # Activity behind each figure, as toggles per clock cycle
     print(f"  {'window':8s} {'flop toggles':>13s} {'clock toggles':>14s} {'SRAM enable duty':>17s}")
     for name in WINDOWS:
         figures = activity[name]
         duties = [enable["duty"] for enable in figures["enables"].values()]
-        print(f"  {name:8s} {figures['flops']['density'] * BENCH_PERIOD_PS * 1e-12:13.4f} "
-              f"{figures['clock']['density'] * BENCH_PERIOD_PS * 1e-12:14.4f} "
+        print(f"  {name:8s} {figures['flops']['density'] * figures['period_s']:13.4f} "
+              f"{figures['clock']['density'] * figures['period_s']:14.4f} "
               f"{min(duties):8.3f} to {max(duties):.3f}")
 
     # No SRAM enable may be high or move in idle, and each must come from the activity file
