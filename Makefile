@@ -161,6 +161,18 @@ $(ECO_DONE): $(FINAL_GDS) $(call stamp,eco,$(ECO_INPUTS))
 	$(run_eco)
 	touch $@
 
+# Worst setup path by group of endpoints and leakage by flavour at SS, on the clock tree stage with estimated wires
+# (PATH_GROUPS_STAGE=cts) or on the final layout with its extracted parasitics
+PATH_GROUPS_STAGE ?= final
+PATH_GROUPS_DEF = $(if $(filter cts,$(PATH_GROUPS_STAGE)),$(CTS_DEF),$(FINAL_DEF))
+PATH_GROUPS_SPEF = $(if $(filter cts,$(PATH_GROUPS_STAGE)),,$(FINAL_SPEF))
+.PHONY: path-groups
+path-groups:
+	@mkdir -p $(CHECKS_DIR)
+	DOF_TREE=1 DOF_DEF=$(PATH_GROUPS_DEF) DOF_SPEF=$(PATH_GROUPS_SPEF) DOF_SDC=$(FUNC_SDC) DOF_FLOW=$(abspath flow) \
+	  openroad -no_init -exit scripts/path_groups.tcl > $(CHECKS_DIR)/path_groups_$(PATH_GROUPS_STAGE).log 2>&1
+	sed -n '/^group /,$$p' $(CHECKS_DIR)/path_groups_$(PATH_GROUPS_STAGE).log | grep -v STA-1010
+
 # Sign-off checks
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF)
