@@ -173,6 +173,13 @@ path-groups:
 	  openroad -no_init -exit scripts/path_groups.tcl > $(CHECKS_DIR)/path_groups_$(PATH_GROUPS_STAGE).log 2>&1
 	sed -n '/^group /,$$p' $(CHECKS_DIR)/path_groups_$(PATH_GROUPS_STAGE).log | grep -v STA-1010
 
+# Touched nets of a metal-only ECO against the windows that its sign-off run's DRC drew, from that run's folder
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco-$(ECO)
+.PHONY: eco-drc-windows
+eco-drc-windows:
+	$(or $(PYTHON_EXE),python3) scripts/eco_drc_windows.py $(METAL_DIR)/dof.def $(METAL_DIR)/layout/round*.nets \
+	  --windows $(ECO_SIGNOFF_OUT)/drc | tee $(METAL_DIR)/drc_windows.txt
+
 # Sign-off checks
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF)
