@@ -137,6 +137,12 @@ foreach line $source_lines {
   foreach var [dict keys $helper_vars] {
     if {[regexp "\\\$$var\\M" $trimmed]} { error "\$$var is used outside a delay command: $trimmed" }
   }
+
+  # Write the grade's values that the build passes in the environment, such as the core period, as numbers
+  foreach {match name} [regexp -all -inline {\$::env\((\w+)\)} $command] {
+    if {![info exists ::env($name)]} { error "$name is not set in the environment: $trimmed" }
+    set command [string map [list $match $::env($name)] $command]
+  }
   lappend body $command
 }
 if {$pending ne ""} { error "$sdc ends inside a command" }
