@@ -272,9 +272,11 @@ check-grades:
 
 ci: check-grades equiv check-floorplan early check-vt check-gating xcheck bench eco-trial-test-rtl eco-trial-test-base
 
-# The other grade in CI, through placement, the early sign-off run and its bench at the grade's period
+# The other grade in CI, through placement, the early sign-off run and its bench at the grade's period. Coverage
+# and mutants judge the RTL, which the grades share, so the base grade's make ci runs them.
 .PHONY: ci-grade
-ci-grade: check-floorplan early check-vt bench
+ci-grade: check-floorplan early check-vt
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-bench
 
 versions:
 	@$(TOOL_VERSIONS)
