@@ -10,16 +10,16 @@ dof,bench_pixels_per_kcycle,3876
 dof,bench_workload_busy_pct,90.5
 dof,bench_workload_end_ns,510117
 dof,bench_workload_start_ns,714.7
-dof,cell_area_um2,8933.91
+dof,cell_area_um2,8924.7
 dof,core_area_um2,53785.7
 dof,die_area_um2,55863.8
 dof,excepted_endpoints,914
 dof,exceptions,10
-dof,hold_slack_ns,0.002278
+dof,hold_slack_ns,0.008042
 dof,max_delays_ns,0.909
 dof,period_ns,0.909
-dof,power_mw,118.24
-dof,setup_slack_ns,0.033291
+dof,power_mw,118.206
+dof,setup_slack_ns,0.033678
 dof,synth_cells,38003
-dof,timed_endpoints,68201
-dof,wire_length_um,450192
+dof,timed_endpoints,68203
+dof,wire_length_um,449534
