@@ -128,11 +128,16 @@ Procedure
    touched nets alone lose their wires and are routed again. Further rounds put spare delay cells in front of pins
    that newly miss hold, and spare buffers in front of loads that newly break a slew or load limit. The stage
    stops on any base cell added, removed or moved, on any router or antenna violation, and after three rounds.
+   For the 1.2 GHz grade, run ``make GRADE=1g2 metal-eco ECO=NAME``, which reads that grade's layout in
+   ``build/1g2/`` and works in ``build/1g2/eco/NAME/``.
 4. Read ``build/eco/NAME/report.txt``: spares used, revision bits re-tied, nets rerouted, the worst setup and hold
    before and after at SS and FF in both modes, and the final check, which proves the new layout equal to the new
    netlist point by point. The new database, DEF, GDS, SPEF and netlist are ``build/eco/NAME/dof.*``.
-5. Copy ``signoff/dof_trial.toml`` to ``signoff/dof_NAME.toml`` with the folder ``eco/NAME``, and run
-   ``signoff run signoff/dof_NAME.toml --only ... --out build/signoff/NAME``. The configuration includes the
+5. Copy ``signoff/dof_trial.toml`` (base grade) or ``signoff/dof_1g2_trial.toml`` (1.2 GHz grade) to
+   ``signoff/dof_NAME.toml`` with the folder ``eco/NAME``, and run
+   ``signoff run signoff/dof_NAME.toml --only ... --out build/signoff/eco-NAME`` (under ``build/1g2/`` for the
+   1.2 GHz grade). ``make eco-drc-windows ECO=NAME`` then lists which touched nets lie in the windows that the
+   run's DRC drew. The configuration includes the
    locked limits and the release's shared settings, names the new RTL and netlist, and starts ``[frozen]`` from the
    release's final DEF with the base layers, ports, pins and outline kept. The bench of the release tests the
    released function, so the function group is left out, and a directed gate-level test of the change stands in
@@ -149,6 +154,23 @@ minutes. By the stage's own timing, setup stayed at +30.0 ps (func, SS) and the 
 +1.9 ps (shift, SS). The record, with the sign-off excerpt, is in
 the runs (Metal-only ECO trial).
 
+Speed grades
+------------
+
+Both grades carry the same islands, and a metal-only fix is made on each grade's own layout. The spare logic cells
+are LVT. At SS one of them with its wire to the nearest island adds some 20 to 25 ps to a path, which the +20 ps of
+setup that both grades keep at sign-off covers for a path near the margin. In the 1.2 GHz grade the flavour pass
+leaves most raised cells at LVT (5,876 LVT against 1,838 SLVT after routing), so an LVT spare is as fast as the
+cells around it. A fix on a path that needed SLVT cells would have to be bought with its margin, since a metal
+change cannot alter a flavour. SLVT spares would leak about ten times as much (990 logic spares would add about
+0.15 mW to both grades), so the island mix stays as it is.
+
+The trial change E2 on the 1.2 GHz layout used 14 spares (the flop of island 034, 2 AOI22, 2 OAI22, 2 NAND2,
+2 NOR2, an AO22, an XOR2 and 3 inverters), re-tied bits 0 and 1 to island 034 and rerouted 29 nets in 4.5 minutes,
+with setup at +29.9 ps and hold at +9.4 ps by the stage's own timing. Its sign-off and the list of touched nets
+against the DRC windows are in the runs (Metal-only ECO trial). The trial's logic lies in the APB domain, so it
+does not test a fix at 833 ps on a core path.
+
 Limits
 ------
 
@@ -156,5 +178,5 @@ Limits
 - Patches onto an output port or a macro pin, a new register behind an existing clock gate, and the hold round are
   written but were not exercised by the trial.
 - The router's pin-access stop (DRT-1231) that an ECO can meet on untouched nets is not handled; it did not occur.
-- The function group of sign-off does not run on the variant. Power and drop of the variant were not run; the
-  change adds 18 active cells to the release's 45,965 and no supply wire.
+- The function group of sign-off does not run on the variant. Power and drop of the variant ran for trial E2, not
+  for E1.
