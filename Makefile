@@ -70,7 +70,7 @@ stamp = $(shell mkdir -p $(STAMPS) && sum=$$( (echo $2; cat $2 2>/dev/null) | sh
 FLOW_COMMON := flow/config.mk flow/vt.mk flow/flavours.tsv flow/util.tcl flow/set_rc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_FILE) $(TOOL_FILES)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/stage_floorplan.tcl flow/macro_place.tcl \
   flow/stage_macro_place.tcl flow/pdn.tcl flow/stage_pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS := $(FLOW_COMMON) flow/io_pins.tcl flow/stage_io_pins.tcl flow/pre_global_place.tcl flow/pre_resize.tcl flow/root_gate.tcl \
+PLACE_INPUTS := $(FLOW_COMMON) flow/pins.tsv flow/io_pins.tcl flow/stage_io_pins.tcl flow/pre_global_place.tcl flow/pre_resize.tcl flow/root_gate.tcl \
   flow/scan_enable.tcl flow/scan_stitch.tcl flow/spares.tcl flow/stage_detail_place.tcl flow/scan_enable_regroup.tcl
 CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl flow/stage_cts.tcl flow/scan_order.tcl flow/vt.tcl
 ROUTE_INPUTS := $(FLOW_COMMON) flow/stage_global_route.tcl flow/stage_route.tcl
@@ -106,6 +106,12 @@ $(PLACED_DEF): $(FLOORPLAN_DEF) $(call stamp,place,$(PLACE_INPUTS))
 # Netlist of the placed, stitched design, for the scan shift simulation
 $(LAYOUT_DIR)/dof_stitched.v: $(PLACED_DEF) scripts/def_netlist.tcl
 	DOF_DEF=$(PLACED_DEF) DOF_NETLIST=$@ openroad -no_init -exit scripts/def_netlist.tcl
+
+# The flow's frozen pin list, written from a layout's final DEF; PINS_SOURCE names its run and commit
+.PHONY: freeze-pins
+freeze-pins:
+	python3 scripts/freeze_pins.py $(FINAL_DEF) --out flow/pins.tsv \
+	  --source "$(or $(PINS_SOURCE),$(error PINS_SOURCE names the run and commit of the layout))"
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --start $(LAYOUT_DIR)/def/5_pins.def

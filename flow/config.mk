@@ -58,6 +58,8 @@ export POST_PDN_TCL = $(DOF_FLOW)/stage_pdn.tcl
 # Pins
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
+# Every signal pin at the place of the frozen list (the base grade's pins of run S11), which both grades share
+export DOF_PIN_FILE         ?= $(DOF_FLOW)/pins.tsv
 export PRE_IO_PLACEMENT_TCL  = $(DOF_FLOW)/io_pins.tcl
 export POST_IO_PLACEMENT_TCL = $(DOF_FLOW)/stage_io_pins.tcl
 

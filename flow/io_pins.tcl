@@ -26,6 +26,31 @@ proc macro_box {master wrapper} {
   return [list [dof_um [$box xMin]] [dof_um [$box yMin]] [dof_um [$box xMax]] [dof_um [$box yMax]]]
 }
 
+# Place every signal pin from the frozen list, which holds the base grade's pins, so that every speed grade has the
+# same pins. The placer then has no pin left to place.
+if {$::env(DOF_PIN_FILE) ne ""} {
+  set source [open $::env(DOF_PIN_FILE)]
+  set placed 0
+  while {[gets $source line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign [split $line \t] pin layer x y width height
+    if {[$block findBTerm $pin] == "NULL"} {
+      error "dof: pin $pin of $::env(DOF_PIN_FILE) is not a port of the design"
+    }
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+  }
+  close $source
+  set signals [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+  if {$placed != $signals} {
+    error "dof: $::env(DOF_PIN_FILE) places $placed pins, the design has $signals signal ports"
+  }
+  puts "dof: $placed pins placed from $::env(DOF_PIN_FILE)"
+  return
+}
+
 # Take the edges of the logic areas from the placed macros
 set logic_x0 [lindex [macro_box fakeram7_256x256 u_line1] 2]
 set fetch_x1 [lindex [macro_box fakeram_256x64 u_chroma1] 2]
