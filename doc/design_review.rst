@@ -3,8 +3,8 @@ Design review
 
 The plan was worked through by hand before the RTL was written, case by case: area and pins against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second
-reading of the plan against the requirements added four cases (rows R1 to R4), and the base layers of release 1.2
-added row R5. Each row gives the failing case,
+reading of the plan against the requirements added four cases (rows R1 to R4), the base layers of release 1.2
+added row R5, and the 1.2 GHz speed grade of release 1.3 rows G1 to G6. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the bench run, assertion or flow check that covers
 it. Run names are the bench's (Verification).
 
@@ -124,3 +124,45 @@ it. Run names are the bench's (Verification).
        islands cover the standard-cell rows, and a scripted metal-only ECO stage maps a change onto them.
      - ``regs`` reads ``ID`` as 0x444F4601; equivalence of netlist and RTL; the metal-only ECO trial re-ties two
        revision bits and reads 0x444F4602 in its own gate-level test.
+   * - G1
+     - A 1.2 GHz layout with release 1.0's mix (LVT data cells, 7% SLVT) leaks about 1.24 mW. A ceiling scaled
+       with the clock would pass it, although leakage does not scale with the clock and the SoC gives either grade
+       the same place.
+     - serious
+     - Both grades hold standard-cell leakage at SS to 0.75 mW, reported by flavour.
+     - Own check ``power_leakage`` of the clean runs S11 (base) and S12 (1.2 GHz), by flavour.
+   * - G2
+     - The chip balances the NoC router's clock to the block's mean register arrival. A 1.2 GHz tree with a mean
+       41 ps later than the base grade's passes the 350 ps insertion cap, yet shifts every ``wr_*`` output 41 ps
+       late and takes 41 ps of hold from the ``rd_*`` inputs.
+     - serious
+     - The grade's mean ``core_clk`` arrival at the registers stays within 20 ps of the base grade's at SS and FF.
+     - Own checks ``clock_tree_ss`` and ``clock_tree_ff`` of S12 against the base grade's record
+       (``runs/clock_arrival_base.tsv``, from S11); both means in the README.
+   * - G3
+     - A setup miss listed as pending fails ``--release``, while the grade's terms let the release go out with a
+       listed miss.
+     - serious
+     - A grade with a listed item has its release run recorded with its verdict and is said not to be signed off;
+       the base grade's release run must pass.
+     - Release runs S13 (base) and S14 (1.2 GHz).
+   * - G4
+     - The bench paces frames for 1.1 GHz (90.5% and 11.3% busy). At 1.2 GHz 8K120 and 4K60 are 82.9% and 10.35%
+       busy, so an idle ratio of 14.0% on the bench's window is 15.1% of the real 8K120 load.
+     - serious
+     - The ratios are judged against 8K120 and 4K60 at the grade's clock, scaled from the bench windows by busy
+       share (Power, Speed grades).
+     - Own checks ``power_idle`` and ``power_4k60`` of S12, which print the scale and the scaled loads.
+   * - G5
+     - Sign-off holds port registers within the larger of 5% of the period and 30 ps of the mean arrival (41.6 ps
+       at 833 ps). Delaying the ``rd_rdata`` capture clocks by 50 ps meets the 80 ps skew target and fails port
+       skew.
+     - serious
+     - Useful skew only on registers without a port path. The grade closed without useful skew.
+     - Sign-off's clocks check (port skew) in S12.
+   * - G6
+     - Release 1.2 starts placement at 51.9% in the base outline, and the floorplan check's tolerance leaves about
+       7% of cell-area growth for synthesis and sizing at 833 ps.
+     - minor
+     - The outline stays the base grade's; a netlist that needs more area is listed with its figure and cause.
+     - Own check ``floorplan`` of S12 (utilization at the start of placement) and ``make check-abstracts``.

@@ -160,7 +160,7 @@ Speed grades
 Both grades carry the same islands, and a metal-only fix is made on each grade's own layout. The spare logic cells
 are LVT. At SS one of them with its wire to the nearest island adds some 20 to 25 ps to a path, which the +20 ps of
 setup that both grades keep at sign-off covers for a path near the margin. In the 1.2 GHz grade the flavour pass
-leaves most raised cells at LVT (5,876 LVT against 1,838 SLVT after routing), so an LVT spare is as fast as the
+leaves most raised cells at LVT (6,822 LVT against 2,016 SLVT in its clean run S12), so an LVT spare is as fast as the
 cells around it. A fix on a path that needed SLVT cells would have to be bought with its margin, since a metal
 change cannot alter a flavour. SLVT spares would leak about ten times as much (990 logic spares would add about
 0.15 mW to both grades), so the island mix stays as it is.

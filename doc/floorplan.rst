@@ -9,7 +9,8 @@ Every flop is a scan flop on one of 16 chains. The clock tree starts at the root
 pin, and signals route on M2 to M7. The layout scripts are in ``flow/`` and take their positions from the outline,
 which is fixed at its RTL-freeze size. Islands of spare cells cover the rows (Spare cells). The figures below are
 from run S9 (commit 86ec2d8), the layout of release 1.2, whose netlist has 15,515 flops and 90 spare flops,
-unless a paragraph names another run.
+unless a paragraph names another run. The base grade of release 1.3 (run S11) differs from it only where its
+chains start (Scan), and the 1.2 GHz grade is the same floorplan at a shorter period (Speed grades).
 
 Outline
 -------
@@ -95,8 +96,12 @@ orientation, within 2 um of another macro, or has another macro or the core edge
 Pins
 ----
 
-Pins on the north and south edges are on M5, on the east and west edges on M4. The placer orders them within
-their ranges after a first placement without pins.
+Pins on the north and south edges are on M5, on the east and west edges on M4. Up to release 1.2 the pin placer
+ordered them within the ranges below after a first placement without pins. From release 1.3 on, every signal pin
+is placed from a frozen list, ``flow/pins.tsv``, which holds the pins that the placer gave the base grade in run
+S11 (``make freeze-pins`` writes it from a final DEF). The placer would otherwise order the pins of each speed
+grade after its own placement, and it put 583 of the 821 pins of the 1.2 GHz grade elsewhere. Built from the list,
+the base grade's final DEF equals S11's.
 
 .. list-table::
    :header-rows: 1
@@ -203,9 +208,12 @@ its data from a port or another clock) swaps its last flop with the nearest one 
 Once the clock tree is built, each chain is stitched again in depth-first order of the tree, before hold repair
 (``flow/scan_order.tcl``, ``DOF_SCAN_ORDER = tree``). A chain keeps its flops, and the children of every tree
 net follow the mean placement position of their flops, so the chain still crosses its region from ``scan_in`` to
-``scan_out``. Neighbours then share their clock path, and scan paths need almost no hold buffers. The APB flops
-stay ahead of the core flops with the one lockup latch between them, and the synchronizer rule above holds for
-the new order too. Buffers that fed only the old scan inputs or the lockup latch's old data input are removed,
+``scan_out``. Neighbours then share their clock path, and scan paths need almost no hold buffers. Each chain
+starts on a core flop, and where it holds APB flops they follow its first core flop behind a lockup latch, with a
+second latch where the chain returns to the core flops. The scan inputs are timed against ``core_clk`` in
+functional mode, so an APB flop at the head of a chain would put its port under the crossing's bound of one core
+period after the port's 455 ps budget, and the shift hold buffers that its later clock needs broke that bound at
+833 ps. The synchronizer rule above holds for the new order too. Buffers that fed only the old scan inputs or the lockup latch's old data input are removed,
 and so are the tree buffers that the tree builder gave the lockup latch at its old place when the latch was the
 only sink of its leaf. Run S9 (commit 86ec2d8) removes 34 buffers in all. The clock tree stage stops when any cell
 on a clock net drives nothing, and the ECO when any buffer, inverter or delay cell but a spare does. The
@@ -236,7 +244,7 @@ The scan figures of run S9 (commit 86ec2d8) are:
    * - Chains
      - 5 of 976 and 11 of 975
    * - Lockup latches
-     - 1 (chain 0, ``apb_clk`` to ``core_clk``)
+     - 1 (chain 0, ``apb_clk`` to ``core_clk``); 2 from release 1.3 on, where chain 0 starts on a core flop
    * - ``scan_en`` tree
      - 4 levels, 687 leaves of at most 28 loads
 
@@ -627,3 +635,56 @@ end needed a repair, so it put in no buffer, and the incremental routing session
 nets it touched. The ECO leaves the spares and revision ties as they were, and stops if a buffer that is not a
 spare drives nothing. With the first pass inside the session (commit 53bc69a), the
 session had taken the wires off all 8,864 nets of the swapped cells.
+
+Speed grades
+------------
+
+The 1.2 GHz grade (``make GRADE=1g2``) uses this floorplan unchanged: outline, macro places and halos, the frozen
+pins, power grid and bump feed points, spare islands, scan chains and every flow setting are the base grade's, so its abstract
+equals the base grade's (``make check-abstracts``). Only the core period differs, 833 ps against 909 ps. Synthesis
+then gives a netlist of the same size (37,980 cells in S12 against 38,003 in S11, 51.9% at the start of placement in
+both), and
+the difference shows in the flavour pass after the clock tree and in the ECO, which raise more cells to meet the
+30 ps margin. The margins (30 ps of setup for the flavour pass, 5 ps of hold at the clock tree stage, 4 ps in the
+ECO) are absolute and stay as they are, because the targets after routing (+20 ps of setup, no hold miss) do not
+scale with the period. The clock tree is built by the same script with the same buffers. Its mean arrival is not steered: it came
+15.0 ps before the base grade's at SS in S12 and 6.3 ps before in the trial T2, whose pins the placer had chosen,
+so it follows the placement, and the own check holds it within 20 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base grade (S11)
+     - 1.2 GHz grade (S12)
+   * - Setup, func, SS (sign-off)
+     - +33.7 ps at 909 ps
+     - +34.9 ps at 833 ps
+   * - Cells by flavour after routing (own count)
+     - LVT 5,606, SLVT 1,303, RVT 39,044
+     - LVT 6,822, SLVT 2,016, RVT 37,269
+   * - SLVT share
+     - 2.84%
+     - 4.37%
+   * - Standard-cell leakage at SS
+     - 0.391 mW
+     - 0.530 mW
+   * - Hold buffers
+     - 1,660
+     - 1,576
+   * - Mean ``core_clk`` arrival, SS and FF
+     - 279.2 ps, 185.5 ps
+     - 264.2 ps, 175.3 ps
+   * - Insertion and skew at SS (own check)
+     - 279.0 to 318.5 ps, 39.4 ps
+     - 268.4 to 314.3 ps, 45.9 ps
+   * - Placed cells, standard-cell area
+     - 45,953, 8,925 um2
+     - 46,107, 8,991 um2
+
+The worst setup path of the 1.2 GHz grade at sign-off is the vertical filter's (``u_line_buf.out_rows[11]`` to
+``u_upsample.g_lane[2].part_lo[0][12]``, +34.9 ps). Every group of endpoints ends at +30.4 ps or more by the
+flow's extraction (``make GRADE=1g2 path-groups``), so no macro moved and no region or useful skew was needed. The record of the grade's runs is in the runs
+(The 1.2 GHz speed grade).
+

@@ -152,6 +152,13 @@ windows of run S9 read with an 833 ps clock (activity still from the 909 ps benc
      - 2.647 (15.4%)
      - 30%
 
+The 1.2 GHz grade's own layout (clean run S12) gives 7.3% idle (1.437 of 19.804 mW) and 15.3% for 4K60
+(3.031 of 19.804 mW) after the scaling, with no SRAM enable in idle, and 0.530 mW of standard-cell leakage at SS
+(LVT 0.120, SLVT 0.328, RVT 0.082 mW) against 0.391 mW in the base grade (S11). Leakage is not scaled: the cells
+leak the same whatever the clock, and the ceiling of 0.75 mW is the same in both grades. Sign-off's power at the
+workload is 130.4 mW at 833 ps against 118.2 mW at 909 ps, of which the macros take 111.4 and 101.7 mW, from
+the specification's fixed powers (scaled with the clock in the 1.2 GHz grade) and their Liberty views.
+
 Running it
 ----------
 

@@ -23,3 +23,27 @@ dof,setup_slack_ns,0.033678
 dof,synth_cells,38003
 dof,timed_endpoints,68203
 dof,wire_length_um,449534
+dof_1g2,bench_cycles,253569
+dof_1g2,bench_idle_end_ns,58054.5
+dof_1g2,bench_idle_start_ns,8047.8
+dof_1g2,bench_pace4k_busy_pct,11.3
+dof_1g2,bench_pace4k_end_ns,172919
+dof_1g2,bench_pace4k_pixels_per_kcycle,2630
+dof_1g2,bench_pace4k_start_ns,715
+dof_1g2,bench_pixels_per_kcycle,3876
+dof_1g2,bench_workload_busy_pct,90.5
+dof_1g2,bench_workload_end_ns,467508
+dof_1g2,bench_workload_start_ns,715.6
+dof_1g2,cell_area_um2,8991.3
+dof_1g2,core_area_um2,53785.7
+dof_1g2,die_area_um2,55863.8
+dof_1g2,excepted_endpoints,914
+dof_1g2,exceptions,10
+dof_1g2,hold_slack_ns,0.007449
+dof_1g2,max_delays_ns,0.833
+dof_1g2,period_ns,0.833
+dof_1g2,power_mw,130.449
+dof_1g2,setup_slack_ns,0.03485
+dof_1g2,synth_cells,37980
+dof_1g2,timed_endpoints,68203
+dof_1g2,wire_length_um,451560

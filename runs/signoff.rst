@@ -535,3 +535,160 @@ trial's sign-off run for part of that time, and ended in::
     SIGNOFF PASS dof: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Nothing is pending, so release 1.2 is commit aa9f481 with the layout of S9.
+
+S11: the clean make signoff of the base grade of 1.3
+----------------------------------------------------
+
+S11 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 9dd8071 beside the locked limits, with
+``build/`` linked to an empty folder. It rebuilt the base grade with chains that start on a core flop, ran the own
+checks (12 minutes, the new leakage check among them) and the whole sign-off run (twelve threads), 65 minutes in
+all, and ended in::
+
+    SIGNOFF PASS dof: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with every own check passing::
+
+    check          figure                                                      limit                                                                    verdict
+    slvt_share     2.84%                                                       32%                                                                      PASS
+    clock_gating   99.11%                                                      95%                                                                      PASS
+    four_state     3000 clk and 300 pclk cycles, no unknown control output     no control output unknown after reset                                    PASS
+    scan_shift     15605 flops in 16 chains                                    16 chains shift clean                                                    PASS
+    clock_tree_ss  279.0 to 318.5 ps, skew 39.4 ps, mean 279.2 ps, base grade  insertion <= 350 ps, skew <= 80 ps, mean within 20 ps of the base grade  PASS
+    clock_tree_ff  184.9 to 210.6 ps, skew 25.7 ps, mean 185.5 ps, base grade  insertion <= 350 ps, skew <= 80 ps, mean within 20 ps of the base grade  PASS
+    power_idle     6.6% (1.226 of 18.619 mW), no SRAM enable                   15% of full load, no SRAM enable                                         PASS
+    power_4k60     14.7% (2.733 of 18.619 mW)                                  30% of full load                                                         PASS
+    power_leakage  0.391 mW (LVT 0.101, SLVT 0.205, RVT 0.085)                 0.75 mW at SS, full load                                                 PASS
+    ir_map         1.12% on VDD at full load, 1.40% at 1.25 x                  3% at 1.25 x full load                                                   PASS
+    floorplan      15605 scan flops                                            no fault                                                                 PASS
+    spare_cells    worst distance 15.4 um and spare area 1.85%                 20 um and 1% to 3%                                                       PASS
+    own checks: 12 of 12 passed
+
+The base grade is its own reference for the mean arrival, so that comparison is not made in S11; its means were
+written to ``runs/clock_arrival_base.tsv`` (``make clock-arrival-record RECORD_RUN=S11``) for the 1.2 GHz grade.
+``runs/signoff.csv`` holds the figures that S11 recorded. A development build of the same commit gave a final DEF
+equal to S11's, and so did a build of commit 6492397, which places the pins from the list taken from S11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S9 (release 1.2)
+     - S11 (base grade of 1.3)
+   * - Setup slack, func, SS
+     - +33.3 ps
+     - +33.7 ps
+   * - Hold slack, func and shift, FF
+     - +7.7 ps, +7.7 ps
+     - +8.0 ps, +8.0 ps
+   * - Hold slack, func and shift, SS
+     - +22.8 ps, +2.3 ps
+     - +23.7 ps, +21.1 ps
+   * - Clock latency, skew
+     - 289 ps, 45 ps
+     - 290 ps, 67 ps
+   * - Port skew
+     - 19 ps
+     - 19 ps
+   * - Power at the workload, SS
+     - 118.2 mW (macros 101.7 mW)
+     - 118.2 mW (macros 101.7 mW)
+   * - Static drop, VDD and VSS
+     - 1.12%, 1.02%
+     - 1.12%, 1.10%
+   * - Placed cells, hold buffers
+     - 45,965, 1,668
+     - 45,953, 1,660
+   * - Standard-cell area
+     - 8,934 um2
+     - 8,925 um2
+   * - Wire length
+     - 450 mm
+     - 450 mm
+
+The worst hold in shift mode at SS rose from +2.3 to +21.1 ps. In S9 it was the path from ``scan_in[0]`` into
+``u_regs.coef_p1[2]``, the head of chain 0: the input's budget counts from the mean clock arrival, and the APB flop's
+clock arrives some 55 ps later, so the port's path needed hold buffers and was left with the least hold margin
+of the layout. Chain 0 now starts on a core flop, whose clock arrives near the mean. The worst hold
+of the base grade is now +8.0 ps at FF, from a spare flop to the next flop of its chain.
+
+Hand-off of the base grade
+--------------------------
+
+``make handoff`` in the S11 clone, after it took commit e99a871, wrote and checked every view of the S11 layout in
+5 minutes 31 seconds. The stand-alone SDCs now carry the core period as a number (909 ps). Timed on the hand-off
+netlist, SPEF and Liberty in sessions of their own, they give the same worst slacks as sign-off at SS and FF in
+both modes (differences of 0.001 ps at most).
+
+
+S12: the clean make signoff of the 1.2 GHz grade
+------------------------------------------------
+
+S12 is ``make GRADE=1g2 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 6492397 beside the locked
+limits, with ``build/`` linked to an empty folder. It built the grade into ``build/1g2/`` from synthesis at 833 ps
+to the ECO'd GDS, ran the own checks (11 minutes) and the whole sign-off run of ``signoff/dof_1g2.toml`` (twelve
+threads, 40 minutes), 55 minutes in all, and ended in::
+
+    SIGNOFF PASS dof_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with every own check passing::
+
+    check          figure                                                                                   limit                                                                    verdict
+    slvt_share     4.37%                                                                                    32%                                                                      PASS
+    clock_gating   99.12%                                                                                   95%                                                                      PASS
+    four_state     3000 clk and 300 pclk cycles, no unknown control output                                  no control output unknown after reset                                    PASS
+    scan_shift     15605 flops in 16 chains                                                                 16 chains shift clean                                                    PASS
+    clock_tree_ss  268.4 to 314.3 ps, skew 45.9 ps, mean 264.2 ps, -15.0 ps from the base grade's 279.2 ps  insertion <= 350 ps, skew <= 80 ps, mean within 20 ps of the base grade  PASS
+    clock_tree_ff  176.7 to 208.7 ps, skew 32.0 ps, mean 175.3 ps, -10.2 ps from the base grade's 185.5 ps  insertion <= 350 ps, skew <= 80 ps, mean within 20 ps of the base grade  PASS
+    power_idle     7.3% (1.437 of 19.804 mW), no SRAM enable, scaled to core_clk 833 ps                     15% of full load, no SRAM enable                                         PASS
+    power_4k60     15.3% (3.031 of 19.804 mW), scaled to core_clk 833 ps                                    30% of full load                                                         PASS
+    power_leakage  0.530 mW (LVT 0.120, SLVT 0.328, RVT 0.082)                                              0.75 mW at SS, full load                                                 PASS
+    ir_map         1.35% on VSS at full load, 1.69% at 1.25 x                                               3% at 1.25 x full load                                                   PASS
+    floorplan      15605 scan flops                                                                         no fault                                                                 PASS
+    spare_cells    worst distance 15.4 um and spare area 1.84%                                              20 um and 1% to 3%                                                       PASS
+    own checks: 12 of 12 passed
+
+``runs/signoff.csv`` holds the 24 figures that S12 recorded under ``dof_1g2``, beside the base grade's rows of S11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S11 (base grade, 909 ps)
+     - S12 (1.2 GHz grade, 833 ps)
+   * - Setup slack, func, SS
+     - +33.7 ps
+     - +34.9 ps
+   * - Hold slack, func and shift, FF
+     - +8.0 ps, +8.0 ps
+     - +7.4 ps, +7.4 ps
+   * - Hold slack, func and shift, SS
+     - +23.7 ps, +21.1 ps
+     - +23.7 ps, +12.1 ps
+   * - Clock latency, skew
+     - 290 ps, 67 ps
+     - 282 ps, 53 ps
+   * - Port skew
+     - 19 ps
+     - 24 ps (``scan_clk`` in shift; 12.7 ps on ``core_clk``, limit 41.6 ps)
+   * - Power at the workload, SS
+     - 118.2 mW (macros 101.7 mW)
+     - 130.4 mW (macros 111.4 mW)
+   * - Static drop, VDD and VSS
+     - 1.12%, 1.10%
+     - 1.30%, 1.35%
+   * - Synthesized cells, placed cells
+     - 38,003, 45,953
+     - 37,980, 46,107
+   * - Standard-cell area
+     - 8,925 um2
+     - 8,991 um2
+   * - Wire length
+     - 450 mm
+     - 452 mm
+   * - Mutants caught, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+The worst setup path is the vertical filter's (``u_line_buf.out_rows[11]`` to
+``u_upsample.g_lane[2].part_lo[0][12]``). The worst hold is +7.4 ps at FF into a line buffer's write data, and
++12.1 ps in shift at SS from ``apb_psel`` into ``u_regs.pslverr_q``, an input port of the APB domain.
