@@ -692,3 +692,30 @@ with every own check passing::
 The worst setup path is the vertical filter's (``u_line_buf.out_rows[11]`` to
 ``u_upsample.g_lane[2].part_lo[0][12]``). The worst hold is +7.4 ps at FF into a line buffer's write data, and
 +12.1 ps in shift at SS from ``apb_psel`` into ``u_regs.pslverr_q``, an input port of the APB domain.
+
+Hand-off of the 1.2 GHz grade
+-----------------------------
+
+``make GRADE=1g2 handoff`` in the S12 clone wrote and checked every view of the S12 layout into
+``build/1g2/handoff/`` in 5 minutes 11 seconds. The stand-alone SDCs carry the grade's core period as a number
+(``set core_period 833``). Each Liberty model was written in a timer session with its corner alone loaded; at the
+smallest load the slow model's clock-to-output runs from 371.5 to 555.8 ps and the fast one's from 228.7 to
+342.6 ps over the 399 outputs. Timed on the hand-off netlist, SPEF and Liberty in sessions of their own, the SDCs
+give the same worst slacks as sign-off at SS and FF in both modes (difference 0.000 ps):
+
+.. code-block:: text
+
+     mode   corner check   hand-off ps  sign-off ps  diff ps
+     func   SS     setup        34.850       34.850   +0.000  ok
+     func   SS     hold         23.725       23.725   +0.000  ok
+     func   FF     setup       149.030      149.030   +0.000  ok
+     func   FF     hold          7.449        7.449   +0.000  ok
+     shift  SS     setup      4677.504     4677.504   +0.000  ok
+     shift  SS     hold         12.136       12.136   +0.000  ok
+     shift  FF     setup      4844.269     4844.269   +0.000  ok
+     shift  FF     hold          7.449        7.449   +0.000  ok
+
+``make check-abstracts``, given the hand-off LEF of S12 and that of a base-grade build of the same commit 6492397,
+found the two abstracts equal: the outline (297.702 x 187.65 um), the 823 pins (821 signal pins on M4 and M5, and
+VDD and VSS) with their shapes, the 13 OBS layers, and the 61 M8 and 88 M9 shapes of the supply pins that face the
+bumps. ``make abstracts-broken`` moved ``apb_paddr[0]`` by 0.216 um in a copy, and the check failed on it.
