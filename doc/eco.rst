@@ -165,11 +165,12 @@ cells around it. A fix on a path that needed SLVT cells would have to be bought 
 change cannot alter a flavour. SLVT spares would leak about ten times as much (990 logic spares would add about
 0.15 mW to both grades), so the island mix stays as it is.
 
-The trial change E2 on the 1.2 GHz layout used 14 spares (the flop of island 034, 2 AOI22, 2 OAI22, 2 NAND2,
-2 NOR2, an AO22, an XOR2 and 3 inverters), re-tied bits 0 and 1 to island 034 and rerouted 29 nets in 4.5 minutes,
-with setup at +29.9 ps and hold at +9.4 ps by the stage's own timing. Its sign-off and the list of touched nets
-against the DRC windows are in the runs (Metal-only ECO trial). The trial's logic lies in the APB domain, so it
-does not test a fix at 833 ps on a core path.
+The trial change E2 on the 1.2 GHz layout of S12 used 10 spares (the flop of island 023, 2 AOI22, 2 OAI22,
+2 NAND2, a NOR2 and 2 inverters), re-tied bit 0 to island 034 and bit 1 to island 023, and rerouted 25 nets in
+4.4 minutes, with setup at +30.1 ps and hold at +7.8 ps (FF) and +10.7 ps (shift, SS) by the stage's own timing.
+Its own sign-off configuration passed 22 checks with nothing failed (setup +34.8 ps), and of the 25 touched nets 11
+lie partly in the DRC deck's windows, 12 in none and 2 have no wires (runs, Metal-only ECO trial). The trial's
+logic lies in the APB domain, so it does not test a fix at 833 ps on a core path.
 
 Limits
 ------

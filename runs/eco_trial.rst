@@ -172,36 +172,44 @@ electrical check on five pins of ``_08379_``, and the slew round was added for t
 E2: the trial on the 1.2 GHz grade
 ----------------------------------
 
-Run E2 is the same change on the layout of the 1.2 GHz grade (T2, the flow of commit 1332788 at 833 ps, equal to
-the layout of its clean run S12), made by ``make GRADE=1g2 metal-eco ECO=trial`` in 4.5 minutes. The new netlist
-was again proved equal at 17,889 points and patched at ``u_regs.prdata_q[3]``, with ``u_regs.slverr_seen`` new.
-The stage used 14 spares: the flop of island 034 (``spare_034_flop``), 2 AOI22, 2 OAI22, 2 NAND2, 2 NOR2, an
-AO22, an XOR2 and 3 inverters, from islands 023 and 034. It re-tied revision bits 0 and 1 to the ties of island
-034 and rerouted 29 nets in one round (16 base nets with their old wires dropped and 13 new). No pin newly missed
-hold or broke a slew limit, so no second round was needed. By the stage's own extraction, setup at SS went from
-+30.1 to +29.9 ps and hold stayed at +9.3/+9.4 ps at FF. The directed bench passes on the routed netlist of E2 and
-fails the grade's release netlist on ``ID`` and ``APB_ERR`` (``make GRADE=1g2 eco-trial-test`` and
-``eco-trial-test-base``).
+Run E2 is the same change on the layout of the 1.2 GHz grade that the clean run S12 built (commit 6492397, with
+the pins from the frozen list), made by ``make GRADE=1g2 metal-eco ECO=trial`` in the S12 clone in 4.4 minutes.
+The new netlist was proved equal to the base at 17,889 of 17,890 points, and the one point that simulation could
+not tell apart, ``u_regs.prdata_q[3]``, was patched with the new register ``u_regs.slverr_seen``: a patch of 9
+gates on 9 base nets. The stage used 10 spares from islands 023 and 034: the flop of island 023
+(``spare_023_flop``), 2 AOI22, 2 OAI22, 2 NAND2, a NOR2 and 2 inverters. It re-tied revision bit 0 to
+``spare_034_tielo`` and bit 1 to ``spare_023_tiehi``, and rerouted 25 nets in one round (16 base nets with their
+old wires dropped and 9 new). No pin newly missed hold or broke a slew limit, so no second round was needed. By the
+stage's own extraction setup stayed at +30.1 ps (func, SS), hold at FF at +7.8 ps, and hold in shift at SS went
+from +14.2 to +10.7 ps. The check of the changed layout against the new netlist passed (17,891 points, none
+differ). The directed bench passes on the routed netlist of E2 and fails the grade's release netlist on ``ID`` and
+``APB_ERR`` alone (``make GRADE=1g2 eco-trial-test`` and ``eco-trial-test-base``).
+
+The same stage on a development build of the same commit before S12 gave the same spares, ties, nets and slacks. A
+first E2, on the layout of T2 whose pins the placer had chosen, used 14 spares and rerouted 29 nets (recorded in
+commit f4cffc3); the frozen pins replaced that layout, and this record replaces that run.
 
 ``signoff run signoff/dof_1g2_trial.toml --only logic,rtl,timing,layout,decks -j 4 --out
-build/1g2/signoff/eco-trial`` ran every group but function on E2, power and drop among them this time, and ended
-after 46 minutes in::
+build/1g2/signoff/eco-trial`` ran every group but function on E2, with the grade's power and drop, and ended
+after 45 minutes in::
 
-    PASS  frozen       4 of 4 items passed, 196 s
-    PASS  equiv        6 of 6 items passed, 444 s
-    PASS  slack        36 of 36 items passed, 409 s
-    PASS  clocks       13 of 13 items passed, 917 s
-    PASS  drc          3 of 3 items passed, 2015 s
-    PASS  power        4 of 4 items passed, 2617 s
-    PASS  ir           2 of 2 items passed, 2745 s
+    PASS  frozen       4 of 4 items passed, 100 s
+    PASS  slack        36 of 36 items passed, 373 s
+    PASS  equiv        6 of 6 items passed, 439 s
+    PASS  clocks       13 of 13 items passed, 953 s
+    PASS  rtl          7 of 7 items passed, 1185 s
+    PASS  drc          3 of 3 items passed, 2061 s
+    PASS  power        4 of 4 items passed, 2571 s
+    PASS  ir           2 of 2 items passed, 2691 s
     SIGNOFF PARTIAL dof_1g2-trial (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
 
-Frozen found 0 changes in the base layers, ports, pins and outline. Sign-off's worst setup at SS is +33.2 ps and
-the worst hold +7.5 ps at FF, as for the grade itself; the power at the workload is 129.9 mW and the drop 1.10%
-on VDD and 1.31% on VSS, the grade's own. The power check ran the locked bench's workload run on the trial's netlist.
+Frozen found 0 changes in the base layers, ports, pins and outline. Sign-off's worst setup at SS is +34.8 ps, the
+worst hold +7.4 ps at FF and +12.6 ps in shift at SS; the power at the workload is 130.4 mW and the drop 1.30% on
+VDD and 1.35% on VSS, the grade's own (S12). The power check ran the locked bench's workload run on the trial's
+netlist. The routing check and the DRC deck found no violation.
 
 The kit's deck ran on the command's 114 windows of 570. ``make GRADE=1g2 eco-drc-windows ECO=trial`` compares
-them with the wires of the 29 touched nets, each window taken as the box of the vias in its clip:
+them with the wires of the 25 touched nets, each window taken as the box of the vias in its clip:
 
 .. list-table::
    :header-rows: 1
@@ -211,20 +219,21 @@ them with the wires of the 29 touched nets, each window taken as the box of the 
      - Count
      - Nets
    * - wholly in a window
-     - 7
-     - ``eco_trial__00_``, ``__01_``, ``__04_``, ``__05_``, ``__06_``, ``__07_``, ``eco_trial_o1``
+     - 0
+     -
    * - partly in a window
-     - 15
-     - ``_04520_``, ``eco_trial__02_``, ``__08_``, ``eco_trial_o0``, ``net1058``, ``net422``,
-       ``spare_034_flop__qn``, ``spare_034_high``, ``spare_034_low``, ``u_regs._0103_``, ``_0104_``, ``_0106_``,
-       ``_0150_``, ``_0322_``, ``_0473_`` (7% to 83% of their wire)
+     - 11
+     - ``_04520_``, ``eco_trial__00_``, ``__05_``, ``eco_trial_o0``, ``net1060``, ``spare_023_flop__qn``,
+       ``spare_023_high``, ``u_regs._0104_``, ``_0106_``, ``_0322_``, ``_0333_`` (7.6% to 93.3% of their wire)
    * - in no window
-     - 5
-     - ``eco_trial__03_``, ``__09_``, ``__10_``, ``spare_023_high``, ``spare_023_low``
+     - 12
+     - ``eco_trial__01_``, ``__02_``, ``__03_``, ``__04_``, ``__06_``, ``eco_trial_o1``, ``net422``,
+       ``spare_023_low``, ``spare_034_high``, ``spare_034_low``, ``u_regs._0103_``, ``_0150_``
    * - without wires
      - 2
      - ``u_regs._0110_``, ``_0127_``: the old revision ties' outputs, left with one pin each
 
-So the deck judged 7 of the 29 nets whole and 15 in part. The rest of the changed wiring was checked by the router's
-own rule check and sign-off's routing check, which apply the technology LEF's rules to the whole layout and found no
-violation, and not by the kit's deck.
+So the kit's deck judged part of the wire of 11 of the 25 nets, and none whole. The changed wiring outside the
+windows was checked by the router's own rule check and by sign-off's routing check, which apply the technology
+LEF's rules to the whole layout and found no violation, and not by the kit's deck. The windows are the command's
+draw; a run with another ``--seed`` would draw others, and none was made here.

@@ -351,6 +351,66 @@ area counted as scan flops, without taps and macros.
      - 0
      - 45,965 placed, 18 spares used
      - 8,934
+   * - T1
+     - 6df2141, 833 ps
+     - clock tree stage of the 1.2 GHz grade
+     - +9.1 (core), -141.5 (``scan_in[0]``)
+     - -141.5
+     - +21.3 (flow)
+     - not run
+     - not run
+     - 37,993
+     - not recorded
+   * - T2
+     - 1e9db19, 833 ps
+     - ECO of the 1.2 GHz grade
+     - +30.1 (flow), +32.8 (sign-off)
+     - 0.0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 45,815 placed
+     - 8,945
+   * - T3
+     - 6492397, 833 ps
+     - ECO of the 1.2 GHz grade, pins frozen from S11
+     - +30.1 (flow)
+     - 0.0
+     - +7.8 (flow)
+     - 0
+     - 0
+     - 46,107 placed
+     - 8,991
+   * - S11
+     - 9dd8071
+     - clean ``make signoff`` of the base grade, PASS, own checks 12 of 12
+     - +33.7
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 45,953 placed
+     - 8,925
+   * - S12
+     - 6492397, 833 ps
+     - clean ``make GRADE=1g2 signoff``, PASS, own checks 12 of 12
+     - +34.9
+     - 0.0
+     - +7.4
+     - 0
+     - 0
+     - 46,107 placed
+     - 8,991
+   * - E2
+     - 6492397 on the S12 layout
+     - metal-only ECO trial on the 1.2 GHz grade, sign-off of its own configuration, 22 passed
+     - +34.8
+     - 0.0
+     - +7.4
+     - not recorded
+     - 0
+     - 46,107 placed, 10 spares used
+     - 8,991
 
 From R8 on, the figures are routed and extracted, and S1 to S10 are sign-off's own, with the placed cell area
 that sign-off reports. V1 to V13 give sign-off's slack where ``signoff run --only slack,electrical`` ran on them
@@ -372,3 +432,6 @@ Records
 - B1 to B6: the base of release 1.2, with its spare islands, revision ties and trials (``spares.rst``).
 - S8 to S10: the clean runs and the release run of 1.2 (``signoff.rst``).
 - E1: the metal-only ECO trial on the layout of release 1.2 (``eco_trial.rst``).
+- T1 to T3: the trial and the closure of the 1.2 GHz grade (``speed_grade.rst``).
+- S11 to S14: the clean runs of both grades and the release runs of 1.3 (``signoff.rst``).
+- E2: the metal-only ECO trial on the 1.2 GHz grade (``eco_trial.rst``).

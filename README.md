@@ -4,86 +4,88 @@ Concarneau-DOF is the decoder output formatter of an 8K video decoder SoC. It re
 stored in 64 x 4 tiles over a 256-bit AXI4 read master, crops them, upsamples chroma vertically to 4:2:2 with a
 four-tap polyphase filter, dithers to 8 bits by Floyd-Steinberg on four rows at once, and writes YUYV raster lines
 over a 256-bit AXI4 write master. Registers sit on their own APB clock, and a valid/ready handshake starts frames
-and reports them done. The block is one flat level, `dof`, in ASAP7 at 1.1 GHz, with 13 SRAM macros and 45,965
-placed standard cells, 1,350 of them spares.
+and reports them done. The block is one flat level, `dof`, in ASAP7 with 13 SRAM macros, in two speed grades of
+the same RTL, outline, pins and power grid: the base grade at 1.1 GHz and a faster grade at 1.2 GHz. Each has
+about 46,000 placed standard cells, 1,350 of them spares.
 
-<img src="runs/routed.png" alt="Routed layout of run S9" width="480">
+<img src="runs/routed.png" alt="Routed layout of the base grade, run S11" width="400"> <img src="runs/routed_1g2.png" alt="Routed layout of the 1.2 GHz grade, run S12" width="400">
 
 ## Status
 
-Release 1.2 is **signed off**. It puts islands of spare cells and re-tieable revision bits into the base layers,
-adds a scripted metal-only ECO stage shown on a trial change, and keeps every target of release 1.1 and the
-released function. Run S9, `make signoff` in a fresh clone of commit 86ec2d8 with an empty build folder, rebuilt
-the layout, ended the whole sign-off run in SIGNOFF PASS with nothing pending, and passed every own check of the
-project. The release run S10, `signoff run signoff/dof.toml --release` on that layout at commit aa9f481, ended in SIGNOFF PASS with 29 checks passed and its figures equal to the record
-([runs/signoff.rst](runs/signoff.rst)). Each row below gives a target, its limit, the figure measured on that layout,
-and the run and commit behind it. The records of the base are [runs/spares.rst](runs/spares.rst) and of the ECO
-trial [runs/eco_trial.rst](runs/eco_trial.rst); the hand-off note on metal-only ECOs is [doc/eco.rst](doc/eco.rst).
+Release 1.3 adds the 1.2 GHz speed grade beside the base grade, built and signed off from one commit. Run S11,
+`make signoff` in a fresh clone of commit 9dd8071 with an empty build folder, rebuilt the base grade and passed the whole sign-off run (SIGNOFF PASS, 28 passed) and all 12 own checks. Run S12,
+`make GRADE=1g2 signoff` in a fresh clone of 6492397 with an empty build folder, did the same for the 1.2 GHz
+grade (SIGNOFF PASS, 28 passed, own checks 12 of 12, 55 min). Nothing stands in either grade's pending list. The
+release runs S13 and S14 (`signoff run ... --release`) are recorded in [runs/signoff.rst](runs/signoff.rst).
+The grade's record is [runs/speed_grade.rst](runs/speed_grade.rst). Each row below gives a target, its limit and
+the figure of each grade's clean run. `make GRADE=1g2` selects the faster grade, whose build folder is `build/1g2/`.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Base grade, 1.1 GHz (S11) | 1.2 GHz grade (S12) |
 |---|---|---|---|
-| Function unchanged | locked bench, equivalence, coverage and mutants as in 1.1 | bench 16 of 16, gatesim 24 of 24, equiv and rtl pass, mutants 28 of 30 and 18 of 20 | S9, 86ec2d8 |
-| Spare islands | every placed cell within 20 um; 1% to 3% of the standard-cell area | 90 islands of 15 cells; worst cell 15.1 um from a spare; 165.3 um2, 1.85% | S9, 86ec2d8, own check `spare_cells` |
-| Setup at SS, 5% OCV, 27 ps uncertainty | 909 ps; +20 ps | +33.3 ps (func, SS); shift +4.73 ns | S9, 86ec2d8 |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +2.3 ps (shift, SS); +22.8 ps (func, SS); +7.7 ps (func and shift, FF) | S9, 86ec2d8 |
-| Standard-cell leakage at SS, full-load window | 0.75 mW | 0.397 mW (release 1.1: 0.434 mW) | S9, 86ec2d8, power runs |
-| Hold buffers | 2,000 | 1,668 (release 1.1: 1,493) | S9 layout, `make layout-figures` |
-| Throughput | 3,620 pixels per 1,000 cycles | 3,876 on the 8K120-paced workload | S9, 86ec2d8, bench `test=workload` |
-| Clock insertion delay at SS, func mode | 350 ps | 279.0 to 318.5 ps (sign-off: mean latency 289 ps) | S9, 86ec2d8, own check `clock_tree_ss` |
-| Clock skew at SS, func mode | 80 ps | 39.4 ps over registers and SRAMs (sign-off: 45 ps) | S9, 86ec2d8, own check `clock_tree_ss` |
-| SLVT share | 32% of cells | 3.03% of the routed design's cells, spares included | S9, 86ec2d8, own check `slvt_share` |
-| Flops behind clock gates | 95% | 99.11%, spare flops included | S9, 86ec2d8, own check `clock_gating` |
-| Utilization at start, outline | 52%, 1.6:1 | 51.9% as placement starts, core 293.382 x 183.330 um (1.600); 53.4% after routing | S9, 86ec2d8, own check `floorplan` |
-| Die area (outline at RTL freeze) | 55,870 um2 | 55,864 um2 (297.702 x 187.650 um) | S9, 86ec2d8 |
-| Scan | 16 balanced chains | 16 chains of 976 and 975 flops, spare flops included, in clock tree order; shift through every chain clean while the functional inputs toggle | S9, 86ec2d8, own check `scan_shift` |
-| SRAM enables in idle | none | none in the idle window | S9, 86ec2d8, own check `power_idle` |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8 and M9 power only | S9, 86ec2d8 |
-| IR drop at full load | 2.4% (3% at 1.25 x) | 1.12% on VDD (7.05 mV), 1.02% on VSS; 1.40% and 1.27% at 1.25 x | S9, 86ec2d8 |
-| Idle standard-cell power | 15% of full load | 6.6% (1.233 of 18.660 mW) | S9, 86ec2d8, own check `power_idle` |
-| 4K60 standard-cell power | 30% of full load | 14.7% (2.743 of 18.660 mW) | S9, 86ec2d8, own check `power_4k60` |
-| Cells | about 50,000, at most 100,000 | 38,003 synthesized; 45,965 placed after routing, 1,350 of them spares | S9, 86ec2d8 |
-| Metal-only ECO trial | frozen base layers, equivalence with the trial RTL, no negative slack, no new DRC | frozen passes with 0 cells added, removed, resized or moved; equiv and rtl pass; setup +33.3 ps, hold +2.1 ps; routing, DRC and LVS pass; 18 spares used, 36 nets rerouted, 5.0 min | E1, fcd49f6 on the S9 layout |
+| Function unchanged | locked bench, equivalence, coverage and mutants | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 28 of 30 and 18 of 20 | bench 16 of 16 at 833 ps, gatesim 24 of 24, equiv and rtl pass, mutants 28 of 30 and 18 of 20 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | +20 ps at the grade's period | +33.7 ps at 909 ps | +34.9 ps at 833 ps |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps in both modes | +23.7 (func SS), +21.1 (shift SS), +8.0 ps (FF) | +23.7 (func SS), +12.1 (shift SS), +7.4 ps (FF) |
+| SLVT share | 32% of cells | 2.84% | 4.37% |
+| Standard-cell leakage at SS, full-load window | 0.75 mW in both grades | 0.391 mW (LVT 0.101, SLVT 0.205, RVT 0.085) | 0.530 mW (LVT 0.120, SLVT 0.328, RVT 0.082) |
+| Hold buffers | 2,000 | 1,660 | 1,576 |
+| Clock insertion at SS, func mode | 350 ps | 279.0 to 318.5 ps | 268.4 to 314.3 ps |
+| Clock skew at SS, func mode | 80 ps | 39.4 ps (own check), 66.6 ps (sign-off) | 45.9 ps (own check), 52.9 ps (sign-off) |
+| Mean core_clk arrival at the registers | within 20 ps of the base grade's, at SS and FF | 279.2 ps at SS, 185.5 ps at FF (the reference) | 264.2 ps at SS (-15.0), 175.3 ps at FF (-10.2) |
+| Port skew | 5% of the period or 30 ps | 18.6 ps | 23.9 ps on `scan_clk`; 12.7 ps on `core_clk` (limit 41.6 ps) |
+| Flops behind clock gates | 95% | 99.11% | 99.12% |
+| Scan | 16 balanced chains | 16 chains of 976 and 975 flops, 2 lockup latches, shift clean | the same |
+| IR drop at full load | 2.4% (3% at 1.25 x) | 1.12% on VDD, 1.40% at 1.25 x | 1.35% on VSS, 1.69% at 1.25 x |
+| Idle standard-cell power | 15% of 8K120 at the grade's clock | 6.6% (1.226 of 18.619 mW) | 7.3% (1.437 of 19.804 mW, scaled to 82.9% busy) |
+| 4K60 standard-cell power | 30% of 8K120 at the grade's clock | 14.7% (2.733 of 18.619 mW) | 15.3% (3.031 of 19.804 mW, scaled to 10.35% busy) |
+| SRAM enables in idle | none | none | none |
+| Throughput | 3,620 pixels per 1,000 cycles | 3,876 on the 8K120-paced workload | 3,876 |
+| Utilization at start, outline | 52%, 1.6:1, die within 55,870 um2 | 51.9%, core 293.382 x 183.330 um, die 55,864 um2 | 51.9%, the same outline |
+| Same abstract | outline, pins, layers, M8/M9 grid | `make check-abstracts` passes on the hand-off LEFs of S12 and of a base build of 6492397 | the same |
+| Spare islands | every cell within 20 um; 1% to 3% of cell area | 15.4 um; 165.3 um2, 1.85% | 15.4 um; 1.84% |
+| Cells | about 50,000, at most 100,000 | 38,003 synthesized; 45,953 placed | 37,980 synthesized; 46,107 placed |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals | M2 to M7 signals |
+| Metal-only ECO trial | frozen base layers, equivalence, no negative slack, no new DRC | E1 on release 1.2 | E2: 10 spares, 25 nets rerouted; sign-off of the variant: 22 passed, nothing failed |
 
-Power and IR figures rest on the SRAM macros' typical-only views and on the fixed macro powers of the
-specification, so they are estimates, as are the timing paths that touch a macro. The own checks' skew counts
-the SRAM clock pins; sign-off's skew counts the registers.
+Power, drop and the timing paths that touch a macro rest on the SRAM macros' typical-only views and on the fixed
+macro powers of the specification (scaled with the clock in the 1.2 GHz grade), so they are estimates. The own
+checks' skew counts the SRAM clock pins; sign-off's skew counts the registers.
 
 ## Closed and open
 
-Closed in release 1.2:
+Closed in release 1.3:
 
-- The base layers hold 90 islands of spare cells (scan flop, clock gate, AO22, NAND2, NOR2, AOI22, OAI22, XOR2,
-  inverters and buffers in two strengths, a hold delay cell and a tie of each value), placed with the design and
-  held by name through every pass of the flow. Each spare flop is a tree sink on the root-gated clock or a clock
-  port and shifts in a chain, so a fix that uses it stays within the clock targets and costs no coverage.
-- The revision byte of `ID` (still 0x01) comes from eight named tie cells, each within 11.7 um of a spare tie of the
-  other value. The RTL change and its reason are in the design review table (row R5).
-- `make metal-eco ECO=NAME` maps a change given as `eco/NAME/rtl.patch` onto free spares of the released layout,
-  reroutes only the touched nets, and writes a new variant; `signoff/dof_trial.toml` signs it off with `[frozen]`
-  on the base layers ([doc/eco.rst](doc/eco.rst)).
-- Left from release 1.1: the seven buffers that drove nothing came from the floorplan's repair of the synthesized
-  scan enable net of the clock gates, which the scan swap now removes, and one more appeared at the re-stitched
-  lockup latch, whose old data net the stitching now cleans; the ECO stops on any that is left. An unknown `DOF_VT_STAGE` stops the flow, the flavour-suffix pattern and the
-  hand-off timer set-up stand in one place each, the stale clock gate comment is gone, and a port budget that
-  repeated another is dropped. Keeping RVT out of the repairs before the clock tree was tried twice and was worse
-  (more hold buffers, area and leakage), so it stays allowed, as the record says.
-- The core outline is now fixed at its RTL-freeze size, since the revision ties alone would have grown the die past
-  its goal, and the power grid's halo over the tile buffers no longer leaves a row without vias (run S8 failed the
-  drop there at 2.87%).
+- The 1.2 GHz grade is the same RTL and flow at a core period of 833 ps, from one commit. The period stands once
+  in each grade file (`signoff/grade_base.toml`, `signoff/grade_1g2.toml`); the build exports it to the
+  constraints, synthesis and the power runs, sign-off passes it to the SDC as a mode variable, and
+  `scripts/grade.py` writes the grade's design description from `design.json` (checked by `make check-grades`).
+- A trial at 833 ps (T1) met every core path at the clock tree stage through the flavour pass alone, and failed one
+  constraint case: a scan input into a chain that began on an APB flop fell under the crossing's one-period bound.
+  Every chain now starts on a core flop, which also mends release 1.2's worst hold (+2.3 ps in shift at SS, now
+  +21.1 ps in the base grade).
+- The two grades' abstracts are compared by `make check-abstracts` (outline, pins and shapes, OBS layers and the
+  M8/M9 straps), which fails on a copy with one pin moved (`make abstracts-broken`).
+- The own checks judge the idle and 4K60 ratios against the grade's own 8K120 and 4K60 loads, standard-cell leakage
+  against 0.75 mW by flavour, and the mean clock arrival against the base grade's record.
+- The metal-only ECO stage takes either grade (`make GRADE=1g2 metal-eco ECO=trial`, sign-off configuration
+  `signoff/dof_1g2_trial.toml`), and `make eco-drc-windows` lists which touched nets lie in the DRC windows.
+- The kit's flavour naming stands in `flow/flavours.tsv`, which the flow and the checks read, and the shift-mode
+  constraints without the scan-enable case are written by one procedure.
 
 Open or weaker than it looks:
 
-- The worst hold is +2.3 ps in shift mode at SS (release 1.1: +21.0 ps), and hold buffers rose from 1,493 to
-  1,668 with the new placement.
-- The ECO stage's patch solver is ABC's `runeco`; a large change may defeat it. Patches onto output ports or macro
-  pins, new registers behind existing clock gates and the hold round were not exercised by the trial, and the
-  trial's power and drop were not run. Its function is tested by a directed gate-level bench, since the locked bench
-  tests the released function.
-- About 600 hold buffers sat before the fetch registers behind `rd_rdata` in release 1.1; that group was not
-  examined again.
+- In the 1.2 GHz grade the mean `core_clk` arrival lies 15.0 ps before the base grade's at SS, within the 20 ps
+  target with 5 ps to spare. The tree is built by the base grade's script and buffers, and no step steers its mean
+  towards the base grade's; a placement change that moved it further would fail the own check.
+- The 1.2 GHz grade's core paths end a few picoseconds above the flavour pass's 30 ps aim (worst +34.9 ps at sign-off,
+  on the vertical filter), with 4.37% SLVT cells and 0.22 mW of the leakage ceiling left; the period at which it
+  would need more than the flavour pass was not sought.
+- The ECO stage's patch solver is ABC's `runeco`; patches onto output ports or macro pins, new registers behind
+  existing clock gates and the hold round were not exercised by either trial.
+- DRC is judged by sign-off on the windows that it draws, and the kit has no LVS deck, so LVS traces metal to pins.
+  Of the 25 nets that the ECO trial E2 touched, the deck's windows held part of 11 and none of 12; the rest of
+  that wiring was judged only by the router's and sign-off's rule checks on the technology LEF.
 - Four drawn mutants survive (two of 30, two of 20), each shown in [doc/verification.rst](doc/verification.rst)
   to be invisible at the ports.
-- DRC is judged by sign-off on the windows that it draws, and the kit has no LVS deck, so LVS traces metal to pins.
 - The throughput is measured on 7680 x 128 frames, whose prologue costs more than in a full 8K frame, so it is a
   lower bound.
 - Clock gates are inferred only for enables of 16 bits or more.
@@ -94,21 +96,29 @@ The build needs the installed sign-off command `signoff`, OpenROAD-flow-scripts 
 KLayout, Verilator, Python 3, and the team's synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
-| Command | What it does | Time (S9 clone) |
+Every command below builds the base grade; add `GRADE=1g2` for the 1.2 GHz grade, whose results go to
+`build/1g2/`.
+
+| Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command: equivalence of netlist and RTL, the flow through placement with the floorplan check, the early sign-off run on the placed design, the Vt and gating shares, the four-state run, the sign-off bench with coverage and mutants, and the ECO trial bench on the patched RTL and on the release netlist | 12 min |
-| `make synth` | Synthesis of the RTL at 909 ps into `build/synth/dof.v` | under 1 min |
+| `make ci` | The test command: the grades' periods and design descriptions, equivalence of netlist and RTL, the flow through placement with the floorplan check, the early sign-off run on the placed design, the Vt and gating shares, the four-state run, the sign-off bench with coverage and mutants, and the ECO trial bench on the patched RTL and on the release netlist | 13 min |
+| `make GRADE=1g2 ci-grade` | The 1.2 GHz grade through placement with the floorplan check, its early sign-off run, its Vt share and the bench at 833 ps (in `.ci/run` after `make ci`) | 5 min |
+| `make synth` | Synthesis of the RTL at the grade's period into `build/synth/dof.v` | under 1 min |
 | `make place` | Floorplan, power grid, scan swap, placement, spare islands and scan stitching, a DEF after each stage | 1 min |
 | `make gds` | Clock tree, chains in tree order, cell flavours by slack, routing, fill, GDS and the timing ECO on the routed database | 4 min |
-| `make signoff` | Everything above, the own checks, the whole sign-off run and the IR map, ending in one table of the own checks | 53 min |
+| `make signoff` | Everything above, the own checks, the whole sign-off run and the IR map, ending in one table of the own checks | 65 min |
 | `make handoff` | GDS, DEF, LEF, both netlists, SPEF and Liberty at SS and FF, the stand-alone SDC of each mode, the scan chain order, the spare inventory, and the power and drop files, each checked, in `build/handoff/` | 6 min |
-| `make metal-eco ECO=NAME` | The metal-only ECO of `eco/NAME/rtl.patch` on the released layout, into `build/eco/NAME/` ([doc/eco.rst](doc/eco.rst)) | 5 min |
+| `make check-abstracts` | Compares the hand-off LEFs of the two grades: outline, pins and their shapes, OBS layers, M8/M9 straps | under 1 min |
+| `make path-groups` | The worst setup path of each group of endpoints and leakage by flavour at SS, on the final layout or (`PATH_GROUPS_STAGE=cts`) the clock tree stage | 1 min |
+| `make metal-eco ECO=NAME` | The metal-only ECO of `eco/NAME/rtl.patch` on the released layout, into `build/eco/NAME/` ([doc/eco.rst](doc/eco.rst)); `make eco-drc-windows` then lists the touched nets against the DRC windows of its sign-off run | 5 min |
 | `make eco-trial-test` | The directed bench of the trial change on the ECO's netlist (`-rtl` on the patched RTL, `-base` on the release netlist, where it must fail) | under 1 min |
 | `make layout-figures`, `make check-spares` | Hold buffers by the pin they delay, cells, area, leakage by group and by flavour, scan length; the spare islands and their inventory | under 1 min |
-| `make scan-shift-broken`, `make clock-loads-broken`, `make held-cells-broken`, `make data-loads-broken`, `make spares-broken`, `make metal-eco-check-broken` | The project's checks on deliberately broken copies, each of which must fail | under 2 min each |
+| `make scan-shift-broken`, `make clock-loads-broken`, `make held-cells-broken`, `make data-loads-broken`, `make spares-broken`, `make metal-eco-check-broken`, `make abstracts-broken` | The project's checks on deliberately broken copies, each of which must fail | under 2 min each |
+| `make clock-arrival-record` | Writes the base grade's mean clock arrival at SS and FF from its own checks into `runs/clock_arrival_base.tsv`, the reference of the other grade | under 1 min |
 | `make pictures` | Pictures of the placed and the final layout, and of the spare islands | under 1 min |
 
-`build/` holds every result. It can be a link to a folder elsewhere, and `make` rebuilds everything from the
+Times are those of the runs named in [runs/signoff.rst](runs/signoff.rst) and of the CI run of the release, with
+four threads for the layout and twelve for sign-off. `build/` holds every result. It can be a link to a folder elsewhere, and `make` rebuilds everything from the
 committed files. A stage is redone when the content of its own inputs changes.
 
 ## Releases
@@ -118,11 +128,37 @@ committed files. A stage is redone when the content of its own inputs changes.
 | 1.0 | efe97e9 | that of 9ddd92f, built by S4 (`make signoff` in a fresh clone, 60 min) | S5: `signoff run signoff/dof.toml --release` on the S4 layout, SIGNOFF PASS, 29 passed, record 26 of 26 |
 | 1.1 | 7953288 | that of 6603ced, built by S6 (`make signoff` in a fresh clone, 69 min) | S7: `signoff run signoff/dof.toml --release` on the S6 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (50 min) |
 | 1.2 | aa9f481 | that of 86ec2d8, built by S9 (`make signoff` in a fresh clone, 53 min) | S10: `signoff run signoff/dof.toml --release` on the S9 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (46 min) |
+| 1.3 | the commit of S13 and S14 | base grade: that of 9dd8071, built by S11 (`make signoff` in a fresh clone, 65 min); 1.2 GHz grade: that of 6492397, built by S12 (`make GRADE=1g2 signoff` in a fresh clone, 55 min) | S13: `signoff run signoff/dof.toml --release`; S14: `signoff run signoff/dof_1g2.toml --release` on the S12 layout ([runs/signoff.rst](runs/signoff.rst)) |
 
 Each release is rebuilt by `make signoff` in a fresh clone of its commit (release 1.2's layout by its
 commit 86ec2d8, or any later commit up to aa9f481, which change no flow input). Release 1.0 took its figures from S4;
 the commits after it up to 4b521a1 changed no result, and each flow change among them was rebuilt from synthesis
 with a final DEF identical to S4's.
+
+## Release 1.3
+
+Release 1.3 is the commit on which the release runs S13 and S14 ran ([runs/signoff.rst](runs/signoff.rst)). Its
+base grade is the layout of 9dd8071 and its 1.2 GHz grade that of 6492397. Commit 6492397 places the pins from the
+list taken from S11, and a build of the base grade from it gave a final DEF equal to S11's; the commits after it add
+records and change no flow input. S11 and S12 built the two layouts and passed the whole sign-off run and every own
+check, `make handoff` wrote and checked every view of each grade, and `make check-abstracts` found the two
+abstracts equal.
+
+Against release 1.2 it changes no RTL and no function:
+
+- The 1.2 GHz grade: the same RTL, flow and settings at a core period of 833 ps, in the base grade's outline, pins,
+  layers and M8/M9 grid. Its period stands once in its grade file, and `GRADE=1g2` builds it into `build/1g2/`.
+  The flavour pass closes it with 4.37% SLVT cells and 0.530 mW of leakage, against 2.84% and 0.391 mW in the
+  base grade, and its clock tree's mean arrival lies 15.0 ps before the base grade's at SS and 10.2 ps at FF.
+- Every scan chain starts on a core flop. At 833 ps a chain that started on an APB flop failed the crossing bound
+  of its scan input by 141.5 ps, and in the base grade the same start held release 1.2's worst hold (+2.3 ps, now
+  +21.1 ps). The base grade's layout therefore changed, and S11 signed it off again.
+- New own checks: leakage against 0.75 mW by flavour, the mean clock arrival against the base grade's record, and
+  the idle and 4K60 ratios against each grade's own 8K120 and 4K60 loads; `make check-abstracts` compares the
+  grades' abstracts.
+- The metal-only ECO stage serves either grade. Its trial E2 on the 1.2 GHz layout of S12 used 10 spares and
+  rerouted 25 nets, and its own sign-off configuration passed 22 checks with nothing failed.
+- The kit's flavour naming and the shift-mode constraint rewrite each stand in one place.
 
 ## Release 1.2
 
