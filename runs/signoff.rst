@@ -719,3 +719,49 @@ give the same worst slacks as sign-off at SS and FF in both modes (difference 0.
 found the two abstracts equal: the outline (297.702 x 187.65 um), the 823 pins (821 signal pins on M4 and M5, and
 VDD and VSS) with their shapes, the 13 OBS layers, and the 61 M8 and 88 M9 shapes of the supply pins that face the
 bumps. ``make abstracts-broken`` moved ``apb_paddr[0]`` by 0.216 um in a copy, and the check failed on it.
+
+S13: the release run of 1.3, base grade
+---------------------------------------
+
+The machine that held S11's build was replaced before the release runs, so the base grade was built again for its
+release run: ``make gds`` in a fresh clone of 6492397 with ``build/`` linked to an empty folder (4 minutes), which
+then took the release commit cb10cfa and found nothing to rebuild. S13 is ``signoff run signoff/dof.toml --release
+-j 12 --out build/signoff/release`` in that clone. It ran for 37 minutes and ended in::
+
+    PASS  slack        36 of 36 items passed, 162 s
+    PASS  clocks       13 of 13 items passed, 547 s
+    PASS  drc          3 of 3 items passed, 1186 s
+    PASS  gatesim      24 of 24 items passed, 1545 s
+    PASS  power        4 of 4 items passed, 2051 s
+    PASS  ir           2 of 2 items passed, 2200 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS dof: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every recorded figure equals S11's to the digits that ``runs/signoff.csv`` keeps: setup +33.678 ps, hold
++8.042 ps, 118.206 mW, 38,003 synthesized cells, 8,924.7 um2 of standard cells, 449,534 um of wire. So the rebuilt
+layout is S11's, as the development builds of 6492397 had shown by comparing the final DEF.
+
+``make handoff SIGNOFF_OUT=build/signoff/release`` in the same clone then wrote and checked every view of the base
+grade in 7 minutes, the power activity runs among them. Its stand-alone SDCs give the same worst slacks as S13 at
+SS and FF in both modes (differences of 0.001 ps at most), and at the smallest load the slow model's
+clock-to-output runs from 403.3 to 683.2 ps and the fast one's from 240.8 to 378.7 ps over the 399 outputs.
+
+S14: the release run of 1.3, 1.2 GHz grade
+------------------------------------------
+
+S14 is ``signoff run signoff/dof_1g2.toml --release -j 12 --out build/1g2/signoff/release`` in the S12 clone,
+after it took the release commit cb10cfa (with the figures that S12 recorded), on the layout that S12 built; the
+grade's build found nothing to rebuild. It ran for 39 minutes, after S13, and ended in::
+
+    PASS  slack        36 of 36 items passed, 189 s
+    PASS  clocks       13 of 13 items passed, 577 s
+    PASS  drc          3 of 3 items passed, 1416 s
+    PASS  gatesim      24 of 24 items passed, 1756 s
+    PASS  power        4 of 4 items passed, 2212 s
+    PASS  ir           2 of 2 items passed, 2352 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS dof_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal S12's record (setup +34.85 ps, hold +7.449 ps, 130.45 mW, 37,980 synthesized cells, 8,991.3 um2).
+Nothing is pending in either grade, so release 1.3 is commit cb10cfa with the base grade's layout of S11 and the
+1.2 GHz grade's layout of S12, both signed off.

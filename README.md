@@ -15,8 +15,9 @@ about 46,000 placed standard cells, 1,350 of them spares.
 Release 1.3 adds the 1.2 GHz speed grade beside the base grade, built and signed off from one commit. Run S11,
 `make signoff` in a fresh clone of commit 9dd8071 with an empty build folder, rebuilt the base grade and passed the whole sign-off run (SIGNOFF PASS, 28 passed) and all 12 own checks. Run S12,
 `make GRADE=1g2 signoff` in a fresh clone of 6492397 with an empty build folder, did the same for the 1.2 GHz
-grade (SIGNOFF PASS, 28 passed, own checks 12 of 12, 55 min). Nothing stands in either grade's pending list. The
-release runs S13 and S14 (`signoff run ... --release`) are recorded in [runs/signoff.rst](runs/signoff.rst).
+grade (SIGNOFF PASS, 28 passed, own checks 12 of 12, 55 min). Nothing stands in either grade's pending list, and
+the release runs S13 and S14 (`signoff run ... --release`) passed at the release commit cb10cfa with every figure
+equal to its grade's record ([runs/signoff.rst](runs/signoff.rst)). Both grades are **signed off**.
 The grade's record is [runs/speed_grade.rst](runs/speed_grade.rst). Each row below gives a target, its limit and
 the figure of each grade's clean run. `make GRADE=1g2` selects the faster grade, whose build folder is `build/1g2/`.
 
@@ -107,7 +108,7 @@ Every command below builds the base grade; add `GRADE=1g2` for the 1.2 GHz grade
 | `make place` | Floorplan, power grid, scan swap, placement, spare islands and scan stitching, a DEF after each stage | 1 min |
 | `make gds` | Clock tree, chains in tree order, cell flavours by slack, routing, fill, GDS and the timing ECO on the routed database | 4 min |
 | `make signoff` | Everything above, the own checks, the whole sign-off run and the IR map, ending in one table of the own checks | 65 min |
-| `make handoff` | GDS, DEF, LEF, both netlists, SPEF and Liberty at SS and FF, the stand-alone SDC of each mode, the scan chain order, the spare inventory, and the power and drop files, each checked, in `build/handoff/` | 6 min |
+| `make handoff` | GDS, DEF, LEF, both netlists, SPEF and Liberty at SS and FF, the stand-alone SDC of each mode, the scan chain order, the spare inventory, and the power and drop files, each checked, in `build/handoff/`; it reads the whole sign-off run of `make signoff`, or that of `SIGNOFF_OUT=FOLDER` | 6 min |
 | `make check-abstracts` | Compares the hand-off LEFs of the two grades: outline, pins and their shapes, OBS layers, M8/M9 straps | under 1 min |
 | `make path-groups` | The worst setup path of each group of endpoints and leakage by flavour at SS, on the final layout or (`PATH_GROUPS_STAGE=cts`) the clock tree stage | 1 min |
 | `make metal-eco ECO=NAME` | The metal-only ECO of `eco/NAME/rtl.patch` on the released layout, into `build/eco/NAME/` ([doc/eco.rst](doc/eco.rst)); `make eco-drc-windows` then lists the touched nets against the DRC windows of its sign-off run | 5 min |
@@ -128,7 +129,7 @@ committed files. A stage is redone when the content of its own inputs changes.
 | 1.0 | efe97e9 | that of 9ddd92f, built by S4 (`make signoff` in a fresh clone, 60 min) | S5: `signoff run signoff/dof.toml --release` on the S4 layout, SIGNOFF PASS, 29 passed, record 26 of 26 |
 | 1.1 | 7953288 | that of 6603ced, built by S6 (`make signoff` in a fresh clone, 69 min) | S7: `signoff run signoff/dof.toml --release` on the S6 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (50 min) |
 | 1.2 | aa9f481 | that of 86ec2d8, built by S9 (`make signoff` in a fresh clone, 53 min) | S10: `signoff run signoff/dof.toml --release` on the S9 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (46 min) |
-| 1.3 | the commit of S13 and S14 | base grade: that of 9dd8071, built by S11 (`make signoff` in a fresh clone, 65 min); 1.2 GHz grade: that of 6492397, built by S12 (`make GRADE=1g2 signoff` in a fresh clone, 55 min) | S13: `signoff run signoff/dof.toml --release`; S14: `signoff run signoff/dof_1g2.toml --release` on the S12 layout ([runs/signoff.rst](runs/signoff.rst)) |
+| 1.3 | cb10cfa | base grade: that of 9dd8071, built by S11 (`make signoff` in a fresh clone, 65 min); 1.2 GHz grade: that of 6492397, built by S12 (`make GRADE=1g2 signoff` in a fresh clone, 55 min) | S13: `signoff run signoff/dof.toml --release` on a rebuild of the S11 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (37 min); S14: `signoff run signoff/dof_1g2.toml --release` on the S12 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (39 min) |
 
 Each release is rebuilt by `make signoff` in a fresh clone of its commit (release 1.2's layout by its
 commit 86ec2d8, or any later commit up to aa9f481, which change no flow input). Release 1.0 took its figures from S4;
@@ -137,12 +138,14 @@ with a final DEF identical to S4's.
 
 ## Release 1.3
 
-Release 1.3 is the commit on which the release runs S13 and S14 ran ([runs/signoff.rst](runs/signoff.rst)). Its
+Release 1.3 is commit cb10cfa, on which the release runs S13 and S14 ran ([runs/signoff.rst](runs/signoff.rst)). Its
 base grade is the layout of 9dd8071 and its 1.2 GHz grade that of 6492397. Commit 6492397 places the pins from the
 list taken from S11, and a build of the base grade from it gave a final DEF equal to S11's; the commits after it add
 records and change no flow input. S11 and S12 built the two layouts and passed the whole sign-off run and every own
 check, `make handoff` wrote and checked every view of each grade, and `make check-abstracts` found the two
-abstracts equal.
+abstracts equal. S11's build was gone by the release, so the base grade was built again from 6492397 for S13, whose
+figures all equal S11's record; S14 ran on S12's own build. Both release runs passed (SIGNOFF PASS, 29 passed,
+record 26 of 26), and `.ci/run` passed in a fresh clone of 01b42b4 with an empty `HOME` (18 min 28 s).
 
 Against release 1.2 it changes no RTL and no function:
 
