@@ -401,6 +401,26 @@ area counted as scan flops, without taps and macros.
      - 0
      - 46,107 placed
      - 8,991
+   * - S13
+     - cb10cfa
+     - release run of the base grade on a rebuild of the S11 layout, PASS
+     - +33.7
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 45,953 placed
+     - 8,925
+   * - S14
+     - cb10cfa, 833 ps
+     - release run of the 1.2 GHz grade on the S12 layout, PASS
+     - +34.9
+     - 0.0
+     - +7.4
+     - 0
+     - 0
+     - 46,107 placed
+     - 8,991
    * - E2
      - 6492397 on the S12 layout
      - metal-only ECO trial on the 1.2 GHz grade, sign-off of its own configuration, 22 passed
