@@ -145,7 +145,8 @@ records and change no flow input. S11 and S12 built the two layouts and passed t
 check, `make handoff` wrote and checked every view of each grade, and `make check-abstracts` found the two
 abstracts equal. S11's build was gone by the release, so the base grade was built again from 6492397 for S13, whose
 figures all equal S11's record; S14 ran on S12's own build. Both release runs passed (SIGNOFF PASS, 29 passed,
-record 26 of 26), and `.ci/run` passed in a fresh clone of 01b42b4 with an empty `HOME` (18 min 28 s).
+record 26 of 26), and `.ci/run` passed in fresh clones of 01b42b4 (18 min 28 s, beside the ECO
+trial's sign-off run) and of 53f3a0a (14 min 14 s), each with an empty `HOME`.
 
 Against release 1.2 it changes no RTL and no function:
 
