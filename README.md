@@ -13,7 +13,8 @@ about 46,000 placed standard cells, 1,350 of them spares.
 ## Status
 
 Release 1.3 adds the 1.2 GHz speed grade beside the base grade, built and signed off from one commit. Run S11,
-`make signoff` in a fresh clone of commit 9dd8071 with an empty build folder, rebuilt the base grade and passed the whole sign-off run (SIGNOFF PASS, 28 passed) and all 12 own checks. Run S12,
+`make signoff` in a fresh clone of commit 9dd8071 with an empty build folder, rebuilt the base grade and passed the
+whole sign-off run (SIGNOFF PASS, 28 passed) and all 12 own checks. Run S12,
 `make GRADE=1g2 signoff` in a fresh clone of 6492397 with an empty build folder, did the same for the 1.2 GHz
 grade (SIGNOFF PASS, 28 passed, own checks 12 of 12, 55 min). Nothing stands in either grade's pending list, and
 the release runs S13 and S14 (`signoff run ... --release`) passed at the release commit cb10cfa with every figure
