@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from check_floorplan import def_sections, records
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -13,16 +15,15 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    with open(args.def_file) as stream:
-        text = stream.read()
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    section = re.search(r"^PINS (\d+) ;(.*?)^END PINS", text, re.M | re.S)
-    if not units or not section:
-        sys.exit(f"freeze_pins: FAIL, {args.def_file} has no units or no PINS section")
-    scale = int(units.group(1))
+    try:
+        sections, scale, _, _ = def_sections(args.def_file)
+    except AttributeError:
+        sys.exit(f"freeze_pins: FAIL, {args.def_file} has no units or no die area")
+    if not sections["PINS"]:
+        sys.exit(f"freeze_pins: FAIL, {args.def_file} has no PINS section")
 
     rows = []
-    for block in section.group(2).split(";\n"):
+    for block in records(sections["PINS"]):
         head = re.search(r"-\s+(\S+) \+ NET \S+", block)
         if not head or "+ USE SIGNAL" not in block:
             continue
