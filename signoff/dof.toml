@@ -1,6 +1,6 @@
 # Concarneau-DOF sign-off, base speed grade (1.1 GHz)
 
-include = ["signoff/dof.limits.toml", "signoff/dof_shared.toml", "signoff/grade_base.toml"]
+include = ["signoff/dof.limits.toml", "signoff/dof_shared.toml", "signoff/bumps_landscape.toml", "signoff/grade_base.toml"]
 design = "design.json"
 
 [files]

@@ -1,6 +1,6 @@
 # Concarneau-DOF sign-off of the metal ECO trial on the 1.2 GHz grade
 
-include = ["signoff/dof_1g2.limits.toml", "signoff/dof_shared.toml", "signoff/grade_1g2.toml"]
+include = ["signoff/dof_1g2.limits.toml", "signoff/dof_shared.toml", "signoff/bumps_landscape.toml", "signoff/grade_1g2.toml"]
 name = "dof_1g2-trial"
 design = "$build/eco/trial/design.json"
 

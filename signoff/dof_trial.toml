@@ -1,6 +1,6 @@
 # Concarneau-DOF sign-off of the metal ECO trial on the base grade
 
-include = ["signoff/dof.limits.toml", "signoff/dof_shared.toml", "signoff/grade_base.toml"]
+include = ["signoff/dof.limits.toml", "signoff/dof_shared.toml", "signoff/bumps_landscape.toml", "signoff/grade_base.toml"]
 name = "dof-trial"
 design = "$build/eco/trial/design.json"
 
