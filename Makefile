@@ -12,7 +12,25 @@ GRADES := base 1g2
 ifeq ($(filter $(GRADE),$(GRADES)),)
   $(error GRADE is '$(GRADE)', not one of $(GRADES))
 endif
-ifeq ($(GRADE),base)
+
+# Layout: landscape, which both grades share, or west, the west-facing derivative at the base grade's clock. The
+# derivative takes the base grade's netlist and has its own sign-off configuration and build folder.
+LAYOUT ?= landscape
+LAYOUTS := landscape west
+ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
+  $(error LAYOUT is '$(LAYOUT)', not one of $(LAYOUTS))
+endif
+ifeq ($(LAYOUT),west)
+  ifneq ($(GRADE),base)
+    $(error the west-facing layout is built at the base grade's clock only, not with GRADE=$(GRADE))
+  endif
+  BUILD := build/west
+  SYNTH_BUILD := build
+  CONFIG := signoff/dof_west.toml
+  GRADE_DESIGN := design.json
+  # The second SoC balances its router's clock to this layout, so its clock tree check has no arrival reference
+  export CLOCK_TREE_REFERENCE := none
+else ifeq ($(GRADE),base)
   BUILD := build
   CONFIG := signoff/dof.toml
   GRADE_DESIGN := design.json
@@ -21,9 +39,12 @@ else
   CONFIG := signoff/dof_$(GRADE).toml
   GRADE_DESIGN := designs/dof_$(GRADE).json
 endif
+SYNTH_BUILD ?= $(BUILD)
+PIN_LIST := flow/$(if $(filter west,$(LAYOUT)),pins_west,pins).tsv
+export DOF_LAYOUT := $(LAYOUT)
 CONFIG_NAME := $(basename $(notdir $(CONFIG)))
 GRADE_FILE := signoff/grade_$(GRADE).toml
-export DOF_CORE_PERIOD_PS := $(shell python3 scripts/grade.py period $(CONFIG))
+export DOF_CORE_PERIOD_PS := $(shell python3 scripts/grade.py period $(GRADE_FILE))
 ifeq ($(DOF_CORE_PERIOD_PS),)
   $(error no core period for grade $(GRADE) in $(CONFIG))
 endif
@@ -43,9 +64,9 @@ STANDINS ?=
 SYNTH_SOURCES := $(if $(STANDINS),$(filter-out $(addprefix $(STANDINS)/,$(notdir $(RTL))),$(wildcard $(STANDINS)/*.sv))) \
   $(foreach file,$(RTL),$(if $(wildcard $(file)),$(file),$(if $(STANDINS),$(wildcard $(STANDINS)/$(notdir $(file))))))
 
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(SYNTH_BUILD)/synth
 NETLIST := $(SYNTH_DIR)/dof.v
-EQUIV_DIR := $(BUILD)/equiv
+EQUIV_DIR := $(SYNTH_BUILD)/equiv
 LAYOUT_DIR := $(BUILD)/pnr
 FLOORPLAN_DEF := $(LAYOUT_DIR)/def/4_scan_swap.def
 PLACED_DEF := $(LAYOUT_DIR)/placed.def
@@ -62,15 +83,18 @@ include tools/eco_test.mk
 # Content stamps: $(call stamp,NAME,FILES) names a file that is rewritten only when the names or the content of
 # FILES change, so that a stage is redone on a real edit and not on a touched date. FILES must be committed files:
 # a built file is read when make starts, before it is built, and would change the stamp in the next make.
-stamp = $(shell mkdir -p $(STAMPS) && sum=$$( (echo $2; cat $2 2>/dev/null) | sha256sum) && \
-  { [ -f $(STAMPS)/$1 ] && [ "$$(cat $(STAMPS)/$1)" = "$$sum" ] || echo "$$sum" > $(STAMPS)/$1; } && echo $(STAMPS)/$1)
+# The netlist's stamps stay with the netlist, in the folder of the build that synthesizes it.
+stamp_in = $(shell mkdir -p $3 && sum=$$( (echo $2; cat $2 2>/dev/null) | sha256sum) && \
+  { [ -f $3/$1 ] && [ "$$(cat $3/$1)" = "$$sum" ] || echo "$$sum" > $3/$1; } && echo $3/$1)
+stamp = $(call stamp_in,$1,$2,$(STAMPS))
+synth_stamp = $(call stamp_in,$1,$2,$(SYNTH_BUILD)/stamps)
 
 # Inputs of each layout stage. Every stage reads the settings, the common procedures and both modes' constraints;
 # a change to a stage's own hooks redoes that stage and the ones after it.
-FLOW_COMMON := flow/config.mk flow/vt.mk flow/flavours.tsv flow/util.tcl flow/set_rc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_FILE) $(TOOL_FILES)
-FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/stage_floorplan.tcl flow/macro_place.tcl \
+FLOW_COMMON := flow/config.mk flow/layout_$(LAYOUT).mk flow/vt.mk flow/flavours.tsv flow/util.tcl flow/set_rc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_FILE) $(TOOL_FILES)
+FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/stage_floorplan.tcl flow/macro_place.tcl flow/macros_$(LAYOUT).tcl \
   flow/stage_macro_place.tcl flow/pdn.tcl flow/stage_pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS := $(FLOW_COMMON) flow/pins.tsv flow/io_pins.tcl flow/stage_io_pins.tcl flow/pre_global_place.tcl flow/pre_resize.tcl flow/root_gate.tcl \
+PLACE_INPUTS := $(FLOW_COMMON) $(PIN_LIST) flow/io_pins.tcl flow/stage_io_pins.tcl flow/pre_global_place.tcl flow/pre_resize.tcl flow/root_gate.tcl \
   flow/scan_enable.tcl flow/scan_stitch.tcl flow/spares.tcl flow/stage_detail_place.tcl flow/scan_enable_regroup.tcl
 CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl flow/stage_cts.tcl flow/scan_order.tcl flow/vt.tcl
 ROUTE_INPUTS := $(FLOW_COMMON) flow/stage_global_route.tcl flow/stage_route.tcl
@@ -81,13 +105,13 @@ ECO_INPUTS := $(FLOW_COMMON) flow/eco.tcl flow/vt.tcl
 
 # Synthesis
 synth: $(NETLIST)
-$(NETLIST): $(call stamp,synth,$(SYNTH_SOURCES) $(FUNC_SDC) $(GRADE_FILE) $(TOOL_FILES) flow/vt.mk)
+$(NETLIST): $(call synth_stamp,synth,$(SYNTH_SOURCES) $(FUNC_SDC) $(GRADE_FILE) $(TOOL_FILES) flow/vt.mk)
 	@echo "synthesis of $(words $(SYNTH_SOURCES)) sources"
 	$(run_synthesis)
 
 # Equivalence of netlist and RTL
 equiv: $(EQUIV_DIR)/pass
-$(EQUIV_DIR)/pass: $(NETLIST) $(call stamp,equiv,$(SYNTH_SOURCES) $(TOOL_FILES))
+$(EQUIV_DIR)/pass: $(NETLIST) $(call synth_stamp,equiv,$(SYNTH_SOURCES) $(TOOL_FILES))
 	@echo "equivalence of $(NETLIST) and the RTL"
 	$(run_equivalence)
 	touch $@
@@ -110,11 +134,42 @@ $(LAYOUT_DIR)/dof_stitched.v: $(PLACED_DEF) scripts/def_netlist.tcl
 # The flow's frozen pin list, written from a layout's final DEF; PINS_SOURCE names its run and commit
 .PHONY: freeze-pins
 freeze-pins:
-	python3 scripts/freeze_pins.py $(FINAL_DEF) --out flow/pins.tsv \
+	python3 scripts/freeze_pins.py $(FINAL_DEF) --out $(PIN_LIST) \
 	  --source "$(or $(PINS_SOURCE),$(error PINS_SOURCE names the run and commit of the layout))"
 
+# Bump feed points of the layout's outline for the drop analysis, committed from its power-grid stage, and the
+# check that the committed file still matches that stage
+BUMPS := signoff/bumps_$(LAYOUT).toml
+.PHONY: bumps check-bumps
+bumps: $(FLOORPLAN_DEF)
+	{ echo "# Bump feed points of the $(LAYOUT) layout for the drop analysis: each bump feeds the M9 straps of its net"; \
+	  echo "# along the 20 um of its pad. Generated by make bumps from power_sources.toml of the power-grid stage"; \
+	  echo "# (flow/stage_pdn.tcl); do not edit."; echo; cat $(LAYOUT_DIR)/power_sources.toml; } > $(BUMPS)
+check-bumps: $(FLOORPLAN_DEF)
+	@if grep -v '^#' $(BUMPS) | sed '/^$$/d' | cmp -s - $(LAYOUT_DIR)/power_sources.toml; then \
+	  echo "check-bumps: PASS, $(BUMPS) holds the feed points of $(LAYOUT_DIR)/power_sources.toml"; \
+	else echo "check-bumps: FAIL, $(BUMPS) differs from $(LAYOUT_DIR)/power_sources.toml"; exit 1; fi
+
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF) --start $(LAYOUT_DIR)/def/5_pins.def
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --start $(LAYOUT_DIR)/def/5_pins.def --layout flow/layout_$(LAYOUT).mk
+
+# The same check on a copy of the placed design with one read pin moved to a quarter of the die height, off its
+# edge in the landscape layout and into the wrong half of the west edge in the west-facing one, which must fail
+FLOORPLAN_BROKEN_DIR := $(CHECKS_DIR)/floorplan_broken
+FLOORPLAN_BROKEN_PIN ?= rd_araddr[12]
+.PHONY: floorplan-broken
+floorplan-broken: $(PLACED_DEF)
+	@mkdir -p $(FLOORPLAN_BROKEN_DIR)
+	awk -v pin='$(FLOORPLAN_BROKEN_PIN)' '$$1 == "DIEAREA" { height = $$7 } \
+	  $$1 == "-" && $$2 == pin { inside = 1 } \
+	  inside && $$1 == "+" && $$2 == "PLACED" { $$5 = int(height / 4); inside = 0; moved = 1 } \
+	  { print } END { exit !moved }' $(PLACED_DEF) > $(FLOORPLAN_BROKEN_DIR)/placed.def
+	python3 scripts/check_floorplan.py $(FLOORPLAN_BROKEN_DIR)/placed.def --start $(LAYOUT_DIR)/def/5_pins.def \
+	  --layout flow/layout_$(LAYOUT).mk > $(FLOORPLAN_BROKEN_DIR)/check_floorplan.log; status=$$?; \
+	  grep 'FAIL' $(FLOORPLAN_BROKEN_DIR)/check_floorplan.log; \
+	  if [ $$status -eq 1 ] && grep -qF 'FAIL pin $(FLOORPLAN_BROKEN_PIN) ' $(FLOORPLAN_BROKEN_DIR)/check_floorplan.log; then \
+	    echo "floorplan-broken: PASS, the check failed on $(FLOORPLAN_BROKEN_PIN) moved to a quarter of the die height"; \
+	  else echo "floorplan-broken: FAIL, the check did not fail on the moved pin"; exit 1; fi
 
 # Abstracts of the two grades, which the SoC takes in the same place. Each LEF comes from its own grade's
 # handoff and is not made here. It holds every M8 and M9 strap of VDD and VSS as pin shapes, so no DEF is read.
@@ -187,7 +242,7 @@ eco-drc-windows:
 	  --windows $(ECO_SIGNOFF_OUT)/drc | tee $(METAL_DIR)/drc_windows.txt
 
 # Sign-off checks
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) check-bumps
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF)
 
 early-synth: $(NETLIST)
@@ -209,7 +264,7 @@ OWN_CHECK = python3 scripts/own_checks.py --results $(OWN_RESULTS)
 # running it
 SUBMAKE = $(MAKE) --no-print-directory
 
-signoff: $(NETLIST) $(ECO_DONE)
+signoff: $(NETLIST) $(ECO_DONE) check-bumps
 	rm -rf $(OWN_RESULTS)
 	status=0; \
 	TIMEFORMAT="own checks %0R s"; time $(SUBMAKE) own-checks || status=1; \
@@ -238,7 +293,8 @@ own-checks: $(ECO_DONE)
 	-$(OWN_CHECK) record clock_tree_ff $(CHECKS_DIR)/clock_tree_func_FF.log
 	-$(MAKE) --no-print-directory power-ratio POWER_STAGE=final
 	-cp $(foreach check,idle 4k60 leakage,$(BUILD)/power/final/results/power_$(check).tsv) $(OWN_RESULTS)/
-	-python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(LAYOUT_DIR)/def/5_pins.def 2>&1 | tee $(CHECKS_DIR)/floorplan.log
+	-python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(LAYOUT_DIR)/def/5_pins.def --layout flow/layout_$(LAYOUT).mk \
+	  2>&1 | tee $(CHECKS_DIR)/floorplan.log
 	-$(OWN_CHECK) record floorplan $(CHECKS_DIR)/floorplan.log
 	-$(MAKE) --no-print-directory check-spares SPARES_DEF=$(FINAL_DEF)
 	-$(OWN_CHECK) record spare_cells $(CHECKS_DIR)/check_spares.log
@@ -271,10 +327,11 @@ $(BUILD)/spares.png: $(ECO_DONE) flow/image.tcl flow/read_views.tcl scripts/spar
 	python3 scripts/spare_picture_def.py $(FINAL_DEF) $(BUILD)/spares.def
 	QT_QPA_PLATFORM=offscreen DOF_DEF=$(BUILD)/spares.def DOF_IMAGE=$@ openroad -no_init -exit flow/image.tcl
 
-# The grades' periods and design descriptions agree with their grade files
+# The periods and design descriptions of the grades and the west-facing layout agree with their grade files
 .PHONY: check-grades
 check-grades:
-	python3 scripts/grade.py check signoff/dof.toml $(foreach grade,$(filter-out base,$(GRADES)),signoff/dof_$(grade).toml)
+	python3 scripts/grade.py check signoff/dof.toml $(foreach grade,$(filter-out base,$(GRADES)),signoff/dof_$(grade).toml) \
+	  signoff/dof_west.toml
 
 ci: check-grades equiv check-floorplan early check-vt check-gating xcheck bench eco-trial-test-rtl eco-trial-test-base
 
@@ -283,6 +340,13 @@ ci: check-grades equiv check-floorplan early check-vt check-gating xcheck bench 
 .PHONY: ci-grade
 ci-grade: check-floorplan early check-vt
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# The west-facing layout in CI, through placement, its floorplan check and the early sign-off run. It takes the
+# base grade's netlist and function, so it runs no bench of its own.
+.PHONY: ci-west
+ci-west:
+	@test "$(LAYOUT)" = west || { echo "ci-west: run it with LAYOUT=west"; exit 1; }
+	$(SUBMAKE) check-floorplan floorplan-broken early check-vt
 
 versions:
 	@$(TOOL_VERSIONS)

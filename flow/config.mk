@@ -33,10 +33,12 @@ export OR_SEED      = 1
 # Parasitics, with resistance on the power-only layers M8 and M9
 export LAYER_PARASITICS_FILE = $(DOF_FLOW)/set_rc.tcl
 
-# Floorplan. The core was sized at RTL freeze for 52% utilization at the start of placement and an aspect of 1.6,
-# and stays at that size, so that later netlists keep the die within its goal.
-export DOF_CORE_WIDTH     = 293.382
-export DOF_CORE_HEIGHT    = 183.330
+# Outline, pin sides, macro arrangement and clock corner of the layout: landscape (both speed grades) or west
+# (the west-facing derivative)
+export DOF_LAYOUT ?= landscape
+include $(DOF_ROOT)/flow/layout_$(DOF_LAYOUT).mk
+
+# Floorplan
 export DOF_CORE_MARGIN    = 2.16
 export PRE_FLOORPLAN_TCL  = $(DOF_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DOF_FLOW)/stage_floorplan.tcl
@@ -58,8 +60,6 @@ export POST_PDN_TCL = $(DOF_FLOW)/stage_pdn.tcl
 # Pins
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
-# Every signal pin at the place of the frozen list (the base grade's pins of run S11), which both grades share
-export DOF_PIN_FILE         ?= $(DOF_FLOW)/pins.tsv
 export PRE_IO_PLACEMENT_TCL  = $(DOF_FLOW)/io_pins.tcl
 export POST_IO_PLACEMENT_TCL = $(DOF_FLOW)/stage_io_pins.tcl
 

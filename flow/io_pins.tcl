@@ -21,12 +21,7 @@ proc ports {args} {
   return $names
 }
 
-proc macro_box {master wrapper} {
-  set box [[dof_find_macro $master $wrapper] getBBox]
-  return [list [dof_um [$box xMin]] [dof_um [$box yMin]] [dof_um [$box xMax]] [dof_um [$box yMax]]]
-}
-
-# Place every signal pin from the frozen list, which holds the base grade's pins, so that every speed grade has the
+# Place every signal pin from the layout's frozen list, if it has one, so that every build of the layout has the
 # same pins. The placer then has no pin left to place.
 if {$::env(DOF_PIN_FILE) ne ""} {
   set source [open $::env(DOF_PIN_FILE)]
@@ -51,14 +46,9 @@ if {$::env(DOF_PIN_FILE) ne ""} {
   return
 }
 
-# Take the edges of the logic areas from the placed macros
-set logic_x0 [lindex [macro_box fakeram7_256x256 u_line1] 2]
-set fetch_x1 [lindex [macro_box fakeram_256x64 u_chroma1] 2]
-set line_y0 [lindex [macro_box fakeram7_256x256 u_line0] 1]
-set err_x0 [lindex [macro_box fakeram_256x128 u_err0] 0]
-
-# Put the clock at the southwest corner, on an M5 track and wholly inside the die, because M5 takes
-# wires only on its tracks and in the widths of its table
+# Put the clock at the layout's clock corner, on an M5 track and wholly inside the die, because M5 takes wires
+# only on its tracks and in the widths of its table
+set die [$block getDieArea]
 set target [dof_dbu [expr {$core_x0 + 1.0}]]
 set clock_x ""
 foreach x [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX] {
@@ -67,18 +57,46 @@ foreach x [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX] {
     break
   }
 }
-place_pin -pin_name clk -layer M5 -location [list [dof_um $clock_x] 0.3] -pin_size {0.024 0.6}
+switch $::env(DOF_CLOCK_CORNER) {
+  southwest { set clock_y 0.3 }
+  northwest { set clock_y [expr {[dof_um [$die yMax]] - 0.3}] }
+  default { error "dof: clock corner $::env(DOF_CLOCK_CORNER) is not southwest or northwest" }
+}
+set clock_port [dof_clock_port]
+place_pin -pin_name $clock_port -layer M5 -location [list [dof_um $clock_x] $clock_y] -pin_size {0.024 0.6}
 
-# AXI read over the fetch on the north edge
-set_io_pin_constraint -pin_names [ports rd_*] -region top:$logic_x0-$fetch_x1
-
-# AXI write along the east edge
-set_io_pin_constraint -pin_names [ports wr_*] -region right:[expr {$core_y0 + 10.0}]-[expr {$core_y1 - 10.0}]
-
-# Frame handshake, APB, second clock and resets on the south edge near the clock
-set_io_pin_constraint -pin_names [ports frm_* apb_* pclk rst_n presetn] \
-  -region bottom:[expr {$core_x0 + 3.0}]-$logic_x0
-
-# Scan inputs on the west edge under the line buffers, enable and outputs on the south
-set_io_pin_constraint -pin_names [ports scan_in*] -region left:$core_y0-[expr {$line_y0 - 1.0}]
-set_io_pin_constraint -pin_names [ports scan_en scan_out*] -region bottom:$logic_x0-$err_x0
+# Keep each group of pins on its side, or on one half of it. Groups on the edge of the clock corner take the half
+# next to the clock, so the register file and frame control sit by the root gate.
+set clock_edge [expr {[string match south* $::env(DOF_CLOCK_CORNER)] ? "south" : "north"}]
+set middle_x [expr {($core_x0 + $core_x1) / 2.0}]
+set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
+foreach entry $::env(DOF_PIN_SIDES) {
+  lassign [split $entry =] pattern where
+  lassign [split $where /] sides half
+  set side [lindex [split $sides ,] 0]
+  set names [lsearch -all -inline -not -exact [ports $pattern] $clock_port]
+  if {$names eq ""} {
+    continue
+  }
+  switch $side {
+    west - east {
+      set low [expr {$core_y0 + 10.0}]
+      set high [expr {$core_y1 - 10.0}]
+      if {$half eq "north"} { set low $middle_y }
+      if {$half eq "south"} { set high $middle_y }
+      set edge [expr {$side eq "west" ? "left" : "right"}]
+    }
+    north - south {
+      set low [expr {$core_x0 + 3.0}]
+      set high [expr {$core_x1 - 3.0}]
+      if {$half eq "west" || ($half eq "" && $side eq $clock_edge)} { set high $middle_x }
+      if {$half eq "east"} { set low $middle_x }
+      set edge [expr {$side eq "north" ? "top" : "bottom"}]
+    }
+    default {
+      error "dof: pin side $side of $pattern is not north, south, east or west"
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region $edge:$low-$high
+  puts [format "dof: %d pins %s on the %s edge from %.1f to %.1f um" [llength $names] $pattern $side $low $high]
+}

@@ -24,11 +24,14 @@ foreach net {VDD VSS} {
 }
 set sources(VDD) {}
 set sources(VSS) {}
+set bumps [open $::env(DOF_BUILD)/bumps.tsv w]
+puts $bumps "net\tx_um\ty_um"
 set column 0
 for {set x [expr {$core_x0 + $::dof_bump_x0}]} {$x < $core_x1} {set x [expr {$x + $::dof_bump_pitch}]} {
   set row 0
   for {set y [expr {$core_y0 + $::dof_bump_y0}]} {$y < $core_y1} {set y [expr {$y + $::dof_bump_pitch}]} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    puts $bumps [format "%s\t%.3f\t%.3f" $net $x $y]
     # Feed every strap of the bump's net that lies under its 20 um pad, along the pad's length every 2.5 um
     set fed 0
     foreach strap $straps($net) {
@@ -52,6 +55,7 @@ for {set x [expr {$core_x0 + $::dof_bump_x0}]} {$x < $core_x1} {set x [expr {$x 
   }
   incr column
 }
+close $bumps
 set out [open $::env(DOF_BUILD)/power_sources.toml w]
 puts $out "\[power\]"
 foreach net {VDD VSS} {

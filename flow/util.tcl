@@ -623,3 +623,13 @@ proc dof_check_held {{spares 1}} {
   }
   puts "dof: $ties revision ties[expr {$spares ? " and $listed spare cells" : ""}] unchanged"
 }
+
+# The port of the core clock, taken from the constraints. The flow fixes it at the layout's clock corner before
+# the pin placer runs.
+proc dof_clock_port {} {
+  set ports [get_property [get_clocks core_clk] sources]
+  if {[llength $ports] != 1} {
+    error "dof: core_clk has [llength $ports] source ports, expected one"
+  }
+  return [get_full_name [lindex $ports 0]]
+}

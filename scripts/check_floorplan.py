@@ -2,6 +2,7 @@
 """Floorplan and scan check of the placed dof block."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -9,10 +10,10 @@ from collections import defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# Targets of the specification (Sizes and budgets, Frame control and clock gating)
+# Targets of the specification (Sizes and budgets, Frame control and clock gating). The aspect, pin sides and
+# clock corner belong to the layout and are read from its settings.
 UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE = 1.0
-ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 HALO_UM = 2.0
 PIN_REACH_UM = 5.0
@@ -20,16 +21,6 @@ CHAINS = 16
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_ONLY_LAYERS = ["M8", "M9"]
 MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
-
-# Edges each port may use; clk must also sit within 10 um of the southwest corner
-PIN_SIDES = [
-    (r"^rd_", {"north"}),
-    (r"^wr_", {"east"}),
-    (r"^(apb_|frm_)", {"south"}),
-    (r"^(rst_n|presetn|pclk)$", {"south"}),
-    (r"^clk$", {"south", "west"}),
-    (r"^scan_", {"south", "west"}),
-]
 CLOCK_CORNER_UM = 10.0
 
 # The M5 straps stand 5.4 um apart, so every M2 rail should meet a via up the grid within about that distance
@@ -180,11 +171,38 @@ def grow(box, margin):
 
 def read_config(path):
     settings = {}
-    for line in open(path):
+    text = re.sub(r"\\\n\s*", " ", open(path).read())
+    for line in text.splitlines():
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
+
+
+def read_layout(path):
+    """Aspect, pin sides and clock corner from a layout's settings."""
+    step("layout settings in %s" % os.path.relpath(path, ROOT))
+    settings = read_config(path)
+    layout = {"aspect": None, "sides": [], "corner": None}
+    try:
+        layout["aspect"] = float(settings["DOF_CORE_ASPECT"])
+        layout["corner"] = settings["DOF_CLOCK_CORNER"]
+        entries = settings["DOF_PIN_SIDES"].split()
+    except (KeyError, ValueError) as error:
+        fault("layout setting missing or unreadable: %s" % error)
+        return layout
+    if layout["corner"] not in ("southwest", "northwest"):
+        fault("clock corner %s is not southwest or northwest" % layout["corner"])
+    for entry in entries:
+        match = re.fullmatch(r"([^=]+)=((?:north|south|east|west)(?:,(?:north|south|east|west))*)"
+                             r"(?:/(north|south|east|west))?", entry)
+        if not match:
+            fault("pin side entry %s not understood" % entry)
+            continue
+        layout["sides"].append((match.group(1), set(match.group(2).split(",")), match.group(3)))
+    if not layout["sides"]:
+        fault("the layout gives no pin sides")
+    return layout
 
 
 def check_settings(config):
@@ -205,7 +223,7 @@ def check_settings(config):
             fault("%s is %s, not %s" % (name, settings[name], value))
 
 
-def check_outline(design):
+def check_outline(design, aspect_target):
     step("outline and utilization")
     core = core_box(design)
     if core is None:
@@ -214,8 +232,8 @@ def check_outline(design):
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = width / height
     print("  core %.3f x %.3f um, aspect %.3f" % (width, height, aspect))
-    if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
-        fault("core aspect %.3f, not %.2f" % (aspect, ASPECT))
+    if aspect_target is None or abs(aspect - aspect_target) > ASPECT_TOLERANCE:
+        fault("core aspect %.3f, not %s" % (aspect, aspect_target))
     return core
 
 
@@ -285,9 +303,10 @@ def check_macros(design, masters, core):
         fault("%d cells inside macro keep-outs" % inside)
 
 
-def check_pins(design):
+def check_pins(design, layout):
     step("pin edges")
     x0, y0, x1, y1 = design["die"]
+    middle_x, middle_y = (x0 + x1) / 2.0, (y0 + y1) / 2.0
     counts = defaultdict(int)
     for name, pin in sorted(design["pins"].items()):
         if name in ("VDD", "VSS") or pin["net"] in ("VDD", "VSS"):
@@ -298,17 +317,26 @@ def check_pins(design):
         x, y = pin["at"]
         side = ("west" if abs(x - x0) < 1.0 else "east" if abs(x - x1) < 1.0 else
                 "south" if abs(y - y0) < 1.0 else "north" if abs(y - y1) < 1.0 else "inside")
-        allowed = None
-        for pattern, sides in PIN_SIDES:
-            if re.search(pattern, name):
-                allowed = sides
+        rule = None
+        for pattern, sides, half in layout["sides"]:
+            if fnmatch.fnmatchcase(name, pattern):
+                rule = (sides, half)
                 break
-        if allowed is None:
+        if rule is None:
             fault("pin %s has no side in the floorplan" % name)
-        elif side not in allowed:
-            fault("pin %s is on the %s edge, not %s" % (name, side, "/".join(sorted(allowed))))
-        if name == "clk" and (x - x0) + (y - y0) > CLOCK_CORNER_UM:
-            fault("clk is %.1f um from the southwest corner" % ((x - x0) + (y - y0)))
+        else:
+            sides, half = rule
+            if side not in sides:
+                fault("pin %s is on the %s edge, not %s" % (name, side, "/".join(sorted(sides))))
+            elif half is not None:
+                at = {"north": y >= middle_y, "south": y <= middle_y, "east": x >= middle_x, "west": x <= middle_x}
+                if not at[half]:
+                    fault("pin %s is on the %s edge outside its %s half" % (name, side, half))
+        if name == "clk" and layout["corner"] is not None:
+            corner_y = y0 if layout["corner"] == "southwest" else y1
+            distance = (x - x0) + abs(y - corner_y)
+            if distance > CLOCK_CORNER_UM:
+                fault("clk is %.1f um from the %s corner" % (distance, layout["corner"]))
         if pin["layer"] not in SIGNAL_LAYERS:
             fault("pin %s is on %s" % (name, pin["layer"]))
         counts[side] += 1
@@ -499,6 +527,9 @@ def main():
     parser.add_argument("--start", default=os.path.join(ROOT, "build/pnr/def/5_pins.def"),
                         help="design as placement starts, for the utilization")
     parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
+    parser.add_argument("--layout", default=os.path.join(
+        ROOT, "flow/layout_%s.mk" % os.environ.get("DOF_LAYOUT", "landscape")),
+                        help="the layout's settings (default: that of $DOF_LAYOUT, which make sets)")
     parser.add_argument("--flavours", default=os.environ.get("DOF_VT_TAGS", ""),
                         help="tags of the cell flavours in use, such as 'L SL R' (default: $DOF_VT_TAGS, which make sets)")
     args = parser.parse_args()
@@ -510,16 +541,17 @@ def main():
     lefs = [os.path.join(platform, f) for f in
             ["asap7sc7p5t_28_%s_1x_220121a.lef" % tag for tag in args.flavours.split()] +
             ["fakeram_256x64.lef", "fakeram_256x128.lef", "fakeram7_256x256.lef"]]
-    for path in lefs + [args.def_file, args.start, args.config]:
+    for path in lefs + [args.def_file, args.start, args.config, args.layout]:
         if not os.path.isfile(path):
             print("check_floorplan: FAIL cannot read %s" % path)
             return 1
 
     check_settings(args.config)
+    layout = read_layout(args.layout)
     masters = read_lef(lefs)
     step("reading %s" % os.path.relpath(args.start, ROOT))
     start = read_def(args.start, masters)
-    core = check_outline(start)
+    core = check_outline(start, layout["aspect"])
     if core is not None:
         check_utilization(start, masters, core)
     step("reading %s" % os.path.relpath(args.def_file, ROOT))
@@ -533,7 +565,7 @@ def main():
         fault("no rows in %s" % args.def_file)
     else:
         check_macros(design, masters, core)
-    check_pins(design)
+    check_pins(design, layout)
     check_layers(design)
     check_rails(design)
     check_scan(design, masters)

@@ -177,43 +177,49 @@ if {$judged} {
   puts [format "clock_tree: core_clk period %.1f ps, mean arrival %.1f ps at %d flop and latch clock pins" \
     $core_period $mean $mean_pins]
 
-  # Read the base grade's period and mean at this corner from its record
+  # Read the base grade's period and mean at this corner from its record. A layout whose SoC balances its own
+  # clock to it has no reference (none), and its mean is only reported.
   set reference_file [setting CLOCK_TREE_REFERENCE \
     [file normalize [file join [file dirname [info script]] .. runs clock_arrival_base.tsv]]]
   set max_shift [setting CLOCK_TREE_MAX_MEAN_SHIFT 20]
   set reference ""
-  set stream [open [need_file $reference_file]]
-  foreach line [split [read $stream] "\n"] {
-    set words [split $line "\t"]
-    if {[string match "#*" $line] || [lindex $words 0] ne $corner} {
-      continue
-    }
-    if {[llength $words] < 3 || ![string is double -strict [lindex $words 1]] ||
-        ![string is double -strict [lindex $words 2]]} {
-      fail "$reference_file: line not understood: $line"
-    }
-    set reference [lrange $words 1 2]
-  }
-  close $stream
-  if {$reference eq ""} {
-    fail "$reference_file has no mean arrival at $corner"
-  }
-  lassign $reference reference_period reference_mean
-  set shift [expr {$mean - $reference_mean}]
-
-  # A layout at the record's own period is the base grade, the reference itself, so it is not compared
-  if {$spef eq "none"} {
-    puts [format "clock_tree: mean arrival not compared, the wires are estimated and the base grade's %.1f ps is extracted" \
-      $reference_mean]
-  } elseif {abs($core_period - $reference_period) < 0.5} {
-    puts [format "clock_tree: mean arrival not compared, this is the base grade (%.1f ps), whose record holds %.1f ps (%+.1f ps)" \
-      $core_period $reference_mean $shift]
+  if {$reference_file eq "none"} {
+    puts [format "clock_tree: mean arrival not compared, no mean-arrival target applies to this layout, whose %.1f ps at %s is the reference for its SoC" \
+      $mean $corner]
   } else {
-    set verdict [expr {abs($shift) <= $max_shift ? "PASS" : "FAIL"}]
-    puts [format "clock_tree: mean arrival %.1f ps against %.1f ps of the base grade at %s, %+.1f ps, limit %s ps, %s" \
-      $mean $reference_mean $corner $shift $max_shift $verdict]
-    if {$verdict eq "FAIL"} {
-      incr failures
+    set stream [open [need_file $reference_file]]
+    foreach line [split [read $stream] "\n"] {
+      set words [split $line "\t"]
+      if {[string match "#*" $line] || [lindex $words 0] ne $corner} {
+        continue
+      }
+      if {[llength $words] < 3 || ![string is double -strict [lindex $words 1]] ||
+          ![string is double -strict [lindex $words 2]]} {
+        fail "$reference_file: line not understood: $line"
+      }
+      set reference [lrange $words 1 2]
+    }
+    close $stream
+    if {$reference eq ""} {
+      fail "$reference_file has no mean arrival at $corner"
+    }
+    lassign $reference reference_period reference_mean
+    set shift [expr {$mean - $reference_mean}]
+
+    # A layout at the record's own period is the base grade, the reference itself, so it is not compared
+    if {$spef eq "none"} {
+      puts [format "clock_tree: mean arrival not compared, the wires are estimated and the base grade's %.1f ps is extracted" \
+        $reference_mean]
+    } elseif {abs($core_period - $reference_period) < 0.5} {
+      puts [format "clock_tree: mean arrival not compared, this is the base grade (%.1f ps), whose record holds %.1f ps (%+.1f ps)" \
+        $core_period $reference_mean $shift]
+    } else {
+      set verdict [expr {abs($shift) <= $max_shift ? "PASS" : "FAIL"}]
+      puts [format "clock_tree: mean arrival %.1f ps against %.1f ps of the base grade at %s, %+.1f ps, limit %s ps, %s" \
+        $mean $reference_mean $corner $shift $max_shift $verdict]
+      if {$verdict eq "FAIL"} {
+        incr failures
+      }
     }
   }
 }

@@ -32,6 +32,7 @@ CLOCK_TREE_FIGURES = [
     (re.compile(r"^clock_tree: mean arrival -?[\d.]+ ps against (?P<base>-?[\d.]+) ps of the base grade at \w+, "
                 r"(?P<shift>[-+][\d.]+) ps"), "{shift} ps from the base grade's {base} ps"),
     (re.compile(r"^clock_tree: mean arrival not compared, this is the base grade"), "base grade"),
+    (re.compile(r"^clock_tree: mean arrival not compared, no mean-arrival target applies"), "no mean-arrival target"),
 ]
 FIGURE_LINES = {
     "scan_shift": [(re.compile(r"^scan_shift: (?P<figure>\d+ flops in \d+ chains)"), "{figure}")],

@@ -1,0 +1,16 @@
+# West-facing layout of the derivative
+
+# Core of the landscape layout turned on end and rounded down to whole rows (1,086), so that the die stays
+# within its area goal
+export DOF_CORE_WIDTH  = 183.330
+export DOF_CORE_HEIGHT = 293.220
+export DOF_CORE_ASPECT = 0.625
+
+# Pin sides, as PATTERN=SIDE[,SIDE][/HALF], and the corner of the clock pin and root gate. Both AXI masters share
+# the west edge, which faces the router.
+export DOF_PIN_SIDES    = rd_*=west/north wr_*=west/south apb_*=north frm_*=north rst_n=north presetn=north \
+                          pclk=north clk=north scan_*=north
+export DOF_CLOCK_CORNER = northwest
+
+# Pins chosen by the pin placer within their sides
+export DOF_PIN_FILE ?=
