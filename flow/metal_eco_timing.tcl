@@ -46,16 +46,95 @@ proc dof_eco_timing {label path} {
   dof_eco_mode func
 }
 
+# The worst path to every endpoint whose setup (max) or hold (min) slack at one corner is slack_max ps or less.
+# find_timing_paths returns at most limit paths in each path group, so a group that fills its limit may have more
+# endpoints than it returned: then the search is made again with a limit ten times larger, until no group fills it.
+# With grow 0 a group that fills the limit stops the session instead, which the test of this list uses.
+proc dof_eco_misses {mode kind corner slack_max limit grow} {
+  set what "[expr {$kind eq "max" ? "setup" : "hold"}] in $mode mode at the $corner corner"
+  while 1 {
+    set ends [find_timing_paths -path_delay $kind -scenes $corner -slack_max $slack_max -group_path_count $limit \
+                -endpoint_path_count 1]
+    set counts [dict create]
+    foreach end $ends {
+      dict incr counts [$end path_group]
+    }
+    set full {}
+    dict for {group count} $counts {
+      if {$count >= $limit} {
+        lappend full $group
+      }
+    }
+    if {![llength $full]} {
+      return $ends
+    }
+    if {!$grow} {
+      error "dof: the list of pins that miss $what is cut at $limit paths in path group [join $full {, }]"
+    }
+    puts "dof: $limit paths of path group [join $full {, }] miss $what, as many as the search returns;\
+      searching again for up to [expr {$limit * 10}]"
+    set limit [expr {$limit * 10}]
+  }
+}
+
+# Write the pins that a report of report_check_types lists over a slew (max_slew) or load (max_capacitance)
+# limit to an open file, with the net and driver of each, and return how many. They must be as many as the timer
+# counts, so that a report cut short or a line that the pattern misses stops the session.
+proc dof_eco_limit_list {out kind report expected} {
+  set block [ord::get_db_block]
+  set source [open $report]
+  set listed 0
+  foreach line [split [read $source] \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      continue
+    }
+    set net ""
+    set driver ""
+    if {[regexp {^(.*)/([^/]+)$} $pin -> name terminal]} {
+      set inst [$block findInst $name]
+      if {$inst != "NULL" && [$inst findITerm $terminal] != "NULL"} {
+        set net_object [[$inst findITerm $terminal] getNet]
+        if {$net_object != "NULL"} {
+          set net [$net_object getName]
+          set source_term [dof_driver_of $net_object]
+          if {$source_term != "" && ![string match *BTerm* $source_term]} {
+            set driver [[$source_term getInst] getName]
+          }
+        }
+      }
+    }
+    puts $out [format "%s\t%s\t%s\t%s\t%s" [expr {$kind eq "max_slew" ? "slew" : "load"}] $pin $slack $net $driver]
+    incr listed
+  }
+  close $source
+  if {$listed != $expected} {
+    error "dof: the timer counts $expected $kind violations and its report $report lists $listed"
+  }
+  return $listed
+}
+
+# Write the pins over a slew or load limit of Liberty and the SDC to an open file, and return how many
+proc dof_eco_limits {out} {
+  set electrical 0
+  foreach kind {max_slew max_capacitance} {
+    set expected [expr {$kind eq "max_slew" ? [sta::max_slew_violation_count] : [sta::max_capacitance_violation_count]}]
+    set report $::env(OBJECTS_DIR)/metal_eco_$kind.rpt
+    report_check_types -$kind -violators -max_count [expr {max(100000, $expected + 1)}] -no_line_splits -digits 6 \
+      > $report
+    incr electrical [dof_eco_limit_list $out $kind $report $expected]
+  }
+  return $electrical
+}
+
 # Write the pins that miss setup or hold in either mode at either corner, with their worst slack in ps, and
-# those over a slew or load limit
-proc dof_eco_violations {path} {
+# those over a slew or load limit. Every endpoint with a slack of slack_max ps or less is listed, however many.
+proc dof_eco_violations {path {slack_max 0} {limit 1000} {grow 1}} {
   set worst [dict create]
   foreach mode {func shift} {
     dof_eco_mode $mode
     foreach kind {max min} {
       foreach corner {slow fast} {
-        foreach end [find_timing_paths -path_delay $kind -scenes $corner -slack_max 0 \
-                       -group_path_count 1000 -endpoint_path_count 1] {
+        foreach end [dof_eco_misses $mode $kind $corner $slack_max $limit $grow] {
           set key [list $kind [get_full_name [$end pin]]]
           set slack [expr {[$end slack] * 1e12}]
           if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
@@ -66,42 +145,15 @@ proc dof_eco_violations {path} {
     }
   }
   dof_eco_mode func
-  set out [open $path w]
+  set out [open $path.tmp w]
   dict for {key slack} $worst {
     lassign $key kind pin
     puts $out [format "%s\t%s\t%.1f" [expr {$kind eq "max" ? "setup" : "hold"}] $pin $slack]
   }
 
-  # Slew and load over the limits of Liberty and the SDC, with the net and driver of each pin
-  set block [ord::get_db_block]
-  set electrical 0
-  foreach kind {max_slew max_capacitance} {
-    set report $::env(OBJECTS_DIR)/metal_eco_$kind.rpt
-    report_check_types -$kind -violators -max_count 100000 -no_line_splits -digits 6 > $report
-    set source [open $report]
-    foreach line [split [read $source] \n] {
-      if {![regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+)\s+\(VIOLATED\)} $line -> pin slack]} {
-        continue
-      }
-      set net ""
-      set driver ""
-      if {[regexp {^(.*)/([^/]+)$} $pin -> name terminal]} {
-        set inst [$block findInst $name]
-        if {$inst != "NULL" && [$inst findITerm $terminal] != "NULL"} {
-          set net_object [[$inst findITerm $terminal] getNet]
-          set net [$net_object getName]
-          set source_term [dof_driver_of $net_object]
-          if {$source_term != "" && ![string match *BTerm* $source_term]} {
-            set driver [[$source_term getInst] getName]
-          }
-        }
-      }
-      puts $out [format "%s\t%s\t%s\t%s\t%s" [expr {$kind eq "max_slew" ? "slew" : "load"}] $pin $slack $net \
-        $driver]
-      incr electrical
-    }
-    close $source
-  }
+  # Slew and load over the limits of Liberty and the SDC
+  set electrical [dof_eco_limits $out]
   close $out
+  file rename -force $path.tmp $path
   puts "dof: [dict size $worst] pins miss setup or hold, $electrical pins go over slew or load limits"
 }
