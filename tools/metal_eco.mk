@@ -21,7 +21,7 @@ METAL_BASE = $(METAL_BASE_ODB) $(METAL_BASE_SDC) $(METAL_BASE_SPEF) $(METAL_BASE
 METAL_NETLIST = $(METAL_DIR)/synth/dof.v
 METAL_HOLDS = --hold scan_en=0 --ignore-port 'scan_out*'
 
-.PHONY: metal-eco metal-eco-synth metal-eco-diff metal-eco-check-broken metal-eco-base
+.PHONY: metal-eco metal-eco-synth metal-eco-diff metal-eco-check-broken metal-eco-base metal-eco-violations-broken
 
 # The whole stage, timed from here
 metal-eco:
@@ -162,3 +162,19 @@ metal-eco-check-broken: $(METAL_NETLIST) | metal-eco-base
 	  { echo "metal-eco-check-broken: FAIL, the check stopped without a verdict"; \
 	    tail -5 $(METAL_DIR)/check-broken/check.log; exit 1; }
 	@echo "metal-eco-check-broken: PASS, the check fails the released netlist"
+
+# The violation list on the released layout with a slack bound of 50 ps, which puts more pins on it than one search
+# returns: the list must hold them all, and a list or a limit report cut short must stop the session
+METAL_TEST_WORK = $(abspath $(METAL_DIR)/violations_test)
+metal-eco-violations-broken: METAL_FLOW_WORK = $(METAL_TEST_WORK)/flow
+metal-eco-violations-broken: | metal-eco-base
+	rm -rf $(METAL_TEST_WORK) && mkdir -p $(METAL_RESULTS) $(METAL_TEST_WORK)/lists
+	cp $(METAL_BASE_ODB) $(METAL_RESULTS)/6_0_base.odb
+	cp $(METAL_BASE_SDC) $(METAL_RESULTS)/6_0_base.sdc
+	$(METAL_FLOW_MAKE) run RUN_SCRIPT=$(abspath tests/flow/eco_violations.tcl) RUN_LOG_NAME_STEM=eco_violations \
+	  DOF_ECO_SPEF=$(abspath $(METAL_BASE_SPEF)) DOF_ECO_TEST_SLACK=50 DOF_ECO_TEST_DIR=$(METAL_TEST_WORK)/lists \
+	  > $(METAL_TEST_WORK)/test.log 2>&1; \
+	  grep '^eco_violations:\|^dof:\|^Error' $(METAL_TEST_WORK)/test.log
+	@grep -q '^eco_violations: PASS' $(METAL_TEST_WORK)/test.log || \
+	  { echo "metal-eco-violations-broken: FAIL"; tail -5 $(METAL_TEST_WORK)/test.log; exit 1; }
+	@echo "metal-eco-violations-broken: PASS, the list holds every violation and stops when cut short"
