@@ -62,6 +62,43 @@ proc net_pins {block} {
   return $pins
 }
 
+# Put a buffer back between each functional input port and its logic where a repair has merged the port's buffer
+# into a gate, because the SoC's drivers are budgeted against one buffer's load. The buffer stands by the logic,
+# so that the port's wire keeps its length and load. Clock ports feed their trees, and the scan ports are held
+# constant in the functional mode.
+proc buffer_input_ports {block} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      lappend clock_ports [get_full_name $port]
+    }
+  }
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $net == "NULL" ||
+        $name in $clock_ports || [string match scan_* $name]} {
+      continue
+    }
+    set logic {}
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend logic [$iterm getInst]
+      }
+    }
+    if {$logic eq ""} {
+      continue
+    }
+    set box [[lindex $logic 0] getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+      -location [list [dof_um [$box xCenter]] [dof_um [$box yCenter]]] -buffer_name port_buffer -net_name port_buffer_net
+    puts "dof: buffer put back between port $name and [[lindex $logic 0] getName]"
+    incr buffered
+  }
+  puts "dof: $buffered input ports buffered again"
+}
+
 # Give the data cells the slowest flavour that meets the setup margin on the routed wires. A swap between
 # flavours keeps footprint and pins, so it runs before the incremental routing session, which would take the
 # wires off every net of a swapped cell.
@@ -75,6 +112,7 @@ remove_fillers
 set cells_before [cell_states $block]
 set pins_before [net_pins $block]
 global_route -start_incremental
+buffer_input_ports $block
 
 # Repair the ends that come within the setup margin or the ECO's hold margin in the functional mode, then those
 # that come within the hold margin in shift mode, and keep nothing in hand at the others, so that the patch stays
@@ -91,6 +129,8 @@ if {$::env(DOF_VT_STAGE) in {cts eco}} {
   report_routed_timing
 }
 
+
+buffer_input_ports $block
 detailed_placement
 
 # Drop the wires of every net whose pins changed or moved, so the router draws them again
