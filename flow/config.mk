@@ -45,8 +45,6 @@ export POST_FLOORPLAN_TCL = $(DOF_FLOW)/stage_floorplan.tcl
 
 # Macro placement
 export DOF_MACRO_HALO       = 2
-export DOF_LB_CHANNEL       = 25
-export DOF_TB_CHANNEL       = 10
 export MACRO_PLACE_HALO     = $(DOF_MACRO_HALO) $(DOF_MACRO_HALO)
 export MACRO_ROWS_HALO_X    = $(DOF_MACRO_HALO)
 export MACRO_ROWS_HALO_Y    = $(DOF_MACRO_HALO)
