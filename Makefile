@@ -316,6 +316,17 @@ ir-map: $(BUILD)/ir/summary.json
 	cp $(BUILD)/ir/ir_map.png $(BUILD)/ir_map.png
 	cp $(BUILD)/ir/ir_map.log $(CHECKS_DIR)/ir_map.log
 
+# Routing demand at global route, from the router's guides, as a picture and the hottest windows. The regions of
+# the west-facing layout are its write master's staging, fetch strip, line buffer channel, raster and dither.
+CONGESTION_REGIONS ?= $(if $(filter west,$(LAYOUT)),write=2.2:60:2.2:95 fetch=2.2:18:145:280 \
+  line_channel=127:155:123:295 raster=62:94:100:230 dither=60:120:40:120)
+.PHONY: congestion-map
+congestion-map: $(ROUTED_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/congestion_map.py $(FLOW_RESULTS)/route.guide $(LAYOUT_DIR)/def/10_global_route.def \
+	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --out $(BUILD)/congestion.png \
+	  $(foreach region,$(CONGESTION_REGIONS),--region $(region)) | tee $(CHECKS_DIR)/congestion_map.log
+
 # Pictures of the placed and the final layout
 .PHONY: pictures
 pictures: $(BUILD)/placed.png $(BUILD)/routed.png $(BUILD)/spares.png
