@@ -16,5 +16,6 @@ export DOF_PIN_SIDES    = rd_*=west/north wr_*=west/south apb_*=north frm_*=nort
                           pclk=north clk=north scan_*=north
 export DOF_CLOCK_CORNER = northwest
 
-# Pins chosen by the pin placer within their sides
-export DOF_PIN_FILE ?=
+# Every signal pin at the place of the layout's frozen list (the pins that the pin placer chose within their sides
+# in run S15). With the list empty the placer chooses again.
+export DOF_PIN_FILE ?= $(DOF_FLOW)/pins_west.tsv
