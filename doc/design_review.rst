@@ -4,7 +4,8 @@ Design review
 The plan was worked through by hand before the RTL was written, case by case: area and pins against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second
 reading of the plan against the requirements added four cases (rows R1 to R4), the base layers of release 1.2
-added row R5, and the 1.2 GHz speed grade of release 1.3 rows G1 to G6. Each row gives the failing case,
+added row R5, the 1.2 GHz speed grade of release 1.3 rows G1 to G6, and the west-facing derivative of release 1.4
+rows W1 to W6. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the bench run, assertion or flow check that covers
 it. Run names are the bench's (Verification).
 
@@ -166,3 +167,51 @@ it. Run names are the bench's (Verification).
      - minor
      - The outline stays the base grade's; a netlist that needs more area is listed with its figure and cause.
      - Own check ``floorplan`` of S12 (utilization at the start of placement) and ``make check-abstracts``.
+   * - W1
+     - The bump feed points of the drop analysis stood in the settings that every layout includes, where no
+       configuration can replace them. On the 187.65 um wide portrait die, 108 of the 306 VDD points lie past
+       the east edge, nothing feeds the rows above y = 178.8 um, and the VSS points land on VDD straps.
+     - serious
+     - The points belong to an outline: ``signoff/bumps_landscape.toml`` for both grades and
+       ``signoff/bumps_west.toml`` for the derivative, each written by ``make bumps`` from its own power-grid
+       stage and checked against it by ``make check-bumps`` before the early and the whole sign-off run. The
+       integration notes list the derivative's 4 x 6 bumps.
+     - Drop analysis of the derivative's clean run S15; the grades' release runs S17 and S18 with their drop
+       figures equal to S11's and S12's.
+   * - W2
+     - Settings of the new layout touch placement inputs that both grades read. A rebuilt base grade whose mean
+       arrival moved from 279.2 to 285 ps would still pass its own checks, yet would put the 1.2 GHz grade
+       (264.2 ps) 20.8 ps from it and move the first SoC's reference.
+     - serious
+     - The derivative's settings sit behind the layout selector (``LAYOUT=west``), one settings file and one
+       macro script per layout, and the base grade's arrival record is not rewritten.
+     - Final DEFs of both grades built at the release commit, equal to S11's (sha256 2ac5a6fceb2d) and S12's
+       (2d25b8e884d0), in the runs table.
+   * - W3
+     - ``--release`` allows nothing open, so a target of the derivative that stays listed would make its release
+       run fail, and the run could pass only by deleting the row.
+     - serious
+     - The derivative's release run is recorded with its verdict either way; with a listed item the README says
+       that the derivative is not signed off.
+     - Release run S16 of the derivative.
+   * - W4
+     - The base core turned on end is 1,086.6 rows tall, and 1,087 rows give a 55,884 um2 die, over the 55,870 um2
+       goal.
+     - minor
+     - 1,086 rows: core 183.330 x 293.220 um, die 187.650 x 297.540 um (55,833 um2).
+     - Own check ``floorplan`` (aspect and utilization at the start of placement) and sign-off's die area goal in
+       S15.
+   * - W5
+     - The plan counted too few pins for the shared west edge: the interface has 324 ``rd_*`` and 358 ``wr_*``
+       pins there, and the north edge takes 139 with the scan pins.
+     - minor
+     - Counts corrected; the west edge's pins are on M4, as on the grades' east edge.
+     - Own check ``floorplan`` (pin sides and halves) in S15, and ``make LAYOUT=west floorplan-broken``, which
+       moves one ``rd_*`` pin into the southern half and must fail.
+   * - W6
+     - Continuous integration of release 1.3 took up to 18.5 minutes, and another synthesis, placement and early
+       run would add about 3 minutes.
+     - minor
+     - The derivative takes the base grade's netlist and runs no bench of its own; CI covers it through
+       placement, its floorplan check and its early sign-off run (``make LAYOUT=west ci-west``).
+     - Time of ``.ci/run`` at the release commit.
