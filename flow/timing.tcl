@@ -22,24 +22,31 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x256} {
 }
 read_def $::env(DOF_DEF)
 
-# Time a built tree with propagated clocks and port budgets from its mean arrival
-if {$tree} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(DOF_SDC)
 set ::env(PLATFORM_DIR) $platform
 source $::env(DOF_FLOW)/set_rc.tcl
-if {$tree} {
-  set_wire_rc -clock -layer M5
-  set_propagated_clock [all_clocks]
-}
-if {[info exists ::env(DOF_SPEF)] && $::env(DOF_SPEF) ne ""} {
+
+# Parasitics first, then the constraints, whose port budgets count from the mean clock arrival measured on them.
+# Wires estimated from placement are estimated again once the constraints name the clocks, so that the clock
+# nets take the clock layer's resistance and capacitance.
+set extracted [expr {[info exists ::env(DOF_SPEF)] && $::env(DOF_SPEF) ne ""}]
+if {$extracted} {
   read_spef $::env(DOF_SPEF)
 } else {
   estimate_parasitics -placement
 }
+if {$tree} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(DOF_SDC)
+if {$tree} {
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+}
+if {!$extracted} {
+  estimate_parasitics -placement
+}
 
-puts "dof: corner $corner"
+puts "dof: corner $corner, parasitics [expr {$extracted ? $::env(DOF_SPEF) : "estimated from placement"}]"
 if {$tree} {
   report_clock_latency -digits 1
   report_clock_skew -digits 1
