@@ -10,7 +10,8 @@ pin, and signals route on M2 to M7. The layout scripts are in ``flow/`` and take
 which is fixed at its RTL-freeze size. Islands of spare cells cover the rows (Spare cells). The figures below are
 from run S9 (commit 86ec2d8), the layout of release 1.2, whose netlist has 15,515 flops and 90 spare flops,
 unless a paragraph names another run. The base grade of release 1.3 (run S11) differs from it only where its
-chains start (Scan), and the 1.2 GHz grade is the same floorplan at a shorter period (Speed grades).
+chains start (Scan), and the 1.2 GHz grade is the same floorplan at a shorter period (Speed grades). The
+west-facing derivative for a second SoC has a portrait outline of its own (West-facing derivative).
 
 Outline
 -------
@@ -177,7 +178,8 @@ Flip-chip bumps stand on a 50 um checkerboard centred on the core, VDD and VSS a
 bump feeds the M9 straps of its net under its 20 um pad (three, or two in the first column), at nine points
 along each. The flow writes those
 points to
-``build/pnr/power_sources.toml`` as ``power.sources`` for the IR analysis. The M9 straps are block pins.
+``build/pnr/power_sources.toml`` as ``power.sources`` for the IR analysis, and ``make bumps`` copies them into
+the outline's own file, ``signoff/bumps_landscape.toml``, which sign-off reads. The M9 straps are block pins.
 
 The macro grid keeps core vias 2 um clear of the macros' sides and 1.9 um clear above and below them. With 2 um
 all round, the lower rail of the first row above the tile buffers fell 0.01 um inside that halo, had no via to M5
@@ -311,10 +313,12 @@ The scripts below read the cell flavours of ``flow/vt.mk``, which make exports. 
 
 To check the placed design against this floorplan, run::
 
-    python3 scripts/check_floorplan.py [build/pnr/placed.def] [--start build/pnr/def/5_pins.def]
+    python3 scripts/check_floorplan.py [build/pnr/placed.def] [--start build/pnr/def/5_pins.def] \
+        [--layout flow/layout_landscape.mk]
 
 It checks the settings of ``flow/config.mk``, the utilization at the start of placement (52 +- 1%), the core
-aspect (1.6 +- 0.01), the orientation, pin side and keep-out of each macro, the edge of every port, the
+aspect of the layout's settings within 0.01 (1.6 for the landscape layout), the orientation, pin side and
+keep-out of each macro, the edge (and half, where the layout gives one) of every port, the
 layers of the supply straps, and the chains traced through the netlist of the DEF. It exits 1 on any fault,
 when a file is missing, or when no flavours are given (``DOF_VT_TAGS`` or ``--flavours``).
 
@@ -629,6 +633,13 @@ it drops the router's patches.
 The ECO reads the base run's extraction for each corner. Read once without a corner, the fast corner's hold read
 a few picoseconds better than sign-off's.
 
+A repair can merge the buffer behind an input port into a gate and leave the port on a gate input, which fails
+sign-off's port buffer check. Before its repairs, and again after them, the ECO therefore puts a BUFx2 back
+between every functional input port and its logic where the port drives logic directly. The scan and clock
+ports are left out.
+The buffer stands beside the logic, so the port's wire keeps its length. Placed at the port, it cost the path
+31 ps of setup. The grades have no such port, and their final DEFs are unchanged by this step.
+
 In run S9 (commit 86ec2d8) the ECO moved 4,542 cells to RVT and met the margin after 16 rounds (38,819 RVT, 2,703
 LVT and 355 SLVT cells among those it may change), and the pass after the shift repair raised 4 more cells. No
 end needed a repair, so it put in no buffer, and the incremental routing session took the wires off none of the 2
@@ -688,3 +699,358 @@ The worst setup path of the 1.2 GHz grade at sign-off is the vertical filter's (
 flow's extraction (``make GRADE=1g2 path-groups``), so no macro moved and no region or useful skew was needed. The record of the grade's runs is in the runs
 (The 1.2 GHz speed grade).
 
+
+West-facing derivative
+----------------------
+
+A second SoC gives the block a tall slot with its NoC router on the block's west side. For it the block has a
+third layout beside the two speed grades, the west-facing derivative. It is the base grade's RTL, netlist and
+909 ps clock in a portrait outline of its own, with its own pins, macro arrangement, power grid, clock tree and
+spare islands. Every flow setting that is not named below is the base grade's. You build it with
+``make LAYOUT=west`` and any target, in ``build/west/``, and it is signed off by ``signoff/dof_west.toml`` (level
+``dof_west``) against the base grade's bars. ``LAYOUT=west`` is refused with any grade but the base. The figures
+below are from the clean run S15 (commit 0042b80), whose final DEF is byte for byte that of trial T2, unless a
+paragraph names another run.
+
+Outline
+~~~~~~~
+
+The core is the base grade's turned on end. Its width is the landscape height, 183.330 um or 3,395 sites, and
+its height is the landscape width rounded down to whole rows, 1,086 rows or 293.220 um. One row more (1,087)
+would make a die of 55,884 um2, over the goal of 55,870 um2 in the derivative's locked limits. The settings of
+each layout, with core size, aspect, channel widths, pin sides and clock corner, are in ``flow/layout_west.mk``
+and ``flow/layout_landscape.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - West-facing (S15)
+     - Landscape (S9)
+   * - Core
+     - 183.330 x 293.220 um, 53,756 um2
+     - 293.382 x 183.330 um, 53,786 um2
+   * - Die
+     - 187.650 x 297.540 um, 55,833 um2
+     - 297.702 x 187.650 um
+   * - Aspect, width over height
+     - 0.625
+     - 1.6
+   * - Taps (flow estimate)
+     - 316.7 um2
+     - 277 um2
+   * - Utilization as placement starts (floorplan check)
+     - 52.0%
+     - 51.9%
+
+The taps cost more because the portrait core has 1,086 rows against 679, and each row takes two end taps besides
+one every 25 um. The macro script stops when fewer than 20 um remain between the tile buffers and the line
+buffers, where the raster and the filter go, or between the error lines and the line buffers, where the dither
+lanes go. S15 has 29.2 um and 36.96 um.
+
+Macros
+~~~~~~
+
+The data enters at the northwest and leaves at the southwest. Read data comes in on the west edge's northern
+half, passes the fetch and the tile buffers, the raster, the line buffers with their controller and the filter,
+then the dither lanes and error lines in the south, and goes out through the packer and the AXI write master to
+the west edge's southern half. The macros follow that path down the core. Lower left corners are in die
+coordinates (um), from the macro placement log of S15. Every macro keeps the rules of the grades (pins on its
+left edge facing a channel, halo 2 um, soft blockages in gaps under 10 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 9 9 48
+
+   * - Instance
+     - Orient.
+     - x
+     - y
+     - Why it is there
+   * - ``u_line_buf.u_line2``
+     - MY
+     - 90.828
+     - 211.152
+     - west line buffer column, top at the north core edge, pins east into the 28 um controller channel
+   * - ``u_line_buf.u_line0``
+     - MY
+     - 90.828
+     - 123.120
+     - under ``u_line2`` with a 4 um gap, pins east into the channel
+   * - ``u_line_buf.u_line3``
+     - R0
+     - 152.172
+     - 211.152
+     - east column, one site clear of the east core edge, pins west into the channel
+   * - ``u_line_buf.u_line1``
+     - R0
+     - 152.172
+     - 123.120
+     - under ``u_line3`` with a 4 um gap, pins west into the channel
+   * - ``u_tile_buf.u_luma0``, ``u_luma1``
+     - MY, R0
+     - 18.160, 44.880
+     - 237.360
+     - first tile pair under the 16 um north strip, facing its 10 um channel
+   * - ``u_tile_buf.u_luma2``, ``u_luma3``
+     - MY, R0
+     - 18.160, 44.880
+     - 191.184
+     - second pair, 4 um under the first
+   * - ``u_tile_buf.u_chroma0``, ``u_chroma1``
+     - MY, R0
+     - 18.160, 44.880
+     - 145.296
+     - third pair, 4 um under the second
+   * - ``u_dither.u_err_line.u_err0``
+     - R0
+     - 121.122
+     - 2.160
+     - south core edge under the line buffers, pins west to the dither lanes
+   * - ``u_dither.u_err_line.u_err1``
+     - MY
+     - 141.912
+     - 2.160
+     - back to back with ``u_err0`` (4 um gap), pins east into a 10 um channel
+   * - ``u_dither.u_err_line.u_err2``
+     - R0
+     - 168.696
+     - 2.160
+     - one site clear of the east core edge, pins west into the same channel
+
+The line buffers stand against the north half of the east edge, so that the longest macros take the edge that
+has no pins and the controller channel runs down the middle of the pair. The tile buffer column stands 16 um east
+of the west core edge. That strip belongs to the fetch, which sits between the ``rd_*`` pins and the tile
+buffers it writes. The raster and the filter share the 29.2 um between the tile buffers and the line buffers.
+The error lines fill the southeast corner below the line buffers, and the dither lanes take the band of
+36.96 um between them and the line buffers and the space west of ``u_err0``. The packer and the AXI write master
+take the southwest quarter, under the tile buffers and next to the ``wr_*`` pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel or strip
+     - West-facing (S15)
+     - Landscape (S9)
+   * - Line buffer controller channel (``DOF_LB_CHANNEL``)
+     - 28 um
+     - 25 um
+   * - Tile pair channels, error line channel (``DOF_TB_CHANNEL``)
+     - 10 um
+     - 10 um
+   * - Fetch strip
+     - 16 um, between the west core edge and the tile buffers
+     - 16 um, between the north core edge and the tile buffers
+   * - North strip above the tile buffers
+     - 16 um, under the north pins
+     - none, the fetch strip lies there
+
+Pins
+~~~~
+
+The derivative has no frozen pin list. The pin placer orders the pins within their regions after global
+placement, as it did for the grades up to release 1.2. Each group is held to one side, or to one half of it, by
+``DOF_PIN_SIDES``. A region on the west edge runs from the middle of the core's height to 10 um inside its
+end, and the north region from 3 um inside the core's west end to the middle of its width, next to the clock. As for the grades,
+pins on the north edge are on M5 and those on the west edge on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 8 10 36
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Placed in S15 (um, die coordinates)
+   * - ``clk``
+     - north
+     - M5
+     - 1
+     - x 3.180, first M5 track 1 um or more from the northwest corner of the core, 0.6 um long inside the die
+   * - ``rd_*``
+     - west, northern half
+     - M4
+     - 324
+     - y 148.812 to 285.324
+   * - ``wr_*``
+     - west, southern half
+     - M4
+     - 358
+     - y 12.204 to 148.716
+   * - ``apb_*``
+     - north
+     - M5
+     - 81
+     - x 5.196 to 93.804, all but 7 of them west of x 16.5
+   * - ``frm_*``
+     - north
+     - M5
+     - 21
+     - x 7.500 to 13.356
+   * - ``pclk``, ``rst_n``, ``presetn``
+     - north
+     - M5
+     - 3
+     - x 15.948, 6.828 and 7.116
+   * - ``scan_out[15:0]``, ``scan_en``, ``scan_in[15:0]``
+     - north
+     - M5
+     - 33
+     - x 6.348 to 9.612, 57.516, and 91.596 to 93.612
+
+The north edge holds 139 pins and the west edge 682, and the east and south edges have none. Along the west edge
+the placer of S15 put the pins in this order from north to south:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 10 30
+
+   * - Pins
+     - Count
+     - y (um)
+   * - ``rd_rdata``
+     - 208
+     - 285.324 to 216.492
+   * - one each of ``rd_rid``, ``rd_rresp``, ``rd_rvalid``
+     - 3
+     - 208.332 to 197.004
+   * - ``rd_rdata``, the other bits
+     - 48
+     - 159.564 to 155.052
+   * - ``rd_rid``, ``rd_rlast``, ``rd_rresp``, ``rd_rready``, ``rd_arvalid``, ``rd_arsize``, ``rd_arready``,
+       ``rd_arlen``, ``rd_arid``, ``rd_arburst``
+     - 25
+     - 154.956 to 152.652
+   * - ``rd_araddr``
+     - 40
+     - 152.556 to 148.812
+   * - ``wr_awburst``, ``wr_awid``, ``wr_awlen``, ``wr_awsize`` and ``wr_wstrb``, interleaved
+     - 52
+     - 148.716 to 133.452
+   * - ``wr_bready``, ``wr_awvalid``, ``wr_wvalid``, ``wr_bresp``, ``wr_bvalid``
+     - 5
+     - 116.172 to 105.516
+   * - ``wr_awaddr`` with ``wr_awready``, ``wr_wlast`` and ``wr_wready``
+     - 43
+     - 93.804 to 85.932
+   * - ``wr_wdata``
+     - 183
+     - 76.236 to 19.788
+   * - ``wr_bid``, ``wr_bresp``
+     - 5
+     - 19.596 to 19.212
+   * - ``wr_wdata``, the other bits
+     - 73
+     - 19.116 to 12.204
+
+The placer chooses this order again after each placement, so take the exact positions from the hand-off LEF or
+DEF of the layout you receive.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock enters at the northwest corner. ``clk`` is an M5 pin on the north edge at x 3.180 um, and the root
+gate ``u_cg_root.u_icg`` is fixed in the top row beside it, at (3.132, 295.110) um. The far corner is the
+southeast, about 475 um of wire away, the same distance as the northeast corner from the landscape root. The tree is built by
+the same script with the same buffers and gates, and the insertion and skew limits are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (routed, own check)
+     - West-facing (S15)
+     - Base grade (S11)
+   * - ``core_clk``, SS
+     - 271.6 to 305.3 ps, skew 33.8 ps
+     - 279.0 to 318.5 ps, skew 39.4 ps
+   * - ``core_clk``, FF
+     - 174.0 to 204.3 ps, skew 30.3 ps
+     -
+   * - ``apb_clk``, SS
+     - 289.6 to 301.0 ps, skew 11.4 ps
+     -
+   * - Mean ``core_clk`` arrival at the flop and latch clock pins, SS and FF
+     - 268.7 ps, 175.2 ps (14,935 pins)
+     - 279.2 ps, 185.5 ps
+   * - Delay buffers on ``pclk``
+     - 7, core tree 1.7 ps after the APB tree at SS, 8.4 ps at FF
+     -
+
+The grades hold their mean arrival within 20 ps of the base grade's record. No such target applies to the
+derivative. The second SoC balances its router's clock to the block, so the mean arrival of S15 is that SoC's
+reference, and the clock tree check reports it without comparing it (``CLOCK_TREE_REFERENCE = none``).
+
+Routing
+~~~~~~~
+
+The line buffer channel carries the wires of all four line buffers, as in the grades. At the base grade's
+25 um the first global route of trial T1 (work tree of commit 7cc0d05) ended with an overflow of 3, and its tightest spot lay in
+the channel beside the 4 um gap between ``u_line0`` and ``u_line2``. At 28 um there is no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T1, channel 25 um
+     - S15, channel 28 um
+   * - Global route overflow
+     - 3
+     - 0
+   * - Tightest spot, share of what detailed routing can fill
+     - 104%, at (134.5, 197.2) um
+     - 98%, at (134.5, 199.5) um
+   * - Share of the die above 100%
+     - 0.1%
+     - 0.0%
+   * - Global route wire
+     - 564,483 um
+     - 556,723 um
+
+The 3 um came out of the band between the tile buffers and the line buffers (32.3 um in T1), since the east
+column stays against the east core edge. Trial T2 (commit 0042b80) gave the same route as S15, and sign-off's setup slack
+moved from +34.7 ps on T1 to +35.2 ps on T2. Detailed route of S15 ends with no violations and 452,716 um of
+signal wire in 489,058 vias.
+
+What changed in the scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scripts of the grades were written for one outline. The derivative needed each of the following to come from
+the layout's settings instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Landscape scripts assumed
+     - Now
+   * - Core size and the 1.6 aspect in the shared settings and in the floorplan check
+     - core size, aspect and channel widths in each layout's settings file, read by the floorplan check
+       (``--layout``)
+   * - One macro arrangement
+     - one macro script per layout, ``flow/macros_landscape.tcl`` and ``flow/macros_west.tcl``
+   * - ``rd_*`` on the north edge and ``wr_*`` on the east edge, regions taken from the macro edges
+     - pin sides and halves as ``PATTERN=SIDE[/HALF]`` in ``DOF_PIN_SIDES``, checked pin by pin by the floorplan
+       check
+   * - Clock pin and root gate at the southwest corner, gate in the first row
+     - both at the layout's ``DOF_CLOCK_CORNER``, the gate in the bottom or top row
+   * - The clock port named ``clk``
+     - the port on which the constraints define ``core_clk``
+   * - Bump feed points in the sign-off settings that every layout shares
+     - one file per outline, ``signoff/bumps_landscape.toml`` and ``signoff/bumps_west.toml``, written by
+       ``make bumps`` and compared with the power-grid stage by ``make check-bumps`` before the early and whole
+       sign-off runs
+   * - A mean-arrival target in the clock tree check
+     - none for the derivative, whose mean is reported as its SoC's reference
+
+Both grades rebuilt with these changes give the final DEFs of S11 and S12 unchanged.
+
+The first trial also found a hazard in the timing ECO. A repair had merged the buffer of input port
+``frm_start_valid`` into an AND2, which left the port on a gate input and failed sign-off's port buffer check.
+The ECO now puts a buffer back between each functional input port and its logic where this happens (see Timing
+ECO). In S15 it did so once, for ``frm_start_valid``.
+
+To check the derivative in CI, run ``make LAYOUT=west ci-west``. It places the design, runs the floorplan check,
+``floorplan-broken`` (the same check on a copy with ``rd_araddr[12]`` moved to a quarter of the die height, which
+must fail with ``pin rd_araddr[12] is on the west edge outside its north half``), the early sign-off run and the
+flavour check. There is no bench of its own, because the function is the base grade's.
