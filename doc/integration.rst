@@ -5,7 +5,8 @@ Concarneau-DOF integration
 it on every side, and the outline has not changed since RTL freeze (commit fe0869b). The block has two
 asynchronous clocks, ``clk`` (core_clk, 909 ps) and ``pclk`` (apb_clk, 10 ns), one supply pair VDD and VSS, and 13
 SRAM macros inside. Ports, registers and reset rules are given in the Concarneau-DOF interface. This page covers
-what you need to place the block in the SoC, time it, power it and test it.
+what you need to place the block in the SoC, time it, power it and test it. A second SoC takes a west-facing
+derivative with its own outline, pins and bumps (West-facing derivative).
 
 Pins
 ----
@@ -318,6 +319,197 @@ in the repository.
 The committed constraints compute the budgets from the clock tree of the layout at hand, with a procedure of the
 sign-off installation. Outside this project, use the hand-off SDCs, which need neither the layout nor that
 installation.
+
+West-facing derivative
+----------------------
+
+The second SoC gives the block a tall slot with its NoC router on the west side. For it you take the
+west-facing derivative, sign-off level ``dof_west``. It has the base grade's RTL, netlist, 909 ps clock, ports,
+port budgets, resets, scan chains and hand-off views, and everything above applies to it except the outline,
+the pins, the clock entry and the bumps given here. Its figures are from the clean run S15 (commit 0042b80).
+The Concarneau-DOF floorplan (West-facing derivative) gives its macro places and how it was laid out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - West-facing derivative
+   * - Die
+     - 187.650 x 297.540 um (55,833 um2), portrait
+   * - Core
+     - 183.330 x 293.220 um, 2.16 um inside the die on every side
+   * - Sign-off level and configuration
+     - ``dof_west``, ``signoff/dof_west.toml``
+   * - Build folder
+     - ``build/west/``
+
+Build it from the project root with the layout selector, which takes the base grade's netlist from ``build/``:
+
+.. code-block:: sh
+
+   make LAYOUT=west gds
+   make LAYOUT=west signoff
+   make LAYOUT=west handoff
+
+The hand-off views are those of the Hand-off views section, written into ``build/west/handoff/``. No hand-off
+has been written from S15 yet.
+
+Pins
+~~~~
+
+Both AXI masters face the router on the west edge, and every other pin is on the north edge's western half, by
+the clock. The east and south edges have no pins. The pin placer chooses the order within each region, so take
+the exact positions from the derivative's hand-off LEF or DEF. The ranges below are pin centres in die
+coordinates in S15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 10 44
+
+   * - Ports
+     - Edge
+     - Layer
+     - Range in S15 (um)
+   * - ``clk``
+     - north
+     - M5
+     - x 3.180, 0.6 um long from the die edge
+   * - ``rd_*`` (324)
+     - west, northern half
+     - M4
+     - y 148.812 to 285.324
+   * - ``wr_*`` (358)
+     - west, southern half
+     - M4
+     - y 12.204 to 148.716
+   * - ``pclk``, ``rst_n``, ``presetn``, ``frm_*`` (21), ``apb_*`` (81)
+     - north
+     - M5
+     - x 5.196 to 93.804, ``pclk`` at 15.948
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - north
+     - M5
+     - x 6.348 to 93.612
+   * - VDD, VSS
+     - top
+     - M9
+     - 27 straps of each net, 2 um wide, across the core height
+
+Clock entry
+~~~~~~~~~~~
+
+``clk`` and ``pclk`` both enter at the northwest corner on the north edge, and the root clock gate stands in the
+top row beside ``clk``. You must bring the chip's clocks to that corner. The insertion and skew limits of the
+Clocks section apply unchanged.
+
+The derivative has no target for its mean clock arrival. Your router's clock must instead be balanced to the
+block's, and the mean ``core_clk`` arrival of S15 is the reference for that. The port budgets count from the
+same mean, and the hand-off SDCs of the derivative carry it resolved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` (func mode, routed, S15)
+     - SS
+     - FF
+   * - Mean arrival at the flop and latch clock pins (14,935 pins)
+     - 268.7 ps
+     - 175.2 ps
+   * - Insertion, every register and SRAM clock pin
+     - 271.6 to 305.3 ps
+     - 174.0 to 204.3 ps
+   * - Skew
+     - 33.8 ps
+     - 30.3 ps
+
+Bumps
+~~~~~
+
+The bump grid is the grades' 50 um checkerboard centred on the core, which gives 4 columns and 6 rows on this
+outline, 12 bumps for VDD and 12 for VSS. Each 20 um pad lies over two M9 straps of its net in the first column
+and three in the others, and the drop analysis feeds them at nine points along the pad
+(``signoff/bumps_west.toml``). The centres in die coordinates are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - x (um)
+     - y (um)
+   * - VDD
+     - 18.825
+     - 23.770
+   * - VSS
+     - 18.825
+     - 73.770
+   * - VDD
+     - 18.825
+     - 123.770
+   * - VSS
+     - 18.825
+     - 173.770
+   * - VDD
+     - 18.825
+     - 223.770
+   * - VSS
+     - 18.825
+     - 273.770
+   * - VSS
+     - 68.825
+     - 23.770
+   * - VDD
+     - 68.825
+     - 73.770
+   * - VSS
+     - 68.825
+     - 123.770
+   * - VDD
+     - 68.825
+     - 173.770
+   * - VSS
+     - 68.825
+     - 223.770
+   * - VDD
+     - 68.825
+     - 273.770
+   * - VDD
+     - 118.825
+     - 23.770
+   * - VSS
+     - 118.825
+     - 73.770
+   * - VDD
+     - 118.825
+     - 123.770
+   * - VSS
+     - 118.825
+     - 173.770
+   * - VDD
+     - 118.825
+     - 223.770
+   * - VSS
+     - 118.825
+     - 273.770
+   * - VSS
+     - 168.825
+     - 23.770
+   * - VDD
+     - 168.825
+     - 73.770
+   * - VSS
+     - 168.825
+     - 123.770
+   * - VDD
+     - 168.825
+     - 173.770
+   * - VSS
+     - 168.825
+     - 223.770
+   * - VDD
+     - 168.825
+     - 273.770
+
+The drop budget and the caveats of the Power grid and bumps section apply as they stand.
 
 Estimates and limits
 --------------------
