@@ -129,14 +129,15 @@ Procedure
    that newly miss hold, and spare buffers in front of loads that newly break a slew or load limit. The stage
    stops on any base cell added, removed or moved, on any router or antenna violation, and after three rounds.
    For the 1.2 GHz grade, run ``make GRADE=1g2 metal-eco ECO=NAME``, which reads that grade's layout in
-   ``build/1g2/`` and works in ``build/1g2/eco/NAME/``.
+   ``build/1g2/`` and works in ``build/1g2/eco/NAME/``. For the west-facing derivative, run
+   ``make LAYOUT=west metal-eco ECO=NAME``, which works in ``build/west/eco/NAME/``.
 4. Read ``build/eco/NAME/report.txt``: spares used, revision bits re-tied, nets rerouted, the worst setup and hold
    before and after at SS and FF in both modes, and the final check, which proves the new layout equal to the new
    netlist point by point. The new database, DEF, GDS, SPEF and netlist are ``build/eco/NAME/dof.*``.
-5. Copy ``signoff/dof_trial.toml`` (base grade) or ``signoff/dof_1g2_trial.toml`` (1.2 GHz grade) to
-   ``signoff/dof_NAME.toml`` with the folder ``eco/NAME``, and run
-   ``signoff run signoff/dof_NAME.toml --only ... --out build/signoff/eco-NAME`` (under ``build/1g2/`` for the
-   1.2 GHz grade). ``make eco-drc-windows ECO=NAME`` then lists which touched nets lie in the windows that the
+5. Copy ``signoff/dof_trial.toml`` (base grade), ``signoff/dof_1g2_trial.toml`` (1.2 GHz grade) or
+   ``signoff/dof_west_trial.toml`` (west-facing derivative) to ``signoff/dof_NAME.toml`` with the folder
+   ``eco/NAME``, and run ``signoff run signoff/dof_NAME.toml --only ... --out build/signoff/eco-NAME`` (under
+   ``build/1g2/`` or ``build/west/`` for the other layouts). ``make eco-drc-windows ECO=NAME`` then lists which touched nets lie in the windows that the
    run's DRC drew. The configuration includes the
    locked limits and the release's shared settings, names the new RTL and netlist, and starts ``[frozen]`` from the
    release's final DEF with the base layers, ports, pins and outline kept. The bench of the release tests the
@@ -171,6 +172,118 @@ The trial change E2 on the 1.2 GHz layout of S12 used 10 spares (the flop of isl
 Its own sign-off configuration passed 22 checks with nothing failed (setup +34.8 ps), and of the 25 touched nets 11
 lie partly in the DRC deck's windows, 12 in none and 2 have no wires (runs, Metal-only ECO trial). The trial's
 logic lies in the APB domain, so it does not test a fix at 833 ps on a core path.
+
+West-facing derivative
+----------------------
+
+The west-facing derivative places its own islands on its portrait core, with the same mix of 15 cells and the
+same rules. It therefore carries one island fewer than the grades, and a fix is made on its own layout. The
+figures below are from its clean run S15 (commit 0042b80), whose inventory ``make LAYOUT=west check-spares``
+wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - West-facing (S15)
+     - Base grade of release 1.2 (S9)
+   * - Islands
+     - 89, 72 of them on the 27 um grid
+     - 90
+   * - Spare cells
+     - 1,335
+     - 1,350
+   * - Spare area, share of the standard cells
+     - 163.5 um2, 1.83% of 8,934.0 um2
+     - 165.3 um2, 1.85%
+   * - Farthest standard cell from a spare
+     - 15.0 um (``scan_en_tree_3_0``)
+     - 15.1 um
+   * - Spare flops on the root-gated core clock, on a clock port's leaf
+     - 83, 6 (4 on ``clk``, 2 on ``pclk``)
+     - 80, 10
+
+The register file lies near the middle of the west edge, under the tile buffers, so every revision tie has an
+island tie of the other value within 15 um. All but bit 2 find it in island 039.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 40 24 20
+
+   * - Bit
+     - Value
+     - Tie cell
+     - Other value
+     - Distance (um)
+   * - 0
+     - 1
+     - ``u_regs.g_revision[0].g_tie.u_tie``
+     - ``spare_039_tielo``
+     - 7.2
+   * - 1
+     - 0
+     - ``u_regs.g_revision[1].g_tie.u_tie``
+     - ``spare_039_tiehi``
+     - 13.5
+   * - 2
+     - 0
+     - ``u_regs.g_revision[2].g_tie.u_tie``
+     - ``spare_044_tiehi``
+     - 14.1
+   * - 3
+     - 0
+     - ``u_regs.g_revision[3].g_tie.u_tie``
+     - ``spare_039_tiehi``
+     - 11.8
+   * - 4
+     - 0
+     - ``u_regs.g_revision[4].g_tie.u_tie``
+     - ``spare_039_tiehi``
+     - 11.5
+   * - 5
+     - 0
+     - ``u_regs.g_revision[5].g_tie.u_tie``
+     - ``spare_039_tiehi``
+     - 5.7
+   * - 6
+     - 0
+     - ``u_regs.g_revision[6].g_tie.u_tie``
+     - ``spare_039_tiehi``
+     - 11.7
+   * - 7
+     - 0
+     - ``u_regs.g_revision[7].g_tie.u_tie``
+     - ``spare_039_tiehi``
+     - 11.4
+
+The trial change was run on the derivative with ``make LAYOUT=west metal-eco`` on the layout of trial T2
+(commit 0042b80), whose final DEF is byte for byte that of S15. The stage used 19 spares from islands 039, 043,
+044 and 050 (the flop of island 039, an AO22, 3 AOI22, 3 OAI22, 2 NAND2, 4 NOR2, an XOR2, 3 INVx1 and an
+INVx3), re-tied bits 0 and 1 to the ties of island 039, and rerouted 38 nets in one round (20 with their old wires
+dropped and 18 made by the ECO), in 3.9 minutes. Island 039 clocks its flop from a ``pclk`` leaf, the domain of
+the new bit. The final check compared 17,891 points and found none that differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack by the stage's own timing (ps)
+     - Before
+     - After
+   * - Setup, func, SS
+     - +30.1
+     - +30.1
+   * - Hold, func, FF
+     - +6.9
+     - +6.9
+   * - Hold, shift, FF
+     - +6.9
+     - +6.9
+
+The trial is judged by its own configuration, ``signoff/dof_west_trial.toml``, which starts ``[frozen]`` from the
+derivative's final DEF and includes the derivative's locked limits and bump feed points. Run it with an output
+folder of its own, ``signoff run signoff/dof_west_trial.toml --only ... --out build/west/signoff/eco-trial``, and
+``make LAYOUT=west eco-drc-windows ECO=trial`` then lists the touched nets against the DRC windows. That sign-off
+run has not been made yet, so the trial's verdict is still to be added here.
 
 Limits
 ------
