@@ -589,7 +589,8 @@ Static IR drop
 
 The drop is taken from the power and ir checks of the sign-off command at SS, on the workload of its own bench
 run, with the macros at their Liberty power plus the fixed power of the specification. The bumps feed the M9 straps
-at the points of ``signoff/dof.toml``. ``scripts/ir_map.py`` reads the voltage of every supply pin from the run's
+at the points of the outline's bump file, ``signoff/bumps_landscape.toml`` for both grades, which their sign-off
+configurations include. ``scripts/ir_map.py`` reads the voltage of every supply pin from the run's
 ``VDD.voltage.csv`` and ``VSS.voltage.csv``, finds the worst pin of each rail, and scales its drop to 1.25 times
 the power, since a static drop is linear in the current. It fails when a rail is over 3% at that power, or when a
 voltage file is missing, has no voltage column, or holds a line it cannot read (seen on a copy of the VDD file with
@@ -640,6 +641,123 @@ buffer on that row dropped 2.87%, and the mended grid halo gives 1.12% in S9 (th
    :alt: Worst static drop per 1 um bin, VDD left and VSS right
 
 The committed map is that of run S9, drawn by ``make ir-map`` up to 7.05 mV (``build/ir/ir_map.png``).
+
+West-facing derivative
+----------------------
+
+The west-facing derivative is the base grade's netlist and clock in a portrait outline of 187.650 x 297.540 um
+(the Concarneau-DOF floorplan, West-facing derivative). Its power grid is built by the grades' script unchanged,
+and the bench, the windows, the limits and the method above apply as they stand. At 909 ps, k = 1. Its
+figures come from the clean run S15 (commit 0042b80), ``make LAYOUT=west signoff``, whose power check and drop
+analysis read ``build/west/``.
+
+Bumps and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+The bump grid is the grades' 50 um checkerboard centred on the core, so the portrait core takes 4 columns and
+6 rows, 12 bumps of each net, against 6 columns and 4 rows in the grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Axis
+     - Centres in die coordinates (um)
+   * - x (4 columns)
+     - 18.825, 68.825, 118.825, 168.825
+   * - y (6 rows)
+     - 23.770, 73.770, 123.770, 173.770, 223.770, 273.770
+
+The bump at (18.825, 23.770) is VDD, and the nets alternate along each row and column. Each bump feeds the M9
+straps of its net under its 20 um pad at nine points, every 2.5 um along the pad. The M9 pairs start under the
+first bump column, so the pads of that column cover two straps of their net and the others three, which gives
+297 feed points for each rail. The power-grid stage writes the bumps with their nets to
+``build/west/pnr/bumps.tsv`` and the feed points to ``build/west/pnr/power_sources.toml``.
+
+The feed points that sign-off uses are committed in ``signoff/bumps_west.toml``, as the landscape outline's are
+in ``signoff/bumps_landscape.toml``. After a change to the outline or the grid, rewrite the file with::
+
+    make LAYOUT=west bumps
+
+``make LAYOUT=west check-bumps`` compares the committed file with the power-grid stage of the build, and the early and whole
+sign-off runs (``make early``, ``make signoff``) run it first and stop when the two differ. S15 passed it.
+
+Standard-cell power
+~~~~~~~~~~~~~~~~~~~
+
+The figures below are from the power check of S15 on its routed layout after the timing ECO, at SS, beside those
+of the base grade's clean run S11. Power in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - West-facing (S15)
+     - Base grade (S11)
+     - Limit
+   * - Full load, standard cells
+     - 18.561
+     - 18.619
+     - reference
+   * - Idle
+     - 1.189 (6.4%)
+     - 1.226 (6.6%)
+     - 15%
+   * - 4K60
+     - 2.698 (14.5%)
+     - 2.733 (14.7%)
+     - 30%
+   * - Leakage at full load
+     - 0.408 (LVT 0.097, SLVT 0.225, RVT 0.086)
+     - 0.391 (LVT 0.101, SLVT 0.205, RVT 0.085)
+     - 0.75
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Group, S15
+     - Full load
+     - Idle
+     - 4K60
+   * - Flops
+     - 8.009
+     - 0.170
+     - 0.832
+   * - Combinational cells
+     - 4.838
+     - 0.416
+     - 0.742
+   * - Clock tree and gates
+     - 5.714
+     - 0.603
+     - 1.125
+   * - Standard cells
+     - 18.561
+     - 1.189
+     - 2.698
+   * - of which leakage
+     - 0.408
+     - 0.518
+     - 0.496
+   * - SRAMs by their typical-only views (estimate)
+     - 40.235
+     - 1.676
+     - 6.031
+   * - Flop output toggles per cycle
+     - 0.0777
+     - 2.9e-09
+     - 0.0057
+   * - Clock net toggles per cycle
+     - 0.6427
+     - 0.0304
+     - 0.0875
+
+Every window annotates all 198,325 pins, and no SRAM enable is high or moves in the idle window. The SRAM
+enables keep the duties of the grades (50% for the tile buffers, 5.2% for the line buffers and 6.7% for the error
+lines at full load). The 1,375 drivers without parasitics are 232 unconnected SRAM outputs and 1,143 unconnected
+cell outputs, none of them with a load. The SRAM figures come from the macros' typical-only views, so they and
+every total that holds them are estimates, as in the grades.
 
 Run times
 ---------
