@@ -966,16 +966,13 @@ the same script with the same buffers and gates, and the insertion and skew limi
      - 279.0 to 318.5 ps, skew 39.4 ps
    * - ``core_clk``, FF
      - 174.0 to 204.3 ps, skew 30.3 ps
-     -
-   * - ``apb_clk``, SS
-     - 289.6 to 301.0 ps, skew 11.4 ps
-     -
+     - 184.9 to 210.6 ps, skew 25.7 ps
    * - Mean ``core_clk`` arrival at the flop and latch clock pins, SS and FF
      - 268.7 ps, 175.2 ps (14,935 pins)
      - 279.2 ps, 185.5 ps
-   * - Delay buffers on ``pclk``
-     - 7, core tree 1.7 ps after the APB tree at SS, 8.4 ps at FF
-     -
+
+The APB tree of S15 takes 7 delay buffers at ``pclk`` (10 in S9), which leave it at 289.6 to 301.0 ps at SS
+(skew 11.4 ps), with the core tree 1.7 ps after it at SS and 8.4 ps at FF by the clock tree stage's estimate.
 
 The grades hold their mean arrival within 20 ps of the base grade's record. No such target applies to the
 derivative. The second SoC balances its router's clock to the block, so the mean arrival of S15 is that SoC's
