@@ -848,11 +848,11 @@ take the southwest quarter, under the tile buffers and next to the ``wr_*`` pins
 Pins
 ~~~~
 
-The derivative has no frozen pin list. The pin placer orders the pins within their regions after global
-placement, as it did for the grades up to release 1.2. Each group is held to one side, or to one half of it, by
-``DOF_PIN_SIDES``. A region on the west edge runs from the middle of the core's height to 10 um inside its
-end, and the north region from 3 um inside the core's west end to the middle of its width, next to the clock. As for the grades,
-pins on the north edge are on M5 and those on the west edge on M4.
+The derivative has no frozen pin list. The pin placer orders the pins within their regions after global placement,
+as it did for the grades up to release 1.2. Each group is held to one side, or to one half of it, by
+``DOF_PIN_SIDES``. A region on the west edge runs from the middle of the core's height to 10 um inside its end, and
+the north region from 3 um inside the core's west end to the middle of its width, next to the clock. As for the
+grades, pins on the north edge are on M5 and those on the west edge on M4.
 
 .. list-table::
    :header-rows: 1
@@ -952,8 +952,8 @@ Clock tree
 
 The core clock enters at the northwest corner. ``clk`` is an M5 pin on the north edge at x 3.180 um, and the root
 gate ``u_cg_root.u_icg`` is fixed in the top row beside it, at (3.132, 295.110) um. The far corner is the
-southeast, about 475 um of wire away, the same distance as the northeast corner from the landscape root. The tree is built by
-the same script with the same buffers and gates, and the insertion and skew limits are the same.
+southeast, about 475 um of wire away, the same distance as the northeast corner from the landscape root. The tree
+is built by the same script with the same buffers and gates, and the insertion and skew limits are the same.
 
 .. list-table::
    :header-rows: 1
@@ -981,9 +981,9 @@ reference, and the clock tree check reports it without comparing it (``CLOCK_TRE
 Routing
 ~~~~~~~
 
-The line buffer channel carries the wires of all four line buffers, as in the grades. At the base grade's
-25 um the first global route of trial T1 (work tree of commit 7cc0d05) ended with an overflow of 3, and its tightest spot lay in
-the channel beside the 4 um gap between ``u_line0`` and ``u_line2``. At 28 um there is no overflow.
+The line buffer channel carries the wires of all four line buffers, as in the grades. At the base grade's 25 um the
+first global route of trial T1 (work tree of commit 7cc0d05) ended with an overflow of 3, and its tightest spot lay
+in the channel beside the 4 um gap between ``u_line0`` and ``u_line2``. At 28 um there is no overflow.
 
 .. list-table::
    :header-rows: 1
@@ -1004,10 +1004,10 @@ the channel beside the 4 um gap between ``u_line0`` and ``u_line2``. At 28 um th
      - 564,483 um
      - 556,723 um
 
-The 3 um came out of the band between the tile buffers and the line buffers (32.3 um in T1), since the east
-column stays against the east core edge. Trial T2 (commit 0042b80) gave the same route as S15, and sign-off's setup slack
-moved from +34.7 ps on T1 to +35.2 ps on T2. Detailed route of S15 ends with no violations and 452,716 um of
-signal wire in 489,058 vias.
+The 3 um came out of the band between the tile buffers and the line buffers (32.3 um in T1), since the east column
+stays against the east core edge. Trial T2 (commit 0042b80) gave the same route as S15, and sign-off's setup slack
+moved from +34.7 ps on T1 to +35.2 ps on T2. Detailed route of S15 ends with no violations and 452,716 um of signal
+wire in 489,058 vias.
 
 What changed in the scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
