@@ -709,8 +709,9 @@ third layout beside the two speed grades, the west-facing derivative. It is the 
 spare islands. Every flow setting that is not named below is the base grade's. You build it with
 ``make LAYOUT=west`` and any target, in ``build/west/``, and it is signed off by ``signoff/dof_west.toml`` (level
 ``dof_west``) against the base grade's bars. ``LAYOUT=west`` is refused with any grade but the base. The figures
-below are from the clean run S15 (commit 0042b80), whose final DEF is byte for byte that of trial T2, unless a
-paragraph names another run.
+below are from run S15, ``make LAYOUT=west signoff`` in a fresh clone of commit 0042b80, whose final DEF is byte
+for byte that of trial T2, unless a paragraph names another run. S15 is not signed off. It failed one item of the
+crossings check (Sign-off of S15).
 
 Outline
 ~~~~~~~
@@ -1008,6 +1009,69 @@ The 3 um came out of the band between the tile buffers and the line buffers (32.
 stays against the east core edge. Trial T2 (commit 0042b80) gave the same route as S15, and sign-off's setup slack
 moved from +34.7 ps on T1 to +35.2 ps on T2. Detailed route of S15 ends with no violations and 452,716 um of signal
 wire in 489,058 vias.
+
+Sign-off of S15
+~~~~~~~~~~~~~~~
+
+S15 ran the own checks (12 of 12 passed) and the whole sign-off run, 53 minutes in all, and ended in::
+
+    SIGNOFF FAIL dof_west (not signed off): 27 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run's report gives the failed item, the reset synchronizer of ``presetn``, as::
+
+    reset/rst_n  fail  presetn to u_rst_apb.stage1: stage 1 of 2 (u_rst_apb.stage1) must feed one flip-flop of its
+                       own clock and nothing else, and feeds scan_lockup_0_tree_0, u_rst_apb.stage2
+
+Chain 0 of S15 starts on a core flop (``spare_000_flop``), runs through the APB flops and leaves them at
+``u_rst_apb.stage1``, so the lockup latch where the chain returns to the core flops takes its data from the first
+stage of the synchronizer. The stitching keeps a chain from ending on a first stage (Scan), but not from leaving the
+APB flops on one. The tree order of the grades put another APB flop last, and S11 passed this item. Every other
+check of S15 passed, and the figures below stand for this layout. A layout that fixes the order is a new run, and
+its figures replace these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off unless named)
+     - West-facing (S15)
+     - Base grade (S11)
+   * - Verdict
+     - FAIL, 27 passed, crossings failed
+     - PASS, 28 passed
+   * - Setup, func, SS
+     - +35.2 ps
+     - +33.7 ps
+   * - Hold, func and shift, FF
+     - +7.0 ps, +7.0 ps
+     - +8.0 ps, +8.0 ps
+   * - Hold, func and shift, SS
+     - +21.5 ps, +21.4 ps
+     - +23.7 ps, +21.1 ps
+   * - Port skew
+     - 18 ps
+     - 19 ps
+   * - Cells by flavour after routing (own count)
+     - LVT 5,232, SLVT 1,304, RVT 39,512
+     - LVT 5,606, SLVT 1,303, RVT 39,044
+   * - SLVT share
+     - 2.83%
+     - 2.84%
+   * - Standard-cell leakage at SS (own check)
+     - 0.408 mW
+     - 0.391 mW
+   * - Placed cells, standard-cell area
+     - 46,048, 8,934 um2
+     - 45,953, 8,925 um2
+   * - Signal wire
+     - 453 mm
+     - 450 mm
+   * - Router and DRC violations (114 of 570 windows)
+     - 0, 0
+     - 0, 0
+
+The timing ECO of S15 moved 4,017 cells to RVT and met the 30 ps margin after 18 rounds, and put the buffer back
+at ``frm_start_valid``. Power and drop are in the Concarneau-DOF power document (West-facing derivative).
 
 What changed in the scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
