@@ -648,8 +648,9 @@ West-facing derivative
 The west-facing derivative is the base grade's netlist and clock in a portrait outline of 187.650 x 297.540 um
 (the Concarneau-DOF floorplan, West-facing derivative). Its power grid is built by the grades' script unchanged,
 and the bench, the windows, the limits and the method above apply as they stand. At 909 ps, k = 1. Its
-figures come from the clean run S15 (commit 0042b80), ``make LAYOUT=west signoff``, whose power check and drop
-analysis read ``build/west/``.
+figures come from run S15, ``make LAYOUT=west signoff`` in a fresh clone of commit 0042b80, whose power check and
+drop analysis read ``build/west/``. S15 ended SIGNOFF FAIL on one item of the crossings check, which concerns the
+scan order (the Concarneau-DOF floorplan, West-facing derivative). Its power, drop and own power checks passed.
 
 Bumps and feed points
 ~~~~~~~~~~~~~~~~~~~~~
@@ -758,6 +759,44 @@ enables keep the duties of the grades (50% for the tile buffers, 5.2% for the li
 lines at full load). The 1,375 drivers without parasitics are 232 unconnected SRAM outputs and 1,143 unconnected
 cell outputs, none of them with a load. The SRAM figures come from the macros' typical-only views, so they and
 every total that holds them are estimates, as in the grades.
+
+Static drop
+~~~~~~~~~~~
+
+Sign-off's power at the workload of S15 is 118.2 mW at SS, of which the macros take 101.8 mW from the fixed
+powers of the specification and their typical-only views, so the drop below is an estimate too. The drop
+analysis fed both rails at the 297 points of ``signoff/bumps_west.toml`` (``build/west/ir``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 18 24 12 10
+
+   * - Rail
+     - Worst drop (mV)
+     - Share of supply
+     - At (um)
+     - Cell
+     - At 1.25 x power
+     - Limit 3% at 1.25 x
+   * - VDD
+     - 8.00
+     - 1.27%
+     - (37.48, 194.13)
+     - ``clkbuf_5_2__f__08242_``
+     - 1.59%
+     - PASS
+   * - VSS
+     - 7.44
+     - 1.18%
+     - (37.48, 194.40)
+     - ``clkbuf_5_2__f__08242_``
+     - 1.48%
+     - PASS
+
+The worst pin of both rails is a clock tree buffer in the channel of the second tile pair, on the west side of the
+core. The drop is higher than the base grade's at the same power (1.12% on VDD and 1.10% on VSS in S11), and
+stays well inside the limit.
+``make LAYOUT=west ir-map`` draws the map into ``build/west/ir/ir_map.png``.
 
 Run times
 ---------
