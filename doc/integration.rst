@@ -326,8 +326,13 @@ West-facing derivative
 The second SoC gives the block a tall slot with its NoC router on the west side. For it you take the
 west-facing derivative, sign-off level ``dof_west``. It has the base grade's RTL, netlist, 909 ps clock, ports,
 port budgets, resets and hand-off views, and everything above applies to it except the outline, the pins, the
-clock entry, the scan order and the bumps given here. Its figures are from the clean run S15 (commit 0042b80).
-The Concarneau-DOF floorplan (West-facing derivative) gives its macro places and how it was laid out.
+clock entry, the scan order and the bumps given here. Its figures are from run S15, a fresh build of commit
+0042b80. The Concarneau-DOF floorplan (West-facing derivative) gives its macro places and how it was laid out.
+
+The derivative is not signed off yet. S15 ended SIGNOFF FAIL on one item of the crossings check, where the lockup
+latch of scan chain 0 loads the first stage of the ``presetn`` synchronizer, and every other check passed. A layout
+that fixes the scan order is a new run, so take the clock reference and pin positions below from the layout that
+is signed off.
 
 Its own placement and clock tree order the scan chains. In S15 the 16 chains hold 15,604 flops, the 15,515 of
 the netlist and 89 spare flops, in 4 chains of 976 and 12 of 975, so take the order from the derivative's own
