@@ -177,7 +177,7 @@ West-facing derivative
 ----------------------
 
 The west-facing derivative places its own islands on its portrait core, with the same mix of 15 cells and the
-same rules. It therefore carries one island fewer than the grades, and a fix is made on its own layout. The
+same rules. It carries 89 islands, one fewer than the grades, and a fix is made on its own layout. The
 figures below are from its run S15 (a fresh build of commit 0042b80), whose inventory ``make LAYOUT=west
 check-spares`` wrote. S15 is not signed off, because one item of its crossings check failed on the scan order
 (the Concarneau-DOF floorplan, West-facing derivative), but its spare check passed.

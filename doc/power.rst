@@ -650,7 +650,8 @@ The west-facing derivative is the base grade's netlist and clock in a portrait o
 and the bench, the windows, the limits and the method above apply as they stand. At 909 ps, k = 1. Its
 figures come from run S15, ``make LAYOUT=west signoff`` in a fresh clone of commit 0042b80, whose power check and
 drop analysis read ``build/west/``. S15 ended SIGNOFF FAIL on one item of the crossings check, which concerns the
-scan order (the Concarneau-DOF floorplan, West-facing derivative). Its power, drop and own power checks passed.
+scan order (the Concarneau-DOF floorplan, West-facing derivative). Its power and drop checks passed, and so did
+the own power checks.
 
 Bumps and feed points
 ~~~~~~~~~~~~~~~~~~~~~
@@ -679,8 +680,9 @@ in ``signoff/bumps_landscape.toml``. After a change to the outline or the grid, 
 
     make LAYOUT=west bumps
 
-``make LAYOUT=west check-bumps`` compares the committed file with the power-grid stage of the build, and the early and whole
-sign-off runs (``make early``, ``make signoff``) run it first and stop when the two differ. S15 passed it.
+``make LAYOUT=west check-bumps`` compares the committed file with the power-grid stage of the build, and the early
+and whole sign-off runs (``make early``, ``make signoff``) run it first and stop when the two differ. S15 passed
+it.
 
 Standard-cell power
 ~~~~~~~~~~~~~~~~~~~
@@ -795,8 +797,7 @@ analysis fed both rails at the 297 points of ``signoff/bumps_west.toml`` (``buil
 
 The worst pin of both rails is a clock tree buffer in the channel of the second tile pair, on the west side of the
 core. The drop is higher than the base grade's at the same power (1.12% on VDD and 1.10% on VSS in S11), and
-stays well inside the limit.
-``make LAYOUT=west ir-map`` draws the map into ``build/west/ir/ir_map.png``.
+stays well inside the limit. ``make LAYOUT=west ir-map`` draws the map into ``build/west/ir/ir_map.png``.
 
 Run times
 ---------
