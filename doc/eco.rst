@@ -137,10 +137,10 @@ Procedure
 5. Copy ``signoff/dof_trial.toml`` (base grade), ``signoff/dof_1g2_trial.toml`` (1.2 GHz grade) or
    ``signoff/dof_west_trial.toml`` (west-facing derivative) to ``signoff/dof_NAME.toml`` with the folder
    ``eco/NAME``, and run ``signoff run signoff/dof_NAME.toml --only ... --out build/signoff/eco-NAME`` (under
-   ``build/1g2/`` or ``build/west/`` for the other layouts). ``make eco-drc-windows ECO=NAME`` then lists which touched nets lie in the windows that the
-   run's DRC drew. The configuration includes the
-   locked limits and the release's shared settings, names the new RTL and netlist, and starts ``[frozen]`` from the
-   release's final DEF with the base layers, ports, pins and outline kept. The bench of the release tests the
+   ``build/1g2/`` or ``build/west/`` for the other layouts). ``make eco-drc-windows ECO=NAME`` then lists which
+   touched nets lie in the windows that the run's DRC drew. The configuration includes the locked limits and the
+   release's shared settings, names the new RTL and netlist, and starts ``[frozen]`` from the release's final DEF
+   with the base layers, ports, pins and outline kept. The bench of the release tests the
    released function, so the function group is left out, and a directed gate-level test of the change stands in
    for it (``tests/eco/dof_trial_tb.sv`` is the trial's).
 

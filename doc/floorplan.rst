@@ -1024,8 +1024,8 @@ The run's report gives the failed item, the reset synchronizer of ``presetn``, a
 
 Chain 0 of S15 starts on a core flop (``spare_000_flop``), runs through the APB flops and leaves them at
 ``u_rst_apb.stage1``, so the lockup latch where the chain returns to the core flops takes its data from the first
-stage of the synchronizer. The stitching keeps a chain from ending on a first stage (Scan), but not from leaving the
-APB flops on one. The tree order of the grades put another APB flop last, and S11 passed this item. Every other
+stage of the synchronizer. The stitching keeps a chain from ending on a first stage (Scan), but not from leaving
+the APB flops on one. The tree order of the grades put another APB flop last, and S11 passed this item. Every other
 check of S15 passed, and the figures below stand for this layout. A layout that fixes the order is a new run, and
 its figures replace these.
 
