@@ -363,7 +363,7 @@ proc dof_output_net {flop} {
 # True for the first stage of a synchronizer: its data comes from a port or from a flop of another clock. The
 # array ::dof_clock gives each scan flop's clock port.
 proc dof_first_stage {flop} {
-  if {[regexp {(^|[./\\])stage1(_reg)?(\[[0-9]+\])?$} [$flop getName]]} {
+  if {[regexp {(^|[./\\])stage1(_reg)?(\\?\[[0-9]+\\?\])?(\$_\w+)?$} [$flop getName]]} {
     return 1
   }
   set source [dof_driver_of [[$flop findITerm D] getNet]]
@@ -391,6 +391,28 @@ proc dof_keep_sync_from_end {members} {
       set moved [lindex $members $i]
       set members [lreplace $members $i $i [lindex $members $last]]
       return [lreplace $members $last $last $moved]
+    }
+  }
+  return $members
+}
+
+# Swap a synchronizer's first stage that ends its clock's run in a chain, before a lockup latch, with the nearest
+# earlier flop of its clock that is no first stage, so that its output feeds only flops of its own clock
+proc dof_keep_sync_inside_runs {members} {
+  set count [llength $members]
+  for {set i 0} {$i < $count - 1} {incr i} {
+    set flop [lindex $members $i]
+    set next [lindex $members [expr {$i + 1}]]
+    if {$::dof_clock($next) eq $::dof_clock($flop) || ![dof_first_stage $flop]} {
+      continue
+    }
+    for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+      set other [lindex $members $j]
+      if {$::dof_clock($other) eq $::dof_clock($flop) && ![dof_first_stage $other]} {
+        set members [lreplace [lreplace $members $j $j $flop] $i $i $other]
+        puts "dof: [$flop getName] moved from the end of its clock's run, before [$next getName]"
+        break
+      }
     }
   }
   return $members

@@ -26,7 +26,7 @@ CLOCK_CORNER_UM = 10.0
 # The M5 straps stand 5.4 um apart, so every M2 rail should meet a via up the grid within about that distance
 RAIL_REACH_UM = 6.0
 
-SYNC_FIRST_STAGE = re.compile(r"(^|[./\\])stage1(_reg)?(\\?\[[0-9]+\\?\])?$")
+SYNC_FIRST_STAGE = re.compile(r"(^|[./\\])stage1(_reg)?(\\?\[[0-9]+\\?\])?(\$_\w+)?$")
 
 faults = []
 
@@ -483,6 +483,9 @@ def check_scan(design, masters):
             if kind == "latch":
                 latches += 1
                 crossed = True
+                if previous is not None and SYNC_FIRST_STAGE.search(previous):
+                    fault("chain %d passes from the synchronizer first stage %s to the lockup latch %s"
+                          % (chain, previous, owner))
                 net = pin_owner.get((owner, "Q"))
                 continue
             if previous is not None and roots[previous] != roots[owner] and not crossed:
