@@ -56,8 +56,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $order $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # Move a synchronizer's first stage away from the end of the chain
-  set members [dof_keep_sync_from_end $members]
+  # Move a synchronizer's first stage away from the end of the chain and of its clock's run
+  set members [dof_keep_sync_inside_runs [dof_keep_sync_from_end $members]]
   set chain_members($chain) $members
 }
 
