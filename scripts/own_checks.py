@@ -77,6 +77,8 @@ def record(name, log_path, results):
         if parts:
             figure = ", ".join(parts[index] for index in sorted(parts))
         limit = fields.get("limit") or limit
+        if "no mean-arrival target" in figure:
+            limit = limit.replace(", mean within 20 ps of the base grade", ", no mean-arrival target")
     elif lines:
         figure = f"no verdict line in {log_path}"
         stops = [line.strip() for line in lines if re.match(r"^\w+: FAIL, ", line.strip())]
