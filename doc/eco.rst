@@ -257,7 +257,7 @@ island tie of the other value within 15 um. All but bit 2 find it in island 039.
      - ``spare_039_tiehi``
      - 11.4
 
-The trial change was run on the derivative with ``make LAYOUT=west metal-eco`` on the layout of trial T2
+The trial change was run on the derivative with ``make LAYOUT=west metal-eco`` on the layout of trial D2
 (commit 0042b80), whose final DEF is byte for byte that of S15. The stage used 19 spares from islands 039, 043,
 044 and 050 (the flop of island 039, an AO22, 3 AOI22, 3 OAI22, 2 NAND2, 4 NOR2, an XOR2, 3 INVx1 and an
 INVx3), re-tied bits 0 and 1 to the ties of island 039, and rerouted 38 nets in one round (20 with their old wires

@@ -710,7 +710,7 @@ spare islands. Every flow setting that is not named below is the base grade's. Y
 ``make LAYOUT=west`` and any target, in ``build/west/``, and it is signed off by ``signoff/dof_west.toml`` (level
 ``dof_west``) against the base grade's bars. ``LAYOUT=west`` is refused with any grade but the base. The figures
 below are from run S15, ``make LAYOUT=west signoff`` in a fresh clone of commit 0042b80, whose final DEF is byte
-for byte that of trial T2, unless a paragraph names another run. S15 is not signed off. It failed one item of the
+for byte that of trial D2, unless a paragraph names another run. S15 is not signed off. It failed one item of the
 crossings check (Sign-off of S15).
 
 Outline
@@ -983,14 +983,14 @@ Routing
 ~~~~~~~
 
 The line buffer channel carries the wires of all four line buffers, as in the grades. At the base grade's 25 um the
-first global route of trial T1 (work tree of commit 7cc0d05) ended with an overflow of 3, and its tightest spot lay
+first global route of trial D1 (work tree of commit 7cc0d05) ended with an overflow of 3, and its tightest spot lay
 in the channel beside the 4 um gap between ``u_line0`` and ``u_line2``. At 28 um there is no overflow.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - T1, channel 25 um
+     - D1, channel 25 um
      - S15, channel 28 um
    * - Global route overflow
      - 3
@@ -1005,9 +1005,9 @@ in the channel beside the 4 um gap between ``u_line0`` and ``u_line2``. At 28 um
      - 564,483 um
      - 556,723 um
 
-The 3 um came out of the band between the tile buffers and the line buffers (32.3 um in T1), since the east column
-stays against the east core edge. Trial T2 (commit 0042b80) gave the same route as S15, and sign-off's setup slack
-moved from +34.7 ps on T1 to +35.2 ps on T2. Detailed route of S15 ends with no violations and 452,716 um of signal
+The 3 um came out of the band between the tile buffers and the line buffers (32.3 um in D1), since the east column
+stays against the east core edge. Trial D2 (commit 0042b80) gave the same route as S15, and sign-off's setup slack
+moved from +34.7 ps on D1 to +35.2 ps on D2. Detailed route of S15 ends with no violations and 452,716 um of signal
 wire in 489,058 vias.
 
 Sign-off of S15
