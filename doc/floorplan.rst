@@ -206,7 +206,9 @@ chain passes from one clock tree to the other, a DLLx1 lockup latch clocked by t
 in. Each chain's end reaches its ``scan_out`` port through an AND with ``scan_en`` and a buffer, so that the port
 reads 0 in functional mode. A chain that would end on a synchronizer's first stage (named ``stage1``, also with
 the cell suffix that synthesis adds, as in ``stage1$_DFF_P_``, or with its data from a port or another clock)
-swaps its last flop with the nearest one that is not.
+swaps its last flop with the nearest one that is not. A first stage must not end its clock's run inside a chain
+either, because the lockup latch that follows would take its data, so it changes place with the nearest earlier
+flop of its clock. The floorplan check fails a first stage that feeds a lockup latch.
 
 Once the clock tree is built, each chain is stitched again in depth-first order of the tree, before hold repair
 (``flow/scan_order.tcl``, ``DOF_SCAN_ORDER = tree``). A chain keeps its flops, and the children of every tree
@@ -216,14 +218,12 @@ starts on a core flop, and where it holds APB flops they follow its first core f
 second latch where the chain returns to the core flops. The scan inputs are timed against ``core_clk`` in
 functional mode, so an APB flop at the head of a chain would put its port under the crossing's bound of one core
 period after the port's 455 ps budget, and the shift hold buffers that its later clock needs broke that bound at
-833 ps. The synchronizer rule above holds for the new order too. A first stage must also not end its clock's run
-inside a chain, where the lockup latch would take its data, so it changes place with the nearest earlier flop of
-its clock (commit 0f2b7b0), and the floorplan check fails a first stage that feeds a lockup latch. Buffers that
-fed only the old scan inputs or the lockup latch's old data input are removed, and so are the tree buffers that
-the tree builder gave the lockup latch at its old place when the latch was the only sink of its leaf. Run S9
-(commit 86ec2d8) removes 34 buffers in all. The clock tree stage stops when any cell on a clock net drives
-nothing, and the ECO when any buffer, inverter or delay cell but a spare does. The order after placement is in
-``build/pnr/scan_chains.txt`` and the final order in ``build/pnr/scan_chains_tree.txt``.
+833 ps. The synchronizer rules above hold for the new order too. Buffers that fed only the old scan inputs or
+the lockup latch's old data input are removed, and so are the tree buffers that the tree builder gave the lockup
+latch at its old place when the latch was the only sink of its leaf. Run S9 (commit 86ec2d8) removes 34 buffers
+in all. The clock tree stage stops when any cell on a clock net drives nothing, and the ECO when any buffer,
+inverter or delay cell but a spare does. The order after placement is in ``build/pnr/scan_chains.txt`` and the
+final order in ``build/pnr/scan_chains_tree.txt``.
 
 ``scan_en`` gets its own buffer tree just before global placement, from the positions of the placement without
 pins: groups of at most 24 loads along a serpentine drive a BUFx4 each, and groups of at most 16 buffers a BUFx8
