@@ -257,11 +257,12 @@ island tie of the other value within 15 um. All but bit 2 find it in island 039.
      - ``spare_039_tiehi``
      - 11.4
 
-The trial change was run on the derivative with ``make LAYOUT=west metal-eco`` on the layout of trial D2
-(commit 0042b80), whose final DEF is byte for byte that of S15. The stage used 19 spares from islands 039, 043,
-044 and 050 (the flop of island 039, an AO22, 3 AOI22, 3 OAI22, 2 NAND2, 4 NOR2, an XOR2, 3 INVx1 and an
-INVx3), re-tied bits 0 and 1 to the ties of island 039, and rerouted 38 nets in one round (20 with their old wires
-dropped and 18 made by the ECO), in 3.9 minutes. Island 039 clocks its flop from a ``pclk`` leaf, the domain of
+The trial change E3 was run on the derivative with ``make LAYOUT=west metal-eco`` on the layout of commit
+0f2b7b0. Commit afeeb39 has since changed the scan order at placement, and with it the routed layout, so the
+spares and nets below are those of that layout and not of S17's. The stage used 19 spares from islands 035, 039,
+043 and 044 (the flop of island 039, 2 AO22, 2 AOI22, 2 OAI22, 2 NAND2, 4 NOR2, 2 XOR2, 3 INVx1 and an INVx3),
+re-tied bits 0 and 1 to the ties of island 039, and rerouted 38 nets in one round (20 with their old wires
+dropped and 18 made by the ECO), in 3.7 minutes. Island 039 clocks its flop from a ``pclk`` leaf, the domain of
 the new bit. The final check compared 17,891 points and found none that differ.
 
 .. list-table::
@@ -271,20 +272,23 @@ the new bit. The final check compared 17,891 points and found none that differ.
      - Before
      - After
    * - Setup, func, SS
-     - +30.1
-     - +30.1
+     - +30.0
+     - +30.0
    * - Hold, func, FF
-     - +6.9
-     - +6.9
+     - +7.1
+     - +7.1
    * - Hold, shift, FF
-     - +6.9
-     - +6.9
+     - +7.1
+     - +7.1
+
+The directed test of the change passes on the trial's netlist (``make LAYOUT=west eco-trial-test``) and fails
+the release netlist on ``ID`` and ``APB_ERR`` alone (``make LAYOUT=west eco-trial-test-base``), so it sees the new
+bit and the new revision and nothing else.
 
 The trial is judged by its own configuration, ``signoff/dof_west_trial.toml``, which starts ``[frozen]`` from the
 derivative's final DEF and includes the derivative's locked limits and bump feed points. Run it with an output
 folder of its own, ``signoff run signoff/dof_west_trial.toml --only ... --out build/west/signoff/eco-trial``, and
-``make LAYOUT=west eco-drc-windows ECO=trial`` then lists the touched nets against the DRC windows. That sign-off
-run has not been made yet, so the trial's verdict is still to be added here.
+``make LAYOUT=west eco-drc-windows ECO=trial`` then lists the touched nets against the DRC windows.
 
 Limits
 ------
