@@ -712,9 +712,8 @@ third layout beside the two speed grades, the west-facing derivative. It is the 
 spare islands. Every flow setting that is not named below is the base grade's. You build it with
 ``make LAYOUT=west`` and any target, in ``build/west/``, and it is signed off by ``signoff/dof_west.toml`` (level
 ``dof_west``) against the base grade's bars. ``LAYOUT=west`` is refused with any grade but the base. The figures
-below are from run S15, ``make LAYOUT=west signoff`` in a fresh clone of commit 0042b80, whose final DEF is byte
-for byte that of trial D2, unless a paragraph names another run. S15 is not signed off. It failed one item of the
-crossings check (Sign-off of S15).
+below are from run S17, ``make LAYOUT=west signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit afeeb39,
+unless a paragraph names another run.
 
 Outline
 ~~~~~~~
@@ -729,7 +728,7 @@ and ``flow/layout_landscape.mk``.
    :header-rows: 1
 
    * - Item
-     - West-facing (S15)
+     - West-facing (S17)
      - Landscape (S9)
    * - Core
      - 183.330 x 293.220 um, 53,756 um2
@@ -750,7 +749,7 @@ and ``flow/layout_landscape.mk``.
 The taps cost more because the portrait core has 1,086 rows against 679, and each row takes two end taps besides
 one every 25 um. The macro script stops when fewer than 20 um remain between the tile buffers and the line
 buffers, where the raster and the filter go, or between the error lines and the line buffers, where the dither
-lanes go. S15 has 29.2 um and 36.96 um.
+lanes go. S17 has 29.2 um and 36.96 um.
 
 Macros
 ~~~~~~
@@ -759,7 +758,7 @@ The data enters at the northwest and leaves at the southwest. Read data comes in
 half, passes the fetch and the tile buffers, the raster, the line buffers with their controller and the filter,
 then the dither lanes and error lines in the south, and goes out through the packer and the AXI write master to
 the west edge's southern half. The macros follow that path down the core. Lower left corners are in die
-coordinates (um), from the macro placement log of S15. Every macro keeps the rules of the grades (pins on its
+coordinates (um), from the macro placement log of S17. Every macro keeps the rules of the grades (pins on its
 left edge facing a channel, halo 2 um, soft blockages in gaps under 10 um).
 
 .. list-table::
@@ -834,7 +833,7 @@ take the southwest quarter, under the tile buffers and next to the ``wr_*`` pins
    :header-rows: 1
 
    * - Channel or strip
-     - West-facing (S15)
+     - West-facing (S17)
      - Landscape (S9)
    * - Line buffer controller channel (``DOF_LB_CHANNEL``)
      - 28 um
@@ -852,9 +851,11 @@ take the southwest quarter, under the tile buffers and next to the ``wr_*`` pins
 Pins
 ~~~~
 
-The derivative has no frozen pin list. The pin placer orders the pins within their regions after global placement,
-as it did for the grades up to release 1.2. Each group is held to one side, or to one half of it, by
-``DOF_PIN_SIDES``. A region on the west edge runs from the middle of the core's height to 10 um inside its end, and
+Every signal pin of the derivative is placed from a frozen list of its own, ``flow/pins_west.tsv``, which holds
+the pins that the pin placer chose within their regions after global placement in run S15 (``make LAYOUT=west
+freeze-pins`` writes it from a final DEF). ``DOF_PIN_FILE`` names the list, and with it empty the placer chooses
+again. Each group is held to one side, or to one half of it, by ``DOF_PIN_SIDES``, which the floorplan check
+reads pin by pin. A region on the west edge runs from the middle of the core's height to 10 um inside its end, and
 the north region from 3 um inside the core's west end to the middle of its width, next to the clock. As for the
 grades, pins on the north edge are on M5 and those on the west edge on M4.
 
@@ -866,7 +867,7 @@ grades, pins on the north edge are on M5 and those on the west edge on M4.
      - Edge
      - Layer
      - Pins
-     - Placed in S15 (um, die coordinates)
+     - Placed in S17 (um, die coordinates)
    * - ``clk``
      - north
      - M5
@@ -904,7 +905,7 @@ grades, pins on the north edge are on M5 and those on the west edge on M4.
      - x 6.348 to 9.612, 57.516, and 91.596 to 93.612
 
 The north edge holds 139 pins and the west edge 682, and the east and south edges have none. Along the west edge
-the placer of S15 put the pins in this order from north to south:
+the pins of S17 stand in this order from north to south:
 
 .. list-table::
    :header-rows: 1
@@ -948,8 +949,8 @@ the placer of S15 put the pins in this order from north to south:
      - 73
      - 19.116 to 12.204
 
-The placer chooses this order again after each placement, so take the exact positions from the hand-off LEF or
-DEF of the layout you receive.
+Every build from the list keeps this order. Take the exact positions from the hand-off LEF or DEF of the layout
+you receive.
 
 Clock tree
 ~~~~~~~~~~
@@ -963,23 +964,23 @@ is built by the same script with the same buffers and gates, and the insertion a
    :header-rows: 1
 
    * - Figure (routed, own check)
-     - West-facing (S15)
+     - West-facing (S17)
      - Base grade (S11)
    * - ``core_clk``, SS
-     - 271.6 to 305.3 ps, skew 33.8 ps
+     - 268.8 to 305.7 ps, skew 36.9 ps
      - 279.0 to 318.5 ps, skew 39.4 ps
    * - ``core_clk``, FF
-     - 174.0 to 204.3 ps, skew 30.3 ps
+     - 171.2 to 204.6 ps, skew 33.4 ps
      - 184.9 to 210.6 ps, skew 25.7 ps
    * - Mean ``core_clk`` arrival at the flop and latch clock pins, SS and FF
-     - 268.7 ps, 175.2 ps (14,935 pins)
+     - 266.3 ps, 174.0 ps (14,935 pins)
      - 279.2 ps, 185.5 ps
 
-The APB tree of S15 takes 7 delay buffers at ``pclk`` (10 in S9), which leave it at 289.6 to 301.0 ps at SS
-(skew 11.4 ps), with the core tree 1.7 ps after it at SS and 8.4 ps at FF by the clock tree stage's estimate.
+The APB tree of S17 takes 7 delay buffers at ``pclk`` (10 in S9), which leave it at 275.4 to 289.0 ps at SS
+(skew 13.6 ps), with the core tree 7.0 ps after it at SS and 8.4 ps at FF by the clock tree stage's estimate.
 
 The grades hold their mean arrival within 20 ps of the base grade's record. No such target applies to the
-derivative. The second SoC balances its router's clock to the block, so the mean arrival of S15 is that SoC's
+derivative. The second SoC balances its router's clock to the block, so the mean arrival of S17 is that SoC's
 reference, and the clock tree check reports it without comparing it (``CLOCK_TREE_REFERENCE = none``).
 
 Routing
@@ -994,7 +995,7 @@ in the channel beside the 4 um gap between ``u_line0`` and ``u_line2``. At 28 um
 
    * - Figure
      - D1, channel 25 um
-     - S15, channel 28 um
+     - S17, channel 28 um
    * - Global route overflow
      - 3
      - 0
@@ -1006,74 +1007,70 @@ in the channel beside the 4 um gap between ``u_line0`` and ``u_line2``. At 28 um
      - 0.0%
    * - Global route wire
      - 564,483 um
-     - 556,723 um
+     - 563,903 um
 
 The 3 um came out of the band between the tile buffers and the line buffers (32.3 um in D1), since the east column
-stays against the east core edge. Trial D2 (commit 0042b80) gave the same route as S15, and sign-off's setup slack
-moved from +34.7 ps on D1 to +35.2 ps on D2. Detailed route of S15 ends with no violations and 452,716 um of signal
-wire in 489,058 vias.
+stays against the east core edge. Sign-off's setup slack moved from +34.7 ps on D1 to +35.2 ps on trial D2
+(commit 0042b80), the layout of S15. Detailed route of S17 ends with no violations and 458,741 um of signal wire
+in 490,481 vias.
 
-Sign-off of S15
+Sign-off of S17
 ~~~~~~~~~~~~~~~
 
-S15 ran the own checks (12 of 12 passed) and the whole sign-off run, 53 minutes in all, and ended in::
+S17 ran the own checks (12 of 12 passed) and the whole sign-off run, 47 minutes in all, and ended in::
 
-    SIGNOFF FAIL dof_west (not signed off): 27 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dof_west: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The run's report gives the failed item, the reset synchronizer of ``presetn``, as::
-
-    reset/rst_n  fail  presetn to u_rst_apb.stage1: stage 1 of 2 (u_rst_apb.stage1) must feed one flip-flop of its
-                       own clock and nothing else, and feeds scan_lockup_0_tree_0, u_rst_apb.stage2
-
-Chain 0 of S15 starts on a core flop (``spare_000_flop``), runs through the APB flops and leaves them at
-``u_rst_apb.stage1``, so the lockup latch where the chain returns to the core flops takes its data from the first
-stage of the synchronizer. The stitching keeps a chain from ending on a first stage (Scan), but not from leaving
-the APB flops on one. The tree order of the grades put another APB flop last, and S11 passed this item. Every other
-check of S15 passed, and the figures below stand for this layout. A layout that fixes the order is a new run, and
-its figures replace these.
+The first whole run of the derivative, S15 (commit 0042b80), failed one item of the crossings check. Its chain 0
+left the APB flops at ``u_rst_apb.stage1``, so the lockup latch where the chain returns to the core flops took its
+data from the first stage of the ``presetn`` synchronizer. Commit 0f2b7b0 keeps a first stage off the end of its
+clock's run when the chains are stitched in tree order, and commit afeeb39 does the same at placement (Scan). The
+floorplan check now fails a first stage that feeds a lockup latch, and it fails the final DEF of S15. S16, a build
+of 0f2b7b0, was stopped before its sign-off ended, because afeeb39 changed the layout. In S17 the placement stage
+moved ``u_rst_apb.stage1`` away from the end of its clock's run in chain 0, and the crossings check passed.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure (sign-off unless named)
-     - West-facing (S15)
+     - West-facing (S17)
      - Base grade (S11)
    * - Verdict
-     - FAIL, 27 passed, crossings failed
+     - PASS, 28 passed
      - PASS, 28 passed
    * - Setup, func, SS
-     - +35.2 ps
+     - +32.3 ps
      - +33.7 ps
    * - Hold, func and shift, FF
-     - +7.0 ps, +7.0 ps
+     - +6.5 ps, +6.5 ps
      - +8.0 ps, +8.0 ps
    * - Hold, func and shift, SS
-     - +21.5 ps, +21.4 ps
+     - +21.9 ps, +21.9 ps
      - +23.7 ps, +21.1 ps
    * - Port skew
-     - 18 ps
+     - 17 ps
      - 19 ps
    * - Cells by flavour after routing (own count)
-     - LVT 5,232, SLVT 1,304, RVT 39,512
+     - LVT 5,248, SLVT 1,238, RVT 39,428
      - LVT 5,606, SLVT 1,303, RVT 39,044
    * - SLVT share
-     - 2.83%
+     - 2.70%
      - 2.84%
    * - Standard-cell leakage at SS (own check)
-     - 0.408 mW
+     - 0.401 mW
      - 0.391 mW
    * - Placed cells, standard-cell area
-     - 46,048, 8,934 um2
+     - 45,914, 8,942 um2
      - 45,953, 8,925 um2
    * - Signal wire
-     - 453 mm
+     - 459 mm
      - 450 mm
    * - Router and DRC violations (114 of 570 windows)
      - 0, 0
      - 0, 0
 
-The timing ECO of S15 moved 4,017 cells to RVT and met the 30 ps margin after 18 rounds, and put the buffer back
+The timing ECO of S17 moved 4,339 cells to RVT and met the 30 ps margin after 13 rounds, and put the buffer back
 at ``frm_start_valid``. Power and drop are in the Concarneau-DOF power document (West-facing derivative).
 
 What changed in the scripts
@@ -1112,7 +1109,7 @@ Both grades rebuilt with these changes give the final DEFs of S11 and S12 unchan
 The first trial also found a hazard in the timing ECO. A repair had merged the buffer of input port
 ``frm_start_valid`` into an AND2, which left the port on a gate input and failed sign-off's port buffer check.
 The ECO now puts a buffer back between each functional input port and its logic where this happens (see Timing
-ECO). In S15 it did so once, for ``frm_start_valid``.
+ECO). In S17 it did so once, for ``frm_start_valid``.
 
 To check the derivative in CI, run ``make LAYOUT=west ci-west``. It places the design, runs the floorplan check,
 ``floorplan-broken`` (the same check on a copy with ``rd_araddr[12]`` moved to a quarter of the die height, which

@@ -367,9 +367,10 @@ Pins
 ~~~~
 
 Both AXI masters face the router on the west edge, and every other pin is on the north edge's western half, by
-the clock. The east and south edges have no pins. The pin placer chooses the order within each region, so take
-the exact positions from the derivative's hand-off LEF or DEF. The ranges below are pin centres in die
-coordinates in S15.
+the clock. The east and south edges have no pins. Every signal pin stands where the derivative's frozen list
+(``flow/pins_west.tsv``) puts it, in the order that the pin placer chose within each region in run S15. Take the
+exact positions from the derivative's hand-off LEF or DEF. The ranges below are pin centres in die coordinates
+in S17.
 
 .. list-table::
    :header-rows: 1
