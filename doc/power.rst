@@ -648,10 +648,9 @@ West-facing derivative
 The west-facing derivative is the base grade's netlist and clock in a portrait outline of 187.650 x 297.540 um
 (the Concarneau-DOF floorplan, West-facing derivative). Its power grid is built by the grades' script unchanged,
 and the bench, the windows, the limits and the method above apply as they stand. At 909 ps, k = 1. Its
-figures come from run S15, ``make LAYOUT=west signoff`` in a fresh clone of commit 0042b80, whose power check and
-drop analysis read ``build/west/``. S15 ended SIGNOFF FAIL on one item of the crossings check, which concerns the
-scan order (the Concarneau-DOF floorplan, West-facing derivative). Its power and drop checks passed, and so did
-the own power checks.
+figures come from run S17, ``make LAYOUT=west signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+afeeb39, whose power check and drop analysis read ``build/west/``. S17 passed sign-off, and its own power checks
+passed too.
 
 Bumps and feed points
 ~~~~~~~~~~~~~~~~~~~~~
@@ -681,13 +680,13 @@ in ``signoff/bumps_landscape.toml``. After a change to the outline or the grid, 
     make LAYOUT=west bumps
 
 ``make LAYOUT=west check-bumps`` compares the committed file with the power-grid stage of the build, and the early
-and whole sign-off runs (``make early``, ``make signoff``) run it first and stop when the two differ. S15 passed
+and whole sign-off runs (``make early``, ``make signoff``) run it first and stop when the two differ. S17 passed
 it.
 
 Standard-cell power
 ~~~~~~~~~~~~~~~~~~~
 
-The figures below are from the power check of S15 on its routed layout after the timing ECO, at SS, beside those
+The figures below are from the power check of S17 on its routed layout after the timing ECO, at SS, beside those
 of the base grade's clean run S11. Power in mW.
 
 .. list-table::
@@ -695,23 +694,23 @@ of the base grade's clean run S11. Power in mW.
    :widths: 34 22 22 22
 
    * - Figure
-     - West-facing (S15)
+     - West-facing (S17)
      - Base grade (S11)
      - Limit
    * - Full load, standard cells
-     - 18.561
+     - 18.627
      - 18.619
      - reference
    * - Idle
-     - 1.189 (6.4%)
+     - 1.257 (6.7%)
      - 1.226 (6.6%)
      - 15%
    * - 4K60
-     - 2.698 (14.5%)
+     - 2.765 (14.8%)
      - 2.733 (14.7%)
      - 30%
    * - Leakage at full load
-     - 0.408 (LVT 0.097, SLVT 0.225, RVT 0.086)
+     - 0.401 (LVT 0.098, SLVT 0.217, RVT 0.086)
      - 0.391 (LVT 0.101, SLVT 0.205, RVT 0.085)
      - 0.75
 
@@ -719,30 +718,30 @@ of the base grade's clean run S11. Power in mW.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Group, S15
+   * - Group, S17
      - Full load
      - Idle
      - 4K60
    * - Flops
-     - 8.009
+     - 8.004
      - 0.170
-     - 0.832
+     - 0.831
    * - Combinational cells
-     - 4.838
-     - 0.416
-     - 0.742
+     - 4.891
+     - 0.446
+     - 0.773
    * - Clock tree and gates
-     - 5.714
-     - 0.603
-     - 1.125
+     - 5.731
+     - 0.642
+     - 1.161
    * - Standard cells
-     - 18.561
-     - 1.189
-     - 2.698
+     - 18.627
+     - 1.257
+     - 2.765
    * - of which leakage
-     - 0.408
-     - 0.518
-     - 0.496
+     - 0.401
+     - 0.508
+     - 0.486
    * - SRAMs by their typical-only views (estimate)
      - 40.235
      - 1.676
@@ -752,20 +751,20 @@ of the base grade's clean run S11. Power in mW.
      - 2.9e-09
      - 0.0057
    * - Clock net toggles per cycle
-     - 0.6427
-     - 0.0304
-     - 0.0875
+     - 0.6482
+     - 0.0406
+     - 0.0971
 
-Every window annotates all 198,325 pins, and no SRAM enable is high or moves in the idle window. The SRAM
+Every window annotates all 198,033 pins, and no SRAM enable is high or moves in the idle window. The SRAM
 enables keep the duties of the grades (50% for the tile buffers, 5.2% for the line buffers and 6.7% for the error
-lines at full load). The 1,375 drivers without parasitics are 232 unconnected SRAM outputs and 1,143 unconnected
+lines at full load). The 1,376 drivers without parasitics are 232 unconnected SRAM outputs and 1,144 unconnected
 cell outputs, none of them with a load. The SRAM figures come from the macros' typical-only views, so they and
 every total that holds them are estimates, as in the grades.
 
 Static drop
 ~~~~~~~~~~~
 
-Sign-off's power at the workload of S15 is 118.2 mW at SS, of which the macros take 101.8 mW from the fixed
+Sign-off's power at the workload of S17 is 118.3 mW at SS, of which the macros take 101.8 mW from the fixed
 powers of the specification and their typical-only views, so the drop below is an estimate too. The drop
 analysis fed both rails at the 297 points of ``signoff/bumps_west.toml`` (``build/west/ir``).
 
@@ -781,22 +780,23 @@ analysis fed both rails at the 297 points of ``signoff/bumps_west.toml`` (``buil
      - At 1.25 x power
      - Limit 3% at 1.25 x
    * - VDD
-     - 8.00
-     - 1.27%
-     - (37.48, 194.13)
-     - ``clkbuf_5_2__f__08242_``
-     - 1.59%
+     - 6.95
+     - 1.10%
+     - (162.81, 30.51)
+     - ``clkbuf_leaf_11__08242_``
+     - 1.38%
      - PASS
    * - VSS
-     - 7.44
-     - 1.18%
-     - (37.48, 194.40)
-     - ``clkbuf_5_2__f__08242_``
-     - 1.48%
+     - 7.06
+     - 1.12%
+     - (37.91, 227.88)
+     - ``clkbuf_5_8__f__08242_``
+     - 1.40%
      - PASS
 
-The worst pin of both rails is a clock tree buffer in the channel of the second tile pair, on the west side of the
-core. The drop is higher than the base grade's at the same power (1.12% on VDD and 1.10% on VSS in S11), and
+The worst pin of each rail is a clock tree buffer. On VDD it lies in the channel between the error line macros
+``u_err1`` and ``u_err2`` in the southeast, and on VSS in the channel of the second tile pair, on the west side of
+the core. The drop is close to the base grade's at the same power (1.12% on VDD and 1.10% on VSS in S11), and
 stays well inside the limit. ``make LAYOUT=west ir-map`` draws the map into ``build/west/ir/ir_map.png``.
 
 Run times
