@@ -178,15 +178,14 @@ West-facing derivative
 
 The west-facing derivative places its own islands on its portrait core, with the same mix of 15 cells and the
 same rules. It carries 89 islands, one fewer than the grades, and a fix is made on its own layout. The
-figures below are from its run S15 (a fresh build of commit 0042b80), whose inventory ``make LAYOUT=west
-check-spares`` wrote. S15 is not signed off, because one item of its crossings check failed on the scan order
-(the Concarneau-DOF floorplan, West-facing derivative), but its spare check passed.
+figures below are from its run S17 (a fresh build of commit afeeb39, signed off), whose inventory
+``make LAYOUT=west check-spares`` wrote.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - West-facing (S15)
+     - West-facing (S17)
      - Base grade of release 1.2 (S9)
    * - Islands
      - 89, 72 of them on the 27 um grid
@@ -195,10 +194,10 @@ check-spares`` wrote. S15 is not signed off, because one item of its crossings c
      - 1,335
      - 1,350
    * - Spare area, share of the standard cells
-     - 163.5 um2, 1.83% of 8,934.0 um2
+     - 163.5 um2, 1.83% of 8,942.2 um2
      - 165.3 um2, 1.85%
    * - Farthest standard cell from a spare
-     - 15.0 um (``scan_en_tree_3_0``)
+     - 14.9 um (``u_upsample._07241_``)
      - 15.1 um
    * - Spare flops on the root-gated core clock, on a clock port's leaf
      - 83, 6 (4 on ``clk``, 2 on ``pclk``)
@@ -225,7 +224,7 @@ island tie of the other value within 15 um. All but bit 2 find it in island 039.
      - 0
      - ``u_regs.g_revision[1].g_tie.u_tie``
      - ``spare_039_tiehi``
-     - 13.5
+     - 13.7
    * - 2
      - 0
      - ``u_regs.g_revision[2].g_tie.u_tie``
@@ -235,7 +234,7 @@ island tie of the other value within 15 um. All but bit 2 find it in island 039.
      - 0
      - ``u_regs.g_revision[3].g_tie.u_tie``
      - ``spare_039_tiehi``
-     - 11.8
+     - 11.7
    * - 4
      - 0
      - ``u_regs.g_revision[4].g_tie.u_tie``
@@ -245,7 +244,7 @@ island tie of the other value within 15 um. All but bit 2 find it in island 039.
      - 0
      - ``u_regs.g_revision[5].g_tie.u_tie``
      - ``spare_039_tiehi``
-     - 5.7
+     - 5.6
    * - 6
      - 0
      - ``u_regs.g_revision[6].g_tie.u_tie``
