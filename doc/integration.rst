@@ -326,15 +326,15 @@ West-facing derivative
 The second SoC gives the block a tall slot with its NoC router on the west side. For it you take the
 west-facing derivative, sign-off level ``dof_west``. It has the base grade's RTL, netlist, 909 ps clock, ports,
 port budgets, resets and hand-off views, and everything above applies to it except the outline, the pins, the
-clock entry, the scan order and the bumps given here. Its figures are from run S15, a fresh build of commit
-0042b80. The Concarneau-DOF floorplan (West-facing derivative) gives its macro places and how it was laid out.
+clock entry, the scan order and the bumps given here. Its figures are from run S17, a fresh build of commit
+afeeb39, which ended in::
 
-The derivative is not signed off yet. S15 ended SIGNOFF FAIL on one item of the crossings check, where the lockup
-latch of scan chain 0 loads the first stage of the ``presetn`` synchronizer, and every other check passed. A layout
-that fixes the scan order is a new run, so take the clock reference and pin positions below from the layout that
-is signed off.
+    SIGNOFF PASS dof_west: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its own placement and clock tree order the scan chains. In S15 the 16 chains hold 15,604 flops, the 15,515 of
+The release run of the derivative is recorded in the runs. The Concarneau-DOF floorplan (West-facing derivative)
+gives its macro places and how it was laid out.
+
+Its own placement and clock tree order the scan chains. In S17 the 16 chains hold 15,604 flops, the 15,515 of
 the netlist and 89 spare flops, in 4 chains of 976 and 12 of 975, so take the order from the derivative's own
 ``dof_scan_chains.txt``.
 
@@ -361,7 +361,7 @@ Build it from the project root with the layout selector, which takes the base gr
    make LAYOUT=west handoff
 
 The hand-off views are those of the Hand-off views section, written into ``build/west/handoff/``. No hand-off
-has been written from S15 yet.
+has been written from S17 yet.
 
 Pins
 ~~~~
@@ -379,7 +379,7 @@ in S17.
    * - Ports
      - Edge
      - Layer
-     - Range in S15 (um)
+     - Range in S17 (um)
    * - ``clk``
      - north
      - M5
@@ -413,24 +413,24 @@ top row beside ``clk``. You must bring the chip's clocks to that corner. The ins
 Clocks section apply unchanged.
 
 The derivative has no target for its mean clock arrival. Your router's clock must instead be balanced to the
-block's, and the mean ``core_clk`` arrival of S15 is the reference for that. The port budgets count from the
+block's, and the mean ``core_clk`` arrival of S17 is the reference for that. The port budgets count from the
 same mean, and the hand-off SDCs of the derivative carry it resolved.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``core_clk`` (func mode, routed, S15)
+   * - ``core_clk`` (func mode, routed, S17)
      - SS
      - FF
    * - Mean arrival at the flop and latch clock pins (14,935 pins)
-     - 268.7 ps
-     - 175.2 ps
+     - 266.3 ps
+     - 174.0 ps
    * - Insertion, every register and SRAM clock pin
-     - 271.6 to 305.3 ps
-     - 174.0 to 204.3 ps
+     - 268.8 to 305.7 ps
+     - 171.2 to 204.6 ps
    * - Skew
-     - 33.8 ps
-     - 30.3 ps
+     - 36.9 ps
+     - 33.4 ps
 
 Bumps
 ~~~~~
