@@ -360,8 +360,7 @@ Build it from the project root with the layout selector, which takes the base gr
    make LAYOUT=west signoff
    make LAYOUT=west handoff
 
-The hand-off views are those of the Hand-off views section, written into ``build/west/handoff/``. No hand-off
-has been written from S17 yet.
+The hand-off views are those of the Hand-off views section, written into ``build/west/handoff/``.
 
 Pins
 ~~~~
