@@ -257,12 +257,11 @@ island tie of the other value within 15 um. All but bit 2 find it in island 039.
      - 11.4
 
 The trial change E3 was run on the derivative with ``make LAYOUT=west metal-eco`` on the layout of commit
-0f2b7b0. Commit afeeb39 has since changed the scan order at placement, and with it the routed layout, so the
-spares and nets below are those of that layout and not of S17's. The stage used 19 spares from islands 035, 039,
-043 and 044 (the flop of island 039, 2 AO22, 2 AOI22, 2 OAI22, 2 NAND2, 4 NOR2, 2 XOR2, 3 INVx1 and an INVx3),
-re-tied bits 0 and 1 to the ties of island 039, and rerouted 38 nets in one round (20 with their old wires
-dropped and 18 made by the ECO), in 3.7 minutes. Island 039 clocks its flop from a ``pclk`` leaf, the domain of
-the new bit. The final check compared 17,891 points and found none that differ.
+afeeb39, whose final DEF is that of S17 byte for byte. The stage used 18 spares from islands 039, 043 and 044
+(the flop of island 039, 2 AO22, 2 AOI22, 2 OAI22, 2 NAND2, 3 NOR2, 2 XOR2, 2 INVx1 and 2 INVx3), re-tied bits 0
+and 1 to the ties of island 039, and rerouted 36 nets in one round (19 with their old wires dropped and 17 made by
+the ECO), in 3.4 minutes. The final check compared 17,891 points and found none that differ. An earlier E3 on the
+layout of 0f2b7b0, which afeeb39 replaced, used 19 spares and rerouted 38 nets.
 
 .. list-table::
    :header-rows: 1
@@ -271,14 +270,14 @@ the new bit. The final check compared 17,891 points and found none that differ.
      - Before
      - After
    * - Setup, func, SS
-     - +30.0
-     - +30.0
+     - +30.1
+     - +29.4
    * - Hold, func, FF
-     - +7.1
-     - +7.1
+     - +6.4
+     - +6.4
    * - Hold, shift, FF
-     - +7.1
-     - +7.1
+     - +6.4
+     - +6.4
 
 The directed test of the change passes on the trial's netlist (``make LAYOUT=west eco-trial-test``) and fails
 the release netlist on ``ID`` and ``APB_ERR`` alone (``make LAYOUT=west eco-trial-test-base``), so it sees the new
