@@ -176,7 +176,7 @@ it. Run names are the bench's (Verification).
        ``signoff/bumps_west.toml`` for the derivative, each written by ``make bumps`` from its own power-grid
        stage and checked against it by ``make check-bumps`` before the early and the whole sign-off run. The
        integration notes list the derivative's 4 x 6 bumps.
-     - Drop analysis of the derivative's clean run S15; the grades' release runs S17 and S18 with their drop
+     - Drop analysis of the derivative's clean run S17; the grades' release runs S19 and S20 with their drop
        figures equal to S11's and S12's.
    * - W2
      - Settings of the new layout touch placement inputs that both grades read. A rebuilt base grade whose mean
@@ -193,20 +193,20 @@ it. Run names are the bench's (Verification).
      - serious
      - The derivative's release run is recorded with its verdict either way; with a listed item the README says
        that the derivative is not signed off.
-     - Release run S16 of the derivative.
+     - Release run S18 of the derivative.
    * - W4
      - The base core turned on end is 1,086.6 rows tall, and 1,087 rows give a 55,884 um2 die, over the 55,870 um2
        goal.
      - minor
      - 1,086 rows: core 183.330 x 293.220 um, die 187.650 x 297.540 um (55,833 um2).
      - Own check ``floorplan`` (aspect and utilization at the start of placement) and sign-off's die area goal in
-       S15.
+       S17.
    * - W5
      - The plan counted too few pins for the shared west edge: the interface has 324 ``rd_*`` and 358 ``wr_*``
        pins there, and the north edge takes 139 with the scan pins.
      - minor
      - Counts corrected; the west edge's pins are on M4, as on the grades' east edge.
-     - Own check ``floorplan`` (pin sides and halves) in S15, and ``make LAYOUT=west floorplan-broken``, which
+     - Own check ``floorplan`` (pin sides and halves) in S17, and ``make LAYOUT=west floorplan-broken``, which
        moves one ``rd_*`` pin into the southern half and must fail.
    * - W6
      - Continuous integration of release 1.3 took up to 18.5 minutes, and another synthesis, placement and early

@@ -237,3 +237,19 @@ So the kit's deck judged part of the wire of 11 of the 25 nets, and none whole. 
 windows was checked by the router's own rule check and by sign-off's routing check, which apply the technology
 LEF's rules to the whole layout and found no violation, and not by the kit's deck. The windows are the command's
 draw; a run with another ``--seed`` would draw others, and none was made here.
+
+E3: the trial on the west-facing derivative
+-------------------------------------------
+
+Run E3 is the same change on the derivative's layout of commit afeeb39, whose final DEF is byte for byte that of
+its clean run S17 (sha256 96091ce64acc), made by ``make LAYOUT=west metal-eco`` in 3.4 minutes. The stage used
+18 spares from islands 039, 043 and 044: the flop of island 039, 2 AO22, 2 AOI22, 2 OAI22, 2 NAND2, 3 NOR2, 2 XOR2
+and 4 inverters. It re-tied revision bit 0 to ``spare_039_tielo`` and bit 1 to ``spare_039_tiehi``, and rerouted 36
+nets in one round (19 base nets with their old wires dropped and 17 new). No pin newly missed hold or broke a slew
+limit. By the stage's own extraction setup went from +30.1 to +29.4 ps (func, SS) and hold stayed at +6.4 ps at
+FF. The check of the changed layout against the new netlist passed (17,891 points, none differ), and the directed
+bench passes on E3's routed netlist and fails the derivative's release netlist on ``ID`` and ``APB_ERR`` alone
+(``make LAYOUT=west eco-trial-test`` and ``eco-trial-test-base``).
+
+The same stage on the layout of 0f2b7b0, which S16 built, used 19 spares and rerouted 38 nets; afeeb39 changed that
+layout, and this record replaces that run.

@@ -431,6 +431,66 @@ area counted as scan flops, without taps and macros.
      - 0
      - 46,107 placed, 10 spares used
      - 8,991
+   * - D1
+     - 7cc0d05, then 37d246f
+     - ECO of the west-facing derivative, line buffer channel 25 um; ``--only slack,electrical``
+     - +34.7
+     - 0.0
+     - +7.3
+     - 3 at the first pass
+     - 0
+     - not recorded
+     - not recorded
+   * - D2
+     - 0042b80
+     - ECO of the west-facing derivative, line buffer channel 28 um; ``--only slack,electrical``
+     - +35.2
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 38,003 synthesized
+     - 8,934
+   * - S15
+     - 0042b80
+     - clean ``make LAYOUT=west signoff`` on D2's layout, FAIL (crossings), own checks 12 of 12
+     - +35.2
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 38,003 synthesized
+     - 8,934
+   * - S16
+     - 0f2b7b0
+     - clean ``make LAYOUT=west signoff``, stopped during its sign-off run when afeeb39 changed the layout
+     - +30.0 (flow)
+     - 0.0
+     - +7.1 (flow)
+     - 0
+     - 0
+     - 38,003 synthesized
+     - not recorded
+   * - S17
+     - afeeb39
+     - clean ``make LAYOUT=west signoff``, PASS, own checks 12 of 12
+     - +32.3
+     - 0.0
+     - +6.5
+     - 0
+     - 0
+     - 45,914 placed
+     - 8,942
+   * - E3
+     - afeeb39 on the S17 layout
+     - metal-only ECO trial on the west-facing derivative, 18 spares, 36 nets (flow)
+     - +29.4 (flow)
+     - 0.0
+     - +6.4 (flow)
+     - not recorded
+     - 0
+     - 45,914 placed, 18 spares used
+     - 8,942
 
 From R8 on, the figures are routed and extracted, and S1 to S10 are sign-off's own, with the placed cell area
 that sign-off reports. V1 to V13 give sign-off's slack where ``signoff run --only slack,electrical`` ran on them
@@ -455,3 +515,6 @@ Records
 - T1 to T3: the trial and the closure of the 1.2 GHz grade (``speed_grade.rst``).
 - S11 to S14: the clean runs of both grades and the release runs of 1.3 (``signoff.rst``).
 - E2: the metal-only ECO trial on the 1.2 GHz grade (``eco_trial.rst``).
+- D1 and D2: the trial and the closure of the west-facing derivative, S15 to S17 its clean runs (``west.rst``).
+- S18 to S20: the release runs of 1.4 of the derivative and the two grades (``signoff.rst``).
+- E3: the metal-only ECO trial on the west-facing derivative (``eco_trial.rst``).

@@ -47,3 +47,27 @@ dof_1g2,setup_slack_ns,0.03485
 dof_1g2,synth_cells,37980
 dof_1g2,timed_endpoints,68203
 dof_1g2,wire_length_um,451560
+dof_west,bench_cycles,253579
+dof_west,bench_idle_end_ns,63254.8
+dof_west,bench_idle_start_ns,8685.7
+dof_west,bench_pace4k_busy_pct,11.3
+dof_west,bench_pace4k_end_ns,188325
+dof_west,bench_pace4k_pixels_per_kcycle,2634
+dof_west,bench_pace4k_start_ns,715.4
+dof_west,bench_pixels_per_kcycle,3876
+dof_west,bench_workload_busy_pct,90.5
+dof_west,bench_workload_end_ns,510117
+dof_west,bench_workload_start_ns,714.7
+dof_west,cell_area_um2,8942.22
+dof_west,core_area_um2,53756
+dof_west,die_area_um2,55833.4
+dof_west,excepted_endpoints,914
+dof_west,exceptions,10
+dof_west,hold_slack_ns,0.00654
+dof_west,max_delays_ns,0.909
+dof_west,period_ns,0.909
+dof_west,power_mw,118.284
+dof_west,setup_slack_ns,0.032279
+dof_west,synth_cells,38003
+dof_west,timed_endpoints,68201
+dof_west,wire_length_um,458743

@@ -765,3 +765,54 @@ grade's build found nothing to rebuild. It ran for 39 minutes, after S13, and en
 The figures equal S12's record (setup +34.85 ps, hold +7.449 ps, 130.45 mW, 37,980 synthesized cells, 8,991.3 um2).
 Nothing is pending in either grade, so release 1.3 is commit cb10cfa with the base grade's layout of S11 and the
 1.2 GHz grade's layout of S12, both signed off.
+
+S15: the first clean make signoff of the west-facing derivative
+---------------------------------------------------------------
+
+S15 is ``make LAYOUT=west signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 0042b80 beside the locked
+limits, with ``build/`` linked to an empty folder. It synthesized the base grade's netlist, built the derivative into
+``build/west/`` and ran the own checks (12 of 12 passed) and the whole sign-off run of ``signoff/dof_west.toml``,
+53 minutes in all, which ended in::
+
+    FAIL  crossings    5 of 6 items passed, 132 s
+            fail reset/rst_n: presetn to u_rst_apb.stage1: stage 1 of 2 (u_rst_apb.stage1) must feed one flip-flop
+            of its own clock and nothing else, and feeds scan_lockup_0_tree_0, u_rst_apb.stage2
+    SIGNOFF FAIL dof_west (not signed off): 27 passed; failed: crossings; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+The cause and fix are in the derivative's record (The west-facing derivative, S15). Its pins, which the pin placer
+chose, were frozen in ``flow/pins_west.tsv``. S16, the same command on commit 0f2b7b0, was stopped during its
+sign-off run when afeeb39 changed the layout again.
+
+S17: the clean make signoff of the west-facing derivative
+---------------------------------------------------------
+
+S17 is ``make LAYOUT=west signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit afeeb39 beside the locked
+limits, with ``build/`` linked to an empty folder. It synthesized the base grade's netlist, built the derivative into
+``build/west/``, ran the own checks (8 minutes) and the whole sign-off run of ``signoff/dof_west.toml`` (twelve
+threads), 47 minutes in all, and ended in::
+
+    SIGNOFF PASS dof_west: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with every own check passing::
+
+    check          figure                                                                  verdict
+    slvt_share     2.70%                                                                   PASS
+    clock_gating   99.12%                                                                  PASS
+    four_state     3000 clk and 300 pclk cycles, no unknown control output                 PASS
+    scan_shift     15604 flops in 16 chains                                                PASS
+    clock_tree_ss  268.8 to 305.7 ps, skew 36.9 ps, mean 266.3 ps, no mean-arrival target  PASS
+    clock_tree_ff  171.2 to 204.6 ps, skew 33.4 ps, mean 174.0 ps, no mean-arrival target  PASS
+    power_idle     6.7% (1.257 of 18.627 mW), no SRAM enable                               PASS
+    power_4k60     14.8% (2.765 of 18.627 mW)                                              PASS
+    power_leakage  0.401 mW (LVT 0.098, SLVT 0.217, RVT 0.086)                             PASS
+    ir_map         1.12% on VSS at full load, 1.40% at 1.25 x                              PASS
+    floorplan      15604 scan flops                                                        PASS
+    spare_cells    worst distance 14.9 um and spare area 1.83%                             PASS
+    own checks: 12 of 12 passed
+
+(the limit column is left out here; the table of S17 printed the base grade's arrival rule beside the clock
+checks, which ed41ce0 later replaced by insertion and skew alone). ``runs/signoff.csv`` holds the 24 figures that
+S17 recorded under ``dof_west``: setup +32.279 ps, hold +6.540 ps, 118.284 mW at the workload, 38,003 synthesized
+cells, 8,942.2 um2 of standard cells and 458,743 um of wire. The derivative's record (The west-facing derivative)
+gives the figures against their targets.

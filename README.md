@@ -5,54 +5,79 @@ stored in 64 x 4 tiles over a 256-bit AXI4 read master, crops them, upsamples ch
 four-tap polyphase filter, dithers to 8 bits by Floyd-Steinberg on four rows at once, and writes YUYV raster lines
 over a 256-bit AXI4 write master. Registers sit on their own APB clock, and a valid/ready handshake starts frames
 and reports them done. The block is one flat level, `dof`, in ASAP7 with 13 SRAM macros, in two speed grades of
-the same RTL, outline, pins and power grid: the base grade at 1.1 GHz and a faster grade at 1.2 GHz. Each has
-about 46,000 placed standard cells, 1,350 of them spares.
+the same RTL, outline, pins and power grid: the base grade at 1.1 GHz and a faster grade at 1.2 GHz. A
+west-facing derivative, `dof_west`, lays out the base grade's netlist at 1.1 GHz in a portrait outline for a
+second SoC, with both AXI masters on the west edge. Each layout has about 46,000 placed standard cells, 1,350 of
+them spares.
 
-<img src="runs/routed.png" alt="Routed layout of the base grade, run S11" width="400"> <img src="runs/routed_1g2.png" alt="Routed layout of the 1.2 GHz grade, run S12" width="400">
+<img src="runs/routed.png" alt="Routed layout of the base grade, run S11" width="400"> <img src="runs/routed_1g2.png" alt="Routed layout of the 1.2 GHz grade, run S12" width="400"> <img src="runs/routed_west.png" alt="Routed layout of the west-facing derivative, run S17" width="160">
 
 ## Status
 
-Release 1.3 adds the 1.2 GHz speed grade beside the base grade, built and signed off from one commit. Run S11,
-`make signoff` in a fresh clone of commit 9dd8071 with an empty build folder, rebuilt the base grade and passed the
-whole sign-off run (SIGNOFF PASS, 28 passed) and all 12 own checks. Run S12,
-`make GRADE=1g2 signoff` in a fresh clone of 6492397 with an empty build folder, did the same for the 1.2 GHz
-grade (SIGNOFF PASS, 28 passed, own checks 12 of 12, 55 min). Nothing stands in either grade's pending list, and
-the release runs S13 and S14 (`signoff run ... --release`) passed at the release commit cb10cfa with every figure
-equal to its grade's record ([runs/signoff.rst](runs/signoff.rst)). Both grades are **signed off**.
-The grade's record is [runs/speed_grade.rst](runs/speed_grade.rst). Each row below gives a target, its limit and
-the figure of each grade's clean run. `make GRADE=1g2` selects the faster grade, whose build folder is `build/1g2/`.
+Release 1.4 adds the west-facing derivative `dof_west` beside both speed grades, all three built from one
+commit. Run S17, `make LAYOUT=west signoff` in a fresh clone of commit afeeb39 with an empty build folder, built
+the derivative from the base grade's netlist and passed the whole sign-off run of `signoff/dof_west.toml`
+(SIGNOFF PASS, 28 passed) and all 12 own checks in 47 minutes. The grades' layouts are those of release 1.3: at
+the release commit, a build of each gives the final DEF of S11 (sha256 2ac5a6fceb2d) and of S12 (2d25b8e884d0).
+The release runs of all three layouts are recorded in [runs/signoff.rst](runs/signoff.rst). The derivative's
+record is [runs/west.rst](runs/west.rst) and the grade's [runs/speed_grade.rst](runs/speed_grade.rst). Each row
+below gives a target, its limit and the figure of each layout's clean run. `make GRADE=1g2` selects the faster
+grade and `make LAYOUT=west` the derivative, whose build folders are `build/1g2/` and `build/west/`.
 
-| Target | Limit | Base grade, 1.1 GHz (S11) | 1.2 GHz grade (S12) |
-|---|---|---|---|
-| Function unchanged | locked bench, equivalence, coverage and mutants | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 28 of 30 and 18 of 20 | bench 16 of 16 at 833 ps, gatesim 24 of 24, equiv and rtl pass, mutants 28 of 30 and 18 of 20 |
-| Setup at SS, 5% OCV, 27 ps uncertainty | +20 ps at the grade's period | +33.7 ps at 909 ps | +34.9 ps at 833 ps |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps in both modes | +23.7 (func SS), +21.1 (shift SS), +8.0 ps (FF) | +23.7 (func SS), +12.1 (shift SS), +7.4 ps (FF) |
-| SLVT share | 32% of cells | 2.84% | 4.37% |
-| Standard-cell leakage at SS, full-load window | 0.75 mW in both grades | 0.391 mW (LVT 0.101, SLVT 0.205, RVT 0.085) | 0.530 mW (LVT 0.120, SLVT 0.328, RVT 0.082) |
-| Hold buffers | 2,000 | 1,660 | 1,576 |
-| Clock insertion at SS, func mode | 350 ps | 279.0 to 318.5 ps | 268.4 to 314.3 ps |
-| Clock skew at SS, func mode | 80 ps | 39.4 ps (own check), 66.6 ps (sign-off) | 45.9 ps (own check), 52.9 ps (sign-off) |
-| Mean core_clk arrival at the registers | within 20 ps of the base grade's, at SS and FF | 279.2 ps at SS, 185.5 ps at FF (the reference) | 264.2 ps at SS (-15.0), 175.3 ps at FF (-10.2) |
-| Port skew | 5% of the period or 30 ps | 18.6 ps | 23.9 ps on `scan_clk`; 12.7 ps on `core_clk` (limit 41.6 ps) |
-| Flops behind clock gates | 95% | 99.11% | 99.12% |
-| Scan | 16 balanced chains | 16 chains of 976 and 975 flops, 2 lockup latches, shift clean | the same |
-| IR drop at full load | 2.4% (3% at 1.25 x) | 1.12% on VDD, 1.40% at 1.25 x | 1.35% on VSS, 1.69% at 1.25 x |
-| Idle standard-cell power | 15% of 8K120 at the grade's clock | 6.6% (1.226 of 18.619 mW) | 7.3% (1.437 of 19.804 mW, scaled to 82.9% busy) |
-| 4K60 standard-cell power | 30% of 8K120 at the grade's clock | 14.7% (2.733 of 18.619 mW) | 15.3% (3.031 of 19.804 mW, scaled to 10.35% busy) |
-| SRAM enables in idle | none | none | none |
-| Throughput | 3,620 pixels per 1,000 cycles | 3,876 on the 8K120-paced workload | 3,876 |
-| Utilization at start, outline | 52%, 1.6:1, die within 55,870 um2 | 51.9%, core 293.382 x 183.330 um, die 55,864 um2 | 51.9%, the same outline |
-| Same abstract | outline, pins, layers, M8/M9 grid | `make check-abstracts` passes on the hand-off LEFs of S12 and of a base build of 6492397 | the same |
-| Spare islands | every cell within 20 um; 1% to 3% of cell area | 15.4 um; 165.3 um2, 1.85% | 15.4 um; 1.84% |
-| Cells | about 50,000, at most 100,000 | 38,003 synthesized; 45,953 placed | 37,980 synthesized; 46,107 placed |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals | M2 to M7 signals |
-| Metal-only ECO trial | frozen base layers, equivalence, no negative slack, no new DRC | E1 on release 1.2 | E2: 10 spares, 25 nets rerouted; sign-off of the variant: 22 passed, nothing failed |
+| Target | Limit | Base grade, 1.1 GHz (S11) | 1.2 GHz grade (S12) | West-facing derivative, 1.1 GHz (S17) |
+|---|---|---|---|---|
+| Function unchanged | locked bench, equivalence, coverage and mutants | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 28 of 30 and 18 of 20 | bench 16 of 16 at 833 ps, gatesim 24 of 24, equiv and rtl pass, mutants 28 of 30 and 18 of 20 | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 28 of 30 and 18 of 20 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | +20 ps at the grade's period | +33.7 ps at 909 ps | +34.9 ps at 833 ps | +32.3 ps at 909 ps |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps in both modes | +23.7 (func SS), +21.1 (shift SS), +8.0 ps (FF) | +23.7 (func SS), +12.1 (shift SS), +7.4 ps (FF) | +21.9 (func and shift SS), +6.5 ps (FF) |
+| SLVT share | 32% of cells | 2.84% | 4.37% | 2.70% |
+| Standard-cell leakage at SS, full-load window | 0.75 mW in both grades | 0.391 mW (LVT 0.101, SLVT 0.205, RVT 0.085) | 0.530 mW (LVT 0.120, SLVT 0.328, RVT 0.082) | 0.401 mW (LVT 0.098, SLVT 0.217, RVT 0.086) |
+| Hold buffers | 2,000 | 1,660 | 1,576 | 1,668 |
+| Clock insertion at SS, func mode | 350 ps | 279.0 to 318.5 ps | 268.4 to 314.3 ps | 268.8 to 305.7 ps |
+| Clock skew at SS, func mode | 80 ps | 39.4 ps (own check), 66.6 ps (sign-off) | 45.9 ps (own check), 52.9 ps (sign-off) | 36.9 ps (own check) |
+| Mean core_clk arrival at the registers | within 20 ps of the base grade's, at SS and FF | 279.2 ps at SS, 185.5 ps at FF (the reference) | 264.2 ps at SS (-15.0), 175.3 ps at FF (-10.2) | no target; 266.3 ps at SS and 174.0 ps at FF, the second SoC's reference |
+| Port skew | 5% of the period or 30 ps | 18.6 ps | 23.9 ps on `scan_clk`; 12.7 ps on `core_clk` (limit 41.6 ps) | 16.9 ps on `core_clk` (limit 45.5 ps) |
+| Flops behind clock gates | 95% | 99.11% | 99.12% | 99.12% |
+| Scan | 16 balanced chains | 16 chains of 976 and 975 flops, 2 lockup latches, shift clean | the same | 16 chains of 976 and 975 flops, shift clean |
+| IR drop at full load | 2.4% (3% at 1.25 x) | 1.12% on VDD, 1.40% at 1.25 x | 1.35% on VSS, 1.69% at 1.25 x | 1.12% on VSS, 1.40% at 1.25 x, from its own 4 x 6 bumps |
+| Idle standard-cell power | 15% of 8K120 at the grade's clock | 6.6% (1.226 of 18.619 mW) | 7.3% (1.437 of 19.804 mW, scaled to 82.9% busy) | 6.7% (1.257 of 18.627 mW) |
+| 4K60 standard-cell power | 30% of 8K120 at the grade's clock | 14.7% (2.733 of 18.619 mW) | 15.3% (3.031 of 19.804 mW, scaled to 10.35% busy) | 14.8% (2.765 of 18.627 mW) |
+| SRAM enables in idle | none | none | none | none |
+| Throughput | 3,620 pixels per 1,000 cycles | 3,876 on the 8K120-paced workload | 3,876 | 3,876 |
+| Utilization at start, outline | 52%, 1.6:1, die within 55,870 um2 | 51.9%, core 293.382 x 183.330 um, die 55,864 um2 | 51.9%, the same outline | 52.0%, portrait 1:1.6, core 183.330 x 293.220 um, die 55,833 um2 |
+| Same abstract | outline, pins, layers, M8/M9 grid | `make check-abstracts` passes on the hand-off LEFs of S12 and of a base build of 6492397 | the same | not compared: its own outline and pins (`rd_*` and `wr_*` on the west edge, clocks at the northwest corner) |
+| Spare islands | every cell within 20 um; 1% to 3% of cell area | 15.4 um; 165.3 um2, 1.85% | 15.4 um; 1.84% | 14.9 um; 1.83% |
+| Cells | about 50,000, at most 100,000 | 38,003 synthesized; 45,953 placed | 37,980 synthesized; 46,107 placed | 38,003 synthesized; 45,914 placed |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals |
+| Metal-only ECO trial | frozen base layers, equivalence, no negative slack, no new DRC | E1 on release 1.2 | E2: 10 spares, 25 nets rerouted; sign-off of the variant: 22 passed, nothing failed | E3: 18 spares, 36 nets rerouted (sign-off of the variant in runs/eco_trial.rst) |
 
 Power, drop and the timing paths that touch a macro rest on the SRAM macros' typical-only views and on the fixed
 macro powers of the specification (scaled with the clock in the 1.2 GHz grade), so they are estimates. The own
 checks' skew counts the SRAM clock pins; sign-off's skew counts the registers.
 
 ## Closed and open
+
+Closed in release 1.4:
+
+- The west-facing derivative is a layout of its own behind the build's layout selector (`LAYOUT=west`). Its
+  outline, aspect, channel widths, pin sides and clock corner stand in one settings file per layout
+  (`flow/layout_landscape.mk`, `flow/layout_west.mk`) and its macro arrangement in one script per layout; the pin
+  constraints, root gate, floorplan check and clock-tree check read them. A build of each grade still gives the
+  final DEF of its release.
+- The bump feed points of the drop analysis belong to an outline (`signoff/bumps_landscape.toml`,
+  `signoff/bumps_west.toml`), written by `make bumps` from the power-grid stage and checked against it by
+  `make check-bumps` before the early and the whole sign-off run.
+- A synchronizer's first stage is kept off the end of its clock's run in a scan chain at both stitchings, and the
+  floorplan check fails one that feeds a lockup latch; the derivative's first clean run S15 failed sign-off's
+  crossings check on it. The first-stage name pattern now takes synthesis's cell suffix.
+- The timing ECO puts a buffer back between a functional input port and its logic where a repair merged the
+  port's buffer into a gate (the derivative's trial D1, `frm_start_valid`).
+- Findings left open in release 1.3: the metal ECO's violation list holds every violating endpoint and stops when
+  a report is cut (`make metal-eco-violations-broken`); the path group report and `flow/timing.tcl` read the
+  parasitics before the constraints; the clock port is taken from the constraints instead of by the name `clk`;
+  the base grade's arrival record names its parasitics relative to the build folder. The data-load check of the
+  timing ECO and the ECO's violation count do not overlap: the check stops on buffers that drive nothing, the
+  count lists pins that miss timing or a limit, and the two never run in the same flow; it was left as it is.
+- `make congestion-map` draws the routing demand at global route from the router's guides.
 
 Closed in release 1.3:
 
@@ -74,6 +99,13 @@ Closed in release 1.3:
   constraints without the scan-enable case are written by one procedure.
 
 Open or weaker than it looks:
+
+- The derivative's worst setup path (+32.3 ps) is a scan input's functional-mode path into the packer, and its
+  worst hold +6.5 ps at FF; both are within the limits, with less hold margin than the base grade's +8.0 ps.
+- The derivative's pins were placed by the pin placer within their sides in S15 and then frozen; the pin order
+  along the west edge was not steered further.
+- The congestion map counts guide boxes against all tracks, without the router's layer adjustments, so its
+  shares are relative figures, not the router's own usage.
 
 - In the 1.2 GHz grade the mean `core_clk` arrival lies 15.0 ps before the base grade's at SS, within the 20 ps
   target with 5 ps to spare. The tree is built by the base grade's script and buffers, and no step steers its mean
@@ -99,11 +131,13 @@ KLayout, Verilator, Python 3, and the team's synthesis, layout, simulation and e
 [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
 Every command below builds the base grade; add `GRADE=1g2` for the 1.2 GHz grade, whose results go to
-`build/1g2/`.
+`build/1g2/`, or `LAYOUT=west` for the west-facing derivative, whose results go to `build/west/` and which takes
+the base grade's netlist from `build/synth/`.
 
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | The test command: the grades' periods and design descriptions, equivalence of netlist and RTL, the flow through placement with the floorplan check, the early sign-off run on the placed design, the Vt and gating shares, the four-state run, the sign-off bench with coverage and mutants, and the ECO trial bench on the patched RTL and on the release netlist | 13 min |
+| `make LAYOUT=west ci-west` | The derivative through placement with the floorplan check and its failing copy, its early sign-off run and its Vt share (in `.ci/run` after `make ci-grade`) | timed in the CI record |
 | `make GRADE=1g2 ci-grade` | The 1.2 GHz grade through placement with the floorplan check, its early sign-off run, its Vt share and the bench at 833 ps (in `.ci/run` after `make ci`) | 5 min |
 | `make synth` | Synthesis of the RTL at the grade's period into `build/synth/dof.v` | under 1 min |
 | `make place` | Floorplan, power grid, scan swap, placement, spare islands and scan stitching, a DEF after each stage | 1 min |
@@ -111,11 +145,13 @@ Every command below builds the base grade; add `GRADE=1g2` for the 1.2 GHz grade
 | `make signoff` | Everything above, the own checks, the whole sign-off run and the IR map, ending in one table of the own checks | 65 min |
 | `make handoff` | GDS, DEF, LEF, both netlists, SPEF and Liberty at SS and FF, the stand-alone SDC of each mode, the scan chain order, the spare inventory, and the power and drop files, each checked, in `build/handoff/`; it reads the whole sign-off run of `make signoff`, or that of `SIGNOFF_OUT=FOLDER` | 6 min |
 | `make check-abstracts` | Compares the hand-off LEFs of the two grades: outline, pins and their shapes, OBS layers, M8/M9 straps | under 1 min |
+| `make bumps`, `make check-bumps` | Write the layout's bump feed points for the drop analysis from its power-grid stage into `signoff/bumps_LAYOUT.toml`, and check the committed file against that stage | under 1 min |
+| `make congestion-map` | The routing demand at global route from the router's guides, as a picture, its hottest windows and named regions | under 1 min |
 | `make path-groups` | The worst setup path of each group of endpoints and leakage by flavour at SS, on the final layout or (`PATH_GROUPS_STAGE=cts`) the clock tree stage | 1 min |
 | `make metal-eco ECO=NAME` | The metal-only ECO of `eco/NAME/rtl.patch` on the released layout, into `build/eco/NAME/` ([doc/eco.rst](doc/eco.rst)); `make eco-drc-windows` then lists the touched nets against the DRC windows of its sign-off run | 5 min |
 | `make eco-trial-test` | The directed bench of the trial change on the ECO's netlist (`-rtl` on the patched RTL, `-base` on the release netlist, where it must fail) | under 1 min |
 | `make layout-figures`, `make check-spares` | Hold buffers by the pin they delay, cells, area, leakage by group and by flavour, scan length; the spare islands and their inventory | under 1 min |
-| `make scan-shift-broken`, `make clock-loads-broken`, `make held-cells-broken`, `make data-loads-broken`, `make spares-broken`, `make metal-eco-check-broken`, `make abstracts-broken` | The project's checks on deliberately broken copies, each of which must fail | under 2 min each |
+| `make scan-shift-broken`, `make clock-loads-broken`, `make held-cells-broken`, `make data-loads-broken`, `make spares-broken`, `make metal-eco-check-broken`, `make metal-eco-violations-broken`, `make abstracts-broken`, `make floorplan-broken` | The project's checks on deliberately broken copies, each of which must fail | under 2 min each |
 | `make clock-arrival-record` | Writes the base grade's mean clock arrival at SS and FF from its own checks into `runs/clock_arrival_base.tsv`, the reference of the other grade | under 1 min |
 | `make pictures` | Pictures of the placed and the final layout, and of the spare islands | under 1 min |
 
@@ -132,10 +168,35 @@ committed files. A stage is redone when the content of its own inputs changes.
 | 1.2 | aa9f481 | that of 86ec2d8, built by S9 (`make signoff` in a fresh clone, 53 min) | S10: `signoff run signoff/dof.toml --release` on the S9 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (46 min) |
 | 1.3 | cb10cfa | base grade: that of 9dd8071, built by S11 (`make signoff` in a fresh clone, 65 min); 1.2 GHz grade: that of 6492397, built by S12 (`make GRADE=1g2 signoff` in a fresh clone, 55 min) | S13: `signoff run signoff/dof.toml --release` on a rebuild of the S11 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (37 min); S14: `signoff run signoff/dof_1g2.toml --release` on the S12 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (39 min) |
 
+| 1.4 | the release commit named in [runs/signoff.rst](runs/signoff.rst) | base grade: that of S11; 1.2 GHz grade: that of S12; west-facing derivative: that of afeeb39, built by S17 (`make LAYOUT=west signoff` in a fresh clone, 47 min) | the release runs of the derivative and of both grades, recorded in [runs/signoff.rst](runs/signoff.rst) |
+
 Each release is rebuilt by `make signoff` in a fresh clone of its commit (release 1.2's layout by its
 commit 86ec2d8, or any later commit up to aa9f481, which change no flow input). Release 1.0 took its figures from S4;
 the commits after it up to 4b521a1 changed no result, and each flow change among them was rebuilt from synthesis
 with a final DEF identical to S4's.
+
+## Release 1.4
+
+Release 1.4 adds the west-facing derivative, a second layout of the base grade's netlist and clock for a second
+SoC whose floorplan gives the block a tall slot with the NoC router on its west side. It changes no RTL and no
+function, and the grades' layouts stay those of release 1.3: at the release commit, a build of the base grade
+gives the final DEF of S11 and a build of the 1.2 GHz grade that of S12. The grades' release runs are made again
+at the release commit, since their bump feed points moved to a file of their outline.
+
+- The derivative: a portrait core of 183.330 x 293.220 um (1,086 rows, die 55,833 um2) with `rd_*` on the west
+  edge's northern half, `wr_*` on its southern half, the clocks at the northwest corner and the control and scan
+  pins on the north edge. The line buffers stand in two columns against the north half of the east edge around
+  a 28 um channel, the tile buffers in a column of three pairs beside the fetch strip on the west, and the error
+  lines in the southeast corner, so that the data flows in at the northwest and out at the southwest. Its trial
+  D1 met every target but one sign-off item, and D2 widened the line buffer channel, which removed the global
+  route overflow. S17 passed sign-off and all 12 own checks with setup +32.3 ps, 2.70% SLVT cells and 0.401 mW
+  of leakage ([runs/west.rst](runs/west.rst)).
+- Per-layout settings and scripts behind `LAYOUT=west`; bump feed points per outline; a synchronizer's first
+  stage kept off the end of its clock's run in both stitchings; a port buffer put back by the timing ECO where a
+  repair merged it (Closed and open).
+- The metal-only ECO stage and its trial serve the derivative (`make LAYOUT=west metal-eco`, run E3, sign-off
+  configuration `signoff/dof_west_trial.toml`).
+- The findings left open in release 1.3 are mended or answered (Closed and open).
 
 ## Release 1.3
 
