@@ -253,3 +253,24 @@ bench passes on E3's routed netlist and fails the derivative's release netlist o
 
 The same stage on the layout of 0f2b7b0, which S16 built, used 19 spares and rerouted 38 nets; afeeb39 changed that
 layout, and this record replaces that run.
+
+``signoff run signoff/dof_west_trial.toml --only logic,rtl,timing,layout,decks -j 8 --out
+build/west/signoff/eco-trial`` ran every group but function on E3, with the derivative's power and drop, beside the
+derivative's release run S18, and ended after 41 minutes in::
+
+    PASS  frozen       4 of 4 items passed, 115 s
+    PASS  slack        36 of 36 items passed, 144 s
+    PASS  equiv        6 of 6 items passed, 362 s
+    PASS  clocks       13 of 13 items passed, 689 s
+    PASS  rtl          7 of 7 items passed, 717 s
+    PASS  drc          3 of 3 items passed, 1159 s
+    PASS  power        4 of 4 items passed, 2306 s
+    PASS  ir           2 of 2 items passed, 2444 s
+    SIGNOFF PARTIAL dof_west-trial (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+
+Frozen found 0 changes in the base layers, ports, pins and outline. Sign-off's worst setup at SS is +30.8 ps
+(+32.3 ps on S17, the same path from ``scan_in[0]``), and the worst hold +6.5 ps at FF and +21.9 ps in shift at SS,
+as on S17; the power at the workload is 118.3 mW and the drop 1.10% on VDD and 1.12% on VSS, the derivative's own.
+``make LAYOUT=west eco-drc-windows ECO=trial`` found 2 of the 36 touched nets wholly inside the deck's 114 windows,
+24 partly, 7 outside, and 3 without wires (the old revision ties' outputs). The wiring outside the windows was
+checked by the router's and sign-off's rule checks on the technology LEF, not by the kit's deck.

@@ -492,6 +492,16 @@ area counted as scan flops, without taps and macros.
      - 45,914 placed, 18 spares used
      - 8,942
 
+   * - S18
+     - 403d9d6 on the S17 layout
+     - release run of the west-facing derivative, PASS
+     - +32.3
+     - 0.0
+     - +6.5
+     - 0
+     - 0
+     - 45,914 placed
+     - 8,942
 From R8 on, the figures are routed and extracted, and S1 to S10 are sign-off's own, with the placed cell area
 that sign-off reports. V1 to V13 give sign-off's slack where ``signoff run --only slack,electrical`` ran on them
 and the flow's last extracted slack otherwise, with the placed standard cells and their area from

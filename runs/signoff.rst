@@ -816,3 +816,49 @@ checks, which ed41ce0 later replaced by insertion and skew alone). ``runs/signof
 S17 recorded under ``dof_west``: setup +32.279 ps, hold +6.540 ps, 118.284 mW at the workload, 38,003 synthesized
 cells, 8,942.2 um2 of standard cells and 458,743 um of wire. The derivative's record (The west-facing derivative)
 gives the figures against their targets.
+
+Hand-off of the west-facing derivative
+--------------------------------------
+
+``make LAYOUT=west handoff SIGNOFF_OUT=build/west/signoff/dof_west`` in the S17 clone wrote and checked every view
+of the S17 layout into ``build/west/handoff/`` in 6 minutes 6 seconds: GDS, DEF, LEF, both netlists, SPEF and
+Liberty at SS and FF, the stand-alone SDC of each mode, the scan chain order, the spare inventory, and the power
+and drop files. Each Liberty model was written in a timer session with its corner alone loaded; at the smallest
+load the slow model's clock-to-output runs from 390.0 to 606.2 ps and the fast one's from 230.3 to 349.8 ps over
+the 399 outputs. Timed on the hand-off views in sessions of their own, the SDCs give the same worst slacks as
+sign-off at SS and FF in both modes (difference 0.000 ps):
+
+.. code-block:: text
+
+     mode   corner check   hand-off ps  sign-off ps  diff ps
+     func   SS     setup        32.279       32.279   +0.000  ok
+     func   SS     hold         21.894       21.894   +0.000  ok
+     func   FF     setup       219.407      219.407   +0.000  ok
+     func   FF     hold          6.540        6.540   +0.000  ok
+     shift  SS     setup      4719.673     4719.673   +0.000  ok
+     shift  SS     hold         21.894       21.894   +0.000  ok
+     shift  FF     setup      4831.885     4831.885   +0.000  ok
+     shift  FF     hold          6.540        6.540   +0.000  ok
+
+The derivative's abstract is not compared with the grades' (``make check-abstracts``), because its outline and
+pins differ by design.
+
+S18: the release run of 1.4, west-facing derivative
+---------------------------------------------------
+
+S18 is ``signoff run signoff/dof_west.toml --release -j 12 --out build/west/signoff/release`` in the S17 clone,
+after it took the release commit 403d9d6 (with the figures that S17 recorded), on the layout that S17 built; the
+derivative's build found nothing to rebuild. It ran for 45 minutes, beside the ECO trial's sign-off run of E3,
+and ended in::
+
+    PASS  slack        36 of 36 items passed, 267 s
+    PASS  clocks       13 of 13 items passed, 747 s
+    PASS  drc          3 of 3 items passed, 1599 s
+    PASS  gatesim      24 of 24 items passed, 1770 s
+    PASS  power        4 of 4 items passed, 2541 s
+    PASS  ir           2 of 2 items passed, 2698 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS dof_west: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal S17's record (setup +32.279 ps, hold +6.540 ps, 118.28 mW, 38,003 synthesized cells, 8,942.2 um2,
+458,743 um of wire). Nothing is pending, so the derivative is signed off at the release commit.

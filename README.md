@@ -137,7 +137,7 @@ the base grade's netlist from `build/synth/`.
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | The test command: the grades' periods and design descriptions, equivalence of netlist and RTL, the flow through placement with the floorplan check, the early sign-off run on the placed design, the Vt and gating shares, the four-state run, the sign-off bench with coverage and mutants, and the ECO trial bench on the patched RTL and on the release netlist | 13 min |
-| `make LAYOUT=west ci-west` | The derivative through placement with the floorplan check and its failing copy, its early sign-off run and its Vt share (in `.ci/run` after `make ci-grade`) | timed in the CI record |
+| `make LAYOUT=west ci-west` | The derivative through placement with the floorplan check and its failing copy, its early sign-off run and its Vt share (in `.ci/run` after `make ci-grade`) | part of the 17 min of `.ci/run` |
 | `make GRADE=1g2 ci-grade` | The 1.2 GHz grade through placement with the floorplan check, its early sign-off run, its Vt share and the bench at 833 ps (in `.ci/run` after `make ci`) | 5 min |
 | `make synth` | Synthesis of the RTL at the grade's period into `build/synth/dof.v` | under 1 min |
 | `make place` | Floorplan, power grid, scan swap, placement, spare islands and scan stitching, a DEF after each stage | 1 min |
@@ -168,7 +168,7 @@ committed files. A stage is redone when the content of its own inputs changes.
 | 1.2 | aa9f481 | that of 86ec2d8, built by S9 (`make signoff` in a fresh clone, 53 min) | S10: `signoff run signoff/dof.toml --release` on the S9 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (46 min) |
 | 1.3 | cb10cfa | base grade: that of 9dd8071, built by S11 (`make signoff` in a fresh clone, 65 min); 1.2 GHz grade: that of 6492397, built by S12 (`make GRADE=1g2 signoff` in a fresh clone, 55 min) | S13: `signoff run signoff/dof.toml --release` on a rebuild of the S11 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (37 min); S14: `signoff run signoff/dof_1g2.toml --release` on the S12 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (39 min) |
 
-| 1.4 | the release commit named in [runs/signoff.rst](runs/signoff.rst) | base grade: that of S11; 1.2 GHz grade: that of S12; west-facing derivative: that of afeeb39, built by S17 (`make LAYOUT=west signoff` in a fresh clone, 47 min) | the release runs of the derivative and of both grades, recorded in [runs/signoff.rst](runs/signoff.rst) |
+| 1.4 | 403d9d6 | base grade: that of S11; 1.2 GHz grade: that of S12; west-facing derivative: that of afeeb39, built by S17 (`make LAYOUT=west signoff` in a fresh clone, 47 min) | S18: `signoff run signoff/dof_west.toml --release` on the S17 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (45 min); the grades' release runs S19 and S20 in [runs/signoff.rst](runs/signoff.rst) |
 
 Each release is rebuilt by `make signoff` in a fresh clone of its commit (release 1.2's layout by its
 commit 86ec2d8, or any later commit up to aa9f481, which change no flow input). Release 1.0 took its figures from S4;
@@ -177,7 +177,10 @@ with a final DEF identical to S4's.
 
 ## Release 1.4
 
-Release 1.4 adds the west-facing derivative, a second layout of the base grade's netlist and clock for a second
+Release 1.4 is commit 403d9d6, on which the release runs S18 to S20 ran ([runs/signoff.rst](runs/signoff.rst)).
+`make LAYOUT=west handoff` in the S17 clone wrote and checked every view of the derivative, with the stand-alone
+SDC slacks equal to sign-off's (6 min), and `.ci/run` passed in a fresh clone of 403d9d6 with an empty `HOME`
+(17 min 2 s, beside the release run S19). It adds the west-facing derivative, a second layout of the base grade's netlist and clock for a second
 SoC whose floorplan gives the block a tall slot with the NoC router on its west side. It changes no RTL and no
 function, and the grades' layouts stay those of release 1.3: at the release commit, a build of the base grade
 gives the final DEF of S11 and a build of the 1.2 GHz grade that of S12. The grades' release runs are made again
