@@ -502,6 +502,30 @@ area counted as scan flops, without taps and macros.
      - 0
      - 45,914 placed
      - 8,942
+   * - S19
+     - 403d9d6, final DEF of S11 (sha256 2ac5a6fceb2d)
+     - release run of the base grade on a rebuild of the S11 layout, PASS
+     - +33.7
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 45,953 placed
+     - 8,925
+   * - S20
+     - 403d9d6, final DEF of S12 (sha256 2d25b8e884d0)
+     - release run of the 1.2 GHz grade on a rebuild of the S12 layout, PASS
+     - +34.9
+     - 0.0
+     - +7.4
+     - 0
+     - 0
+     - 46,107 placed
+     - 8,991
+The release builds of 1.4 are recorded by the hash of their final DEF: the base grade's build of 403d9d6 gave
+2ac5a6fceb2d (S11's), the 1.2 GHz grade's 2d25b8e884d0 (that of the clean rebuild of S12's commit), and the
+derivative's 96091ce64acc (S17's).
+
 From R8 on, the figures are routed and extracted, and S1 to S10 are sign-off's own, with the placed cell area
 that sign-off reports. V1 to V13 give sign-off's slack where ``signoff run --only slack,electrical`` ran on them
 and the flow's last extracted slack otherwise, with the placed standard cells and their area from

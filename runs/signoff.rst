@@ -862,3 +862,47 @@ and ended in::
 
 The figures equal S17's record (setup +32.279 ps, hold +6.540 ps, 118.28 mW, 38,003 synthesized cells, 8,942.2 um2,
 458,743 um of wire). Nothing is pending, so the derivative is signed off at the release commit.
+
+S19: the release run of 1.4, base grade
+---------------------------------------
+
+The base grade was built for its release run in a fresh clone of afeeb39 with ``build/`` linked to an empty
+folder (``make gds``, from synthesis), which then took the release commit 403d9d6 and found nothing to rebuild. Its
+final DEF is S11's byte for byte (sha256 2ac5a6fceb2d28fe). S19 is ``signoff run signoff/dof.toml --release -j 12
+--out build/signoff/release`` in that clone. It ran for 33 minutes, after S18, and ended in::
+
+    PASS  slack        36 of 36 items passed, 160 s
+    PASS  clocks       13 of 13 items passed, 514 s
+    PASS  drc          3 of 3 items passed, 1254 s
+    PASS  gatesim      24 of 24 items passed, 1340 s
+    PASS  power        4 of 4 items passed, 1830 s
+    PASS  ir           2 of 2 items passed, 1977 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS dof: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every recorded figure equals S11's (setup +33.678 ps, hold +8.042 ps, 118.21 mW, 38,003 synthesized cells,
+8,924.7 um2, 449,534 um of wire), and the drop, now fed from ``signoff/bumps_landscape.toml``, is 1.12% on VDD and
+1.10% on VSS, as in S11.
+
+S20: the release run of 1.4, 1.2 GHz grade
+------------------------------------------
+
+The 1.2 GHz grade was built the same way, ``make GRADE=1g2 gds`` in a fresh clone of afeeb39 with an empty build
+folder, which then took 403d9d6 and found nothing to rebuild. Its final DEF is byte for byte the one that the clean
+rebuild of S12's commit gave (sha256 2d25b8e884d06368; S12's own hash was not recorded, and that rebuild
+reproduced every figure of S12). S20 is ``signoff run signoff/dof_1g2.toml --release -j 12 --out
+build/1g2/signoff/release`` in that clone. It ran for 38 minutes, after S19, and ended in::
+
+    PASS  slack        36 of 36 items passed, 157 s
+    PASS  clocks       13 of 13 items passed, 518 s
+    PASS  drc          3 of 3 items passed, 1358 s
+    PASS  gatesim      24 of 24 items passed, 1535 s
+    PASS  power        4 of 4 items passed, 2103 s
+    PASS  ir           2 of 2 items passed, 2247 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS dof_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every recorded figure equals S12's (setup +34.85 ps, hold +7.449 ps, 130.45 mW, 37,980 synthesized cells,
+8,991.3 um2, 451,560 um of wire), and the drop from ``signoff/bumps_landscape.toml`` is 1.30% on VDD and 1.35% on
+VSS, as in S12. Nothing is pending in any layout, so release 1.4 is commit 403d9d6 with the base grade's layout of
+S11, the 1.2 GHz grade's of S12 and the derivative's of S17, all three signed off.

@@ -19,7 +19,9 @@ commit. Run S17, `make LAYOUT=west signoff` in a fresh clone of commit afeeb39 w
 the derivative from the base grade's netlist and passed the whole sign-off run of `signoff/dof_west.toml`
 (SIGNOFF PASS, 28 passed) and all 12 own checks in 47 minutes. The grades' layouts are those of release 1.3: at
 the release commit, a build of each gives the final DEF of S11 (sha256 2ac5a6fceb2d) and of S12 (2d25b8e884d0).
-The release runs of all three layouts are recorded in [runs/signoff.rst](runs/signoff.rst). The derivative's
+The release runs S18, S19 and S20 (`signoff run ... --release`) passed at the release commit 403d9d6 with every
+figure equal to its layout's record ([runs/signoff.rst](runs/signoff.rst)), and nothing stands in any pending
+list. All three layouts are **signed off**. The derivative's
 record is [runs/west.rst](runs/west.rst) and the grade's [runs/speed_grade.rst](runs/speed_grade.rst). Each row
 below gives a target, its limit and the figure of each layout's clean run. `make GRADE=1g2` selects the faster
 grade and `make LAYOUT=west` the derivative, whose build folders are `build/1g2/` and `build/west/`.
@@ -168,7 +170,7 @@ committed files. A stage is redone when the content of its own inputs changes.
 | 1.2 | aa9f481 | that of 86ec2d8, built by S9 (`make signoff` in a fresh clone, 53 min) | S10: `signoff run signoff/dof.toml --release` on the S9 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (46 min) |
 | 1.3 | cb10cfa | base grade: that of 9dd8071, built by S11 (`make signoff` in a fresh clone, 65 min); 1.2 GHz grade: that of 6492397, built by S12 (`make GRADE=1g2 signoff` in a fresh clone, 55 min) | S13: `signoff run signoff/dof.toml --release` on a rebuild of the S11 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (37 min); S14: `signoff run signoff/dof_1g2.toml --release` on the S12 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (39 min) |
 
-| 1.4 | 403d9d6 | base grade: that of S11; 1.2 GHz grade: that of S12; west-facing derivative: that of afeeb39, built by S17 (`make LAYOUT=west signoff` in a fresh clone, 47 min) | S18: `signoff run signoff/dof_west.toml --release` on the S17 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (45 min); the grades' release runs S19 and S20 in [runs/signoff.rst](runs/signoff.rst) |
+| 1.4 | 403d9d6 | base grade: that of S11; 1.2 GHz grade: that of S12; west-facing derivative: that of afeeb39, built by S17 (`make LAYOUT=west signoff` in a fresh clone, 47 min) | S18: `signoff run signoff/dof_west.toml --release` on the S17 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (45 min); S19 and S20: the grades' release runs on rebuilds whose final DEFs equal S11's and S12's, SIGNOFF PASS, 29 passed, record 26 of 26 (33 and 38 min) |
 
 Each release is rebuilt by `make signoff` in a fresh clone of its commit (release 1.2's layout by its
 commit 86ec2d8, or any later commit up to aa9f481, which change no flow input). Release 1.0 took its figures from S4;
@@ -183,8 +185,9 @@ SDC slacks equal to sign-off's (6 min), and `.ci/run` passed in a fresh clone of
 (17 min 2 s, beside the release run S19). It adds the west-facing derivative, a second layout of the base grade's netlist and clock for a second
 SoC whose floorplan gives the block a tall slot with the NoC router on its west side. It changes no RTL and no
 function, and the grades' layouts stay those of release 1.3: at the release commit, a build of the base grade
-gives the final DEF of S11 and a build of the 1.2 GHz grade that of S12. The grades' release runs are made again
-at the release commit, since their bump feed points moved to a file of their outline.
+gives the final DEF of S11 and a build of the 1.2 GHz grade that of S12. The grades' release runs S19 and S20
+passed again at the release commit with the figures of their records, since their bump feed points moved to a
+file of their outline.
 
 - The derivative: a portrait core of 183.330 x 293.220 um (1,086 rows, die 55,833 um2) with `rd_*` on the west
   edge's northern half, `wr_*` on its southern half, the clocks at the northwest corner and the control and scan
