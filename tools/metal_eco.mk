@@ -103,6 +103,23 @@ $(METAL_LAYOUT)/before.tsv: $(wildcard $(METAL_BASE)) $(METAL_SCRIPTS) | metal-e
 	grep '^dof:' $(METAL_LAYOUT)/before.log
 	mv $@.tmp $@
 
+# Slack at the registers that a patch will change, read on the released layout before the patch is written.
+# ENDPOINTS holds pin patterns, for example 'u_dither.g_lane*.u_lane.out_chroma*/D'.
+ENDPOINTS ?=
+METAL_SLACK_WORK = $(abspath $(METAL_DIR)/slack)
+.PHONY: metal-eco-slack
+metal-eco-slack: METAL_FLOW_WORK = $(METAL_SLACK_WORK)/flow
+metal-eco-slack: | metal-eco-base
+	@[ -n "$(ENDPOINTS)" ] || { echo "metal-eco-slack: ENDPOINTS names no pin pattern"; exit 1; }
+	rm -rf $(METAL_SLACK_WORK) && mkdir -p $(METAL_RESULTS) $(METAL_SLACK_WORK)
+	cp $(METAL_BASE_ODB) $(METAL_RESULTS)/6_0_base.odb
+	cp $(METAL_BASE_SDC) $(METAL_RESULTS)/6_0_base.sdc
+	$(METAL_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/metal_eco_endpoints.tcl) RUN_LOG_NAME_STEM=metal_eco_endpoints \
+	  DOF_ECO_SPEF=$(abspath $(METAL_BASE_SPEF)) DOF_ECO_ENDPOINTS='$(ENDPOINTS)' \
+	  DOF_ECO_ENDPOINT_SLACK=$(METAL_SLACK_WORK)/endpoints.tsv > $(METAL_SLACK_WORK)/slack.log 2>&1 || \
+	  { tail -20 $(METAL_SLACK_WORK)/slack.log; exit 1; }
+	@grep '^dof:' $(METAL_SLACK_WORK)/slack.log
+
 # Route the edits incrementally, in rounds. Each round after the first puts spare delay cells in front of the pins
 # that the previous one made miss hold, and spare buffers in front of the loads that took a net over a slew or load
 # limit.
