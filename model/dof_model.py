@@ -19,8 +19,12 @@ SEGMENT_PIXELS = 32
 DEFAULT_COEF = ((0, 64, 0, 0), (-4, 36, 36, -4))
 
 REGISTER_BASE = 0x020
+DITHER = 0x050
 COEF_P0 = 0x060
 COEF_P1 = 0x064
+
+REVISION_ID = {1: 0x444F4601, 2: 0x444F4602}
+MONO_CHROMA = 0x80
 
 
 @dataclass
@@ -39,6 +43,7 @@ class Config:
     dst_stride: int = 0
     coef: tuple = DEFAULT_COEF
     dither: bool = True
+    mono: bool = False
 
     @property
     def tile_rows(self):
@@ -114,14 +119,14 @@ def to_registers(cfg):
         0x044: cfg.dst_base & low & ~0x3F,
         0x048: (cfg.dst_base >> 32) & 0xFF,
         0x04C: cfg.dst_stride & low & ~0x3F,
-        0x050: int(bool(cfg.dither)),
+        DITHER: int(bool(cfg.dither)) | int(bool(cfg.mono)) << 1,
         COEF_P0: coef_word(cfg.coef[0]),
         COEF_P1: coef_word(cfg.coef[1]),
     }
 
 
-def from_registers(regs):
-    """Build a Config from {offset: value}, keeping only the implemented bits."""
+def from_registers(regs, revision=2):
+    """Build a Config from {offset: value}, keeping only the bits that the revision implements."""
     return Config(
         y_base=(regs[0x020] & 0xFFFFFE00) | ((regs[0x024] & 0xFF) << 32),
         c_base=(regs[0x028] & 0xFFFFFF00) | ((regs[0x02C] & 0xFF) << 32),
@@ -135,7 +140,8 @@ def from_registers(regs):
         crop_height=(regs[0x040] >> 16) & 0x1FFC,
         dst_base=(regs[0x044] & 0xFFFFFFC0) | ((regs[0x048] & 0xFF) << 32),
         dst_stride=regs[0x04C] & 0xFFFFFFC0,
-        dither=bool(regs[0x050] & 1),
+        dither=bool(regs[DITHER] & 1),
+        mono=revision >= 2 and bool(regs[DITHER] & 2),
         coef=(coef_taps(regs[COEF_P0]), coef_taps(regs[COEF_P1])),
     )
 
@@ -147,11 +153,11 @@ def register_words(cfg):
     return words + [regs[COEF_P0], regs[COEF_P1], 0]
 
 
-def config_from_words(words):
+def config_from_words(words, revision=2):
     regs = {REGISTER_BASE + 4 * i: words[i] for i in range(13)}
     regs[COEF_P0] = words[13]
     regs[COEF_P1] = words[14]
-    return from_registers(regs)
+    return from_registers(regs, revision)
 
 
 # Memory
@@ -408,6 +414,10 @@ def process_planes(cfg, luma, chroma, taps=4):
     c10 = upsample_chroma(cfg, chroma, taps)
     luma_q = dither(y10, 1, cfg.dither)
     chroma_q = dither(c10, 2, cfg.dither)
+
+    # Replace every chroma byte under MONO
+    if cfg.mono:
+        chroma_q = np.full_like(chroma_q, MONO_CHROMA)
     return output_rows(cfg, luma_q, chroma_q)
 
 
@@ -474,9 +484,9 @@ def read_memory_file(path):
     return memory
 
 
-def read_config_file(path):
+def read_config_file(path, revision=2):
     words = parse_memh(open(path).read(), width_digits=8)
-    return config_from_words([words.get(i, 0) for i in range(16)])
+    return config_from_words([words.get(i, 0) for i in range(16)], revision)
 
 
 # Command line
@@ -487,7 +497,7 @@ def _case_paths(prefix):
 
 def command_run(args):
     regs_path, src_path, dst_path = _case_paths(args.case)
-    cfg = read_config_file(regs_path)
+    cfg = read_config_file(regs_path, args.revision)
     memory = read_memory_file(src_path)
     rows = run_frame(cfg, memory, args.taps)
     text = format_memh(words_of(rows), "Output of model/dof_model.py")
@@ -508,7 +518,7 @@ def command_run(args):
 
 
 def command_fetch(args):
-    cfg = read_config_file(_case_paths(args.case)[0])
+    cfg = read_config_file(_case_paths(args.case)[0], args.revision)
     for read in tile_reads(cfg):
         print(f"step {read.step:5d} {read.kind:6s} row {read.row:5d} column {read.column:4d} "
               f"addr {read.address:#012x} id {read.arid} len {read.arlen}")
@@ -548,6 +558,8 @@ def command_full(args):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Concarneau-DOF reference model")
     parser.add_argument("--taps", type=int, default=4, choices=(2, 3, 4))
+    parser.add_argument("--revision", type=int, default=2, choices=sorted(REVISION_ID),
+                        help="1 ignores DITHER.MONO, as revision A does")
     sub = parser.add_subparsers(dest="command", required=True)
     run = sub.add_parser("run", help="compute the output of a case")
     run.add_argument("case", help="case path prefix, such as tests/cases/crop96")
