@@ -209,6 +209,9 @@ APB3, zero wait states: ``apb_pready`` is high whenever the APB side is out of r
 word addresses. Fields not listed read 0 and ignore writes. An access to an address not in the table completes
 with ``apb_pslverr`` set, reads 0 and changes nothing.
 
+The block has two revisions, which ``ID`` tells apart. Revision B adds the MONO bit of DITHER, and every other
+register is the same in both. Revision A does not implement that bit, so it reads 0 there and ignores writes.
+
 Configuration registers are staging registers. Software writes them in any order and then writes 1 to
 ``CTRL.COMMIT``. The commit copies the staging registers into a committed set on the APB side and sends that set
 to the core, where it becomes the pending configuration. A frame start copies the pending configuration into
@@ -227,9 +230,15 @@ with ``apb_pslverr`` and changes nothing.
      - Function
    * - 0x000
      - ID
-     - 31:0
-     - 0x444F4601
-     - Read-only identifier.
+     - 31:8
+     - 0x444F46
+     - Read-only part number.
+   * -
+     -
+     - 7:0
+     - 0x01, 0x02
+     - Read-only revision, 0x01 in revision A and 0x02 in revision B. ``ID`` reads 0x444F4601 in revision A
+       and 0x444F4602 in revision B.
    * - 0x004
      - CTRL
      - 0
@@ -349,7 +358,13 @@ with ``apb_pslverr`` and changes nothing.
      - DITHER
      - 0
      - 1
-     - Dither enable. When 0 every error term is zero and the output is the rounded sample.
+     - EN. Dither enable. When 0 every error term is zero and the output is the rounded sample.
+   * -
+     -
+     - 1
+     - 0
+     - MONO, revision B only, read-write. When 1 every chroma byte of the output is 0x80 (specification,
+       Output).
    * - 0x060
      - COEF_P0
      - 31:0
@@ -388,6 +403,9 @@ Where two requests meet on one resource the outcome is fixed as follows. Verific
        commit replaces the pending configuration as a whole.
    * - A staging write against a commit in flight
      - The write is accepted and changes only the staging register. The transfer carries the committed set.
+   * - A change of ``DITHER.EN`` or ``DITHER.MONO`` against a frame in flight
+     - Both bits are configuration fields and follow the rules above. The frame keeps the values of its start,
+       and new values take effect at the first frame start after the commit that carries them has completed.
    * - AXI read responses on ID 0 and ID 1
      - Any interleaving gives the same output.
    * - A tile-buffer write against a raster read of the same bank
