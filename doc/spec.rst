@@ -5,7 +5,8 @@ Concarneau-DOF is the decoder output formatter of an 8K video decoder SoC. It re
 stored in 64 x 4 tiles, crops them, upsamples chroma vertically to 4:2:2, dithers to 8 bits and writes YUYV raster
 lines. It is one flat block, ``dof``, in ASAP7 at 1.1 GHz, with 13 SRAM macros. Ports, registers and the rules
 that verification relies on are in the interface document. This document gives the function bit-exactly, the
-architecture that carries it and the derived sizes.
+architecture that carries it and the derived sizes. Revision B differs from revision A only in the monochrome
+output of the Output section.
 
 Function
 --------
@@ -52,10 +53,18 @@ source rows above the crop. With DITHER.EN low every ``e`` is zero, so ``q = min
 The upper clamp of ``e`` bounds the error that builds up where ``q`` saturates at 255. The lower one never acts,
 because ``s`` is at least -512.
 
+The chroma dither runs as above whatever the value of DITHER.MONO, and its errors pass from row to row and
+across row groups as usual. MONO acts only on the bytes that are written.
+
 Output
 ~~~~~~
 
 Output pixel ``(x, y)`` is the byte pair ``(qY, qC)`` at ``DST_BASE + y * DST_STRIDE + 2x``.
+
+In revision B, a frame started with DITHER.MONO set writes 0x80 in place of every ``qC``, Cb and Cr alike, which
+gives a grey picture of the frame's luma. Every ``qY`` is the one that the same frame gives with MONO clear and the
+rest of its configuration unchanged, with dither on or off, because the luma dither takes nothing from chroma. The
+chroma tiles are still read and filtered (Steps and tile fetch), but their content never reaches the output.
 
 Architecture
 ------------
