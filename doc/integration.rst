@@ -6,7 +6,8 @@ it on every side, and the outline has not changed since RTL freeze (commit fe086
 asynchronous clocks, ``clk`` (core_clk, 909 ps) and ``pclk`` (apb_clk, 10 ns), one supply pair VDD and VSS, and 13
 SRAM macros inside. Ports, registers and reset rules are given in the Concarneau-DOF interface. This page covers
 what you need to place the block in the SoC, time it, power it and test it. A second SoC takes a west-facing
-derivative with its own outline, pins and bumps (West-facing derivative).
+derivative with its own outline, pins and bumps (West-facing derivative). Revision B adds a monochrome output and
+is made from each layout by a metal-only change (Revision B).
 
 Pins
 ----
@@ -519,6 +520,57 @@ and three in the others, and the drop analysis feeds them at nine points along t
      - 273.770
 
 The drop budget and the caveats of the Power grid and bumps section apply as they stand.
+
+Revision B
+----------
+
+Revision B is the block's first functional change. It adds MONO, bit 1 of DITHER, which writes every chroma byte
+of the output as 0x80 and leaves the luma bytes as they are (Concarneau-DOF specification, Output). With MONO clear
+the block behaves as revision A in every cycle.
+
+Revision B is built from each of the three layouts of release 1.4, the base grade, the 1.2 GHz grade and the
+west-facing derivative, by a metal-only change. The change reconnects spare cells that the base layers already
+hold and re-ties the revision bits of ``ID``, so the outline, the pins, the LEF abstract, the bumps and the ports
+of the timing views are those of the layout it is made from. Your floorplan, routing, bump plan and port budgets
+therefore stay as they are. The GDS, DEF, netlist and parasitics of revision B are those that the metal-only ECO
+stage writes for each layout (Metal-only ECO, Procedure), and chip timing must use them. Each layout's revision B
+has a sign-off configuration of its own with revision A's limits, and its sign-off runs are S21 (base grade), S22
+(1.2 GHz grade) and S23 (west-facing derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - ``ID``
+     - 0x444F4601
+     - 0x444F4602
+   * - DITHER bit 1
+     - not implemented, reads 0 and ignores writes
+     - MONO, read-write, reset 0
+   * - Layout
+     - release 1.4
+     - release 1.4 after the metal-only change, base layers unchanged
+   * - Shift-mode hold exception on the configuration crossing
+     - 296 clock pins and 296 D pins
+     - 297 clock pins and 297 D pins
+
+Software must read ``ID`` before it relies on MONO, because revision A ignores the bit and writes a colour frame.
+MONO is staged and committed like every configuration field, and takes effect at the first frame start after its
+commit has completed (Concarneau-DOF interface, Ordering rules).
+
+With MONO set the block still fetches the chroma plane, tile for tile as in a colour frame, because skipping that
+fetch would need new base layers. C_BASE and C_STRIDE must therefore point at a readable region of a chroma
+plane's size and layout (Concarneau-DOF interface, AXI read master), whose content is ignored. A region of zeros
+will do, and so will the luma plane itself (``C_BASE = Y_BASE`` and ``C_STRIDE = Y_STRIDE``). An error response
+on those reads still sets ``ERROR.READ_ERR`` and the frame's done error, and the read traffic is that of a colour
+frame.
+
+The two flops that carry MONO across the clock domains are spare flops that keep their spare names, so the
+shift-mode SDC of revision B names them beside ``u_cfg_sync.committed`` and ``u_cfg_sync.cfg_pending`` in its
+hold exception. Take the exception from revision B's SDC if you merge it into the chip's shift mode. Those flops
+already stood in the scan chains, and each layout's chain order is that of revision A.
 
 Estimates and limits
 --------------------
