@@ -5,9 +5,9 @@ The plan was worked through by hand before the RTL was written, case by case: ar
 timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second
 reading of the plan against the requirements added four cases (rows R1 to R4), the base layers of release 1.2
 added row R5, the 1.2 GHz speed grade of release 1.3 rows G1 to G6, and the west-facing derivative of release 1.4
-rows W1 to W6. Each row gives the failing case,
-its severity, the fix that the specification now carries, and the bench run, assertion or flow check that covers
-it. Run names are the bench's (Verification).
+rows W1 to W6. Revision B has a section of its own. Each row gives the failing case, its severity, the fix that the
+specification now carries, and the bench run, assertion or flow check that covers it. Run names are the bench's
+(Verification).
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +215,62 @@ it. Run names are the bench's (Verification).
      - The derivative takes the base grade's netlist and runs no bench of its own; CI covers it through
        placement, its floorplan check and its early sign-off run (``make LAYOUT=west ci-west``).
      - Time of ``.ci/run`` at the release commit.
+
+Revision B
+----------
+
+Revision B adds DITHER.MONO to the three layouts of release 1.4 by a metal-only change. The review was held on its
+plan, and the plan was changed for each of the four findings below. The patch adds a twin beside each of the five
+registers on the path of the dither enable: the staging register and the committed set on the APB side, and the
+pending configuration, the active configuration and the dither unit's frame-start copy in the core. Each twin is
+made from a spare flop already on its twin's clock tree. The patch forces the chroma bytes to 0x80 on the D inputs
+of the four lanes' ``out_chroma`` registers (32 bits), after the chroma error resolve, whose error outputs do not
+change. S11, S12 and S17 are revision A's clean runs of the base grade, the 1.2 GHz grade and the derivative, and
+S21, S22 and S23 are revision B's sign-off runs of the same layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Forcing the chroma bytes after the lane registers would change the chroma half of every packer slot
+       register, 8 slots x 32 pixels x 8 bits or 2,048 register inputs. Each of 32 x1 spares would then drive 64
+       D pins.
+     - serious
+     - The force stands on the D inputs of the 32 ``out_chroma`` registers, after the chroma error resolve. The
+       setup slack of the paths into those registers is read in S11, S12 and S17 before the change is mapped.
+       Each path needs about 45 ps, the 20 ps margin of sign-off and some 20 to 25 ps for a spare and its wire.
+     - The ECO stage's report of changed registers and used spares on each layout, and sign-off setup at SS in
+       S21, S22 and S23.
+   * - B2
+     - With revision B as the product RTL, ``make`` would build a new layout instead of S11's, the ECO stage would
+       find no change against its base, a grade build would no longer give its release DEF, and the locked bench,
+       which expects ``ID`` 0x444F4601, would fail. This breaks both the ECO rule and the rebuild.
+     - serious
+     - Revision A's RTL, bench, constraints and scripts stay as released. Revision B is a set of patches in
+       ``eco/mono/``, applied to copies, with one sign-off configuration per layout. Each keeps revision A's
+       limits, starts its frozen table from the layout's 1.4 DEF and runs the function group on the patched
+       bench.
+     - The final DEF hashes of the three revision A builds in S21 to S23, and the lock item of each run.
+   * - B3
+     - The crossing scheme of the committed set and the shift-mode hold exception name ``u_cfg_sync.committed``
+       and ``cfg_pending``, and a used spare keeps its spare name. The committed and pending twins would then be
+       an unlisted crossing, and their hold path would be timed in shift mode.
+     - serious
+     - Revision B's sign-off configurations and shift-mode constraints name the twins in the same crossing scheme
+       and hold exception as the bit 0 registers that they stand beside, with the same reasons.
+     - Sign-off's crossings and exceptions items and shift hold at FF in S21 to S23.
+   * - B4
+     - Spare flops were chosen by distance, with the same penalty for another leaf as for another clock. An APB
+       twin could therefore land on a core-clock spare and be moved to ``pclk``, and its scan chain would cross
+       trees without a lockup latch. Against some 19 ps of tree offset, shift hold at FF is only +8.0 ps in the
+       base grade and +6.5 ps in the derivative.
+     - minor
+     - Twins are taken only from spares already on their twin's clock tree, listed for each layout before the
+       run.
+     - Shift hold at FF and the scan shift simulation of S21 to S23.
