@@ -552,9 +552,6 @@ has a sign-off configuration of its own with revision A's limits, and its sign-o
    * - Layout
      - release 1.4
      - release 1.4 after the metal-only change, base layers unchanged
-   * - Shift-mode hold exception on the configuration crossing
-     - 296 clock pins and 296 D pins
-     - 297 clock pins and 297 D pins
 
 Software must read ``ID`` before it relies on MONO, because revision A ignores the bit and writes a colour frame.
 MONO is staged and committed like every configuration field, and takes effect at the first frame start after its
