@@ -18,6 +18,8 @@ ANONYMOUS = re.compile(r"(^|\.)_\d+_|\$")
 EXPRESSIONS = {}
 
 
+SPARE_FLOP = re.compile(r"^spare_\d+_flop$")
+
 def log(message):
     print(f"eco: {message}", flush=True)
 
@@ -567,6 +569,15 @@ class Rectifier:
                 if not target["clock_registers"]:
                     raise SystemExit(f"eco: no base register is clocked like {target['new']}")
 
+                # Offer only spare flops on the same clock tree, so that no scan chain gains a crossing between
+                # trees without a lockup latch
+                target["tree"] = target["group"][0]
+                target["tree_spares"] = sorted(name for name in base.registers.values()
+                                               if SPARE_FLOP.match(name) and base.cell(name).kind == "flop"
+                                               and base.register_clock(name)[0] == target["tree"])
+                if not target["tree_spares"]:
+                    raise SystemExit(f"eco: no spare flop hangs on the clock tree of {target['tree']}")
+
     def solve(self, targets, reties):
         base, new = self.base, self.new
         folder = self.args.out
@@ -737,6 +748,8 @@ class Rectifier:
                 record["register"] = target["new"]
                 record["signal"] = self.register_signal(target["point"], registers) + "_n"
                 record["clock_registers"] = target["clock_registers"]
+                record["tree"] = target["tree"]
+                record["tree_spares"] = target["tree_spares"]
             elif target["kind"] == "out":
                 record["sink"] = ["port", target["port"]]
             else:

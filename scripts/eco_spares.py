@@ -10,7 +10,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_netlist import Library, Netlist, open_text, read_placement  # noqa: E402
+from eco_netlist import Library, Netlist, open_text, read_placement, register_name  # noqa: E402
 
 
 def log(message):
@@ -288,15 +288,25 @@ def assign(args):
     report = []
     renames = []
     flops = {}
+    listed = read_twins(args.twins) if args.twins else None
     for target in patch["targets"]:
         if target["kind"] != "new":
             continue
         readers = [known[signal] for signal in known]
         point = center if not readers else (sum(x for x, _ in readers) / len(readers),
                                             sum(y for _, y in readers) / len(readers))
-        choices = [spare for spare in flop_spares if spare["name"] not in taken]
+        register = target["point"][4:]
+        choices = [spare for spare in flop_spares
+                   if spare["name"] not in taken and spare["name"] in target["tree_spares"]]
+        if listed is not None:
+            if register not in listed:
+                raise SystemExit(f"eco: {args.twins} lists no spare flop for {register}")
+            choices = [spare for spare in choices if spare["name"] == listed[register]]
+            if not choices:
+                raise SystemExit(f"eco: {listed[register]}, listed for {register}, is taken or not a free spare "
+                                 f"flop on the clock tree of {target['tree']}")
         if not choices:
-            raise SystemExit("eco: no free spare flop is left")
+            raise SystemExit(f"eco: no free spare flop is left on the clock tree of {target['tree']}")
 
         # Prefer a flop already on a clock net of the right kind, which saves moving its clock pin
         clock_nets = {base.instances[name].pins.get("CLK") for name in target["clock_registers"]}
@@ -522,6 +532,61 @@ def repair(args):
         f"{len(nets)} nets newly over a slew or load limit")
 
 
+def read_twins(path):
+    """Spare flop of each new register, from a list written by the twins command"""
+    twins = {}
+    with open(path) as source:
+        for line in source:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "register":
+                continue
+            twins[fields[0]] = fields[2]
+    return twins
+
+
+def twins(args):
+    with open(args.patch) as source:
+        patch = json.load(source)
+    places = read_placement(args.def_file)
+    spares = {spare["name"]: spare for spare in read_spares(args.spares) if spare["kind"] == "flop"}
+    wanted = {}
+    with open(args.pairs) as source:
+        for line in source:
+            if line.strip() and not line.startswith("#"):
+                register, twin = line.split()
+                wanted[register] = twin
+
+    # Take for each new register the free spare flop on its clock tree nearest its bit-0 twin
+    rows = []
+    taken = set()
+    targets = [target for target in patch["targets"] if target["kind"] == "new"]
+    for target in targets:
+        register = target["point"][4:]
+        if register not in wanted:
+            raise SystemExit(f"eco: {args.pairs} names no twin of the new register {register}")
+        twin = wanted.pop(register)
+        place = next((places[name] for name in places if register_name(name) == twin), None)
+        if place is None or place[1] is None:
+            raise SystemExit(f"eco: the twin {twin} of {register} is not placed in {args.def_file}")
+        choices = [spares[name] for name in target["tree_spares"] if name in spares and name not in taken]
+        if not choices:
+            raise SystemExit(f"eco: no free spare flop is left on the clock tree of {target['tree']}")
+        flop = min(choices, key=lambda spare: distance((spare["x"], spare["y"]), place[1:]))
+        taken.add(flop["name"])
+        rows.append([register, twin, flop["name"], target["tree"], flop["detail"],
+                     f"{distance((flop['x'], flop['y']), place[1:]):.1f}"])
+        log(f"{register}: {flop['name']} on {target['tree']} ({flop['detail']}), "
+            f"{rows[-1][-1]} um from {twin}")
+    if wanted:
+        raise SystemExit(f"eco: {args.pairs} names registers that the patch does not add: {', '.join(wanted)}")
+    with open(args.out, "w") as out:
+        out.write(f"# Spare flops of the new registers, written by eco_spares.py twins from {args.def_file}\n")
+        out.write("register\ttwin\tspare\ttree\tclock_net\tdistance_um\n")
+        out.write("".join("\t".join(row) + "\n" for row in rows))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Find free spare cells, or lay a mapped patch onto them")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -541,9 +606,16 @@ def main():
     placer.add_argument("--prefix", default="eco")
     placer.add_argument("--clock-penalty", type=float, default=20.0,
                         help="um that a spare flop on another clock counts as farther")
+    placer.add_argument("--twins", help="the spare flop of each new register, as the twins command lists it")
     placer.add_argument("--renames", required=True)
     placer.add_argument("--report", required=True)
     placer.add_argument("--out", required=True)
+    lister = commands.add_parser("twins")
+    lister.add_argument("--def", dest="def_file", required=True)
+    lister.add_argument("--spares", required=True)
+    lister.add_argument("--patch", required=True, help="patch.json of the difference")
+    lister.add_argument("--pairs", required=True, help="each new register and the base register it stands beside")
+    lister.add_argument("--out", required=True)
     mender = commands.add_parser("repair")
     mender.add_argument("--def", dest="def_file", required=True)
     mender.add_argument("--liberty", nargs="+", required=True)
@@ -561,6 +633,8 @@ def main():
         find(args)
     elif args.command == "assign":
         assign(args)
+    elif args.command == "twins":
+        twins(args)
     else:
         repair(args)
 
