@@ -10,6 +10,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the design JSON of an ECO from the design's own")
     parser.add_argument("design", help="the design's JSON")
     parser.add_argument("sources", nargs="+", help="the ECO's sources, in the order of the design's files")
+    parser.add_argument("--bench", help="folder of the ECO's patched copy of the bench")
+    parser.add_argument("--runs", help="file of the ECO's added bench runs, one line of plusargs each")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -29,6 +31,24 @@ def main():
         files[index] = replacement
     if not changed:
         raise SystemExit("eco: no source differs from the design's")
+
+    # Take the bench from the patched copy, and add the ECO's runs after the design's own
+    bench = design["bench"]
+    if args.bench:
+        folders = {os.path.dirname(path) for path in bench["files"]} | set(bench.get("inc", []))
+        if len(folders) != 1:
+            raise SystemExit(f"eco: the bench of {args.design} is not in one folder: {sorted(folders)}")
+        folder = folders.pop()
+        bench["files"] = [os.path.join(args.bench, os.path.relpath(path, folder)) for path in bench["files"]]
+        bench["inc"] = [args.bench for _ in bench.get("inc", [])]
+        changed.append(f"the bench in {args.bench}")
+    if args.runs:
+        with open(args.runs) as source:
+            runs = [line.strip() for line in source if line.strip() and not line.startswith("#")]
+        if not runs:
+            raise SystemExit(f"eco: {args.runs} holds no run")
+        bench["plusargs"] += runs
+        changed.append(f"{len(runs)} added runs")
 
     with open(args.out, "w") as out:
         json.dump(design, out, indent=2)
