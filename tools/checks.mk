@@ -1,6 +1,6 @@
 # Project checks of the Concarneau-DOF build
 
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks
 LAYOUT_DIR ?= $(BUILD)/pnr
 PLACED_DEF ?= $(LAYOUT_DIR)/placed.def
 KIT_DIR := $(FLOW_HOME)/platforms/asap7

@@ -33,13 +33,26 @@ metal-eco-synth: $(METAL_NETLIST)
 
 metal-eco-diff: $(METAL_DIR)/diff/patch.json
 
-# Sources and design description of the change
-$(METAL_DIR)/design.json: $(METAL_PATCH) $(METAL_PATCHED) $(GRADE_DESIGN) scripts/eco_design.py
+# Bench and constraint changes of the ECO, if it has any. The constraints may name spare cells, which differ from
+# layout to layout, so each layout has its own patch of them.
+METAL_TAG = $(if $(filter west,$(LAYOUT)),west,$(GRADE))
+METAL_BENCH_PATCH = $(wildcard eco/$(ECO)/bench.patch)
+METAL_BENCH_RUNS = $(wildcard eco/$(ECO)/bench_runs.txt)
+METAL_SDC_PATCH = $(wildcard eco/$(ECO)/constraints_$(METAL_TAG).patch)
+METAL_SHIFT_SDC = $(METAL_DIR)/constraints/dof_shift.sdc
+
+# Sources, bench, constraints and design description of the change
+$(METAL_DIR)/design.json: $(METAL_PATCH) $(METAL_PATCHED) $(GRADE_DESIGN) scripts/eco_design.py $(wildcard tb/*) \
+  $(FUNC_SDC) $(SHIFT_SDC) $(METAL_BENCH_PATCH) $(METAL_BENCH_RUNS) $(METAL_SDC_PATCH)
 	@[ -n "$(METAL_PATCHED)" ] || { echo "eco: eco/$(ECO)/rtl.patch is missing or changes no file"; exit 1; }
-	rm -rf $(METAL_DIR)/rtl && mkdir -p $(METAL_DIR)
+	rm -rf $(METAL_DIR)/rtl $(METAL_DIR)/tb $(METAL_DIR)/constraints && mkdir -p $(METAL_DIR)
 	cp --parents $(METAL_PATCHED) $(METAL_DIR)/
 	patch -s -d $(METAL_DIR) -p1 --no-backup-if-mismatch < $(METAL_PATCH)
-	python3 scripts/eco_design.py $(GRADE_DESIGN) $(METAL_SOURCES) --out $@
+	cp -r tb constraints $(METAL_DIR)/
+	$(if $(METAL_BENCH_PATCH),patch -s -d $(METAL_DIR) -p1 --no-backup-if-mismatch < $(METAL_BENCH_PATCH))
+	$(if $(METAL_SDC_PATCH),patch -s -d $(METAL_DIR) -p1 --no-backup-if-mismatch < $(METAL_SDC_PATCH))
+	python3 scripts/eco_design.py $(GRADE_DESIGN) $(METAL_SOURCES) $(if $(METAL_BENCH_PATCH),--bench $(METAL_DIR)/tb) \
+	  $(if $(METAL_BENCH_RUNS),--runs $(METAL_BENCH_RUNS)) --out $@
 
 # Synthesis of the changed RTL by the design's own script
 $(METAL_NETLIST): SYNTH_DIR = $(METAL_DIR)/synth
@@ -75,11 +88,27 @@ $(METAL_DIR)/map/mapped.v: $(METAL_DIR)/diff/patch.json $(METAL_DIR)/spares/spar
 	  opt_clean -purge; stat; write_verilog -noattr $@"
 	grep 'ABC RESULTS: .* cells' $(METAL_DIR)/map/yosys.log
 
+# Spare flops of the new registers. An ECO that pairs each new register with a base register (eco/NAME/twins.txt)
+# takes for it the spare flop on the same clock tree nearest that register. The list is written here, read and
+# committed as eco/NAME/twins_LAYOUT.tsv before the stage runs, and the stage takes exactly the committed list.
+METAL_PAIRS = $(wildcard eco/$(ECO)/twins.txt)
+METAL_TWINS = eco/$(ECO)/twins_$(METAL_TAG).tsv
+.PHONY: metal-eco-twins
+metal-eco-twins: $(METAL_DIR)/diff/patch.json $(METAL_DIR)/spares/spares.tsv
+	@[ -n "$(METAL_PAIRS)" ] || { echo "metal-eco-twins: eco/$(ECO)/twins.txt pairs no register"; exit 1; }
+	python3 scripts/eco_spares.py twins --def $(METAL_BASE_DEF) --spares $(METAL_DIR)/spares/spares.tsv \
+	  --patch $(METAL_DIR)/diff/patch.json --pairs $(METAL_PAIRS) --out $(METAL_DIR)/twins.tsv
+	@if [ -f $(METAL_TWINS) ]; then \
+	  cmp -s $(METAL_DIR)/twins.tsv $(METAL_TWINS) && echo "metal-eco-twins: equal to $(METAL_TWINS)" || \
+	  { echo "metal-eco-twins: differs from $(METAL_TWINS)"; diff $(METAL_TWINS) $(METAL_DIR)/twins.tsv; exit 1; }; \
+	else echo "metal-eco-twins: read $(METAL_DIR)/twins.tsv and commit it as $(METAL_TWINS)"; fi
+
 # Each mapped cell on the nearest free spare of its kind
-$(METAL_DIR)/edits/round1.txt: $(METAL_DIR)/map/mapped.v
+$(METAL_DIR)/edits/round1.txt: $(METAL_DIR)/map/mapped.v $(if $(METAL_PAIRS),$(METAL_TWINS))
 	rm -rf $(METAL_DIR)/edits && mkdir -p $(METAL_DIR)/edits
 	python3 scripts/eco_spares.py assign --netlist $(METAL_BASE_NETLIST) --def $(METAL_BASE_DEF) --liberty $(LIBERTY) \
 	  --spares $(METAL_DIR)/spares/spares.tsv --patch $(METAL_DIR)/diff/patch.json --mapped $< --prefix eco_$(ECO) \
+	  $(if $(METAL_PAIRS),--twins $(METAL_TWINS)) \
 	  --renames $(METAL_DIR)/edits/renames.txt --report $(METAL_DIR)/edits/spares_used.txt --out $@
 
 # Layout sessions on the router, in a flow variant of the ECO's own
@@ -88,11 +117,11 @@ METAL_RESULTS = $(METAL_FLOW_WORK)/results/asap7/dof/$(METAL_FLOW_VARIANT)
 METAL_LAYOUT = $(abspath $(METAL_DIR)/layout)
 METAL_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(METAL_FLOW_WORK) FLOW_VARIANT=$(METAL_FLOW_VARIANT) OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" DOF_BUILD=$(abspath $(METAL_DIR)/pnr)
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" DOF_BUILD=$(abspath $(METAL_DIR)/pnr) DOF_SHIFT_SDC=$(abspath $(METAL_SHIFT_SDC))
 METAL_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_base.tcl flow/metal_eco_timing.tcl flow/util.tcl flow/flavours.tsv
 
 # Timing of the released layout, from its own extraction
-$(METAL_LAYOUT)/before.tsv: $(wildcard $(METAL_BASE)) $(METAL_SCRIPTS) | metal-eco-base
+$(METAL_LAYOUT)/before.tsv: $(wildcard $(METAL_BASE)) $(METAL_SCRIPTS) $(METAL_DIR)/design.json | metal-eco-base
 	rm -rf $(METAL_FLOW_WORK) $(METAL_LAYOUT) && mkdir -p $(METAL_RESULTS) $(METAL_LAYOUT)
 	cp $(METAL_BASE_ODB) $(METAL_RESULTS)/6_0_base.odb
 	cp $(METAL_BASE_SDC) $(METAL_RESULTS)/6_0_base.sdc
@@ -109,7 +138,7 @@ ENDPOINTS ?=
 METAL_SLACK_WORK = $(abspath $(METAL_DIR)/slack)
 .PHONY: metal-eco-slack
 metal-eco-slack: METAL_FLOW_WORK = $(METAL_SLACK_WORK)/flow
-metal-eco-slack: | metal-eco-base
+metal-eco-slack: $(METAL_DIR)/design.json | metal-eco-base
 	@[ -n "$(ENDPOINTS)" ] || { echo "metal-eco-slack: ENDPOINTS names no pin pattern"; exit 1; }
 	rm -rf $(METAL_SLACK_WORK) && mkdir -p $(METAL_RESULTS) $(METAL_SLACK_WORK)
 	cp $(METAL_BASE_ODB) $(METAL_RESULTS)/6_0_base.odb
@@ -184,7 +213,7 @@ metal-eco-check-broken: $(METAL_NETLIST) | metal-eco-base
 # returns: the list must hold them all, and a list or a limit report cut short must stop the session
 METAL_TEST_WORK = $(abspath $(METAL_DIR)/violations_test)
 metal-eco-violations-broken: METAL_FLOW_WORK = $(METAL_TEST_WORK)/flow
-metal-eco-violations-broken: | metal-eco-base
+metal-eco-violations-broken: $(METAL_DIR)/design.json | metal-eco-base
 	rm -rf $(METAL_TEST_WORK) && mkdir -p $(METAL_RESULTS) $(METAL_TEST_WORK)/lists
 	cp $(METAL_BASE_ODB) $(METAL_RESULTS)/6_0_base.odb
 	cp $(METAL_BASE_SDC) $(METAL_RESULTS)/6_0_base.sdc
