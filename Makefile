@@ -48,6 +48,15 @@ export DOF_CORE_PERIOD_PS := $(shell python3 scripts/grade.py period $(GRADE_FIL
 ifeq ($(DOF_CORE_PERIOD_PS),)
   $(error no core period for grade $(GRADE) in $(CONFIG))
 endif
+# A metal-only ECO named on make's command line (ECO=NAME) is signed off in place of the layout it changes, by the
+# layout's configuration of that ECO, with the own checks in the ECO's folder
+ifneq ($(filter command line environment,$(origin ECO)),)
+  ECO_SIGNOFF := 1
+  CONFIG := $(basename $(CONFIG))_$(ECO).toml
+  CONFIG_NAME := $(basename $(notdir $(CONFIG)))
+  CHECKS_DIR := $(BUILD)/eco/$(ECO)/checks
+endif
+
 # The folder of this grade's whole sign-off run
 SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG_NAME)
 
@@ -248,15 +257,31 @@ early: $(PLACED_DEF) check-bumps
 early-synth: $(NETLIST)
 	signoff run $(CONFIG) -j $(THREADS) --early $(NETLIST)
 
-bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+# With ECO=NAME, the ECO's patched bench on its patched RTL
+bench: $(if $(ECO_SIGNOFF),$(METAL_DIR)/design.json)
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff-bench$(if $(ECO_SIGNOFF),-$(ECO))
 
 # Sign-off of the final layout: the project's own checks, the whole sign-off run, the IR map from its drop
 # analysis, then one table. Extra options for the run (--record, --release) go in SIGNOFF_FLAGS.
 SIGNOFF_FLAGS ?=
+ifdef ECO_SIGNOFF
+FINAL_DEF := $(METAL_DIR)/dof.def
+FINAL_NETLIST := $(METAL_DIR)/dof.v
+FINAL_SPEF := $(METAL_DIR)/dof.spef
+SIGNOFF_LAYOUT := eco-layout
+POWER_CHECK := POWER_STAGE=eco-$(ECO) POWER_NETLIST=$(FINAL_NETLIST) POWER_SPEF=$(FINAL_SPEF)
+POWER_RESULTS := $(BUILD)/power/eco-$(ECO)/results
+SIGNOFF_LOG := $(BUILD)/signoff-$(ECO).log
+else
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_NETLIST := $(FLOW_ECO)/6_final.v
 FINAL_SPEF := $(FLOW_ECO)/6_final.spef
+SIGNOFF_LAYOUT := $(ECO_DONE)
+POWER_CHECK := POWER_STAGE=final
+POWER_RESULTS := $(BUILD)/power/final/results
+SIGNOFF_LOG := $(BUILD)/signoff.log
+endif
 OWN_RESULTS := $(CHECKS_DIR)/results
 OWN_CHECK = python3 scripts/own_checks.py --results $(OWN_RESULTS)
 
@@ -264,13 +289,26 @@ OWN_CHECK = python3 scripts/own_checks.py --results $(OWN_RESULTS)
 # running it
 SUBMAKE = $(MAKE) --no-print-directory
 
-signoff: $(NETLIST) $(ECO_DONE) check-bumps
+# The layout that an ECO changes must be the released one, byte for byte, before the ECO is made on it
+ECO_BASE_DEFS = eco/$(ECO)/base_defs.tsv
+.PHONY: eco-base eco-layout
+eco-base: $(ECO_DONE)
+	@expected=$$(awk -v tag=$(METAL_TAG) '$$1 == tag {print $$2}' $(ECO_BASE_DEFS)); \
+	  [ -n "$$expected" ] || { echo "eco-base: $(ECO_BASE_DEFS) gives no DEF for $(METAL_TAG)"; exit 1; }; \
+	  actual=$$(sha256sum $(LAYOUT_DIR)/final.def | cut -d' ' -f1); \
+	  if [ "$$actual" = "$$expected" ]; then echo "eco-base: $(LAYOUT_DIR)/final.def is the released DEF ($$actual)"; \
+	  else echo "eco-base: FAIL, $(LAYOUT_DIR)/final.def has sha256 $$actual, the release has $$expected"; exit 1; fi
+
+eco-layout: eco-base
+	$(SUBMAKE) metal-eco
+
+signoff: $(NETLIST) $(SIGNOFF_LAYOUT) check-bumps
 	rm -rf $(OWN_RESULTS)
 	status=0; \
 	TIMEFORMAT="own checks %0R s"; time $(SUBMAKE) own-checks || status=1; \
 	TIMEFORMAT="sign-off run %0R s"; time signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
-	  > $(BUILD)/signoff.log 2>&1 || status=1; \
-	tail -45 $(BUILD)/signoff.log; \
+	  > $(SIGNOFF_LOG) 2>&1 || status=1; \
+	tail -45 $(SIGNOFF_LOG); \
 	$(SUBMAKE) ir-map || status=1; \
 	$(OWN_CHECK) record ir_map $(CHECKS_DIR)/ir_map.log || status=1; \
 	$(OWN_CHECK) table || status=1; \
@@ -278,7 +316,7 @@ signoff: $(NETLIST) $(ECO_DONE) check-bumps
 
 # Own checks on the final layout, each recorded even when another fails
 .PHONY: own-checks
-own-checks: $(ECO_DONE)
+own-checks: $(SIGNOFF_LAYOUT)
 	@mkdir -p $(CHECKS_DIR)
 	-$(MAKE) --no-print-directory check-vt VT_DESIGN=$(FINAL_DEF)
 	-$(OWN_CHECK) record slvt_share $(CHECKS_DIR)/check_vt.log
@@ -291,8 +329,8 @@ own-checks: $(ECO_DONE)
 	-$(MAKE) --no-print-directory clock-tree CLOCK_DEF=$(FINAL_DEF) SPEF_SS=$(FINAL_SPEF) SPEF_FF=$(FINAL_SPEF)
 	-$(OWN_CHECK) record clock_tree_ss $(CHECKS_DIR)/clock_tree_func_SS.log
 	-$(OWN_CHECK) record clock_tree_ff $(CHECKS_DIR)/clock_tree_func_FF.log
-	-$(MAKE) --no-print-directory power-ratio POWER_STAGE=final
-	-cp $(foreach check,idle 4k60 leakage,$(BUILD)/power/final/results/power_$(check).tsv) $(OWN_RESULTS)/
+	-$(MAKE) --no-print-directory power-ratio $(POWER_CHECK)
+	-cp $(foreach check,idle 4k60 leakage,$(POWER_RESULTS)/power_$(check).tsv) $(OWN_RESULTS)/
 	-python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(LAYOUT_DIR)/def/5_pins.def --layout flow/layout_$(LAYOUT).mk \
 	  2>&1 | tee $(CHECKS_DIR)/floorplan.log
 	-$(OWN_CHECK) record floorplan $(CHECKS_DIR)/floorplan.log
