@@ -42,6 +42,7 @@ proc dof_scan_order_by_tree {} {
     }
   }
 
+  set core_port [dof_clock_port]
   set ordered [dict create]
   dict for {chain members} $placed {
     # Mean placement position of the chain's flops under each net of the tree
@@ -65,7 +66,7 @@ proc dof_scan_order_by_tree {} {
     # last the flop's own position under its leaf
     set keyed {}
     foreach flop $members {
-      set key [list [expr {$::dof_clock($flop) eq "clk" ? 1 : 0}]]
+      set key [list [expr {$::dof_clock($flop) eq $core_port ? 1 : 0}]]
       foreach net $clock_path($flop) {
         set id [$net getId]
         lappend key [expr {double($sum($id)) / $count($id)}] $id
@@ -81,9 +82,9 @@ proc dof_scan_order_by_tree {} {
     # Start the chain on a core flop. The scan inputs are timed against core_clk in functional mode, so an APB
     # flop behind one is bounded by the crossing's one-period limit after the port's own budget, and the shift hold
     # buffers that its later clock needs then break that limit at 833 ps.
-    if {$::dof_clock([lindex $order 0]) ne "clk"} {
+    if {$::dof_clock([lindex $order 0]) ne $core_port} {
       foreach flop $order {
-        if {$::dof_clock($flop) eq "clk"} {
+        if {$::dof_clock($flop) eq $core_port} {
           set order [linsert [lsearch -all -inline -not -exact $order $flop] 0 $flop]
           break
         }

@@ -13,6 +13,7 @@ set chains $::env(DOF_SCAN_CHAINS)
 # Collect the scan flops with their clock port and location
 set core [$block getCoreArea]
 set strip [expr {([$core yMax] - [$core yMin]) / (2.0 * $chains)}]
+set core_port [dof_clock_port]
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set band [expr {int(($y - [$core yMin]) / $strip)}]
   set key [expr {$band % 2 ? -$x : $x}]
-  lappend flops [list $inst [expr {$root eq "clk" ? 1 : 0}] $band $key]
+  lappend flops [list $inst [expr {$root eq $core_port ? 1 : 0}] $band $key]
 }
 set total [llength $flops]
 if {$total < $chains} {
