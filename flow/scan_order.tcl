@@ -90,7 +90,7 @@ proc dof_scan_order_by_tree {} {
         }
       }
     }
-    dict set ordered $chain [dof_keep_sync_inside_runs [dof_keep_sync_from_end $order]]
+    dict set ordered $chain [dof_keep_sync_stages $order]
   }
 
   set length_before [dof_scan_length $placed]

@@ -58,7 +58,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr start $length
 
   # Move a synchronizer's first stage away from the end of the chain and of its clock's run
-  set members [dof_keep_sync_inside_runs [dof_keep_sync_from_end $members]]
+  set members [dof_keep_sync_stages $members]
   set chain_members($chain) $members
 }
 

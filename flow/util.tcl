@@ -380,25 +380,24 @@ proc dof_first_stage {flop} {
   return 0
 }
 
-# Swap the last flop of a chain with the nearest earlier one when it is a synchronizer's first stage
-proc dof_keep_sync_from_end {members} {
+# Keep a synchronizer's first stage off the end of a chain and off the end of its clock's run, before a lockup
+# latch, so that its output feeds only flops of its own clock. The end of the chain is mended first, because that
+# swap can leave a first stage at the end of a run.
+proc dof_keep_sync_stages {members} {
+  # Swap a first stage at the end with the nearest earlier flop that is no first stage
   set last [expr {[llength $members] - 1}]
-  if {![dof_first_stage [lindex $members $last]]} {
-    return $members
-  }
-  for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-    if {![dof_first_stage [lindex $members $i]]} {
-      set moved [lindex $members $i]
-      set members [lreplace $members $i $i [lindex $members $last]]
-      return [lreplace $members $last $last $moved]
+  if {[dof_first_stage [lindex $members $last]]} {
+    for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+      if {![dof_first_stage [lindex $members $i]]} {
+        set moved [lindex $members $i]
+        set members [lreplace $members $i $i [lindex $members $last]]
+        set members [lreplace $members $last $last $moved]
+        break
+      }
     }
   }
-  return $members
-}
 
-# Swap a synchronizer's first stage that ends its clock's run in a chain, before a lockup latch, with the nearest
-# earlier flop of its clock that is no first stage, so that its output feeds only flops of its own clock
-proc dof_keep_sync_inside_runs {members} {
+  # Swap a first stage that ends its clock's run with the nearest earlier flop of its clock that is no first stage
   set count [llength $members]
   for {set i 0} {$i < $count - 1} {incr i} {
     set flop [lindex $members $i]
