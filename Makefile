@@ -283,7 +283,7 @@ POWER_RESULTS := $(BUILD)/power/final/results
 SIGNOFF_LOG := $(BUILD)/signoff.log
 endif
 OWN_RESULTS := $(CHECKS_DIR)/results
-OWN_CHECK = python3 scripts/own_checks.py --results $(OWN_RESULTS)
+OWN_CHECK = python3 scripts/own_checks.py --results $(OWN_RESULTS) --layout $(LAYOUT)
 
 # The recursive make below is named through this variable, so that make -n prints the sign-off recipe instead of
 # running it

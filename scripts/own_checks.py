@@ -45,16 +45,22 @@ FIGURE_LINES = {
 FIXED_LIMITS = {
     "four_state": "no control output unknown after reset",
     "scan_shift": "16 chains shift clean",
-    "clock_tree_ss": "insertion <= 350 ps, skew <= 80 ps, mean within 20 ps of the base grade",
-    "clock_tree_ff": "insertion <= 350 ps, skew <= 80 ps, mean within 20 ps of the base grade",
     "floorplan": "no fault",
 }
 
+# Clock tree limits by layout. The west-facing layout has no mean-arrival target, because its SoC balances its
+# router's clock to this layout.
+CLOCK_TREE_LIMITS = {
+    "landscape": "insertion <= 350 ps, skew <= 80 ps, mean within 20 ps of the base grade",
+    "west": "insertion <= 350 ps, skew <= 80 ps, no mean-arrival target",
+}
 
-def record(name, log_path, results):
+
+def record(name, log_path, results, layout):
     """Write results/NAME.tsv from the verdict line of a log; a missing log or line is a failure."""
     rule = CHECKS[name]
-    figure, limit, verdict = "no result", FIXED_LIMITS.get(name, "-"), "FAIL"
+    limit = CLOCK_TREE_LIMITS[layout] if name.startswith("clock_tree") else FIXED_LIMITS.get(name, "-")
+    figure, verdict = "no result", "FAIL"
     try:
         lines = Path(log_path).read_text(errors="replace").splitlines()
     except OSError as error:
@@ -77,8 +83,6 @@ def record(name, log_path, results):
         if parts:
             figure = ", ".join(parts[index] for index in sorted(parts))
         limit = fields.get("limit") or limit
-        if "no mean-arrival target" in figure:
-            limit = limit.replace(", mean within 20 ps of the base grade", ", no mean-arrival target")
     elif lines:
         figure = f"no verdict line in {log_path}"
         stops = [line.strip() for line in lines if re.match(r"^\w+: FAIL, ", line.strip())]
@@ -130,6 +134,8 @@ def table(results, pending):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--results", default="build/checks/results", help="folder of the result files")
+    parser.add_argument("--layout", choices=sorted(CLOCK_TREE_LIMITS), default="landscape",
+                        help="layout whose limits apply (default: landscape)")
     commands = parser.add_subparsers(dest="command", required=True)
     one = commands.add_parser("record", help="record one check from its log")
     one.add_argument("name", choices=[name for name, rule in CHECKS.items() if rule is not None])
@@ -139,7 +145,7 @@ def main():
     args = parser.parse_args()
     results = Path(args.results)
     if args.command == "record":
-        return 0 if record(args.name, args.log, results) else 1
+        return 0 if record(args.name, args.log, results, args.layout) else 1
     return 0 if table(results, Path(args.pending)) else 1
 
 
