@@ -162,10 +162,14 @@ check-bumps: $(FLOORPLAN_DEF)
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --start $(LAYOUT_DIR)/def/5_pins.def --layout flow/layout_$(LAYOUT).mk
 
-# The same check on a copy of the placed design with one read pin moved to a quarter of the die height, off its
-# edge in the landscape layout and into the wrong half of the west edge in the west-facing one, which must fail
+# The same check on two broken copies of the placed design, each of which must fail. In the first, one read pin
+# is moved to a quarter of the die height, off its edge in the landscape layout and into the wrong half of the west
+# edge in the west-facing one. In the second, the flop before a lockup latch takes its data straight from an input
+# port, which makes it a synchronizer's first stage at the end of its clock's run.
 FLOORPLAN_BROKEN_DIR := $(CHECKS_DIR)/floorplan_broken
 FLOORPLAN_BROKEN_PIN ?= rd_araddr[12]
+FLOORPLAN_BROKEN_LATCH ?= scan_lockup_0_0
+FLOORPLAN_BROKEN_PORT ?= rd_rdata[0]
 .PHONY: floorplan-broken
 floorplan-broken: $(PLACED_DEF)
 	@mkdir -p $(FLOORPLAN_BROKEN_DIR)
@@ -179,6 +183,15 @@ floorplan-broken: $(PLACED_DEF)
 	  if [ $$status -eq 1 ] && grep -qF 'FAIL pin $(FLOORPLAN_BROKEN_PIN) ' $(FLOORPLAN_BROKEN_DIR)/check_floorplan.log; then \
 	    echo "floorplan-broken: PASS, the check failed on $(FLOORPLAN_BROKEN_PIN) moved to a quarter of the die height"; \
 	  else echo "floorplan-broken: FAIL, the check did not fail on the moved pin"; exit 1; fi
+	python3 tests/flow/port_fed_sync.py $(PLACED_DEF) $(FLOORPLAN_BROKEN_DIR)/port_fed_sync.def \
+	  --latch $(FLOORPLAN_BROKEN_LATCH) --port '$(FLOORPLAN_BROKEN_PORT)'
+	python3 scripts/check_floorplan.py $(FLOORPLAN_BROKEN_DIR)/port_fed_sync.def --start $(LAYOUT_DIR)/def/5_pins.def \
+	  --layout flow/layout_$(LAYOUT).mk > $(FLOORPLAN_BROKEN_DIR)/check_port_fed_sync.log; status=$$?; \
+	  grep 'FAIL' $(FLOORPLAN_BROKEN_DIR)/check_port_fed_sync.log; \
+	  if [ $$status -eq 1 ] && grep -q 'FAIL chain [0-9]* passes from the synchronizer first stage .* to the lockup latch $(FLOORPLAN_BROKEN_LATCH)$$' \
+	    $(FLOORPLAN_BROKEN_DIR)/check_port_fed_sync.log; then \
+	    echo "floorplan-broken: PASS, the check failed on the port-fed flop before $(FLOORPLAN_BROKEN_LATCH)"; \
+	  else echo "floorplan-broken: FAIL, the check did not fail on the port-fed flop before $(FLOORPLAN_BROKEN_LATCH)"; exit 1; fi
 
 # Abstracts of the two grades, which the SoC takes in the same place. Each LEF comes from its own grade's
 # handoff and is not made here. It holds every M8 and M9 strap of VDD and VSS as pin shapes, so no DEF is read.

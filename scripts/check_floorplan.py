@@ -425,6 +425,19 @@ def check_scan(design, masters):
         fault("no scan flops in the design")
         return
     roots = {n: clock_root(n) for n in flops}
+
+    def first_stage(flop):
+        """A synchronizer's first stage by the flow's rule: by its name, or by data straight from an input port or
+        from a flop of another clock."""
+        if SYNC_FIRST_STAGE.search(flop):
+            return True
+        source = driver.get(pin_owner.get((flop, "D")))
+        if source is None:
+            return False
+        if source[0] == "PIN":
+            return True
+        return source[0] in roots and roots[source[0]] != roots[flop]
+
     def reach(net):
         """Scan inputs, latches and scan outputs that a net reaches through buffers."""
         found = []
@@ -483,7 +496,7 @@ def check_scan(design, masters):
             if kind == "latch":
                 latches += 1
                 crossed = True
-                if previous is not None and SYNC_FIRST_STAGE.search(previous):
+                if previous is not None and first_stage(previous):
                     fault("chain %d passes from the synchronizer first stage %s to the lockup latch %s"
                           % (chain, previous, owner))
                 net = pin_owner.get((owner, "Q"))
@@ -501,16 +514,8 @@ def check_scan(design, masters):
             continue
         if not ended:
             fault("chain %d does not reach %s" % (chain, port_out))
-        last = members[-1]
-        d_source = driver.get(pin_owner.get((last, "D")))
-        first_stage = SYNC_FIRST_STAGE.search(last) is not None
-        if d_source is not None:
-            if d_source[0] == "PIN":
-                first_stage = True
-            elif d_source[0] in roots and roots[d_source[0]] != roots[last]:
-                first_stage = True
-        if first_stage:
-            fault("chain %d ends on the synchronizer first stage %s" % (chain, last))
+        if first_stage(members[-1]):
+            fault("chain %d ends on the synchronizer first stage %s" % (chain, members[-1]))
         lengths.append(len(members))
     missing = len(flops - seen)
     print("  %d scan flops, chain lengths %s, %d lockup latches" % (len(flops), lengths, latches))
