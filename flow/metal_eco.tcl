@@ -125,6 +125,9 @@ foreach line [split [read $source] \n] {
       set cell [find_inst $first]
       move_iterm [find_iterm $cell A] $net
       move_iterm [find_iterm $cell Y] [patch_net $third]
+      if {[$net getSigType] eq "CLOCK"} {
+        [$block findNet $third] setSigType CLOCK
+      }
       foreach pin [lrange $line 4 end] {
         regexp {^(.*)/([^/]+)$} $pin -> name terminal
         move_iterm [find_iterm [find_inst $name] $terminal] [patch_net $third]
@@ -239,3 +242,5 @@ write_spef $::env(RESULTS_DIR)/metal_eco.spef
 dof_eco_parasitics $::env(RESULTS_DIR)/metal_eco.spef
 dof_eco_timing $::env(DOF_ECO_LABEL) $::env(DOF_ECO_TIMING)
 dof_eco_violations $::env(DOF_ECO_VIOLATIONS)
+dof_eco_late_clock_candidates $::env(DOF_ECO_LATE_CLOCK) $::env(DOF_ECO_SETUP_MARGIN)
+dof_eco_hold_branches $::env(DOF_ECO_HOLD_BRANCHES) $::env(DOF_ECO_SETUP_MARGIN) 200

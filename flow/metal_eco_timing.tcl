@@ -157,3 +157,113 @@ proc dof_eco_violations {path {slack_max 0} {limit 1000} {grow 1}} {
   file rename -force $path.tmp $path
   puts "dof: [dict size $worst] pins miss setup or hold, $electrical pins go over slew or load limits"
 }
+
+# Write each register pin whose setup slack at the slow corner is under the margin in ps, with the worst setup slack
+# of the paths that the register launches, the hold slack of the pin at the fast corner in either mode and the net
+# of the register's clock pin, so that a later round can clock it later where its own paths allow
+proc dof_eco_late_clock_candidates {path margin} {
+  dof_eco_mode func
+  set rows {}
+  set ends [find_timing_paths -path_delay max -scenes slow -slack_max $margin -group_path_count 1000 \
+              -endpoint_path_count 1]
+  foreach end $ends {
+    set name [get_full_name [$end pin]]
+    if {![regexp {^(.*)/D$} $name -> register] || ![llength [get_pins -quiet $register/CLK]]} {
+      continue
+    }
+    set launch [find_timing_paths -from [get_pins $register/CLK] -path_delay max -scenes slow]
+    set launch_slack [expr {[llength $launch] ? [[lindex $launch 0] slack] * 1e12 : 1e6}]
+    lappend rows [list $name [expr {[$end slack] * 1e12}] $launch_slack 1e6 \
+      [get_full_name [get_nets -of_objects [get_pins $register/CLK]]] 1e6]
+  }
+
+  # Take the worse hold of D in both modes, and the hold of the scan input in shift mode
+  foreach mode {func shift} {
+    dof_eco_mode $mode
+    set updated {}
+    foreach row $rows {
+      set hold [find_timing_paths -to [get_pins [lindex $row 0]] -path_delay min -scenes fast]
+      if {[llength $hold]} {
+        lset row 3 [expr {min([lindex $row 3], [[lindex $hold 0] slack] * 1e12)}]
+      }
+      set scan_in [get_pins -quiet [regsub {/D$} [lindex $row 0] /SI]]
+      if {$mode eq "shift" && [llength $scan_in]} {
+        set hold [find_timing_paths -to $scan_in -path_delay min -scenes fast]
+        if {[llength $hold]} {
+          lset row 5 [expr {[[lindex $hold 0] slack] * 1e12}]
+        }
+      }
+      lappend updated $row
+    }
+    set rows $updated
+  }
+  dof_eco_mode func
+  set out [open $path.tmp w]
+  foreach row $rows {
+    puts $out [format "%s\t%.1f\t%.1f\t%.1f\t%s\t%.1f" {*}$row]
+  }
+  close $out
+  file rename -force $path.tmp $path
+  puts "dof: [llength $rows] register pins under $margin ps of setup"
+}
+
+# Write for each pin that misses hold at the fast corner the pin on its worst hold path nearest the end whose setup
+# slack in func mode at the slow corner keeps the margin after a delay cell of the given cost, so that the delay
+# goes on a branch that no tight setup path shares. The pin itself stands where no such branch exists.
+proc dof_eco_hold_branches {path margin cost} {
+  set misses {}
+  foreach mode {func shift} {
+    dof_eco_mode $mode
+    foreach end [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 \
+                   -endpoint_path_count 1] {
+      # Take every short path to the pin, since a delay on one branch leaves the others
+      foreach short [find_timing_paths -to [$end pin] -path_delay min -scenes fast -slack_max 2 \
+                       -group_path_count 20 -endpoint_path_count 20] {
+        set inputs {}
+        foreach pin [lrange [[$short path] pins] 1 end] {
+          set name [get_full_name $pin]
+          if {[regexp {/QN?$} $name]} {
+            break
+          }
+          if {[get_property $pin direction] eq "input" && ![regexp {/(CLK|GCLK|ENA|SE)$} $name]} {
+            lappend inputs $name
+          }
+        }
+        lappend misses [list $mode [get_full_name [$end pin]] [expr {[$short slack] * 1e12}] $inputs]
+      }
+    }
+  }
+
+  # Judge the branches by the setup of the functional mode
+  dof_eco_mode func
+  set out [open $path.tmp w]
+  foreach miss $misses {
+    lassign $miss mode target slack inputs
+    set branch $target
+    set best ""
+    foreach name $inputs {
+      set setup [find_timing_paths -through [get_pins $name] -path_delay max -scenes slow]
+      if {![llength $setup]} {
+        continue
+      }
+      set setup [expr {[[lindex $setup 0] slack] * 1e12}]
+      if {$setup >= $margin + $cost} {
+        set branch $name
+        break
+      }
+      if {$best eq "" || $setup > $best} {
+        set best $setup
+        set fallback $name
+      }
+    }
+
+    # Without a branch that keeps the whole margin, take the one with the most setup slack, ahead of the pin itself
+    if {$branch eq $target && $best ne "" && $best >= $margin} {
+      set branch $fallback
+    }
+    puts $out [format "%s\t%s\t%s\t%.1f" $mode $target $branch $slack]
+  }
+  close $out
+  file rename -force $path.tmp $path
+  puts "dof: [llength $misses] pins miss hold, each with the branch that takes its delay"
+}

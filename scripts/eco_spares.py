@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import itertools
 import json
+import math
 import os
 import re
 import sys
@@ -116,6 +117,7 @@ def find(args):
              and not re.match(r"HB\d", master)}
     if not any(re.match(r"INV", master) for master in logic):
         raise SystemExit("eco: no free spare inverter, which mapping needs")
+
     header = None
     cells = []
     for path in args.liberty:
@@ -264,14 +266,20 @@ def assign(args):
 
     taken = set()
 
+    def standin_cost(kind, master):
+        if master == kind:
+            return 0.0
+        inputs = len(library.find(master).inputs) / max(1, len(library.find(kind).inputs))
+        return args.standin * inputs
+
     def nearest(kind, point):
-        """The nearest free spare that can stand for a kind, a spare of the kind itself counting 1 um nearer"""
+        """The nearest free spare that can stand for a kind, a stand-in counting farther the more inputs it has"""
         best = None
         for master, pins, output in realize(kind):
             for spare in gates[master]:
                 if spare["name"] in taken:
                     continue
-                cost = distance((spare["x"], spare["y"]), point) + (0.0 if master == kind else 1.0)
+                cost = distance((spare["x"], spare["y"]), point) + standin_cost(kind, master)
                 if best is None or cost < best[0]:
                     best = (cost, spare, pins, output)
         if best is None:
@@ -339,12 +347,19 @@ def assign(args):
         edits.append(["connect", flop["name"], "D", f"{args.prefix}_{target['output']}"])
         renames.append(f"{flop['name']} {target['point'][4:]}")
 
-    # Lay each cell near the pins that it connects, starting from known places
+    # Lay each cell near the pins that it connects, starting from known places. A net with many loads, such as an
+    # enable that reaches every bit of a register, pulls no cell towards its other pins: it gets a buffer tree below.
     cells = list(mapped.cells.items())
     nets_of = {}
+    fanout = {}
     for name, instance in cells:
+        cell = library.find(instance.cell)
         for pin, net in instance.pins.items():
             nets_of.setdefault(net, []).append(name)
+            if pin in cell.inputs:
+                signal = netlist.canonical(net)
+                fanout[signal] = fanout.get(signal, 0) + 1
+    broadcast = {signal for signal, count in fanout.items() if count > args.fanout}
     placed = {}
 
     def cell_point(name):
@@ -352,6 +367,8 @@ def assign(args):
         points = []
         for pin, net in instance.pins.items():
             signal = netlist.canonical(net)
+            if signal in broadcast:
+                continue
             if signal in known:
                 points.append(known[signal])
             for other in nets_of.get(net, []):
@@ -361,13 +378,48 @@ def assign(args):
             return None
         return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
+    # Setup slack of each changed point's sink before the change, and the least of it over the points that each
+    # cell reaches, so that the cells on the tightest paths take the nearest spares
+    sink_slack = {}
+    if args.sink_slack:
+        with open(args.sink_slack) as source:
+            for line in source:
+                pin, setup = line.rstrip("\n").split("\t")[:2]
+                sink_slack[pin] = float(setup)
+    output_slack = {}
+    for output, target in targets.items():
+        sink = target.get("sink")
+        if sink and sink[0] != "port":
+            output_slack[netlist.canonical(output)] = sink_slack.get(f"{sink[0]}/{sink[1]}", math.inf)
+    readers = {}
+    for name, instance in cells:
+        cell = library.find(instance.cell)
+        for pin, net in instance.pins.items():
+            if pin in cell.inputs:
+                readers.setdefault(netlist.canonical(net), []).append(name)
+    criticality = {}
+    for name, instance in cells:
+        cell = library.find(instance.cell)
+        seen, front, worst = set(), [netlist.canonical(instance.pins[next(iter(cell.outputs))])], math.inf
+        while front:
+            signal = front.pop()
+            if signal in seen:
+                continue
+            seen.add(signal)
+            worst = min(worst, output_slack.get(signal, math.inf))
+            for other in readers.get(signal, []):
+                other_cell = library.find(mapped.cells[other].cell)
+                front.append(netlist.canonical(mapped.cells[other].pins[next(iter(other_cell.outputs))]))
+        criticality[name] = worst
+
     remaining = [name for name, _ in cells]
     assignment = {}
     while remaining:
         scored = [(name, cell_point(name)) for name in remaining]
         ready = [item for item in scored if item[1] is not None] or [(remaining[0], center)]
-        # Take first a cell of the scarcest kind
-        name, point = min(ready, key=lambda item: len(realize(mapped.cells[item[0]].cell)))
+        # Take first a cell on the tightest path, then one of the scarcest kind
+        name, point = min(ready, key=lambda item: (criticality[item[0]],
+                                                  len(realize(mapped.cells[item[0]].cell))))
         assignment[name] = nearest(mapped.cells[name].cell, point)
         placed[name] = (assignment[name][0]["x"], assignment[name][0]["y"])
         remaining.remove(name)
@@ -411,6 +463,64 @@ def assign(args):
         else:
             edits.append(["connect", target["sink"][0], target["sink"][1], net])
 
+    # Drive each net with many loads through spare buffers, one for each group of nearby loads, and buffer the
+    # buffers again while there are more groups than one driver may take
+    spare_place = {spare["name"]: (spare["x"], spare["y"]) for spare in spares}
+    buffers = [spare for master in gates if re.match(r"BUFx\d", master) for spare in gates[master]]
+    tree = []
+
+    def free_buffer(point):
+        choices = [spare for spare in buffers if spare["name"] not in taken]
+        if not choices:
+            raise SystemExit("eco: no free spare buffer is left for a net with many loads")
+        spare = min(choices, key=lambda spare: (distance((spare["x"], spare["y"]), point)
+                                                - (args.reach / 2 if "BUFx4" in spare["master"] else 0.0)))
+        taken.add(spare["name"])
+        return spare
+
+    def driver_point(signal):
+        if signal in flops:
+            return (flops[signal]["x"], flops[signal]["y"])
+        for name, instance in cells:
+            cell = library.find(instance.cell)
+            if netlist.canonical(instance.pins.get(next(iter(cell.outputs)), "")) == signal:
+                return spare_place[assignment[name][0]["name"]]
+        return net_place(patch["inputs"][signal]) if signal in patch["inputs"] else center
+
+    for signal in sorted(broadcast):
+        net = patch_net(signal)
+        source = driver_point(signal)
+        loads = [index for index, edit in enumerate(edits) if edit[0] == "connect" and edit[3] == net]
+        level = 0
+        while len(loads) > args.fanout or level == 0 and max(distance(spare_place[edits[index][1]], source)
+                                                             for index in loads) > args.reach:
+            level += 1
+            reach = args.reach * 3 ** (level - 1)
+            pending = list(loads)
+            loads = []
+            while pending:
+                seed = max(pending, key=lambda index: distance(spare_place[edits[index][1]], source))
+                group = sorted(pending, key=lambda index: distance(spare_place[edits[index][1]],
+                                                                   spare_place[edits[seed][1]]))
+                group = [index for index in group[:args.fanout]
+                         if distance(spare_place[edits[index][1]], spare_place[edits[seed][1]]) <= reach]
+                pending = [index for index in pending if index not in group]
+                points = [spare_place[edits[index][1]] for index in group]
+                middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+                buffer = free_buffer(middle)
+                branch = f"{net}_tree{level}_{len(tree)}"
+                for index in group:
+                    edits[index] = edits[index][:3] + [branch]
+                edits.append(["drive", buffer["name"], "Y", branch])
+                edits.append(["connect", buffer["name"], "A", net])
+                loads.append(len(edits) - 1)
+                tree.append(buffer)
+                report.append(f"tree {buffer['name']} {buffer['master']} at {buffer['x']:.1f} {buffer['y']:.1f} "
+                              f"drives {len(group)} loads of {net}")
+            if level > 4:
+                raise SystemExit(f"eco: the buffer tree of {net} does not converge")
+        log(f"{net}: {fanout[signal]} loads, buffered in {level} levels")
+
     # Re-tie revision bits to the nearest island tie of the new level
     for retie in patch.get("reties", []):
         place = net_place(retie["net"]) or center
@@ -427,9 +537,9 @@ def assign(args):
     with open(args.report, "w") as out:
         out.write("\n".join(report) + "\n")
     kinds = {}
-    for spare in [item[0] for item in assignment.values()] + list(flops.values()):
+    for spare in [item[0] for item in assignment.values()] + list(flops.values()) + tree:
         kinds[spare["master"]] = kinds.get(spare["master"], 0) + 1
-    log(f"{len(assignment) + len(flops)} spares used: " +
+    log(f"{len(assignment) + len(flops) + len(tree)} spares used: " +
         ", ".join(f"{count} {master}" for master, count in sorted(kinds.items())))
 
 
@@ -459,7 +569,34 @@ def repair(args):
             return float(after[key][0]) < float(before[key][0]) - args.tolerance
         return False
     fresh = {key: fields for key, fields in after.items() if worse(key)}
-    setup = sorted(key[1] for key in fresh if key[0] == "setup")
+
+    # A register under the setup margin is clocked later, through a spare buffer in front of its clock pin, when the
+    # paths that it launches keep the margin after the delay and its own hold keeps the delay at the fast corner.
+    # Registers on one clock net share the buffer. Other setup misses stop the stage.
+    delayed = {}
+    for path in args.used:
+        with open(path) as source:
+            for line in source:
+                fields = re.findall(r"\{([^}]*)\}", line)
+                if fields and fields[0] == "split" and "_late" in fields[3]:
+                    for pin in fields[4:]:
+                        delayed[pin] = delayed.get(pin, 0) + 1
+    late = {}
+    scan_holds = {}
+    if args.late_clock:
+        with open(args.late_clock) as source:
+            for line in source:
+                pin, setup_slack, launch, hold, clock_net, scan_hold = line.rstrip("\n").split("\t")
+                clock_pin = pin.rsplit("/", 1)[0] + "/CLK"
+                if float(launch) - args.late_delay >= args.setup_margin and float(hold) - args.late_hold >= 0 \
+                        and delayed.get(clock_pin, 0) < args.late_depth:
+                    late.setdefault(clock_net, []).append((pin, float(setup_slack)))
+                    if float(scan_hold) - args.late_hold < 0:
+                        scan_holds[pin.rsplit("/", 1)[0] + "/SI"] = float(scan_hold)
+    mendable = {pin for pins in late.values() for pin, _ in pins}
+    if args.last:
+        late, scan_holds = {}, {}
+    setup = sorted(key[1] for key in fresh if key[0] == "setup" and key[1] not in mendable)
     if setup:
         raise SystemExit(f"eco: the ECO makes {len(setup)} pins miss setup, which spares cannot mend: {setup[:5]}")
 
@@ -485,30 +622,66 @@ def repair(args):
         if cell.inputs == ["A"] and list(cell.outputs) == ["Y"] and cell.outputs["Y"].text.strip("() ") == "A":
             buffers.append(spare)
 
-    def nearest(point, delay):
-        """The nearest free buffer; delay cells first for hold, plain buffers first for drive"""
-        choices = [spare for spare in buffers if spare["name"] not in taken]
+    def nearest(point, delay, strict=False):
+        """The nearest free buffer, a delay cell counting nearer for hold and a plain buffer for drive"""
+        choices = [spare for spare in buffers if spare["name"] not in taken and
+                   (not strict or bool(re.match(r"HB\d", spare["master"])) == delay)]
         if not choices:
             raise SystemExit("eco: no free spare delay cell or buffer is left")
-        spare = min(choices, key=lambda spare: (bool(re.match(r"HB\d", spare["master"])) != delay,
-                                                distance((spare["x"], spare["y"]), point)))
+        spare = min(choices, key=lambda spare: distance((spare["x"], spare["y"]), point) +
+                    (args.kind_penalty if bool(re.match(r"HB\d", spare["master"])) != delay else 0.0))
         taken.add(spare["name"])
         return spare
 
     def place_of(name):
-        place = places.get(name)
+        # The timer escapes brackets in some names, the placement does not
+        place = places.get(name) or places.get(name.replace("\\", ""))
         if place is None or place[1] is None:
             raise SystemExit(f"eco: {name} is not in the layout")
         return place[1:]
 
+    # A register clocked later loses that delay of hold on its scan input, which a delay cell restores in the same
+    # round
+    for pin, slack in scan_holds.items():
+        if ("hold", pin) not in fresh:
+            fresh[("hold", pin)] = [f"{slack:.1f}", "", ""]
+
+    # Put each delay cell on the branch of the hold path that the layout round found free of tight setup paths,
+    # once for each branch
+    branches = {}
+    if args.hold_branches:
+        with open(args.hold_branches) as source:
+            for line in source:
+                mode, pin, branch, slack = line.rstrip("\n").split("\t")
+                branches.setdefault(pin, [])
+                if branch not in branches[pin]:
+                    branches[pin].append(branch)
+
     edits = []
+    delayed_pins = set()
     for index, ((kind, pin), fields) in enumerate(sorted(fresh.items())):
         if kind != "hold":
             continue
-        name, terminal = pin.rsplit("/", 1)
-        spare = nearest(place_of(name), True)
-        edits.append(["insert", spare["name"], name, terminal, f"{args.prefix}_hold{args.round}_{index}"])
-        log(f"hold: {spare['name']} ({spare['master']}) in front of {pin}, {fields[0]} ps")
+        for number, target in enumerate(branches.get(pin, [pin])):
+            if target in delayed_pins:
+                continue
+            delayed_pins.add(target)
+            name, terminal = target.rsplit("/", 1)
+            spare = nearest(place_of(name), True)
+            edits.append(["insert", spare["name"], name, terminal, f"{args.prefix}_hold{args.round}_{index}_{number}"])
+            where = "" if target == pin else f", on the branch at {target}"
+            log(f"hold: {spare['name']} ({spare['master']}) in front of {pin}{where}, {fields[0]} ps")
+
+    for index, (clock_net, pins) in enumerate(sorted(late.items())):
+        registers = [pin.rsplit("/", 1)[0] for pin, _ in pins]
+        points = [place_of(name) for name in registers]
+        middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        # A delay cell's slow edges would spoil the clock, so only a plain buffer serves here
+        spare = nearest(middle, False, strict=True)
+        edits.append(["split", spare["name"], clock_net, f"{args.prefix}_late{args.round}_{index}"] +
+                     [f"{name}/CLK" for name in registers])
+        log(f"late clock: {spare['name']} ({spare['master']}) in front of the clock pins of {len(registers)} "
+            f"registers on {clock_net}, worst setup {min(slack for _, slack in pins):.1f} ps")
 
     # Each net over a limit gets one buffer near its driver, which takes over the loads that the ECO gave it
     nets = {}
@@ -518,7 +691,11 @@ def repair(args):
                 raise SystemExit(f"eco: {pin} goes over a {kind} limit on a net that cannot be found")
             nets[fields[1]] = fields[2]
     for index, (net, driver) in enumerate(sorted(nets.items())):
-        loads = connected.get(net, [])
+        # The ECO's loads of the net: pins that its edits connected, else its spare cells over the limit, such as
+        # a delay cell put in front of a base pin
+        loads = connected.get(net, []) or sorted({pin for (kind, pin), fields in fresh.items()
+                                                 if kind in ("slew", "load") and len(fields) > 1 and fields[1] == net
+                                                 and pin.startswith("spare_") and pin.endswith("/A")})
         if not loads:
             raise SystemExit(f"eco: net {net} goes over a slew or load limit, and the ECO gave it no load to move")
         spare = nearest(place_of(driver) if driver else place_of(loads[0].rsplit("/", 1)[0]), False)
@@ -529,7 +706,8 @@ def repair(args):
         for edit in edits:
             out.write(" ".join("{" + field + "}" for field in edit) + "\n")
     log(f"round {args.round}: {sum(1 for key in fresh if key[0] == 'hold')} pins newly miss hold, "
-        f"{len(nets)} nets newly over a slew or load limit")
+        f"{len(nets)} nets newly over a slew or load limit, {len(late)} clock nets of registers under "
+        f"{args.setup_margin:.0f} ps of setup")
 
 
 def read_twins(path):
@@ -587,6 +765,17 @@ def twins(args):
         out.write("".join("\t".join(row) + "\n" for row in rows))
 
 
+def sinks(args):
+    """The pins that the patch drives in place of their base nets"""
+    with open(args.patch) as source:
+        patch = json.load(source)
+    pins = [f"{target['sink'][0]}/{target['sink'][1]}" for target in patch["targets"]
+            if target.get("sink") and target["sink"][0] != "port"]
+    with open(args.out, "w") as out:
+        out.write("".join(pin + "\n" for pin in pins))
+    log(f"{len(pins)} sink pins")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Find free spare cells, or lay a mapped patch onto them")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -607,9 +796,17 @@ def main():
     placer.add_argument("--clock-penalty", type=float, default=20.0,
                         help="um that a spare flop on another clock counts as farther")
     placer.add_argument("--twins", help="the spare flop of each new register, as the twins command lists it")
+    placer.add_argument("--fanout", type=int, default=6, help="loads that one patch cell or buffer may drive")
+    placer.add_argument("--standin", type=float, default=6.0,
+                        help="um that a stand-in counts as farther for each input it has per input of the kind")
+    placer.add_argument("--sink-slack", help="setup slack in ps of the changed points' sink pins before the change")
+    placer.add_argument("--reach", type=float, default=15.0, help="um from a driver within which its loads may lie")
     placer.add_argument("--renames", required=True)
     placer.add_argument("--report", required=True)
     placer.add_argument("--out", required=True)
+    sinker = commands.add_parser("sinks")
+    sinker.add_argument("--patch", required=True, help="patch.json of the difference")
+    sinker.add_argument("--out", required=True)
     lister = commands.add_parser("twins")
     lister.add_argument("--def", dest="def_file", required=True)
     lister.add_argument("--spares", required=True)
@@ -625,6 +822,18 @@ def main():
     mender.add_argument("--used", nargs="+", required=True, help="the edits of every round so far")
     mender.add_argument("--pattern", default="spare_*")
     mender.add_argument("--tolerance", type=float, default=0.5, help="ps by which a base miss may worsen")
+    mender.add_argument("--late-clock", help="registers under the setup margin, as the layout round lists them")
+    mender.add_argument("--setup-margin", type=float, default=0.0, help="setup slack in ps to keep at the slow corner")
+    mender.add_argument("--late-delay", type=float, default=25.0,
+                        help="ps that a spare buffer and its wire may add to a clock at the slow corner")
+    mender.add_argument("--late-hold", type=float, default=25.0,
+                        help="ps that a spare buffer and its wire may add to a clock at the fast corner")
+    mender.add_argument("--late-depth", type=int, default=2, help="spare buffers that a clock pin may be put behind")
+    mender.add_argument("--hold-branches", help="the pin on each hold path that takes a delay cell")
+    mender.add_argument("--kind-penalty", type=float, default=12.0,
+                        help="um that a buffer of the other kind counts as farther: a plain one for hold, a delay cell "
+                             "for drive")
+    mender.add_argument("--last", action="store_true", help="the last round, which mends hold and limits alone")
     mender.add_argument("--round", type=int, required=True)
     mender.add_argument("--prefix", default="eco")
     mender.add_argument("--out", required=True)
@@ -635,6 +844,8 @@ def main():
         assign(args)
     elif args.command == "twins":
         twins(args)
+    elif args.command == "sinks":
+        sinks(args)
     else:
         repair(args)
 
