@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import json
 import os
 import re
 import time
@@ -26,6 +27,55 @@ def main():
     folder = args.folder
 
     lines = [f"Metal ECO {args.eco}", ""]
+
+    # Registers whose next state changed, and the added ones with the spare flop that holds each
+    with open(os.path.join(folder, "diff", "patch.json")) as source:
+        patch = json.load(source)
+    holders = {}
+    renames = os.path.join(folder, "edits", "renames.txt")
+    if os.path.exists(renames):
+        with open(renames) as source:
+            for line in source:
+                spare, register = line.split()
+                holders[register] = spare
+    changed = sorted(target["point"][4:] for target in patch["targets"] if target["kind"] == "reg")
+    added = sorted(target["point"][4:] for target in patch["targets"] if target["kind"] == "new")
+    lines.append(f"Registers whose function changed: {len(changed)}")
+    lines += [f"  {name}" for name in changed]
+    lines.append(f"Registers added: {len(added)}")
+    lines += [f"  {name} on {holders.get(name, '?')}" for name in added]
+    lines.append("")
+
+    # Spares by use: the patch's cells and buffer trees in the first round, then delay cells for hold, buffers
+    # that clock registers later and buffers for slew or load
+    uses = {}
+    for path in sorted(glob.glob(os.path.join(folder, "edits", "round*.txt"))):
+        with open(path) as source:
+            for line in source:
+                fields = re.findall(r"\{([^}]*)\}", line)
+                if not fields or not fields[1].startswith("spare_"):
+                    continue
+                if fields[0] == "insert":
+                    use = "hold delay"
+                elif fields[0] == "split" and "_late" in fields[3]:
+                    use = "later clock"
+                elif fields[0] == "split":
+                    use = "slew or load buffer"
+                elif path.endswith("round1.txt"):
+                    use = "patch logic, flops and buffer trees"
+                else:
+                    use = "other"
+                uses.setdefault(use, set()).add(fields[1])
+    lines.append("Spares by use")
+    for use in sorted(uses):
+        lines.append(f"  {use:36s} {len(uses[use]):4d}")
+    islands = {}
+    for names in uses.values():
+        for name in names:
+            islands.setdefault(name.split("_")[1], set()).add(name)
+    lines.append(f"Spares by island: {len(islands)} islands")
+    lines.append("  " + " ".join(f"{island}:{len(names)}" for island, names in sorted(islands.items())))
+    lines.append("")
 
     # Spares by kind and instance
     used = []
