@@ -201,6 +201,28 @@ def main():
     print(f"spare_inventory: {len(islands)} islands, {len(spares)} spare cells")
     if not islands:
         fault("no spare cells (spare_*) in the layout")
+    # A metal change may have taken spares: a gate whose inputs leave the island's ties or whose output drives a
+    # net, a flop whose D leaves the low tie, a tie that drives cells outside its island. These are listed as used
+    # and held to no wiring rule of a free spare.
+    used = set()
+    for name in spares:
+        island = SPARE.match(name).group(1)
+        master = components[name]["master"]
+        pins = masters[master]
+        low, high = f"spare_{island}_low", f"spare_{island}_high"
+        if master.startswith("TIE"):
+            tie_net = pin_net.get((name, next(iter(pins["outputs"]))))
+            if any(not SPARE.match(owner) or SPARE.match(owner).group(1) != island
+                   for owner, _ in nets.get(tie_net, []) if owner != name):
+                used.add(name)
+        elif master.startswith("SDF"):
+            if pin_net.get((name, "D")) != low:
+                used.add(name)
+        elif any(pin_net.get((name, pin)) for pin in pins["outputs"]) or \
+                any(pin_net.get((name, pin)) not in (low, high) for pin in pins["inputs"]):
+            used.add(name)
+    print(f"spare_inventory: {len(used)} spare cells in use, {len(spares) - len(used)} free")
+
     for island, members in sorted(islands.items()):
         for label, rule in MIX:
             if not rule([components[name]["master"] for name in members]):
@@ -209,6 +231,8 @@ def main():
         for name in members:
             master = components[name]["master"]
             pins = masters[master]
+            if name in used:
+                continue
             if master.startswith("TIE"):
                 tie_net = pin_net.get((name, next(iter(pins["outputs"]))))
                 if tie_net not in (low, high):
@@ -269,8 +293,11 @@ def main():
         value = 1 if master.startswith("TIEHI") else 0
         output = next(iter(masters[master]["outputs"]))
         loads = [owner for owner, pin in nets.get(pin_net.get((name, output)), []) if owner != name]
-        if not loads:
+        if not loads and not any(components[spare]["master"].startswith("TIE") for spare in used):
             fault(f"revision tie {name} drives nothing")
+        elif not loads:
+            print(f"spare_inventory: revision bit {bit} tie {name.replace(chr(92), '')} drives nothing, its load "
+                  f"re-tied to a spare tie")
         x, y = centre(name)
         other = min(((math.hypot(sx - x, sy - y), spare) for sx, sy, spare in spare_ties[1 - value]),
                     default=(math.inf, "none"))
@@ -299,12 +326,15 @@ def main():
             for master, count in sorted(types.items()):
                 width, height = masters[master]["size"]
                 out.write(f"{master}\t{count}\t{count * width * height:.3f}\n")
-            out.write("\n# Cells: centre in um, area in um2\n")
-            out.write("island\tinstance\ttype\tx\ty\tarea\n")
+            out.write(f"\n# Cells: centre in um, area in um2, and whether a metal change uses the cell ({len(used)} "
+                      f"used, {len(spares) - len(used)} free)\n")
+            out.write("island\tinstance\ttype\tx\ty\tarea\tstate\n")
             for island, members in sorted(islands.items()):
                 for name in sorted(members):
                     x, y = centre(name)
-                    out.write(f"{island}\t{name}\t{components[name]['master']}\t{x:.2f}\t{y:.2f}\t{area(name):.3f}\n")
+                    state = "used" if name in used else "free"
+                    out.write(f"{island}\t{name}\t{components[name]['master']}\t{x:.2f}\t{y:.2f}\t{area(name):.3f}"
+                              f"\t{state}\n")
             out.write("\n# Revision ties of ID: the nearest spare tie of the other value, and its distance in um\n")
             out.write("bit\tvalue\tinstance\tx\ty\tother_tie\tdistance\n")
             for bit, value, name, x, y, other, distance in tie_rows:
