@@ -1,16 +1,21 @@
 # Hand-off views of the Concarneau-DOF block
 
-# The Makefile includes this file before it defines ECO_DONE, so rules here name it as $$(ECO_DONE), which
+# The Makefile includes this file before it defines ECO_DONE, so rules here name it as $$(HANDOFF_LAYOUT_DONE), which
 # secondary expansion reads once the whole Makefile is in.
 .SECONDEXPANSION:
 
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff-work
+HANDOFF_DIR := $(BUILD)/handoff$(if $(ECO_SIGNOFF),-$(ECO))
+HANDOFF_WORK := $(BUILD)/handoff-work$(if $(ECO_SIGNOFF),-$(ECO))
 HANDOFF_TOP := dof
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS FF
 HANDOFF_SDC_func := $(FUNC_SDC)
-HANDOFF_SDC_shift := $(SHIFT_SDC)
+HANDOFF_SDC_shift := $(if $(ECO_SIGNOFF),$(BUILD)/eco/$(ECO)/constraints/dof_shift.sdc,$(SHIFT_SDC))
+
+# The final layout, or with ECO=NAME the layout that the metal ECO changed
+HANDOFF_SOURCE = $(if $(ECO_SIGNOFF),$(BUILD)/eco/$(ECO)/dof,$(FLOW_ECO)/6_final)
+HANDOFF_LAYOUT_DONE = $(if $(ECO_SIGNOFF),$(BUILD)/eco/$(ECO)/report.txt,$(ECO_DONE))
+HANDOFF_REPORT_DEF = $(if $(ECO_SIGNOFF),$(BUILD)/eco/$(ECO)/dof.def,$(LAYOUT_DIR)/final.def)
 handoff_name = $(if $(filter SS,$1),slow,fast)
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 HANDOFF_TOLERANCE_PS ?= 2
@@ -43,9 +48,9 @@ HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 
 # The views and their checks are made by a second make, HANDOFF_JOBS timer sessions at a time. The power and
 # drop views come from tools/power.mk.
-handoff: handoff-power handoff-ir $$(ECO_DONE)
+handoff: handoff-power handoff-ir $$(HANDOFF_LAYOUT_DONE)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/logs
-	@echo "handoff: views of $(FLOW_ECO) into $(HANDOFF_DIR), $(HANDOFF_JOBS) sessions at a time"; \
+	@echo "handoff: views of $(HANDOFF_SOURCE) into $(HANDOFF_DIR), $(HANDOFF_JOBS) sessions at a time"; \
 	  start=$$(date +%s); \
 	  $(HANDOFF_SUBMAKE) handoff-views && \
 	  cat $(HANDOFF_WORK)/liberty.txt $(HANDOFF_WORK)/slack.txt && \
@@ -55,31 +60,31 @@ handoff: handoff-power handoff-ir $$(ECO_DONE)
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/slack.txt $(HANDOFF_WORK)/liberty.txt
 
 # GDS and DEF as the flow wrote them
-$(HANDOFF_DIR)/$(HANDOFF_TOP).gds: $$(ECO_DONE)
+$(HANDOFF_DIR)/$(HANDOFF_TOP).gds: $$(HANDOFF_LAYOUT_DONE)
 	@mkdir -p $(@D)
-	cp $(FLOW_ECO)/6_final.gds $@
-$(HANDOFF_DIR)/$(HANDOFF_TOP).def: $$(ECO_DONE)
+	cp $(HANDOFF_SOURCE).gds $@
+$(HANDOFF_DIR)/$(HANDOFF_TOP).def: $$(HANDOFF_LAYOUT_DONE)
 	@mkdir -p $(@D)
-	cp $(FLOW_ECO)/6_final.def $@
+	cp $(HANDOFF_SOURCE).def $@
 
 # Scan chain order, one line a flop from scan_in to scan_out
-$(HANDOFF_DIR)/$(HANDOFF_TOP)_scan_chains.txt: $$(ECO_DONE)
+$(HANDOFF_DIR)/$(HANDOFF_TOP)_scan_chains.txt: $$(HANDOFF_LAYOUT_DONE)
 	@mkdir -p $(@D)
 	cp $(LAYOUT_DIR)/scan_chains_tree.txt $@
 
 # Spare cells by island and type, and the revision ties with the nearest spare tie of the other value
-$(HANDOFF_DIR)/$(HANDOFF_TOP)_spares.txt: $$(ECO_DONE) scripts/spare_inventory.py
+$(HANDOFF_DIR)/$(HANDOFF_TOP)_spares.txt: $$(HANDOFF_LAYOUT_DONE) scripts/spare_inventory.py
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
-	python3 scripts/spare_inventory.py $(FLOW_ECO)/6_final.def --inventory $@.new > $(HANDOFF_WORK)/logs/spares.log \
+	python3 scripts/spare_inventory.py $(HANDOFF_SOURCE).def --inventory $@.new > $(HANDOFF_WORK)/logs/spares.log \
 	  || { cat $(HANDOFF_WORK)/logs/spares.log; exit 1; }
 	@tail -1 $(HANDOFF_WORK)/logs/spares.log
 	mv $@.new $@
 
 # Netlists, abstract and parasitics, in one session on the DEF
-$(HANDOFF_LAYOUT_VIEWS) &: $$(ECO_DONE) scripts/handoff_layout.tcl
-	@echo "handoff: netlists, LEF and parasitics of $(FLOW_ECO)/6_final.def"
+$(HANDOFF_LAYOUT_VIEWS) &: $$(HANDOFF_LAYOUT_DONE) scripts/handoff_layout.tcl
+	@echo "handoff: netlists, LEF and parasitics of $(HANDOFF_SOURCE).def"
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/layout $(HANDOFF_WORK)/logs
-	@TIMEFORMAT="handoff: layout views %0R s"; time HANDOFF_LEFS="$(KIT_LEFS)" HANDOFF_DEF=$(FLOW_ECO)/6_final.def \
+	@TIMEFORMAT="handoff: layout views %0R s"; time HANDOFF_LEFS="$(KIT_LEFS)" HANDOFF_DEF=$(HANDOFF_SOURCE).def \
 	  HANDOFF_RC=$(KIT_DIR)/setRC.tcl HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_OUT=$(HANDOFF_WORK)/layout \
 	  HANDOFF_TOP=$(HANDOFF_TOP) $(HANDOFF_LAYOUT_TOOL) scripts/handoff_layout.tcl > $(HANDOFF_WORK)/logs/layout.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/logs/layout.log; exit 1; }
@@ -103,12 +108,12 @@ $(HANDOFF_LIB_DIR)/%.lib: $(KIT_DIR)/lib/NLDM/%.lib
 # records the reference registers that the helper picked and their clock arrivals; the SDC is then written
 # with those arrivals added to the budgets.
 define handoff_measure_rule
-$(HANDOFF_WORK)/sdc/$1_$2.tcl: $$$$(ECO_DONE) $(HANDOFF_DIR)/$(HANDOFF_TOP)_$(call handoff_name,$2).spef $(HANDOFF_SDC_$1) \
+$(HANDOFF_WORK)/sdc/$1_$2.tcl: $$$$(HANDOFF_LAYOUT_DONE) $(HANDOFF_DIR)/$(HANDOFF_TOP)_$(call handoff_name,$2).spef $(HANDOFF_SDC_$1) \
   $(HANDOFF_HELPER) $(call handoff_libs,$2) scripts/handoff_sdc_measure.tcl
 	@echo "handoff: $1 mode at $2: reference registers of $(HANDOFF_SDC_$1) on the final layout"
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
 	@TIMEFORMAT="handoff: measure $1 $2 %0R s"; time HANDOFF_LIBS="$(call handoff_libs,$2)" HANDOFF_LEFS="$(KIT_LEFS)" \
-	  HANDOFF_DEF=$(FLOW_ECO)/6_final.def HANDOFF_SPEF=$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(call handoff_name,$2).spef \
+	  HANDOFF_DEF=$(HANDOFF_SOURCE).def HANDOFF_SPEF=$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(call handoff_name,$2).spef \
 	  HANDOFF_SDC="$(HANDOFF_SDC_$1)" HANDOFF_ROOT=$(CURDIR) HANDOFF_MODE=$1 HANDOFF_CORNER=$2 HANDOFF_OUT=$$@ \
 	  $(HANDOFF_LAYOUT_TOOL) scripts/handoff_sdc_measure.tcl > $(HANDOFF_WORK)/logs/measure_$1_$2.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/logs/measure_$1_$2.log; exit 1; }
@@ -162,7 +167,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 $(HANDOFF_WORK)/slack.txt: $(HANDOFF_CHECKS) $(SIGNOFF_REPORT) scripts/handoff_report.py
 	@echo "handoff: worst slack against $(SIGNOFF_REPORT)"
 	@python3 scripts/handoff_report.py slack --report $(SIGNOFF_REPORT) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
-	  --input $(LAYOUT_DIR)/final.def=$(FLOW_ECO)/6_final.def $(HANDOFF_CHECKS) > $@ || { cat $@; exit 1; }
+	  --input $(HANDOFF_REPORT_DEF)=$(HANDOFF_SOURCE).def $(HANDOFF_CHECKS) > $@ || { cat $@; exit 1; }
 
 $(SIGNOFF_REPORT):
 	@echo "handoff: no sign-off report at $@: run 'make signoff', or name one with SIGNOFF_REPORT=..."

@@ -2,8 +2,11 @@
 
 ECO ?= trial
 METAL_DIR = $(BUILD)/eco/$(ECO)
-METAL_ROUNDS ?= 3
+METAL_ROUNDS ?= 5
+# Setup slack in ps that the stage keeps at the slow corner, the sign-off target of every layout
+METAL_SETUP_MARGIN ?= 20
 METAL_FLOW_VARIANT := metal
+METAL_LAYOUT = $(abspath $(METAL_DIR)/layout)
 
 # Changed sources, from eco/NAME/rtl.patch applied to copies in the ECO's folder
 METAL_PATCH = eco/$(ECO)/rtl.patch
@@ -41,23 +44,34 @@ METAL_BENCH_RUNS = $(wildcard eco/$(ECO)/bench_runs.txt)
 METAL_SDC_PATCH = $(wildcard eco/$(ECO)/constraints_$(METAL_TAG).patch)
 METAL_SHIFT_SDC = $(METAL_DIR)/constraints/dof_shift.sdc
 
-# Sources, bench, constraints and design description of the change
-$(METAL_DIR)/design.json: $(METAL_PATCH) $(METAL_PATCHED) $(GRADE_DESIGN) scripts/eco_design.py $(wildcard tb/*) \
-  $(FUNC_SDC) $(SHIFT_SDC) $(METAL_BENCH_PATCH) $(METAL_BENCH_RUNS) $(METAL_SDC_PATCH)
+# Sources of the change, patched copies of the RTL
+$(METAL_DIR)/rtl/patched: $(METAL_PATCH) $(METAL_PATCHED)
 	@[ -n "$(METAL_PATCHED)" ] || { echo "eco: eco/$(ECO)/rtl.patch is missing or changes no file"; exit 1; }
-	rm -rf $(METAL_DIR)/rtl $(METAL_DIR)/tb $(METAL_DIR)/constraints && mkdir -p $(METAL_DIR)
+	rm -rf $(METAL_DIR)/rtl && mkdir -p $(METAL_DIR)
 	cp --parents $(METAL_PATCHED) $(METAL_DIR)/
 	patch -s -d $(METAL_DIR) -p1 --no-backup-if-mismatch < $(METAL_PATCH)
-	cp -r tb constraints $(METAL_DIR)/
-	$(if $(METAL_BENCH_PATCH),patch -s -d $(METAL_DIR) -p1 --no-backup-if-mismatch < $(METAL_BENCH_PATCH))
+	touch $@
+
+# Constraints of the change, patched copies
+$(METAL_DIR)/constraints/patched: $(FUNC_SDC) $(SHIFT_SDC) $(METAL_SDC_PATCH)
+	rm -rf $(METAL_DIR)/constraints && mkdir -p $(METAL_DIR)
+	cp -r constraints $(METAL_DIR)/
 	$(if $(METAL_SDC_PATCH),patch -s -d $(METAL_DIR) -p1 --no-backup-if-mismatch < $(METAL_SDC_PATCH))
+	touch $@
+
+# Bench and design description of the change
+$(METAL_DIR)/design.json: $(METAL_DIR)/rtl/patched $(METAL_DIR)/constraints/patched $(GRADE_DESIGN) \
+  scripts/eco_design.py $(wildcard tb/*) $(METAL_BENCH_PATCH) $(METAL_BENCH_RUNS)
+	rm -rf $(METAL_DIR)/tb
+	cp -r tb $(METAL_DIR)/
+	$(if $(METAL_BENCH_PATCH),patch -s -d $(METAL_DIR) -p1 --no-backup-if-mismatch < $(METAL_BENCH_PATCH))
 	python3 scripts/eco_design.py $(GRADE_DESIGN) $(METAL_SOURCES) $(if $(METAL_BENCH_PATCH),--bench $(METAL_DIR)/tb) \
 	  $(if $(METAL_BENCH_RUNS),--runs $(METAL_BENCH_RUNS)) --out $@
 
 # Synthesis of the changed RTL by the design's own script
 $(METAL_NETLIST): SYNTH_DIR = $(METAL_DIR)/synth
 $(METAL_NETLIST): SYNTH_SOURCES = $(METAL_SOURCES)
-$(METAL_NETLIST): $(METAL_DIR)/design.json $(FUNC_SDC) $(TOOL_FILES) flow/vt.mk
+$(METAL_NETLIST): $(METAL_DIR)/rtl/patched $(FUNC_SDC) $(TOOL_FILES) flow/vt.mk
 	@echo "synthesis of the sources of ECO $(ECO)"
 	$(run_synthesis)
 
@@ -104,47 +118,54 @@ metal-eco-twins: $(METAL_DIR)/diff/patch.json $(METAL_DIR)/spares/spares.tsv
 	else echo "metal-eco-twins: read $(METAL_DIR)/twins.tsv and commit it as $(METAL_TWINS)"; fi
 
 # Each mapped cell on the nearest free spare of its kind
-$(METAL_DIR)/edits/round1.txt: $(METAL_DIR)/map/mapped.v $(if $(METAL_PAIRS),$(METAL_TWINS))
+$(METAL_DIR)/edits/round1.txt: $(METAL_DIR)/map/mapped.v $(if $(METAL_PAIRS),$(METAL_TWINS)) $(METAL_LAYOUT)/before.tsv \
+  scripts/eco_spares.py
 	rm -rf $(METAL_DIR)/edits && mkdir -p $(METAL_DIR)/edits
 	python3 scripts/eco_spares.py assign --netlist $(METAL_BASE_NETLIST) --def $(METAL_BASE_DEF) --liberty $(LIBERTY) \
 	  --spares $(METAL_DIR)/spares/spares.tsv --patch $(METAL_DIR)/diff/patch.json --mapped $< --prefix eco_$(ECO) \
-	  $(if $(METAL_PAIRS),--twins $(METAL_TWINS)) \
+	  $(if $(METAL_PAIRS),--twins $(METAL_TWINS)) --sink-slack $(METAL_LAYOUT)/before_sinks.tsv \
 	  --renames $(METAL_DIR)/edits/renames.txt --report $(METAL_DIR)/edits/spares_used.txt --out $@
 
 # Layout sessions on the router, in a flow variant of the ECO's own
 METAL_FLOW_WORK = $(abspath $(METAL_DIR)/flow)
 METAL_RESULTS = $(METAL_FLOW_WORK)/results/asap7/dof/$(METAL_FLOW_VARIANT)
-METAL_LAYOUT = $(abspath $(METAL_DIR)/layout)
 METAL_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(METAL_FLOW_WORK) FLOW_VARIANT=$(METAL_FLOW_VARIANT) OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" DOF_BUILD=$(abspath $(METAL_DIR)/pnr) DOF_SHIFT_SDC=$(abspath $(METAL_SHIFT_SDC))
 METAL_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_base.tcl flow/metal_eco_timing.tcl flow/util.tcl flow/flavours.tsv
 
 # Timing of the released layout, from its own extraction
-$(METAL_LAYOUT)/before.tsv: $(wildcard $(METAL_BASE)) $(METAL_SCRIPTS) $(METAL_DIR)/design.json | metal-eco-base
+$(METAL_LAYOUT)/before.tsv: $(wildcard $(METAL_BASE)) $(METAL_SCRIPTS) $(METAL_DIR)/constraints/patched \
+  $(METAL_DIR)/diff/patch.json | metal-eco-base
 	rm -rf $(METAL_FLOW_WORK) $(METAL_LAYOUT) && mkdir -p $(METAL_RESULTS) $(METAL_LAYOUT)
 	cp $(METAL_BASE_ODB) $(METAL_RESULTS)/6_0_base.odb
 	cp $(METAL_BASE_SDC) $(METAL_RESULTS)/6_0_base.sdc
+	python3 scripts/eco_spares.py sinks --patch $(METAL_DIR)/diff/patch.json --out $(METAL_LAYOUT)/sinks.txt
 	$(METAL_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/metal_eco_base.tcl) RUN_LOG_NAME_STEM=metal_eco_base \
+	  DOF_ECO_SINKS=$(METAL_LAYOUT)/sinks.txt DOF_ECO_SINK_SLACK=$(METAL_LAYOUT)/before_sinks.tsv \
 	  DOF_ECO_SPEF=$(abspath $(METAL_BASE_SPEF)) DOF_ECO_TIMING=$(METAL_LAYOUT)/before.tsv.tmp \
 	  DOF_ECO_VIOLATIONS=$(METAL_LAYOUT)/before_violations.tsv > $(METAL_LAYOUT)/before.log 2>&1 || \
 	  { tail -20 $(METAL_LAYOUT)/before.log; exit 1; }
 	grep '^dof:' $(METAL_LAYOUT)/before.log
 	mv $@.tmp $@
 
-# Slack at the registers that a patch will change, read on the released layout before the patch is written.
-# ENDPOINTS holds pin patterns, for example 'u_dither.g_lane*.u_lane.out_chroma*/D'.
+# Slack at the registers that a patch will change, read on the released layout before the patch is written, or on
+# the changed layout with SLACK_OF=eco. ENDPOINTS holds pin patterns, for example
+# 'u_dither.g_lane*.u_lane.out_chroma*/D'.
 ENDPOINTS ?=
-METAL_SLACK_WORK = $(abspath $(METAL_DIR)/slack)
+SLACK_OF ?= base
+METAL_SLACK_WORK = $(abspath $(METAL_DIR)/slack$(if $(filter eco,$(SLACK_OF)),_eco))
+METAL_SLACK_FILES = $(if $(filter eco,$(SLACK_OF)),$(METAL_DIR)/dof.odb $(METAL_DIR)/flow/results/asap7/dof/$(METAL_FLOW_VARIANT)/6_1_fill.sdc \
+  $(METAL_DIR)/dof.spef,$(METAL_BASE_ODB) $(METAL_BASE_SDC) $(METAL_BASE_SPEF))
 .PHONY: metal-eco-slack
 metal-eco-slack: METAL_FLOW_WORK = $(METAL_SLACK_WORK)/flow
-metal-eco-slack: $(METAL_DIR)/design.json | metal-eco-base
+metal-eco-slack: $(METAL_DIR)/constraints/patched | metal-eco-base
 	@[ -n "$(ENDPOINTS)" ] || { echo "metal-eco-slack: ENDPOINTS names no pin pattern"; exit 1; }
 	rm -rf $(METAL_SLACK_WORK) && mkdir -p $(METAL_RESULTS) $(METAL_SLACK_WORK)
-	cp $(METAL_BASE_ODB) $(METAL_RESULTS)/6_0_base.odb
-	cp $(METAL_BASE_SDC) $(METAL_RESULTS)/6_0_base.sdc
+	cp $(word 1,$(METAL_SLACK_FILES)) $(METAL_RESULTS)/6_0_base.odb
+	cp $(word 2,$(METAL_SLACK_FILES)) $(METAL_RESULTS)/6_0_base.sdc
 	$(METAL_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/metal_eco_endpoints.tcl) RUN_LOG_NAME_STEM=metal_eco_endpoints \
-	  DOF_ECO_SPEF=$(abspath $(METAL_BASE_SPEF)) DOF_ECO_ENDPOINTS='$(ENDPOINTS)' \
+	  DOF_ECO_SPEF=$(abspath $(word 3,$(METAL_SLACK_FILES))) DOF_ECO_ENDPOINTS='$(ENDPOINTS)' \
 	  DOF_ECO_ENDPOINT_SLACK=$(METAL_SLACK_WORK)/endpoints.tsv > $(METAL_SLACK_WORK)/slack.log 2>&1 || \
 	  { tail -20 $(METAL_SLACK_WORK)/slack.log; exit 1; }
 	@grep '^dof:' $(METAL_SLACK_WORK)/slack.log
@@ -160,13 +181,19 @@ $(METAL_LAYOUT)/done: $(METAL_DIR)/edits/round1.txt $(METAL_LAYOUT)/before.tsv $
 	  $(METAL_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=metal_eco_$$round \
 	    DOF_ECO_START=$$start DOF_ECO_EDITS=$(abspath $(METAL_DIR)/edits/round$$round.txt) DOF_ECO_LABEL=round$$round \
 	    DOF_ECO_TIMING=$(METAL_LAYOUT)/round$$round.tsv DOF_ECO_NETS=$(METAL_LAYOUT)/round$$round.nets \
-	    DOF_ECO_VIOLATIONS=$(METAL_LAYOUT)/round$${round}_violations.tsv > $(METAL_LAYOUT)/round$$round.log 2>&1 || \
+	    DOF_ECO_VIOLATIONS=$(METAL_LAYOUT)/round$${round}_violations.tsv \
+	    DOF_ECO_LATE_CLOCK=$(METAL_LAYOUT)/round$${round}_late_clock.tsv DOF_ECO_SETUP_MARGIN=$(METAL_SETUP_MARGIN) \
+	    DOF_ECO_HOLD_BRANCHES=$(METAL_LAYOUT)/round$${round}_hold_branches.tsv \
+	    > $(METAL_LAYOUT)/round$$round.log 2>&1 || \
 	    { tail -30 $(METAL_LAYOUT)/round$$round.log; exit 1; }; \
 	  grep '^dof:\|DRT-0199\|ANT-000' $(METAL_LAYOUT)/round$$round.log | tail -20; \
 	  next=$$((round + 1)); \
 	  python3 scripts/eco_spares.py repair --def $(METAL_BASE_DEF) --liberty $(LIBERTY) \
 	    --spares $(METAL_DIR)/spares/spares.tsv --before $(METAL_LAYOUT)/before_violations.tsv \
 	    --violations $(METAL_LAYOUT)/round$${round}_violations.tsv --used $(METAL_DIR)/edits/round*.txt \
+	    --late-clock $(METAL_LAYOUT)/round$${round}_late_clock.tsv --setup-margin $(METAL_SETUP_MARGIN) \
+	    --hold-branches $(METAL_LAYOUT)/round$${round}_hold_branches.tsv \
+	    $$([ $$next -lt $(METAL_ROUNDS) ] || echo --last) \
 	    --round $$next --prefix eco_$(ECO) --out $(METAL_DIR)/edits/round$$next.txt || exit 1; \
 	  [ -s $(METAL_DIR)/edits/round$$next.txt ] || { rm $(METAL_DIR)/edits/round$$next.txt; break; }; \
 	  [ $$round -lt $(METAL_ROUNDS) ] || { echo "eco: timing or limits still missed after $$round rounds"; exit 1; }; \
@@ -213,7 +240,7 @@ metal-eco-check-broken: $(METAL_NETLIST) | metal-eco-base
 # returns: the list must hold them all, and a list or a limit report cut short must stop the session
 METAL_TEST_WORK = $(abspath $(METAL_DIR)/violations_test)
 metal-eco-violations-broken: METAL_FLOW_WORK = $(METAL_TEST_WORK)/flow
-metal-eco-violations-broken: $(METAL_DIR)/design.json | metal-eco-base
+metal-eco-violations-broken: $(METAL_DIR)/constraints/patched | metal-eco-base
 	rm -rf $(METAL_TEST_WORK) && mkdir -p $(METAL_RESULTS) $(METAL_TEST_WORK)/lists
 	cp $(METAL_BASE_ODB) $(METAL_RESULTS)/6_0_base.odb
 	cp $(METAL_BASE_SDC) $(METAL_RESULTS)/6_0_base.sdc

@@ -50,9 +50,11 @@ $(POWER_DIR)/design_SS.spef: $$(call stamp,power-final-spef,$(POWER_SPEF)) | $(P
 	cp $(POWER_SPEF) $@
 
 # Stop with a message where the layout is missing
+ifeq ($(ECO_SIGNOFF),)
 $(POWER_NETLIST) $(POWER_SPEF):
 	@echo "power: $@ is missing; make gds writes it"
 	@exit 1
+endif
 endif
 
 # Netlist copy with nets renamed where they clash with instances, and zero-delay cell models from Liberty
@@ -136,7 +138,7 @@ power-report: $(POWER_DIR)/power_ratio.log $(IR_DIR)/summary.json
 # Hand-off of the power runs: the activity of each window as the timer read it, and its power report
 POWER_HANDOFF_DIR := $(BUILD)/handoff/power
 handoff-power: $(POWER_DIR)/power_ratio.log
-	@test "$(POWER_STAGE)" = final || { echo "power: the hand-off takes POWER_STAGE=final"; exit 1; }
+	@test "$(POWER_STAGE)" != placed || { echo "power: the hand-off takes the final layout, not POWER_STAGE=placed"; exit 1; }
 	rm -rf $(POWER_HANDOFF_DIR) && mkdir -p $(POWER_HANDOFF_DIR)
 	for pair in full:workload idle:idle partial:pace4k; do \
 	  gzip -c $(POWER_DIR)/ratio/$${pair%%:*}_window.vcd > $(POWER_HANDOFF_DIR)/$${pair##*:}.vcd.gz && \
