@@ -55,6 +55,9 @@ ifneq ($(filter command line environment,$(origin ECO)),)
   CONFIG := $(basename $(CONFIG))_$(ECO).toml
   CONFIG_NAME := $(basename $(notdir $(CONFIG)))
   CHECKS_DIR := $(BUILD)/eco/$(ECO)/checks
+  POWER_STAGE := eco-$(ECO)
+  POWER_NETLIST := $(BUILD)/eco/$(ECO)/dof.v
+  POWER_SPEF := $(BUILD)/eco/$(ECO)/dof.spef
 endif
 
 # The folder of this grade's whole sign-off run
@@ -270,10 +273,11 @@ early: $(PLACED_DEF) check-bumps
 early-synth: $(NETLIST)
 	signoff run $(CONFIG) -j $(THREADS) --early $(NETLIST)
 
-# With ECO=NAME, the ECO's patched bench on its patched RTL
+# With ECO=NAME, the ECO's patched bench on its patched RTL. BENCH_GROUPS=lock,design,bench leaves out coverage and
+# mutants.
+BENCH_GROUPS ?= lock,design,bench,coverage,mutants
 bench: $(if $(ECO_SIGNOFF),$(METAL_DIR)/design.json)
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD)/signoff-bench$(if $(ECO_SIGNOFF),-$(ECO))
+	signoff run $(CONFIG) -j $(THREADS) --only $(BENCH_GROUPS) --out $(BUILD)/signoff-bench$(if $(ECO_SIGNOFF),-$(ECO))
 
 # Sign-off of the final layout: the project's own checks, the whole sign-off run, the IR map from its drop
 # analysis, then one table. Extra options for the run (--record, --release) go in SIGNOFF_FLAGS.
@@ -283,7 +287,6 @@ FINAL_DEF := $(METAL_DIR)/dof.def
 FINAL_NETLIST := $(METAL_DIR)/dof.v
 FINAL_SPEF := $(METAL_DIR)/dof.spef
 SIGNOFF_LAYOUT := eco-layout
-POWER_CHECK := POWER_STAGE=eco-$(ECO) POWER_NETLIST=$(FINAL_NETLIST) POWER_SPEF=$(FINAL_SPEF)
 POWER_RESULTS := $(BUILD)/power/eco-$(ECO)/results
 SIGNOFF_LOG := $(BUILD)/signoff-$(ECO).log
 else
@@ -291,7 +294,6 @@ FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_NETLIST := $(FLOW_ECO)/6_final.v
 FINAL_SPEF := $(FLOW_ECO)/6_final.spef
 SIGNOFF_LAYOUT := $(ECO_DONE)
-POWER_CHECK := POWER_STAGE=final
 POWER_RESULTS := $(BUILD)/power/final/results
 SIGNOFF_LOG := $(BUILD)/signoff.log
 endif
@@ -342,7 +344,7 @@ own-checks: $(SIGNOFF_LAYOUT)
 	-$(MAKE) --no-print-directory clock-tree CLOCK_DEF=$(FINAL_DEF) SPEF_SS=$(FINAL_SPEF) SPEF_FF=$(FINAL_SPEF)
 	-$(OWN_CHECK) record clock_tree_ss $(CHECKS_DIR)/clock_tree_func_SS.log
 	-$(OWN_CHECK) record clock_tree_ff $(CHECKS_DIR)/clock_tree_func_FF.log
-	-$(MAKE) --no-print-directory power-ratio $(POWER_CHECK)
+	-$(MAKE) --no-print-directory power-ratio $(if $(ECO_SIGNOFF),,POWER_STAGE=final)
 	-cp $(foreach check,idle 4k60 leakage,$(POWER_RESULTS)/power_$(check).tsv) $(OWN_RESULTS)/
 	-python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(LAYOUT_DIR)/def/5_pins.def --layout flow/layout_$(LAYOUT).mk \
 	  2>&1 | tee $(CHECKS_DIR)/floorplan.log
