@@ -160,7 +160,7 @@
 +    // Random chroma rarely rounds to 0x80, so a plain frame without other values cannot tell MONO apart.
 +    if (plain_chroma == 0)
 +      fail($sformatf("%s: every chroma byte of the frame with MONO = 0 is 80", what));
-+    $display("  %s: %0d luma bytes equal to MONO = 0, %0d chroma bytes at 80 (%0d were not with MONO = 0)",
++    $display("  %s: %0d luma bytes compared with MONO = 0, %0d chroma bytes with 80 (%0d were not 80 with MONO = 0)",
 +             what, luma_bytes, chroma_bytes, plain_chroma);
 +  endfunction
 +
