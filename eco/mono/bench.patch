@@ -1,3 +1,64 @@
+--- a/tb/dof_tb.sv
++++ b/tb/dof_tb.sv
+@@ -71,7 +71,7 @@
+   localparam bit [11:0] DITHER    = 12'h050;
+   localparam bit [11:0] COEF_P0   = 12'h060;
+   localparam bit [11:0] COEF_P1   = 12'h064;
+-  localparam bit [31:0] ID_VALUE  = 32'h444F_4601;
++  localparam bit [31:0] ID_VALUE  = 32'h444F_4602;
+ 
+   localparam bit [1:0] OKAY   = 2'b00;
+   localparam bit [1:0] SLVERR = 2'b10;
+@@ -460,6 +460,7 @@
+   int         w_bursts_total;
+   bit         frame_wr_error;
+   byte unsigned dst_count [bit [34:0]];
++  bit [255:0] dst_written [bit [34:0]];
+ 
+   bit         aw_pending;
+   bit [39:0]  aw_held_addr;
+@@ -596,6 +597,7 @@
+       return;
+     end
+     dst_count[key] = 1;
++    dst_written[key] = data;
+     if (data != dst_exp[key]) begin
+       bit [39:0] offset = addr - frame_cfg.dst_base;
+       int y = int'(offset / 40'(frame_cfg.dst_stride));
+@@ -840,6 +842,7 @@
+     frame_b_count = 0;
+     frame_wr_error = 0;
+     dst_count.delete();
++    dst_written.delete();
+   endtask
+ 
+   // Raise frm_start_valid from the next edge and hold it until the handshake
+@@ -932,6 +935,7 @@
+     c.dst_base = {8'($urandom_range(8'hEF)), $urandom} & ~40'h3F;
+     c.dst_stride = 32'(2 * cw + 64 * $urandom_range(3));
+     c.dither = 1;
++    c.mono = 0;
+     c.coef0 = 32'h0000_4000;
+     c.coef1 = 32'hFC24_24FC;
+     return c;
+@@ -1101,7 +1105,16 @@
+       "apb_reset":  run_apb_reset();
+       "reset_mix":  run_reset_mix();
+       "idle":       run_idle();
+-      "regs":       run_regs();
++      // The bench is held to 12 runs, so the MONO tests of revision B ride in the register run
++      "regs":       begin
++        run_regs();
++        run_mono();
++      end
++      "mono":       run_mono();
++      "mono_raster": run_mono_raster();
++      "mono_switch": run_mono_switch();
++      "mono_resets": run_mono_resets();
++      "mono_refused": run_mono_refused();
+       default:      fail($sformatf("unknown test %s", test));
+     endcase
+     repeat (20) @(posedge clk);
 --- a/tb/dof_tb_pkg.sv
 +++ b/tb/dof_tb_pkg.sv
 @@ -21,6 +21,7 @@
@@ -54,61 +115,6 @@
          end
        end
        ey_above = ey_row;
---- a/tb/dof_tb.sv
-+++ b/tb/dof_tb.sv
-@@ -71,7 +71,7 @@
-   localparam bit [11:0] DITHER    = 12'h050;
-   localparam bit [11:0] COEF_P0   = 12'h060;
-   localparam bit [11:0] COEF_P1   = 12'h064;
--  localparam bit [31:0] ID_VALUE  = 32'h444F_4601;
-+  localparam bit [31:0] ID_VALUE  = 32'h444F_4602;
- 
-   localparam bit [1:0] OKAY   = 2'b00;
-   localparam bit [1:0] SLVERR = 2'b10;
-@@ -460,6 +460,7 @@
-   int         w_bursts_total;
-   bit         frame_wr_error;
-   byte unsigned dst_count [bit [34:0]];
-+  bit [255:0] dst_written [bit [34:0]];
- 
-   bit         aw_pending;
-   bit [39:0]  aw_held_addr;
-@@ -596,6 +597,7 @@
-       return;
-     end
-     dst_count[key] = 1;
-+    dst_written[key] = data;
-     if (data != dst_exp[key]) begin
-       bit [39:0] offset = addr - frame_cfg.dst_base;
-       int y = int'(offset / 40'(frame_cfg.dst_stride));
-@@ -840,6 +842,7 @@
-     frame_b_count = 0;
-     frame_wr_error = 0;
-     dst_count.delete();
-+    dst_written.delete();
-   endtask
- 
-   // Raise frm_start_valid from the next edge and hold it until the handshake
-@@ -932,6 +935,7 @@
-     c.dst_base = {8'($urandom_range(8'hEF)), $urandom} & ~40'h3F;
-     c.dst_stride = 32'(2 * cw + 64 * $urandom_range(3));
-     c.dither = 1;
-+    c.mono = 0;
-     c.coef0 = 32'h0000_4000;
-     c.coef1 = 32'hFC24_24FC;
-     return c;
-@@ -1102,6 +1106,11 @@
-       "reset_mix":  run_reset_mix();
-       "idle":       run_idle();
-       "regs":       run_regs();
-+      "mono":       run_mono();
-+      "mono_raster": run_mono_raster();
-+      "mono_switch": run_mono_switch();
-+      "mono_resets": run_mono_resets();
-+      "mono_refused": run_mono_refused();
-       default:      fail($sformatf("unknown test %s", test));
-     endcase
-     repeat (20) @(posedge clk);
 --- a/tb/dof_tb_runs.svh
 +++ b/tb/dof_tb_runs.svh
 @@ -770,3 +770,240 @@
