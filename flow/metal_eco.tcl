@@ -241,6 +241,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/metal_eco.spef
 dof_eco_parasitics $::env(RESULTS_DIR)/metal_eco.spef
 dof_eco_timing $::env(DOF_ECO_LABEL) $::env(DOF_ECO_TIMING)
-dof_eco_violations $::env(DOF_ECO_VIOLATIONS)
+# Hold is kept a few ps above zero, which sign-off's own extraction may take away
+dof_eco_violations $::env(DOF_ECO_VIOLATIONS) 0 1000 1 $::env(DOF_ECO_HOLD_MARGIN)
 dof_eco_late_clock_candidates $::env(DOF_ECO_LATE_CLOCK) $::env(DOF_ECO_SETUP_MARGIN)
-dof_eco_hold_branches $::env(DOF_ECO_HOLD_BRANCHES) $::env(DOF_ECO_SETUP_MARGIN) 200
+dof_eco_hold_branches $::env(DOF_ECO_HOLD_BRANCHES) $::env(DOF_ECO_SETUP_MARGIN) 200 $::env(DOF_ECO_HOLD_MARGIN)

@@ -128,13 +128,14 @@ proc dof_eco_limits {out} {
 
 # Write the pins that miss setup or hold in either mode at either corner, with their worst slack in ps, and
 # those over a slew or load limit. Every endpoint with a slack of slack_max ps or less is listed, however many.
-proc dof_eco_violations {path {slack_max 0} {limit 1000} {grow 1}} {
+proc dof_eco_violations {path {slack_max 0} {limit 1000} {grow 1} {hold_margin 0}} {
   set worst [dict create]
   foreach mode {func shift} {
     dof_eco_mode $mode
     foreach kind {max min} {
       foreach corner {slow fast} {
-        foreach end [dof_eco_misses $mode $kind $corner $slack_max $limit $grow] {
+        set bound [expr {$kind eq "min" ? max($slack_max, $hold_margin) : $slack_max}]
+        foreach end [dof_eco_misses $mode $kind $corner $bound $limit $grow] {
           set key [list $kind [get_full_name [$end pin]]]
           set slack [expr {[$end slack] * 1e12}]
           if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
@@ -207,17 +208,17 @@ proc dof_eco_late_clock_candidates {path margin} {
   puts "dof: [llength $rows] register pins under $margin ps of setup"
 }
 
-# Write for each pin that misses hold at the fast corner the pin on its worst hold path nearest the end whose setup
+# Write for each pin under the hold margin at the fast corner the pin on its worst hold path nearest the end whose setup
 # slack in func mode at the slow corner keeps the margin after a delay cell of the given cost, so that the delay
 # goes on a branch that no tight setup path shares. The pin itself stands where no such branch exists.
-proc dof_eco_hold_branches {path margin cost} {
+proc dof_eco_hold_branches {path margin cost {hold_margin 0}} {
   set misses {}
   foreach mode {func shift} {
     dof_eco_mode $mode
-    foreach end [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 \
+    foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin -group_path_count 1000 \
                    -endpoint_path_count 1] {
       # Take every short path to the pin, since a delay on one branch leaves the others
-      foreach short [find_timing_paths -to [$end pin] -path_delay min -scenes fast -slack_max 2 \
+      foreach short [find_timing_paths -to [$end pin] -path_delay min -scenes fast -slack_max [expr {$hold_margin + 2}] \
                        -group_path_count 20 -endpoint_path_count 20] {
         set inputs {}
         foreach pin [lrange [[$short path] pins] 1 end] {
