@@ -5,6 +5,8 @@ METAL_DIR = $(BUILD)/eco/$(ECO)
 METAL_ROUNDS ?= 5
 # Setup slack in ps that the stage keeps at the slow corner, the sign-off target of every layout
 METAL_SETUP_MARGIN ?= 20
+# Hold slack in ps that the stage keeps at the fast corner, above sign-off's target of 0
+METAL_HOLD_MARGIN ?= 3
 METAL_FLOW_VARIANT := metal
 METAL_LAYOUT = $(abspath $(METAL_DIR)/layout)
 
@@ -183,7 +185,7 @@ $(METAL_LAYOUT)/done: $(METAL_DIR)/edits/round1.txt $(METAL_LAYOUT)/before.tsv $
 	    DOF_ECO_TIMING=$(METAL_LAYOUT)/round$$round.tsv DOF_ECO_NETS=$(METAL_LAYOUT)/round$$round.nets \
 	    DOF_ECO_VIOLATIONS=$(METAL_LAYOUT)/round$${round}_violations.tsv \
 	    DOF_ECO_LATE_CLOCK=$(METAL_LAYOUT)/round$${round}_late_clock.tsv DOF_ECO_SETUP_MARGIN=$(METAL_SETUP_MARGIN) \
-	    DOF_ECO_HOLD_BRANCHES=$(METAL_LAYOUT)/round$${round}_hold_branches.tsv \
+	    DOF_ECO_HOLD_BRANCHES=$(METAL_LAYOUT)/round$${round}_hold_branches.tsv DOF_ECO_HOLD_MARGIN=$(METAL_HOLD_MARGIN) \
 	    > $(METAL_LAYOUT)/round$$round.log 2>&1 || \
 	    { tail -30 $(METAL_LAYOUT)/round$$round.log; exit 1; }; \
 	  grep '^dof:\|DRT-0199\|ANT-000' $(METAL_LAYOUT)/round$$round.log | tail -20; \
