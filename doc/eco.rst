@@ -119,30 +119,54 @@ Procedure
 ---------
 
 1. Write the fix as a unified diff against the RTL, ``eco/NAME/rtl.patch``, with paths ``a/rtl/FILE`` and
-   ``b/rtl/FILE``. The released RTL stays as it is, so that ``make`` still rebuilds the released layout.
+   ``b/rtl/FILE``. The released RTL stays as it is, so that ``make`` still rebuilds the released layout. A change
+   of function also needs a bench patch, ``eco/NAME/bench.patch`` against ``tb/``, and a change that touches the
+   constraints one patch of them for each layout, ``eco/NAME/constraints_LAYOUT.patch`` (``base``, ``1g2`` or
+   ``west``), because spare cells keep their names and these differ from layout to layout.
 2. Build the released layout with ``make gds`` if ``build/`` does not hold it. The stage only reads it.
-3. Run ``make metal-eco ECO=NAME``. It applies the patch to copies in ``build/eco/NAME/``, synthesizes them with
-   the release's synthesis script, finds the registers, outputs and macro pins whose function changed, solves the
-   patch over nets of the base netlist, maps it onto the kinds of free spare in the layout and lays each cell on
-   the nearest free spare that can do its function. The edits are applied inside an incremental global route, the
-   touched nets alone lose their wires and are routed again. Further rounds put spare delay cells in front of pins
-   that newly miss hold, and spare buffers in front of loads that newly break a slew or load limit. The stage
-   stops on any base cell added, removed or moved, on any router or antenna violation, and after three rounds.
-   For the 1.2 GHz grade, run ``make GRADE=1g2 metal-eco ECO=NAME``, which reads that grade's layout in
-   ``build/1g2/`` and works in ``build/1g2/eco/NAME/``. For the west-facing derivative, run
-   ``make LAYOUT=west metal-eco ECO=NAME``, which works in ``build/west/eco/NAME/``.
-4. Read ``build/eco/NAME/report.txt``: spares used, revision bits re-tied, nets rerouted, the worst setup and hold
-   before and after at SS and FF in both modes, and the final check, which proves the new layout equal to the new
-   netlist point by point. The new database, DEF, GDS, SPEF and netlist are ``build/eco/NAME/dof.*``.
-5. Copy ``signoff/dof_trial.toml`` (base grade), ``signoff/dof_1g2_trial.toml`` (1.2 GHz grade) or
-   ``signoff/dof_west_trial.toml`` (west-facing derivative) to ``signoff/dof_NAME.toml`` with the folder
-   ``eco/NAME``, and run ``signoff run signoff/dof_NAME.toml --only ... --out build/signoff/eco-NAME`` (under
-   ``build/1g2/`` or ``build/west/`` for the other layouts). ``make eco-drc-windows ECO=NAME`` then lists which
-   touched nets lie in the windows that the run's DRC drew. The configuration includes the locked limits and the
-   release's shared settings, names the new RTL and netlist, and starts ``[frozen]`` from the release's final DEF
-   with the base layers, ports, pins and outline kept. The bench of the release tests the
-   released function, so the function group is left out, and a directed gate-level test of the change stands in
-   for it (``tests/eco/dof_trial_tb.sv`` is the trial's).
+3. If the change adds registers, pair each with the base register it stands beside in ``eco/NAME/twins.txt`` and
+   run ``make metal-eco-twins ECO=NAME``. It lists for each new register the free spare flop nearest its partner
+   among those on the same clock tree, so that no scan chain gains a crossing between trees. Read the list and
+   commit it as ``eco/NAME/twins_LAYOUT.tsv``: the stage takes exactly that list.
+4. Run ``make metal-eco ECO=NAME``. It applies the patches to copies in ``build/eco/NAME/``, synthesizes the RTL
+   with the release's synthesis script, finds the registers, outputs and macro pins whose function changed, solves
+   the patch over nets of the base netlist and maps it onto the kinds of free spare in the layout. The cells on the
+   tightest paths, by the release's setup slack at the pins they will drive, take the nearest spares first. A net
+   with more than six loads in the patch, such as an enable that reaches every bit of a register, gets a tree of
+   spare buffers. The edits are applied inside an incremental global route, and the touched nets alone lose their
+   wires and are routed again. Further rounds mend what the round before left:
+
+   - a register under 20 ps of setup at SS is clocked later, through a spare buffer in front of its clock pin,
+     when the paths that it launches and its own hold can give up that delay;
+   - a pin under 3 ps of hold at FF gets a spare delay cell on the branch of each short path that no path under
+     220 ps of setup shares, so that the delay costs no tight path;
+   - a net that the change took over a slew or load limit gets a spare buffer in front of the change's loads.
+
+   The stage stops on any base cell added, removed or moved, on any router or antenna violation, on a setup miss
+   that none of this can mend, and after five rounds. For the 1.2 GHz grade, run
+   ``make GRADE=1g2 metal-eco ECO=NAME``, which reads that grade's layout in ``build/1g2/`` and works in
+   ``build/1g2/eco/NAME/``. For the west-facing derivative, run ``make LAYOUT=west metal-eco ECO=NAME``, which works
+   in ``build/west/eco/NAME/``.
+5. Read ``build/eco/NAME/report.txt``: the registers whose function changed and those added, spares used by kind,
+   use and island, revision bits re-tied, nets rerouted, the worst setup and hold before and after at SS and FF in
+   both modes, and the final check, which proves the new layout equal to the new netlist point by point. The new
+   database, DEF, GDS, SPEF and netlist are ``build/eco/NAME/dof.*``. ``make metal-eco-slack ECO=NAME
+   ENDPOINTS=PATTERNS`` reads the slack at chosen register pins on the released layout, or with ``SLACK_OF=eco`` on
+   the changed one.
+6. Sign off the change with its own configuration, ``signoff/dof_NAME.toml``, ``dof_1g2_NAME.toml`` or
+   ``dof_west_NAME.toml``. It includes the layout's locked limits and bump points, names the new RTL, bench and
+   netlist, reads the patched constraints, and starts ``[frozen]`` from the release's final DEF with the base
+   layers, ports, pins and outline kept. ``make signoff ECO=NAME`` (with ``GRADE=1g2`` or ``LAYOUT=west``) builds the
+   released layout, checks its final DEF against the release's hash in ``eco/NAME/base_defs.tsv``
+   (``make eco-base``), runs the stage, the own checks on the changed layout and the whole sign-off run.
+   ``make handoff ECO=NAME`` writes the changed layout's views into ``build/handoff-NAME/``, the spare inventory
+   among them, with each spare marked used or free. ``make bench ECO=NAME`` runs the patched bench alone.
+   ``make eco-drc-windows ECO=NAME`` lists which touched nets lie in the windows that a sign-off run's DRC drew.
+
+A change without a bench patch, such as the trials below, tests the released function only, so its sign-off
+leaves the function group out and a directed gate-level test stands in for it (``tests/eco/dof_trial_tb.sv`` is
+the trials'). The trial configurations are ``signoff/dof_trial.toml``, ``dof_1g2_trial.toml`` and
+``dof_west_trial.toml``.
 
 Trial change
 ------------

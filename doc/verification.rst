@@ -294,6 +294,51 @@ On the synthesized netlist of the release 1.2 RTL the base run fails with 10 err
 bench starts no frame, so bits 2:0 of ERROR are only seen at 0, and APB_ERR is not tested beside a frame error.
 Address bits 1:0 are always 0 in its transfers.
 
+Revision B bench
+----------------
+
+Revision B (MONO, bit 1 of DITHER) is verified by the locked bench with the patch ``eco/mono/bench.patch``,
+which make applies to a copy in ``build/eco/mono/tb/``. The patch sets the expected ``ID`` to 0x444F4602 and the
+DITHER mask of the register test to 0x3, carries MONO in the bench's configuration, register images and reference
+(every chroma byte 0x80 in a MONO frame), and adds the MONO tests in four parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Part
+     - What it checks
+   * - ``mono_raster``
+     - The same frame with MONO = 0 and then 1, with dither on and then off. Every luma byte must equal the
+       MONO = 0 frame's and every chroma byte must be 0x80. The chroma plane gets new data in between, so its
+       content is seen to be ignored.
+   * - ``mono_switch``
+     - A DITHER write without a commit leaves the next frame alone. MONO is then committed during a frame, and
+       changes 0, 1, 0 over three back-to-back frames, each byte checked, so the change takes effect at the next
+       frame start and never inside a frame.
+   * - ``mono_resets``
+     - An APB reset alone returns DITHER to 1 (MONO 0) while the pending set stays mono; a core reset alone in
+       mid-frame sends the committed MONO = 1 set again, and the next frame is mono.
+   * - ``mono_refused``
+     - A commit refused while another is in flight leaves the committed MONO as it was, for both values.
+
+The bench is held to 12 runs and the released bench already has 12, so the four parts run inside the register run:
+``+test=regs`` runs the register tests and then ``mono``. Each part can also be run alone (``+test=mono`` or
+``+test=mono_raster`` and so on). The patched bench fails on revision A's RTL in ``regs``, ``apb_reset`` and
+``reset_mix`` (``ID``) and in every MONO part, for example ``DITHER with MONO set: register 050 reads 00000001,
+expected 00000003``.
+
+``make bench ECO=mono`` runs the patched bench with coverage and mutants on the patched RTL. At 909 ps, on commit
+78b960c, it passed the bench (16 of 16 items), coverage (100% of lines and branches) and mutants (29 of 30 drawn
+over all modules and 18 of 20 in control logic caught). At 833 ps (``GRADE=1g2``) the bench, coverage and mutants
+gave the same figures with the MONO tests as a run of their own, before they moved into the register run. The draw took no mutant in revision B's new
+logic, so hand-made mutants of it were run on copies: a wrong reset value, a lost APB reset, the wrong write bit,
+bit 1 read as 0, MONO never reaching the core, MONO written by other registers, a wrong force constant and an
+inverted condition were all caught. Three mutants of the dither unit's frame-start copy of MONO were not caught: a
+lost reset, a reset to 1, and a load in every cycle. A frame start always loads the copy before a pixel is
+written, and the active configuration changes only at a frame start, so no port shows them. This was reasoned,
+not proved.
+
 Known gaps
 ----------
 
