@@ -177,3 +177,24 @@ def test_cases_regenerate(tmp_path):
     names = gen_cases.generate(str(tmp_path))
     for name in ["cases.txt"] + [f"{n}_{kind}.memh" for n in names for kind in ("regs", "src", "dst")]:
         assert filecmp.cmp(tmp_path / name, os.path.join(CASES, name), shallow=False), name
+
+
+@pytest.mark.parametrize("dither", [False, True])
+def test_mono_forces_chroma(dither):
+    rng = np.random.default_rng(5)
+    luma = rng.integers(0, 1024, size=(16, 256))
+    chroma = rng.integers(0, 1024, size=(8, 256))
+    colour = dm.process_planes(small_config(dither=dither), luma, chroma)
+    mono = dm.process_planes(small_config(dither=dither, mono=True), luma, chroma)
+    for (address, line), (mono_address, mono_line) in zip(colour, mono):
+        assert address == mono_address
+        assert mono_line[0::2] == line[0::2]
+        assert set(mono_line[1::2]) == {0x80}
+    assert any(set(line[1::2]) != {0x80} for _, line in colour)
+
+
+def test_mono_register_by_revision():
+    regs = dm.to_registers(small_config(mono=True))
+    assert regs[0x050] == 0x3
+    assert dm.from_registers(regs).mono
+    assert not dm.from_registers(regs, revision=1).mono
