@@ -312,12 +312,64 @@ derivative's final DEF and includes the derivative's locked limits and bump feed
 folder of its own, ``signoff run signoff/dof_west_trial.toml --only ... --out build/west/signoff/eco-trial``, and
 ``make LAYOUT=west eco-drc-windows ECO=trial`` then lists the touched nets against the DRC windows.
 
+Revision B
+----------
+
+Revision B, the ECO ``mono``, is the first change of function made this way, on all three layouts. It adds MONO,
+bit 1 of DITHER, which writes every chroma byte of the output as 0x80 (Concarneau-DOF specification, Output), and
+moves the revision to 0x02. Its patches are ``eco/mono/rtl.patch``, ``bench.patch`` and one
+``constraints_LAYOUT.patch`` a layout. The RTL adds a twin beside each of the five registers on the dither
+enable's path (staging and committed on the APB side, pending, active and the dither unit's frame-start copy in
+the core). MONO is the first field of the configuration, so that no other field's register changes its name, and
+it forces the chroma bytes on the D input of the four lanes' ``out_chroma`` registers. The figures below are from
+the stage reports of runs S21 (base grade), S22 (1.2 GHz grade) and S23 (derivative), each in a fresh clone of
+commit 6e35c4c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Base grade (S21)
+     - 1.2 GHz grade (S22)
+     - Derivative (S23)
+   * - Spares used (patch, later clock, hold, slew)
+     - 122 (93, 9, 19, 1) in 23 islands
+     - 152 (109, 10, 32, 1) in 28 islands
+     - 123 (98, 9, 16, 0) in 21 islands
+   * - Rounds, nets rerouted
+     - 3, 248
+     - 5, 290
+     - 3, 241
+   * - Setup at SS before, after (ps)
+     - +30.0, +27.7
+     - +30.1, +23.1
+     - +30.1, +23.8
+   * - Hold at FF before, after (ps)
+     - +7.7, +4.5
+     - +7.8, +3.4
+     - +6.4, +4.1
+
+The trials left three parts of the stage unexercised, and revision B exercised all three. It is a core-domain
+change at speed: the forcing added a spare gate to paths that had some 30 ps, and the stage only closed them by
+clocking the lanes' output registers later through spare buffers, which their clock-gate branches allowed (they
+arrive about 54 ps before the launching registers). Three of its new registers sit behind existing clock gates:
+the committed, pending and active twins each moved from the root-gated core clock to the leaf of their set's gate.
+The hold round met pins that newly failed hold on all three layouts and mended them with delay cells on branches
+free of tight setup paths. The run record (Revision B) has the steps that got the stage there.
+
+The spare inventory of each changed layout (``make handoff ECO=mono``, ``dof_spares.txt``) marks every spare
+used or free. Of the base grade's 1,350 spares, 124 are now used: the 122 above and the two ties that took
+revision bits 0 and 1. The islands near the dither lanes gave most of their logic cells, so a later change on
+those lanes has fewer spares at hand.
+
 Limits
 ------
 
 - The patch is solved by ABC's ``runeco``. A large change may defeat it, and the stage then stops.
-- Patches onto an output port or a macro pin, a new register behind an existing clock gate, and the hold round are
-  written but were not exercised by the trial.
+- Patches onto an output port or a macro pin are written but were exercised by neither the trials nor revision B.
+- A later clock takes its buffer from the nearest island, and its delay is estimated at 25 ps (SS) and 25 ps of
+  hold (FF) before the round measures it. A clock pin gets at most two such buffers.
+- The hold branch rule judges setup with a fixed cost of 200 ps for a delay cell and its wire.
 - The router's pin-access stop (DRT-1231) that an ECO can meet on untouched nets is not handled; it did not occur.
-- The function group of sign-off does not run on the variant. Power and drop of the variant ran for trial E2, not
-  for E1.
+- The trials' variants ran sign-off without the function group. Revision B's configurations run it on the patched
+  bench.

@@ -1,0 +1,156 @@
+Revision B: monochrome output as a metal-only ECO
+=================================================
+
+Revision B adds MONO, bit 1 of DITHER, which writes every chroma byte of the output as 0x80. It is made as the
+metal-only ECO ``mono`` on the three layouts of release 1.4: the base grade (S11's layout), the 1.2 GHz grade
+(S12's) and the west-facing derivative (S17's). Runs S21 (base grade), S22 (1.2 GHz grade) and S23 (derivative)
+are ``make signoff ECO=mono SIGNOFF_FLAGS=--record`` in fresh clones of commit 6e35c4c with empty build folders.
+Each builds revision A, checks its final DEF against the release's hash, applies the ECO and runs the own checks
+and the whole sign-off of revision B.
+
+Slack before the patch
+----------------------
+
+The forcing sits on the D input of the four lanes' ``out_chroma`` registers, so a spare gate and its wire land on
+paths that revision A closed near the +30 ps margin of the timing ECO. ``make metal-eco-slack ECO=mono
+ENDPOINTS='u_dither.g_lane*.u_lane.out_chroma*/D'`` read them on each release layout, with the flow's own
+extraction, before the patch was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout (run)
+     - Worst setup at SS
+     - Pins under 45 ps, of 32
+     - Worst hold at FF
+   * - Base grade (S11)
+     - +32.3 ps, lane 3 bit 5
+     - 16
+     - +24.4 ps
+   * - 1.2 GHz grade (S12)
+     - +31.7 ps, lane 3 bit 6
+     - 12
+     - +26.9 ps
+   * - Derivative (S17)
+     - +30.9 ps, lane 1 bit 5
+     - 12
+     - +22.8 ps
+
+Every layout has paths under the 45 ps that a spare and its wire need, all of them on bits 4 to 7, the carry end
+of the chroma resolve. The same read showed where the margin can come from. The lanes' output registers hang on
+clock-gate branches that reach them about 54 ps before the registers that launch these paths (246.8 against
+301.2 ps at SS for lane 3 in the base grade), and the paths that the output registers launch have at least 169 ps
+of setup. A register left short is therefore clocked later through a spare buffer, which the tree's latest
+arrival (305.7 to 318.5 ps) leaves room for.
+
+What the stage needed
+---------------------
+
+The stage as the trials ran it could not carry this change. Each step below was judged on the base grade by the
+stage's own timing after its first round (func mode, SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Setup after round 1
+     - Cause
+     - Change
+   * - -208.2 ps
+     - The active MONO bit, a spare flop with an x1 output, drove about 40 gate inputs spread over 120 x 70 um
+       (slew 679 ps over the limit), and those gates were pulled towards it, up to 100 um from the lanes.
+     - A net with more than six patch loads gets a tree of spare buffers and pulls no cell towards it.
+   * - -78.3 ps
+     - Gates were laid scarcest kind first, so the lanes' nearest islands went to other cells. An AOI22 standing for
+       a NAND2 and an XOR2 standing for an inverter cost 30 ps each on the critical bits.
+     - Cells are laid tightest path first, by the release slack of the pins that they drive, and a stand-in counts
+       6 um farther for each input it has over the kind's own.
+   * - -42.3 ps
+     - The forcing itself: a two-stage AND where the driver of D does not invert, on paths with +32 ps.
+     - Registers under 20 ps of setup are clocked later through a spare buffer where their own paths allow (later
+       rounds), with hold delay cells on the branches of short paths that no tight setup path shares.
+
+A two-input AND on the island's AO22 was also tried in place of NAND2 and inverter. Every island holds one AO22,
+so the 31 AND terms spread over 31 islands, and round 1 ended at -115.7 ps. It was not kept. Two more faults
+were found on the way and mended: a hold delay cell once stood in for a clock buffer, and a branch's setup was
+first judged in shift mode. The last step was a hold margin of 3 ps in the stage, after a quick sign-off run on
+the base grade read -0.3 ps on a scan input that the stage had put at +0.8 ps.
+
+The stage on each layout
+------------------------
+
+From the stage reports of S21, S22 and S23. Setup is at SS in func mode, hold at FF in both modes, by the stage's
+own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Base grade (S21)
+     - 1.2 GHz grade (S22)
+     - Derivative (S23)
+   * - Registers changed, added
+     - 33 (32 ``out_chroma`` bits, ``u_regs.prdata_q[1]``), 5
+     - 33, 5
+     - 33, 5
+   * - MONO twins (staging, committed, pending, active, frame-start copy)
+     - ``spare_014``, ``034``, ``035``, ``045``, ``036`` flops
+     - ``spare_023``, ``034``, ``035``, ``045``, ``047`` flops
+     - ``spare_051``, ``039``, ``029``, ``030``, ``022`` flops
+   * - Spares: patch logic, flops and buffer trees
+     - 93
+     - 109
+     - 98
+   * - Spares: later clock, hold delay, slew
+     - 9, 19, 1
+     - 10, 32, 1
+     - 9, 16, 0
+   * - Spares in all, islands
+     - 122, 23
+     - 152, 28
+     - 123, 21
+   * - Revision ties
+     - bits 0 and 1 to island 034
+     - bit 0 to island 034, bit 1 to island 023
+     - bits 0 and 1 to island 039
+   * - Rounds, nets rerouted
+     - 3, 248
+     - 5, 290
+     - 3, 241
+   * - Setup after round 1, 2, last
+     - -42.3, +10.8, +27.7 ps
+     - -64.3, -10.3, +23.1 ps
+     - -51.1, -2.6, +23.8 ps
+   * - Setup before, after
+     - +30.0, +27.7 ps
+     - +30.1, +23.1 ps
+     - +30.1, +23.8 ps
+   * - Hold before, after
+     - +7.7, +4.5 ps
+     - +7.8, +3.4 ps
+     - +6.4, +4.1 ps
+   * - Final check
+     - 17,895 points equal
+     - 17,895 points equal
+     - 17,895 points equal
+   * - Stage time
+     - 6.0 min
+     - 6.9 min
+     - 6.1 min
+
+Every twin came from a spare flop already on its twin's tree, from the lists committed before the runs
+(``eco/mono/twins_LAYOUT.tsv``). The APB twins stayed on their ``pclk`` leaves. The committed, pending and active
+twins moved from the root-gated core clock to the leaf of their set's clock gate, and the frame-start copy kept
+its leaf. In the 1.2 GHz grade, lane 0's registers ended round 1 at -64.3 ps and needed two later-clock buffers in a row,
+and their short paths then needed many delay cells, hence its five rounds and 32 delay cells.
+
+Revision A under the ECO
+------------------------
+
+In all three clones, ``make eco-base`` found the rebuilt final DEF equal to the release's, with the four
+script findings of 1.4 mended (the clock port name in the scan order, the two synchronizer swaps as one
+procedure, the own checks' limit table and the floorplan check's first-stage rule)::
+
+  eco-base: build/pnr/final.def is the released DEF (2ac5a6fceb2d28fee6300be22f485f5522c2dc94c1bcd9e4d13f9d33cc66fbba)
+  eco-base: build/1g2/pnr/final.def is the released DEF (2d25b8e884d063680fbfe387f725308f1277ab5c0961eff0edc40b6765aeca36)
+  eco-base: build/west/pnr/final.def is the released DEF (96091ce64acc5128a9850af915d8431e07800f34b7c1b35017a0190d5a2e8e82)
