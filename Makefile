@@ -317,7 +317,7 @@ eco-base: $(ECO_DONE)
 eco-layout: eco-base
 	$(SUBMAKE) metal-eco
 
-signoff: $(NETLIST) $(SIGNOFF_LAYOUT) check-bumps
+signoff: $(NETLIST) $(SIGNOFF_LAYOUT) $(if $(ECO_SIGNOFF),$(METAL_DIR)/design.json) check-bumps
 	rm -rf $(OWN_RESULTS)
 	status=0; \
 	TIMEFORMAT="own checks %0R s"; time $(SUBMAKE) own-checks || status=1; \

@@ -160,8 +160,9 @@ proc dof_eco_violations {path {slack_max 0} {limit 1000} {grow 1} {hold_margin 0
 }
 
 # Write each register pin whose setup slack at the slow corner is under the margin in ps, with the worst setup slack
-# of the paths that the register launches, the hold slack of the pin at the fast corner in either mode and the net
-# of the register's clock pin, so that a later round can clock it later where its own paths allow
+# of the paths that the register launches, the hold slack of the pin at the fast corner in either mode, the net of
+# the register's clock pin, the hold of its scan input and its clock arrival at the slow corner, so that a later
+# round can clock it later where its own paths and the clock tree's limits allow
 proc dof_eco_late_clock_candidates {path margin} {
   dof_eco_mode func
   set rows {}
@@ -174,8 +175,9 @@ proc dof_eco_late_clock_candidates {path margin} {
     }
     set launch [find_timing_paths -from [get_pins $register/CLK] -path_delay max -scenes slow]
     set launch_slack [expr {[llength $launch] ? [[lindex $launch 0] slack] * 1e12 : 1e6}]
+    set arrival [get_property [get_pins $register/CLK] arrival_max_rise]
     lappend rows [list $name [expr {[$end slack] * 1e12}] $launch_slack 1e6 \
-      [get_full_name [get_nets -of_objects [get_pins $register/CLK]]] 1e6]
+      [get_full_name [get_nets -of_objects [get_pins $register/CLK]]] 1e6 $arrival]
   }
 
   # Take the worse hold of D in both modes, and the hold of the scan input in shift mode
@@ -201,7 +203,7 @@ proc dof_eco_late_clock_candidates {path margin} {
   dof_eco_mode func
   set out [open $path.tmp w]
   foreach row $rows {
-    puts $out [format "%s\t%.1f\t%.1f\t%.1f\t%s\t%.1f" {*}$row]
+    puts $out [format "%s\t%.1f\t%.1f\t%.1f\t%s\t%.1f\t%.1f" {*}$row]
   }
   close $out
   file rename -force $path.tmp $path
