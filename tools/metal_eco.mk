@@ -7,6 +7,10 @@ METAL_ROUNDS ?= 5
 METAL_SETUP_MARGIN ?= 20
 # Hold slack in ps that the stage keeps at the fast corner, above sign-off's target of 0
 METAL_HOLD_MARGIN ?= 3
+# Latest clock arrival in ps at the slow corner that a later clock may reach. At 340 ps, under the tree's 350 ps
+# insertion limit, revision B could not close setup on any layout; at 450 ps it closes, and the tree's insertion and
+# skew limits are given up on the registers that it clocks later.
+METAL_CLOCK_CAP ?= 450
 METAL_FLOW_VARIANT := metal
 METAL_LAYOUT = $(abspath $(METAL_DIR)/layout)
 
@@ -194,6 +198,7 @@ $(METAL_LAYOUT)/done: $(METAL_DIR)/edits/round1.txt $(METAL_LAYOUT)/before.tsv $
 	    --spares $(METAL_DIR)/spares/spares.tsv --before $(METAL_LAYOUT)/before_violations.tsv \
 	    --violations $(METAL_LAYOUT)/round$${round}_violations.tsv --used $(METAL_DIR)/edits/round*.txt \
 	    --late-clock $(METAL_LAYOUT)/round$${round}_late_clock.tsv --setup-margin $(METAL_SETUP_MARGIN) \
+	    --clock-cap $(METAL_CLOCK_CAP) \
 	    --hold-branches $(METAL_LAYOUT)/round$${round}_hold_branches.tsv \
 	    $$([ $$next -lt $(METAL_ROUNDS) ] || echo --last) \
 	    --round $$next --prefix eco_$(ECO) --out $(METAL_DIR)/edits/round$$next.txt || exit 1; \
