@@ -351,8 +351,9 @@ commit 6e35c4c.
 
 The trials left three parts of the stage unexercised, and revision B exercised all three. It is a core-domain
 change at speed: the forcing added a spare gate to paths that had some 30 ps, and the stage only closed them by
-clocking the lanes' output registers later through spare buffers, which their clock-gate branches allowed (they
-arrive about 54 ps before the launching registers). Three of its new registers sit behind existing clock gates:
+clocking the lanes' output registers later through spare buffers (they see the clock about 54 ps before the
+registers that launch those paths). A spare buffer adds 50 to 70 ps there, so this takes those registers over the
+clock tree's 350 ps insertion and 80 ps skew limits, which stay open for revision B (runs, Revision B). Three of its new registers sit behind existing clock gates:
 the committed, pending and active twins each moved from the root-gated core clock to the leaf of their set's gate.
 The hold round met pins that newly failed hold on all three layouts and mended them with delay cells on branches
 free of tight setup paths. The run record (Revision B) has the steps that got the stage there.
@@ -367,8 +368,10 @@ Limits
 
 - The patch is solved by ABC's ``runeco``. A large change may defeat it, and the stage then stops.
 - Patches onto an output port or a macro pin are written but were exercised by neither the trials nor revision B.
-- A later clock takes its buffer from the nearest island, and its delay is estimated at 25 ps (SS) and 25 ps of
-  hold (FF) before the round measures it. A clock pin gets at most two such buffers.
+- A later clock takes its buffer from the nearest island. Its delay is estimated at 25 ps (SS) and 25 ps of hold
+  (FF) before the round measures it, while it measured 50 to 70 ps in revision B. A clock pin gets at most two such
+  buffers, and none once its arrival at SS would pass ``METAL_CLOCK_CAP`` (450 ps). At 340 ps, under the insertion
+  limit, revision B's setup did not close.
 - The hold branch rule judges setup with a fixed cost of 200 ps for a delay cell and its wire.
 - The router's pin-access stop (DRT-1231) that an ECO can meet on untouched nets is not handled; it did not occur.
 - The trials' variants ran sign-off without the function group. Revision B's configurations run it on the patched

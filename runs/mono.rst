@@ -40,8 +40,9 @@ Every layout has paths under the 45 ps that a spare and its wire need, all of th
 of the chroma resolve. The same read showed where the margin can come from. The lanes' output registers hang on
 clock-gate branches that reach them about 54 ps before the registers that launch these paths (246.8 against
 301.2 ps at SS for lane 3 in the base grade), and the paths that the output registers launch have at least 169 ps
-of setup. A register left short is therefore clocked later through a spare buffer, which the tree's latest
-arrival (305.7 to 318.5 ps) leaves room for.
+of setup. A register left short is therefore clocked later through a spare buffer. The tree's limits leave
+little room for that: its latest registers see the clock at 305.7 to 318.5 ps at SS against the 350 ps insertion
+limit, and the output registers at about 285 ps.
 
 What the stage needed
 ---------------------
@@ -143,6 +144,36 @@ Every twin came from a spare flop already on its twin's tree, from the lists com
 twins moved from the root-gated core clock to the leaf of their set's clock gate, and the frame-start copy kept
 its leaf. In the 1.2 GHz grade, lane 0's registers ended round 1 at -64.3 ps and needed two later-clock buffers in a row,
 and their short paths then needed many delay cells, hence its five rounds and 32 delay cells.
+
+Setup against the clock tree
+----------------------------
+
+No attempt met both the +20 ps setup target and the clock tree's limits (350 ps insertion, 80 ps skew at SS),
+because a spare buffer in front of a clock pin adds some 50 to 70 ps there, more than the room under the
+insertion limit. The own clock-tree check was run on each attempt's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Attempt
+     - Setup at SS (base, 1.2 GHz, derivative)
+     - Clock tree at SS
+   * - No later clock (the stage's first round)
+     - -42.3, -64.3, -51.1 ps: the stage stops
+     - the release's
+   * - Later clock while the register's arrival stays under 340 ps
+     - 11, 1 and 1 pins still short after round 2: the stage stops
+     - not reached
+   * - Later clock while the arrival stays under 450 ps (S21 to S23)
+     - +27.7, +23.1, +23.8 ps
+     - insertion up to 412.2, 426.1 and 391.7 ps, skew 132.8, 157.5 and 122.9 ps
+
+Revision B is built from the third attempt, so that every path meets timing at both corners, and the clock tree's
+insertion and skew stand in the pending list (``signoff/pending``) with these figures. The registers clocked later
+are some of the lanes' ``out_chroma`` registers alone, whose own paths into the packer had at least 169 ps. The 1.2 GHz grade's skew at FF also rose to
+82.2 ps, over 80 ps, and is listed too. The mean arrival, which the second SoC and the 1.2 GHz grade's rule
+balance against, moved by under 1 ps.
 
 Revision A under the ECO
 ------------------------
