@@ -624,11 +624,10 @@ def repair(args):
         if cell.inputs == ["A"] and list(cell.outputs) == ["Y"] and cell.outputs["Y"].text.strip("() ") == "A":
             buffers.append(spare)
 
-    def nearest(point, delay, strict=False, pattern=None):
+    def nearest(point, delay, strict=False):
         """The nearest free buffer, a delay cell counting nearer for hold and a plain buffer for drive"""
         choices = [spare for spare in buffers if spare["name"] not in taken and
-                   (not strict or bool(re.match(r"HB\d", spare["master"])) == delay) and
-                   (pattern is None or re.match(pattern, spare["master"]))]
+                   (not strict or bool(re.match(r"HB\d", spare["master"])) == delay)]
         if not choices:
             raise SystemExit("eco: no free spare delay cell or buffer is left")
         spare = min(choices, key=lambda spare: distance((spare["x"], spare["y"]), point) +
@@ -679,9 +678,8 @@ def repair(args):
         registers = [pin.rsplit("/", 1)[0] for pin, _ in pins]
         points = [place_of(name) for name in registers]
         middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        # Only the strongest plain buffer serves here: a delay cell's or a BUFx2's slow edges broke sign-off's clock
-        # slew limit at the clock pins
-        spare = nearest(middle, False, strict=True, pattern=r"BUFx4")
+        # A delay cell's slow edges would spoil the clock, so only a plain buffer serves here
+        spare = nearest(middle, False, strict=True)
         edits.append(["split", spare["name"], clock_net, f"{args.prefix}_late{args.round}_{index}"] +
                      [f"{name}/CLK" for name in registers])
         log(f"late clock: {spare['name']} ({spare['master']}) in front of the clock pins of {len(registers)} "
