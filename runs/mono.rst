@@ -185,3 +185,24 @@ procedure, the own checks' limit table and the floorplan check's first-stage rul
   eco-base: build/pnr/final.def is the released DEF (2ac5a6fceb2d28fee6300be22f485f5522c2dc94c1bcd9e4d13f9d33cc66fbba)
   eco-base: build/1g2/pnr/final.def is the released DEF (2d25b8e884d063680fbfe387f725308f1277ab5c0961eff0edc40b6765aeca36)
   eco-base: build/west/pnr/final.def is the released DEF (96091ce64acc5128a9850af915d8431e07800f34b7c1b35017a0190d5a2e8e82)
+
+Sign-off
+--------
+
+S21, the base grade's revision B, took 46 min 53 s from the empty build folder. Sign-off passed 28 checks and
+failed one, the clock slew at TT on the four clock pins behind a later clock's spare BUFx2::
+
+  FAIL  clocks       11 of 13 items passed, 495 s
+          fail slew/func/TT: 65.735 ps (at most 60), u_dither.g_lane[3].u_lane.out_chroma[5]$_DFFE_PP_/CLK; 4 of 15607 pins over
+          fail slew/shift/TT: 65.735 ps (at most 60), u_dither.g_lane[3].u_lane.out_chroma[5]$_DFFE_PP_/CLK; 4 of 15607 pins over
+  SIGNOFF FAIL dof_mono (not signed off): 28 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS was +34.0 ps and hold +4.6 ps at FF (+14.9 ps at SS), the drop 1.12%, and the function group passed
+on the patched bench (bench 16 of 16, gatesim 24 of 24, coverage and mutants), as did frozen, crossings,
+exceptions, equivalence and the decks. The own checks passed 11 of 12, all but the clock tree at SS
+(279.2 to 412.9 ps, skew 133.7 ps). Both misses stand in the pending list.
+
+A spare BUFx4 alone for the later clock was tried on all three layouts with ``--only clocks,slack`` and taken
+back: the base grade passed the clock checks but its setup fell to +18.8 ps, under the target, the 1.2 GHz grade's
+slew rose to 75.5 ps behind a far BUFx4, and the derivative's port skew reached 54.7 ps against 45.5 ps on an
+``out_chroma`` register that ends a scan chain.

@@ -47,6 +47,30 @@ dof_1g2,setup_slack_ns,0.03485
 dof_1g2,synth_cells,37980
 dof_1g2,timed_endpoints,68203
 dof_1g2,wire_length_um,451560
+dof_mono,bench_cycles,253579
+dof_mono,bench_idle_end_ns,63254.8
+dof_mono,bench_idle_start_ns,8685.7
+dof_mono,bench_pace4k_busy_pct,11.3
+dof_mono,bench_pace4k_end_ns,188325
+dof_mono,bench_pace4k_pixels_per_kcycle,2634
+dof_mono,bench_pace4k_start_ns,715.4
+dof_mono,bench_pixels_per_kcycle,3876
+dof_mono,bench_workload_busy_pct,90.5
+dof_mono,bench_workload_end_ns,510117
+dof_mono,bench_workload_start_ns,714.7
+dof_mono,cell_area_um2,8924.7
+dof_mono,core_area_um2,53785.7
+dof_mono,die_area_um2,55863.8
+dof_mono,excepted_endpoints,917
+dof_mono,exceptions,11
+dof_mono,hold_slack_ns,0.004571
+dof_mono,max_delays_ns,0.909
+dof_mono,period_ns,0.909
+dof_mono,power_mw,118.307
+dof_mono,setup_slack_ns,0.034027
+dof_mono,synth_cells,37953
+dof_mono,timed_endpoints,68213
+dof_mono,wire_length_um,453948
 dof_west,bench_cycles,253579
 dof_west,bench_idle_end_ns,63254.8
 dof_west,bench_idle_start_ns,8685.7
