@@ -115,7 +115,7 @@ power-ratio: $(POWER_DIR)/power_ratio.log
 # Worst drop per rail at full load and at 1.25 times that power, from the voltage files of the sign-off run
 SIGNOFF_RUN_DIR := $(SIGNOFF_OUT)
 IR_FILES := $(SIGNOFF_RUN_DIR)/ir/VDD.voltage.csv $(SIGNOFF_RUN_DIR)/ir/VSS.voltage.csv
-IR_DIR := $(BUILD)/ir
+IR_DIR := $(BUILD)/ir$(if $(ECO_SIGNOFF),-$(ECO))
 $(IR_FILES):
 	@echo "power: $@ is missing; the power and ir checks of the sign-off run (make signoff) write it"
 	@exit 1
@@ -136,7 +136,7 @@ power-report: $(POWER_DIR)/power_ratio.log $(IR_DIR)/summary.json
 	  --out $(POWER_DIR)/power_tables.rst --update doc/power.rst
 
 # Hand-off of the power runs: the activity of each window as the timer read it, and its power report
-POWER_HANDOFF_DIR := $(BUILD)/handoff/power
+POWER_HANDOFF_DIR := $(BUILD)/handoff$(if $(ECO_SIGNOFF),-$(ECO))/power
 handoff-power: $(POWER_DIR)/power_ratio.log
 	@test "$(POWER_STAGE)" != placed || { echo "power: the hand-off takes the final layout, not POWER_STAGE=placed"; exit 1; }
 	rm -rf $(POWER_HANDOFF_DIR) && mkdir -p $(POWER_HANDOFF_DIR)
@@ -148,7 +148,7 @@ handoff-power: $(POWER_DIR)/power_ratio.log
 	ls -l $(POWER_HANDOFF_DIR)
 
 # Hand-off of the drop analysis: the voltage of every node of both rails, and the summary
-IR_HANDOFF_DIR := $(BUILD)/handoff/ir
+IR_HANDOFF_DIR := $(BUILD)/handoff$(if $(ECO_SIGNOFF),-$(ECO))/ir
 handoff-ir: $(IR_DIR)/summary.json
 	rm -rf $(IR_HANDOFF_DIR) && mkdir -p $(IR_HANDOFF_DIR)
 	cp $(IR_FILES) $(IR_DIR)/summary.txt $(IR_DIR)/summary.json $(IR_DIR)/ir_map.png $(IR_HANDOFF_DIR)/
