@@ -364,10 +364,10 @@ clock-arrival-record:
 	  $(CHECKS_DIR)/clock_tree_func_SS.log $(CHECKS_DIR)/clock_tree_func_FF.log
 
 # Full-load IR map from the whole run's drop analysis
-ir-map: $(BUILD)/ir/summary.json
+ir-map: $(IR_DIR)/summary.json
 	@mkdir -p $(CHECKS_DIR)
-	cp $(BUILD)/ir/ir_map.png $(BUILD)/ir_map.png
-	cp $(BUILD)/ir/ir_map.log $(CHECKS_DIR)/ir_map.log
+	cp $(IR_DIR)/ir_map.png $(BUILD)/ir_map$(if $(ECO_SIGNOFF),_$(ECO)).png
+	cp $(IR_DIR)/ir_map.log $(CHECKS_DIR)/ir_map.log
 
 # Routing demand at global route, from the router's guides, as a picture and the hottest windows. The regions of
 # the west-facing layout are its write master's staging, fetch strip, line buffer channel, raster and dither.
