@@ -206,3 +206,13 @@ A spare BUFx4 alone for the later clock was tried on all three layouts with ``--
 back: the base grade passed the clock checks but its setup fell to +18.8 ps, under the target, the 1.2 GHz grade's
 slew rose to 75.5 ps behind a far BUFx4, and the derivative's port skew reached 54.7 ps against 45.5 ps on an
 ``out_chroma`` register that ends a scan chain.
+
+Hand-off
+--------
+
+``make handoff ECO=mono`` in the S21 clone wrote and checked every view of the base grade's revision B into
+``build/handoff-mono/``, with the stand-alone SDC's slacks equal to sign-off's in both modes at both corners (setup
++34.027 ps and hold +4.571 ps at the worst). Its spare inventory, ``dof_spares.txt``, marks 124 of the 1,350
+spares used. The first attempt stopped at the view check, because the power and drop files went to revision A's
+hand-off folder; commits 08c7d61 and aa5ff7b give an ECO folders of its own, and the second attempt ran with
+those two files on the same layout.

@@ -14,6 +14,15 @@ them spares.
 
 ## Status
 
+Release 1.5 adds revision B, a monochrome output (MONO, bit 1 of DITHER) made as a metal-only ECO on all three
+layouts of release 1.4, which `make` still rebuilds byte for byte. Revision B is **not signed off** on any layout,
+while revision A of each layout (release 1.4) stays signed off. Every path of revision B meets setup and hold at
+both corners, and the function, equivalence, frozen base layers and crossings pass, but the later clock that closes
+the chroma force's paths takes the lanes' output registers past the clock tree's insertion and skew limits, and its
+spare buffer past the clock slew limit on four pins in S21 @@CLOCKS@@. The runs are S21 (base grade), S22
+(1.2 GHz grade) and S23 (derivative), `make signoff ECO=mono` in fresh clones of commit 2a9b759
+([runs/mono.rst](runs/mono.rst)); the open items stand in `signoff/pending`.
+
 Release 1.4 adds the west-facing derivative `dof_west` beside both speed grades, all three built from one
 commit. Run S17, `make LAYOUT=west signoff` in a fresh clone of commit afeeb39 with an empty build folder, built
 the derivative from the base grade's netlist and passed the whole sign-off run of `signoff/dof_west.toml`
@@ -57,6 +66,22 @@ macro powers of the specification (scaled with the clock in the 1.2 GHz grade), 
 checks' skew counts the SRAM clock pins; sign-off's skew counts the registers.
 
 ## Closed and open
+
+Closed in release 1.5:
+
+- Revision B (MONO) is a metal-only ECO on all three layouts, with revision A's RTL, bench, constraints and
+  scripts as released: its RTL, bench and per-layout shift constraints are patches in `eco/mono/`, each layout has
+  its own sign-off configuration with the locked limits and a frozen table from its 1.4 DEF, and `make signoff
+  ECO=mono` checks revision A's rebuilt DEF against the release's hash before it makes the change.
+- The metal ECO stage now carries a change of function at speed: buffer trees for the patch's wide nets, its
+  cells laid tightest path first, registers clocked later through spare buffers where setup needs it, hold delay
+  cells on branches free of tight setup paths, up to five rounds, a 3 ps hold margin, and the twins of new
+  registers from spare flops on their own clock tree, listed before the run. It reports the registers that it
+  changed and added and the spares by use and island, and the spare inventory marks each spare used or free.
+- Findings left open in release 1.4: the scan order takes the core clock's port from the constraints; the two
+  synchronizer swaps are one procedure; the own checks' clock-tree limits stand in a table by layout; the floorplan
+  check finds a first stage by the flow's rule, name or port-fed, and `make floorplan-broken` has a port-fed case.
+  The three release builds give their 1.4 DEFs with these changes.
 
 Closed in release 1.4:
 
@@ -150,7 +175,10 @@ the base grade's netlist from `build/synth/`.
 | `make bumps`, `make check-bumps` | Write the layout's bump feed points for the drop analysis from its power-grid stage into `signoff/bumps_LAYOUT.toml`, and check the committed file against that stage | under 1 min |
 | `make congestion-map` | The routing demand at global route from the router's guides, as a picture, its hottest windows and named regions | under 1 min |
 | `make path-groups` | The worst setup path of each group of endpoints and leakage by flavour at SS, on the final layout or (`PATH_GROUPS_STAGE=cts`) the clock tree stage | 1 min |
-| `make metal-eco ECO=NAME` | The metal-only ECO of `eco/NAME/rtl.patch` on the released layout, into `build/eco/NAME/` ([doc/eco.rst](doc/eco.rst)); `make eco-drc-windows` then lists the touched nets against the DRC windows of its sign-off run | 5 min |
+| `make metal-eco ECO=NAME` | The metal-only ECO of `eco/NAME/` (RTL, bench and per-layout constraint patches) on the released layout, into `build/eco/NAME/` ([doc/eco.rst](doc/eco.rst)); `make eco-drc-windows` then lists the touched nets against the DRC windows of its sign-off run | 6 to 7 min |
+| `make signoff ECO=mono` | Revision B: builds revision A, checks its final DEF against the release's hash (`make eco-base`), runs the metal ECO, the own checks on the changed layout and the whole sign-off run of `signoff/dof_mono.toml` (`dof_1g2_mono.toml`, `dof_west_mono.toml` with `GRADE=1g2`, `LAYOUT=west`) | 45 min |
+| `make handoff ECO=mono`, `make bench ECO=mono` | Revision B's hand-off views into `build/handoff-mono/`; its patched bench with coverage and mutants (`BENCH_GROUPS=lock,design,bench` for the runs alone) | 6 min, 9 min |
+| `make metal-eco-twins ECO=NAME`, `make metal-eco-slack ECO=NAME ENDPOINTS=PATTERNS` | The spare flop of each new register on its partner's clock tree, to commit as `eco/NAME/twins_LAYOUT.tsv`; setup and hold at chosen register pins of the released layout (`SLACK_OF=eco`: of the changed one) | 3 min, 1 min |
 | `make eco-trial-test` | The directed bench of the trial change on the ECO's netlist (`-rtl` on the patched RTL, `-base` on the release netlist, where it must fail) | under 1 min |
 | `make layout-figures`, `make check-spares` | Hold buffers by the pin they delay, cells, area, leakage by group and by flavour, scan length; the spare islands and their inventory | under 1 min |
 | `make scan-shift-broken`, `make clock-loads-broken`, `make held-cells-broken`, `make data-loads-broken`, `make spares-broken`, `make metal-eco-check-broken`, `make metal-eco-violations-broken`, `make abstracts-broken`, `make floorplan-broken` | The project's checks on deliberately broken copies, each of which must fail | under 2 min each |
