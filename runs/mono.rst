@@ -202,6 +202,12 @@ on the patched bench (bench 16 of 16, gatesim 24 of 24, coverage and mutants), a
 exceptions, equivalence and the decks. The own checks passed 11 of 12, all but the clock tree at SS
 (279.2 to 412.9 ps, skew 133.7 ps). Both misses stand in the pending list.
 
+S22, the 1.2 GHz grade's revision B, took 45 min 44 s and ended the same way: 28 checks passed and the clock
+slew at TT failed on five clock pins of lane 0 (77.9 ps). Setup at SS was +30.9 ps at 833 ps and hold +2.7 ps at
+FF, the drop 1.37% (1.71% at 1.25 x), and the function group passed at 833 ps. The own checks passed 10 of 12: the
+clock tree at SS (268.7 to 451.1 ps, skew 182.4 ps) and, in this grade alone, at FF (skew 95.4 ps). The mean
+arrival stayed within its rule (264.8 ps at SS, 14.4 ps before the base grade's record).
+
 A spare BUFx4 alone for the later clock was tried on all three layouts with ``--only clocks,slack`` and taken
 back: the base grade passed the clock checks but its setup fell to +18.8 ps, under the target, the 1.2 GHz grade's
 slew rose to 75.5 ps behind a far BUFx4, and the derivative's port skew reached 54.7 ps against 45.5 ps on an

@@ -61,6 +61,23 @@ grade and `make LAYOUT=west` the derivative, whose build folders are `build/1g2/
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals |
 | Metal-only ECO trial | frozen base layers, equivalence, no negative slack, no new DRC | E1 on release 1.2 | E2: 10 spares, 25 nets rerouted; sign-off of the variant: 22 passed, nothing failed | E3: 18 spares, 36 nets rerouted (sign-off of the variant in runs/eco_trial.rst) |
 
+Revision B's figures, from S21 to S23, where they differ from release 1.4's above (given in brackets):
+
+| Target | Limit | Base grade (S21) | 1.2 GHz grade (S22) | West-facing derivative (S23) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | FAIL, 28 passed, clock slew at TT failed (65.7 ps on 4 pins, limit 60 ps) | FAIL, 28 passed, clock slew at TT failed (77.9 ps on 5 pins) | @@S23_VERDICT@@ |
+| Function | patched bench, equivalence, coverage and mutants | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 833 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | @@S23_FUNCTION@@ |
+| Setup at SS | +20 ps at the grade's period | +34.0 ps (+33.7) | +30.9 ps at 833 ps (+34.9) | @@S23_SETUP@@ |
+| Hold at SS and FF | 0 ps in both modes | +14.9 (SS), +4.6 ps (FF) (+23.7, +8.0) | +23.7 (func SS), +13.2 (shift SS), +2.7 ps (FF) (+23.7, +12.1, +7.4) | @@S23_HOLD@@ |
+| Clock insertion and skew at SS | 350 ps, 80 ps | 279.2 to 412.9 ps, skew 133.7 ps (own check), 126.9 ps (sign-off): open | 268.7 to 451.1 ps, skew 182.4 ps (own check), 168.2 ps (sign-off): open | @@S23_TREE@@ |
+| Clock tree at FF | 350 ps, 80 ps | 185.0 to 255.7 ps, skew 70.8 ps | 177.1 to 272.5 ps, skew 95.4 ps: open | @@S23_TREEFF@@ |
+| Mean core_clk arrival | within 20 ps of the base grade's | 279.6 ps at SS, 185.7 ps at FF | 264.8 ps at SS (-14.4), 175.7 ps at FF (-9.8) | @@S23_MEAN@@ |
+| SLVT, leakage | 32%, 0.75 mW | 2.84%, 0.391 mW | 4.37%, 0.530 mW | @@S23_VT@@ |
+| Idle, 4K60 | 15%, 30% of 8K120 | 6.5%, 14.6% (6.6%, 14.7%) | 7.2%, 15.2% (7.3%, 15.3%) | @@S23_POWER@@ |
+| IR drop | 3% at 1.25 x | 1.12%, 1.40% at 1.25 x | 1.37%, 1.71% at 1.25 x (1.35%, 1.69%) | @@S23_IR@@ |
+| Spares | every cell within 20 um of one | 124 of 1,350 used, 15.4 um | 154 of 1,350 used, 15.4 um | @@S23_SPARES@@ |
+| Frozen base layers, pins, outline | unchanged | unchanged | unchanged | @@S23_FROZEN@@ |
+
 Power, drop and the timing paths that touch a macro rest on the SRAM macros' typical-only views and on the fixed
 macro powers of the specification (scaled with the clock in the 1.2 GHz grade), so they are estimates. The own
 checks' skew counts the SRAM clock pins; sign-off's skew counts the registers.
@@ -204,6 +221,28 @@ Each release is rebuilt by `make signoff` in a fresh clone of its commit (releas
 commit 86ec2d8, or any later commit up to aa9f481, which change no flow input). Release 1.0 took its figures from S4;
 the commits after it up to 4b521a1 changed no result, and each flow change among them was rebuilt from synthesis
 with a final DEF identical to S4's.
+
+## Release 1.5
+
+Release 1.5 is commit @@RELEASE@@. It adds revision B, MONO (bit 1 of DITHER), which writes every chroma byte as
+0x80 while luma stays as it is, and ID 0x444F4602. Revision B is the metal-only ECO `mono` on each of the three
+layouts of release 1.4. Its RTL, bench and per-layout shift constraints are patches in `eco/mono/`, revision A's
+RTL, bench, constraints and scripts stay as released, and `make` still rebuilds the three 1.4 DEFs byte for byte
+(checked by `make eco-base` in each of S21 to S23). Revision B is not signed off on any layout; revision A, release
+1.4, is.
+
+- The change: twins of the five registers on the dither enable's path from spare flops on their own clock trees,
+  listed before the runs (`eco/mono/twins_LAYOUT.tsv`); the chroma bytes forced on the D inputs of the 32
+  `out_chroma` registers; the revision ties re-tied. 122, 152 and 123 spares in the three layouts.
+- The paths into `out_chroma` had +30.9 to +32.3 ps before the change. The stage closes them at +23.1 to +27.7 ps
+  (its own timing) by clocking those registers later through spare buffers, which breaks the clock tree's
+  insertion and skew limits and, on four pins of S21, the clock slew limit. Three ways of placing that delay were
+  tried ([runs/mono.rst](runs/mono.rst)), and none met both setup and the tree's limits.
+- Sign-off of revision B: S21 (base grade) SIGNOFF FAIL with 28 passed and the clock slew at TT failed, setup +34.0 ps, own checks 11 of 12; S22 (1.2 GHz grade) SIGNOFF FAIL with 28 passed and the clock slew at TT failed, setup +30.9 ps at 833 ps, own checks 10 of 12; S23 (derivative)
+  @@S23_SHORT@@.
+- The metal ECO stage, its report, the spare inventory and the hand-off take an ECO with a bench and constraint
+  patches, and the findings left in release 1.4 are mended (Closed and open).
+- `.ci/run` runs revision B's patched bench on its patched RTL at 909 and 833 ps.
 
 ## Release 1.4
 
