@@ -522,6 +522,66 @@ area counted as scan flops, without taps and macros.
      - 0
      - 46,107 placed
      - 8,991
+   * - M1
+     - 3fc8463 on S11's layout
+     - revision B's metal ECO as the trials ran it, stopped in round 1
+     - -208.2
+     - not run
+     - -7.0
+     - 0
+     - 0
+     - 72 spares
+     - not run
+   * - M2
+     - working tree of 0073275, on S11's layout
+     - buffer trees for wide nets, stopped in round 1
+     - -78.3
+     - not run
+     - -7.1
+     - 0
+     - 0
+     - 96 spares
+     - not run
+   * - M3
+     - 2a9b759 on S11's, S12's and S17's layouts
+     - later clock and hold branches, final check passed (the stage's own timing)
+     - +27.7, +23.1, +23.8
+     - not run
+     - +4.5, +3.4, +4.1
+     - 0
+     - 0
+     - 122, 152, 123 spares
+     - not run
+   * - S21
+     - 2a9b759, revision A's DEF 2ac5a6fceb2d
+     - revision B of the base grade, ``make signoff ECO=mono`` in a fresh clone, FAIL (clock slew)
+     - +34.0
+     - 0.0
+     - +4.6
+     - 0
+     - 0
+     - 45,953 placed
+     - 8,925
+   * - S22
+     - 2a9b759, revision A's DEF 2d25b8e884d0
+     - revision B of the 1.2 GHz grade, ``make GRADE=1g2 signoff ECO=mono`` in a fresh clone, FAIL (clock slew)
+     - +30.9
+     - 0.0
+     - +2.7
+     - 0
+     - 0
+     - 46,107 placed
+     - 8,991
+   * - S23
+     - 2a9b759, revision A's DEF 96091ce64acc
+     - revision B of the derivative, ``make LAYOUT=west signoff ECO=mono`` in a fresh clone, @@S23_RUNVERDICT@@
+     - @@S23_RUNSETUP@@
+     - 0.0
+     - @@S23_RUNHOLD@@
+     - 0
+     - 0
+     - 45,914 placed
+     - @@S23_AREA@@
 The release builds of 1.4 are recorded by the hash of their final DEF: the base grade's build of 403d9d6 gave
 2ac5a6fceb2d (S11's), the 1.2 GHz grade's 2d25b8e884d0 (that of the clean rebuild of S12's commit), and the
 derivative's 96091ce64acc (S17's).
@@ -552,3 +612,4 @@ Records
 - D1 and D2: the trial and the closure of the west-facing derivative, S15 to S17 its clean runs (``west.rst``).
 - S18 to S20: the release runs of 1.4 of the derivative and the two grades (``signoff.rst``).
 - E3: the metal-only ECO trial on the west-facing derivative (``eco_trial.rst``).
+- M1 to M3: revision B's metal ECO stage on the three layouts, S21 to S23 its sign-off runs (``mono.rst``).
