@@ -351,15 +351,14 @@ def assign(args):
     # enable that reaches every bit of a register, pulls no cell towards its other pins: it gets a buffer tree below.
     cells = list(mapped.cells.items())
     nets_of = {}
-    fanout = {}
+    readers = {}
     for name, instance in cells:
         cell = library.find(instance.cell)
         for pin, net in instance.pins.items():
             nets_of.setdefault(net, []).append(name)
             if pin in cell.inputs:
-                signal = netlist.canonical(net)
-                fanout[signal] = fanout.get(signal, 0) + 1
-    broadcast = {signal for signal, count in fanout.items() if count > args.fanout}
+                readers.setdefault(netlist.canonical(net), []).append(name)
+    broadcast = {signal for signal, names in readers.items() if len(names) > args.fanout}
     placed = {}
 
     def cell_point(name):
@@ -391,12 +390,6 @@ def assign(args):
         sink = target.get("sink")
         if sink and sink[0] != "port":
             output_slack[netlist.canonical(output)] = sink_slack.get(f"{sink[0]}/{sink[1]}", math.inf)
-    readers = {}
-    for name, instance in cells:
-        cell = library.find(instance.cell)
-        for pin, net in instance.pins.items():
-            if pin in cell.inputs:
-                readers.setdefault(netlist.canonical(net), []).append(name)
     criticality = {}
     for name, instance in cells:
         cell = library.find(instance.cell)
@@ -519,7 +512,7 @@ def assign(args):
                               f"drives {len(group)} loads of {net}")
             if level > 4:
                 raise SystemExit(f"eco: the buffer tree of {net} does not converge")
-        log(f"{net}: {fanout[signal]} loads, buffered in {level} levels")
+        log(f"{net}: {len(readers[signal])} loads, buffered in {level} levels")
 
     # Re-tie revision bits to the nearest island tie of the new level
     for retie in patch.get("reties", []):
