@@ -221,4 +221,34 @@ Hand-off
 +34.027 ps and hold +4.571 ps at the worst). Its spare inventory, ``dof_spares.txt``, marks 124 of the 1,350
 spares used. The first attempt stopped at the view check, because the power and drop files went to revision A's
 hand-off folder; commits 08c7d61 and aa5ff7b give an ECO folders of its own, and the second attempt ran with
-those two files on the same layout.
+those two files on the same layout. The 1.2 GHz grade's hand-off in the S22 clone, with the same two files, wrote
+and checked every view with the SDC's slacks equal to sign-off's (setup +30.940 ps, hold +2.721 ps at the worst)
+and 154 of its 1,350 spares marked used.
+
+DRC windows
+-----------
+
+``make eco-drc-windows ECO=mono`` set the nets that the stage touched against the windows that each sign-off
+run's DRC drew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Touched nets
+     - Wholly in a window
+     - Partly
+     - Outside
+     - Without wires
+   * - S21
+     - 248
+     - 74
+     - 126
+     - 34
+     - 14
+   * - S22
+     - 290
+     - 87
+     - 151
+     - 42
+     - 10
