@@ -208,6 +208,15 @@ FF, the drop 1.37% (1.71% at 1.25 x), and the function group passed at 833 ps. T
 clock tree at SS (268.7 to 451.1 ps, skew 182.4 ps) and, in this grade alone, at FF (skew 95.4 ps). The mean
 arrival stayed within its rule (264.8 ps at SS, 14.4 ps before the base grade's record).
 
+S23, the derivative's revision B, took 49 min 44 s and passed the whole sign-off run, the first revision B to do
+so::
+
+  SIGNOFF PASS dof_west_mono: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS was +30.2 ps, hold +4.1 ps at FF (+18.8 ps in shift at SS), the port skew 43.2 ps against its 45.5 ps
+limit, the drop 1.12% (1.40% at 1.25 x), and the function group passed. Its own checks passed 11 of 12, all but the
+clock tree at SS (268.8 to 391.4 ps, skew 122.7 ps), so the derivative's revision B is not signed off either.
+
 A spare BUFx4 alone for the later clock was tried on all three layouts with ``--only clocks,slack`` and taken
 back: the base grade passed the clock checks but its setup fell to +18.8 ps, under the target, the 1.2 GHz grade's
 slew rose to 75.5 ps behind a far BUFx4, and the derivative's port skew reached 54.7 ps against 45.5 ps on an

@@ -574,14 +574,14 @@ area counted as scan flops, without taps and macros.
      - 8,991
    * - S23
      - 2a9b759, revision A's DEF 96091ce64acc
-     - revision B of the derivative, ``make LAYOUT=west signoff ECO=mono`` in a fresh clone, @@S23_RUNVERDICT@@
-     - @@S23_RUNSETUP@@
+     - revision B of the derivative, ``make LAYOUT=west signoff ECO=mono`` in a fresh clone, PASS (own clock-tree check open)
+     - +30.2
      - 0.0
-     - @@S23_RUNHOLD@@
+     - +4.1
      - 0
      - 0
      - 45,914 placed
-     - @@S23_AREA@@
+     - 8,942
 The release builds of 1.4 are recorded by the hash of their final DEF: the base grade's build of 403d9d6 gave
 2ac5a6fceb2d (S11's), the 1.2 GHz grade's 2d25b8e884d0 (that of the clean rebuild of S12's commit), and the
 derivative's 96091ce64acc (S17's).

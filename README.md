@@ -19,7 +19,7 @@ layouts of release 1.4, which `make` still rebuilds byte for byte. Revision B is
 while revision A of each layout (release 1.4) stays signed off. Every path of revision B meets setup and hold at
 both corners, and the function, equivalence, frozen base layers and crossings pass, but the later clock that closes
 the chroma force's paths takes the lanes' output registers past the clock tree's insertion and skew limits, and its
-spare buffer past the clock slew limit on four pins in S21 @@CLOCKS@@. The runs are S21 (base grade), S22
+spare buffer past the clock slew limit on four pins in S21 and five in S22 (S23 passes sign-off). The runs are S21 (base grade), S22
 (1.2 GHz grade) and S23 (derivative), `make signoff ECO=mono` in fresh clones of commit 2a9b759
 ([runs/mono.rst](runs/mono.rst)); the open items stand in `signoff/pending`.
 
@@ -65,18 +65,18 @@ Revision B's figures, from S21 to S23, where they differ from release 1.4's abov
 
 | Target | Limit | Base grade (S21) | 1.2 GHz grade (S22) | West-facing derivative (S23) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL, 28 passed, clock slew at TT failed (65.7 ps on 4 pins, limit 60 ps) | FAIL, 28 passed, clock slew at TT failed (77.9 ps on 5 pins) | @@S23_VERDICT@@ |
-| Function | patched bench, equivalence, coverage and mutants | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 833 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | @@S23_FUNCTION@@ |
-| Setup at SS | +20 ps at the grade's period | +34.0 ps (+33.7) | +30.9 ps at 833 ps (+34.9) | @@S23_SETUP@@ |
-| Hold at SS and FF | 0 ps in both modes | +14.9 (SS), +4.6 ps (FF) (+23.7, +8.0) | +23.7 (func SS), +13.2 (shift SS), +2.7 ps (FF) (+23.7, +12.1, +7.4) | @@S23_HOLD@@ |
-| Clock insertion and skew at SS | 350 ps, 80 ps | 279.2 to 412.9 ps, skew 133.7 ps (own check), 126.9 ps (sign-off): open | 268.7 to 451.1 ps, skew 182.4 ps (own check), 168.2 ps (sign-off): open | @@S23_TREE@@ |
-| Clock tree at FF | 350 ps, 80 ps | 185.0 to 255.7 ps, skew 70.8 ps | 177.1 to 272.5 ps, skew 95.4 ps: open | @@S23_TREEFF@@ |
-| Mean core_clk arrival | within 20 ps of the base grade's | 279.6 ps at SS, 185.7 ps at FF | 264.8 ps at SS (-14.4), 175.7 ps at FF (-9.8) | @@S23_MEAN@@ |
-| SLVT, leakage | 32%, 0.75 mW | 2.84%, 0.391 mW | 4.37%, 0.530 mW | @@S23_VT@@ |
-| Idle, 4K60 | 15%, 30% of 8K120 | 6.5%, 14.6% (6.6%, 14.7%) | 7.2%, 15.2% (7.3%, 15.3%) | @@S23_POWER@@ |
-| IR drop | 3% at 1.25 x | 1.12%, 1.40% at 1.25 x | 1.37%, 1.71% at 1.25 x (1.35%, 1.69%) | @@S23_IR@@ |
-| Spares | every cell within 20 um of one | 124 of 1,350 used, 15.4 um | 154 of 1,350 used, 15.4 um | @@S23_SPARES@@ |
-| Frozen base layers, pins, outline | unchanged | unchanged | unchanged | @@S23_FROZEN@@ |
+| Sign-off | SIGNOFF PASS | FAIL, 28 passed, clock slew at TT failed (65.7 ps on 4 pins, limit 60 ps) | FAIL, 28 passed, clock slew at TT failed (77.9 ps on 5 pins) | PASS, 29 passed |
+| Function | patched bench, equivalence, coverage and mutants | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 833 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 |
+| Setup at SS | +20 ps at the grade's period | +34.0 ps (+33.7) | +30.9 ps at 833 ps (+34.9) | +30.2 ps (+32.3) |
+| Hold at SS and FF | 0 ps in both modes | +14.9 (SS), +4.6 ps (FF) (+23.7, +8.0) | +23.7 (func SS), +13.2 (shift SS), +2.7 ps (FF) (+23.7, +12.1, +7.4) | +19.7 (func SS), +18.8 (shift SS), +4.1 ps (FF) (+21.9, +21.9, +6.5) |
+| Clock insertion and skew at SS | 350 ps, 80 ps | 279.2 to 412.9 ps, skew 133.7 ps (own check), 126.9 ps (sign-off): open | 268.7 to 451.1 ps, skew 182.4 ps (own check), 168.2 ps (sign-off): open | 268.8 to 391.4 ps, skew 122.7 ps (own check), 116.3 ps (sign-off): open |
+| Clock tree at FF | 350 ps, 80 ps | 185.0 to 255.7 ps, skew 70.8 ps | 177.1 to 272.5 ps, skew 95.4 ps: open | 171.2 to 241.0 ps, skew 69.8 ps |
+| Mean core_clk arrival | within 20 ps of the base grade's | 279.6 ps at SS, 185.7 ps at FF | 264.8 ps at SS (-14.4), 175.7 ps at FF (-9.8) | no target; 266.5 ps at SS, 174.1 ps at FF |
+| SLVT, leakage | 32%, 0.75 mW | 2.84%, 0.391 mW | 4.37%, 0.530 mW | 2.70%, 0.400 mW (0.401) |
+| Idle, 4K60 | 15%, 30% of 8K120 | 6.5%, 14.6% (6.6%, 14.7%) | 7.2%, 15.2% (7.3%, 15.3%) | 6.7%, 14.8% |
+| IR drop | 3% at 1.25 x | 1.12%, 1.40% at 1.25 x | 1.37%, 1.71% at 1.25 x (1.35%, 1.69%) | 1.12%, 1.40% at 1.25 x |
+| Spares | every cell within 20 um of one | 124 of 1,350 used, 15.4 um | 154 of 1,350 used, 15.4 um | 125 of 1,335 used, 14.9 um |
+| Frozen base layers, pins, outline | unchanged | unchanged | unchanged | unchanged |
 
 Power, drop and the timing paths that touch a macro rest on the SRAM macros' typical-only views and on the fixed
 macro powers of the specification (scaled with the clock in the 1.2 GHz grade), so they are estimates. The own
@@ -239,7 +239,7 @@ RTL, bench, constraints and scripts stay as released, and `make` still rebuilds 
   insertion and skew limits and, on four pins of S21, the clock slew limit. Three ways of placing that delay were
   tried ([runs/mono.rst](runs/mono.rst)), and none met both setup and the tree's limits.
 - Sign-off of revision B: S21 (base grade) SIGNOFF FAIL with 28 passed and the clock slew at TT failed, setup +34.0 ps, own checks 11 of 12; S22 (1.2 GHz grade) SIGNOFF FAIL with 28 passed and the clock slew at TT failed, setup +30.9 ps at 833 ps, own checks 10 of 12; S23 (derivative)
-  @@S23_SHORT@@.
+  SIGNOFF PASS with 29 passed, setup +30.2 ps, own checks 11 of 12.
 - The metal ECO stage, its report, the spare inventory and the hand-off take an ECO with a bench and constraint
   patches, and the findings left in release 1.4 are mended (Closed and open).
 - `.ci/run` runs revision B's patched bench on its patched RTL at 909 and 833 ps.
