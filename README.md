@@ -144,6 +144,17 @@ Closed in release 1.3:
 
 Open or weaker than it looks:
 
+- Revision B is not signed off on any layout. The later clock on the `out_chroma` registers takes the clock tree
+  past its 350 ps insertion and 80 ps skew limits at SS in all three layouts (and 80 ps at FF in the 1.2 GHz
+  grade), and its spare buffers past sign-off's 60 ps clock slew at TT on four pins in S21 and five in S22. Without
+  it setup ends at -42.3 to -64.3 ps, and bounded under the insertion limit the stage could not close setup.
+  A spare BUFx4 alone fixed the slew on the base grade only, at the cost of its setup (+18.8 ps).
+- The islands around the dither lanes gave most of their logic spares to revision B (122, 152 and 123 spares in
+  the three layouts), so a later change there has fewer at hand.
+- The stage estimates a later clock's buffer at 25 ps, and it measured 50 to 70 ps in revision B.
+- The MONO tests run inside the bench's register run, since the bench is held to 12 runs. Three mutants of the
+  dither unit's frame-start copy of MONO are not caught; no port shows them (reasoned, not proved).
+
 - The derivative's worst setup path (+32.3 ps) is a scan input's functional-mode path into the packer, and its
   worst hold +6.5 ps at FF; both are within the limits, with less hold margin than the base grade's +8.0 ps.
 - The derivative's pins were placed by the pin placer within their sides in S15 and then frozen; the pin order
@@ -215,6 +226,7 @@ committed files. A stage is redone when the content of its own inputs changes.
 | 1.2 | aa9f481 | that of 86ec2d8, built by S9 (`make signoff` in a fresh clone, 53 min) | S10: `signoff run signoff/dof.toml --release` on the S9 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (46 min) |
 | 1.3 | cb10cfa | base grade: that of 9dd8071, built by S11 (`make signoff` in a fresh clone, 65 min); 1.2 GHz grade: that of 6492397, built by S12 (`make GRADE=1g2 signoff` in a fresh clone, 55 min) | S13: `signoff run signoff/dof.toml --release` on a rebuild of the S11 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (37 min); S14: `signoff run signoff/dof_1g2.toml --release` on the S12 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (39 min) |
 
+| 1.5 | this section's commit | revision B on the layouts of S21 (base grade), S22 (1.2 GHz grade) and S23 (derivative), `make signoff ECO=mono` in fresh clones of 2a9b759 (47, 46 and 50 min); revision A as release 1.4 | the release runs of `signoff/dof_mono.toml`, `dof_1g2_mono.toml` and `dof_west_mono.toml` (`--release`) on those layouts; revision B is not signed off, with its open items in `signoff/pending` |
 | 1.4 | 403d9d6 | base grade: that of S11; 1.2 GHz grade: that of S12; west-facing derivative: that of afeeb39, built by S17 (`make LAYOUT=west signoff` in a fresh clone, 47 min) | S18: `signoff run signoff/dof_west.toml --release` on the S17 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (45 min); S19 and S20: the grades' release runs on rebuilds whose final DEFs equal S11's and S12's, SIGNOFF PASS, 29 passed, record 26 of 26 (33 and 38 min) |
 
 Each release is rebuilt by `make signoff` in a fresh clone of its commit (release 1.2's layout by its
@@ -224,7 +236,7 @@ with a final DEF identical to S4's.
 
 ## Release 1.5
 
-Release 1.5 is commit @@RELEASE@@. It adds revision B, MONO (bit 1 of DITHER), which writes every chroma byte as
+Release 1.5 is the commit that adds this section; its release runs ran on the layouts of S21 to S23. It adds revision B, MONO (bit 1 of DITHER), which writes every chroma byte as
 0x80 while luma stays as it is, and ID 0x444F4602. Revision B is the metal-only ECO `mono` on each of the three
 layouts of release 1.4. Its RTL, bench and per-layout shift constraints are patches in `eco/mono/`, revision A's
 RTL, bench, constraints and scripts stay as released, and `make` still rebuilds the three 1.4 DEFs byte for byte
