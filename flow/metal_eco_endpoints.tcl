@@ -37,7 +37,8 @@ foreach pattern [split $::env(DOF_ECO_ENDPOINTS)] {
       set worst_hold $hold
     }
   }
-  puts [format "dof: %d pins match %s: worst setup %.1f ps at the slow corner (%s), worst hold %.1f ps at the fast corner" \
+  puts [format "dof: %d pins match %s: worst setup %.1f ps at the slow corner (%s), worst hold %.1f ps at the fast\
+    corner" \
     [llength $pins] $pattern $worst_setup $worst_setup_pin $worst_hold]
 }
 close $out

@@ -162,7 +162,7 @@ proc dof_eco_violations {path {slack_max 0} {limit 1000} {grow 1} {hold_margin 0
 # Write each register pin whose setup slack at the slow corner is under the margin in ps, with the worst setup slack
 # of the paths that the register launches, the hold slack of the pin at the fast corner in either mode, the net of
 # the register's clock pin, the hold of its scan input and its clock arrival at the slow corner, so that a later
-# round can clock it later where its own paths and the clock tree's limits allow
+# round can clock it later where its own paths and the cap on its arrival allow
 proc dof_eco_late_clock_candidates {path margin} {
   dof_eco_mode func
   set rows {}
@@ -210,9 +210,9 @@ proc dof_eco_late_clock_candidates {path margin} {
   puts "dof: [llength $rows] register pins under $margin ps of setup"
 }
 
-# Write for each pin under the hold margin at the fast corner the pin on its worst hold path nearest the end whose setup
-# slack in func mode at the slow corner keeps the margin after a delay cell of the given cost, so that the delay
-# goes on a branch that no tight setup path shares. The pin itself stands where no such branch exists.
+# Write for each pin under the hold margin at the fast corner the pin on its worst hold path nearest the end whose
+# setup slack in func mode at the slow corner keeps the margin after a delay cell of the given cost, so that the
+# delay goes on a branch that no tight setup path shares. The pin itself stands where no such branch exists.
 proc dof_eco_hold_branches {path margin cost {hold_margin 0}} {
   set misses {}
   foreach mode {func shift} {
@@ -220,7 +220,8 @@ proc dof_eco_hold_branches {path margin cost {hold_margin 0}} {
     foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin -group_path_count 1000 \
                    -endpoint_path_count 1] {
       # Take every short path to the pin, since a delay on one branch leaves the others
-      foreach short [find_timing_paths -to [$end pin] -path_delay min -scenes fast -slack_max [expr {$hold_margin + 2}] \
+      set bound [expr {$hold_margin + 2}]
+      foreach short [find_timing_paths -to [$end pin] -path_delay min -scenes fast -slack_max $bound \
                        -group_path_count 20 -endpoint_path_count 20] {
         set inputs {}
         foreach pin [lrange [[$short path] pins] 1 end] {

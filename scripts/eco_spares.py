@@ -663,7 +663,8 @@ def repair(args):
             delayed_pins.add(target)
             name, terminal = target.rsplit("/", 1)
             spare = nearest(place_of(name), True)
-            edits.append(["insert", spare["name"], name, terminal, f"{args.prefix}_hold{args.round}_{index}_{number}"])
+            net = f"{args.prefix}_hold{args.round}_{index}_{number}"
+            edits.append(["insert", spare["name"], name, terminal, net])
             where = "" if target == pin else f", on the branch at {target}"
             log(f"hold: {spare['name']} ({spare['master']}) in front of {pin}{where}, {fields[0]} ps")
 
@@ -818,7 +819,8 @@ def main():
     mender.add_argument("--pattern", default="spare_*")
     mender.add_argument("--tolerance", type=float, default=0.5, help="ps by which a base miss may worsen")
     mender.add_argument("--late-clock", help="registers under the setup margin, as the layout round lists them")
-    mender.add_argument("--setup-margin", type=float, default=0.0, help="setup slack in ps to keep at the slow corner")
+    mender.add_argument("--setup-margin", type=float, default=0.0,
+                        help="setup slack in ps to keep at the slow corner")
     mender.add_argument("--late-delay", type=float, default=25.0,
                         help="ps that a spare buffer and its wire may add to a clock at the slow corner")
     mender.add_argument("--clock-cap", type=float, default=450.0,
@@ -828,8 +830,8 @@ def main():
     mender.add_argument("--late-depth", type=int, default=2, help="spare buffers that a clock pin may be put behind")
     mender.add_argument("--hold-branches", help="the pin on each hold path that takes a delay cell")
     mender.add_argument("--kind-penalty", type=float, default=12.0,
-                        help="um that a buffer of the other kind counts as farther: a plain one for hold, a delay cell "
-                             "for drive")
+                        help="um that a buffer of the other kind counts as farther: a plain one for hold, a delay "
+                             "cell for drive")
     mender.add_argument("--last", action="store_true", help="the last round, which mends hold and limits alone")
     mender.add_argument("--round", type=int, required=True)
     mender.add_argument("--prefix", default="eco")
