@@ -226,7 +226,7 @@ committed files. A stage is redone when the content of its own inputs changes.
 | 1.2 | aa9f481 | that of 86ec2d8, built by S9 (`make signoff` in a fresh clone, 53 min) | S10: `signoff run signoff/dof.toml --release` on the S9 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (46 min) |
 | 1.3 | cb10cfa | base grade: that of 9dd8071, built by S11 (`make signoff` in a fresh clone, 65 min); 1.2 GHz grade: that of 6492397, built by S12 (`make GRADE=1g2 signoff` in a fresh clone, 55 min) | S13: `signoff run signoff/dof.toml --release` on a rebuild of the S11 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (37 min); S14: `signoff run signoff/dof_1g2.toml --release` on the S12 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (39 min) |
 
-| 1.5 | this section's commit | revision B on the layouts of S21 (base grade), S22 (1.2 GHz grade) and S23 (derivative), `make signoff ECO=mono` in fresh clones of 2a9b759 (47, 46 and 50 min); revision A as release 1.4 | the release runs of `signoff/dof_mono.toml`, `dof_1g2_mono.toml` and `dof_west_mono.toml` (`--release`) on those layouts; revision B is not signed off, with its open items in `signoff/pending` |
+| 1.5 | 9b09341 | revision B on the layouts of S21 (base grade), S22 (1.2 GHz grade) and S23 (derivative), `make signoff ECO=mono` in fresh clones of 2a9b759 (47, 46 and 50 min); revision A as release 1.4 | the release runs of `signoff/dof_mono.toml`, `dof_1g2_mono.toml` and `dof_west_mono.toml` (`--release`) on those layouts; revision B is not signed off, with its open items in `signoff/pending` |
 | 1.4 | 403d9d6 | base grade: that of S11; 1.2 GHz grade: that of S12; west-facing derivative: that of afeeb39, built by S17 (`make LAYOUT=west signoff` in a fresh clone, 47 min) | S18: `signoff run signoff/dof_west.toml --release` on the S17 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (45 min); S19 and S20: the grades' release runs on rebuilds whose final DEFs equal S11's and S12's, SIGNOFF PASS, 29 passed, record 26 of 26 (33 and 38 min) |
 
 Each release is rebuilt by `make signoff` in a fresh clone of its commit (release 1.2's layout by its
@@ -236,7 +236,7 @@ with a final DEF identical to S4's.
 
 ## Release 1.5
 
-Release 1.5 is the commit that adds this section; its release runs ran on the layouts of S21 to S23. It adds revision B, MONO (bit 1 of DITHER), which writes every chroma byte as
+Release 1.5 is commit 9b09341; its release runs ran on the layouts of S21 to S23. It adds revision B, MONO (bit 1 of DITHER), which writes every chroma byte as
 0x80 while luma stays as it is, and ID 0x444F4602. Revision B is the metal-only ECO `mono` on each of the three
 layouts of release 1.4. Its RTL, bench and per-layout shift constraints are patches in `eco/mono/`, revision A's
 RTL, bench, constraints and scripts stay as released, and `make` still rebuilds the three 1.4 DEFs byte for byte
@@ -254,7 +254,8 @@ RTL, bench, constraints and scripts stay as released, and `make` still rebuilds 
   SIGNOFF PASS with 29 passed, setup +30.2 ps, own checks 11 of 12.
 - The metal ECO stage, its report, the spare inventory and the hand-off take an ECO with a bench and constraint
   patches, and the findings left in release 1.4 are mended (Closed and open).
-- `.ci/run` runs revision B's patched bench on its patched RTL at 909 and 833 ps.
+- `.ci/run` runs revision B's patched bench on its patched RTL at 909 and 833 ps. It passed in a fresh clone of
+  9b09341 with an empty `HOME` in 20 min 5 s, beside the derivative's release run.
 
 ## Release 1.4
 
