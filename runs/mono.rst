@@ -234,6 +234,41 @@ those two files on the same layout. The 1.2 GHz grade's hand-off in the S22 clon
 and checked every view with the SDC's slacks equal to sign-off's (setup +30.940 ps, hold +2.721 ps at the worst)
 and 154 of its 1,350 spares marked used.
 
+The derivative's hand-off in the S23 clone wrote and checked every view as well, with the SDC's slacks equal to
+sign-off's (setup +30.207 ps, hold +4.088 ps at the worst). It ran after the clone had been moved to the release
+commit, whose ECO scripts carry newer file dates, so make ran the derivative's ECO stage again first. Its DEF came
+out byte-equal to S23's (sha256 c315353af95c), and its GDS was written again.
+
+Release runs
+------------
+
+The release runs are ``signoff run signoff/dof_NAME_mono.toml --release`` at the release commit 9b09341 in the
+clones of S21 to S23, one at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Time
+   * - S24
+     - derivative (S23's layout)
+     - SIGNOFF PASS, 30 passed, record included
+     - 39 min
+   * - S25
+     - base grade (S21's layout)
+     - @@S25@@
+     - @@S25T@@
+   * - S26
+     - 1.2 GHz grade (S22's layout)
+     - @@S26@@
+     - @@S26T@@
+
+S24 read the DEF of S23 (sha256 c315353af95c) and the GDS that the stage wrote again during it (7a632becd73e).
+The derivative's revision B passes sign-off at its release, and is still not signed off because its own clock-tree
+check at SS is open.
+
 DRC windows
 -----------
 
@@ -261,3 +296,9 @@ run's DRC drew:
      - 151
      - 42
      - 10
+   * - S23
+     - 241
+     - 43
+     - 120
+     - 66
+     - 12
