@@ -258,12 +258,12 @@ clones of S21 to S23, one at a time.
      - 39 min
    * - S25
      - base grade (S21's layout)
-     - @@S25@@
-     - @@S25T@@
+     - not run at the time of this record
+     - -
    * - S26
      - 1.2 GHz grade (S22's layout)
-     - @@S26@@
-     - @@S26T@@
+     - not run at the time of this record
+     - -
 
 S24 read the DEF of S23 (sha256 c315353af95c) and the GDS that the stage wrote again during it (7a632becd73e).
 The derivative's revision B passes sign-off at its release, and is still not signed off because its own clock-tree
