@@ -226,7 +226,7 @@ committed files. A stage is redone when the content of its own inputs changes.
 | 1.2 | aa9f481 | that of 86ec2d8, built by S9 (`make signoff` in a fresh clone, 53 min) | S10: `signoff run signoff/dof.toml --release` on the S9 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (46 min) |
 | 1.3 | cb10cfa | base grade: that of 9dd8071, built by S11 (`make signoff` in a fresh clone, 65 min); 1.2 GHz grade: that of 6492397, built by S12 (`make GRADE=1g2 signoff` in a fresh clone, 55 min) | S13: `signoff run signoff/dof.toml --release` on a rebuild of the S11 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (37 min); S14: `signoff run signoff/dof_1g2.toml --release` on the S12 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (39 min) |
 
-| 1.5 | 9b09341 | revision B on the layouts of S21 (base grade), S22 (1.2 GHz grade) and S23 (derivative), `make signoff ECO=mono` in fresh clones of 2a9b759 (47, 46 and 50 min); revision A as release 1.4 | the release runs of `signoff/dof_mono.toml`, `dof_1g2_mono.toml` and `dof_west_mono.toml` (`--release`) on those layouts; revision B is not signed off, with its open items in `signoff/pending` |
+| 1.5 | 9b09341 | revision B on the layouts of S21 (base grade), S22 (1.2 GHz grade) and S23 (derivative), `make signoff ECO=mono` in fresh clones of 2a9b759 (47, 46 and 50 min); revision A as release 1.4 | S24: `signoff run signoff/dof_west_mono.toml --release` on the S23 layout, SIGNOFF PASS, 30 passed (39 min); the grades' release runs S25 (base) and S26 (1.2 GHz) follow in [runs/mono.rst](runs/mono.rst); revision B is not signed off, with its open items in `signoff/pending` |
 | 1.4 | 403d9d6 | base grade: that of S11; 1.2 GHz grade: that of S12; west-facing derivative: that of afeeb39, built by S17 (`make LAYOUT=west signoff` in a fresh clone, 47 min) | S18: `signoff run signoff/dof_west.toml --release` on the S17 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (45 min); S19 and S20: the grades' release runs on rebuilds whose final DEFs equal S11's and S12's, SIGNOFF PASS, 29 passed, record 26 of 26 (33 and 38 min) |
 
 Each release is rebuilt by `make signoff` in a fresh clone of its commit (release 1.2's layout by its
@@ -250,6 +250,8 @@ RTL, bench, constraints and scripts stay as released, and `make` still rebuilds 
   (its own timing) by clocking those registers later through spare buffers, which breaks the clock tree's
   insertion and skew limits and, on four pins of S21, the clock slew limit. Three ways of placing that delay were
   tried ([runs/mono.rst](runs/mono.rst)), and none met both setup and the tree's limits.
+- Release run S24 of the derivative's revision B passed (SIGNOFF PASS, 30 passed); its own clock-tree check stays
+  open, so it is not signed off either.
 - Sign-off of revision B: S21 (base grade) SIGNOFF FAIL with 28 passed and the clock slew at TT failed, setup +34.0 ps, own checks 11 of 12; S22 (1.2 GHz grade) SIGNOFF FAIL with 28 passed and the clock slew at TT failed, setup +30.9 ps at 833 ps, own checks 10 of 12; S23 (derivative)
   SIGNOFF PASS with 29 passed, setup +30.2 ps, own checks 11 of 12.
 - The metal ECO stage, its report, the spare inventory and the hand-off take an ECO with a bench and constraint
