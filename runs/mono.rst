@@ -262,13 +262,13 @@ clones of S21 to S23, one at a time.
      - 49 min
    * - S26
      - 1.2 GHz grade (S22's layout)
-     - started after S25; its verdict was not recorded when this record was written
-     - -
+     - SIGNOFF FAIL, 29 passed, clocks failed (the clock slew at TT of S22, listed as open)
+     - 43 min
 
 S24 read the DEF of S23 (sha256 c315353af95c) and the GDS that the stage wrote again during it (7a632becd73e).
 The derivative's revision B passes sign-off at its release, and is still not signed off because its own clock-tree
-check at SS is open. S25 failed only the clock slew at TT that S21 found and the pending list names; a release run
-takes no open item.
+check at SS is open. S25 and S26 failed only the clock slew at TT that S21 and S22 found and the pending list names;
+a release run takes no open item.
 
 DRC windows
 -----------

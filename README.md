@@ -226,7 +226,7 @@ committed files. A stage is redone when the content of its own inputs changes.
 | 1.2 | aa9f481 | that of 86ec2d8, built by S9 (`make signoff` in a fresh clone, 53 min) | S10: `signoff run signoff/dof.toml --release` on the S9 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (46 min) |
 | 1.3 | cb10cfa | base grade: that of 9dd8071, built by S11 (`make signoff` in a fresh clone, 65 min); 1.2 GHz grade: that of 6492397, built by S12 (`make GRADE=1g2 signoff` in a fresh clone, 55 min) | S13: `signoff run signoff/dof.toml --release` on a rebuild of the S11 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (37 min); S14: `signoff run signoff/dof_1g2.toml --release` on the S12 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (39 min) |
 
-| 1.5 | 9b09341 | revision B on the layouts of S21 (base grade), S22 (1.2 GHz grade) and S23 (derivative), `make signoff ECO=mono` in fresh clones of 2a9b759 (47, 46 and 50 min); revision A as release 1.4 | S24: `signoff run signoff/dof_west_mono.toml --release` on the S23 layout, SIGNOFF PASS, 30 passed (39 min); S25: the base grade's, SIGNOFF FAIL, 29 passed, the open clock slew of S21 failed (49 min); S26, the 1.2 GHz grade's, in [runs/mono.rst](runs/mono.rst); revision B is not signed off, with its open items in `signoff/pending` |
+| 1.5 | 9b09341 | revision B on the layouts of S21 (base grade), S22 (1.2 GHz grade) and S23 (derivative), `make signoff ECO=mono` in fresh clones of 2a9b759 (47, 46 and 50 min); revision A as release 1.4 | S24: `signoff run signoff/dof_west_mono.toml --release` on the S23 layout, SIGNOFF PASS, 30 passed (39 min); S25: the base grade's, SIGNOFF FAIL, 29 passed, the open clock slew of S21 failed (49 min); S26: the 1.2 GHz grade's, SIGNOFF FAIL, 29 passed, the open clock slew of S22 failed (43 min); revision B is not signed off, with its open items in `signoff/pending` |
 | 1.4 | 403d9d6 | base grade: that of S11; 1.2 GHz grade: that of S12; west-facing derivative: that of afeeb39, built by S17 (`make LAYOUT=west signoff` in a fresh clone, 47 min) | S18: `signoff run signoff/dof_west.toml --release` on the S17 layout, SIGNOFF PASS, 29 passed, record 26 of 26 (45 min); S19 and S20: the grades' release runs on rebuilds whose final DEFs equal S11's and S12's, SIGNOFF PASS, 29 passed, record 26 of 26 (33 and 38 min) |
 
 Each release is rebuilt by `make signoff` in a fresh clone of its commit (release 1.2's layout by its
