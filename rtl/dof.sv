@@ -83,6 +83,16 @@ module dof
     .rst   (apb_rst)
   );
 
+  // The APB reset also clears the core's report of done frames, which belongs to the APB side's count
+  logic count_rst;
+
+  dof_sync_bit u_sync_count_rst (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (apb_rst),
+    .q   (count_rst)
+  );
+
   // root clock gate
   logic root_en;
   logic gclk;
@@ -148,6 +158,7 @@ module dof
   dof_frame_ctrl u_frame_ctrl (
     .clk             (clk),
     .rst             (core_rst),
+    .count_rst       (count_rst),
     .start_valid     (frm_start_valid),
     .start_ready     (ctrl_start_ready),
     .start_tag       (frm_start_tag),

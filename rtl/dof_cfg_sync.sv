@@ -95,7 +95,7 @@ module dof_cfg_sync
   );
 
   // Hold the loaded flag low for 64 cycles after a core reset, about six pclk cycles, so that the APB side
-  // always sees it fall. The APB side relies on that to tell a reset of the done toggle from a frame.
+  // sees it fall after every core reset, in STATUS.LOADED and in the replay of the committed set.
   logic [5:0] wake;
   logic       awake;
 

@@ -4,6 +4,7 @@ module dof_frame_ctrl
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       count_rst,
 
   input  logic       start_valid,
   output logic       start_ready,
@@ -35,8 +36,8 @@ module dof_frame_ctrl
   localparam logic [10:0] MAX_SRC_ROWS4 = 11'd1080;
   localparam logic [7:0]  MAX_CROP_W32  = 8'd240;
 
-  // A done is held back until this many cycles after the previous done handshake, so that the APB side
-  // samples every toggle of st_done_toggle and the error bits that go with it.
+  // A done is held back until 2**HOLDOFF_BITS cycles after the previous done handshake or the end of a core
+  // reset, so that the APB side samples every toggle of st_done_toggle and the error bits that go with it.
   localparam int HOLDOFF_BITS = 7;
 
   logic       start_ready_q;
@@ -54,6 +55,8 @@ module dof_frame_ctrl
   logic [HOLDOFF_BITS-1:0] holdoff;
   logic       holdoff_over;
   logic       handshake;
+  logic [1:0] shown;
+  logic [2:0] shown_err;
 
   assign fire         = start_valid & start_ready_q;
   assign handshake    = done_valid_q & done_ready;
@@ -146,12 +149,10 @@ module dof_frame_ctrl
   // offer the done
   always_ff @(posedge clk) begin
     if (rst) begin
-      done_valid_q   <= 1'b0;
-      done_tag       <= '0;
-      done_error     <= 1'b0;
-      holdoff        <= '0;
-      st_done_toggle <= 1'b0;
-      st_done_err    <= '0;
+      done_valid_q <= 1'b0;
+      done_tag     <= '0;
+      done_error   <= 1'b0;
+      holdoff      <= '0;
     end else begin
       if (pending && holdoff_over) begin
         done_valid_q <= 1'b1;
@@ -165,11 +166,33 @@ module dof_frame_ctrl
         holdoff <= '0;
       else if (!holdoff_over)
         holdoff <= holdoff + 1'b1;
+    end
+  end
 
-      if (handshake) begin
-        st_done_toggle <= ~st_done_toggle;
-        st_done_err    <= pending_err;
-      end
+  // The port ANDs frm_done_valid with the raw rst_n, so a handshake of the core's own valid and ready reached
+  // the decoder only if rst_n was high at its edge. The reset synchronizer shows that two edges later: a core
+  // reset seen there means that the decoder took no done.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shown     <= '0;
+      shown_err <= '0;
+    end else begin
+      shown <= {shown[0], handshake};
+      if (handshake)
+        shown_err <= pending_err;
+    end
+  end
+
+  // Report each done that the decoder took to the APB side's count: a toggle and the frame's error bits,
+  // changed together. They belong to the count, so they hold through a core reset and clear with the APB
+  // reset, which count_rst brings into this domain.
+  always_ff @(posedge clk) begin
+    if (count_rst) begin
+      st_done_toggle <= 1'b0;
+      st_done_err    <= '0;
+    end else if (shown[1] && !rst) begin
+      st_done_toggle <= ~st_done_toggle;
+      st_done_err    <= shown_err;
     end
   end
 

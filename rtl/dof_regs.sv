@@ -234,27 +234,18 @@ module dof_regs
     cfg_staging.coef       = {coef_p1, coef_p0};
   end
 
-  // Count done toggles only while the core reports a loaded configuration. A core reset clears the toggle
-  // and the loaded flag on the same edge. The toggle is delayed two more cycles so that the loaded flag is
-  // seen low first and the reset is not counted as a frame.
-  logic [1:0] toggle_delay;
-  logic       toggle_seen;
-  logic [2:0] settle;
-  logic       frame_done;
+  // Count each toggle of the core's done report. The core clears the toggle with this domain's reset and
+  // otherwise holds it, so the toggle and its synchronizer read 0 when the reset ends.
+  logic toggle_seen;
+  logic frame_done;
 
-  assign frame_done = (settle == 3'd7) & loaded_sync & (toggle_delay[1] != toggle_seen);
+  assign frame_done = toggle_sync != toggle_seen;
 
   always_ff @(posedge pclk) begin
-    if (rst) begin
-      toggle_delay <= '0;
-      toggle_seen  <= 1'b0;
-      settle       <= '0;
-    end else begin
-      toggle_delay <= {toggle_delay[0], toggle_sync};
-      toggle_seen  <= toggle_delay[1];
-      if (settle != 3'd7)
-        settle <= settle + 3'd1;
-    end
+    if (rst)
+      toggle_seen <= 1'b0;
+    else
+      toggle_seen <= toggle_sync;
   end
 
   // count frames and collect errors

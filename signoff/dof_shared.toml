@@ -34,8 +34,8 @@ reason = "each reset is asserted at its port and released through the two-flop s
 # Configuration handshake and status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync.request", "u_cfg_sync.acknowledge", "u_cfg_sync.cfg_loaded", "u_frame_ctrl.busy", "u_frame_ctrl.st_done_toggle"]
-reason = "commit request and acknowledge, and the loaded, busy and frame-done status of the core, each through a two-flop synchronizer"
+from = ["u_cfg_sync.request", "u_cfg_sync.acknowledge", "u_cfg_sync.cfg_loaded", "u_frame_ctrl.busy", "u_frame_ctrl.st_done_toggle", "u_rst_apb.stage2"]
+reason = "commit request and acknowledge, the loaded, busy and frame-done status of the core, and the APB reset that clears the core's frame-done report, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -45,7 +45,7 @@ reason = "the committed set is stable from the rise of the request until the syn
 [[crossing]]
 scheme = "qualified"
 from = ["u_frame_ctrl.st_done_err"]
-reason = "the error bits are stable from the toggle of st_done_toggle on, and the register file reads them only after the synchronized toggle"
+reason = "the error bits change only on the edge that toggles st_done_toggle, or clear with it in an APB reset, and then hold through any core reset until the next done, at least 128 core cycles later; the register file reads them only in the cycle after the synchronized toggle has changed, within three pclk cycles of the toggle"
 
 # Inputs that the design does not read
 [[allow]]

@@ -401,6 +401,20 @@
       if (k % 8 != 0)
         frames_expected++;
     end
+
+    // A frame whose done handshake has completed counts in FRAMES and ERROR, whatever reset follows
+    $display("core reset 1 to 61 cycles after the done handshake of a frame with a write error");
+    config_commit(a);
+    for (int k = 0; k <= 60; k += 4) begin
+      wr_error_at = 0;
+      wr_error_resp = SLVERR;
+      run_frame(a, 8'(8'hE0 + k / 4), 1, 0);
+      wr_error_at = -1;
+      wait_cycles(k);
+      core_reset(8);
+      check_counters(3'b010);
+      apb_write(ERROR, 32'h7);
+    end
   endtask
 
   // Clock cycles from the end of a commit write until COMMIT_BUSY reads low
@@ -519,6 +533,18 @@
       run_frame(cleared, 8'(8'hB8 + k));
       config_commit(a);
       run_frame(a, 8'(8'hC8 + k));
+    end
+
+    // The APB side is out of reset two pclk edges after presetn rises, so every later done counts
+    $display("rejected frame done 3 to 9 pclk cycles after an APB reset");
+    x = a;
+    x.ch = 0;
+    config_commit(x);
+    for (int k = 0; k < 6; k++) begin
+      apb_reset(4);
+      wait_cycles(32 + 11 * k);
+      frames_expected = 0;
+      run_frame(x, 8'(8'hD0 + k));
     end
   endtask
 
