@@ -174,13 +174,14 @@ response of SLVERR or DECERR sets the frame's write error.
 Frame handshake
 ---------------
 
-``frm_start_ready`` is high when the core is out of reset, no frame is in flight, no frame done is waiting for
-``frm_done_ready``, and the core holds a loaded configuration. A frame starts on the cycle where
+``frm_start_ready`` rises one cycle after the core is out of reset, no frame is in flight, no frame done is waiting
+for ``frm_done_ready`` and the core holds a loaded configuration. It falls in the cycle after a start. A frame starts on the cycle where
 ``frm_start_valid`` and ``frm_start_ready`` are both high. The core then copies its pending configuration into
 the active one and checks it against the frame limits.
 
 The frame is done when the last write response has arrived and every issued read burst has returned its last
-beat. ``frm_done_valid`` then rises with ``frm_done_tag`` equal to the start tag and ``frm_done_error`` set if any
+beat. ``frm_done_valid`` then rises, 4 cycles after the last response (4 cycles after the start for a rejected
+configuration) and never earlier than 128 cycles after the previous done handshake, with ``frm_done_tag`` equal to the start tag and ``frm_done_error`` set if any
 read or write response of the frame was an error or the configuration was rejected. They hold until
 ``frm_done_ready`` is high. A rejected configuration gives no memory traffic and a done with the error set.
 
@@ -207,7 +208,9 @@ Registers
 
 APB3, zero wait states: ``apb_pready`` is high whenever the APB side is out of reset. Registers are 32 bits at
 word addresses. Fields not listed read 0 and ignore writes. An access to an address not in the table completes
-with ``apb_pslverr`` set, reads 0 and changes nothing.
+with ``apb_pslverr`` set, reads 0 and changes nothing. Every other access completes without ``apb_pslverr``, apart
+from a refused commit (below). This includes a write to a read-only register and a write of 0 to ``CTRL.COMMIT``,
+and such a write changes nothing.
 
 The block has two revisions, which ``ID`` tells apart. Revision B adds the MONO bit of DITHER, and every other
 register is the same in both. Revision A does not implement that bit, so it reads 0 there and ignores writes.
@@ -248,7 +251,8 @@ with ``apb_pslverr`` and changes nothing.
      - STATUS
      - 0
      - 0
-     - BUSY, read-only. A frame is in flight in the core.
+     - BUSY, read-only. A frame is in flight in the core, from its start handshake until ``frm_done_valid``
+       rises.
    * -
      -
      - 1
@@ -438,15 +442,20 @@ transfer while the logic behind it is in reset.
    * - rst_n
      - 8 ``clk`` cycles
      - Abandons a frame in flight, drops every AXI valid and ready and the frame handshake, and loses the pending
-       and active configurations (``STATUS.LOADED`` goes low). A done that was waiting is lost. The APB registers
-       keep their values. If software has committed a configuration, the APB side sends the committed set again
-       after the reset, with no software action, and ``frm_start_ready`` rises once it has arrived. The NoC beside
-       the block shares this reset and drops its outstanding transactions.
+       and active configurations (``STATUS.LOADED`` goes low). A done that was waiting is lost, and a done whose
+       handshake completed counts in FRAMES and ERROR as without the reset. The APB registers keep their values.
+       If software has committed a configuration, the APB side sends the committed set again after the reset, with
+       no software action, and ``frm_start_ready`` rises once it has arrived. ``STATUS.COMMIT_BUSY`` rises within
+       4 ``pclk`` cycles of the fall of ``rst_n`` and stays high until the committed set has arrived, so a commit in
+       that time is refused. The NoC beside the block shares this reset and drops its outstanding transactions.
    * - presetn
      - 4 ``pclk`` cycles
      - Returns every register to its reset value and clears the committed set. A transfer to the core in flight
        is completed with the whole committed set or dropped as a whole. The core keeps its pending and active
-       configurations, finishes a frame in flight and can start further frames with the pending one.
+       configurations, finishes a frame in flight and can start further frames with the pending one. FRAMES and
+       ERROR count from 0 again. A frame whose done handshake completes in the 3 ``pclk`` cycles before
+       ``presetn`` falls may miss the count that the reset clears, one that completes while ``presetn`` is low or
+       in the 3 ``pclk`` cycles after it rises may or may not count, and every later frame counts once.
 
 The reset lengths cover the two-flop synchronizer, the one cycle in which the APB side holds the committed set
 after dropping its request, and the pipeline clear. Both resets may be asserted together in any order.

@@ -243,6 +243,17 @@ it runs the transfer again with the committed set. On an APB reset the request i
 before the committed set, so the core sees the request fall while the data is still stable and never captures a
 mixture.
 
+Frame done count
+~~~~~~~~~~~~~~~~
+
+The core reports each done that the decoder took to the APB side by a toggle and the frame's three error bits,
+which change together two cycles after the done handshake. The port ANDs ``frm_done_valid`` with the raw
+``rst_n``, so a handshake counts only if the core's reset synchronizer shows, two edges later, that ``rst_n`` was
+high at the handshake edge. The toggle and the error bits hold through a core reset and clear with the APB
+reset, which a two-flop synchronizer brings into the core. The APB side synchronizes the toggle and, in the cycle
+after each change, adds one to FRAMES and sets the error bits in ERROR. Done handshakes are at least 128 cycles
+apart, so the error bits are stable when the APB side reads them.
+
 Floorplan and clocking
 ----------------------
 

@@ -87,14 +87,18 @@ All runs together take about 7 seconds in Verilator on the RTL, well inside the 
    * - core_reset
      - ``rst_n`` alone for 8 cycles in mid-frame, with ``frm_start_valid`` raised in the first cycle after it and no
        reprogramming. The same with half a new configuration written to the staging registers. Then a core reset
-       at every clock cycle of a commit crossing. Each following frame must use the committed configuration.
+       at every clock cycle of a commit crossing. Each following frame must use the committed configuration. Then
+       a core reset 1 to 61 cycles after the done handshake of a frame whose first write response is SLVERR, at
+       every fourth cycle: FRAMES must count the frame and ERROR show WRITE_ERR.
    * - apb_reset
      - ``presetn`` alone for 4 ``pclk`` cycles in mid-frame, with a STATUS read in the first cycle after it that
        must show BUSY and LOADED. Checks the reset values, that the running frame completes and that the next
        frame runs from the kept pending configuration. Then an APB reset at 14 points of a commit crossing: the
        first STATUS read must show LOADED alone, and the frame must use the old or the new configuration as a
        whole. Then an APB reset at 6 points of a commit, while the core acknowledges it, followed by a commit in
-       the first access: the core must load the reset values of the staging registers and reject the frame.
+       the first access: the core must load the reset values of the staging registers and reject the frame. Then
+       six rejected frames whose done handshakes complete 3 to 9 ``pclk`` cycles after an APB reset: FRAMES must
+       count each and ERROR show CONFIG_ERR.
    * - reset_mix
      - Starts from a random state (``+verilator+rand+reset+2``) with both resets held from time 0 for their minimum
        lengths. Then both resets together, in either order, at every clock cycle of a commit crossing. The
@@ -293,6 +297,37 @@ netlist runs use the kit's cell models without timing, as the four-state check o
 On the synthesized netlist of the release 1.2 RTL the base run fails with 10 errors, 2 in id and 8 in apb_err. The
 bench starts no frame, so bits 2:0 of ERROR are only seen at 0, and APB_ERR is not tested beside a frame error.
 Address bits 1:0 are always 0 in its transfers.
+
+Done count test
+---------------
+
+``tests/done/dof_done_tb.sv`` checks that FRAMES and ERROR count exactly the done handshakes that the frame port
+showed. ``frm_done_valid`` is the core's valid ANDed with the raw ``rst_n``, so where ``rst_n`` falls just before a
+done handshake the core's own valid and ready are both high while the decoder takes nothing. The bench commits
+the reset configuration, which the frame limits reject, holds ``frm_done_ready`` high, and starts 14 frames. The
+first runs without a reset; for each of the others ``rst_n`` falls 0 to 12 cycles after the start handshake, 0.11
+of a period after the edge, for 8 cycles. It counts the done handshakes at the ports as the decoder samples them,
+and after each step FRAMES must equal that count and ERROR must hold CONFIG_ERR exactly when the step's frame
+counted. It fails if the sweep does not reach both a step whose done was shown and one whose done was lost in the
+reset. On the RTL, 3 steps lose the done and 10 count it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - What it runs
+   * - ``make done-count``
+     - The RTL. Passes on ``DONE_COUNT PASS``.
+   * - ``make done-count-netlist``
+     - The netlist given as ``DONE_NETLIST``, by default the synthesized one, with the kit's cell models without
+       timing. Passes on ``DONE_COUNT PASS``.
+   * - ``make done-count-broken``
+     - A copy of the RTL whose frame control counts every handshake of the core's own valid and ready, also where
+       ``rst_n`` was low at the handshake edge. Passes only when the bench reports FAIL; it fails at the step where
+       ``rst_n`` falls 2 cycles after the start.
+
+``make ci`` runs all three.
 
 Revision B bench
 ----------------
