@@ -393,6 +393,13 @@ $(BUILD)/spares.png: $(ECO_DONE) flow/image.tcl flow/read_views.tcl scripts/spar
 	QT_QPA_PLATFORM=offscreen DOF_DEF=$(BUILD)/spares.def DOF_IMAGE=$@ openroad -no_init -exit flow/image.tcl
 
 # The periods and design descriptions of the grades and the west-facing layout agree with their grade files
+# Throughput of back-to-back 7680 x 128 frames under fixed NoC latencies, each case READ,WRITE in cycles: read data
+# after the address, and the write response after a burst's last W beat
+NOC_LATENCY_CASES ?= 600,120 600,140 1000,120
+.PHONY: noc-latency
+noc-latency:
+	scripts/noc_latency.sh $(BUILD)/latency $$(python3 -c 'print($(DOF_CORE_PERIOD_PS) / 1000)') $(NOC_LATENCY_CASES)
+
 .PHONY: check-grades
 check-grades:
 	python3 scripts/grade.py check signoff/dof.toml $(foreach grade,$(filter-out base,$(GRADES)),signoff/dof_$(grade).toml) \

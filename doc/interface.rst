@@ -151,7 +151,10 @@ Tile addresses are ``Y_BASE + t * Y_STRIDE + k * 512`` for luma tile row ``t``, 
 ``C_BASE + u * C_STRIDE + k * 256`` for chroma tile row ``u``. With the aligned registers no burst crosses a 4 KB
 boundary.
 
-Up to 16 bursts per ID may be outstanding. Responses are in order within an ID and may interleave between IDs. The
+Up to 16 bursts per ID may be outstanding. The rate of the specification, 3,620 pixels per 1,000 cycles, holds
+while read data arrives within 600 cycles of its address: on back-to-back 7680 x 128 frames at 909 ps the block
+keeps 3,866 with read data 600 cycles and write responses 120 cycles late, and 3,611 with read data 1,000 cycles
+late (run L1 of the runs record). Responses are in order within an ID and may interleave between IDs. The
 block accepts any ``rd_rid`` of 0 or 1, and counts beats, not ``rd_rlast``. ``rd_rready`` can be low for any number of
 cycles. A response of SLVERR or DECERR sets the frame's read error. The frame still runs to its end, with the data as
 returned.
@@ -168,7 +171,9 @@ starting at a multiple of 32 pixels. The write address of a burst is sent before
 (``wr_wvalid`` is never high for a burst whose AW handshake has not happened). The bursts of a row group go out in
 the order segment 0 rows 0 to 3, segment 1 rows 0 to 3 and so on, where a segment is 32 columns.
 
-Up to 16 bursts may wait for their write response. ``wr_bready`` is high whenever the core is out of reset. A
+Up to 16 bursts may wait for their write response. The rate of the specification holds while each write response
+arrives within 120 cycles of the burst's last W beat; with responses 140 cycles late it falls to 3,426 pixels per
+1,000 cycles (run L1). ``wr_bready`` is high whenever the core is out of reset. A
 response of SLVERR or DECERR sets the frame's write error.
 
 Frame handshake
