@@ -5,7 +5,7 @@ The plan was worked through by hand before the RTL was written, case by case: ar
 timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second
 reading of the plan against the requirements added four cases (rows R1 to R4), the base layers of release 1.2
 added row R5, the 1.2 GHz speed grade of release 1.3 rows G1 to G6, and the west-facing derivative of release 1.4
-rows W1 to W6. Revision B has a section of its own. Each row gives the failing case, its severity, the fix that the
+rows W1 to W6, and the frame done count across resets row D1. Revision B has a section of its own. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the bench run, assertion or flow check that covers it. Run names are the bench's
 (Verification).
 
@@ -215,6 +215,18 @@ specification now carries, and the bench run, assertion or flow check that cover
      - The derivative takes the base grade's netlist and runs no bench of its own; CI covers it through
        placement, its floorplan check and its early sign-off run (``make LAYOUT=west ci-west``).
      - Time of ``.ci/run`` at the release commit.
+   * - D1
+     - The done count lost a frame whose done handshake had completed: a core reset soon after the handshake
+       cleared the core's toggle and error bits before the APB side had counted them, and a done in the first
+       ``pclk`` cycles after an APB reset was absorbed as the value before the reset. The crossing's reason
+       ("the error bits are stable from the toggle on") did not hold under ``rst_n``.
+     - serious
+     - The toggle and error bits hold through a core reset and clear with the APB reset, brought into the core
+       through a synchronizer; a handshake counts only if ``rst_n`` was high at its edge, as the port shows it;
+       the APB side counts every change of the synchronized toggle (specification, Frame done count).
+     - ``core_reset`` (core reset 1 to 61 cycles after a done with a write error), ``apb_reset`` (rejected frames
+       done 3 to 9 ``pclk`` cycles after an APB reset), and the done count test with its broken copy
+       (Verification, Done count test).
 
 Revision B
 ----------

@@ -17,6 +17,7 @@ for case in "$@"; do
   read_lat=${case%,*}
   write_lat=${case#*,}
   dir=$out/r${read_lat}_w${write_lat}
+  echo "noc_latency: read data $read_lat cycles, write responses $write_lat cycles late, in $dir"
   rm -rf "$dir" && mkdir -p "$dir/tb"
   cp tb/dof_tb.sv tb/dof_tb_pkg.sv tb/dof_tb_runs.svh "$dir/tb/"
   runs=$dir/tb/dof_tb_runs.svh
@@ -33,6 +34,7 @@ for case in "$@"; do
   "$dir/obj/Vdof_tb" +test=workload +period_ns="$period" > "$dir/run.log" 2>&1 || true
   figure=$(awk '$1 == "FIGURE" && $2 == "pixels_per_kcycle" {print $3}' "$dir/run.log")
   [ -n "$figure" ] || { echo "noc_latency: no pixels_per_kcycle figure in $dir/run.log"; exit 1; }
+  echo "noc_latency: $figure pixels per 1,000 cycles"
   printf "%s\t%s\t%s\n" "$read_lat" "$write_lat" "$figure" >> "$out/summary.tsv"
 done
 cat "$out/summary.tsv"
