@@ -8,7 +8,7 @@ SRAM_MODELS := $(foreach macro,$(MACROS),sim/$(macro).v)
 SIM_THREADS := 2
 
 .PHONY: checks check-vt check-gating xcheck xcheck-netlist scan-shift scan-shift-broken clock-loads-broken clock-tree \
-  power-ratio check-spares spares-broken held-cells-broken data-loads-broken
+  power-ratio check-spares spares-broken held-cells-broken data-loads-broken hold-buffer-registers
 
 checks: check-vt check-gating xcheck xcheck-netlist scan-shift clock-tree power-ratio check-spares
 
@@ -158,3 +158,9 @@ layout-figures: $(FIGURES_DB)
 	FIGURES_DB=$(FIGURES_DB) FIGURES_CHAINS=$(FIGURES_CHAINS) FIGURES_LIBS="$(call corner_libs,SS)" \
 	  $(ROUTER_EXE) -no_init -exit scripts/layout_figures.tcl 2>&1 | grep -E '^(figures|Sequential|Combinational|Clock|Macro|Total)' \
 	  | tee -a $(CHECKS_DIR)/layout_figures.log
+
+# Hold buffers by the register or macro pin they delay, largest group first
+hold-buffer-registers: $(FIGURES_DB)
+	@mkdir -p $(CHECKS_DIR)
+	HOLD_DB=$(FIGURES_DB) $(ROUTER_EXE) -no_init -exit scripts/hold_buffer_registers.tcl 2>&1 \
+	  | grep '^hold_buffer_registers:' | tee $(CHECKS_DIR)/hold_buffer_registers.log
