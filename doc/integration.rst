@@ -217,8 +217,9 @@ SRAM macros are counted at 3 mW (256x64), 5 mW (256x128) and 8 mW (256x256) each
 Scan
 ----
 
-Every flop of the block is a scan flop (15,515 in the frozen netlist), on 16 chains from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 10 hold 970 flops and chains 11 to 15 hold 969. While ``scan_en`` is high, every flop
+Every flop of the block is a scan flop, on 16 chains from ``scan_in[i]`` to ``scan_out[i]``. In the grades'
+layouts (S27, S28) the chains hold the netlist's 15,517 flops and 90 spare flops, 976 or 975 in each chain, in
+the order of each layout's ``dof_scan_chains.txt``. While ``scan_en`` is high, every flop
 takes its scan input, every clock gate is open and every SRAM enable is held low. In functional mode ``scan_en``
 must be low, and each ``scan_out`` port then reads 0.
 
@@ -335,8 +336,8 @@ afeeb39, which ended in::
 The release run of the derivative is recorded in the runs. The Concarneau-DOF floorplan (West-facing derivative)
 gives its macro places and how it was laid out.
 
-Its own placement and clock tree order the scan chains. In S17 the 16 chains hold 15,604 flops, the 15,515 of
-the netlist and 89 spare flops, in 4 chains of 976 and 12 of 975, so take the order from the derivative's own
+Its own placement and clock tree order the scan chains. In S29 the 16 chains hold 15,606 flops, the 15,517 of
+the netlist and 89 spare flops, in 6 chains of 976 and 10 of 975, so take the order from the derivative's own
 ``dof_scan_chains.txt``.
 
 .. list-table::
@@ -370,7 +371,7 @@ Both AXI masters face the router on the west edge, and every other pin is on the
 the clock. The east and south edges have no pins. Every signal pin stands where the derivative's frozen list
 (``flow/pins_west.tsv``) puts it, in the order that the pin placer chose within each region in run S15. Take the
 exact positions from the derivative's hand-off LEF or DEF. The ranges below are pin centres in die coordinates
-in S17.
+in S17 and S29, which are equal.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +380,7 @@ in S17.
    * - Ports
      - Edge
      - Layer
-     - Range in S17 (um)
+     - Range (um)
    * - ``clk``
      - north
      - M5
@@ -413,24 +414,24 @@ top row beside ``clk``. You must bring the chip's clocks to that corner. The ins
 Clocks section apply unchanged.
 
 The derivative has no target for its mean clock arrival. Your router's clock must instead be balanced to the
-block's, and the mean ``core_clk`` arrival of S17 is the reference for that. The port budgets count from the
+block's, and the mean ``core_clk`` arrival of S29 is the reference for that. The port budgets count from the
 same mean, and the hand-off SDCs of the derivative carry it resolved.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``core_clk`` (func mode, routed, S17)
+   * - ``core_clk`` (func mode, routed, S29)
      - SS
      - FF
-   * - Mean arrival at the flop and latch clock pins (14,935 pins)
-     - 266.3 ps
-     - 174.0 ps
+   * - Mean arrival at the flop and latch clock pins (14,941 pins)
+     - 271.0 ps
+     - 177.6 ps
    * - Insertion, every register and SRAM clock pin
-     - 268.8 to 305.7 ps
-     - 171.2 to 204.6 ps
+     - 271.1 to 310.3 ps
+     - 172.8 to 210.7 ps
    * - Skew
-     - 36.9 ps
-     - 33.4 ps
+     - 39.2 ps
+     - 38.0 ps
 
 Bumps
 ~~~~~
