@@ -582,6 +582,37 @@ area counted as scan flops, without taps and macros.
      - 0
      - 45,914 placed
      - 8,942
+   * - S27
+     - 990d6e9
+     - the done count's mend, base grade, ``make signoff`` with an empty build folder, PASS
+     - +34.8
+     - 0.0
+     - +4.7
+     - 0
+     - 0
+     - 46,197 placed
+     - 8,979
+   * - S28
+     - 990d6e9
+     - the done count's mend, 1.2 GHz grade, the steps of ``make GRADE=1g2 signoff``, SIGNOFF PASS, 28 passed
+     - +16.7
+     - 0.0
+     - +5.7
+     - 0
+     - 0
+     - 46,686 placed
+     - 9,003
+   * - S29
+     - 990d6e9
+     - the done count's mend, derivative, the steps of ``make LAYOUT=west signoff``, SIGNOFF PASS, 28 passed
+     - +33.1
+     - 0.0
+     - +7.1
+     - 0
+     - 0
+     - 45,992 placed
+     - 8,948
+
 The release builds of 1.4 are recorded by the hash of their final DEF: the base grade's build of 403d9d6 gave
 2ac5a6fceb2d (S11's), the 1.2 GHz grade's 2d25b8e884d0 (that of the clean rebuild of S12's commit), and the
 derivative's 96091ce64acc (S17's).
@@ -613,3 +644,6 @@ Records
 - S18 to S20: the release runs of 1.4 of the derivative and the two grades (``signoff.rst``).
 - E3: the metal-only ECO trial on the west-facing derivative (``eco_trial.rst``).
 - M1 to M3: revision B's metal ECO stage on the three layouts, S21 to S23 its sign-off runs (``mono.rst``).
+- S24 to S26: the release runs of 1.5 (``mono.rst``).
+- N1 and S27 to S29: the frame done count's mend, the NoC latency run, and the three layouts built again from the mended RTL
+  with their sign-off runs (``done_count.rst``).

@@ -1,52 +1,52 @@
 name,figure,value
-dof,bench_cycles,253579
-dof,bench_idle_end_ns,63254.8
-dof,bench_idle_start_ns,8685.7
+dof,bench_cycles,253591
+dof,bench_idle_end_ns,63174.8
+dof,bench_idle_start_ns,8605.7
 dof,bench_pace4k_busy_pct,11.3
-dof,bench_pace4k_end_ns,188325
-dof,bench_pace4k_pixels_per_kcycle,2634
+dof,bench_pace4k_end_ns,188373
+dof,bench_pace4k_pixels_per_kcycle,2633
 dof,bench_pace4k_start_ns,715.4
 dof,bench_pixels_per_kcycle,3876
 dof,bench_workload_busy_pct,90.5
-dof,bench_workload_end_ns,510117
+dof,bench_workload_end_ns,510140
 dof,bench_workload_start_ns,714.7
-dof,cell_area_um2,8924.7
+dof,cell_area_um2,8978.71
 dof,core_area_um2,53785.7
 dof,die_area_um2,55863.8
-dof,excepted_endpoints,914
+dof,excepted_endpoints,916
 dof,exceptions,10
-dof,hold_slack_ns,0.008042
+dof,hold_slack_ns,0.004694
 dof,max_delays_ns,0.909
 dof,period_ns,0.909
-dof,power_mw,118.206
-dof,setup_slack_ns,0.033678
-dof,synth_cells,38003
-dof,timed_endpoints,68203
-dof,wire_length_um,449534
-dof_1g2,bench_cycles,253569
-dof_1g2,bench_idle_end_ns,58054.5
-dof_1g2,bench_idle_start_ns,8047.8
+dof,power_mw,118.373
+dof,setup_slack_ns,0.034759
+dof,synth_cells,37930
+dof,timed_endpoints,68211
+dof,wire_length_um,456151
+dof_1g2,bench_cycles,253585
+dof_1g2,bench_idle_end_ns,58024.5
+dof_1g2,bench_idle_start_ns,8017.8
 dof_1g2,bench_pace4k_busy_pct,11.3
-dof_1g2,bench_pace4k_end_ns,172919
-dof_1g2,bench_pace4k_pixels_per_kcycle,2630
+dof_1g2,bench_pace4k_end_ns,172808
+dof_1g2,bench_pace4k_pixels_per_kcycle,2631
 dof_1g2,bench_pace4k_start_ns,715
 dof_1g2,bench_pixels_per_kcycle,3876
 dof_1g2,bench_workload_busy_pct,90.5
-dof_1g2,bench_workload_end_ns,467508
+dof_1g2,bench_workload_end_ns,467538
 dof_1g2,bench_workload_start_ns,715.6
-dof_1g2,cell_area_um2,8991.3
+dof_1g2,cell_area_um2,9002.87
 dof_1g2,core_area_um2,53785.7
 dof_1g2,die_area_um2,55863.8
-dof_1g2,excepted_endpoints,914
+dof_1g2,excepted_endpoints,916
 dof_1g2,exceptions,10
-dof_1g2,hold_slack_ns,0.007449
+dof_1g2,hold_slack_ns,0.005741
 dof_1g2,max_delays_ns,0.833
 dof_1g2,period_ns,0.833
-dof_1g2,power_mw,130.449
-dof_1g2,setup_slack_ns,0.03485
-dof_1g2,synth_cells,37980
-dof_1g2,timed_endpoints,68203
-dof_1g2,wire_length_um,451560
+dof_1g2,power_mw,129.815
+dof_1g2,setup_slack_ns,0.016732
+dof_1g2,synth_cells,38049
+dof_1g2,timed_endpoints,68211
+dof_1g2,wire_length_um,458689
 dof_1g2_mono,bench_cycles,253569
 dof_1g2_mono,bench_idle_end_ns,58054.5
 dof_1g2_mono,bench_idle_start_ns,8047.8
@@ -95,30 +95,30 @@ dof_mono,setup_slack_ns,0.034027
 dof_mono,synth_cells,37953
 dof_mono,timed_endpoints,68213
 dof_mono,wire_length_um,453948
-dof_west,bench_cycles,253579
-dof_west,bench_idle_end_ns,63254.8
-dof_west,bench_idle_start_ns,8685.7
+dof_west,bench_cycles,253591
+dof_west,bench_idle_end_ns,63174.8
+dof_west,bench_idle_start_ns,8605.7
 dof_west,bench_pace4k_busy_pct,11.3
-dof_west,bench_pace4k_end_ns,188325
-dof_west,bench_pace4k_pixels_per_kcycle,2634
+dof_west,bench_pace4k_end_ns,188373
+dof_west,bench_pace4k_pixels_per_kcycle,2633
 dof_west,bench_pace4k_start_ns,715.4
 dof_west,bench_pixels_per_kcycle,3876
 dof_west,bench_workload_busy_pct,90.5
-dof_west,bench_workload_end_ns,510117
+dof_west,bench_workload_end_ns,510140
 dof_west,bench_workload_start_ns,714.7
-dof_west,cell_area_um2,8942.22
+dof_west,cell_area_um2,8947.59
 dof_west,core_area_um2,53756
 dof_west,die_area_um2,55833.4
-dof_west,excepted_endpoints,914
+dof_west,excepted_endpoints,916
 dof_west,exceptions,10
-dof_west,hold_slack_ns,0.00654
+dof_west,hold_slack_ns,0.007054
 dof_west,max_delays_ns,0.909
 dof_west,period_ns,0.909
-dof_west,power_mw,118.284
-dof_west,setup_slack_ns,0.032279
-dof_west,synth_cells,38003
-dof_west,timed_endpoints,68201
-dof_west,wire_length_um,458743
+dof_west,power_mw,118.238
+dof_west,setup_slack_ns,0.033105
+dof_west,synth_cells,37930
+dof_west,timed_endpoints,68209
+dof_west,wire_length_um,455021
 dof_west_mono,bench_cycles,253579
 dof_west_mono,bench_idle_end_ns,63254.8
 dof_west_mono,bench_idle_start_ns,8685.7
