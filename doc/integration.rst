@@ -328,8 +328,8 @@ West-facing derivative
 The second SoC gives the block a tall slot with its NoC router on the west side. For it you take the
 west-facing derivative, sign-off level ``dof_west``. It has the base grade's RTL, netlist, 909 ps clock, ports,
 port budgets, resets and hand-off views, and everything above applies to it except the outline, the pins, the
-clock entry, the scan order and the bumps given here. Its figures are from run S17, a fresh build of commit
-afeeb39, which ended in::
+clock entry, the scan order and the bumps given here. Its figures are from run S29, a build of the flow inputs
+of commit 990d6e9 with an empty build folder, which ended in::
 
     SIGNOFF PASS dof_west: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 

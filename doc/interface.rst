@@ -154,7 +154,7 @@ boundary.
 Up to 16 bursts per ID may be outstanding. The rate of the specification, 3,620 pixels per 1,000 cycles, holds
 while read data arrives within 600 cycles of its address: on back-to-back 7680 x 128 frames at 909 ps the block
 keeps 3,866 with read data 600 cycles and write responses 120 cycles late, and 3,611 with read data 1,000 cycles
-late (run L1 of the runs record). Responses are in order within an ID and may interleave between IDs. The
+late (run N1 of the runs record). Responses are in order within an ID and may interleave between IDs. The
 block accepts any ``rd_rid`` of 0 or 1, and counts beats, not ``rd_rlast``. ``rd_rready`` can be low for any number of
 cycles. A response of SLVERR or DECERR sets the frame's read error. The frame still runs to its end, with the data as
 returned.
@@ -173,7 +173,7 @@ the order segment 0 rows 0 to 3, segment 1 rows 0 to 3 and so on, where a segmen
 
 Up to 16 bursts may wait for their write response. The rate of the specification holds while each write response
 arrives within 120 cycles of the burst's last W beat; with responses 140 cycles late it falls to 3,426 pixels per
-1,000 cycles (run L1). ``wr_bready`` is high whenever the core is out of reset. A
+1,000 cycles (run N1). ``wr_bready`` is high whenever the core is out of reset. A
 response of SLVERR or DECERR sets the frame's write error.
 
 Frame handshake

@@ -10,58 +10,59 @@ west-facing derivative, `dof_west`, lays out the base grade's netlist at 1.1 GHz
 second SoC, with both AXI masters on the west edge. Each layout has about 46,000 placed standard cells, 1,350 of
 them spares.
 
-<img src="runs/routed.png" alt="Routed layout of the base grade, run S11" width="400"> <img src="runs/routed_1g2.png" alt="Routed layout of the 1.2 GHz grade, run S12" width="400"> <img src="runs/routed_west.png" alt="Routed layout of the west-facing derivative, run S17" width="160">
+<img src="runs/routed_s27.png" alt="Routed layout of the base grade, run S27" width="400"> <img src="runs/routed_1g2_s28.png" alt="Routed layout of the 1.2 GHz grade, run S28" width="400"> <img src="runs/routed_west_s29.png" alt="Routed layout of the west-facing derivative, run S29" width="160">
 
 ## Status
 
-Release 1.5 adds revision B, a monochrome output (MONO, bit 1 of DITHER) made as a metal-only ECO on all three
-layouts of release 1.4, which `make` still rebuilds byte for byte. Revision B is **not signed off** on any layout,
-while revision A of each layout (release 1.4) stays signed off. Every path of revision B meets setup and hold at
-both corners, and the function, equivalence, frozen base layers and crossings pass, but the later clock that closes
-the chroma force's paths takes the lanes' output registers past the clock tree's insertion and skew limits, and its
-spare buffer past the clock slew limit on four pins in S21 and five in S22 (S23 passes sign-off). The runs are S21 (base grade), S22
-(1.2 GHz grade) and S23 (derivative), `make signoff ECO=mono` in fresh clones of commit 2a9b759
-([runs/mono.rst](runs/mono.rst)); the open items stand in `signoff/pending`.
+The head commit mends the frame done count in revision A's RTL, from which both revisions are built. FRAMES and
+ERROR lost a frame whose done handshake had completed when a core reset followed it within about 50 cycles, and
+one done in the first few `pclk` cycles after an APB reset ([runs/done_count.rst](runs/done_count.rst)). All
+three layouts were laid out again from the mended RTL, each with an empty build folder and the flow inputs of
+commit 990d6e9, rather than changed in metal. Each passed the whole sign-off run and all 12 own checks: S27 (base grade,
+SIGNOFF PASS, 28 passed), S28 (1.2 GHz grade, SIGNOFF PASS, 28 passed) and S29 (derivative, SIGNOFF PASS, 28 passed). Two
+project targets are missed and stand open in `signoff/pending`: the base grade's and the 1.2 GHz grade's layouts
+have 2,051 and 2,238 hold buffers against at most 2,000, and in the 1.2 GHz grade one port path, from `rst_n`
+to `wr_bready`, ends at +16.7 ps of setup against +20 ps. These layouts have had no release run, so they are no
+release yet. Release 1.5 (commit 9b09341) is the last release, and its layouts carry the fault.
 
-Release 1.4 adds the west-facing derivative `dof_west` beside both speed grades, all three built from one
-commit. Run S17, `make LAYOUT=west signoff` in a fresh clone of commit afeeb39 with an empty build folder, built
-the derivative from the base grade's netlist and passed the whole sign-off run of `signoff/dof_west.toml`
-(SIGNOFF PASS, 28 passed) and all 12 own checks in 47 minutes. The grades' layouts are those of release 1.3: at
-the release commit, a build of each gives the final DEF of S11 (sha256 2ac5a6fceb2d) and of S12 (2d25b8e884d0).
-The release runs S18, S19 and S20 (`signoff run ... --release`) passed at the release commit 403d9d6 with every
-figure equal to its layout's record ([runs/signoff.rst](runs/signoff.rst)), and nothing stands in any pending
-list. All three layouts are **signed off**. The derivative's
-record is [runs/west.rst](runs/west.rst) and the grade's [runs/speed_grade.rst](runs/speed_grade.rst). Each row
-below gives a target, its limit and the figure of each layout's clean run. `make GRADE=1g2` selects the faster
+Revision B's RTL and bench patches (`eco/mono/`) apply to the mended RTL unchanged, and its bench passes there at
+909 and 833 ps (`.ci/run`). Its metal-only ECO stage, twin lists, shift-constraint patches and sign-off
+configurations belong to the layouts of release 1.4 and run at commit 9b09341. They stay in the tree but not in
+the build or in CI, and `make signoff ECO=mono` now stops at `make eco-base`, because revision A builds other
+layouts. No layout of revision B carries the mend, and revision B is **not signed off**
+([runs/mono.rst](runs/mono.rst), figures below).
+
+Each row below gives a target, its limit and the figure of each layout's run. `make GRADE=1g2` selects the faster
 grade and `make LAYOUT=west` the derivative, whose build folders are `build/1g2/` and `build/west/`.
 
-| Target | Limit | Base grade, 1.1 GHz (S11) | 1.2 GHz grade (S12) | West-facing derivative, 1.1 GHz (S17) |
+| Target | Limit | Base grade, 1.1 GHz (S27) | 1.2 GHz grade (S28) | West-facing derivative, 1.1 GHz (S29) |
 |---|---|---|---|---|
-| Function unchanged | locked bench, equivalence, coverage and mutants | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 28 of 30 and 18 of 20 | bench 16 of 16 at 833 ps, gatesim 24 of 24, equiv and rtl pass, mutants 28 of 30 and 18 of 20 | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 28 of 30 and 18 of 20 |
-| Setup at SS, 5% OCV, 27 ps uncertainty | +20 ps at the grade's period | +33.7 ps at 909 ps | +34.9 ps at 833 ps | +32.3 ps at 909 ps |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps in both modes | +23.7 (func SS), +21.1 (shift SS), +8.0 ps (FF) | +23.7 (func SS), +12.1 (shift SS), +7.4 ps (FF) | +21.9 (func and shift SS), +6.5 ps (FF) |
-| SLVT share | 32% of cells | 2.84% | 4.37% | 2.70% |
-| Standard-cell leakage at SS, full-load window | 0.75 mW in both grades | 0.391 mW (LVT 0.101, SLVT 0.205, RVT 0.085) | 0.530 mW (LVT 0.120, SLVT 0.328, RVT 0.082) | 0.401 mW (LVT 0.098, SLVT 0.217, RVT 0.086) |
-| Hold buffers | 2,000 | 1,660 | 1,576 | 1,668 |
-| Clock insertion at SS, func mode | 350 ps | 279.0 to 318.5 ps | 268.4 to 314.3 ps | 268.8 to 305.7 ps |
-| Clock skew at SS, func mode | 80 ps | 39.4 ps (own check), 66.6 ps (sign-off) | 45.9 ps (own check), 52.9 ps (sign-off) | 36.9 ps (own check) |
-| Mean core_clk arrival at the registers | within 20 ps of the base grade's, at SS and FF | 279.2 ps at SS, 185.5 ps at FF (the reference) | 264.2 ps at SS (-15.0), 175.3 ps at FF (-10.2) | no target; 266.3 ps at SS and 174.0 ps at FF, the second SoC's reference |
-| Port skew | 5% of the period or 30 ps | 18.6 ps | 23.9 ps on `scan_clk`; 12.7 ps on `core_clk` (limit 41.6 ps) | 16.9 ps on `core_clk` (limit 45.5 ps) |
-| Flops behind clock gates | 95% | 99.11% | 99.12% | 99.12% |
-| Scan | 16 balanced chains | 16 chains of 976 and 975 flops, 2 lockup latches, shift clean | the same | 16 chains of 976 and 975 flops, shift clean |
-| IR drop at full load | 2.4% (3% at 1.25 x) | 1.12% on VDD, 1.40% at 1.25 x | 1.35% on VSS, 1.69% at 1.25 x | 1.12% on VSS, 1.40% at 1.25 x, from its own 4 x 6 bumps |
-| Idle standard-cell power | 15% of 8K120 at the grade's clock | 6.6% (1.226 of 18.619 mW) | 7.3% (1.437 of 19.804 mW, scaled to 82.9% busy) | 6.7% (1.257 of 18.627 mW) |
-| 4K60 standard-cell power | 30% of 8K120 at the grade's clock | 14.7% (2.733 of 18.619 mW) | 15.3% (3.031 of 19.804 mW, scaled to 10.35% busy) | 14.8% (2.765 of 18.627 mW) |
+| Function unchanged | locked bench, equivalence, coverage and mutants | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 833 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | +20 ps at the grade's period | +34.8 ps at 909 ps | +16.7 ps at 833 ps on the port path `rst_n` to `wr_bready`: **open**; +32.8 ps on register paths | +33.1 ps at 909 ps |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps in both modes | +20.9 (func SS), +14.3 (shift SS), +4.7 ps (FF) | +22.8 (func SS), +9.6 (shift SS), +5.7 ps (FF) | +20.0 (func SS), +20.5 (shift SS), +7.1 ps (FF) |
+| SLVT share | 32% of cells | 3.09% | 3.67% | 3.14% |
+| Standard-cell leakage at SS, full-load window | 0.75 mW in both grades | 0.396 mW (LVT 0.100, SLVT 0.210, RVT 0.086) | 0.438 mW (LVT 0.112, SLVT 0.240, RVT 0.085) | 0.444 mW (LVT 0.096, SLVT 0.262, RVT 0.086) |
+| Hold buffers | 2,000 | 2,051: **open** | 2,238: **open** | 1,617 |
+| Clock insertion at SS, func mode | 350 ps | 287.8 to 330.0 ps | 272.5 to 317.6 ps | 271.1 to 310.3 ps |
+| Clock skew at SS, func mode | 80 ps | 42.2 ps (own check), 61.1 ps (sign-off) | 45.1 ps (own check), 52.2 ps (sign-off) | 39.2 ps (own check), 43.3 ps (sign-off) |
+| Mean core_clk arrival at the registers | within 20 ps of the base grade's, at SS and FF | 285.1 ps at SS, 189.8 ps at FF (the reference) | 270.5 ps at SS (-14.6), 184.3 ps at FF (-5.5) | no target; 271.0 ps at SS and 177.6 ps at FF |
+| Port skew | 5% of the period or 30 ps | 15.6 ps on `core_clk`, 26.4 ps on `scan_clk` | 14.6 ps on `core_clk` (limit 41.6 ps), 14.5 ps on `scan_clk` | 21.9 ps on `core_clk` (limit 45.5 ps), 21.8 ps on `scan_clk` |
+| Flops behind clock gates | 95% | 99.11% | 99.09% | 99.11% |
+| Scan | 16 balanced chains | 16 chains of 976 and 975 flops, 2 lockup latches, shift clean | 16 chains of 976 and 975 flops, 2 lockup latches, shift clean | 16 chains of 976 and 975 flops, 2 lockup latches, shift clean |
+| IR drop at full load | 2.4% (3% at 1.25 x) | 1.31% on VSS, 1.64% at 1.25 x | 1.24% on VDD, 1.55% at 1.25 x | 1.43% on VSS, 1.79% at 1.25 x, from its own 4 x 6 bumps |
+| Idle standard-cell power | 15% of 8K120 at the grade's clock | 6.4% (1.203 of 18.809 mW) | 7.3% (1.393 of 19.188 mW, scaled to 833 ps) | 6.8% (1.266 of 18.569 mW) |
+| 4K60 standard-cell power | 30% of 8K120 at the grade's clock | 14.5% (2.730 of 18.809 mW) | 15.3% (2.938 of 19.188 mW, scaled to 833 ps) | 14.8% (2.755 of 18.569 mW) |
 | SRAM enables in idle | none | none | none | none |
 | Throughput | 3,620 pixels per 1,000 cycles | 3,876 on the 8K120-paced workload | 3,876 | 3,876 |
 | Utilization at start, outline | 52%, 1.6:1, die within 55,870 um2 | 51.9%, core 293.382 x 183.330 um, die 55,864 um2 | 51.9%, the same outline | 52.0%, portrait 1:1.6, core 183.330 x 293.220 um, die 55,833 um2 |
-| Same abstract | outline, pins, layers, M8/M9 grid | `make check-abstracts` passes on the hand-off LEFs of S12 and of a base build of 6492397 | the same | not compared: its own outline and pins (`rd_*` and `wr_*` on the west edge, clocks at the northwest corner) |
-| Spare islands | every cell within 20 um; 1% to 3% of cell area | 15.4 um; 165.3 um2, 1.85% | 15.4 um; 1.84% | 14.9 um; 1.83% |
-| Cells | about 50,000, at most 100,000 | 38,003 synthesized; 45,953 placed | 37,980 synthesized; 46,107 placed | 38,003 synthesized; 45,914 placed |
+| Same abstract | outline, pins, layers, M8/M9 grid | `make check-abstracts` passes on the hand-off LEFs of S27 and S28 | the same | not compared: its own outline and pins (`rd_*` and `wr_*` on the west edge, clocks at the northwest corner) |
+| Spare islands | every cell within 20 um; 1% to 3% of cell area | 15.1 um; 165.3 um2, 1.84% | 15.0 um; 1.84% | 15.4 um; 1.83% |
+| Cells | about 50,000, at most 100,000 | 37,930 synthesized; 46,197 placed | 38,049 synthesized; 46,686 placed | 37,930 synthesized; 45,992 placed |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals |
-| Metal-only ECO trial | frozen base layers, equivalence, no negative slack, no new DRC | E1 on release 1.2 | E2: 10 spares, 25 nets rerouted; sign-off of the variant: 22 passed, nothing failed | E3: 18 spares, 36 nets rerouted (sign-off of the variant in runs/eco_trial.rst) |
+| Metal-only ECO trial | frozen base layers, equivalence, no negative slack, no new DRC | E1 on release 1.2; not run on S27 | E2 on S12; not run on S28 | E3 on S17; not run on S29 |
 
-Revision B's figures, from S21 to S23, where they differ from release 1.4's above (given in brackets):
+Revision B's figures on the layouts of release 1.4, from S21 to S23, where they differ from release 1.4's (S11, S12
+and S17, given in brackets):
 
 | Target | Limit | Base grade (S21) | 1.2 GHz grade (S22) | West-facing derivative (S23) |
 |---|---|---|---|---|
@@ -83,6 +84,19 @@ macro powers of the specification (scaled with the clock in the 1.2 GHz grade), 
 checks' skew counts the SRAM clock pins; sign-off's skew counts the registers.
 
 ## Closed and open
+
+Closed after release 1.5:
+
+- FRAMES and ERROR count every frame whose done handshake completed, whatever reset follows or precedes it. The
+  core reports a done two cycles after its handshake, once its reset synchronizer shows that `rst_n` was high at
+  the handshake edge, and its toggle and error bits hold through a core reset and clear with the APB reset, which
+  a new synchronizer brings into the core. The register file counts every change of the synchronized toggle.
+  The locked bench's `core_reset` and `apb_reset` runs test both cases, and the done count test (`make
+  done-count`) sweeps `rst_n` around a done handshake and fails on a copy that counts a handshake the port did
+  not show.
+- The interface states the start and done timing, BUSY, which accesses complete without `apb_pslverr`,
+  COMMIT_BUSY in a core reset, the count around an APB reset, and the NoC latency under which the rate holds
+  (run N1, `make noc-latency`).
 
 Closed in release 1.5:
 
@@ -144,6 +158,18 @@ Closed in release 1.3:
 
 Open or weaker than it looks:
 
+- The base grade's layout S27 has 2,051 hold buffers and the 1.2 GHz grade's S28 2,238, over the target of 2,000
+  (the derivative's S29 1,617). The largest group delays the AXI read data into `u_fetch.beat_words` (474 and
+  570). The layouts were built once from the mended RTL, and no attempt to cut the count was made.
+- In the 1.2 GHz grade's layout S28 the port path from `rst_n` through its AND gate to `wr_bready` ends at
+  +16.7 ps at SS, under the +20 ps target (register paths +32.8 ps). The timing ECO's Vt pass left it at +19.6 ps
+  and raised no further cell on it, and the stage's own report after the ECO gave +30.0 ps, while the extraction
+  of the final layout gives +13.5 ps (`make GRADE=1g2 path-groups`). No attempt to mend it was made.
+- No layout of revision B carries the done count's mend: revision B's metal ECO ran on the layouts of release 1.4
+  at commit 9b09341 and has not been made on S27 to S29. The twin lists, shift-constraint patches, base DEF
+  hashes and frozen tables of `eco/mono/` and `signoff/dof_*_mono.toml` belong to those layouts.
+- The ECO trials E1 to E3 ran on the layouts of releases 1.2 to 1.4, not on S27 to S29.
+
 - Revision B is not signed off on any layout. The later clock on the `out_chroma` registers takes the clock tree
   past its 350 ps insertion and 80 ps skew limits at SS in all three layouts (and 80 ps at FF in the 1.2 GHz
   grade), and its spare buffers past sign-off's 60 ps clock slew at TT on four pins in S21 and five in S22. Without
@@ -155,26 +181,28 @@ Open or weaker than it looks:
 - The MONO tests run inside the bench's register run, since the bench is held to 12 runs. Three mutants of the
   dither unit's frame-start copy of MONO are not caught; no port shows them (reasoned, not proved).
 
-- The derivative's worst setup path (+32.3 ps) is a scan input's functional-mode path into the packer, and its
-  worst hold +6.5 ps at FF; both are within the limits, with less hold margin than the base grade's +8.0 ps.
+- The derivative's worst setup path (+33.1 ps in S29) is a scan input's functional-mode path into a spare flop.
+  The worst hold at FF is +4.7 ps in the base grade (S27), +5.7 ps in the 1.2 GHz grade (S28) and +7.1 ps in
+  the derivative (S29), within the limit with a few picoseconds to spare.
 - The derivative's pins were placed by the pin placer within their sides in S15 and then frozen; the pin order
   along the west edge was not steered further.
 - The congestion map counts guide boxes against all tracks, without the router's layer adjustments, so its
   shares are relative figures, not the router's own usage.
 
-- In the 1.2 GHz grade the mean `core_clk` arrival lies 15.0 ps before the base grade's at SS, within the 20 ps
-  target with 5 ps to spare. The tree is built by the base grade's script and buffers, and no step steers its mean
+- In the 1.2 GHz grade (S28) the mean `core_clk` arrival lies 14.6 ps before the base grade's (S27) at SS, within
+  the 20 ps target with 5.4 ps to spare. The tree is built by the base grade's script and buffers, and no step steers its mean
   towards the base grade's; a placement change that moved it further would fail the own check.
-- The 1.2 GHz grade's core paths end a few picoseconds above the flavour pass's 30 ps aim (worst +34.9 ps at sign-off,
-  on the vertical filter), with 4.37% SLVT cells and 0.22 mW of the leakage ceiling left; the period at which it
-  would need more than the flavour pass was not sought.
+- The 1.2 GHz grade's register paths end a few picoseconds above the flavour pass's 30 ps aim (worst +32.8 ps at
+  sign-off in S28, from `frm_start_valid` to a clock gate's enable), with 3.67% SLVT cells and 0.31 mW of the
+  leakage ceiling left; the period at which it would need more than the flavour pass was not sought.
 - The ECO stage's patch solver is ABC's `runeco`; patches onto output ports or macro pins, new registers behind
   existing clock gates and the hold round were not exercised by either trial.
 - DRC is judged by sign-off on the windows that it draws, and the kit has no LVS deck, so LVS traces metal to pins.
   Of the 25 nets that the ECO trial E2 touched, the deck's windows held part of 11 and none of 12; the rest of
   that wiring was judged only by the router's and sign-off's rule checks on the technology LEF.
-- Four drawn mutants survive (two of 30, two of 20), each shown in [doc/verification.rst](doc/verification.rst)
-  to be invisible at the ports.
+- Three drawn mutants survive in S27 to S29 (one of 30, two of 20), each shown in
+  [doc/verification.rst](doc/verification.rst) to be invisible at the ports, and a fourth drawn in earlier runs is
+  listed there too.
 - The throughput is measured on 7680 x 128 frames, whose prologue costs more than in a full 8K frame, so it is a
   lower bound.
 - Clock gates are inferred only for enables of 16 bits or more.
@@ -191,7 +219,7 @@ the base grade's netlist from `build/synth/`.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command: the grades' periods and design descriptions, equivalence of netlist and RTL, the flow through placement with the floorplan check, the early sign-off run on the placed design, the Vt and gating shares, the four-state run, the sign-off bench with coverage and mutants, and the ECO trial bench on the patched RTL and on the release netlist | 13 min |
+| `make ci` | The test command: the grades' periods and design descriptions, equivalence of netlist and RTL, the flow through placement with the floorplan check, the early sign-off run on the placed design, the Vt and gating shares, the four-state run, the done count test on the RTL, the netlist and its broken copy, the sign-off bench with coverage and mutants, and the ECO trial bench on the patched RTL and on the release netlist | 13 min |
 | `make LAYOUT=west ci-west` | The derivative through placement with the floorplan check and its failing copy, its early sign-off run and its Vt share (in `.ci/run` after `make ci-grade`) | part of the 17 min of `.ci/run` |
 | `make GRADE=1g2 ci-grade` | The 1.2 GHz grade through placement with the floorplan check, its early sign-off run, its Vt share and the bench at 833 ps (in `.ci/run` after `make ci`) | 5 min |
 | `make synth` | Synthesis of the RTL at the grade's period into `build/synth/dof.v` | under 1 min |
@@ -204,10 +232,12 @@ the base grade's netlist from `build/synth/`.
 | `make congestion-map` | The routing demand at global route from the router's guides, as a picture, its hottest windows and named regions | under 1 min |
 | `make path-groups` | The worst setup path of each group of endpoints and leakage by flavour at SS, on the final layout or (`PATH_GROUPS_STAGE=cts`) the clock tree stage | 1 min |
 | `make metal-eco ECO=NAME` | The metal-only ECO of `eco/NAME/` (RTL, bench and per-layout constraint patches) on the released layout, into `build/eco/NAME/` ([doc/eco.rst](doc/eco.rst)); `make eco-drc-windows` then lists the touched nets against the DRC windows of its sign-off run | 6 to 7 min |
-| `make signoff ECO=mono` | Revision B: builds revision A, checks its final DEF against the release's hash (`make eco-base`), runs the metal ECO, the own checks on the changed layout and the whole sign-off run of `signoff/dof_mono.toml` (`dof_1g2_mono.toml`, `dof_west_mono.toml` with `GRADE=1g2`, `LAYOUT=west`) | 45 min |
+| `make signoff ECO=mono` | Revision B on the layouts of release 1.4: builds revision A, checks its final DEF against the release's hash (`make eco-base`), runs the metal ECO, the own checks on the changed layout and the whole sign-off run of `signoff/dof_mono.toml` (`dof_1g2_mono.toml`, `dof_west_mono.toml` with `GRADE=1g2`, `LAYOUT=west`). It runs at commit 9b09341 (release 1.5); from the done count's mend on, revision A builds other layouts, and `make eco-base` stops it | 45 min |
 | `make handoff ECO=mono`, `make bench ECO=mono` | Revision B's hand-off views into `build/handoff-mono/`; its patched bench with coverage and mutants (`BENCH_GROUPS=lock,design,bench` for the runs alone) | 6 min, 9 min |
 | `make metal-eco-twins ECO=NAME`, `make metal-eco-slack ECO=NAME ENDPOINTS=PATTERNS` | The spare flop of each new register on its partner's clock tree, to commit as `eco/NAME/twins_LAYOUT.tsv`; setup and hold at chosen register pins of the released layout (`SLACK_OF=eco`: of the changed one) | 3 min, 1 min |
 | `make eco-trial-test` | The directed bench of the trial change on the ECO's netlist (`-rtl` on the patched RTL, `-base` on the release netlist, where it must fail) | under 1 min |
+| `make done-count`, `make done-count-netlist`, `make done-count-broken` | The done count test: FRAMES and ERROR count exactly the done handshakes that the frame port showed, with `rst_n` falling in each cycle around a done, on the RTL, on the synthesized netlist, and on a broken copy where it must fail | under 1 min |
+| `make noc-latency` | Throughput of back-to-back 7680 x 128 frames under fixed read and write response latencies (`NOC_LATENCY_CASES`) | 8 to 20 min |
 | `make layout-figures`, `make check-spares` | Hold buffers by the pin they delay, cells, area, leakage by group and by flavour, scan length; the spare islands and their inventory | under 1 min |
 | `make scan-shift-broken`, `make clock-loads-broken`, `make held-cells-broken`, `make data-loads-broken`, `make spares-broken`, `make metal-eco-check-broken`, `make metal-eco-violations-broken`, `make abstracts-broken`, `make floorplan-broken` | The project's checks on deliberately broken copies, each of which must fail | under 2 min each |
 | `make clock-arrival-record` | Writes the base grade's mean clock arrival at SS and FF from its own checks into `runs/clock_arrival_base.tsv`, the reference of the other grade | under 1 min |
