@@ -269,7 +269,7 @@ with a final DEF identical to S4's.
 Release 1.5 is commit 9b09341; its release runs ran on the layouts of S21 to S23. It adds revision B, MONO (bit 1 of DITHER), which writes every chroma byte as
 0x80 while luma stays as it is, and ID 0x444F4602. Revision B is the metal-only ECO `mono` on each of the three
 layouts of release 1.4. Its RTL, bench and per-layout shift constraints are patches in `eco/mono/`, revision A's
-RTL, bench, constraints and scripts stay as released, and `make` still rebuilds the three 1.4 DEFs byte for byte
+RTL, bench, constraints and scripts stay as released, and `make` at that commit rebuilds the three 1.4 DEFs byte for byte
 (checked by `make eco-base` in each of S21 to S23). Revision B is not signed off on any layout; revision A, release
 1.4, is.
 
