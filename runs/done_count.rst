@@ -2,7 +2,8 @@ The frame done count across resets
 ==================================
 
 FRAMES and ERROR count the frames whose done handshake has completed (interface, Field notes). Up to commit
-0aab9ae they lost such a frame in two cases, in revision A and in revision B, at 909 and 833 ps:
+0aab9ae they lost such a frame in two cases, at 909 and 833 ps, in revision A (the runs below) and in revision B,
+whose patch leaves this logic as it is:
 
 - ``rst_n`` falling within about 50 cycles after the done handshake. The frame control cleared its done toggle
   and error bits with the core reset, and the register file counted a toggle only while the synchronized loaded
