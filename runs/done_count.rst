@@ -192,7 +192,7 @@ S28 and S29 ended in::
     SIGNOFF PASS dof_west: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Their sign-off runs took 56 and 54 minutes, S27's 60 minutes beside the other layouts' own checks and a CI run.
-``make handoff`` wrote and checked the views of S27 and S28, with the stand-alone SDC slacks equal to sign-off's,
-and ``make check-abstracts`` passed on their LEFs. The derivative's hand-off was not run.
+``make handoff`` wrote and checked the views of S27, S28 and S29, with the stand-alone SDC slacks equal to
+sign-off's, and ``make check-abstracts`` passed on the LEFs of S27 and S28.
 
 The pictures of the routed layouts are ``routed_s27.png``, ``routed_1g2_s28.png`` and ``routed_west_s29.png``.
