@@ -65,6 +65,8 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG_NAME)
 
 THREADS := 4
 SIGNOFF_THREADS := 12
+# Threads of the early and bench sign-off runs, whose results do not depend on them
+CHECK_THREADS ?= $(THREADS)
 MACROS := fakeram_256x64 fakeram_256x128 fakeram7_256x256
 FUNC_SDC := constraints/dof_func.sdc
 SHIFT_SDC := constraints/dof_shift.sdc
@@ -269,16 +271,16 @@ eco-drc-windows:
 
 # Sign-off checks
 early: $(PLACED_DEF) check-bumps
-	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF)
+	signoff run $(CONFIG) -j $(CHECK_THREADS) --early $(PLACED_DEF)
 
 early-synth: $(NETLIST)
-	signoff run $(CONFIG) -j $(THREADS) --early $(NETLIST)
+	signoff run $(CONFIG) -j $(CHECK_THREADS) --early $(NETLIST)
 
 # With ECO=NAME, the ECO's patched bench on its patched RTL. BENCH_GROUPS=lock,design,bench leaves out coverage and
 # mutants.
 BENCH_GROUPS ?= lock,design,bench,coverage,mutants
 bench: $(if $(ECO_SIGNOFF),$(METAL_DIR)/design.json)
-	signoff run $(CONFIG) -j $(THREADS) --only $(BENCH_GROUPS) --out $(BUILD)/signoff-bench$(if $(ECO_SIGNOFF),-$(ECO))
+	signoff run $(CONFIG) -j $(CHECK_THREADS) --only $(BENCH_GROUPS) --out $(BUILD)/signoff-bench$(if $(ECO_SIGNOFF),-$(ECO))
 
 # Sign-off of the final layout: the project's own checks, the whole sign-off run, the IR map from its drop
 # analysis, then one table. Extra options for the run (--record, --release) go in SIGNOFF_FLAGS.
@@ -412,7 +414,7 @@ ci: check-grades equiv check-floorplan early check-vt check-gating xcheck done-c
 # and mutants judge the RTL, which the grades share, so the base grade's make ci runs them.
 .PHONY: ci-grade
 ci-grade: check-floorplan early check-vt
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run $(CONFIG) -j $(CHECK_THREADS) --only lock,design,bench --out $(BUILD)/signoff-bench
 
 # The west-facing layout in CI, through placement, its floorplan check and the early sign-off run. It takes the
 # base grade's netlist and function, so it runs no bench of its own.
