@@ -195,4 +195,8 @@ Their sign-off runs took 56 and 54 minutes, S27's 60 minutes beside the other la
 ``make handoff`` wrote and checked the views of S27, S28 and S29, with the stand-alone SDC slacks equal to
 sign-off's, and ``make check-abstracts`` passed on the LEFs of S27 and S28.
 
+``.ci/run`` passed in fresh clones with an empty ``HOME``: of 9f09f78 in 28 min 11 s and of 1d3d2a1 in 28 min
+53 s, with the early and bench sign-off runs on four threads, and of b8e2dd2, which gives them eight, in 21 min
+48 s. The locked bench's longer reset runs had lengthened the bench and mutant runs.
+
 The pictures of the routed layouts are ``routed_s27.png``, ``routed_1g2_s28.png`` and ``routed_west_s29.png``.
