@@ -38,11 +38,7 @@ foreach inst [$block getInsts] {
   if {$group == ""} {
     set group "(no pin)"
   }
-  if {[info exists count($group)]} {
-    incr count($group)
-  } else {
-    set count($group) 1
-  }
+  incr count($group)
 }
 
 # Print the groups, largest first
