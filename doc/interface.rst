@@ -186,7 +186,8 @@ the active one and checks it against the frame limits.
 
 The frame is done when the last write response has arrived and every issued read burst has returned its last
 beat. ``frm_done_valid`` then rises, 4 cycles after the last response (4 cycles after the start for a rejected
-configuration) and never earlier than 128 cycles after the previous done handshake, with ``frm_done_tag`` equal to the start tag and ``frm_done_error`` set if any
+configuration), but never earlier than 129 cycles after the previous done handshake or 128 cycles after the core
+leaves reset (130 cycles after ``rst_n`` rises), with ``frm_done_tag`` equal to the start tag and ``frm_done_error`` set if any
 read or write response of the frame was an error or the configuration was rejected. They hold until
 ``frm_done_ready`` is high. A rejected configuration gives no memory traffic and a done with the error set.
 

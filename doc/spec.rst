@@ -251,7 +251,7 @@ which change together two cycles after the done handshake. The port ANDs ``frm_d
 ``rst_n``, so a handshake counts only if the core's reset synchronizer shows, two edges later, that ``rst_n`` was
 high at the handshake edge. The toggle and the error bits hold through a core reset and clear with the APB
 reset, which a two-flop synchronizer brings into the core. The APB side synchronizes the toggle and, in the cycle
-after each change, adds one to FRAMES and sets the error bits in ERROR. Done handshakes are at least 128 cycles
+after each change, adds one to FRAMES and sets the error bits in ERROR. Done handshakes are at least 129 cycles
 apart, so the error bits are stable when the APB side reads them.
 
 Floorplan and clocking
