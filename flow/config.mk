@@ -111,8 +111,9 @@ export DOF_VT_EARLY_RVT  ?= 1
 # Timing repair after the tree and at global route
 export HOLD_SLACK_MARGIN  = 5
 
-# Global route
-export POST_GLOBAL_ROUTE_TCL = $(DOF_FLOW)/stage_global_route.tcl
+# Global route, with the repair after it in the stage's own hook
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(DOF_FLOW)/stage_global_route.tcl
 
 # Detailed route and fill
 export POST_DETAIL_ROUTE_TCL = $(DOF_FLOW)/stage_route.tcl

@@ -105,6 +105,8 @@ proc buffer_input_ports {block} {
 if {$::env(DOF_VT_STAGE) in {cts eco}} {
   source $::env(DOF_FLOW)/vt.tcl
   dof_vt_assign $::env(DOF_VT_MARGIN) read_routed_parasitics
+  dof_vt_port_paths
+  read_routed_parasitics
   report_routed_timing
 }
 

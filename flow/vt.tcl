@@ -154,3 +154,67 @@ proc dof_vt_assign {margin annotate} {
   dof_vt_report "after the assignment"
   return $left
 }
+
+# True when a net carries a functional input port's signal, through logic only. Cells on the way are added to the
+# dictionary under cell:NAME, and each net's answer under its name.
+proc dof_reaches_input {net reaches_name depth} {
+  upvar $reaches_name reaches
+  set name [$net getName]
+  if {[dict exists $reaches $name]} {
+    return [dict get $reaches $name]
+  }
+  dict set reaches $name 0
+  set found 0
+  foreach bterm [$net getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getIoType] eq "INPUT" && ![string match scan_* $port] && $port ni $::dof_clock_port_names} {
+      set found 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] || $depth > 64} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" &&
+          [dof_reaches_input [$input getNet] reaches [expr {$depth + 1}]]} {
+        set found 1
+        dict set reaches cell:[$inst getName] $inst
+      }
+    }
+  }
+  dict set reaches $name $found
+  return $found
+}
+
+# Give the fastest flavour to every candidate cell on a path from an input port to an output port. The router
+# times such a path against one register's clock at the input and another's at the output, so the assignment by
+# slack misjudges it. The clock and scan ports are left out.
+proc dof_vt_port_paths {} {
+  set fastest [lindex $::dof_vt_order end]
+  set ::dof_clock_port_names {}
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      lappend ::dof_clock_port_names [get_full_name $port]
+    }
+  }
+  set reaches [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+      dof_reaches_input [$bterm getNet] reaches 0
+    }
+  }
+  set count 0
+  set raised 0
+  dict for {key inst} $reaches {
+    if {[string match cell:* $key] && [dof_vt_candidate $inst]} {
+      incr count
+      incr raised [dof_vt_set $inst $fastest]
+    }
+  }
+  puts "dof: $count cells on paths from input to output ports, $raised of them raised to [dof_vt_flavour $fastest]"
+}
