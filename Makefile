@@ -307,15 +307,16 @@ OWN_CHECK = python3 scripts/own_checks.py --results $(OWN_RESULTS) --layout $(LA
 # running it
 SUBMAKE = $(MAKE) --no-print-directory
 
-# The layout that an ECO changes must be the released one, byte for byte, before the ECO is made on it
+# The layout that an ECO changes must be the one that the ECO's base list names, byte for byte, before the ECO is
+# made on it
 ECO_BASE_DEFS = eco/$(ECO)/base_defs.tsv
 .PHONY: eco-base eco-layout
 eco-base: $(ECO_DONE)
 	@expected=$$(awk -v tag=$(METAL_TAG) '$$1 == tag {print $$2}' $(ECO_BASE_DEFS)); \
 	  [ -n "$$expected" ] || { echo "eco-base: $(ECO_BASE_DEFS) gives no DEF for $(METAL_TAG)"; exit 1; }; \
 	  actual=$$(sha256sum $(LAYOUT_DIR)/final.def | cut -d' ' -f1); \
-	  if [ "$$actual" = "$$expected" ]; then echo "eco-base: $(LAYOUT_DIR)/final.def is the released DEF ($$actual)"; \
-	  else echo "eco-base: FAIL, $(LAYOUT_DIR)/final.def has sha256 $$actual, the release has $$expected"; exit 1; fi
+	  if [ "$$actual" = "$$expected" ]; then echo "eco-base: $(LAYOUT_DIR)/final.def is the base DEF of $(ECO_BASE_DEFS) ($$actual)"; \
+	  else echo "eco-base: FAIL, $(LAYOUT_DIR)/final.def has sha256 $$actual, $(ECO_BASE_DEFS) gives $$expected"; exit 1; fi
 
 eco-layout: eco-base
 	$(SUBMAKE) metal-eco

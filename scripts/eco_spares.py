@@ -309,10 +309,11 @@ def assign(args):
         if listed is not None:
             if register not in listed:
                 raise SystemExit(f"eco: {args.twins} lists no spare flop for {register}")
-            choices = [spare for spare in choices if spare["name"] == listed[register]]
+            # A listed flop may come from another tree where its own tree had none left
+            choices = [spare for spare in flop_spares
+                       if spare["name"] not in taken and spare["name"] == listed[register]]
             if not choices:
-                raise SystemExit(f"eco: {listed[register]}, listed for {register}, is taken or not a free spare "
-                                 f"flop on the clock tree of {target['tree']}")
+                raise SystemExit(f"eco: {listed[register]}, listed for {register}, is taken or not a free spare flop")
         if not choices:
             raise SystemExit(f"eco: no free spare flop is left on the clock tree of {target['tree']}")
 
@@ -746,7 +747,14 @@ def twins(args):
             raise SystemExit(f"eco: the twin {twin} of {register} is not placed in {args.def_file}")
         choices = [spares[name] for name in target["tree_spares"] if name in spares and name not in taken]
         if not choices:
-            raise SystemExit(f"eco: no free spare flop is left on the clock tree of {target['tree']}")
+            # Take a flop of another tree, which the stage clocks again from the register's own tree. Its scan
+            # neighbours then cross between the trees without a lockup latch, and the stage's shift-mode hold
+            # repair covers those two paths.
+            choices = [spare for name, spare in spares.items() if name not in taken]
+            if not choices:
+                raise SystemExit(f"eco: no free spare flop is left for {register}")
+            log(f"{register}: no free spare flop is left on the clock tree of {target['tree']}, so one of "
+                f"another tree is clocked again")
         flop = min(choices, key=lambda spare: distance((spare["x"], spare["y"]), place[1:]))
         taken.add(flop["name"])
         rows.append([register, twin, flop["name"], target["tree"], flop["detail"],
