@@ -619,7 +619,7 @@ def repair(args):
             buffers.append(spare)
 
     def nearest(point, delay, strict=False):
-        """The nearest free buffer, a delay cell counting nearer for hold and a plain buffer for drive"""
+        """The nearest free buffer, a delay cell counting nearer for hold; strict takes only the kind asked for"""
         choices = [spare for spare in buffers if spare["name"] not in taken and
                    (not strict or bool(re.match(r"HB\d", spare["master"])) == delay)]
         if not choices:
@@ -695,7 +695,8 @@ def repair(args):
                                                  and pin.startswith("spare_") and pin.endswith("/A")})
         if not loads:
             raise SystemExit(f"eco: net {net} goes over a slew or load limit, and the ECO gave it no load to move")
-        spare = nearest(place_of(driver) if driver else place_of(loads[0].rsplit("/", 1)[0]), False)
+        # A delay cell's weak output would take the net over its limit again, so only a plain buffer serves here
+        spare = nearest(place_of(driver) if driver else place_of(loads[0].rsplit("/", 1)[0]), False, strict=True)
         edits.append(["split", spare["name"], net, f"{args.prefix}_drive{args.round}_{index}"] + loads)
         log(f"drive: {spare['name']} ({spare['master']}) takes {len(loads)} loads of {net} from {driver}")
 
@@ -838,8 +839,7 @@ def main():
     mender.add_argument("--late-depth", type=int, default=2, help="spare buffers that a clock pin may be put behind")
     mender.add_argument("--hold-branches", help="the pin on each hold path that takes a delay cell")
     mender.add_argument("--kind-penalty", type=float, default=12.0,
-                        help="um that a buffer of the other kind counts as farther: a plain one for hold, a delay "
-                             "cell for drive")
+                        help="um that a plain buffer counts as farther than a delay cell for hold")
     mender.add_argument("--last", action="store_true", help="the last round, which mends hold and limits alone")
     mender.add_argument("--round", type=int, required=True)
     mender.add_argument("--prefix", default="eco")
