@@ -126,8 +126,11 @@ Procedure
 2. Build the released layout with ``make gds`` if ``build/`` does not hold it. The stage only reads it.
 3. If the change adds registers, pair each with the base register it stands beside in ``eco/NAME/twins.txt`` and
    run ``make metal-eco-twins ECO=NAME``. It lists for each new register the free spare flop nearest its partner
-   among those on the same clock tree, so that no scan chain gains a crossing between trees. Read the list and
-   commit it as ``eco/NAME/twins_LAYOUT.tsv``: the stage takes exactly that list.
+   among those on the same clock tree, so that no scan chain gains a crossing between trees. Where the tree has
+   no free spare flop left, it takes the nearest of another tree and says so. The stage then clocks that flop from
+   the register's own tree, and its two scan neighbours cross between the trees without a lockup latch, so check
+   their shift-mode hold in the stage's report. Read the list and commit it as ``eco/NAME/twins_LAYOUT.tsv``: the
+   stage takes exactly that list.
 4. Run ``make metal-eco ECO=NAME``. It applies the patches to copies in ``build/eco/NAME/``, synthesizes the RTL
    with the release's synthesis script, finds the registers, outputs and macro pins whose function changed, solves
    the patch over nets of the base netlist and maps it onto the kinds of free spare in the layout. The cells on the

@@ -1,4 +1,4 @@
-# Final DEF of each layout of release 1.4, on which revision B is made (sha256)
-base	2ac5a6fceb2d28fee6300be22f485f5522c2dc94c1bcd9e4d13f9d33cc66fbba	S11
-1g2	2d25b8e884d063680fbfe387f725308f1277ab5c0961eff0edc40b6765aeca36	S12
-west	96091ce64acc5128a9850af915d8431e07800f34b7c1b35017a0190d5a2e8e82	S17
+# Final DEF of each layout of revision A on which revision B is made (sha256), and the run that signs it off
+base	0bef5c39ce1159f7ad71ee1c34ac93c98fd3d797d6598698b367ab857c1ee57b	S30
+1g2	6b18430068f97c4557941e71b50e9b01f228261b9c34b803617d414b87dcc6a1	S31
+west	efe890652f7fa38b6c610b7f75a6dd66f62db709b0ab9ac4b55abaab328ac5cd	S32
