@@ -480,9 +480,12 @@ constraints again, because in shift mode the chains and the other paths between 
 clock. The shift constraints are read without their case analysis on ``scan_en`` there, because the
 timer passes no rising edge through a clock gate whose test enable is held at 1. The shift repair must come after
 the functional one, which resizes every cell and took out the buffers that only shift mode needs (294 shift
-hold misses of up to 34 ps in the other order). Global route repairs setup and hold again in the functional mode
-on its wire estimates. Hold is repaired to a margin of 5 ps
-(``HOLD_SLACK_MARGIN``). The fakeram inputs need 50 ps of hold by their timing views at every corner.
+hold misses of up to 34 ps in the other order). Global route repairs setup again in the functional mode on its
+wire estimates, and hold only at the ends that miss the margin (``flow/stage_global_route.tcl``). The flow's own
+repair at that stage, which ``SKIP_INCREMENTAL_REPAIR`` turns off, also pads every end that meets the margin
+narrowly, which doubled the hold buffers (the record of runs H1 and H2), while the timing ECO repairs hold on the
+extracted wires anyway. Hold is repaired to a margin of 5 ps (``HOLD_SLACK_MARGIN``). The fakeram inputs need
+50 ps of hold by their timing views at every corner.
 
 Before this repair, after the chains are stitched in tree order, the stage sets the threshold-voltage flavour of
 the data cells by setup slack (``flow/vt.tcl``). The kit's flavours in use are listed in ``flow/vt.mk`` (LVT, SLVT
@@ -625,8 +628,11 @@ with a margin of 30 ps (``DOF_VT_MARGIN``) and the extraction read again after e
 the ends that come under that setup margin or within 4 ps of missing hold (``DOF_ECO_HOLD_MARGIN``) in the
 functional mode, and then hold in shift mode, and it keeps the 30 ps as setup margin in its hold repairs. The
 shift repair cannot see the functional setup paths, so the flavours are raised again after it, and the functional
-hold is repaired again. It then legalizes the new cells, drops the wires of every net whose pins changed or
-moved, routes them in an incremental global and detailed route, and fills the rows again. A swap between
+hold is repaired again. The cells on a path from an input port to an output port, the ANDs of the valid and ready
+outputs with the raw resets and their buffers, all get SLVT after the first flavour pass. The router times such a path
+against one register's clock at the input and another's at the output, so the pass by slack can leave it too
+slow. The ECO then legalizes the new cells, drops the wires of every net whose pins changed or moved, routes
+them in an incremental global and detailed route, and fills the rows again. A swap between
 flavours keeps footprint, pins and metal, so a cell's flavour is left out of the state that marks it changed, and
 the first flavour pass runs before the incremental routing session, which would take the wires off every net of
 a swapped cell. The result is written as the fill stage of the variant, whose final report and GDS replace ``build/pnr/final.def``

@@ -10,19 +10,19 @@ dof,bench_pixels_per_kcycle,3876
 dof,bench_workload_busy_pct,90.5
 dof,bench_workload_end_ns,510140
 dof,bench_workload_start_ns,714.7
-dof,cell_area_um2,8978.71
+dof,cell_area_um2,8887.87
 dof,core_area_um2,53785.7
 dof,die_area_um2,55863.8
 dof,excepted_endpoints,916
 dof,exceptions,10
-dof,hold_slack_ns,0.004694
+dof,hold_slack_ns,0.004357
 dof,max_delays_ns,0.909
 dof,period_ns,0.909
-dof,power_mw,118.373
-dof,setup_slack_ns,0.034759
+dof,power_mw,118.221
+dof,setup_slack_ns,0.034445
 dof,synth_cells,37930
 dof,timed_endpoints,68211
-dof,wire_length_um,456151
+dof,wire_length_um,455255
 dof_1g2,bench_cycles,253585
 dof_1g2,bench_idle_end_ns,58024.5
 dof_1g2,bench_idle_start_ns,8017.8
