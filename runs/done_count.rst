@@ -165,7 +165,8 @@ target of 2,000. The largest groups, counted by the first register or macro pin 
      - 130
      - 23
 
-They stand open in ``signoff/pending``; no attempt to cut them was made in this change.
+They stood open in ``signoff/pending``, and no attempt to cut them was made in this change. Runs H1 and S30 to S32 mend
+both misses (``hold_route.rst``).
 
 S28 also misses the +20 ps setup target on one port path, from ``rst_n`` through its AND gate to ``wr_bready``
 (+16.7 ps at SS at 833 ps; register paths end at +32.8 ps). The path runs from the south edge to the east edge

@@ -612,6 +612,36 @@ area counted as scan flops, without taps and macros.
      - 0
      - 45,992 placed
      - 8,948
+   * - H1
+     - 4a8fbb0 (before)
+     - hold repair at global route on missed ends only, port paths in SLVT; base grade, 1.2 GHz grade and derivative through the timing ECO, the flow's extraction
+     - +30.3, +30.1, +30.1
+     - 0.0
+     - +5.4, +4.1, +3.8
+     - 0
+     - 0
+     - 45,157, 45,861, 45,359 placed; 1,011, 1,413, 984 hold buffers
+     - not recorded
+   * - H2
+     - 4a8fbb0 (before)
+     - H1 with the delay cells freed for hold repair, both grades, not kept
+     - +29.9, +30.3
+     - 0.0
+     - +4.7, +5.2
+     - 0
+     - 0
+     - 44,817, 45,510 placed; 644, 955 hold buffers
+     - not recorded
+   * - S30
+     - 4a8fbb0
+     - base grade, H1's layout, the steps of ``make signoff``, SIGNOFF PASS, 28 passed
+     - +34.4
+     - 0.0
+     - +4.4
+     - 0
+     - 0
+     - 45,157 placed
+     - 8,888
 
 The release builds of 1.4 are recorded by the hash of their final DEF: the base grade's build of 403d9d6 gave
 2ac5a6fceb2d (S11's), the 1.2 GHz grade's 2d25b8e884d0 (that of the clean rebuild of S12's commit), and the
@@ -647,3 +677,6 @@ Records
 - S24 to S26: the release runs of 1.5 (``mono.rst``).
 - N1 and S27 to S29: the frame done count's mend, the NoC latency run, and the three layouts built again from the mended RTL
   with their sign-off runs (``done_count.rst``).
+- H1, H2 and S30 to S32: the hold buffers at global route and the 1.2 GHz grade's port path, and the three
+  layouts of the flow that mends both with their sign-off runs (``hold_route.rst``).
+- S33 to S35: revision B on the layouts of S30 to S32 (``mono.rst``).
