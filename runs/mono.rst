@@ -6,7 +6,9 @@ metal-only ECO ``mono`` on the three layouts of release 1.4: the base grade (S11
 (S12's) and the west-facing derivative (S17's). Runs S21 (base grade), S22 (1.2 GHz grade) and S23 (derivative)
 are ``make signoff ECO=mono SIGNOFF_FLAGS=--record`` in fresh clones of commit 6e35c4c with empty build folders.
 Each builds revision A, checks its final DEF against the release's hash, applies the ECO and runs the own checks
-and the whole sign-off of revision B.
+and the whole sign-off of revision B. Those layouts lose a finished frame in FRAMES and ERROR around a reset
+(``done_count.rst``), so revision B was made again on the mended layouts of S30 to S32, in runs S33 to S35 (the
+last section).
 
 Slack before the patch
 ----------------------
@@ -303,3 +305,99 @@ run's DRC drew:
      - 120
      - 66
      - 12
+
+Revision B on the layouts of S30 to S32
+---------------------------------------
+
+Revision A's RTL carries the mend of the frame done count, and revision B's RTL patch applies to it unchanged, so
+the ECO ``mono`` was made again on the three layouts of S30 (base grade), S31 (1.2 GHz grade) and S32
+(derivative), whose final DEF hashes ``eco/mono/base_defs.tsv`` now gives. ``make metal-eco-twins ECO=mono`` listed
+each layout's twins before the stage ran, and they were committed with the shift-constraint patches and the
+crossing entries of the three configurations that name them (commit 4e038af).
+
+The 1.2 GHz grade's layout has one free spare flop on the ``pclk`` tree, and revision B needs two there, so the
+twins command stopped. It now takes the nearest spare flop of another tree in that case (commit 62ce0ec), and the
+stage clocks it from the register's own tree as it does any flop off its clock net. ``u_regs.mono`` thus sits on
+``spare_014_flop`` of the core tree, clocked from ``clknet_leaf_12_pclk``, and its scan neighbours cross between
+the trees without a lockup latch. The stage's shift-mode hold covers those two paths.
+
+The stage's first run on that layout failed in its second round at -146.6 ps of setup. The slew repair had put a
+spare delay cell (HB1xp67) in front of the six buffers that the MONO flop drives, 667 ps over the slew limit::
+
+    eco: the ECO makes 12 pins miss setup, which spares cannot mend: ['spare_047_flop/D', ...]
+
+The slew repair now takes only a plain spare buffer, as the later clock already did (commit 4ece6f2). The
+stage then closed in four rounds, and it gave the base grade and the derivative the same edits as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Base grade (on S30)
+     - 1.2 GHz grade (on S31)
+     - Derivative (on S32)
+   * - MONO twins (staging, committed, pending, active, frame-start copy)
+     - ``spare_023``, ``034``, ``035``, ``036``, ``037`` flops
+     - ``spare_014`` (core tree), ``023``, ``025``, ``026``, ``047`` flops
+     - ``spare_044``, ``040``, ``029``, ``030``, ``022`` flops
+   * - Spares: patch logic, flops and buffer trees
+     - 95
+     - 105
+     - 96
+   * - Spares: later clock, hold delay, slew
+     - 10, 29, 1
+     - 8, 17, 1
+     - 8, 19, 0
+   * - Spares in all, islands
+     - 135, 27
+     - 131, 26
+     - 123, 22
+   * - Revision ties
+     - bits 0 and 1 to island 034
+     - bits 0 and 1 to island 023
+     - bits 0 and 1 to island 039
+   * - Rounds, nets rerouted
+     - 4, 272
+     - 4, 262
+     - 3, 247
+   * - Setup at SS before, after (the stage's extraction)
+     - +30.2, +22.0 ps
+     - +30.0, +18.7 ps
+     - +30.0, +26.9 ps
+   * - Hold at FF before, after
+     - +5.4, +3.6 ps
+     - +4.1, +4.1 ps
+     - +4.3, +3.5 ps
+   * - Final check
+     - 17,897 points equal
+     - 17,897 points equal
+     - 17,897 points equal
+   * - Stage time
+     - 8.5 min
+     - 9.1 min
+     - 6.3 min
+
+The 1.2 GHz grade's last round left one register under the stage's 20 ps aim (``out_chroma[7]`` of lane 1 at
++18.7 ps, already behind a later clock), because the last round mends only hold and limits. Sign-off reads that
+layout at +25.8 ps (``signoff run --only slack`` before S34).
+
+Sign-off on the new layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each run is ``signoff run signoff/dof_NAME_mono.toml -j 12 --record`` with ``make ir-map``, one at a time, and the
+own checks (``make own-checks ECO=mono``) ran beside another layout's sign-off run.
+
+S33, the base grade's revision B on S30, took 60 min. Every check passed but one item of the clocks group, which
+failed only because the two pending rows of the clock slew at TT that S21 had needed found nothing to cover::
+
+  FAIL  clocks       13 of 15 items passed, 1043 s
+          fail pending/slew/func/TT: nothing fails under the pending row dof_mono:clocks:slew/func/TT: remove the row
+          fail pending/slew/shift/TT: nothing fails under the pending row dof_mono:clocks:slew/shift/TT: remove the row
+  SIGNOFF FAIL dof_mono (not signed off): 28 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+The clock slew at TT now passes (50.3 ps at worst against 60 ps), so the rows were removed. Setup at SS was
++32.1 ps, hold +15.0 (func SS), +8.0 (shift SS) and +4.4 ps (FF), the port skew 16.1 ps on ``core_clk``, the drop
+1.39% (1.74% at 1.25 x), and the patched bench, gatesim, coverage, mutants (29 of 30, 18 of 20), equivalence,
+crossings and frozen layers passed. The own checks passed 10 of 12: the clock tree at SS (288.5 to 449.9 ps,
+skew 161.5 ps) and at FF (191.1 to 280.2 ps, skew 89.1 ps) stand open.
+

@@ -71,30 +71,30 @@ dof_1g2_mono,setup_slack_ns,0.03094
 dof_1g2_mono,synth_cells,38039
 dof_1g2_mono,timed_endpoints,68213
 dof_1g2_mono,wire_length_um,457847
-dof_mono,bench_cycles,253579
-dof_mono,bench_idle_end_ns,63254.8
-dof_mono,bench_idle_start_ns,8685.7
+dof_mono,bench_cycles,253591
+dof_mono,bench_idle_end_ns,63174.8
+dof_mono,bench_idle_start_ns,8605.7
 dof_mono,bench_pace4k_busy_pct,11.3
-dof_mono,bench_pace4k_end_ns,188325
-dof_mono,bench_pace4k_pixels_per_kcycle,2634
+dof_mono,bench_pace4k_end_ns,188373
+dof_mono,bench_pace4k_pixels_per_kcycle,2633
 dof_mono,bench_pace4k_start_ns,715.4
 dof_mono,bench_pixels_per_kcycle,3876
 dof_mono,bench_workload_busy_pct,90.5
-dof_mono,bench_workload_end_ns,510117
+dof_mono,bench_workload_end_ns,510140
 dof_mono,bench_workload_start_ns,714.7
-dof_mono,cell_area_um2,8924.7
+dof_mono,cell_area_um2,8887.87
 dof_mono,core_area_um2,53785.7
 dof_mono,die_area_um2,55863.8
-dof_mono,excepted_endpoints,917
+dof_mono,excepted_endpoints,919
 dof_mono,exceptions,11
-dof_mono,hold_slack_ns,0.004571
+dof_mono,hold_slack_ns,0.004357
 dof_mono,max_delays_ns,0.909
 dof_mono,period_ns,0.909
-dof_mono,power_mw,118.307
-dof_mono,setup_slack_ns,0.034027
-dof_mono,synth_cells,37953
-dof_mono,timed_endpoints,68213
-dof_mono,wire_length_um,453948
+dof_mono,power_mw,118.357
+dof_mono,setup_slack_ns,0.032132
+dof_mono,synth_cells,38196
+dof_mono,timed_endpoints,68221
+dof_mono,wire_length_um,461202
 dof_west,bench_cycles,253591
 dof_west,bench_idle_end_ns,63174.8
 dof_west,bench_idle_start_ns,8605.7
