@@ -395,7 +395,8 @@ failed only because the two pending rows of the clock slew at TT that S21 had ne
           fail pending/slew/shift/TT: nothing fails under the pending row dof_mono:clocks:slew/shift/TT: remove the row
   SIGNOFF FAIL dof_mono (not signed off): 28 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults, record
 
-The clock slew at TT now passes (50.3 ps at worst against 60 ps), so the rows were removed. Setup at SS was
+The clock slew at TT now passes (50.3 ps at worst against 60 ps), so the rows were removed, and
+``signoff run signoff/dof_mono.toml --only clocks`` on the same layout then passed 13 of 13 items. Setup at SS was
 +32.1 ps, hold +15.0 (func SS), +8.0 (shift SS) and +4.4 ps (FF), the port skew 16.1 ps on ``core_clk``, the drop
 1.39% (1.74% at 1.25 x), and the patched bench, gatesim, coverage, mutants (29 of 30, 18 of 20), equivalence,
 crossings and frozen layers passed. The own checks passed 10 of 12: the clock tree at SS (288.5 to 449.9 ps,
