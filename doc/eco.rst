@@ -324,33 +324,33 @@ moves the revision to 0x02. Its patches are ``eco/mono/rtl.patch``, ``bench.patc
 ``constraints_LAYOUT.patch`` a layout. The RTL adds a twin beside each of the five registers on the dither
 enable's path (staging and committed on the APB side, pending, active and the dither unit's frame-start copy in
 the core). MONO is the first field of the configuration, so that no other field's register changes its name, and
-it forces the chroma bytes on the D input of the four lanes' ``out_chroma`` registers. The figures below are from
-the stage reports of runs S21 (base grade), S22 (1.2 GHz grade) and S23 (derivative), each in a fresh clone of
-commit 6e35c4c.
+it forces the chroma bytes on the D input of the four lanes' ``out_chroma`` registers. It is made on the layouts
+of runs S30 (base grade), S31 (1.2 GHz grade) and S32 (derivative), and the figures below are from the stage
+reports of its sign-off runs S33, S34 and S35.
 
 .. list-table::
    :header-rows: 1
 
    * - 
-     - Base grade (S21)
-     - 1.2 GHz grade (S22)
-     - Derivative (S23)
+     - Base grade (S33)
+     - 1.2 GHz grade (S34)
+     - Derivative (S35)
    * - Spares used (patch, later clock, hold, slew)
-     - 122 (93, 9, 19, 1) in 23 islands
-     - 152 (109, 10, 32, 1) in 28 islands
-     - 123 (98, 9, 16, 0) in 21 islands
+     - 135 (95, 10, 29, 1) in 27 islands
+     - 131 (105, 8, 17, 1) in 26 islands
+     - 123 (96, 8, 19, 0) in 22 islands
    * - Rounds, nets rerouted
-     - 3, 248
-     - 5, 290
-     - 3, 241
+     - 4, 272
+     - 4, 262
+     - 3, 247
    * - Setup at SS before, after (ps)
-     - +30.0, +27.7
-     - +30.1, +23.1
-     - +30.1, +23.8
+     - +30.2, +22.0
+     - +30.0, +18.7
+     - +30.0, +26.9
    * - Hold at FF before, after (ps)
-     - +7.7, +4.5
-     - +7.8, +3.4
-     - +6.4, +4.1
+     - +5.4, +3.6
+     - +4.1, +4.1
+     - +4.3, +3.5
 
 The trials left three parts of the stage unexercised, and revision B exercised all three. It is a core-domain
 change at speed: the forcing added a spare gate to paths that had some 30 ps, and the stage only closed them by
@@ -361,10 +361,12 @@ the committed, pending and active twins each moved from the root-gated core cloc
 The hold round met pins that newly failed hold on all three layouts and mended them with delay cells on branches
 free of tight setup paths. The run record (Revision B) has the steps that got the stage there.
 
+In the 1.2 GHz grade the ``pclk`` tree has one free spare flop, so the APB register of MONO takes a spare flop of
+the core tree, which the stage clocks from ``pclk`` (step 3 above).
+
 The spare inventory of each changed layout (``make handoff ECO=mono``, ``dof_spares.txt``) marks every spare
-used or free. Of the base grade's 1,350 spares, 124 are now used: the 122 above and the two ties that took
-revision bits 0 and 1. The islands near the dither lanes gave most of their logic cells, so a later change on
-those lanes has fewer spares at hand.
+used or free, the used ones being those above and the two ties that took revision bits 0 and 1. The islands near
+the dither lanes gave most of their logic cells, so a later change on those lanes has fewer spares at hand.
 
 Limits
 ------

@@ -124,6 +124,10 @@ grade and 20 in the derivative).
      - +30.1, +6.5 ps
      - +30.1, +3.8 ps
 
+The hold buffers that remain mend real misses. The largest groups (``make hold-buffer-registers``) delay the AXI
+read data into ``u_fetch.beat_words`` (447, 460 and 448) and the write data of line buffer 2 (178, 203 and 183),
+whose input budget and macro pins need them at FF.
+
 The worst ``rst_n`` path to a handshake output now has +105.1 ps in the 1.2 GHz grade (``wr_bready``), and the
 hold buffers fell by a third to a half. Hold at FF in the functional mode lost 0.9 to 2.7 ps and stays positive.
 
@@ -152,22 +156,40 @@ sign-off run is ``signoff run signoff/NAME.toml -j 12 --record`` with ``make ir-
 
    * - Figure
      - S30, base grade
+     - S31, 1.2 GHz grade
+     - S32, derivative
    * - Final DEF (sha256)
      - 0bef5c39ce11
+     - 6b18430068f9
+     - efe890652f7f
    * - Sign-off
      - SIGNOFF PASS, 28 passed (56 min)
+     - SIGNOFF PASS, 28 passed (48 min)
+     - to come
    * - Setup at SS (func)
      - +34.4 ps at 909 ps
+     - +32.9 ps at 833 ps, +106.8 ps on ``rst_n`` to ``wr_bready``
+     - to come
    * - Hold: func SS, shift SS, FF
      - +14.8, +6.5, +4.4 ps
+     - +17.3, +11.8, +3.9 ps
+     - to come
    * - Clock skew (sign-off), port skew
      - 61.2 ps; 16.2 ps on ``core_clk``, 26.4 ps on ``scan_clk``
+     - 51.0 ps; 12.5 ps on ``core_clk``, 13.2 ps on ``scan_clk``
+     - to come
    * - Own checks
      - 12 of 12
+     - 12 of 12
+     - to come
    * - Hold buffers
      - 1,011
+     - 1,413
+     - 984
    * - Synthesized, placed cells
      - 37,930; 45,157
+     - 38,049; 45,861
+     - 37,930; 45,359
 
 Against S27, hold at SS fell from +20.9 to +14.8 ps in the functional mode and from +14.3 to +6.5 ps in shift
 mode (``apb_psel`` to ``u_regs.commit_ok``), because the padding at global route had covered those ends. Both

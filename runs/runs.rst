@@ -642,6 +642,26 @@ area counted as scan flops, without taps and macros.
      - 0
      - 45,157 placed
      - 8,888
+   * - S31
+     - 4a8fbb0
+     - 1.2 GHz grade, H1's layout, the steps of ``make GRADE=1g2 signoff``, SIGNOFF PASS, 28 passed
+     - +32.9
+     - 0.0
+     - +3.9
+     - 0
+     - 0
+     - 45,861 placed
+     - 8,934
+   * - S33
+     - 4e038af, revision A's DEF 0bef5c39ce11
+     - revision B of the base grade on S30, the steps of ``make signoff ECO=mono``, FAIL (two stale pending rows)
+     - +32.1
+     - 0.0
+     - +4.4
+     - 0
+     - 0
+     - 45,157 placed
+     - 8,888
 
 The release builds of 1.4 are recorded by the hash of their final DEF: the base grade's build of 403d9d6 gave
 2ac5a6fceb2d (S11's), the 1.2 GHz grade's 2d25b8e884d0 (that of the clean rebuild of S12's commit), and the

@@ -34,19 +34,19 @@ dof_1g2,bench_pixels_per_kcycle,3876
 dof_1g2,bench_workload_busy_pct,90.5
 dof_1g2,bench_workload_end_ns,467538
 dof_1g2,bench_workload_start_ns,715.6
-dof_1g2,cell_area_um2,9002.87
+dof_1g2,cell_area_um2,8933.78
 dof_1g2,core_area_um2,53785.7
 dof_1g2,die_area_um2,55863.8
 dof_1g2,excepted_endpoints,916
 dof_1g2,exceptions,10
-dof_1g2,hold_slack_ns,0.005741
+dof_1g2,hold_slack_ns,0.003932
 dof_1g2,max_delays_ns,0.833
 dof_1g2,period_ns,0.833
-dof_1g2,power_mw,129.815
-dof_1g2,setup_slack_ns,0.016732
+dof_1g2,power_mw,129.704
+dof_1g2,setup_slack_ns,0.032863
 dof_1g2,synth_cells,38049
 dof_1g2,timed_endpoints,68211
-dof_1g2,wire_length_um,458689
+dof_1g2,wire_length_um,457255
 dof_1g2_mono,bench_cycles,253569
 dof_1g2_mono,bench_idle_end_ns,58054.5
 dof_1g2_mono,bench_idle_start_ns,8047.8
