@@ -194,3 +194,8 @@ sign-off run is ``signoff run signoff/NAME.toml -j 12 --record`` with ``make ir-
 Against S27, hold at SS fell from +20.9 to +14.8 ps in the functional mode and from +14.3 to +6.5 ps in shift
 mode (``apb_psel`` to ``u_regs.commit_ok``), because the padding at global route had covered those ends. Both
 stay above the limit of 0 ps.
+
+``make handoff`` wrote and checked every view of S30 and S31, with the stand-alone SDC's worst slacks equal to
+sign-off's in both modes at both corners (setup +34.4 and +32.9 ps, hold +4.4 and +3.9 ps), and ``make
+check-abstracts`` passed on their two LEFs.
+

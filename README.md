@@ -58,7 +58,7 @@ grade and `make LAYOUT=west` the derivative, whose build folders are `build/1g2/
 | SRAM enables in idle | none | none | none | none |
 | Throughput | 3,620 pixels per 1,000 cycles | 3,876 on the 8K120-paced workload | 3,876 | sign-off run to come |
 | Utilization at start, outline | 52%, 1.6:1, die within 55,870 um2 | 51.9%, core 293.382 x 183.330 um, die 55,864 um2 | 51.9%, the same outline | 52.0%, portrait 1:1.6, core 183.330 x 293.220 um, die 55,833 um2 |
-| Same abstract | outline, pins, layers, M8/M9 grid | to be compared on the hand-off LEFs of S30 and S31 | the same | not compared: its own outline and pins (`rd_*` and `wr_*` on the west edge, clocks at the northwest corner) |
+| Same abstract | outline, pins, layers, M8/M9 grid | `make check-abstracts` passes on the hand-off LEFs of S30 and S31 | the same | not compared: its own outline and pins (`rd_*` and `wr_*` on the west edge, clocks at the northwest corner) |
 | Spare islands | every cell within 20 um; 1% to 3% of cell area | 15.1 um; 165.3 um2, 1.86% | 15.0 um; 1.85% | 15.4 um; 1.84% |
 | Cells | about 50,000, at most 100,000 | 37,930 synthesized; 45,157 placed | 38,049 synthesized; 45,861 placed | 37,930 synthesized; 45,359 placed |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals |
