@@ -402,3 +402,21 @@ The clock slew at TT now passes (50.3 ps at worst against 60 ps), so the rows we
 crossings and frozen layers passed. The own checks passed 10 of 12: the clock tree at SS (288.5 to 449.9 ps,
 skew 161.5 ps) and at FF (191.1 to 280.2 ps, skew 89.1 ps) stand open.
 
+S34, the 1.2 GHz grade's revision B on S31, took 41 min and ended open, with every failure on the pending list::
+
+  OPEN  clocks       11 of 13 items passed, 784 s
+          fail port_skew/func/SS/core_clk: 0.059019 ns (at most 0.04165), u_dither.g_lane[1].u_lane.out_chroma[3]$_DFFE_PP_/CLK at 0.3317, mean 0.2727; 1 of 741 port registers over [open: ...]
+          fail port_skew/func/TT/core_clk: 0.044483 ns (at most 0.04165), ... [open: ...]
+  SIGNOFF OPEN dof_1g2_mono (not signed off): 28 passed; open: clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+The later clock of lane 1 put ``out_chroma[3]``, which ends a scan chain and so counts as a port register, 59.0 ps
+after the mean arrival. Setup at SS was +25.8 ps at 833 ps, where the stage had read +18.7 ps, and hold +12.1 (func
+SS), +11.1 (shift SS) and +3.3 ps (FF). The crossings check passed 7 of 7 with the MONO flop taken from the core
+tree, and the drop was 1.24% (1.55% at 1.25 x). The own checks passed 10 of 12: the clock tree at SS (273.0 to
+371.3 ps, skew 98.3 ps) and the floorplan check, which fails chain 1 at that flop::
+
+  FAIL chain 1 passes from clk to pclk without a lockup latch at spare_014_flop
+  FAIL chain 1 passes from pclk to clk without a lockup latch at u_sync_count_rst.stage1$_DFF_P_
+
+The chains still shift clean in the scan shift simulation, and the clock tree at FF passes (skew 57.6 ps).
+

@@ -662,6 +662,16 @@ area counted as scan flops, without taps and macros.
      - 0
      - 45,157 placed
      - 8,888
+   * - S34
+     - 4e038af, revision A's DEF 6b18430068f9
+     - revision B of the 1.2 GHz grade on S31, the steps of ``make GRADE=1g2 signoff ECO=mono``, OPEN (port skew)
+     - +25.8
+     - 0.0
+     - +3.3
+     - 0
+     - 0
+     - 45,861 placed
+     - 8,934
 
 The release builds of 1.4 are recorded by the hash of their final DEF: the base grade's build of 403d9d6 gave
 2ac5a6fceb2d (S11's), the 1.2 GHz grade's 2d25b8e884d0 (that of the clean rebuild of S12's commit), and the

@@ -47,30 +47,30 @@ dof_1g2,setup_slack_ns,0.032863
 dof_1g2,synth_cells,38049
 dof_1g2,timed_endpoints,68211
 dof_1g2,wire_length_um,457255
-dof_1g2_mono,bench_cycles,253569
-dof_1g2_mono,bench_idle_end_ns,58054.5
-dof_1g2_mono,bench_idle_start_ns,8047.8
+dof_1g2_mono,bench_cycles,253585
+dof_1g2_mono,bench_idle_end_ns,58024.5
+dof_1g2_mono,bench_idle_start_ns,8017.8
 dof_1g2_mono,bench_pace4k_busy_pct,11.3
-dof_1g2_mono,bench_pace4k_end_ns,172919
-dof_1g2_mono,bench_pace4k_pixels_per_kcycle,2630
+dof_1g2_mono,bench_pace4k_end_ns,172808
+dof_1g2_mono,bench_pace4k_pixels_per_kcycle,2631
 dof_1g2_mono,bench_pace4k_start_ns,715
 dof_1g2_mono,bench_pixels_per_kcycle,3876
 dof_1g2_mono,bench_workload_busy_pct,90.5
-dof_1g2_mono,bench_workload_end_ns,467508
+dof_1g2_mono,bench_workload_end_ns,467538
 dof_1g2_mono,bench_workload_start_ns,715.6
-dof_1g2_mono,cell_area_um2,8991.3
+dof_1g2_mono,cell_area_um2,8933.78
 dof_1g2_mono,core_area_um2,53785.7
 dof_1g2_mono,die_area_um2,55863.8
-dof_1g2_mono,excepted_endpoints,917
+dof_1g2_mono,excepted_endpoints,923
 dof_1g2_mono,exceptions,11
-dof_1g2_mono,hold_slack_ns,0.002722
+dof_1g2_mono,hold_slack_ns,0.003348
 dof_1g2_mono,max_delays_ns,0.833
 dof_1g2_mono,period_ns,0.833
-dof_1g2_mono,power_mw,130.591
-dof_1g2_mono,setup_slack_ns,0.03094
-dof_1g2_mono,synth_cells,38039
-dof_1g2_mono,timed_endpoints,68213
-dof_1g2_mono,wire_length_um,457847
+dof_1g2_mono,power_mw,129.804
+dof_1g2_mono,setup_slack_ns,0.025833
+dof_1g2_mono,synth_cells,37996
+dof_1g2_mono,timed_endpoints,68221
+dof_1g2_mono,wire_length_um,461737
 dof_mono,bench_cycles,253591
 dof_mono,bench_idle_end_ns,63174.8
 dof_mono,bench_idle_start_ns,8605.7
