@@ -185,7 +185,8 @@ Open or weaker than it looks:
   register is a spare flop of the core tree clocked from `pclk`, and scan chain 1 passes between the trees there
   without a lockup latch. Its shift-mode timing passes and the chains shift clean, but the floorplan check fails
   it. No metal re-stitch of the chain was tried; a flow that hung two spare flops on each clock's tree would avoid
-  it.
+  it. This and the port skew above are new in revision B of the 1.2 GHz grade: S22, on the layout of release 1.4,
+  met both.
 - The islands around the dither lanes gave most of their logic spares to revision B (135, 131 and 123 spares in
   the three layouts), so a later change there has fewer at hand.
 - The stage estimates a later clock's buffer at 25 ps, and it measured 50 to 70 ps in revision B.
