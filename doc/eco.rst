@@ -128,8 +128,9 @@ Procedure
    run ``make metal-eco-twins ECO=NAME``. It lists for each new register the free spare flop nearest its partner
    among those on the same clock tree, so that no scan chain gains a crossing between trees. Where the tree has
    no free spare flop left, it takes the nearest of another tree and says so. The stage then clocks that flop from
-   the register's own tree, and its two scan neighbours cross between the trees without a lockup latch, so check
-   their shift-mode hold in the stage's report. Read the list and commit it as ``eco/NAME/twins_LAYOUT.tsv``: the
+   the register's own tree, and its two scan neighbours cross between the trees without a lockup latch. The
+   stage's shift-mode hold repair covers those two paths, but the floorplan check fails the chain, so list that
+   as open or move the flop in the chain. Read the list and commit it as ``eco/NAME/twins_LAYOUT.tsv``: the
    stage takes exactly that list.
 4. Run ``make metal-eco ECO=NAME``. It applies the patches to copies in ``build/eco/NAME/``, synthesizes the RTL
    with the release's synthesis script, finds the registers, outputs and macro pins whose function changed, solves

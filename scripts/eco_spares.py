@@ -749,8 +749,8 @@ def twins(args):
         choices = [spares[name] for name in target["tree_spares"] if name in spares and name not in taken]
         if not choices:
             # Take a flop of another tree, which the stage clocks again from the register's own tree. Its scan
-            # neighbours then cross between the trees without a lockup latch, and the stage's shift-mode hold
-            # repair covers those two paths.
+            # neighbours then cross between the trees without a lockup latch: the stage's shift-mode hold repair
+            # covers the timing of those two paths, but the floorplan check fails the chain.
             choices = [spare for name, spare in spares.items() if name not in taken]
             if not choices:
                 raise SystemExit(f"eco: no free spare flop is left for {register}")
