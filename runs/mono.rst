@@ -420,3 +420,8 @@ tree, and the drop was 1.24% (1.55% at 1.25 x). The own checks passed 10 of 12: 
 
 The chains still shift clean in the scan shift simulation, and the clock tree at FF passes (skew 57.6 ps).
 
+In S33 and S34 the locked bench's ``core_reset`` and ``apb_reset`` runs, with revision B's bench patch, pass on
+the patched RTL (bench) and on the synthesized and final netlists (gatesim ``synth/test=core_reset``,
+``final/test=core_reset`` and the same for ``apb_reset``). They fail on the RTL of release 1.5
+(``done_count.rst``).
+
