@@ -218,7 +218,7 @@ Scan
 ----
 
 Every flop of the block is a scan flop, on 16 chains from ``scan_in[i]`` to ``scan_out[i]``. In the grades'
-layouts (S27, S28) the chains hold the netlist's 15,517 flops and 90 spare flops, 976 or 975 in each chain, in
+layouts (S30, S31) the chains hold the netlist's 15,517 flops and 90 spare flops, 976 or 975 in each chain, in
 the order of each layout's ``dof_scan_chains.txt``. While ``scan_en`` is high, every flop
 takes its scan input, every clock gate is open and every SRAM enable is held low. In functional mode ``scan_en``
 must be low, and each ``scan_out`` port then reads 0.
@@ -328,15 +328,15 @@ West-facing derivative
 The second SoC gives the block a tall slot with its NoC router on the west side. For it you take the
 west-facing derivative, sign-off level ``dof_west``. It has the base grade's RTL, netlist, 909 ps clock, ports,
 port budgets, resets and hand-off views, and everything above applies to it except the outline, the pins, the
-clock entry, the scan order and the bumps given here. Its figures are from run S29, a build of the flow inputs
-of commit 990d6e9 with an empty build folder, which ended in::
+clock entry, the scan order and the bumps given here. Its figures are from run S32, a build of the flow inputs
+of commit 4a8fbb0, which ended in::
 
     SIGNOFF PASS dof_west: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The release run of the derivative is recorded in the runs. The Concarneau-DOF floorplan (West-facing derivative)
 gives its macro places and how it was laid out.
 
-Its own placement and clock tree order the scan chains. In S29 the 16 chains hold 15,606 flops, the 15,517 of
+Its own placement and clock tree order the scan chains. In S32 the 16 chains hold 15,606 flops, the 15,517 of
 the netlist and 89 spare flops, in 6 chains of 976 and 10 of 975, so take the order from the derivative's own
 ``dof_scan_chains.txt``.
 
@@ -371,7 +371,7 @@ Both AXI masters face the router on the west edge, and every other pin is on the
 the clock. The east and south edges have no pins. Every signal pin stands where the derivative's frozen list
 (``flow/pins_west.tsv``) puts it, in the order that the pin placer chose within each region in run S15. Take the
 exact positions from the derivative's hand-off LEF or DEF. The ranges below are pin centres in die coordinates
-in S17 and S29, which are equal.
+in S17 and S32, which are equal.
 
 .. list-table::
    :header-rows: 1
@@ -414,24 +414,24 @@ top row beside ``clk``. You must bring the chip's clocks to that corner. The ins
 Clocks section apply unchanged.
 
 The derivative has no target for its mean clock arrival. Your router's clock must instead be balanced to the
-block's, and the mean ``core_clk`` arrival of S29 is the reference for that. The port budgets count from the
+block's, and the mean ``core_clk`` arrival of S32 is the reference for that. The port budgets count from the
 same mean, and the hand-off SDCs of the derivative carry it resolved.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``core_clk`` (func mode, routed, S29)
+   * - ``core_clk`` (func mode, routed, S32)
      - SS
      - FF
    * - Mean arrival at the flop and latch clock pins (14,941 pins)
-     - 271.0 ps
-     - 177.6 ps
+     - 271.3 ps
+     - 177.8 ps
    * - Insertion, every register and SRAM clock pin
-     - 271.1 to 310.3 ps
-     - 172.8 to 210.7 ps
+     - 270.8 to 309.3 ps
+     - 172.5 to 210.9 ps
    * - Skew
-     - 39.2 ps
-     - 38.0 ps
+     - 38.5 ps
+     - 38.4 ps
 
 Bumps
 ~~~~~
@@ -529,14 +529,14 @@ Revision B is the block's first functional change. It adds MONO, bit 1 of DITHER
 of the output as 0x80 and leaves the luma bytes as they are (Concarneau-DOF specification, Output). With MONO clear
 the block behaves as revision A in every cycle.
 
-Revision B is built from each of the three layouts of release 1.4, the base grade, the 1.2 GHz grade and the
-west-facing derivative, by a metal-only change. The change reconnects spare cells that the base layers already
+Revision B is built from each of the three layouts of revision A, the base grade (S30), the 1.2 GHz grade (S31)
+and the west-facing derivative (S32), by a metal-only change. The change reconnects spare cells that the base layers already
 hold and re-ties the revision bits of ``ID``, so the outline, the pins, the LEF abstract, the bumps and the ports
 of the timing views are those of the layout it is made from. Your floorplan, routing, bump plan and port budgets
 therefore stay as they are. The GDS, DEF, netlist and parasitics of revision B are those that the metal-only ECO
 stage writes for each layout (Metal-only ECO, Procedure), and chip timing must use them. Each layout's revision B
-has a sign-off configuration of its own with revision A's limits, and its sign-off runs are S21 (base grade), S22
-(1.2 GHz grade) and S23 (west-facing derivative).
+has a sign-off configuration of its own with revision A's limits, and its sign-off runs are S33 (base grade), S34
+(1.2 GHz grade) and S35 (west-facing derivative).
 
 .. list-table::
    :header-rows: 1
@@ -551,8 +551,8 @@ has a sign-off configuration of its own with revision A's limits, and its sign-o
      - not implemented, reads 0 and ignores writes
      - MONO, read-write, reset 0
    * - Layout
-     - release 1.4
-     - release 1.4 after the metal-only change, base layers unchanged
+     - S30, S31 and S32
+     - S30, S31 and S32 after the metal-only change, base layers unchanged
 
 Software must read ``ID`` before it relies on MONO, because revision A ignores the bit and writes a colour frame.
 MONO is staged and committed like every configuration field, and takes effect at the first frame start after its
@@ -568,7 +568,10 @@ frame.
 The two flops that carry MONO across the clock domains are spare flops that keep their spare names, so the
 shift-mode SDC of revision B names them beside ``u_cfg_sync.committed`` and ``u_cfg_sync.cfg_pending`` in its
 hold exception. Take the exception from revision B's SDC if you merge it into the chip's shift mode. Those flops
-already stood in the scan chains, and each layout's chain order is that of revision A.
+already stood in the scan chains, and each layout's chain order is that of revision A. In the 1.2 GHz grade the
+APB register of MONO is a spare flop of the core clock's tree (``spare_014_flop``) that the change clocks from
+``pclk``, so its chain passes from one tree to the other and back there without a lockup latch, and revision B's
+shift-mode timing covers those two paths.
 
 Estimates and limits
 --------------------

@@ -165,23 +165,23 @@ sign-off run is ``signoff run signoff/NAME.toml -j 12 --record`` with ``make ir-
    * - Sign-off
      - SIGNOFF PASS, 28 passed (56 min)
      - SIGNOFF PASS, 28 passed (48 min)
-     - to come
+     - SIGNOFF PASS, 28 passed (42 min)
    * - Setup at SS (func)
      - +34.4 ps at 909 ps
      - +32.9 ps at 833 ps, +106.8 ps on ``rst_n`` to ``wr_bready``
-     - to come
+     - +27.5 ps at 909 ps
    * - Hold: func SS, shift SS, FF
      - +14.8, +6.5, +4.4 ps
      - +17.3, +11.8, +3.9 ps
-     - to come
+     - +5.9, +6.1, +1.9 ps
    * - Clock skew (sign-off), port skew
      - 61.2 ps; 16.2 ps on ``core_clk``, 26.4 ps on ``scan_clk``
      - 51.0 ps; 12.5 ps on ``core_clk``, 13.2 ps on ``scan_clk``
-     - to come
+     - 45.6 ps; 20.7 ps on ``core_clk``, 20.8 ps on ``scan_clk``
    * - Own checks
      - 12 of 12
      - 12 of 12
-     - to come
+     - 12 of 12
    * - Hold buffers
      - 1,011
      - 1,413
@@ -192,8 +192,10 @@ sign-off run is ``signoff run signoff/NAME.toml -j 12 --record`` with ``make ir-
      - 37,930; 45,359
 
 Against S27, hold at SS fell from +20.9 to +14.8 ps in the functional mode and from +14.3 to +6.5 ps in shift
-mode (``apb_psel`` to ``u_regs.commit_ok``), because the padding at global route had covered those ends. Both
-stay above the limit of 0 ps.
+mode (``apb_psel`` to ``u_regs.commit_ok``), because the padding at global route had covered those ends. The
+derivative lost more: against S29 its hold at SS fell from +20.0 to +5.9 ps (func) and from +20.5 to +6.1 ps
+(shift), and at FF from +7.1 to +1.9 ps. Every figure stays above the limit of 0 ps, and the hold margin of the
+timing ECO (4 ps on the flow's extraction) is what keeps them there.
 
 ``make handoff`` wrote and checked every view of S30 and S31, with the stand-alone SDC's worst slacks equal to
 sign-off's in both modes at both corners (setup +34.4 and +32.9 ps, hold +4.4 and +3.9 ps), and ``make

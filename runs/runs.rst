@@ -672,6 +672,16 @@ area counted as scan flops, without taps and macros.
      - 0
      - 45,861 placed
      - 8,934
+   * - S32
+     - 4a8fbb0
+     - derivative, H1's layout, the steps of ``make LAYOUT=west signoff``, SIGNOFF PASS, 28 passed
+     - +27.5
+     - 0.0
+     - +1.9
+     - 0
+     - 0
+     - 45,359 placed
+     - 8,889
 
 The release builds of 1.4 are recorded by the hash of their final DEF: the base grade's build of 403d9d6 gave
 2ac5a6fceb2d (S11's), the 1.2 GHz grade's 2d25b8e884d0 (that of the clean rebuild of S12's commit), and the

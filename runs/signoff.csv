@@ -106,19 +106,19 @@ dof_west,bench_pixels_per_kcycle,3876
 dof_west,bench_workload_busy_pct,90.5
 dof_west,bench_workload_end_ns,510140
 dof_west,bench_workload_start_ns,714.7
-dof_west,cell_area_um2,8947.59
+dof_west,cell_area_um2,8888.77
 dof_west,core_area_um2,53756
 dof_west,die_area_um2,55833.4
 dof_west,excepted_endpoints,916
 dof_west,exceptions,10
-dof_west,hold_slack_ns,0.007054
+dof_west,hold_slack_ns,0.001865
 dof_west,max_delays_ns,0.909
 dof_west,period_ns,0.909
-dof_west,power_mw,118.238
-dof_west,setup_slack_ns,0.033105
+dof_west,power_mw,118.155
+dof_west,setup_slack_ns,0.027535
 dof_west,synth_cells,37930
 dof_west,timed_endpoints,68209
-dof_west,wire_length_um,455021
+dof_west,wire_length_um,454467
 dof_west_mono,bench_cycles,253579
 dof_west_mono,bench_idle_end_ns,63254.8
 dof_west_mono,bench_idle_start_ns,8685.7

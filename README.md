@@ -20,8 +20,8 @@ longer pads hold ends that already meet the margin, which had put in half of eac
 timing ECO gives SLVT to the cells between input and output ports, whose paths the router times against a
 different register's clock at each end. The base grade now has 1,011 hold buffers and the 1.2 GHz grade 1,413,
 against at most 2,000, and the 1.2 GHz grade's `rst_n` to `wr_bready` path has +106.8 ps. S30 (base grade) and S31
-(1.2 GHz grade) passed the whole sign-off run (SIGNOFF PASS, 28 passed) and all 12 own checks. The derivative's
-layout S32 passed 11 of its own checks, and its sign-off run, which the drop map needs, is to come.
+(1.2 GHz grade) and S32 (derivative) each passed the whole sign-off run (SIGNOFF PASS, 28 passed) and all 12 own
+checks.
 
 Revision B (MONO, `ID` 0x444F4602) is the metal-only ECO `mono` on these three layouts, so both revisions now count
 every finished frame in FRAMES and ERROR. `eco/mono/` holds each layout's base DEF hash, twin list and
@@ -40,23 +40,23 @@ grade and `make LAYOUT=west` the derivative, whose build folders are `build/1g2/
 
 | Target | Limit | Base grade, 1.1 GHz (S30) | 1.2 GHz grade (S31) | West-facing derivative, 1.1 GHz (S32) |
 |---|---|---|---|---|
-| Function unchanged | locked bench, equivalence, coverage and mutants | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 833 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | sign-off run to come |
-| Setup at SS, 5% OCV, 27 ps uncertainty | +20 ps at the grade's period | +34.4 ps at 909 ps | +32.9 ps at 833 ps; +106.8 ps on the port path `rst_n` to `wr_bready` | sign-off run to come |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps in both modes | +14.8 (func SS), +6.5 (shift SS), +4.4 ps (FF) | +17.3 (func SS), +11.8 (shift SS), +3.9 ps (FF) | sign-off run to come |
+| Function unchanged | locked bench, equivalence, coverage and mutants | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 833 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | +20 ps at the grade's period | +34.4 ps at 909 ps | +32.9 ps at 833 ps; +106.8 ps on the port path `rst_n` to `wr_bready` | +27.5 ps at 909 ps |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps in both modes | +14.8 (func SS), +6.5 (shift SS), +4.4 ps (FF) | +17.3 (func SS), +11.8 (shift SS), +3.9 ps (FF) | +5.9 (func SS), +6.1 (shift SS), +1.9 ps (FF) |
 | SLVT share | 32% of cells | 3.23% | 3.79% | 3.22% |
 | Standard-cell leakage at SS, full-load window | 0.75 mW in both grades | 0.398 mW (LVT 0.100, SLVT 0.213, RVT 0.085) | 0.437 mW (LVT 0.109, SLVT 0.243, RVT 0.084) | 0.444 mW (LVT 0.096, SLVT 0.264, RVT 0.085) |
 | Hold buffers | 2,000 | 1,011 | 1,413 | 984 |
 | Clock insertion at SS, func mode | 350 ps | 288.2 to 330.4 ps | 272.9 to 318.5 ps | 270.8 to 309.3 ps |
-| Clock skew at SS, func mode | 80 ps | 42.2 ps (own check), 61.2 ps (sign-off) | 45.6 ps (own check), 51.0 ps (sign-off) | 38.5 ps (own check), sign-off run to come |
+| Clock skew at SS, func mode | 80 ps | 42.2 ps (own check), 61.2 ps (sign-off) | 45.6 ps (own check), 51.0 ps (sign-off) | 38.5 ps (own check), 45.6 ps (sign-off) |
 | Mean core_clk arrival at the registers | within 20 ps of the base grade's, at SS and FF | 285.1 ps at SS, 189.9 ps at FF (the reference) | 271.1 ps at SS (-14.0), 184.8 ps at FF (-5.1) | no target; 271.3 ps at SS and 177.8 ps at FF |
-| Port skew | 5% of the period or 30 ps | 16.2 ps on `core_clk`, 26.4 ps on `scan_clk` | 12.5 ps on `core_clk` (limit 41.6 ps), 13.2 ps on `scan_clk` | sign-off run to come |
+| Port skew | 5% of the period or 30 ps | 16.2 ps on `core_clk`, 26.4 ps on `scan_clk` | 12.5 ps on `core_clk` (limit 41.6 ps), 13.2 ps on `scan_clk` | 20.7 ps on `core_clk` (limit 45.5 ps), 20.8 ps on `scan_clk` |
 | Flops behind clock gates | 95% | 99.11% | 99.09% | 99.11% |
 | Scan | 16 balanced chains | 16 chains of 976 and 975 flops, 2 lockup latches, shift clean | 16 chains of 976 and 975 flops, 2 lockup latches, shift clean | 16 chains of 976 and 975 flops, 2 lockup latches, shift clean |
-| IR drop at full load | 2.4% (3% at 1.25 x) | 1.39% on VSS, 1.74% at 1.25 x | 1.24% on VDD, 1.55% at 1.25 x | sign-off run to come |
+| IR drop at full load | 2.4% (3% at 1.25 x) | 1.39% on VSS, 1.74% at 1.25 x | 1.24% on VDD, 1.55% at 1.25 x | 1.43% on VSS, 1.79% at 1.25 x, from its own 4 x 6 bumps |
 | Idle standard-cell power | 15% of 8K120 at the grade's clock | 6.1% (1.145 of 18.640 mW) | 6.9% (1.315 of 19.072 mW, scaled to 833 ps) | 6.5% (1.208 of 18.479 mW) |
 | 4K60 standard-cell power | 30% of 8K120 at the grade's clock | 14.3% (2.665 of 18.640 mW) | 15.0% (2.857 of 19.072 mW, scaled to 833 ps) | 14.6% (2.695 of 18.479 mW) |
 | SRAM enables in idle | none | none | none | none |
-| Throughput | 3,620 pixels per 1,000 cycles | 3,876 on the 8K120-paced workload | 3,876 | sign-off run to come |
+| Throughput | 3,620 pixels per 1,000 cycles | 3,876 on the 8K120-paced workload | 3,876 | 3,876 |
 | Utilization at start, outline | 52%, 1.6:1, die within 55,870 um2 | 51.9%, core 293.382 x 183.330 um, die 55,864 um2 | 51.9%, the same outline | 52.0%, portrait 1:1.6, core 183.330 x 293.220 um, die 55,833 um2 |
 | Same abstract | outline, pins, layers, M8/M9 grid | `make check-abstracts` passes on the hand-off LEFs of S30 and S31 | the same | not compared: its own outline and pins (`rd_*` and `wr_*` on the west edge, clocks at the northwest corner) |
 | Spare islands | every cell within 20 um; 1% to 3% of cell area | 15.1 um; 165.3 um2, 1.86% | 15.0 um; 1.85% | 15.4 um; 1.84% |
@@ -193,9 +193,12 @@ Open or weaker than it looks:
 - The MONO tests run inside the bench's register run, since the bench is held to 12 runs. Three mutants of the
   dither unit's frame-start copy of MONO are not caught; no port shows them (reasoned, not proved).
 
-- The worst hold at FF is +4.4 ps in the base grade (S30), +3.9 ps in the 1.2 GHz grade (S31) and (sign-off run to come) in
-  the derivative (S32), within the limit with a few picoseconds to spare. Hold at SS in shift mode fell from +14.3
-  to +6.5 ps in the base grade once global route stopped padding ends that met hold.
+- The worst hold at FF is +4.4 ps in the base grade (S30), +3.9 ps in the 1.2 GHz grade (S31) and +1.9 ps in
+  the derivative (S32), within the limit with a few picoseconds to spare. Hold at SS fell once global route
+  stopped padding ends that met hold: in shift mode from +14.3 to +6.5 ps in the base grade, and in the
+  derivative from +20.0 to +5.9 ps (func) and from +20.5 to +6.1 ps (shift).
+- The derivative's worst setup path (+27.5 ps in S32) is a scan input's functional-mode path into a scan flop,
+  `scan_in[0]` to `u_pack.slot_data[2204]`.
 - The derivative's pins were placed by the pin placer within their sides in S15 and then frozen; the pin order
   along the west edge was not steered further.
 - The congestion map counts guide boxes against all tracks, without the router's layer adjustments, so its
@@ -212,7 +215,7 @@ Open or weaker than it looks:
 - DRC is judged by sign-off on the windows that it draws, and the kit has no LVS deck, so LVS traces metal to pins.
   Of the 25 nets that the ECO trial E2 touched, the deck's windows held part of 11 and none of 12; the rest of
   that wiring was judged only by the router's and sign-off's rule checks on the technology LEF.
-- Three drawn mutants survive in S30 to S35 (one of 30, two of 20), each shown in
+- Three drawn mutants survive in S30 to S34 (one of 30, two of 20), each shown in
   [doc/verification.rst](doc/verification.rst) to be invisible at the ports, and a fourth drawn in earlier runs is
   listed there too.
 - The throughput is measured on 7680 x 128 frames, whose prologue costs more than in a full 8K frame, so it is a
