@@ -247,7 +247,7 @@ the base grade's netlist from `build/synth/`.
 | `make congestion-map` | The routing demand at global route from the router's guides, as a picture, its hottest windows and named regions | under 1 min |
 | `make path-groups` | The worst setup path of each group of endpoints and leakage by flavour at SS, on the final layout or (`PATH_GROUPS_STAGE=cts`) the clock tree stage | 1 min |
 | `make metal-eco ECO=NAME` | The metal-only ECO of `eco/NAME/` (RTL, bench and per-layout constraint patches) on the released layout, into `build/eco/NAME/` ([doc/eco.rst](doc/eco.rst)); `make eco-drc-windows` then lists the touched nets against the DRC windows of its sign-off run | 6 to 7 min |
-| `make signoff ECO=mono` | Revision B: builds revision A, checks its final DEF against the hash in `eco/mono/base_defs.tsv` (`make eco-base`), runs the metal ECO, the own checks on the changed layout and the whole sign-off run of `signoff/dof_mono.toml` (`dof_1g2_mono.toml`, `dof_west_mono.toml` with `GRADE=1g2`, `LAYOUT=west`). The twin lists, patches and configurations of revision B on the layouts of release 1.4 run at commit 9b09341 (release 1.5) | 75 min |
+| `make signoff ECO=mono` | Revision B: builds revision A, checks its final DEF against the hash in `eco/mono/base_defs.tsv` (`make eco-base`), runs the metal ECO, the own checks on the changed layout and the whole sign-off run of `signoff/dof_mono.toml` (`dof_1g2_mono.toml`, `dof_west_mono.toml` with `GRADE=1g2`, `LAYOUT=west`). The twin lists, patches and configurations of revision B on the layouts of release 1.4 run at commit 9b09341 (release 1.5) | 90 min (S33's steps: 9 min for the stage, 21 for the own checks, 60 for the sign-off run) |
 | `make handoff ECO=mono`, `make bench ECO=mono` | Revision B's hand-off views into `build/handoff-mono/`; its patched bench with coverage and mutants (`BENCH_GROUPS=lock,design,bench` for the runs alone) | 6 min, 9 min |
 | `make metal-eco-twins ECO=NAME`, `make metal-eco-slack ECO=NAME ENDPOINTS=PATTERNS` | The spare flop of each new register on its partner's clock tree (of another tree where that has none left), to commit as `eco/NAME/twins_LAYOUT.tsv`; setup and hold at chosen register pins of the base layout (`SLACK_OF=eco`: of the changed one) | 3 min, 1 min |
 | `make eco-trial-test` | The directed bench of the trial change on the ECO's netlist (`-rtl` on the patched RTL, `-base` on the release netlist, where it must fail) | under 1 min |
