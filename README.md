@@ -14,8 +14,9 @@ them spares.
 
 ## Status
 
-The head commit lays all three layouts out again with a flow that mends two targets which the layouts of the done
-count's mend (S27 to S29) had missed ([runs/hold_route.rst](runs/hold_route.rst)). The repair at global route no
+The head commit lays all three layouts out again, from the flow inputs of commit 4a8fbb0, with a flow that mends
+two targets which the layouts of the done count's mend (S27 to S29) had missed
+([runs/hold_route.rst](runs/hold_route.rst)). The repair at global route no
 longer pads hold ends that already meet the margin, which had put in half of each layout's hold buffers, and the
 timing ECO gives SLVT to the cells between input and output ports, whose paths the router times against a
 different register's clock at each end. The base grade now has 1,011 hold buffers and the 1.2 GHz grade 1,413,
