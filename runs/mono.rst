@@ -420,7 +420,15 @@ tree, and the drop was 1.24% (1.55% at 1.25 x). The own checks passed 10 of 12: 
 
 The chains still shift clean in the scan shift simulation, and the clock tree at FF passes (skew 57.6 ps).
 
-In S33 and S34 the locked bench's ``core_reset`` and ``apb_reset`` runs, with revision B's bench patch, pass on
+S35, the derivative's revision B on S32, took 47 min and passed the whole sign-off run::
+
+  SIGNOFF PASS dof_west_mono: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS was +27.8 ps, hold +6.5 (func SS), +7.3 (shift SS) and +0.9 ps (FF), the sign-off skew 82.8 ps and the
+port skew 21.1 ps against 45.5 ps, and the drop 1.43% (1.79% at 1.25 x). Its own checks passed 11 of 12, all but
+the clock tree at SS (270.9 to 357.4 ps, skew 86.5 ps), so the derivative's revision B is not signed off either.
+
+In S33 to S35 the locked bench's ``core_reset`` and ``apb_reset`` runs, with revision B's bench patch, pass on
 the patched RTL (bench) and on the synthesized and final netlists (gatesim ``synth/test=core_reset``,
 ``final/test=core_reset`` and the same for ``apb_reset``). They fail on the RTL of release 1.5
 (``done_count.rst``).

@@ -682,6 +682,16 @@ area counted as scan flops, without taps and macros.
      - 0
      - 45,359 placed
      - 8,889
+   * - S35
+     - 4e038af, revision A's DEF efe890652f7f
+     - revision B of the derivative on S32, the steps of ``make LAYOUT=west signoff ECO=mono``, SIGNOFF PASS, 29 passed (own clock-tree check open)
+     - +27.8
+     - 0.0
+     - +0.9
+     - 0
+     - 0
+     - 45,359 placed
+     - 8,889
 
 The release builds of 1.4 are recorded by the hash of their final DEF: the base grade's build of 403d9d6 gave
 2ac5a6fceb2d (S11's), the 1.2 GHz grade's 2d25b8e884d0 (that of the clean rebuild of S12's commit), and the

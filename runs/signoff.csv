@@ -119,27 +119,27 @@ dof_west,setup_slack_ns,0.027535
 dof_west,synth_cells,37930
 dof_west,timed_endpoints,68209
 dof_west,wire_length_um,454467
-dof_west_mono,bench_cycles,253579
-dof_west_mono,bench_idle_end_ns,63254.8
-dof_west_mono,bench_idle_start_ns,8685.7
+dof_west_mono,bench_cycles,253591
+dof_west_mono,bench_idle_end_ns,63174.8
+dof_west_mono,bench_idle_start_ns,8605.7
 dof_west_mono,bench_pace4k_busy_pct,11.3
-dof_west_mono,bench_pace4k_end_ns,188325
-dof_west_mono,bench_pace4k_pixels_per_kcycle,2634
+dof_west_mono,bench_pace4k_end_ns,188373
+dof_west_mono,bench_pace4k_pixels_per_kcycle,2633
 dof_west_mono,bench_pace4k_start_ns,715.4
 dof_west_mono,bench_pixels_per_kcycle,3876
 dof_west_mono,bench_workload_busy_pct,90.5
-dof_west_mono,bench_workload_end_ns,510117
+dof_west_mono,bench_workload_end_ns,510140
 dof_west_mono,bench_workload_start_ns,714.7
-dof_west_mono,cell_area_um2,8942.22
+dof_west_mono,cell_area_um2,8888.77
 dof_west_mono,core_area_um2,53756
 dof_west_mono,die_area_um2,55833.4
-dof_west_mono,excepted_endpoints,917
+dof_west_mono,excepted_endpoints,919
 dof_west_mono,exceptions,11
-dof_west_mono,hold_slack_ns,0.004088
+dof_west_mono,hold_slack_ns,0.000864
 dof_west_mono,max_delays_ns,0.909
 dof_west_mono,period_ns,0.909
-dof_west_mono,power_mw,118.376
-dof_west_mono,setup_slack_ns,0.030207
-dof_west_mono,synth_cells,37953
-dof_west_mono,timed_endpoints,68211
-dof_west_mono,wire_length_um,462907
+dof_west_mono,power_mw,118.25
+dof_west_mono,setup_slack_ns,0.027823
+dof_west_mono,synth_cells,38196
+dof_west_mono,timed_endpoints,68219
+dof_west_mono,wire_length_um,459024

@@ -31,8 +31,8 @@ sign-off runs are S33 (base grade), S34 (1.2 GHz grade) and S35 (derivative) ([r
 Revision B is **not signed off**. Its later clock on the lanes' `out_chroma` registers still takes the clock tree
 past the insertion and skew limits in every layout, and in the 1.2 GHz grade a port register past the port skew
 limit, and that grade's MONO flop on the APB side crosses between the clock trees in a scan chain without a
-lockup latch. These stand open in `signoff/pending`. `.ci/run` passed in a fresh clone of 5d03c91 with an
-empty `HOME` in 27 min 17 s, beside a sign-off run.
+lockup latch. These stand open in `signoff/pending`. `.ci/run` passed in a fresh clone of 6583e29 with an
+empty `HOME` in 27 min 39 s, beside a sign-off run.
 None of these layouts has had a release run, so they are no release yet. Release 1.5 (commit 9b09341) is the last
 release, and its layouts lose a finished frame in the count around a reset.
 
@@ -69,20 +69,20 @@ Revision B's figures, on the layouts of S30 to S32, where they differ from revis
 
 | Target | Limit | Base grade (S33, on S30) | 1.2 GHz grade (S34, on S31) | West-facing derivative (S35, on S32) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL, 28 passed; clocks failed only on two pending rows of the TT clock slew, which nothing failed under and which were then removed | OPEN, 28 passed; clocks open only on the pending port skew | sign-off run to come |
-| Function | patched bench, equivalence, coverage and mutants | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 833 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | sign-off run to come |
-| Setup at SS | +20 ps at the grade's period | +32.1 ps (+34.4) | +25.8 ps at 833 ps (+32.9) | sign-off run to come |
-| Hold at SS and FF | 0 ps in both modes | +15.0 (func SS), +8.0 (shift SS), +4.4 ps (FF) (+14.8, +6.5, +4.4) | +12.1 (func SS), +11.1 (shift SS), +3.3 ps (FF) (+17.3, +11.8, +3.9) | sign-off run to come |
-| Clock insertion and skew at SS | 350 ps, 80 ps | 288.5 to 449.9 ps, skew 161.5 ps (own check), 155.5 ps (sign-off): open | 273.0 to 371.3 ps, skew 98.3 ps (own check), 91.7 ps (sign-off): open | 270.9 to 357.4 ps, skew 86.5 ps (own check): open |
+| Sign-off | SIGNOFF PASS | FAIL, 28 passed; clocks failed only on two pending rows of the TT clock slew, which nothing failed under and which were then removed | OPEN, 28 passed; clocks open only on the pending port skew | PASS, 29 passed; not signed off while its own clock-tree check at SS is open |
+| Function | patched bench, equivalence, coverage and mutants | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 833 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 |
+| Setup at SS | +20 ps at the grade's period | +32.1 ps (+34.4) | +25.8 ps at 833 ps (+32.9) | +27.8 ps (+27.5) |
+| Hold at SS and FF | 0 ps in both modes | +15.0 (func SS), +8.0 (shift SS), +4.4 ps (FF) (+14.8, +6.5, +4.4) | +12.1 (func SS), +11.1 (shift SS), +3.3 ps (FF) (+17.3, +11.8, +3.9) | +6.5 (func SS), +7.3 (shift SS), +0.9 ps (FF) (+5.9, +6.1, +1.9) |
+| Clock insertion and skew at SS | 350 ps, 80 ps | 288.5 to 449.9 ps, skew 161.5 ps (own check), 155.5 ps (sign-off): open | 273.0 to 371.3 ps, skew 98.3 ps (own check), 91.7 ps (sign-off): open | 270.9 to 357.4 ps, skew 86.5 ps (own check), 82.8 ps (sign-off): open |
 | Clock tree at FF | 350 ps, 80 ps | 191.1 to 280.2 ps, skew 89.1 ps: open | 182.9 to 240.5 ps, skew 57.6 ps | 172.6 to 226.8 ps, skew 54.2 ps |
-| Port skew on `core_clk` | 5% of the period or 30 ps | 16.1 ps | 59.0 ps at SS, 44.5 ps at TT (limit 41.65 ps) on an `out_chroma` register that ends a scan chain: open | sign-off run to come |
+| Port skew on `core_clk` | 5% of the period or 30 ps | 16.1 ps | 59.0 ps at SS, 44.5 ps at TT (limit 41.65 ps) on an `out_chroma` register that ends a scan chain: open | 21.1 ps (limit 45.5 ps) |
 | Mean core_clk arrival | within 20 ps of the base grade's | 285.5 ps at SS, 190.1 ps at FF | 271.5 ps at SS (-13.6), 185.0 ps at FF (-4.9) | no target; 271.6 ps at SS, 178.0 ps at FF |
 | Scan chains | lockup latch at every crossing between trees | as revision A | chain 1 passes from `clk` to `pclk` and back at its MONO flop without a lockup latch: open | as revision A |
 | SLVT, leakage | 32%, 0.75 mW | 3.23%, 0.397 mW | 3.79%, 0.436 mW | 3.22%, 0.444 mW |
 | Idle, 4K60 | 15%, 30% of 8K120 | 6.1%, 14.2% (6.1%, 14.3%) | 6.8%, 14.9% (6.9%, 15.0%) | 6.5%, 14.5% (6.5%, 14.6%) |
-| IR drop | 3% at 1.25 x | 1.39%, 1.74% at 1.25 x | 1.24%, 1.55% at 1.25 x | sign-off run to come |
+| IR drop | 3% at 1.25 x | 1.39%, 1.74% at 1.25 x | 1.24%, 1.55% at 1.25 x | 1.43%, 1.79% at 1.25 x |
 | Spares | every cell within 20 um of one | 137 of 1,350 used, 15.1 um | 133 of 1,350 used, 15.0 um | 125 of 1,335 used, 15.4 um |
-| Frozen base layers, pins, outline | unchanged | unchanged | unchanged | sign-off run to come |
+| Frozen base layers, pins, outline | unchanged | unchanged | unchanged | unchanged |
 
 Power, drop and the timing paths that touch a macro rest on the SRAM macros' typical-only views and on the fixed
 macro powers of the specification (scaled with the clock in the 1.2 GHz grade), so they are estimates. The own
@@ -216,7 +216,7 @@ Open or weaker than it looks:
 - DRC is judged by sign-off on the windows that it draws, and the kit has no LVS deck, so LVS traces metal to pins.
   Of the 25 nets that the ECO trial E2 touched, the deck's windows held part of 11 and none of 12; the rest of
   that wiring was judged only by the router's and sign-off's rule checks on the technology LEF.
-- Three drawn mutants survive in S30 to S34 (one of 30, two of 20), each shown in
+- Three drawn mutants survive in S30 to S35 (one of 30, two of 20), each shown in
   [doc/verification.rst](doc/verification.rst) to be invisible at the ports, and a fourth drawn in earlier runs is
   listed there too.
 - The throughput is measured on 7680 x 128 frames, whose prologue costs more than in a full 8K frame, so it is a
