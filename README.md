@@ -197,7 +197,8 @@ Open or weaker than it looks:
 - The worst hold at FF is +4.4 ps in the base grade (S30), +3.9 ps in the 1.2 GHz grade (S31) and +1.9 ps in
   the derivative (S32), within the limit with a few picoseconds to spare. Hold at SS fell once global route
   stopped padding ends that met hold: in shift mode from +14.3 to +6.5 ps in the base grade, and in the
-  derivative from +20.0 to +5.9 ps (func) and from +20.5 to +6.1 ps (shift).
+  derivative from +20.0 to +5.9 ps (func) and from +20.5 to +6.1 ps (shift). The derivative's revision B keeps
+  +0.9 ps at FF (S35).
 - The derivative's worst setup path (+27.5 ps in S32) is a scan input's functional-mode path into a scan flop,
   `scan_in[0]` to `u_pack.slot_data[2204]`.
 - The derivative's pins were placed by the pin placer within their sides in S15 and then frozen; the pin order
