@@ -197,7 +197,7 @@ derivative lost more: against S29 its hold at SS fell from +20.0 to +5.9 ps (fun
 (shift), and at FF from +7.1 to +1.9 ps. Every figure stays above the limit of 0 ps, and the hold margin of the
 timing ECO (4 ps on the flow's extraction) is what keeps them there.
 
-``make handoff`` wrote and checked every view of S30 and S31, with the stand-alone SDC's worst slacks equal to
-sign-off's in both modes at both corners (setup +34.4 and +32.9 ps, hold +4.4 and +3.9 ps), and ``make
-check-abstracts`` passed on their two LEFs.
+``make handoff`` wrote and checked every view of S30, S31 and S32, with the stand-alone SDC's worst slacks equal
+to sign-off's in both modes at both corners (setup +34.4, +32.9 and +27.5 ps, hold +4.4, +3.9 and +1.9 ps), and
+``make check-abstracts`` passed on the two grades' LEFs.
 
