@@ -433,3 +433,12 @@ the patched RTL (bench) and on the synthesized and final netlists (gatesim ``syn
 ``final/test=core_reset`` and the same for ``apb_reset``). They fail on the RTL of release 1.5
 (``done_count.rst``).
 
+Rebuilt from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a fresh clone of commit 6583e29 with an empty build folder, ``make synth`` and then ``make eco-base ECO=mono``
+for each layout rebuilt the three revision A DEFs equal to ``eco/mono/base_defs.tsv`` (the 1.2 GHz grade's hash
+compared by hand), and ``make eco-layout ECO=mono`` on each gave revision B's DEFs byte-equal to those that S33,
+S34 and S35 signed off (sha256 078fbee45d2c, acef7ad37eae and 5f297f0ec00a), in 10.8, 11.2 and 10.0 min with the
+three side by side.
+
