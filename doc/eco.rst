@@ -50,7 +50,10 @@ database: clear it on what you reconnect, as the stage does, and set it again af
 
 Each spare flop is clocked from the start. It hangs on the clock of its nearest functional flop above that flop's
 own enable gate (the root-gated core clock for 80 flops, a clock port's leaf for 10), is balanced by the tree
-builder, shifts in a scan chain and has D tied low. A fix that uses it changes only D and the loads of QN, so it
+builder, shifts in a scan chain and has D tied low. Each clock port's tree keeps at least three spare flops
+(``DOF_SPARE_TREE_FLOPS``), since a new configuration bit takes two on the APB clock, one in the register file and
+one in the synchronizer. A tree short of them takes the flops of the islands nearest its own flops from a tree that
+keeps its minimum; the placement log names each island moved. A fix that uses it changes only D and the loads of QN, so it
 stays within the insertion and skew targets and keeps its scan coverage. A register with an enable takes it from
 the island's clock gate or from an AO22 term that holds the old value. The stage moves a used flop to the leaf of
 the nearest register of the new register's clock and gate when its own clock differs.

@@ -79,6 +79,8 @@ export POST_DETAIL_PLACE_TCL = $(DOF_FLOW)/stage_detail_place.tcl
 # reach from every island, in um. The reach leaves 4 um of the 20 um limit to legalization.
 export DOF_SPARE_PITCH = 27
 export DOF_SPARE_REACH = 16
+# Spare flops that each clock port's tree keeps at least
+export DOF_SPARE_TREE_FLOPS = 3
 
 # Clock tree
 export DOF_SDC                = $(DOF_ROOT)/constraints/dof_func.sdc

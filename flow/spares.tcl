@@ -210,6 +210,81 @@ proc leaf_has_room {entry} {
 # the stitcher below puts it in a chain. It carries no dont-touch, which would stop the tree builder; the flow's
 # own passes leave it by name.
 set islands [lsort -integer -index 1 [lsort -integer -index 0 $islands]]
+
+# Each island's flop clock, by its nearest functional flop
+set flop_clocks {}
+foreach island $islands {
+  lassign $island x y
+  lappend flop_clocks [spare_clock [lindex [nearest_entry $flops $x $y] 2]]
+}
+
+# Each clock port's tree keeps at least DOF_SPARE_TREE_FLOPS spare flops, since a new register bit on a tree
+# without a spare flop of its own takes one of another tree, and its scan chain then crosses between the trees
+# without a lockup latch. A new configuration bit takes two on the APB clock, in the register file and in the
+# synchronizer. A tree short of them takes the flops of the islands nearest its own flops from a tree that keeps
+# its minimum.
+set roots [dict create]
+foreach entry $flops {
+  set net [lindex $entry 2]
+  if {![dict exists $roots $net]} {
+    dict set roots $net [dof_clock_root $net]
+  }
+}
+proc spare_tree_count {flop_clocks roots root} {
+  set count 0
+  foreach net $flop_clocks {
+    if {[dict get $roots $net] eq $root} {
+      incr count
+    }
+  }
+  return $count
+}
+foreach net $flop_clocks {
+  if {![dict exists $roots $net]} {
+    dict set roots $net [dof_clock_root $net]
+  }
+}
+set tree_flops $::env(DOF_SPARE_TREE_FLOPS)
+foreach root [lsort -unique [dict values $roots]] {
+  if {$root eq ""} {
+    continue
+  }
+  set own {}
+  foreach entry $flops {
+    if {[dict get $roots [lindex $entry 2]] eq $root} {
+      lappend own $entry
+    }
+  }
+  while {[spare_tree_count $flop_clocks $roots $root] < $tree_flops} {
+    set best ""
+    for {set i 0} {$i < [llength $islands]} {incr i} {
+      set donor [dict get $roots [lindex $flop_clocks $i]]
+      if {$donor eq $root || [spare_tree_count $flop_clocks $roots $donor] <= $tree_flops} {
+        continue
+      }
+      lassign [lindex $islands $i] x y
+      set entry [nearest_entry $own $x $y]
+      set distance [expr {hypot([lindex $entry 0] - $x, [lindex $entry 1] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+        set best_entry $entry
+      }
+    }
+    if {$best eq ""} {
+      error "dof: no island's flop can move to the clock tree of $root"
+    }
+    set net [spare_clock [lindex $best_entry 2]]
+    dict set roots $net $root
+    lset flop_clocks $best $net
+    puts [format "dof: the flop of island %03d goes to the clock tree of %s, %.1f um from its nearest flop" $best \
+      $root [dof_um $best_distance]]
+  }
+}
+foreach root [lsort -unique [dict values $roots]] {
+  puts "dof: [spare_tree_count $flop_clocks $roots $root] spare flops on the clock tree of $root"
+}
+
 set out [open $::env(DOF_BUILD)/spares.txt w]
 set number 0
 set area 0.0
@@ -264,7 +339,7 @@ foreach island $islands {
       [$inst findITerm L] connect $ties(low)
     } elseif {$role eq "flop"} {
       [$inst findITerm D] connect $ties(low)
-      [$inst findITerm CLK] connect [spare_clock [lindex [nearest_entry $flops $x $y] 2]]
+      [$inst findITerm CLK] connect [lindex $flop_clocks [expr {$number - 1}]]
       set leaf [lindex [nearest_entry $leaves $x $y leaf_has_room] 2]
       $leaf setDoNotTouch 0
       [$inst findITerm SE] connect $leaf
