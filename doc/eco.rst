@@ -144,7 +144,9 @@ Procedure
    wires and are routed again. Further rounds mend what the round before left:
 
    - a register under 20 ps of setup at SS is clocked later, through a spare buffer in front of its clock pin,
-     when the paths that it launches and its own hold can give up that delay;
+     when the paths that it launches and its own hold can give up that delay and it sets no port budget (it
+     launches to no output port and captures from no input port, in either mode): port budgets count from the
+     mean clock arrival, so a later clock there spends the port skew;
    - a pin under 3 ps of hold at FF gets a spare delay cell on the branch of each short path that no path under
      220 ps of setup shares, so that the delay costs no tight path;
    - a net that the change took over a slew or load limit gets a spare buffer in front of the change's loads.
@@ -377,10 +379,15 @@ Limits
 
 - The patch is solved by ABC's ``runeco``. A large change may defeat it, and the stage then stops.
 - Patches onto an output port or a macro pin are written but were exercised by neither the trials nor revision B.
-- A later clock takes its buffer from the nearest island. Its delay is estimated at 25 ps (SS) and 25 ps of hold
-  (FF) before the round measures it, while it measured 50 to 70 ps in revision B. A clock pin gets at most two such
-  buffers, and none once its arrival at SS would pass ``METAL_CLOCK_CAP`` (450 ps). At 340 ps, under the insertion
-  limit, revision B's setup did not close.
+- A later clock takes its buffer from the nearest island. Its delay is estimated at 60 ps (SS) and 25 ps of hold
+  (FF) before the round measures it. Revision B's later clocks on the 1.2 GHz grade's layout of S36 measured +37 to
+  +96 ps at SS, so the estimate at SS can still fall short for a buffer that drives several registers from a far
+  island; the next round then sees the paths that the register launches, but mends only those under 0 ps. The
+  hold estimate was not measured. A clock pin gets at most two such buffers, and none once its arrival at SS would
+  pass ``METAL_CLOCK_CAP`` (450 ps). At 340 ps, under the insertion limit, revision B's setup did not close.
+- A base register whose path the change slowed only by loading one of its nets (on S36, a copy of the core reset
+  took ``u_axi_wr.room`` from +32.3 to +19.5 ps) is left as it is while it keeps 0 ps: the stage neither moves the
+  load to a nearer copy of the net nor buffers it.
 - The hold branch rule judges setup with a fixed cost of 200 ps for a delay cell and its wire.
 - The router's pin-access stop (DRT-1231) that an ECO can meet on untouched nets is not handled; it did not occur.
 - The trials' variants ran sign-off without the function group. Revision B's configurations run it on the patched

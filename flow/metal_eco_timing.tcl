@@ -159,10 +159,27 @@ proc dof_eco_violations {path {slack_max 0} {limit 1000} {grow 1} {hold_margin 0
   puts "dof: [dict size $worst] pins miss setup or hold, $electrical pins go over slew or load limits"
 }
 
+# Whether a register launches a path to an output port or captures one from an input port, other than a clock, in
+# the mode loaded: its clock arrival then sets port budgets, which count from the mean arrival
+proc dof_eco_port_register {register} {
+  if {[llength [find_timing_paths -from [get_pins $register/CLK] -to [all_outputs] -path_delay max -scenes slow]]} {
+    return 1
+  }
+  foreach terminal {D SI} {
+    set pin [get_pins -quiet $register/$terminal]
+    if {[llength $pin] && [llength [find_timing_paths -from [all_inputs -no_clocks] -to $pin -path_delay max \
+                                       -scenes slow]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Write each register pin whose setup slack at the slow corner is under the margin in ps, with the worst setup slack
 # of the paths that the register launches, the hold slack of the pin at the fast corner in either mode, the net of
-# the register's clock pin, the hold of its scan input and its clock arrival at the slow corner, so that a later
-# round can clock it later where its own paths and the cap on its arrival allow
+# the register's clock pin, the hold of its scan input, its clock arrival at the slow corner and whether it is a
+# port register in either mode, so that a later round can clock it later where its own paths, the cap on its arrival
+# and the port budgets allow
 proc dof_eco_late_clock_candidates {path margin} {
   dof_eco_mode func
   set rows {}
@@ -177,7 +194,7 @@ proc dof_eco_late_clock_candidates {path margin} {
     set launch_slack [expr {[llength $launch] ? [[lindex $launch 0] slack] * 1e12 : 1e6}]
     set arrival [get_property [get_pins $register/CLK] arrival_max_rise]
     lappend rows [list $name [expr {[$end slack] * 1e12}] $launch_slack 1e6 \
-      [get_full_name [get_nets -of_objects [get_pins $register/CLK]]] 1e6 $arrival]
+      [get_full_name [get_nets -of_objects [get_pins $register/CLK]]] 1e6 $arrival [dof_eco_port_register $register]]
   }
 
   # Take the worse hold of D in both modes, and the hold of the scan input in shift mode
@@ -188,6 +205,9 @@ proc dof_eco_late_clock_candidates {path margin} {
       set hold [find_timing_paths -to [get_pins [lindex $row 0]] -path_delay min -scenes fast]
       if {[llength $hold]} {
         lset row 3 [expr {min([lindex $row 3], [[lindex $hold 0] slack] * 1e12)}]
+      }
+      if {$mode eq "shift" && ![lindex $row 7]} {
+        lset row 7 [dof_eco_port_register [regsub {/D$} [lindex $row 0] ""]]
       }
       set scan_in [get_pins -quiet [regsub {/D$} [lindex $row 0] /SI]]
       if {$mode eq "shift" && [llength $scan_in]} {
@@ -203,7 +223,7 @@ proc dof_eco_late_clock_candidates {path margin} {
   dof_eco_mode func
   set out [open $path.tmp w]
   foreach row $rows {
-    puts $out [format "%s\t%.1f\t%.1f\t%.1f\t%s\t%.1f\t%.1f" {*}$row]
+    puts $out [format "%s\t%.1f\t%.1f\t%.1f\t%s\t%.1f\t%.1f\t%d" {*}$row]
   }
   close $out
   file rename -force $path.tmp $path

@@ -565,8 +565,9 @@ def repair(args):
     fresh = {key: fields for key, fields in after.items() if worse(key)}
 
     # A register under the setup margin is clocked later, through a spare buffer in front of its clock pin, when the
-    # paths that it launches keep the margin after the delay, its own hold keeps the delay at the fast corner, and
-    # its clock still arrives before the cap.
+    # paths that it launches keep the margin after the delay, its own hold keeps the delay at the fast corner, its
+    # clock still arrives before the cap, and it sets no port budget: port budgets count from the mean clock
+    # arrival, so a later clock at a port register spends the port skew.
     # Registers on one clock net share the buffer. Other setup misses stop the stage.
     delayed = {}
     for path in args.used:
@@ -581,10 +582,10 @@ def repair(args):
     if args.late_clock:
         with open(args.late_clock) as source:
             for line in source:
-                pin, setup_slack, launch, hold, clock_net, scan_hold, arrival = line.rstrip("\n").split("\t")
+                pin, setup_slack, launch, hold, clock_net, scan_hold, arrival, port = line.rstrip("\n").split("\t")
                 clock_pin = pin.rsplit("/", 1)[0] + "/CLK"
                 if float(launch) - args.late_delay >= args.setup_margin and float(hold) - args.late_hold >= 0 \
-                        and float(arrival) + args.late_delay <= args.clock_cap \
+                        and float(arrival) + args.late_delay <= args.clock_cap and port == "0" \
                         and delayed.get(clock_pin, 0) < args.late_depth:
                     late.setdefault(clock_net, []).append((pin, float(setup_slack)))
                     if float(scan_hold) - args.late_hold < 0:
@@ -830,7 +831,7 @@ def main():
     mender.add_argument("--late-clock", help="registers under the setup margin, as the layout round lists them")
     mender.add_argument("--setup-margin", type=float, default=0.0,
                         help="setup slack in ps to keep at the slow corner")
-    mender.add_argument("--late-delay", type=float, default=25.0,
+    mender.add_argument("--late-delay", type=float, default=60.0,
                         help="ps that a spare buffer and its wire may add to a clock at the slow corner")
     mender.add_argument("--clock-cap", type=float, default=450.0,
                         help="latest clock arrival in ps at the slow corner that a later clock may reach")
