@@ -25,7 +25,7 @@ sdc = ["$build/eco/mono/constraints/dof_shift.sdc"]
 # The MONO twin of the committed set, a spare flop that keeps its spare name
 [[crossing]]
 scheme = "qualified"
-from = ["spare_023_flop"]
+from = ["spare_024_flop"]
 reason = "the committed set is stable from the rise of the request until the synchronized acknowledge, and the core captures it under the synchronized request"
 
 # Only metal may change, so every base cell, fill included, stays where the released layout has it
