@@ -34,19 +34,19 @@ dof_1g2,bench_pixels_per_kcycle,3876
 dof_1g2,bench_workload_busy_pct,90.5
 dof_1g2,bench_workload_end_ns,467538
 dof_1g2,bench_workload_start_ns,715.6
-dof_1g2,cell_area_um2,8933.78
+dof_1g2,cell_area_um2,8897.42
 dof_1g2,core_area_um2,53785.7
 dof_1g2,die_area_um2,55863.8
 dof_1g2,excepted_endpoints,916
 dof_1g2,exceptions,10
-dof_1g2,hold_slack_ns,0.003932
+dof_1g2,hold_slack_ns,0.002104
 dof_1g2,max_delays_ns,0.833
 dof_1g2,period_ns,0.833
-dof_1g2,power_mw,129.704
-dof_1g2,setup_slack_ns,0.032863
+dof_1g2,power_mw,129.35
+dof_1g2,setup_slack_ns,0.034887
 dof_1g2,synth_cells,38049
 dof_1g2,timed_endpoints,68211
-dof_1g2,wire_length_um,457255
+dof_1g2,wire_length_um,459583
 dof_1g2_mono,bench_cycles,253585
 dof_1g2_mono,bench_idle_end_ns,58024.5
 dof_1g2_mono,bench_idle_start_ns,8017.8
@@ -58,19 +58,19 @@ dof_1g2_mono,bench_pixels_per_kcycle,3876
 dof_1g2_mono,bench_workload_busy_pct,90.5
 dof_1g2_mono,bench_workload_end_ns,467538
 dof_1g2_mono,bench_workload_start_ns,715.6
-dof_1g2_mono,cell_area_um2,8933.78
+dof_1g2_mono,cell_area_um2,8897.42
 dof_1g2_mono,core_area_um2,53785.7
 dof_1g2_mono,die_area_um2,55863.8
-dof_1g2_mono,excepted_endpoints,923
+dof_1g2_mono,excepted_endpoints,919
 dof_1g2_mono,exceptions,11
-dof_1g2_mono,hold_slack_ns,0.003348
+dof_1g2_mono,hold_slack_ns,0.0013
 dof_1g2_mono,max_delays_ns,0.833
 dof_1g2_mono,period_ns,0.833
-dof_1g2_mono,power_mw,129.804
-dof_1g2_mono,setup_slack_ns,0.025833
+dof_1g2_mono,power_mw,129.466
+dof_1g2_mono,setup_slack_ns,0.027026
 dof_1g2_mono,synth_cells,37996
 dof_1g2_mono,timed_endpoints,68221
-dof_1g2_mono,wire_length_um,461737
+dof_1g2_mono,wire_length_um,464743
 dof_mono,bench_cycles,253591
 dof_mono,bench_idle_end_ns,63174.8
 dof_mono,bench_idle_start_ns,8605.7
