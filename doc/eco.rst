@@ -331,44 +331,41 @@ moves the revision to 0x02. Its patches are ``eco/mono/rtl.patch``, ``bench.patc
 enable's path (staging and committed on the APB side, pending, active and the dither unit's frame-start copy in
 the core). MONO is the first field of the configuration, so that no other field's register changes its name, and
 it forces the chroma bytes on the D input of the four lanes' ``out_chroma`` registers. It is made on the layouts
-of runs S30 (base grade), S31 (1.2 GHz grade) and S32 (derivative), and the figures below are from the stage
-reports of its sign-off runs S33, S34 and S35.
+of runs S30 (base grade), S36 (1.2 GHz grade) and S32 (derivative), and the figures below are from the stage
+reports of its sign-off runs S33, S37 and S35.
 
 .. list-table::
    :header-rows: 1
 
    * - 
      - Base grade (S33)
-     - 1.2 GHz grade (S34)
+     - 1.2 GHz grade (S37)
      - Derivative (S35)
    * - Spares used (patch, later clock, hold, slew)
      - 135 (95, 10, 29, 1) in 27 islands
-     - 131 (105, 8, 17, 1) in 26 islands
+     - 137 (104, 9, 23, 1) in 26 islands
      - 123 (96, 8, 19, 0) in 22 islands
    * - Rounds, nets rerouted
      - 4, 272
-     - 4, 262
+     - 3, 274
      - 3, 247
    * - Setup at SS before, after (ps)
      - +30.2, +22.0
-     - +30.0, +18.7
+     - +29.9, +19.4
      - +30.0, +26.9
    * - Hold at FF before, after (ps)
      - +5.4, +3.6
-     - +4.1, +4.1
+     - +4.5, +3.5
      - +4.3, +3.5
 
 The trials left three parts of the stage unexercised, and revision B exercised all three. It is a core-domain
 change at speed: the forcing added a spare gate to paths that had some 30 ps, and the stage only closed them by
 clocking the lanes' output registers later through spare buffers (they see the clock about 54 ps before the
-registers that launch those paths). A spare buffer adds 50 to 70 ps there, so this takes those registers over the
+registers that launch those paths). A spare buffer adds 37 to 96 ps there, so this takes those registers over the
 clock tree's 350 ps insertion and 80 ps skew limits, which stay open for revision B (runs, Revision B). Three of its new registers sit behind existing clock gates:
 the committed, pending and active twins each moved from the root-gated core clock to the leaf of their set's gate.
 The hold round met pins that newly failed hold on all three layouts and mended them with delay cells on branches
 free of tight setup paths. The run record (Revision B) has the steps that got the stage there.
-
-In the 1.2 GHz grade the ``pclk`` tree has one free spare flop, so the APB register of MONO takes a spare flop of
-the core tree, which the stage clocks from ``pclk`` (step 3 above).
 
 The spare inventory of each changed layout (``make handoff ECO=mono``, ``dof_spares.txt``) marks every spare
 used or free, the used ones being those above and the two ties that took revision bits 0 and 1. The islands near

@@ -218,7 +218,7 @@ Scan
 ----
 
 Every flop of the block is a scan flop, on 16 chains from ``scan_in[i]`` to ``scan_out[i]``. In the grades'
-layouts (S30, S31) the chains hold the netlist's 15,517 flops and 90 spare flops, 976 or 975 in each chain, in
+layouts (S30, S36) the chains hold the netlist's 15,517 flops and 90 spare flops, 976 or 975 in each chain, in
 the order of each layout's ``dof_scan_chains.txt``. While ``scan_en`` is high, every flop
 takes its scan input, every clock gate is open and every SRAM enable is held low. In functional mode ``scan_en``
 must be low, and each ``scan_out`` port then reads 0.
@@ -529,13 +529,13 @@ Revision B is the block's first functional change. It adds MONO, bit 1 of DITHER
 of the output as 0x80 and leaves the luma bytes as they are (Concarneau-DOF specification, Output). With MONO clear
 the block behaves as revision A in every cycle.
 
-Revision B is built from each of the three layouts of revision A, the base grade (S30), the 1.2 GHz grade (S31)
+Revision B is built from each of the three layouts of revision A, the base grade (S30), the 1.2 GHz grade (S36)
 and the west-facing derivative (S32), by a metal-only change. The change reconnects spare cells that the base layers already
 hold and re-ties the revision bits of ``ID``, so the outline, the pins, the LEF abstract, the bumps and the ports
 of the timing views are those of the layout it is made from. Your floorplan, routing, bump plan and port budgets
 therefore stay as they are. The GDS, DEF, netlist and parasitics of revision B are those that the metal-only ECO
 stage writes for each layout (Metal-only ECO, Procedure), and chip timing must use them. Each layout's revision B
-has a sign-off configuration of its own with revision A's limits, and its sign-off runs are S33 (base grade), S34
+has a sign-off configuration of its own with revision A's limits, and its sign-off runs are S33 (base grade), S37
 (1.2 GHz grade) and S35 (west-facing derivative).
 
 .. list-table::
@@ -551,8 +551,8 @@ has a sign-off configuration of its own with revision A's limits, and its sign-o
      - not implemented, reads 0 and ignores writes
      - MONO, read-write, reset 0
    * - Layout
-     - S30, S31 and S32
-     - S30, S31 and S32 after the metal-only change, base layers unchanged
+     - S30, S36 and S32
+     - S30, S36 and S32 after the metal-only change, base layers unchanged
 
 Software must read ``ID`` before it relies on MONO, because revision A ignores the bit and writes a colour frame.
 MONO is staged and committed like every configuration field, and takes effect at the first frame start after its
@@ -568,10 +568,8 @@ frame.
 The two flops that carry MONO across the clock domains are spare flops that keep their spare names, so the
 shift-mode SDC of revision B names them beside ``u_cfg_sync.committed`` and ``u_cfg_sync.cfg_pending`` in its
 hold exception. Take the exception from revision B's SDC if you merge it into the chip's shift mode. Those flops
-already stood in the scan chains, and each layout's chain order is that of revision A. In the 1.2 GHz grade the
-APB register of MONO is a spare flop of the core clock's tree (``spare_014_flop``) that the change clocks from
-``pclk``, so its chain passes from one tree to the other and back there without a lockup latch, and revision B's
-shift-mode timing covers those two paths.
+already stood in the scan chains on the tree of their clock, and each layout's chain order is that of revision
+A.
 
 Estimates and limits
 --------------------

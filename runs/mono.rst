@@ -8,7 +8,8 @@ are ``make signoff ECO=mono SIGNOFF_FLAGS=--record`` in fresh clones of commit 6
 Each builds revision A, checks its final DEF against the release's hash, applies the ECO and runs the own checks
 and the whole sign-off of revision B. Those layouts lose a finished frame in FRAMES and ERROR around a reset
 (``done_count.rst``), so revision B was made again on the mended layouts of S30 to S32, in runs S33 to S35 (the
-last section).
+last section). The 1.2 GHz grade's revision B is now that of run S37, on that grade's layout of S36, which carries
+three spare flops on each clock tree (``spare_trees.rst``).
 
 Slack before the patch
 ----------------------
@@ -418,7 +419,8 @@ tree, and the drop was 1.24% (1.55% at 1.25 x). The own checks passed 10 of 12: 
   FAIL chain 1 passes from clk to pclk without a lockup latch at spare_014_flop
   FAIL chain 1 passes from pclk to clk without a lockup latch at u_sync_count_rst.stage1$_DFF_P_
 
-The chains still shift clean in the scan shift simulation, and the clock tree at FF passes (skew 57.6 ps).
+The chains still shift clean in the scan shift simulation, and the clock tree at FF passes (skew 57.6 ps). Both
+misses are gone in S37, revision B on the 1.2 GHz grade's new layout S36 (``spare_trees.rst``).
 
 S35, the derivative's revision B on S32, took 47 min and passed the whole sign-off run::
 

@@ -692,6 +692,56 @@ area counted as scan flops, without taps and macros.
      - 0
      - 45,359 placed
      - 8,889
+   * - S36
+     - b763473, final DEF a52bf8324d29
+     - 1.2 GHz grade with three spare flops on each clock tree, the steps of ``make GRADE=1g2 signoff``, SIGNOFF PASS, 28 passed
+     - +34.9
+     - 0.0
+     - +2.1
+     - 0
+     - 0
+     - 45,511 placed; 1,051 hold buffers
+     - 8,897
+   * - M4
+     - b763473 on S36's layout
+     - revision B's metal ECO with the later clock's buffer estimated at 25 ps, the stage's own timing
+     - +12.8
+     - not run
+     - +3.4
+     - 0
+     - 0
+     - 153 spares
+     - not run
+   * - M5
+     - working tree of b763473 on S36's and S30's layouts
+     - M6 and buffers that unload ECO-loaded base nets, not kept; the stage's own timing (S30's stopped after round 4)
+     - +20.4, +17.2
+     - not run
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - not run
+   * - M6
+     - 9b49da8 on S36's, S30's and S32's layouts
+     - no later clock on port registers, its buffer estimated at 60 ps; S30's and S32's revision B byte-equal to S33's and S35's
+     - +19.4, +22.0, +26.9
+     - not run
+     - +3.5, +3.6, +3.5
+     - 0
+     - 0
+     - 137, 135, 123 spares
+     - not run
+   * - S37
+     - 2a2621c, revision A's DEF a52bf8324d29
+     - revision B of the 1.2 GHz grade on S36, the steps of ``make GRADE=1g2 signoff ECO=mono``, SIGNOFF PASS, 29 passed (own clock-tree check open)
+     - +27.0
+     - 0.0
+     - +1.3
+     - 0
+     - 0
+     - 45,511 placed
+     - 8,897
 
 The release builds of 1.4 are recorded by the hash of their final DEF: the base grade's build of 403d9d6 gave
 2ac5a6fceb2d (S11's), the 1.2 GHz grade's 2d25b8e884d0 (that of the clean rebuild of S12's commit), and the
@@ -730,3 +780,5 @@ Records
 - H1, H2 and S30 to S32: the hold buffers at global route and the 1.2 GHz grade's port path, and the three
   layouts of the flow that mends both with their sign-off runs (``hold_route.rst``).
 - S33 to S35: revision B on the layouts of S30 to S32 (``mono.rst``).
+- S36, M4 to M6 and S37: three spare flops on each clock tree, the 1.2 GHz grade's new layout, the ECO stage's
+  later clock kept off port registers, and revision B on that layout (``spare_trees.rst``).

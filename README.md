@@ -10,76 +10,76 @@ west-facing derivative, `dof_west`, lays out the base grade's netlist at 1.1 GHz
 second SoC, with both AXI masters on the west edge. Each layout has about 45,000 placed standard cells, 1,350 of
 them spares.
 
-<img src="runs/routed_s30.png" alt="Routed layout of the base grade, run S30" width="400"> <img src="runs/routed_1g2_s31.png" alt="Routed layout of the 1.2 GHz grade, run S31" width="400"> <img src="runs/routed_west_s32.png" alt="Routed layout of the west-facing derivative, run S32" width="160">
+<img src="runs/routed_s30.png" alt="Routed layout of the base grade, run S30" width="400"> <img src="runs/routed_1g2_s36.png" alt="Routed layout of the 1.2 GHz grade, run S36" width="400"> <img src="runs/routed_west_s32.png" alt="Routed layout of the west-facing derivative, run S32" width="160">
 
 ## Status
 
-The head commit lays all three layouts out again, from the flow inputs of commit 4a8fbb0, with a flow that mends
-two targets which the layouts of the done count's mend (S27 to S29) had missed
-([runs/hold_route.rst](runs/hold_route.rst)). The repair at global route no
-longer pads hold ends that already meet the margin, which had put in half of each layout's hold buffers, and the
-timing ECO gives SLVT to the cells between input and output ports, whose paths the router times against a
-different register's clock at each end. The base grade now has 1,011 hold buffers and the 1.2 GHz grade 1,413,
-against at most 2,000, and the 1.2 GHz grade's `rst_n` to `wr_bready` path has +106.8 ps. S30 (base grade) and S31
-(1.2 GHz grade) and S32 (derivative) each passed the whole sign-off run (SIGNOFF PASS, 28 passed) and all 12 own
-checks.
+The head commit lays the three layouts out from the flow inputs of commit 4a8fbb0 with one change, which keeps at
+least three spare flops on each clock tree (commit b763473, [runs/spare_trees.rst](runs/spare_trees.rst)). The
+repair at global route mends hold only where it misses, and the timing ECO gives SLVT to the cells between input
+and output ports ([runs/hold_route.rst](runs/hold_route.rst)). The base grade (S30) and the derivative (S32) are
+built byte-equal to their layouts before the spare change; the 1.2 GHz grade's layout is new (S36). The three have
+1,011, 1,051 and 984 hold buffers against at most 2,000, and setup of +34.4, +34.9 and +27.5 ps. S30, S36 and S32
+each passed the whole sign-off run (SIGNOFF PASS, 28 passed) and all 12 own checks.
 
-Revision B (MONO, `ID` 0x444F4602) is the metal-only ECO `mono` on these three layouts, so both revisions now count
+Revision B (MONO, `ID` 0x444F4602) is the metal-only ECO `mono` on these three layouts, so both revisions count
 every finished frame in FRAMES and ERROR. `eco/mono/` holds each layout's base DEF hash, twin list and
 shift-constraint patch, and `make signoff ECO=mono` rebuilds revision A, checks its DEF and makes the change. Its
-sign-off runs are S33 (base grade), S34 (1.2 GHz grade) and S35 (derivative) ([runs/mono.rst](runs/mono.rst)).
-Revision B is **not signed off**. Its later clock on the lanes' `out_chroma` registers still takes the clock tree
-past the insertion and skew limits in every layout, and in the 1.2 GHz grade a port register past the port skew
-limit, and that grade's MONO flop on the APB side crosses between the clock trees in a scan chain without a
-lockup latch. These stand open in `signoff/pending`. `.ci/run` passed in a fresh clone of 6583e29 with an
-empty `HOME` in 27 min 39 s, beside a sign-off run.
+sign-off runs are S33 (base grade), S37 (1.2 GHz grade) and S35 (derivative) ([runs/mono.rst](runs/mono.rst),
+[runs/spare_trees.rst](runs/spare_trees.rst)). S37 and S35 passed the whole sign-off run (SIGNOFF PASS, 29
+passed); S33 failed only on two stale pending rows, since removed, and its clocks group then passed alone. The ECO
+stage no longer clocks a port register later, so the 1.2 GHz grade's revision B meets the port skew that S34 had
+missed, and its APB MONO flops now both hang on the `pclk` tree, so no scan chain crosses between the trees.
+Revision B is still **not signed off**: its later clock on the lanes' `out_chroma` registers takes the clock tree
+past the insertion and skew limits of the own check in every layout, as `signoff/pending` lists. `.ci/run` passed
+in a fresh clone of 6583e29 with an empty `HOME` in 27 min 39 s, beside a sign-off run.
 None of these layouts has had a release run, so they are no release yet. Release 1.5 (commit 9b09341) is the last
 release, and its layouts lose a finished frame in the count around a reset.
 
 Each row below gives a target, its limit and the figure of each layout's run. `make GRADE=1g2` selects the faster
 grade and `make LAYOUT=west` the derivative, whose build folders are `build/1g2/` and `build/west/`.
 
-| Target | Limit | Base grade, 1.1 GHz (S30) | 1.2 GHz grade (S31) | West-facing derivative, 1.1 GHz (S32) |
+| Target | Limit | Base grade, 1.1 GHz (S30) | 1.2 GHz grade (S36) | West-facing derivative, 1.1 GHz (S32) |
 |---|---|---|---|---|
 | Function unchanged | locked bench, equivalence, coverage and mutants | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 833 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 |
-| Setup at SS, 5% OCV, 27 ps uncertainty | +20 ps at the grade's period | +34.4 ps at 909 ps | +32.9 ps at 833 ps; +106.8 ps on the port path `rst_n` to `wr_bready` | +27.5 ps at 909 ps |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps in both modes | +14.8 (func SS), +6.5 (shift SS), +4.4 ps (FF) | +17.3 (func SS), +11.8 (shift SS), +3.9 ps (FF) | +5.9 (func SS), +6.1 (shift SS), +1.9 ps (FF) |
-| SLVT share | 32% of cells | 3.23% | 3.79% | 3.22% |
-| Standard-cell leakage at SS, full-load window | 0.75 mW in both grades | 0.398 mW (LVT 0.100, SLVT 0.213, RVT 0.085) | 0.437 mW (LVT 0.109, SLVT 0.243, RVT 0.084) | 0.444 mW (LVT 0.096, SLVT 0.264, RVT 0.085) |
-| Hold buffers | 2,000 | 1,011 | 1,413 | 984 |
-| Clock insertion at SS, func mode | 350 ps | 288.2 to 330.4 ps | 272.9 to 318.5 ps | 270.8 to 309.3 ps |
-| Clock skew at SS, func mode | 80 ps | 42.2 ps (own check), 61.2 ps (sign-off) | 45.6 ps (own check), 51.0 ps (sign-off) | 38.5 ps (own check), 45.6 ps (sign-off) |
-| Mean core_clk arrival at the registers | within 20 ps of the base grade's, at SS and FF | 285.1 ps at SS, 189.9 ps at FF (the reference) | 271.1 ps at SS (-14.0), 184.8 ps at FF (-5.1) | no target; 271.3 ps at SS and 177.8 ps at FF |
-| Port skew | 5% of the period or 30 ps | 16.2 ps on `core_clk`, 26.4 ps on `scan_clk` | 12.5 ps on `core_clk` (limit 41.6 ps), 13.2 ps on `scan_clk` | 20.7 ps on `core_clk` (limit 45.5 ps), 20.8 ps on `scan_clk` |
+| Setup at SS, 5% OCV, 27 ps uncertainty | +20 ps at the grade's period | +34.4 ps at 909 ps | +34.9 ps at 833 ps; +94.6 ps on the port path `rst_n` to `wr_bready` | +27.5 ps at 909 ps |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps in both modes | +14.8 (func SS), +6.5 (shift SS), +4.4 ps (FF) | +20.4 (func SS), +5.1 (shift SS), +2.1 ps (FF) | +5.9 (func SS), +6.1 (shift SS), +1.9 ps (FF) |
+| SLVT share | 32% of cells | 3.23% | 3.82% | 3.22% |
+| Standard-cell leakage at SS, full-load window | 0.75 mW in both grades | 0.398 mW (LVT 0.100, SLVT 0.213, RVT 0.085) | 0.432 mW (LVT 0.108, SLVT 0.240, RVT 0.084) | 0.444 mW (LVT 0.096, SLVT 0.264, RVT 0.085) |
+| Hold buffers | 2,000 | 1,011 | 1,051 | 984 |
+| Clock insertion at SS, func mode | 350 ps | 288.2 to 330.4 ps | 264.0 to 309.1 ps | 270.8 to 309.3 ps |
+| Clock skew at SS, func mode | 80 ps | 42.2 ps (own check), 61.2 ps (sign-off) | 45.1 ps (own check), 58.1 ps (sign-off) | 38.5 ps (own check), 45.6 ps (sign-off) |
+| Mean core_clk arrival at the registers | within 20 ps of the base grade's, at SS and FF | 285.1 ps at SS, 189.9 ps at FF (the reference) | 270.9 ps at SS (-14.2), 179.7 ps at FF (-10.2) | no target; 271.3 ps at SS and 177.8 ps at FF |
+| Port skew | 5% of the period or 30 ps | 16.2 ps on `core_clk`, 26.4 ps on `scan_clk` | 15.2 ps on `core_clk` (limit 41.6 ps), 19.6 ps on `scan_clk` | 20.7 ps on `core_clk` (limit 45.5 ps), 20.8 ps on `scan_clk` |
 | Flops behind clock gates | 95% | 99.11% | 99.09% | 99.11% |
 | Scan | 16 balanced chains | 16 chains of 976 and 975 flops, 2 lockup latches, shift clean | 16 chains of 976 and 975 flops, 2 lockup latches, shift clean | 16 chains of 976 and 975 flops, 2 lockup latches, shift clean |
 | IR drop at full load | 2.4% (3% at 1.25 x) | 1.39% on VSS, 1.74% at 1.25 x | 1.24% on VDD, 1.55% at 1.25 x | 1.43% on VSS, 1.79% at 1.25 x, from its own 4 x 6 bumps |
-| Idle standard-cell power | 15% of 8K120 at the grade's clock | 6.1% (1.145 of 18.640 mW) | 6.9% (1.315 of 19.072 mW, scaled to 833 ps) | 6.5% (1.208 of 18.479 mW) |
-| 4K60 standard-cell power | 30% of 8K120 at the grade's clock | 14.3% (2.665 of 18.640 mW) | 15.0% (2.857 of 19.072 mW, scaled to 833 ps) | 14.6% (2.695 of 18.479 mW) |
+| Idle standard-cell power | 15% of 8K120 at the grade's clock | 6.1% (1.145 of 18.640 mW) | 6.8% (1.263 of 18.709 mW, scaled to 833 ps) | 6.5% (1.208 of 18.479 mW) |
+| 4K60 standard-cell power | 30% of 8K120 at the grade's clock | 14.3% (2.665 of 18.640 mW) | 14.8% (2.771 of 18.709 mW, scaled to 833 ps) | 14.6% (2.695 of 18.479 mW) |
 | SRAM enables in idle | none | none | none | none |
 | Throughput | 3,620 pixels per 1,000 cycles | 3,876 on the 8K120-paced workload | 3,876 | 3,876 |
 | Utilization at start, outline | 52%, 1.6:1, die within 55,870 um2 | 51.9%, core 293.382 x 183.330 um, die 55,864 um2 | 51.9%, the same outline | 52.0%, portrait 1:1.6, core 183.330 x 293.220 um, die 55,833 um2 |
-| Same abstract | outline, pins, layers, M8/M9 grid | `make check-abstracts` passes on the hand-off LEFs of S30 and S31 | the same | not compared: its own outline and pins (`rd_*` and `wr_*` on the west edge, clocks at the northwest corner) |
-| Spare islands | every cell within 20 um; 1% to 3% of cell area | 15.1 um; 165.3 um2, 1.86% | 15.0 um; 1.85% | 15.4 um; 1.84% |
-| Cells | about 50,000, at most 100,000 | 37,930 synthesized; 45,157 placed | 38,049 synthesized; 45,861 placed | 37,930 synthesized; 45,359 placed |
+| Same abstract | outline, pins, layers, M8/M9 grid | `make check-abstracts` passes on the hand-off LEFs of S30 and S36 | the same | not compared: its own outline and pins (`rd_*` and `wr_*` on the west edge, clocks at the northwest corner) |
+| Spare islands | every cell within 20 um; 1% to 3% of cell area | 15.1 um; 165.3 um2, 1.86% | 15.4 um; 1.86% | 15.4 um; 1.84% |
+| Cells | about 50,000, at most 100,000 | 37,930 synthesized; 45,157 placed | 38,049 synthesized; 45,511 placed | 37,930 synthesized; 45,359 placed |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals |
-| Metal-only ECO trial | frozen base layers, equivalence, no negative slack, no new DRC | E1 on release 1.2; not run on S30 | E2 on S12; not run on S31 | E3 on S17; not run on S32 |
+| Metal-only ECO trial | frozen base layers, equivalence, no negative slack, no new DRC | E1 on release 1.2; not run on S30 | E2 on S12; not run on S36 | E3 on S17; not run on S32 |
 
-Revision B's figures, on the layouts of S30 to S32, where they differ from revision A's (given in brackets):
+Revision B's figures, on the layouts of S30, S36 and S32, where they differ from revision A's (given in brackets):
 
-| Target | Limit | Base grade (S33, on S30) | 1.2 GHz grade (S34, on S31) | West-facing derivative (S35, on S32) |
+| Target | Limit | Base grade (S33, on S30) | 1.2 GHz grade (S37, on S36) | West-facing derivative (S35, on S32) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL, 28 passed; clocks failed only on two pending rows of the TT clock slew, which nothing failed under and which were then removed | OPEN, 28 passed; clocks open only on the pending port skew | PASS, 29 passed; not signed off while its own clock-tree check at SS is open |
+| Sign-off | SIGNOFF PASS | FAIL, 28 passed; clocks failed only on two pending rows of the TT clock slew, which nothing failed under and which were then removed | PASS, 29 passed; not signed off while its own clock-tree check at SS is open | PASS, 29 passed; not signed off while its own clock-tree check at SS is open |
 | Function | patched bench, equivalence, coverage and mutants | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 833 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 |
-| Setup at SS | +20 ps at the grade's period | +32.1 ps (+34.4) | +25.8 ps at 833 ps (+32.9) | +27.8 ps (+27.5) |
-| Hold at SS and FF | 0 ps in both modes | +15.0 (func SS), +8.0 (shift SS), +4.4 ps (FF) (+14.8, +6.5, +4.4) | +12.1 (func SS), +11.1 (shift SS), +3.3 ps (FF) (+17.3, +11.8, +3.9) | +6.5 (func SS), +7.3 (shift SS), +0.9 ps (FF) (+5.9, +6.1, +1.9) |
-| Clock insertion and skew at SS | 350 ps, 80 ps | 288.5 to 449.9 ps, skew 161.5 ps (own check), 155.5 ps (sign-off): open | 273.0 to 371.3 ps, skew 98.3 ps (own check), 91.7 ps (sign-off): open | 270.9 to 357.4 ps, skew 86.5 ps (own check), 82.8 ps (sign-off): open |
-| Clock tree at FF | 350 ps, 80 ps | 191.1 to 280.2 ps, skew 89.1 ps: open | 182.9 to 240.5 ps, skew 57.6 ps | 172.6 to 226.8 ps, skew 54.2 ps |
-| Port skew on `core_clk` | 5% of the period or 30 ps | 16.1 ps | 59.0 ps at SS, 44.5 ps at TT (limit 41.65 ps) on an `out_chroma` register that ends a scan chain: open | 21.1 ps (limit 45.5 ps) |
-| Mean core_clk arrival | within 20 ps of the base grade's | 285.5 ps at SS, 190.1 ps at FF | 271.5 ps at SS (-13.6), 185.0 ps at FF (-4.9) | no target; 271.6 ps at SS, 178.0 ps at FF |
-| Scan chains | lockup latch at every crossing between trees | as revision A | chain 1 passes from `clk` to `pclk` and back at its MONO flop without a lockup latch: open | as revision A |
-| SLVT, leakage | 32%, 0.75 mW | 3.23%, 0.397 mW | 3.79%, 0.436 mW | 3.22%, 0.444 mW |
-| Idle, 4K60 | 15%, 30% of 8K120 | 6.1%, 14.2% (6.1%, 14.3%) | 6.8%, 14.9% (6.9%, 15.0%) | 6.5%, 14.5% (6.5%, 14.6%) |
+| Setup at SS | +20 ps at the grade's period | +32.1 ps (+34.4) | +27.0 ps at 833 ps (+34.9) | +27.8 ps (+27.5) |
+| Hold at SS and FF | 0 ps in both modes | +15.0 (func SS), +8.0 (shift SS), +4.4 ps (FF) (+14.8, +6.5, +4.4) | +14.5 (func SS), +3.4 (shift SS), +1.3 ps (FF) (+20.4, +5.1, +2.1) | +6.5 (func SS), +7.3 (shift SS), +0.9 ps (FF) (+5.9, +6.1, +1.9) |
+| Clock insertion and skew at SS | 350 ps, 80 ps | 288.5 to 449.9 ps, skew 161.5 ps (own check), 155.5 ps (sign-off): open | 264.4 to 368.8 ps, skew 104.4 ps (own check), 88.4 ps (sign-off): open | 270.9 to 357.4 ps, skew 86.5 ps (own check), 82.8 ps (sign-off): open |
+| Clock tree at FF | 350 ps, 80 ps | 191.1 to 280.2 ps, skew 89.1 ps: open | 175.9 to 231.5 ps, skew 55.6 ps | 172.6 to 226.8 ps, skew 54.2 ps |
+| Port skew on `core_clk` | 5% of the period or 30 ps | 16.1 ps | 15.1 ps (limit 41.65 ps); no port register behind a later clock | 21.1 ps (limit 45.5 ps) |
+| Mean core_clk arrival | within 20 ps of the base grade's | 285.5 ps at SS, 190.1 ps at FF | 271.3 ps at SS (-13.8), 179.9 ps at FF (-10.0) | no target; 271.6 ps at SS, 178.0 ps at FF |
+| Scan chains | lockup latch at every crossing between trees | as revision A | as revision A; both APB MONO flops are spare flops of the `pclk` tree | as revision A |
+| SLVT, leakage | 32%, 0.75 mW | 3.23%, 0.397 mW | 3.82%, 0.432 mW | 3.22%, 0.444 mW |
+| Idle, 4K60 | 15%, 30% of 8K120 | 6.1%, 14.2% (6.1%, 14.3%) | 6.7%, 14.8% (6.8%, 14.8%) | 6.5%, 14.5% (6.5%, 14.6%) |
 | IR drop | 3% at 1.25 x | 1.39%, 1.74% at 1.25 x | 1.24%, 1.55% at 1.25 x | 1.43%, 1.79% at 1.25 x |
 | Spares | every cell within 20 um of one | 137 of 1,350 used, 15.1 um | 133 of 1,350 used, 15.0 um | 125 of 1,335 used, 15.4 um |
 | Frozen base layers, pins, outline | unchanged | unchanged | unchanged | unchanged |
@@ -113,6 +113,14 @@ Closed after release 1.5:
   shift-constraint patches, base DEF hashes and crossing entries. Where a clock tree has no free spare flop left,
   the twins list takes one of another tree, which the stage clocks from the register's tree, and the stage's slew
   repair takes only plain spare buffers.
+- Each clock port's tree keeps at least three spare flops, so that a new configuration bit finds two on the APB
+  clock. The 1.2 GHz grade's earlier layout (S31) had one, and its revision B crossed between the trees in a scan
+  chain without a lockup latch; its new layout (S36) has three, and the base grade's and the derivative's layouts
+  are unchanged ([runs/spare_trees.rst](runs/spare_trees.rst)).
+- The metal ECO stage clocks no port register later, since port budgets count from the mean clock arrival, and
+  estimates a later clock's buffer at 60 ps at SS where it had assumed 25 ps. On S36 the old estimate had clocked
+  a register later whose launched paths then fell to +12.8 ps and pulled `wr_wdata` registers 59 ps past the mean
+  arrival. The base grade's and the derivative's revision B are built byte-equal to S33 and S35 with the change.
 
 Closed in release 1.5:
 
@@ -174,30 +182,27 @@ Closed in release 1.3:
 
 Open or weaker than it looks:
 
-- The ECO trials E1 to E3 ran on the layouts of releases 1.2 to 1.4, not on S30 to S32.
+- The ECO trials E1 to E3 ran on the layouts of releases 1.2 to 1.4, not on S30, S36 and S32.
 
 - Revision B is not signed off on any layout. The later clock on the `out_chroma` registers takes the clock tree
   past its 350 ps insertion and 80 ps skew limits at SS in all three layouts (up to 449.9 ps and 161.5 ps in the
-  base grade's S33), and past 80 ps of skew at FF in the base grade (89.1 ps). In the 1.2 GHz grade (S34) it puts an
-  `out_chroma` register that ends a scan chain 59.0 ps after the mean arrival, over the 41.65 ps port skew limit.
-  Without the later clock setup ends at -42.3 to -64.3 ps, and bounded under the insertion limit the stage could not
-  close setup (both tried on the layouts of release 1.4).
-- The 1.2 GHz grade's layout has one free spare flop on the `pclk` tree and revision B needs two, so its APB MONO
-  register is a spare flop of the core tree clocked from `pclk`, and scan chain 1 passes between the trees there
-  without a lockup latch. Its shift-mode timing passes and the chains shift clean, but the floorplan check fails
-  it. No metal re-stitch of the chain was tried; a flow that hung two spare flops on each clock's tree would avoid
-  it. This and the port skew above are new in revision B of the 1.2 GHz grade: S22, on the layout of release 1.4,
-  met both.
-- The islands around the dither lanes gave most of their logic spares to revision B (135, 131 and 123 spares in
+  base grade's S33, 368.8 and 104.4 ps in S37, 357.4 and 86.5 ps in S35), and past 80 ps of skew at FF in the base
+  grade (89.1 ps). Without the later clock setup ends at -42.3 to -64.3 ps, and bounded under the insertion limit
+  the stage could not close setup (both tried on the layouts of release 1.4).
+- Revision B of the 1.2 GHz grade holds +1.3 ps at FF and +3.4 ps in shift mode at SS (S37), against +2.1 and
+  +5.1 ps in revision A (S36).
+- The islands around the dither lanes gave most of their logic spares to revision B (135, 137 and 123 spares in
   the three layouts), so a later change there has fewer at hand.
-- The stage estimates a later clock's buffer at 25 ps, and it measured 50 to 70 ps in revision B.
+- The stage estimates a later clock's buffer at 60 ps at SS, and the later clocks of revision B on S36 measured 37
+  to 96 ps there, so a buffer that drives several registers from a far island can still pass the estimate.
 - The MONO tests run inside the bench's register run, since the bench is held to 12 runs. Three mutants of the
   dither unit's frame-start copy of MONO are not caught; no port shows them (reasoned, not proved).
 
-- The worst hold at FF is +4.4 ps in the base grade (S30), +3.9 ps in the 1.2 GHz grade (S31) and +1.9 ps in
+- The worst hold at FF is +4.4 ps in the base grade (S30), +2.1 ps in the 1.2 GHz grade (S36) and +1.9 ps in
   the derivative (S32), within the limit with a few picoseconds to spare. Hold at SS fell once global route
   stopped padding ends that met hold: in shift mode from +14.3 to +6.5 ps in the base grade, and in the
-  derivative from +20.0 to +5.9 ps (func) and from +20.5 to +6.1 ps (shift). The derivative's revision B keeps
+  derivative from +20.0 to +5.9 ps (func) and from +20.5 to +6.1 ps (shift). The 1.2 GHz grade's new layout has
+  +5.1 ps in shift mode at SS (S36). The derivative's revision B keeps
   +0.9 ps at FF (S35).
 - The derivative's worst setup path (+27.5 ps in S32) is a scan input's functional-mode path into a scan flop,
   `scan_in[0]` to `u_pack.slot_data[2204]`.
@@ -206,18 +211,18 @@ Open or weaker than it looks:
 - The congestion map counts guide boxes against all tracks, without the router's layer adjustments, so its
   shares are relative figures, not the router's own usage.
 
-- In the 1.2 GHz grade (S31) the mean `core_clk` arrival lies 14.0 ps before the base grade's (S30) at SS, within
-  the 20 ps target with 6.0 ps to spare. The tree is built by the base grade's script and buffers, and no step steers its mean
+- In the 1.2 GHz grade (S36) the mean `core_clk` arrival lies 14.2 ps before the base grade's (S30) at SS, within
+  the 20 ps target with 5.8 ps to spare. The tree is built by the base grade's script and buffers, and no step steers its mean
   towards the base grade's; a placement change that moved it further would fail the own check.
-- The 1.2 GHz grade's register paths end a few picoseconds above the flavour pass's 30 ps aim (worst +32.9 ps at
-  sign-off in S31), with 3.79% SLVT cells and 0.31 mW of the leakage ceiling left; the period at which it would
+- The 1.2 GHz grade's register paths end a few picoseconds above the flavour pass's 30 ps aim (worst +34.9 ps at
+  sign-off in S36), with 3.82% SLVT cells and 0.32 mW of the leakage ceiling left; the period at which it would
   need more than the flavour pass was not sought.
 - The ECO stage's patch solver is ABC's `runeco`; patches onto output ports or macro pins, new registers behind
   existing clock gates and the hold round were not exercised by either trial.
 - DRC is judged by sign-off on the windows that it draws, and the kit has no LVS deck, so LVS traces metal to pins.
   Of the 25 nets that the ECO trial E2 touched, the deck's windows held part of 11 and none of 12; the rest of
   that wiring was judged only by the router's and sign-off's rule checks on the technology LEF.
-- Three drawn mutants survive in S30 to S35 (one of 30, two of 20), each shown in
+- Three drawn mutants survive in S30 to S37 (one of 30, two of 20), each shown in
   [doc/verification.rst](doc/verification.rst) to be invisible at the ports, and a fourth drawn in earlier runs is
   listed there too.
 - The throughput is measured on 7680 x 128 frames, whose prologue costs more than in a full 8K frame, so it is a
@@ -249,7 +254,7 @@ the base grade's netlist from `build/synth/`.
 | `make congestion-map` | The routing demand at global route from the router's guides, as a picture, its hottest windows and named regions | under 1 min |
 | `make path-groups` | The worst setup path of each group of endpoints and leakage by flavour at SS, on the final layout or (`PATH_GROUPS_STAGE=cts`) the clock tree stage | 1 min |
 | `make metal-eco ECO=NAME` | The metal-only ECO of `eco/NAME/` (RTL, bench and per-layout constraint patches) on the released layout, into `build/eco/NAME/` ([doc/eco.rst](doc/eco.rst)); `make eco-drc-windows` then lists the touched nets against the DRC windows of its sign-off run | 6 to 7 min |
-| `make signoff ECO=mono` | Revision B: builds revision A, checks its final DEF against the hash in `eco/mono/base_defs.tsv` (`make eco-base`), runs the metal ECO, the own checks on the changed layout and the whole sign-off run of `signoff/dof_mono.toml` (`dof_1g2_mono.toml`, `dof_west_mono.toml` with `GRADE=1g2`, `LAYOUT=west`). The twin lists, patches and configurations of revision B on the layouts of release 1.4 run at commit 9b09341 (release 1.5) | 90 min (S33's steps: 9 min for the stage, 21 for the own checks, 60 for the sign-off run) |
+| `make signoff ECO=mono` | Revision B: builds revision A, checks its final DEF against the hash in `eco/mono/base_defs.tsv` (`make eco-base`), runs the metal ECO, the own checks on the changed layout and the whole sign-off run of `signoff/dof_mono.toml` (`dof_1g2_mono.toml`, `dof_west_mono.toml` with `GRADE=1g2`, `LAYOUT=west`). The twin lists, patches and configurations of revision B on the layouts of release 1.4 run at commit 9b09341 (release 1.5), and those on the 1.2 GHz grade's earlier layout S31 (run S34) at commit 295558f | 90 min (S33's steps: 9 min for the stage, 21 for the own checks, 60 for the sign-off run) |
 | `make handoff ECO=mono`, `make bench ECO=mono` | Revision B's hand-off views into `build/handoff-mono/`; its patched bench with coverage and mutants (`BENCH_GROUPS=lock,design,bench` for the runs alone) | 6 min, 9 min |
 | `make metal-eco-twins ECO=NAME`, `make metal-eco-slack ECO=NAME ENDPOINTS=PATTERNS` | The spare flop of each new register on its partner's clock tree (of another tree where that has none left), to commit as `eco/NAME/twins_LAYOUT.tsv`; setup and hold at chosen register pins of the base layout (`SLACK_OF=eco`: of the changed one) | 3 min, 1 min |
 | `make eco-trial-test` | The directed bench of the trial change on the ECO's netlist (`-rtl` on the patched RTL, `-base` on the release netlist, where it must fail) | under 1 min |
