@@ -200,6 +200,10 @@ register on ``core_clk`` is ``u_frame_ctrl.tag[0]``, 15.1 ps after the mean arri
 registers of that clock is behind a later clock. Hold fell in shift mode at SS from +5.1 to +3.4 ps and at FF
 from +2.1 to +1.3 ps against S36, where the stage's delay cells and later clocks stand; both stay above 0 ps.
 
+``make GRADE=1g2 handoff ECO=mono`` wrote and checked revision B's views, with the stand-alone SDC's worst slacks
+equal to sign-off's (hold +1.3 ps at FF and +3.4 ps in shift at SS), and its spare inventory marks 139 of the
+1,350 spares used (137 cells and the two ties of revision bits 0 and 1).
+
 Revision B stays not signed off on this layout too, because the own clock-tree check at SS fails: the later
 clocks put the lanes' ``out_chroma`` registers at up to 368.8 ps against the 350 ps insertion limit, with
 104.4 ps of skew against 80 ps.

@@ -81,7 +81,7 @@ Revision B's figures, on the layouts of S30, S36 and S32, where they differ from
 | SLVT, leakage | 32%, 0.75 mW | 3.23%, 0.397 mW | 3.82%, 0.432 mW | 3.22%, 0.444 mW |
 | Idle, 4K60 | 15%, 30% of 8K120 | 6.1%, 14.2% (6.1%, 14.3%) | 6.7%, 14.8% (6.8%, 14.8%) | 6.5%, 14.5% (6.5%, 14.6%) |
 | IR drop | 3% at 1.25 x | 1.39%, 1.74% at 1.25 x | 1.24%, 1.55% at 1.25 x | 1.43%, 1.79% at 1.25 x |
-| Spares | every cell within 20 um of one | 137 of 1,350 used, 15.1 um | 133 of 1,350 used, 15.0 um | 125 of 1,335 used, 15.4 um |
+| Spares | every cell within 20 um of one | 137 of 1,350 used, 15.1 um | 139 of 1,350 used, 15.4 um | 125 of 1,335 used, 15.4 um |
 | Frozen base layers, pins, outline | unchanged | unchanged | unchanged | unchanged |
 
 Power, drop and the timing paths that touch a macro rest on the SRAM macros' typical-only views and on the fixed
