@@ -32,7 +32,7 @@ stage no longer clocks a port register later, so the 1.2 GHz grade's revision B 
 missed, and its APB MONO flops now both hang on the `pclk` tree, so no scan chain crosses between the trees.
 Revision B is still **not signed off**: its later clock on the lanes' `out_chroma` registers takes the clock tree
 past the insertion and skew limits of the own check in every layout, as `signoff/pending` lists. `.ci/run` passed
-in a fresh clone of 6583e29 with an empty `HOME` in 27 min 39 s, beside a sign-off run.
+in a fresh clone of cffe9c8 with an empty `HOME` in 27 min 21 s, beside the hand-off of S37.
 None of these layouts has had a release run, so they are no release yet. Release 1.5 (commit 9b09341) is the last
 release, and its layouts lose a finished frame in the count around a reset.
 
