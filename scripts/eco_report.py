@@ -66,6 +66,14 @@ def main():
                 else:
                     use = "other"
                 uses.setdefault(use, set()).add(fields[1])
+    first = os.path.join(folder, "edits", "first.txt")
+    if os.path.exists(first):
+        with open(first) as source:
+            sinks = [line.rstrip("\n").split("\t") for line in source if line.strip()]
+        lines.append(f"Sinks whose cells took the nearest spares first, after a later clock left them short: "
+                     f"{len(sinks)}")
+        lines += [f"  {pin} at {slack} ps" for pin, slack in sinks]
+        lines.append("")
     lines.append("Spares by use")
     for use in sorted(uses):
         lines.append(f"  {use:36s} {len(uses[use]):4d}")

@@ -386,6 +386,13 @@ def assign(args):
             for line in source:
                 pin, setup = line.rstrip("\n").split("\t")[:2]
                 sink_slack[pin] = float(setup)
+    # A sink that the layout rounds could not bring to the setup margin with one later clock takes the nearest
+    # spares first, ahead of every other sink and in the order of its slack in those rounds
+    if args.first:
+        with open(args.first) as source:
+            for line in source:
+                pin, setup = line.rstrip("\n").split("\t")[:2]
+                sink_slack[pin] = float(setup) - 1e6
     output_slack = {}
     for output, target in targets.items():
         sink = target.get("sink")
@@ -537,6 +544,10 @@ def assign(args):
         ", ".join(f"{count} {master}" for master, count in sorted(kinds.items())))
 
 
+# Exit status of the repair step when the patch must be laid again with more sinks first
+RELAY = 3
+
+
 def read_violations(path):
     """Pins that miss timing or go over a limit, by kind and pin, with the rest of their line."""
     violations = {}
@@ -566,8 +577,9 @@ def repair(args):
 
     # A register under the setup margin is clocked later, through a spare buffer in front of its clock pin, when the
     # paths that it launches keep the margin after the delay, its own hold keeps the delay at the fast corner, its
-    # clock still arrives before the cap, and it sets no port budget: port budgets count from the mean clock
-    # arrival, so a later clock at a port register spends the port skew.
+    # clock still arrives before the cap, it sets no port budget (port budgets count from the mean clock arrival, so
+    # a later clock at a port register spends the port skew) and no spare buffer clocks it later yet: a second
+    # buffer in series would take its clock past the tree's insertion and skew limits.
     # Registers on one clock net share the buffer. Other setup misses stop the stage.
     delayed = {}
     for path in args.used:
@@ -579,17 +591,40 @@ def repair(args):
                         delayed[pin] = delayed.get(pin, 0) + 1
     late = {}
     scan_holds = {}
+    short = {}
     if args.late_clock:
         with open(args.late_clock) as source:
             for line in source:
                 pin, setup_slack, launch, hold, clock_net, scan_hold, arrival, port = line.rstrip("\n").split("\t")
                 clock_pin = pin.rsplit("/", 1)[0] + "/CLK"
-                if float(launch) - args.late_delay >= args.setup_margin and float(hold) - args.late_hold >= 0 \
-                        and float(arrival) + args.late_delay <= args.clock_cap and port == "0" \
-                        and delayed.get(clock_pin, 0) < args.late_depth:
+                if delayed.get(clock_pin, 0):
+                    short[pin] = float(setup_slack)
+                elif float(launch) - args.late_delay >= args.setup_margin and float(hold) - args.late_hold >= 0 \
+                        and float(arrival) + args.late_delay <= args.clock_cap and port == "0":
                     late.setdefault(clock_net, []).append((pin, float(setup_slack)))
                     if float(scan_hold) - args.late_hold < 0:
                         scan_holds[pin.rsplit("/", 1)[0] + "/SI"] = float(scan_hold)
+
+    # A register that its later clock left under the margin needs a shorter data path: its sink goes on the list of
+    # those whose cells take the nearest spares first, and the stage lays the patch again from the first round. A
+    # sink already on that list stops the stage.
+    if short:
+        listed = {}
+        if os.path.exists(args.first):
+            with open(args.first) as source:
+                listed = dict(line.rstrip("\n").split("\t")[:2] for line in source if line.strip())
+        again = sorted(pin for pin in short if pin in listed)
+        if again:
+            raise SystemExit(f"eco: {len(again)} registers stay under {args.setup_margin:.0f} ps of setup with the "
+                             f"nearest spares and a later clock: " +
+                             ", ".join(f"{pin} {short[pin]:.1f} ps" for pin in again))
+        with open(args.first, "a") as out:
+            for pin in sorted(short):
+                out.write(f"{pin}\t{short[pin]:.1f}\n")
+        for pin in sorted(short):
+            log(f"round {args.round}: {pin} stays at {short[pin]:.1f} ps of setup behind its later clock, and its "
+                f"cells take the nearest spares when the patch is laid again")
+        sys.exit(RELAY)
     mendable = {pin for pins in late.values() for pin, _ in pins}
     if args.last:
         late, scan_holds = {}, {}
@@ -807,6 +842,7 @@ def main():
                         help="um that a stand-in counts as farther for each input it has per input of the kind")
     placer.add_argument("--sink-slack", help="setup slack in ps of the changed points' sink pins before the change")
     placer.add_argument("--reach", type=float, default=15.0, help="um from a driver within which its loads may lie")
+    placer.add_argument("--first", help="sink pins whose cells take the nearest spares first, with their slack in ps")
     placer.add_argument("--renames", required=True)
     placer.add_argument("--report", required=True)
     placer.add_argument("--out", required=True)
@@ -837,7 +873,9 @@ def main():
                         help="latest clock arrival in ps at the slow corner that a later clock may reach")
     mender.add_argument("--late-hold", type=float, default=25.0,
                         help="ps that a spare buffer and its wire may add to a clock at the fast corner")
-    mender.add_argument("--late-depth", type=int, default=2, help="spare buffers that a clock pin may be put behind")
+    mender.add_argument("--first", required=True,
+                        help="the list of sinks whose cells take the nearest spares first, which a register that "
+                             "its later clock left under the margin joins")
     mender.add_argument("--hold-branches", help="the pin on each hold path that takes a delay cell")
     mender.add_argument("--kind-penalty", type=float, default=12.0,
                         help="um that a plain buffer counts as farther than a delay cell for hold")
