@@ -123,14 +123,18 @@ metal-eco-twins: $(METAL_DIR)/diff/patch.json $(METAL_DIR)/spares/spares.tsv
 	  { echo "metal-eco-twins: differs from $(METAL_TWINS)"; diff $(METAL_TWINS) $(METAL_DIR)/twins.tsv; exit 1; }; \
 	else echo "metal-eco-twins: read $(METAL_DIR)/twins.tsv and commit it as $(METAL_TWINS)"; fi
 
-# Each mapped cell on the nearest free spare of its kind
+# Each mapped cell on the nearest free spare of its kind, tightest sink first. The sinks of first.txt, which the
+# layout rounds add, come before all others.
+METAL_FIRST = $(METAL_DIR)/edits/first.txt
+METAL_ASSIGN = python3 scripts/eco_spares.py assign --netlist $(METAL_BASE_NETLIST) --def $(METAL_BASE_DEF) \
+  --liberty $(LIBERTY) --spares $(METAL_DIR)/spares/spares.tsv --patch $(METAL_DIR)/diff/patch.json \
+  --mapped $(METAL_DIR)/map/mapped.v --prefix eco_$(ECO) $(if $(METAL_PAIRS),--twins $(METAL_TWINS)) \
+  --sink-slack $(METAL_LAYOUT)/before_sinks.tsv --renames $(METAL_DIR)/edits/renames.txt \
+  --report $(METAL_DIR)/edits/spares_used.txt --out $(METAL_DIR)/edits/round1.txt
 $(METAL_DIR)/edits/round1.txt: $(METAL_DIR)/map/mapped.v $(if $(METAL_PAIRS),$(METAL_TWINS)) $(METAL_LAYOUT)/before.tsv \
   scripts/eco_spares.py
 	rm -rf $(METAL_DIR)/edits && mkdir -p $(METAL_DIR)/edits
-	python3 scripts/eco_spares.py assign --netlist $(METAL_BASE_NETLIST) --def $(METAL_BASE_DEF) --liberty $(LIBERTY) \
-	  --spares $(METAL_DIR)/spares/spares.tsv --patch $(METAL_DIR)/diff/patch.json --mapped $< --prefix eco_$(ECO) \
-	  $(if $(METAL_PAIRS),--twins $(METAL_TWINS)) --sink-slack $(METAL_LAYOUT)/before_sinks.tsv \
-	  --renames $(METAL_DIR)/edits/renames.txt --report $(METAL_DIR)/edits/spares_used.txt --out $@
+	$(METAL_ASSIGN)
 
 # Layout sessions on the router, in a flow variant of the ECO's own
 METAL_FLOW_WORK = $(abspath $(METAL_DIR)/flow)
@@ -178,10 +182,14 @@ metal-eco-slack: $(METAL_DIR)/constraints/patched | metal-eco-base
 
 # Route the edits incrementally, in rounds. Each round after the first puts spare delay cells in front of the pins
 # that the previous one made miss hold, and spare buffers in front of the loads that took a net over a slew or load
-# limit.
+# limit. Where a register's later clock left it under the setup margin, the patch is laid again with its cells
+# first and the rounds start again, at most METAL_RELAYS times.
+METAL_RELAYS ?= 3
 $(METAL_LAYOUT)/done: $(METAL_DIR)/edits/round1.txt $(METAL_LAYOUT)/before.tsv $(METAL_SCRIPTS)
-	rm -f $(METAL_LAYOUT)/round* $(METAL_LAYOUT)/after.tsv $@
-	start=6_0_base; round=1; \
+	rm -f $(METAL_LAYOUT)/round* $(METAL_LAYOUT)/relay* $(METAL_LAYOUT)/after.tsv $(METAL_FIRST) $@
+	rm -f $(filter-out %/round1.txt,$(wildcard $(METAL_DIR)/edits/round*.txt))
+	$(METAL_ASSIGN)
+	start=6_0_base; round=1; relays=0; \
 	while :; do \
 	  echo "layout round $$round"; \
 	  $(METAL_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=metal_eco_$$round \
@@ -199,9 +207,19 @@ $(METAL_LAYOUT)/done: $(METAL_DIR)/edits/round1.txt $(METAL_LAYOUT)/before.tsv $
 	    --violations $(METAL_LAYOUT)/round$${round}_violations.tsv --used $(METAL_DIR)/edits/round*.txt \
 	    --late-clock $(METAL_LAYOUT)/round$${round}_late_clock.tsv --setup-margin $(METAL_SETUP_MARGIN) \
 	    --clock-cap $(METAL_CLOCK_CAP) \
-	    --hold-branches $(METAL_LAYOUT)/round$${round}_hold_branches.tsv \
+	    --hold-branches $(METAL_LAYOUT)/round$${round}_hold_branches.tsv --first $(METAL_FIRST) \
 	    $$([ $$next -lt $(METAL_ROUNDS) ] || echo --last) \
-	    --round $$next --prefix eco_$(ECO) --out $(METAL_DIR)/edits/round$$next.txt || exit 1; \
+	    --round $$next --prefix eco_$(ECO) --out $(METAL_DIR)/edits/round$$next.txt; status=$$?; \
+	  if [ $$status -eq 3 ]; then \
+	    relays=$$((relays + 1)); \
+	    [ $$relays -le $(METAL_RELAYS) ] || { echo "eco: the patch was laid $(METAL_RELAYS) times again"; exit 1; }; \
+	    echo "laying the patch again, with the cells of $$(wc -l < $(METAL_FIRST)) sinks first"; \
+	    for old in $(METAL_LAYOUT)/round*; do mv $$old $(METAL_LAYOUT)/relay$${relays}_$${old##*/}; done; \
+	    rm -f $(METAL_DIR)/edits/round*.txt; \
+	    $(METAL_ASSIGN) --first $(METAL_FIRST) || exit 1; \
+	    start=6_0_base; round=1; continue; \
+	  fi; \
+	  [ $$status -eq 0 ] || exit 1; \
 	  [ -s $(METAL_DIR)/edits/round$$next.txt ] || { rm $(METAL_DIR)/edits/round$$next.txt; break; }; \
 	  [ $$round -lt $(METAL_ROUNDS) ] || { echo "eco: timing or limits still missed after $$round rounds"; exit 1; }; \
 	  cp $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_0_round$$next.odb; \
