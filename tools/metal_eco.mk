@@ -5,8 +5,9 @@ METAL_DIR = $(BUILD)/eco/$(ECO)
 METAL_ROUNDS ?= 5
 # Setup slack in ps that the stage keeps at the slow corner, the sign-off target of every layout
 METAL_SETUP_MARGIN ?= 20
-# Hold slack in ps that the stage keeps at the fast corner, above sign-off's target of 0
-METAL_HOLD_MARGIN ?= 3
+# Hold slack in ps that the stage keeps at the fast corner, above sign-off's target of 0. Sign-off's own extraction
+# gave a scan input of revision B 3.6 ps less hold than the stage's, so 3 ps did not cover it.
+METAL_HOLD_MARGIN ?= 5
 # Latest clock arrival in ps at the slow corner that a later clock may reach. At 340 ps, under the tree's 350 ps
 # insertion limit, revision B could not close setup on any layout; at 450 ps it closes, and the tree's insertion and
 # skew limits are given up on the registers that it clocks later.
@@ -142,7 +143,8 @@ METAL_RESULTS = $(METAL_FLOW_WORK)/results/asap7/dof/$(METAL_FLOW_VARIANT)
 METAL_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(METAL_FLOW_WORK) FLOW_VARIANT=$(METAL_FLOW_VARIANT) OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" DOF_BUILD=$(abspath $(METAL_DIR)/pnr) DOF_SHIFT_SDC=$(abspath $(METAL_SHIFT_SDC))
-METAL_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_base.tcl flow/metal_eco_timing.tcl flow/util.tcl flow/flavours.tsv
+METAL_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_base.tcl flow/metal_eco_timing.tcl flow/util.tcl flow/flavours.tsv \
+  tools/metal_eco.mk
 
 # Timing of the released layout, from its own extraction
 $(METAL_LAYOUT)/before.tsv: $(wildcard $(METAL_BASE)) $(METAL_SCRIPTS) $(METAL_DIR)/constraints/patched \
