@@ -5,12 +5,12 @@ METAL_DIR = $(BUILD)/eco/$(ECO)
 METAL_ROUNDS ?= 5
 # Setup slack in ps that the stage keeps at the slow corner, the sign-off target of every layout
 METAL_SETUP_MARGIN ?= 20
-# Hold slack in ps that the stage keeps at the fast corner, above sign-off's target of 0. Sign-off's own extraction
-# gave a scan input of revision B 3.6 ps less hold than the stage's, so 3 ps did not cover it.
+# Hold slack in ps that the stage keeps at the fast corner, above sign-off's target of 0: sign-off's own extraction
+# can give a pin up to 3.6 ps less hold than the stage's
 METAL_HOLD_MARGIN ?= 5
-# Latest clock arrival in ps at the slow corner that a later clock may reach. At 340 ps, under the tree's 350 ps
-# insertion limit, revision B could not close setup on any layout; at 450 ps it closes, and the tree's insertion and
-# skew limits are given up on the registers that it clocks later.
+# Latest clock arrival in ps at the slow corner that a later clock may reach. At the tree's 350 ps insertion limit
+# or under it, revision B does not close setup; at 450 ps it closes, and the tree's insertion and skew limits are
+# given up on the registers that it clocks later.
 METAL_CLOCK_CAP ?= 450
 METAL_FLOW_VARIANT := metal
 METAL_LAYOUT = $(abspath $(METAL_DIR)/layout)
