@@ -146,13 +146,17 @@ Procedure
    - a register under 20 ps of setup at SS is clocked later, through a spare buffer in front of its clock pin,
      when the paths that it launches and its own hold can give up that delay and it sets no port budget (it
      launches to no output port and captures from no input port, in either mode): port budgets count from the
-     mean clock arrival, so a later clock there spends the port skew;
-   - a pin under 3 ps of hold at FF gets a spare delay cell on the branch of each short path that no path under
+     mean clock arrival, so a later clock there spends the port skew. A register gets one such buffer at most: one
+     that its later clock still leaves under 20 ps is not clocked later again, but its sink goes on a list whose
+     cells take the nearest spares ahead of all others, and the stage lays the patch again and starts from the
+     first round, at most three times (``build/eco/NAME/edits/first.txt``, and the report lists it);
+   - a pin under 5 ps of hold at FF gets a spare delay cell on the branch of each short path that no path under
      220 ps of setup shares, so that the delay costs no tight path;
    - a net that the change took over a slew or load limit gets a spare buffer in front of the change's loads.
 
    The stage stops on any base cell added, removed or moved, on any router or antenna violation, on a setup miss
-   that none of this can mend, and after five rounds. For the 1.2 GHz grade, run
+   that none of this can mend, on a register that stays under 20 ps with its cells first and a later clock, and
+   after five rounds. For the 1.2 GHz grade, run
    ``make GRADE=1g2 metal-eco ECO=NAME``, which reads that grade's layout in ``build/1g2/`` and works in
    ``build/1g2/eco/NAME/``. For the west-facing derivative, run ``make LAYOUT=west metal-eco ECO=NAME``, which works
    in ``build/west/eco/NAME/``.
@@ -332,37 +336,44 @@ enable's path (staging and committed on the APB side, pending, active and the di
 the core). MONO is the first field of the configuration, so that no other field's register changes its name, and
 it forces the chroma bytes on the D input of the four lanes' ``out_chroma`` registers. It is made on the layouts
 of runs S30 (base grade), S36 (1.2 GHz grade) and S32 (derivative), and the figures below are from the stage
-reports of its sign-off runs S33, S37 and S35.
+reports of its sign-off runs S40, S39 and S41.
 
 .. list-table::
    :header-rows: 1
 
    * - 
-     - Base grade (S33)
-     - 1.2 GHz grade (S37)
-     - Derivative (S35)
+     - Base grade (S40)
+     - 1.2 GHz grade (S39)
+     - Derivative (S41)
    * - Spares used (patch, later clock, hold, slew)
-     - 135 (95, 10, 29, 1) in 27 islands
-     - 137 (104, 9, 23, 1) in 26 islands
-     - 123 (96, 8, 19, 0) in 22 islands
-   * - Rounds, nets rerouted
-     - 4, 272
-     - 3, 274
-     - 3, 247
+     - 139 (94, 10, 34, 1) in 28 islands
+     - 147 (104, 9, 33, 1) in 27 islands
+     - 134 (96, 8, 30, 0) in 29 islands
+   * - Patch laid again, sinks first
+     - twice, 2 sinks
+     - no
+     - no
+   * - Rounds of the last laying, nets rerouted
+     - 3, 283
+     - 3, 295
+     - 3, 275
    * - Setup at SS before, after (ps)
-     - +30.2, +22.0
-     - +29.9, +19.4
+     - +30.2, +23.4
+     - +29.9, +19.3
      - +30.0, +26.9
    * - Hold at FF before, after (ps)
-     - +5.4, +3.6
-     - +4.5, +3.5
-     - +4.3, +3.5
+     - +5.4, +5.4
+     - +4.5, +5.2
+     - +4.3, +5.0
 
 The trials left three parts of the stage unexercised, and revision B exercised all three. It is a core-domain
 change at speed: the forcing added a spare gate to paths that had some 30 ps, and the stage only closed them by
 clocking the lanes' output registers later through spare buffers (they see the clock about 54 ps before the
 registers that launch those paths). A spare buffer adds 37 to 96 ps there, so this takes those registers over the
-clock tree's 350 ps insertion and 80 ps skew limits, which stay open for revision B (runs, Revision B). Three of its new registers sit behind existing clock gates:
+clock tree's 350 ps insertion and 80 ps skew limits at SS, which stay open for revision B (runs, Revision B); at FF
+the tree keeps them. In the base grade one bit's gates found only islands 46 and 24 um away, and one later clock
+left it short, so the patch was laid again with that bit first, and a second time with a bit of lane 3 (runs, One
+later clock per register). Three of its new registers sit behind existing clock gates:
 the committed, pending and active twins each moved from the root-gated core clock to the leaf of their set's gate.
 The hold round met pins that newly failed hold on all three layouts and mended them with delay cells on branches
 free of tight setup paths. The run record (Revision B) has the steps that got the stage there.
@@ -380,11 +391,14 @@ Limits
   (FF) before the round measures it. Revision B's later clocks on the 1.2 GHz grade's layout of S36 measured +37 to
   +96 ps at SS, so the estimate at SS can still fall short for a buffer that drives several registers from a far
   island; the next round then sees the paths that the register launches, but mends only those under 0 ps. The
-  hold estimate was not measured. A clock pin gets at most two such buffers, and none once its arrival at SS would
+  hold estimate was not measured. A clock pin gets at most one such buffer, and none once its arrival at SS would
   pass ``METAL_CLOCK_CAP`` (450 ps). At 340 ps, under the insertion limit, revision B's setup did not close.
 - A base register whose path the change slowed only by loading one of its nets (on S36, a copy of the core reset
   took ``u_axi_wr.room`` from +32.3 to +19.5 ps) is left as it is while it keeps 0 ps: the stage neither moves the
   load to a nearer copy of the net nor buffers it.
+- The stage times SS and FF only, and the SDC sets no clock slew limit, so it does not see sign-off's 60 ps clock
+  slew limit at TT. A later clock takes the nearest free plain buffer, a BUFx2 as readily as a BUFx4, and in the
+  base grade's revision B (S40) a BUFx2 61 um from five registers gave them 64.6 ps at TT.
 - The hold branch rule judges setup with a fixed cost of 200 ps for a delay cell and its wire.
 - The router's pin-access stop (DRT-1231) that an ECO can meet on untouched nets is not handled; it did not occur.
 - The trials' variants ran sign-off without the function group. Revision B's configurations run it on the patched

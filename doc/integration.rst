@@ -535,8 +535,15 @@ hold and re-ties the revision bits of ``ID``, so the outline, the pins, the LEF 
 of the timing views are those of the layout it is made from. Your floorplan, routing, bump plan and port budgets
 therefore stay as they are. The GDS, DEF, netlist and parasitics of revision B are those that the metal-only ECO
 stage writes for each layout (Metal-only ECO, Procedure), and chip timing must use them. Each layout's revision B
-has a sign-off configuration of its own with revision A's limits, and its sign-off runs are S33 (base grade), S37
-(1.2 GHz grade) and S35 (west-facing derivative).
+has a sign-off configuration of its own with revision A's limits, and its sign-off runs are S40 (base grade), S39
+(1.2 GHz grade) and S41 (west-facing derivative).
+
+Revision B is not signed off. The change clocks some of the dither lanes' ``out_chroma`` and ``rest_c`` registers
+later through one spare buffer each, and at SS those registers see the clock after the budget of Clock above
+allows: up to 392.1 ps, with 103.4 ps of skew, in the base grade, 369.1 and 104.7 ps in the 1.2 GHz grade, and
+357.4 and 86.6 ps in the derivative. At FF the tree keeps 80 ps of skew in all three. In the base grade five of
+those clock pins also see a slew of 64.6 ps at TT, over the 60 ps limit. None of those registers launches to an
+output port or captures from an input port, so the port budgets of the hand-off SDCs hold as they are.
 
 .. list-table::
    :header-rows: 1

@@ -388,7 +388,7 @@ Surviving mutants
 -----------------
 
 The mutation check of sign-off catches 29 of the 30 mutants drawn over all modules and 18 of the 20 drawn in
-control logic in the runs of the current layouts (S30 and S32 to S37). It leaves the mutants below alive. The
+control logic in the runs of the current layouts (S30, S32, S36 and S38 to S41). It leaves the mutants below alive. The
 second was drawn in the runs up to release 1.5 and is not drawn now, and it stays listed because it would still
 survive. Each of them changes no port under the clocks and resets of the interface document, so they stay listed
 with their reasons instead of getting a test.

@@ -742,6 +742,76 @@ area counted as scan flops, without taps and macros.
      - 0
      - 45,511 placed
      - 8,897
+   * - M7
+     - 5ab0f2e on S30's, S36's and S32's layouts
+     - revision B's metal ECO with one later clock per register and the patch laid again for a register it leaves short; S36's and S32's byte-equal to S37's and S35's; the stage's own timing
+     - +21.9, +19.4, +26.9
+     - not run
+     - +3.3, +3.5, +3.5
+     - 0
+     - 0
+     - 133, 137, 123 spares
+     - not run
+   * - S38
+     - 5ab0f2e, revision A's DEF 0bef5c39ce11
+     - revision B of the base grade on S30 from M7, the steps of ``make signoff ECO=mono``, FAIL (hold at FF)
+     - +31.3
+     - 0.0
+     - -0.2
+     - 0
+     - 0
+     - 45,157 placed
+     - 8,888
+   * - M8
+     - c7b9aca on S30's, S36's and S32's layouts
+     - M7 with 5 ps of hold kept at FF; the stage's own timing
+     - +23.4, +19.3, +26.9
+     - not run
+     - +5.4, +5.2, +5.0
+     - 0
+     - 0
+     - 139, 147, 134 spares
+     - not run
+   * - M9
+     - c7b9aca on S30's layout
+     - M8 with later clocks bounded at 350 ps at SS, stopped after round 1; the stage's own timing
+     - -62.1
+     - not run
+     - -15.9
+     - 0
+     - 0
+     - not recorded
+     - not run
+   * - S39
+     - c7b9aca, revision A's DEF a52bf8324d29
+     - revision B of the 1.2 GHz grade on S36 from M8, the steps of ``make GRADE=1g2 signoff ECO=mono``, SIGNOFF PASS, 29 passed (own clock-tree check at SS open)
+     - +29.6
+     - 0.0
+     - +4.1
+     - 0
+     - 0
+     - 45,511 placed
+     - 8,897
+   * - S40
+     - c7b9aca, revision A's DEF 0bef5c39ce11
+     - revision B of the base grade on S30 from M8, the steps of ``make signoff ECO=mono``, FAIL (clock slew at TT)
+     - +30.3
+     - 0.0
+     - +4.4
+     - 0
+     - 0
+     - 45,157 placed
+     - 8,888
+   * - S41
+     - c7b9aca, revision A's DEF efe890652f7f
+     - revision B of the derivative on S32 from M8, the steps of ``make LAYOUT=west signoff ECO=mono``, SIGNOFF PASS, 29 passed (own clock-tree check at SS open)
+     - +28.1
+     - 0.0
+     - +2.9
+     - 0
+     - 0
+     - 45,359 placed
+     - 8,889
 
 The release builds of 1.4 are recorded by the hash of their final DEF: the base grade's build of 403d9d6 gave
 2ac5a6fceb2d (S11's), the 1.2 GHz grade's 2d25b8e884d0 (that of the clean rebuild of S12's commit), and the
@@ -782,3 +852,5 @@ Records
 - S33 to S35: revision B on the layouts of S30 to S32 (``mono.rst``).
 - S36, M4 to M6 and S37: three spare flops on each clock tree, the 1.2 GHz grade's new layout, the ECO stage's
   later clock kept off port registers, and revision B on that layout (``spare_trees.rst``).
+- M7 to M9 and S38 to S41: one later clock per register in the ECO stage, 5 ps of hold kept at FF, and revision B
+  on the three layouts (``late_clock.rst``).

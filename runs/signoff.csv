@@ -63,14 +63,14 @@ dof_1g2_mono,core_area_um2,53785.7
 dof_1g2_mono,die_area_um2,55863.8
 dof_1g2_mono,excepted_endpoints,919
 dof_1g2_mono,exceptions,11
-dof_1g2_mono,hold_slack_ns,0.0013
+dof_1g2_mono,hold_slack_ns,0.004119
 dof_1g2_mono,max_delays_ns,0.833
 dof_1g2_mono,period_ns,0.833
-dof_1g2_mono,power_mw,129.466
-dof_1g2_mono,setup_slack_ns,0.027026
+dof_1g2_mono,power_mw,129.47
+dof_1g2_mono,setup_slack_ns,0.029646
 dof_1g2_mono,synth_cells,37996
 dof_1g2_mono,timed_endpoints,68221
-dof_1g2_mono,wire_length_um,464743
+dof_1g2_mono,wire_length_um,465186
 dof_mono,bench_cycles,253591
 dof_mono,bench_idle_end_ns,63174.8
 dof_mono,bench_idle_start_ns,8605.7
@@ -90,11 +90,11 @@ dof_mono,exceptions,11
 dof_mono,hold_slack_ns,0.004357
 dof_mono,max_delays_ns,0.909
 dof_mono,period_ns,0.909
-dof_mono,power_mw,118.357
-dof_mono,setup_slack_ns,0.032132
+dof_mono,power_mw,118.37
+dof_mono,setup_slack_ns,0.030277
 dof_mono,synth_cells,38196
 dof_mono,timed_endpoints,68221
-dof_mono,wire_length_um,461202
+dof_mono,wire_length_um,461902
 dof_west,bench_cycles,253591
 dof_west,bench_idle_end_ns,63174.8
 dof_west,bench_idle_start_ns,8605.7
@@ -135,11 +135,11 @@ dof_west_mono,core_area_um2,53756
 dof_west_mono,die_area_um2,55833.4
 dof_west_mono,excepted_endpoints,919
 dof_west_mono,exceptions,11
-dof_west_mono,hold_slack_ns,0.000864
+dof_west_mono,hold_slack_ns,0.002884
 dof_west_mono,max_delays_ns,0.909
 dof_west_mono,period_ns,0.909
-dof_west_mono,power_mw,118.25
-dof_west_mono,setup_slack_ns,0.027823
+dof_west_mono,power_mw,118.26
+dof_west_mono,setup_slack_ns,0.028095
 dof_west_mono,synth_cells,38196
 dof_west_mono,timed_endpoints,68219
-dof_west_mono,wire_length_um,459024
+dof_west_mono,wire_length_um,459789

@@ -25,14 +25,15 @@ each passed the whole sign-off run (SIGNOFF PASS, 28 passed) and all 12 own chec
 Revision B (MONO, `ID` 0x444F4602) is the metal-only ECO `mono` on these three layouts, so both revisions count
 every finished frame in FRAMES and ERROR. `eco/mono/` holds each layout's base DEF hash, twin list and
 shift-constraint patch, and `make signoff ECO=mono` rebuilds revision A, checks its DEF and makes the change. Its
-sign-off runs are S33 (base grade), S37 (1.2 GHz grade) and S35 (derivative) ([runs/mono.rst](runs/mono.rst),
-[runs/spare_trees.rst](runs/spare_trees.rst)). S37 and S35 passed the whole sign-off run (SIGNOFF PASS, 29
-passed); S33 failed only on two stale pending rows, since removed, and its clocks group then passed alone. The ECO
-stage no longer clocks a port register later, so the 1.2 GHz grade's revision B meets the port skew that S34 had
-missed, and its APB MONO flops now both hang on the `pclk` tree, so no scan chain crosses between the trees.
-Revision B is still **not signed off**: its later clock on the lanes' `out_chroma` registers takes the clock tree
-past the insertion and skew limits of the own check in every layout, as `signoff/pending` lists. `.ci/run` passed
-in a fresh clone of cffe9c8 with an empty `HOME` in 27 min 21 s, beside the hand-off of S37.
+sign-off runs are S40 (base grade), S39 (1.2 GHz grade) and S41 (derivative) ([runs/late_clock.rst](runs/late_clock.rst),
+[runs/mono.rst](runs/mono.rst)). The ECO stage gives a register one later clock at most and keeps 5 ps of hold at
+FF, so the base grade's clock tree is back within release 1.5's figures and meets the skew limit at FF, and hold
+at FF is +4.4, +4.1 and +2.9 ps at sign-off. S39 and S41 passed the whole sign-off run (SIGNOFF PASS, 29
+passed). S40 **fails** the clock slew
+limit at TT: 64.6 ps on five `out_chroma` clock pins of lane 2, behind a BUFx2 later clock from an island 61 um
+away. Revision B is still **not signed off**: its later clock on the lanes' `out_chroma` registers also takes the
+clock tree past the insertion and skew limits of the own check at SS in every layout, as `signoff/pending` lists.
+`.ci/run` passed in a fresh clone of c7b9aca with an empty `HOME` in 38 min 24 s, beside the sign-off run S41.
 None of these layouts has had a release run, so they are no release yet. Release 1.5 (commit 9b09341) is the last
 release, and its layouts lose a finished frame in the count around a reset.
 
@@ -67,21 +68,22 @@ grade and `make LAYOUT=west` the derivative, whose build folders are `build/1g2/
 
 Revision B's figures, on the layouts of S30, S36 and S32, where they differ from revision A's (given in brackets):
 
-| Target | Limit | Base grade (S33, on S30) | 1.2 GHz grade (S37, on S36) | West-facing derivative (S35, on S32) |
+| Target | Limit | Base grade (S40, on S30) | 1.2 GHz grade (S39, on S36) | West-facing derivative (S41, on S32) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL, 28 passed; clocks failed only on two pending rows of the TT clock slew, which nothing failed under and which were then removed | PASS, 29 passed; not signed off while its own clock-tree check at SS is open | PASS, 29 passed; not signed off while its own clock-tree check at SS is open |
+| Sign-off | SIGNOFF PASS | FAIL, 28 passed; clocks failed on the clock slew at TT, 64.6 ps against 60 ps at five `out_chroma` clock pins | PASS, 29 passed; not signed off while its own clock-tree check at SS is open | PASS, 29 passed; not signed off while its own clock-tree check at SS is open |
 | Function | patched bench, equivalence, coverage and mutants | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 833 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 | bench 16 of 16 at 909 ps, gatesim 24 of 24, equiv and rtl pass, mutants 29 of 30 and 18 of 20 |
-| Setup at SS | +20 ps at the grade's period | +32.1 ps (+34.4) | +27.0 ps at 833 ps (+34.9) | +27.8 ps (+27.5) |
-| Hold at SS and FF | 0 ps in both modes | +15.0 (func SS), +8.0 (shift SS), +4.4 ps (FF) (+14.8, +6.5, +4.4) | +14.5 (func SS), +3.4 (shift SS), +1.3 ps (FF) (+20.4, +5.1, +2.1) | +6.5 (func SS), +7.3 (shift SS), +0.9 ps (FF) (+5.9, +6.1, +1.9) |
-| Clock insertion and skew at SS | 350 ps, 80 ps | 288.5 to 449.9 ps, skew 161.5 ps (own check), 155.5 ps (sign-off): open | 264.4 to 368.8 ps, skew 104.4 ps (own check), 88.4 ps (sign-off): open | 270.9 to 357.4 ps, skew 86.5 ps (own check), 82.8 ps (sign-off): open |
-| Clock tree at FF | 350 ps, 80 ps | 191.1 to 280.2 ps, skew 89.1 ps: open | 175.9 to 231.5 ps, skew 55.6 ps | 172.6 to 226.8 ps, skew 54.2 ps |
-| Port skew on `core_clk` | 5% of the period or 30 ps | 16.1 ps | 15.1 ps (limit 41.65 ps); no port register behind a later clock | 21.1 ps (limit 45.5 ps) |
-| Mean core_clk arrival | within 20 ps of the base grade's | 285.5 ps at SS, 190.1 ps at FF | 271.3 ps at SS (-13.8), 179.9 ps at FF (-10.0) | no target; 271.6 ps at SS, 178.0 ps at FF |
+| Setup at SS | +20 ps at the grade's period | +30.3 ps (+34.4) | +29.6 ps at 833 ps (+34.9) | +28.1 ps (+27.5) |
+| Hold at SS and FF | 0 ps in both modes | +14.9 (func SS), +7.5 (shift SS), +4.4 ps (FF) (+14.8, +6.5, +4.4) | +14.3 (func SS), +6.5 (shift SS), +4.1 ps (FF) (+20.4, +5.1, +2.1) | +16.6 (func SS), +17.0 (shift SS), +2.9 ps (FF) (+5.9, +6.1, +1.9) |
+| Clock insertion and skew at SS | 350 ps, 80 ps | 288.7 to 392.1 ps, skew 103.4 ps (own check), 96.5 ps (sign-off): open | 264.4 to 369.1 ps, skew 104.7 ps (own check), 89.8 ps (sign-off): open | 270.9 to 357.4 ps, skew 86.6 ps (own check), 82.9 ps (sign-off): open |
+| Clock tree at FF | 350 ps, 80 ps | 191.1 to 245.5 ps, skew 54.3 ps | 175.9 to 231.6 ps, skew 55.7 ps | 172.6 to 226.8 ps, skew 54.2 ps |
+| Clock slew at TT | 60 ps | 64.6 ps at five `out_chroma` clock pins: FAIL | 51.7 ps | 46.5 ps |
+| Port skew on `core_clk` | 5% of the period or 30 ps | 16.0 ps | 14.9 ps (limit 41.65 ps); no port register behind a later clock | 21.0 ps (limit 45.5 ps) |
+| Mean core_clk arrival | within 20 ps of the base grade's | 285.6 ps at SS, 190.1 ps at FF | 271.2 ps at SS (-13.9), 179.8 ps at FF (-10.1) | no target; 271.6 ps at SS, 178.0 ps at FF |
 | Scan chains | lockup latch at every crossing between trees | as revision A | as revision A; both APB MONO flops are spare flops of the `pclk` tree | as revision A |
 | SLVT, leakage | 32%, 0.75 mW | 3.23%, 0.397 mW | 3.82%, 0.432 mW | 3.22%, 0.444 mW |
 | Idle, 4K60 | 15%, 30% of 8K120 | 6.1%, 14.2% (6.1%, 14.3%) | 6.7%, 14.8% (6.8%, 14.8%) | 6.5%, 14.5% (6.5%, 14.6%) |
 | IR drop | 3% at 1.25 x | 1.39%, 1.74% at 1.25 x | 1.24%, 1.55% at 1.25 x | 1.43%, 1.79% at 1.25 x |
-| Spares | every cell within 20 um of one | 137 of 1,350 used, 15.1 um | 139 of 1,350 used, 15.4 um | 125 of 1,335 used, 15.4 um |
+| Spares | every cell within 20 um of one | 141 of 1,350 used, 15.1 um | 149 of 1,350 used, 15.4 um | 136 of 1,335 used, 15.4 um |
 | Frozen base layers, pins, outline | unchanged | unchanged | unchanged | unchanged |
 
 Power, drop and the timing paths that touch a macro rest on the SRAM macros' typical-only views and on the fixed
@@ -117,6 +119,12 @@ Closed after release 1.5:
   clock. The 1.2 GHz grade's earlier layout (S31) had one, and its revision B crossed between the trees in a scan
   chain without a lockup latch; its new layout (S36) has three, and the base grade's and the derivative's layouts
   are unchanged ([runs/spare_trees.rst](runs/spare_trees.rst)).
+- The metal ECO stage gives a register one later clock at most. Where that leaves it under the setup margin, the
+  register's sink goes on a list whose cells take the nearest spares first and the patch is laid again. In the base
+  grade's revision B the stage had put a second buffer in series on one `out_chroma` register, which took the clock
+  tree to 449.9 ps and 161.5 ps of skew at SS and 89.1 ps of skew at FF; now it stays at 392.1 ps, 103.4 ps and
+  54.3 ps (S40, [runs/late_clock.rst](runs/late_clock.rst)). The stage keeps 5 ps of hold at FF, against sign-off's
+  own extraction, which gave one scan input 3.6 ps less than the stage's own (S38 failed on it by 0.2 ps).
 - The metal ECO stage clocks no port register later, since port budgets count from the mean clock arrival, and
   estimates a later clock's buffer at 60 ps at SS where it had assumed 25 ps. On S36 the old estimate had clocked
   a register later whose launched paths then fell to +12.8 ps and pulled `wr_wdata` registers 59 ps past the mean
@@ -185,13 +193,16 @@ Open or weaker than it looks:
 - The ECO trials E1 to E3 ran on the layouts of releases 1.2 to 1.4, not on S30, S36 and S32.
 
 - Revision B is not signed off on any layout. The later clock on the `out_chroma` registers takes the clock tree
-  past its 350 ps insertion and 80 ps skew limits at SS in all three layouts (up to 449.9 ps and 161.5 ps in the
-  base grade's S33, 368.8 and 104.4 ps in S37, 357.4 and 86.5 ps in S35), and past 80 ps of skew at FF in the base
-  grade (89.1 ps). Without the later clock setup ends at -42.3 to -64.3 ps, and bounded under the insertion limit
-  the stage could not close setup (both tried on the layouts of release 1.4).
-- Revision B of the 1.2 GHz grade holds +1.3 ps at FF and +3.4 ps in shift mode at SS (S37), against +2.1 and
-  +5.1 ps in revision A (S36).
-- The islands around the dither lanes gave most of their logic spares to revision B (135, 137 and 123 spares in
+  past its 350 ps insertion and 80 ps skew limits at SS in all three layouts (up to 392.1 ps and 103.4 ps in the
+  base grade's S40, 369.1 and 104.7 ps in S39, 357.4 and 86.6 ps in S41). Without the later clock setup ends at
+  -42.3 to -64.3 ps (layouts of release 1.4), and with later clocks bounded at 350 ps the stage stops with 17 pins
+  under 0 ps on S30's layout (M9).
+- The base grade's revision B (S40) fails sign-off's clock slew limit at TT, 64.6 ps against 60 ps, at five
+  `out_chroma` clock pins of lane 2. Their later clock is a BUFx2 of island 046, 61 um from them, the nearest free
+  plain buffer once the patch was laid again. The stage times SS and FF only, and the SDC sets no clock slew limit,
+  so the stage does not see this limit; in S33 a BUFx2 as far from five registers had stayed under it. No attempt
+  to mend it was made.
+- The islands around the dither lanes gave most of their logic spares to revision B (139, 147 and 134 spares in
   the three layouts), so a later change there has fewer at hand.
 - The stage estimates a later clock's buffer at 60 ps at SS, and the later clocks of revision B on S36 measured 37
   to 96 ps there, so a buffer that drives several registers from a far island can still pass the estimate.
@@ -203,7 +214,7 @@ Open or weaker than it looks:
   stopped padding ends that met hold: in shift mode from +14.3 to +6.5 ps in the base grade, and in the
   derivative from +20.0 to +5.9 ps (func) and from +20.5 to +6.1 ps (shift). The 1.2 GHz grade's new layout has
   +5.1 ps in shift mode at SS (S36). The derivative's revision B keeps
-  +0.9 ps at FF (S35).
+  +2.9 ps at FF (S41).
 - The derivative's worst setup path (+27.5 ps in S32) is a scan input's functional-mode path into a scan flop,
   `scan_in[0]` to `u_pack.slot_data[2204]`.
 - The derivative's pins were placed by the pin placer within their sides in S15 and then frozen; the pin order
@@ -222,7 +233,7 @@ Open or weaker than it looks:
 - DRC is judged by sign-off on the windows that it draws, and the kit has no LVS deck, so LVS traces metal to pins.
   Of the 25 nets that the ECO trial E2 touched, the deck's windows held part of 11 and none of 12; the rest of
   that wiring was judged only by the router's and sign-off's rule checks on the technology LEF.
-- Three drawn mutants survive in S30 to S37 (one of 30, two of 20), each shown in
+- Three drawn mutants survive in S30, S32, S36 and S38 to S41 (one of 30, two of 20), each shown in
   [doc/verification.rst](doc/verification.rst) to be invisible at the ports, and a fourth drawn in earlier runs is
   listed there too.
 - The throughput is measured on 7680 x 128 frames, whose prologue costs more than in a full 8K frame, so it is a
