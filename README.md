@@ -201,7 +201,7 @@ Open or weaker than it looks:
   `out_chroma` clock pins of lane 2. Their later clock is a BUFx2 of island 046, 61 um from them, the nearest free
   plain buffer once the patch was laid again. The stage times SS and FF only, and the SDC sets no clock slew limit,
   so the stage does not see this limit; in S33 a BUFx2 as far from five registers had stayed under it. No attempt
-  to mend it was made.
+  to mend it was made, and `signoff/pending` lists it.
 - The islands around the dither lanes gave most of their logic spares to revision B (139, 147 and 134 spares in
   the three layouts), so a later change there has fewer at hand.
 - The stage estimates a later clock's buffer at 60 ps at SS, and the later clocks of revision B on S36 measured 37
