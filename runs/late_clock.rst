@@ -102,6 +102,8 @@ Result and what stays open
   61 um from the registers' middle. In S33 the same five registers had the BUFx2 of island 068, as far from them,
   and stayed under the limit, and in S39 a BUFx2 60 um from five registers gave 51.7 ps: the distance does not tell
   them apart, the wire does. The stage times SS and FF only and the SDC sets no clock slew limit, so nothing in the
-  stage bounds it. No attempt to mend it was made in this work.
+  stage bounds it. No attempt to mend it was made in this work. ``signoff/pending`` lists it for the base grade's
+  revision B, and ``signoff run signoff/dof_mono.toml --only clocks`` on S40's layout then gives the clocks group
+  as open with those two rows, 11 of 13 items passed.
 - Hold at FF is +4.4, +4.1 and +2.9 ps at sign-off (S40, S39, S41), where S33, S37 and S35 had +4.4, +1.3 and
   +0.9 ps. The stage's 5 ps became 2.9 ps at sign-off in the derivative, so the margin is not a bound.
