@@ -94,6 +94,7 @@ include tools/handoff.mk
 include tools/metal_eco.mk
 include tools/eco_test.mk
 include tools/done_test.mk
+include tools/row_addr_test.mk
 
 # Content stamps: $(call stamp,NAME,FILES) names a file that is rewritten only when the names or the content of
 # FILES change, so that a stage is redone on a real edit and not on a touched date. FILES must be committed files:
@@ -408,7 +409,8 @@ check-grades:
 	python3 scripts/grade.py check signoff/dof.toml $(foreach grade,$(filter-out base,$(GRADES)),signoff/dof_$(grade).toml) \
 	  signoff/dof_west.toml
 
-ci: check-grades equiv check-floorplan early check-vt check-gating xcheck done-count done-count-netlist done-count-broken bench \
+ci: check-grades equiv check-floorplan early check-vt check-gating xcheck done-count done-count-netlist done-count-broken \
+  row-address row-address-broken bench \
   eco-trial-test-rtl eco-trial-test-base
 
 # The other grade in CI, through placement, the early sign-off run and its bench at the grade's period. Coverage
