@@ -329,6 +329,50 @@ reset. On the RTL, 3 steps lose the done and 10 count it.
 
 ``make ci`` runs all three.
 
+Row address test
+----------------
+
+``tests/fetch/dof_row_addr_tb.sv`` checks every tile read at the read port against the steps of the specification
+(Tile fetch), in order, at the tile addresses of the interface document (AXI read master): ID, address, length,
+size and burst type. Fetch forms the first rows as the base plus the crop's top tile row times the stride, by an
+11-step shift and add with each add split at bit 16 of the tile address, and later rows by adding the stride. The
+locked bench's source memory is an 8 MB window and its strides keep a frame within 2 MB, so its products stay
+below bit 13 of the tile address. This test has no memory: it answers every read with zero data, takes every write
+and answers it, and judges no pixel. After each frame the done must carry the frame's tag and no error, the reads
+must number what the steps give, and FRAMES and ERROR must read the frames run and 0.
+
+It runs five fixed frames and eight random ones, all below the 40-bit wrap of the address:
+
+- crop row 4312 of a 4320-row source (tile row 1078), strides of 3.3 MB and 1.6 MB, where the stride that a
+  multiply step adds passes bit 15 of the tile address from the fifth step on;
+- crop row 4092 (tile row 1023, every multiplier bit but the top one), bases one tile below a 32 MB boundary,
+  strides of 15 MB and 7.7 MB, four row groups;
+- the largest strides, 4 GB less one tile, from tile row 165;
+- tile row 1, where the prologue reads chroma tile row 0 in step -1, with strides of 2 GB and 1 GB;
+- tile row 682 (alternate multiplier bits) over six tile columns;
+- eight frames of 4320-row sources with random widths, crops, bases and strides, drawn from ``+seed`` (1 by
+  default, ``ROW_ADDR_SEED``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - What it runs
+   * - ``make row-address``
+     - The RTL. Passes on ``ROW_ADDR PASS``.
+   * - ``make row-address-broken``
+     - A copy of the RTL whose multiply steps add the luma stride's bits 30:15, not 30:16, to the upper half of the
+       row address (``dof_fetch.sv``, state ``S_MUL_HI``). Passes only when the bench reports FAIL; it fails at
+       the first frame's first luma read.
+
+``make ci`` runs both. Other one-line faults were run on copies of ``dof_fetch.sv`` with seed 1: the same change
+to the chroma stride in the multiply and to either stride in the row advance (``S_ADV_HI``), a lost low-half carry
+in the multiply, a low-half addend shifted by one bit, ten multiply steps instead of eleven, and a lost carry in
+the luma tile column's upper half were all caught. The same change in the state that adds the first tile column
+(``S_BASE_HI``) is not caught for luma or chroma: there the addend is ``cx / 64``, at most 127, so its bits 15 and
+up are always 0 and the fault changes no address.
+
 Revision B bench
 ----------------
 
@@ -383,6 +427,8 @@ Known gaps
   timing.
 - The core clock always runs at its period, so a configuration handshake that meets a stopped or slow core clock
   is not driven.
+- Rows whose offset from the base passes the locked bench's 8 MB source window are checked by the row address
+  test, which returns zero data: their read addresses and order are judged, their pixels are not.
 
 Surviving mutants
 -----------------

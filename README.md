@@ -252,7 +252,7 @@ the base grade's netlist from `build/synth/`.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command: the grades' periods and design descriptions, equivalence of netlist and RTL, the flow through placement with the floorplan check, the early sign-off run on the placed design, the Vt and gating shares, the four-state run, the done count test on the RTL, the netlist and its broken copy, the sign-off bench with coverage and mutants, and the ECO trial bench on the patched RTL and on the release netlist | 13 min |
+| `make ci` | The test command: the grades' periods and design descriptions, equivalence of netlist and RTL, the flow through placement with the floorplan check, the early sign-off run on the placed design, the Vt and gating shares, the four-state run, the done count test on the RTL, the netlist and its broken copy, the row address test on the RTL and its broken copy, the sign-off bench with coverage and mutants, and the ECO trial bench on the patched RTL and on the release netlist | 13 min |
 | `make LAYOUT=west ci-west` | The derivative through placement with the floorplan check and its failing copy, its early sign-off run and its Vt share (in `.ci/run` after `make ci-grade`) | part of the 17 min of `.ci/run` |
 | `make GRADE=1g2 ci-grade` | The 1.2 GHz grade through placement with the floorplan check, its early sign-off run, its Vt share and the bench at 833 ps (in `.ci/run` after `make ci`) | 5 min |
 | `make synth` | Synthesis of the RTL at the grade's period into `build/synth/dof.v` | under 1 min |
@@ -270,6 +270,7 @@ the base grade's netlist from `build/synth/`.
 | `make metal-eco-twins ECO=NAME`, `make metal-eco-slack ECO=NAME ENDPOINTS=PATTERNS` | The spare flop of each new register on its partner's clock tree (of another tree where that has none left), to commit as `eco/NAME/twins_LAYOUT.tsv`; setup and hold at chosen register pins of the base layout (`SLACK_OF=eco`: of the changed one) | 3 min, 1 min |
 | `make eco-trial-test` | The directed bench of the trial change on the ECO's netlist (`-rtl` on the patched RTL, `-base` on the release netlist, where it must fail) | under 1 min |
 | `make done-count`, `make done-count-netlist`, `make done-count-broken` | The done count test: FRAMES and ERROR count exactly the done handshakes that the frame port showed, with `rst_n` falling in each cycle around a done, on the RTL, on the synthesized netlist, and on a broken copy where it must fail | under 1 min |
+| `make row-address`, `make row-address-broken` | The row address test: every tile read at the read port, in order, at the interface document's tile address, for strides and crop rows whose products reach the upper address bits, on the RTL and on a broken copy where it must fail | under 1 min |
 | `make noc-latency` | Throughput of back-to-back 7680 x 128 frames under fixed read and write response latencies (`NOC_LATENCY_CASES`) | 8 to 20 min |
 | `make layout-figures`, `make check-spares` | Hold buffers by the pin they delay, cells, area, leakage by group and by flavour, scan length; the spare islands and their inventory | under 1 min |
 | `make scan-shift-broken`, `make clock-loads-broken`, `make held-cells-broken`, `make data-loads-broken`, `make spares-broken`, `make metal-eco-check-broken`, `make metal-eco-violations-broken`, `make abstracts-broken`, `make floorplan-broken` | The project's checks on deliberately broken copies, each of which must fail | under 2 min each |
