@@ -4,7 +4,7 @@
 DONE_TEST_DIR := $(CHECKS_DIR)/done_count
 DONE_BENCH := tests/done/dof_done_tb.sv
 DONE_NETLIST ?= $(NETLIST)
-DONE_SIM = $(POPPY_SIM) --top dof_done_tb
+DONE_SIM = $(POPPY_SIM) -I tests/common --top dof_done_tb
 # The broken copy counts every handshake of the core's own valid and ready, also where rst_n was already low at
 # the port
 DONE_BROKEN_DIR := $(DONE_TEST_DIR)/broken

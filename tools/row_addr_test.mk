@@ -5,7 +5,7 @@
 ROW_ADDR_DIR := $(CHECKS_DIR)/row_address
 ROW_ADDR_BENCH := tests/fetch/dof_row_addr_tb.sv
 ROW_ADDR_SEED ?= 1
-ROW_ADDR_SIM = $(POPPY_SIM) --top dof_row_addr_tb --seed $(ROW_ADDR_SEED)
+ROW_ADDR_SIM = $(POPPY_SIM) -I tests/common --top dof_row_addr_tb --seed $(ROW_ADDR_SEED)
 # The broken copy adds the luma stride's bits 30:15 instead of 30:16 to the upper half of the row address in the
 # shift-and-add steps of the multiply
 ROW_ADDR_BROKEN_DIR := $(ROW_ADDR_DIR)/broken
