@@ -338,8 +338,10 @@ size and burst type. Fetch forms the first rows as the base plus the crop's top 
 11-step shift and add with each add split at bit 16 of the tile address, and later rows by adding the stride. The
 locked bench's source memory is an 8 MB window and its strides keep a frame within 2 MB, so its products stay
 below bit 13 of the tile address. This test has no memory: it answers every read with zero data, takes every write
-and answers it, and judges no pixel. After each frame the done must carry the frame's tag and no error, the reads
-must number what the steps give, and FRAMES and ERROR must read the frames run and 0.
+and answers it, and judges no pixel. The expected reads and the register images come from the bench package
+(``build_expected`` and ``cfg_to_regs``), which the SRAM models already load. After each frame the done must carry
+the frame's tag and no error, the reads must number what the steps give, and FRAMES and ERROR must read the frames
+run and 0.
 
 It runs five fixed frames and eight random ones, all below the 40-bit wrap of the address:
 

@@ -4,6 +4,7 @@
 `timescale 1ns / 1ps
 
 module dof_row_addr_tb;
+  import dof_tb_pkg::*;
 
   localparam realtime CLK_PERIOD = 0.909ns;
   localparam realtime PCLK_PERIOD = 10ns;
@@ -150,55 +151,40 @@ module dof_row_addr_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Frame description and the reads that the specification gives for it
+  // Frames, in the configuration type of the bench package, whose build_expected gives the reads of the
+  // specification's steps in exp_ar
 
-  typedef struct {
-    int          w;
-    int          h;
-    int          cx;
-    int          cy;
-    int          cw;
-    int          ch;
-    logic [39:0] y_base;
-    logic [39:0] c_base;
-    logic [31:0] y_stride;
-    logic [31:0] c_stride;
-  } frame_t;
-
-  typedef struct {
-    logic [39:0] addr;
-    logic [3:0]  id;
-  } read_t;
-
-  read_t expected [$];
-  int    read_count;
-
-  // Steps run from max(t0 - 2, -1) to t1. Step t reads luma tile row t when t >= t0 and chroma tile row t + 1
-  // when t + 1 <= T - 1, for each tile column k0 to k1, luma first.
-  function automatic void expect_reads(frame_t f);
-    int rows = f.h / 4;
-    int t0 = f.cy / 4;
-    int t1 = t0 + f.ch / 4 - 1;
-    int k0 = f.cx / 64;
-    int k1 = (f.cx + f.cw - 1) / 64;
-    int first = (t0 - 2 > -1) ? t0 - 2 : -1;
-    expected.delete();
-    for (int t = first; t <= t1; t++)
-      for (int k = k0; k <= k1; k++) begin
-        if (t >= t0)
-          expected.push_back('{f.y_base + 40'(t) * 40'(f.y_stride) + 40'(512 * k), 4'd0});
-        if (t + 1 <= rows - 1)
-          expected.push_back('{f.c_base + 40'(t + 1) * 40'(f.c_stride) + 40'(256 * k), 4'd1});
-      end
+  // The output goes to one fixed place, and DITHER and the coefficients keep their reset values
+  function automatic cfg_t frame(int w, int h, int cx, int cy, int cw, int ch, logic [39:0] y_base,
+                                 logic [39:0] c_base, logic [31:0] y_stride, logic [31:0] c_stride);
+    cfg_t c;
+    c.src_w = w;
+    c.src_h = h;
+    c.cx = cx;
+    c.cy = cy;
+    c.cw = cw;
+    c.ch = ch;
+    c.y_base = y_base;
+    c.c_base = c_base;
+    c.y_stride = y_stride;
+    c.c_stride = c_stride;
+    c.dst_base = 40'h07_0012_3440;
+    c.dst_stride = 32'(2 * cw + 64);
+    c.dither = 1;
+    c.coef0 = 32'h0000_4000;
+    c.coef1 = 32'hFC24_24FC;
+    return c;
   endfunction
 
+  int read_count;
+
   // The largest address of the frame's reads, to keep clear of the wrap at 2^40
-  function automatic logic [40:0] top_address(frame_t f);
-    int rows = f.h / 4;
+  function automatic logic [40:0] top_address(cfg_t f);
+    int rows = f.src_h / 4;
     int t1 = f.cy / 4 + f.ch / 4 - 1;
     int u1 = (t1 + 1 <= rows - 1) ? t1 + 1 : rows - 1;
-    logic [40:0] y_top = 41'(f.y_base) + 41'(t1) * 41'(f.y_stride) + 41'(512 * (f.w / 64));
-    logic [40:0] c_top = 41'(f.c_base) + 41'(u1) * 41'(f.c_stride) + 41'(256 * (f.w / 64));
+    logic [40:0] y_top = 41'(f.y_base) + 41'(t1) * 41'(f.y_stride) + 41'(512 * (f.src_w / 64));
+    logic [40:0] c_top = 41'(f.c_base) + 41'(u1) * 41'(f.c_stride) + 41'(256 * (f.src_w / 64));
     return (y_top > c_top) ? y_top : c_top;
   endfunction
 
@@ -215,12 +201,12 @@ module dof_row_addr_tb;
 
   always @(posedge clk) begin
     if (rd_arvalid === 1'b1 && rd_arready === 1'b1) begin
-      if (read_count >= expected.size())
+      if (read_count >= exp_ar.size())
         fail($sformatf("read %0d at %010h ID %0d, the frame has only %0d reads", read_count, rd_araddr, rd_arid,
-                       expected.size()));
-      else if (rd_araddr !== expected[read_count].addr || rd_arid !== expected[read_count].id)
+                       exp_ar.size()));
+      else if (rd_araddr !== exp_ar[read_count].addr || rd_arid !== exp_ar[read_count].id)
         fail($sformatf("read %0d at %010h ID %0d, expected %010h ID %0d", read_count, rd_araddr, rd_arid,
-                       expected[read_count].addr, expected[read_count].id));
+                       exp_ar[read_count].addr, exp_ar[read_count].id));
       if (rd_arlen !== (rd_arid == 4'd0 ? 8'd15 : 8'd7) || rd_arsize !== 3'd5 || rd_arburst !== 2'd1)
         fail($sformatf("read %0d: length %0d, size %0d, burst %0d", read_count, rd_arlen, rd_arsize,
                        rd_arburst));
@@ -285,22 +271,14 @@ module dof_row_addr_tb;
 
   `include "dof_apb_tasks.svh"
 
-  // Registers of the interface document, then a commit, then LOADED with no commit in flight
-  task automatic configure(frame_t f);
+  // The frame's registers as the bench package images them, then a commit, then LOADED with no commit in flight
+  task automatic configure(cfg_t f);
+    bit [31:0] words [REG_COUNT];
     logic [31:0] status;
     int polls;
-    write_reg(12'h020, f.y_base[31:0]);
-    write_reg(12'h024, 32'(f.y_base[39:32]));
-    write_reg(12'h028, f.c_base[31:0]);
-    write_reg(12'h02C, 32'(f.c_base[39:32]));
-    write_reg(12'h030, f.y_stride);
-    write_reg(12'h034, f.c_stride);
-    write_reg(12'h038, 32'(f.w) | (32'(f.h) << 16));
-    write_reg(12'h03C, 32'(f.cx) | (32'(f.cy) << 16));
-    write_reg(12'h040, 32'(f.cw) | (32'(f.ch) << 16));
-    write_reg(12'h044, 32'h0012_3440);
-    write_reg(12'h048, 32'h0000_0007);
-    write_reg(12'h04C, 32'(2 * f.cw + 64));
+    cfg_to_regs(f, words);
+    for (int i = 0; i < 15; i++)
+      write_reg(reg_offset(i), words[i]);
     write_reg(ADDR_CTRL, 32'h1);
     do begin
       read_reg(ADDR_STATUS, status);
@@ -312,7 +290,7 @@ module dof_row_addr_tb;
 
   int frames_run;
 
-  task automatic run_frame(string name, frame_t f);
+  task automatic run_frame(string name, cfg_t f);
     logic [40:0] top = top_address(f);
     logic [31:0] frames;
     logic [31:0] error;
@@ -321,11 +299,11 @@ module dof_row_addr_tb;
     int errors_before = errors;
 
     $display("row_addr: %s: src %0dx%0d crop %0d,%0d %0dx%0d, Y_BASE %010h Y_STRIDE %08h, C_BASE %010h C_STRIDE %08h",
-             name, f.w, f.h, f.cx, f.cy, f.cw, f.ch, f.y_base, f.y_stride, f.c_base, f.c_stride);
+             name, f.src_w, f.src_h, f.cx, f.cy, f.cw, f.ch, f.y_base, f.y_stride, f.c_base, f.c_stride);
     if (top[40])
       fail($sformatf("%s: the frame's reads pass 2^40, which this test does not judge", name));
     configure(f);
-    expect_reads(f);
+    build_expected(f);
     read_count = 0;
 
     @(posedge clk);
@@ -349,8 +327,8 @@ module dof_row_addr_tb;
     end
     if (!done_seen)
       fail($sformatf("%s: no done within %0d cycles", name, FRAME_CYCLES));
-    if (read_count != expected.size())
-      fail($sformatf("%s: %0d reads, expected %0d", name, read_count, expected.size()));
+    if (read_count != exp_ar.size())
+      fail($sformatf("%s: %0d reads, expected %0d", name, read_count, exp_ar.size()));
     frames_run++;
     repeat (20) @(posedge pclk);
     read_reg(ADDR_FRAMES, frames);
@@ -366,14 +344,14 @@ module dof_row_addr_tb;
   // ------------------------------------------------------------------
 
   // A random frame of a 4320-row source whose reads stay below 2^40
-  function automatic frame_t random_frame();
-    frame_t f;
-    f.w = 64 * $urandom_range(1, 8);
-    f.h = 4320;
-    f.cw = 32 * $urandom_range(1, f.w / 32);
-    f.cx = 2 * $urandom_range(0, (f.w - f.cw) / 2);
-    f.ch = 4 * $urandom_range(1, 3);
-    f.cy = 4 * $urandom_range(0, (f.h - f.ch) / 4);
+  function automatic cfg_t random_frame();
+    cfg_t f;
+    int w = 64 * $urandom_range(1, 8);
+    int cw = 32 * $urandom_range(1, w / 32);
+    int cx = 2 * $urandom_range(0, (w - cw) / 2);
+    int ch = 4 * $urandom_range(1, 3);
+    int cy = 4 * $urandom_range(0, (4320 - ch) / 4);
+    f = frame(w, 4320, cx, cy, cw, ch, '0, '0, '0, '0);
     do begin
       f.y_stride = (32'($urandom_range(32'h7F_FFFF, 1)) << 9) >> $urandom_range(12);
       f.c_stride = (32'($urandom_range(32'hFF_FFFF, 1)) << 8) >> $urandom_range(12);
@@ -399,7 +377,7 @@ module dof_row_addr_tb;
   end
 
   initial begin
-    frame_t f;
+    cfg_t f;
     int seed;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -409,25 +387,25 @@ module dof_row_addr_tb;
 
     // Crop origin row 4312 (tile row 1078): the stride that a multiply step adds passes bit 15 of the tile address
     // from the fifth step on
-    f = '{192, 4320, 66, 4312, 96, 8, 40'h12_3456_7A00, 40'h23_4567_8900, 32'h0034_B600, 32'h001A_5B00};
+    f = frame(192, 4320, 66, 4312, 96, 8, 40'h12_3456_7A00, 40'h23_4567_8900, 32'h0034_B600, 32'h001A_5B00);
     run_frame("tile row 1078", f);
 
     // Tile row 1023 sets every multiplier bit but the top one; bases one tile below a 32 MB boundary, whose tile
     // addresses have a low half of all ones, carry into the upper half of the adders
-    f = '{192, 4320, 66, 4092, 96, 16, 40'h05_FFFF_FE00, 40'h06_FFFF_FF00, 32'h00F5_A600, 32'h007A_D300};
+    f = frame(192, 4320, 66, 4092, 96, 16, 40'h05_FFFF_FE00, 40'h06_FFFF_FF00, 32'h00F5_A600, 32'h007A_D300);
     run_frame("tile row 1023", f);
 
     // The largest strides, 4 GB less one tile, from tile row 165
-    f = '{256, 800, 2, 660, 224, 8, 40'h10_0000_0000, 40'h00_0000_0100, 32'hFFFF_FE00, 32'hFFFF_FF00};
+    f = frame(256, 800, 2, 660, 224, 8, 40'h10_0000_0000, 40'h00_0000_0100, 32'hFFFF_FE00, 32'hFFFF_FF00);
     run_frame("largest strides", f);
 
     // Tile row 1, where the prologue reads chroma row 0 in step -1, with strides of 2 GB and 1 GB
-    f = '{128, 64, 0, 4, 128, 8, 40'hFF_0000_0000 - 40'h0_8000_0000 * 3, 40'h7F_FFFF_FF00, 32'h7FFF_FE00,
-          32'h3FFF_FF00};
+    f = frame(128, 64, 0, 4, 128, 8, 40'hFF_0000_0000 - 40'h0_8000_0000 * 3, 40'h7F_FFFF_FF00, 32'h7FFF_FE00,
+          32'h3FFF_FF00);
     run_frame("tile row 1", f);
 
     // Tile row 682, alternate multiplier bits
-    f = '{512, 4320, 130, 2728, 320, 12, 40'h00_0000_0000, 40'h00_0000_0000, 32'h1234_5600, 32'h0ABC_DE00};
+    f = frame(512, 4320, 130, 2728, 320, 12, 40'h00_0000_0000, 40'h00_0000_0000, 32'h1234_5600, 32'h0ABC_DE00);
     run_frame("tile row 682", f);
 
     for (int i = 0; i < RANDOM_FRAMES; i++)
