@@ -33,7 +33,7 @@ passed). S40 **fails** the clock slew
 limit at TT: 64.6 ps on five `out_chroma` clock pins of lane 2, behind a BUFx2 later clock from an island 61 um
 away. Revision B is still **not signed off**: its later clock on the lanes' `out_chroma` registers also takes the
 clock tree past the insertion and skew limits of the own check at SS in every layout, as `signoff/pending` lists.
-`.ci/run` passed in a fresh clone of a33b8bb with an empty `HOME` in 19 min 31 s, with the row address test and
+`.ci/run` passed in a fresh clone of 45472be with an empty `HOME` in 22 min 43 s, with the row address test and
 its broken copy in `make ci`.
 None of these layouts has had a release run, so they are no release yet. Release 1.5 (commit 9b09341) is the last
 release, and its layouts lose a finished frame in the count around a reset.
